@@ -1,0 +1,424 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : Wiarton-LOGO block specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Wiarton-LOGO block specification
+=====================================
+
+1 Design
+========
+
+Wiarton-LOGO is the logo and caption detector of a 1080p frame-rate converter.
+It marks static overlays (station logos, captions) in the luma stream, so that
+the interpolator does not drag them along motion vectors. Each ``clk_core``
+cycle it takes two current-frame luma samples and the two co-located samples of
+the previous frame, and it sustains two pixels per clock. For every pixel of
+the pair that entered four lines earlier it returns a 2-bit class.
+
+The block classifies every 16 x 16 block of the frame from three kinds of
+evidence: the zero-vector SAD of the block, the candidate vector and SAD that
+the motion estimator sends for the block, and a histogram of edge orientations
+inside the block. A 6-bit confidence per block rises while the block looks
+static and edged, and falls otherwise. The mask of a frame is drawn from the
+classes that the previous frame left, with each block boundary moved onto the
+strongest luma edge near it.
+
+A 288-bit frame-memory read bus from the memory controller to the
+interpolator crosses the block in exactly two register stages of its own. It
+takes no part in detection.
+
+The block is implemented flat as one level, ``wiarton_logo``, on IHP SG13G2
+with eight RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs. The port and
+register definitions that verification needs are in the Wiarton-LOGO
+interface specification. This document defines the function, the memories,
+clocking, floorplan and budgets.
+
+2 Frame format
+==============
+
+2.1 Pairs, lines and frames
+---------------------------
+
+A pair carries pixels ``x = 2p`` (bits [9:0]) and ``x = 2p + 1`` (bits [19:10])
+of one line. Samples are unsigned 10-bit luma. A frame starts with the pair
+that has ``pix_sof`` set, which must be the first pair of a line. Within a line
+``pix_valid`` is high on every clock from the first pair up to and including
+the pair with ``pix_eol``. The frame's width ``W`` is twice the number of pairs
+of its first line. Its height ``H`` is the number of lines received before
+vertical blanking begins.
+
+The geometry limits are given below.
+
+=========================  ======================  ==========================
+Quantity                   Range                   Note
+=========================  ======================  ==========================
+Width W                    64 to 1,920, step 16    taken from the first line
+Height H                   32 to 1,080             any value in the range
+Line period P              at least W/2 + 16       first pair to first pair
+Block columns BC           W / 16                  at most 120
+Block rows BR              ceil(H / 16)            at most 68
+Blocks                     BC x BR                 at most 8,160
+=========================  ======================  ==========================
+
+The line period ``P`` is measured from the first pair of line 0 to the first
+pair of line 1. Every later line of the frame must start no more than ``P``
+clocks after the start of the line before it. Horizontal blanking is
+therefore at least 16 clocks.
+
+2.2 Vertical blanking and flush lines
+-------------------------------------
+
+When ``P`` clocks pass after the start of a line without a new line, the frame
+has ended and vertical blanking begins. The block then generates four flush
+lines on its own, starting ``P``, ``2P``, ``3P`` and ``4P`` clocks after the
+start of the last line. Flush line ``f`` stands for input row ``H - 1 + f`` and
+carries the samples of row ``H - 1``. Flush lines produce mask rows ``H - 4``
+to ``H - 1`` and complete the last row of gradients. They add nothing to the
+SAD.
+
+The next ``pix_sof`` must come at least ``5P`` clocks after the start of the
+frame's last line. The motion estimator must also have delivered every result
+of the frame by then. A 1080p60 stream has 45 lines of vertical blanking,
+which meets both.
+
+2.3 Malformed frames
+--------------------
+
+The conditions below make a frame malformed. Each malformed frame increments
+the malformed-frame counter once.
+
+- The first line is not a multiple of 16 pixels, is shorter than 64 or
+  longer than 1,920 pixels.
+- A later line is shorter or longer than the first, or ``pix_valid`` falls
+  inside a line.
+- A 1,081st line starts.
+- A line starts after the flush lines have begun, without ``pix_sof``.
+- The frame ends (blanking detected) with fewer than 32 lines.
+- The next ``pix_sof`` comes less than ``5P`` clocks after the start of the
+  last line (short blanking). This case increments the short-blanking counter
+  instead.
+
+From the clock at which the condition is detected, the block sends no further
+mask pair of the frame, accumulates no further statistics for it, and ignores
+input until the next ``pix_sof``. Mask pairs sent before that point are those
+of a normal frame. A frame whose ``pix_sof`` arrives before the clearing sweep
+after a core reset has finished is ignored entirely and is not counted.
+
+3 Function
+==========
+
+3.1 Sample access at frame edges
+--------------------------------
+
+``P(x, y)`` denotes the current-frame sample at column ``x`` and row ``y``.
+Every computation below reads samples with clamped coordinates: a column below
+0 reads column 0, a column at or beyond ``W`` reads column ``W - 1``, a row
+below 0 reads row 0, and a row at or beyond ``H`` reads row ``H - 1``.
+
+3.2 Gradient and orientation
+----------------------------
+
+For every pixel ``(x, r)`` of the frame the block computes the 3 x 3 Sobel
+gradients and their L1 magnitude:
+
+.. code-block:: text
+
+   Gx  = P(x+1,r-1) + 2 P(x+1,r) + P(x+1,r+1) - P(x-1,r-1) - 2 P(x-1,r) - P(x-1,r+1)
+   Gy  = P(x-1,r+1) + 2 P(x,r+1) + P(x+1,r+1) - P(x-1,r-1) - 2 P(x,r-1) - P(x+1,r-1)
+   mag = |Gx| + |Gy|
+
+``Gx`` and ``Gy`` lie in -4,092 to 4,092 and ``mag`` in 0 to 8,184. A pixel is
+an edge pixel when ``mag`` is greater than ``GRAD_THRESHOLD``.
+
+The orientation of an edge pixel is quantized to eight bins over 180 degrees.
+The vector is first folded into the upper half plane: when ``Gy < 0``, or
+``Gy = 0`` and ``Gx < 0``, both components are negated. With ``gx`` and
+``gy`` the folded components, ``ax = |gx|`` and ``ay = gy``, the bin is chosen
+as follows. The constant 106/256 approximates tan 22.5 degrees.
+
+===============  ====================================  ======================
+First true test  Bin when gx >= 0                      Bin when gx < 0
+===============  ====================================  ======================
+256 ay < 106 ax  0                                     7
+ay < ax          1                                     6
+106 ay < 256 ax  2                                     5
+otherwise        3                                     4
+===============  ====================================  ======================
+
+The gradient of row ``r`` needs row ``r + 1``, so it is computed while input
+row ``r + 1`` streams in. The gradient of the last row ``H - 1`` is computed
+during flush line 1.
+
+3.3 Block statistics
+--------------------
+
+Block ``(c, k)`` covers columns ``16c`` to ``16c + 15`` and the real rows
+``16k`` to ``min(16k + 15, H - 1)``. For each block the block statistics unit
+accumulates the quantities below.
+
+==============  =======  ==================================================
+Quantity        Bits     Definition
+==============  =======  ==================================================
+zero_sad        18       sum of ``|cur - prv|`` over the block's real pixels
+count[b]        9        number of edge pixels of bin ``b`` (0 to 7) in the
+                         block's real rows
+==============  =======  ==================================================
+
+A block cut by the bottom edge of the frame counts only its real rows in both
+quantities. The motion estimator must send, for such a block, a SAD taken over
+the same real rows (Wiarton-LOGO interface specification, motion-estimator
+link). Padding rows would otherwise enter one SAD and not the other.
+
+The SAD of block row ``k`` is complete at the end of input row
+``min(16k + 15, H - 1)``. Its counts are complete at the end of input row
+``16k + 16``, or at the end of flush line 1 for the last block row. A block is
+complete only when both are.
+
+The statistics of block row ``k`` are kept until the SAD accumulation of block
+row ``k + 2`` begins, at the first pair of input row ``16k + 32``. After that
+point the block row has expired.
+
+3.4 Classification
+------------------
+
+Every block holds a 6-bit confidence and a 2-bit class, both zero after the
+clearing sweep. Block ``i = k BC + c`` is classified from the ``i``-th motion
+estimator result of the frame, ``{first, mv_y, mv_x, sad}``, and its own
+statistics:
+
+.. code-block:: text
+
+   total    = sum of count[0..7]
+   peak     = max of count[0..7]
+   dominant = lowest b with count[b] = peak
+   static   = (mv_x = 0 and mv_y = 0) or (zero_sad <= sad + SAD_MARGIN)
+   edged    = (total >= EDGE_MIN) and (8 peak >= DOMINANCE total)
+   if static and edged:  confidence = min(confidence + CONF_INC, 63)
+   else:                 confidence = max(confidence - CONF_DEC, 0)
+   class    = 0 if confidence < CAND_LEVEL
+              1 if confidence < OVERLAY_LEVEL
+              3 if dominant is 0 or 4
+              2 otherwise
+
+Class 0 is background, 1 a candidate overlay, 2 a logo and 3 a caption, whose
+strokes give mostly horizontal or vertical edges. ``zero_sad <= sad +
+SAD_MARGIN`` is evaluated without overflow.
+
+3.5 Result sequencing
+---------------------
+
+Results are taken in raster order of blocks. The classifier is in one of three
+states.
+
+=============  ==============================================================
+State          Handling of a result
+=============  ==============================================================
+Idle           Dropped and counted as dropped. Entered at a core reset.
+Waiting        A result with ``first`` clear is dropped and counted as
+               dropped. A result with ``first`` set is block 0 of the frame,
+               and the classifier becomes active with ``i = 0``.
+Active         A result with ``first`` set is dropped and counted as dropped.
+               A result with ``i >= BC x BR`` is dropped and counted as
+               dropped. Otherwise the result waits under back-pressure until
+               block ``i`` is complete. If block ``i`` has expired, the result
+               is dropped and counted as late. Else block ``i`` is
+               classified. In every case but the first, ``i`` advances by one.
+=============  ==============================================================
+
+Each ``pix_sof`` of a frame that the block takes closes classification of the
+previous frame and enters the waiting state. A result still held at that
+moment is dropped and counted as late. A block whose result did not arrive
+keeps its confidence and class. Configuration written to the registers reaches
+the classifier only at a frame close, so one frame is judged with one set of
+thresholds.
+
+3.6 Boundary filter and mask
+----------------------------
+
+The mask of frame ``N`` is drawn from ``C``, the classes of every block as
+they stood when classification of frame ``N - 1`` closed (all zero for the
+first frame after a core reset). The filter moves each block boundary of
+``C`` onto the strongest luma edge among the candidate offsets ``D``, which
+the top-level parameter ``NUM_OFFSETS`` sets.
+
+=============  ===================  =========================
+NUM_OFFSETS    Offsets D            Order of preference
+=============  ===================  =========================
+3              -1 to +1             0, -1, +1
+4              -2 to +1             0, -1, +1, -2
+5              -2 to +2             0, -1, +1, -2, +2
+=============  ===================  =========================
+
+An offset wins when its strength is greater than that of every offset before
+it in the order of preference. Strengths use clamped samples.
+
+.. code-block:: text
+
+   horizontal boundary k (1 <= k < BR), segment c (block column):
+     Sh(d) = sum over x = 16c .. 16c+15 of |P(x, 16k+d) - P(x, 16k+d-1)|
+     dh(k, c) = winning d
+
+   vertical boundary k (1 <= k < BC), row y:
+     Sv(d) = |P(16k+d, y) - P(16k+d-1, y)|
+     dv(k, y) = winning d
+
+The class of pixel ``(x, y)`` is found in two steps, with ``c0 = x div 16``
+and ``r0 = y div 16``:
+
+.. code-block:: text
+
+   r = r0
+   if r0 >= 1     and dh(r0, c0) > 0     and y <  16 r0 + dh(r0, c0):        r = r0 - 1
+   if r0 + 1 < BR and dh(r0+1, c0) < 0   and y >= 16 (r0+1) + dh(r0+1, c0):  r = r0 + 1
+   c = c0
+   if c0 >= 1     and dv(c0, y) > 0      and x <  16 c0 + dv(c0, y):         c = c0 - 1
+   if c0 + 1 < BC and dv(c0+1, y) < 0    and x >= 16 (c0+1) + dv(c0+1, y):   c = c0 + 1
+   class(x, y) = C[r][c]
+
+The mask pair for pixels ``2p`` and ``2p + 1`` of row ``y`` carries
+``class(2p, y)`` in ``mask_class[1:0]`` and ``class(2p + 1, y)`` in
+``mask_class[3:2]``.
+
+3.7 Mask timing
+---------------
+
+Mask row ``y`` is produced while input row ``y + 4`` streams in, or flush line
+``y + 5 - H`` for the last four rows. Mask pair ``(p, y)`` is sent exactly
+``L`` clocks after input pair ``(p, y + 4)`` was sampled at the pins, with the
+same ``L`` for every pair and ``L <= 12``. Flush rows keep the same spacing
+from the start of their flush line.
+
+A horizontal boundary at row ``B = 16k`` needs rows ``B - 3`` to ``B + 2``.
+It is decided while output row ``B - 2`` is produced, from input row
+``B + 2``, once the last pair of the segment on that row has arrived. The
+decision is held for each segment until output row ``B + 1``. The first pair
+of a segment therefore waits seven clocks for the segment's last pair, which
+leaves five clocks of the twelve for the input register, the edge sums, the
+comparison, the class look-up and the output register.
+
+4 Memories
+==========
+
+The eight macros are used as listed below. Each is a
+RM_IHPSG13_1P_512x64_c2_bm_bist behind the ``sram_512x64`` wrapper, with its
+BIST inputs inactive, ``A_DLY`` tied to 1, and its enable forced off while
+``scan_en`` is high.
+
+================================  ==========================  ======  =============================
+Instance                          Contents                    Words   Accesses
+================================  ==========================  ======  =============================
+u_line_buffer.u_ram_0 to u_ram_4  one line, six samples/word  320     one read per 3 clocks, and
+                                                                      for the oldest row one write
+                                                                      per 3 clocks, read before
+                                                                      write at each address
+u_block_stats.u_ram               SAD word and count word per 480     two reads and two writes per
+                                  block, two block rows               block column and row (8
+                                  (parity of k)                       clocks), classifier reads in
+                                                                      the free slots
+u_state_store.u_ram_0, u_ram_1    confidence and class, one   510     classifier read and byte-
+                                  byte per block                      masked write per block, filter
+                                                                      fetch of 15 words per block
+                                                                      row, clearing sweep
+================================  ==========================  ======  =============================
+
+Line buffer word ``n`` holds samples ``6n`` to ``6n + 5`` of its line, sample
+``6n + j`` in bits ``[10j + 9 : 10j]``. The five macros rotate by line: while
+input row ``r`` streams in they hold rows ``r - 5`` to ``r - 1``, and the macro
+holding row ``r - 5`` is overwritten by row ``r``.
+
+Block ``(c, k)`` of the statistics macro uses words ``4c + 2 (k mod 2)`` (SAD,
+bits [17:0]) and ``4c + 2 (k mod 2) + 1`` (``count[b]`` in bits
+``[9b + 8 : 9b]``).
+
+Block row ``k`` of the state store lies in macro ``k mod 2``, at word
+``(k div 2) x 15 + c div 8``, byte ``c mod 8``. Bits [5:0] of the byte hold the
+confidence and bits [7:6] the class. The classifier writes only its block's
+byte through the bit mask, so two blocks of one word can be in flight without
+a read-after-write hazard. The layout is fixed at 120 block columns, so it
+does not depend on the frame's width.
+
+The filter holds the classes of block rows ``k - 1`` to ``k + 1`` in registers
+(3 x 120 x 2 = 720 bits). It fetches block row ``k + 1`` while output rows of
+block row ``k`` are produced, that is during input rows ``16k + 4`` to
+``16k + 19``. The classifier cannot update block row ``k + 1`` of the current
+frame before input row ``16k + 33``, so the filter always reads the previous
+frame's classes. Block rows 0 and 1 are fetched after ``pix_sof``, once the
+previous frame's classification is closed. When the classifier and the filter
+want the same macro in one clock, the filter is served and the classifier
+waits, holding ``me_ready`` low.
+
+A core reset clears both state macros with a sweep of 1,020 words (510 clocks,
+both macros at once) before the first frame is taken.
+
+The SRAM's clock-to-output is 6.42 to 6.66 ns at the slow corner, so every
+read port drives a register directly, with no logic in front of it.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their targets are given below.
+
+=========  ======  ==========  =========  ===================================
+Clock      Mode    Frequency   Period     Uncertainty (hold, setup)
+=========  ======  ==========  =========  ===================================
+clk_core   func    118.8 MHz   8.4175 ns  50 ps, 250 ps
+clk_cfg    func    27 MHz      37.037 ns  50 ps, 750 ps
+both       shift   20 MHz      50 ns      as in func
+=========  ======  ==========  =========  ===================================
+
+118.8 MHz gives 1,760 clocks per 67.5 kHz 1080p60 line, of which 960 carry
+pixels.
+
+5.2 Crossings
+-------------
+
+Configuration is staged in ``clk_cfg`` registers and moved to ``clk_core`` as a
+held bundle behind a toggle handshake. Counters are copied on ``clk_core`` into
+a held register on a request from ``clk_cfg`` and read there after the
+acknowledge. A third handshake carries the reload request from ``clk_core``
+after a core reset. Every signal that crosses is either a toggle through
+``sync_2ff`` or a bundle that is stable while the other side samples it. The
+crossings are bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of at most 8.4 ns, with ``set_false_path -hold``.
+
+5.3 Resets
+----------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through ``reset_sync`` in their own domain. In scan ``test_mode`` selects the
+raw pin. Each domain also catches the other domain's reset through a
+``reset_sync`` of its own, so that a pulse of any length is seen. The effects
+of each reset alone are given below.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+Core        Clears the pipeline, counters and applied configuration (to the
+            defaults), holds ``me_ready`` and ``mask_valid`` low, sweeps the
+            state macros, and then requests one full configuration reload.
+            The classifier is idle until the first frame taken.
+Cfg         Returns the registers to their defaults and holds ``cfg_ack``
+            low. The core keeps its applied configuration and its counters.
+==========  ==================================================================
+
+The handshake rules across a reset of one domain are given in the interface
+specification (register port, crossings). No port accepts a transfer while
+the logic behind it is in reset.
+
+5.4 Modes
+---------
+
+In mode ``func`` ``scan_en`` and ``test_mode`` are held at 0. In mode ``shift``
+``test_mode`` is held at 1, both clocks run at 50 ns, and ``scan_en`` is a
+timed input with a 10 ns tester budget, so the switch between shift and
+capture is timed at every scan-enable pin, clock-gate test enable and
+macro-enable gate. Every flop is a scan flop. Sixteen chains are stitched by
+location after the first global placement, each within one clock domain and
+none ending on a synchronizer's first stage. Every register group with a
+common enable is clocked through ``clock_gate``, whose test enable is
+``scan_en``. Only the through bus, the port registers and the synchronizers
+are ungated.
