@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# func.sdc : functional mode constraints
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+set core_period 8.4175
+set cfg_period  37.037
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.75 [get_clocks clk_cfg]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_cfg]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Scan and test are off in this mode, so their muxes pass functional data only.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ==============================================================================
+# Crossings between clk_core and clk_cfg
+# ==============================================================================
+
+# The clocks are asynchronous: every crossing ends in a synchronizer or a
+# held bundle, so its data path is bounded to one clk_core period.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+# Hold between asynchronous clocks has no defined edge pair to check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+# ==============================================================================
+# Port budgets
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set cfg  [at_mean_arrival clk_cfg]
+set core_half [expr {$core_period / 2}]
+set cfg_half  [expr {$cfg_period / 2}]
+
+# Scan chains 14 and 15 hold the clk_cfg registers, the rest clk_core.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set cfg_scan_in   [get_ports {scan_in[14] scan_in[15]}]
+set cfg_scan_out  [get_ports {scan_out[14] scan_out[15]}]
+
+# ----- clk_core: pixel input, west -----
+set_input_delay  {*}$core -max 3.4 [get_ports {pix_valid pix_sof pix_eol pix_cur[*] pix_prv[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {pix_valid pix_sof pix_eol pix_cur[*] pix_prv[*]}]
+
+# ----- clk_core: mask output, east -----
+set_output_delay {*}$core -max 3.8 [get_ports {mask_valid mask_sof mask_eol mask_class[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {mask_valid mask_sof mask_eol mask_class[*]}]
+
+# ----- clk_core: motion estimator link, north -----
+set_input_delay  {*}$core -max 4.2 [get_ports {me_valid me_result[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {me_valid me_result[*]}]
+set_output_delay {*}$core -max 4.2 [get_ports me_ready]
+set_output_delay {*}$core -min 0.0 [get_ports me_ready]
+
+# ----- clk_core: frame-memory read bus, west to east -----
+set_input_delay  {*}$core -max 4.6 [get_ports {fmb_in[*]}]
+set_input_delay  {*}$core -min 0.0 [get_ports {fmb_in[*]}]
+set_output_delay {*}$core -max 4.2 [get_ports {fmb_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {fmb_out[*]}]
+
+# ----- clk_core: reset and scan -----
+set_input_delay  {*}$core -max $core_half [get_ports rst_core_n]
+set_input_delay  {*}$core -min 0.0        [get_ports rst_core_n]
+set_input_delay  {*}$core -max $core_half $core_scan_in
+set_input_delay  {*}$core -min 0.0        $core_scan_in
+set_output_delay {*}$core -max $core_half $core_scan_out
+set_output_delay {*}$core -min 0.0        $core_scan_out
+
+# ----- clk_cfg: register port, south -----
+set_input_delay  {*}$cfg -max 15.0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$cfg -min 0.0  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$cfg -max 15.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg -min 0.0  [get_ports {cfg_ack cfg_rdata[*]}]
+
+# ----- clk_cfg: reset and scan -----
+set_input_delay  {*}$cfg -max $cfg_half [get_ports rst_cfg_n]
+set_input_delay  {*}$cfg -min 0.0       [get_ports rst_cfg_n]
+set_input_delay  {*}$cfg -max $cfg_half $cfg_scan_in
+set_input_delay  {*}$cfg -min 0.0       $cfg_scan_in
+set_output_delay {*}$cfg -max $cfg_half $cfg_scan_out
+set_output_delay {*}$cfg -min 0.0       $cfg_scan_out
+
+# ----- both clocks: scan enable and test mode -----
+set_input_delay  {*}$core -max $core_half           [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -max $cfg_half  -add_delay [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0                   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -min 0.0        -add_delay [get_ports {scan_en test_mode}]
