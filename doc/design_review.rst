@@ -1,0 +1,160 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : Wiarton-LOGO design review findings
+.. ----------------------------------------------------------------------------
+
+=============================
+Wiarton-LOGO design review
+=============================
+
+1 Review
+========
+
+The plan (Wiarton-LOGO architecture) and the locked sign-off limits were
+reviewed before any design work. The reviewers had only the requirements
+(Wiarton-LOGO block implementation specification) and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case. The plan was corrected for every
+finding marked fixed, and DR-1 to DR-7 are those findings.
+
+DR-8 to DR-10 were found after the plan was fixed. Their fixes are in the
+Wiarton-LOGO block specification and the Wiarton-LOGO interface
+specification.
+
+Every finding is covered by a testbench run, a sign-off check or a flow run.
+No testbench run and no flow run has passed yet, so each cover below is
+marked planned until it does.
+
+2 Findings
+==========
+
+The findings are listed below with their fixes and covers. Section numbers
+refer to the block specification unless the interface specification is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The request and acknowledge toggles were each cleared by their own
+       domain's reset. A core reset while a second configuration write was
+       open made them equal, and the cfg side took the write as done
+       although the core never captured it. A cfg reset just after a write
+       flipped the request while the bundle was being reset.
+     - high
+     - Each side receives the other side's reset, starts and accepts no
+       transfer while it is asserted, and closes an open transfer with a
+       defined result. The bundle has no reset, and a core reset ends with
+       one full reload (interface specification, section 4).
+     - reset_core, reset_cfg (planned)
+   * - DR-2
+     - The estimator repeated one result in a 1,080-row frame. Every later
+       result moved up one block, and the 8,161st named block 8,160, which
+       never completes. The next frame's results waited behind it, so
+       me_ready stayed low and the mask froze until reset.
+     - high
+     - A result whose index is not below the frame's block count, or that
+       is still held at the next pix_sof, is dropped and counted
+       (section 3.5).
+     - me_sequencing (planned)
+   * - DR-3
+     - At 1,920 x 1,080 block row 67 is complete only on the first flush
+       line. Results arriving after the next pix_sof were judged with the
+       new frame's thresholds. In a 1,920 x 32 frame the filter could fetch
+       block row 1 before the previous frame's classifier had written it.
+     - medium
+     - Classification of a frame closes at the next pix_sof, and later
+       results are dropped as late. New configuration reaches the
+       classifier only at the close, block rows 0 and 1 are fetched after
+       pix_sof, and the least vertical blanking covers the flush lines and
+       the estimator's last block row (sections 2.2, 3.5 and 4).
+     - threshold_change, me_sequencing (planned)
+   * - DR-4
+     - The Sobel row of input row r is computed during row r + 1, so when a
+       block's SAD held all 16 rows its counts held 15. A result waiting
+       under back-pressure was judged on 15 rows, and a caption block with
+       its edges on the last row was classed differently from the model.
+     - medium
+     - A block is complete only when both its SAD and its counts hold all
+       of its rows, and the rows of each are fixed (section 3.3).
+     - me_backpressure (planned)
+   * - DR-5
+     - Mode func held scan_en at 0 and mode shift held it at 1. The
+       sign-off check of constrained paths failed in both modes, and the
+       switch from shift to capture was never timed at the scan-enable
+       pins, clock-gate test enables and macro-enable gates.
+     - medium
+     - Mode shift holds only test_mode at 1. scan_en is a timed input with
+       the 10 ns tester budget, and the flow repairs hold with it free
+       (section 5.4).
+     - Sign-off timing in mode shift, and the scan shift simulation
+       through every chain (planned)
+   * - DR-6
+     - A core reset after 4,000 results of a frame, while the estimator
+       kept its place. After the clearing sweep result 4,000 was taken as
+       block 0, and blocks 0 to 4,159 were updated with another frame's
+       vectors.
+     - medium
+     - After a core reset results are dropped and counted until one with
+       first set arrives for a frame taken from its start (section 3.5).
+     - reset_core (planned)
+   * - DR-7
+     - Sign-off reads cells as the planned size and allows 1.5 times it, so
+       the locked 62,000 passes a synthesized netlist of 93,000 cells
+       against about 31,000 planned.
+     - high (as reported)
+     - Not changed. The value is a ceiling at twice the plan, because
+       synthesis settings alone move the count by half. The size target is
+       held by setting NUM_OFFSETS (3 to 5) nearest 31,000 placed cells on
+       a placement of each setting, and the README reports the placed count
+       against 31,000.
+     - Trial synthesis and placement counts for each NUM_OFFSETS, recorded
+       in runs/ (planned)
+   * - DR-8
+     - At H = 1,080 block row 67 holds only lines 1,072 to 1,079. Its
+       zero-vector SAD covered 8 lines and the estimator's SAD 16, so
+       moving texture with mean differences of 18 and 10 gave 2,304
+       against 2,560, and the zero vector won.
+     - high
+     - Both SADs cover only the block's real rows, and the estimator's SAD
+       for a cut block is defined so (section 3.3, interface
+       specification, section 2.3).
+     - bottom_edge (planned)
+   * - DR-9
+     - After a core reset alone the core's request toggle returned to 0
+       while the cfg side's acknowledge stayed at 1. The core asked for its
+       reload within a few clocks, the cfg side saw request equal to
+       acknowledge, and the reload was lost.
+     - high
+     - While the other side is in reset or settling, a destination keeps
+       its acknowledge equal to the synchronized request. After its own
+       release a source sets its request to the settled synchronized
+       acknowledge before it starts (interface specification,
+       section 4.2).
+     - reset_core (planned)
+   * - DR-10
+     - The acknowledge and the copy of the other side's reset crossed
+       through separate synchronizers. A core reset could complete an open
+       counter read with stale data and no error flag, and a reset pulse
+       shorter than 37 ns could be missed.
+     - medium
+     - The other side's reset is caught asynchronously by a reset
+       synchronizer and held until it is seen. Transfers wait a settling
+       count after it is released (interface specification, section 4.2).
+     - reset_core (planned)
+
+3 Checked without a finding
+===========================
+
+The reviewers recomputed the items below and found that they close: the
+outline and macro fit (1,145 of 1,190 um of core height, 2,060 um width),
+pin counts per edge, corridor and channel tracks for the through bus and the
+memory data, the port budgets, the SRAM read path, SRAM input hold, memory
+access slots, state-word addressing (highest word 509), the 12-clock mask
+latency with 16-column segments (no spare stage), the crossing bound,
+clock-tree depth, IR drop on the planned grid and the rest of the limits.
