@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# check_constraints.tcl : one mode's SDC on the placed block
+# ------------------------------------------------------------------------------
+# Environment: PLATFORM_DIR, MACRO_NAME, PLACED_ODB, SDC_FILE, REPORT_FILE.
+# Fails on a constraint that matches nothing and on any check_setup warning;
+# with REPORT_FILE it also reports placed timing at the slow corner.
+
+set platform $::env(PLATFORM_DIR)
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/$::env(MACRO_NAME)_slow_1p08V_125C.lib
+read_db $::env(PLACED_ODB)
+
+# ==============================================================================
+# Constraints, read strictly
+# ==============================================================================
+
+# A query that finds nothing is only a warning to the timer, so it is made
+# an error here: every name in the SDC must match something.
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command ::strict_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [::strict_COMMAND {*}$args]
+        if {![llength $found] && "-quiet" ni $args} { error "COMMAND $args matches nothing" }
+        return $found
+    }]
+}
+read_sdc $::env(SDC_FILE)
+
+if {![check_setup -verbose]} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }
+puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean"
+
+# ==============================================================================
+# Placed timing, slow corner
+# ==============================================================================
+
+if {[info exists ::env(REPORT_FILE)]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set report [open $::env(REPORT_FILE) w]
+    puts $report [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncells %d\narea_um2 %.1f" \
+        [sta::time_sta_ui [expr {min($wns, 0)}]] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] $cells $area]
+    close $report
+    puts "check_constraints: placed WNS [sta::format_time $wns 3] TNS [sta::format_time $tns 3] hold [sta::format_time $hold 3], $cells cells, [format %.0f $area] um2"
+
+    report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 > $::env(REPORT_FILE).paths
+    report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $::env(REPORT_FILE).ends
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $::env(REPORT_FILE).hold
+}

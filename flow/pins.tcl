@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------------------
+# pins.tcl : pins by edge, following the interface table
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [stack_geometry]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set ::die_w [expr {[$die xMax] / double($dbu)}]
+set ::die_h [expr {[$die yMax] / double($dbu)}]
+set slots [dict get $geometry slots]
+set height [dict get $geometry height]
+
+# Ports of a bus, bit 0 first, or single ports
+proc ports {args} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach pattern $args {
+        set found {}
+        set glob [string map {[ \\[ ] \\]} $pattern]
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $glob $name]} { lappend found $name }
+        }
+        if {![llength $found]} { error "pins: no port matches $pattern" }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Evenly spaced targets for a group, centred on a coordinate
+proc spread {names centre pitch} {
+    set first [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+    set targets {}
+    set index 0
+    foreach name $names {
+        lappend targets $name [expr {$first + $index * $pitch}]
+        incr index
+    }
+    return $targets
+}
+
+# Places one edge: targets are sorted, pushed apart to the least pitch, and
+# each pin goes to the die boundary on the nearest free track.
+proc place_edge {edge layer least_pitch targets} {
+    set order [lsort -real -stride 2 -index 1 $targets]
+    set last -1e9
+    foreach {name position} $order {
+        set position [expr {max($position, $last + $least_pitch)}]
+        set last $position
+        switch $edge {
+            west  { set location [list 0 $position] }
+            east  { set location [list $::die_w $position] }
+            south { set location [list $position 0] }
+            north { set location [list $position $::die_h] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    }
+}
+
+# ==============================================================================
+# West: through bus in, pixel input, core clock and reset
+# ==============================================================================
+
+# The bus spreads over 300 um centred on the corridor; the pixel pins face
+# the south pin channel of the west stack.
+lassign [dict get $geometry corridor] corridor_lo corridor_hi
+set corridor_mid [expr {($corridor_lo + $corridor_hi) / 2}]
+set bus_pitch [expr {300.0 / 287}]
+set south_channel_mid [expr {([lindex $slots 10] + $height + [lindex $slots 7]) / 2}]
+set north_channel_mid [expr {([lindex $slots 4] + $height + [lindex $slots 1]) / 2}]
+
+place_edge west Metal3 0.84 [concat \
+    [spread [ports {fmb_in[*]}] $corridor_mid $bus_pitch] \
+    [spread [ports pix_valid pix_sof pix_eol {pix_cur[*]} {pix_prv[*]}] $south_channel_mid 1.68] \
+    [spread [ports clk_core rst_core_n] [expr {$corridor_mid + 160}] 4.2]]
+
+# ==============================================================================
+# East: through bus out and mask
+# ==============================================================================
+
+place_edge east Metal3 0.84 [concat \
+    [spread [ports {fmb_out[*]}] $corridor_mid $bus_pitch] \
+    [spread [ports mask_valid mask_sof mask_eol {mask_class[*]}] $north_channel_mid 1.68]]
+
+# ==============================================================================
+# North: motion estimator link
+# ==============================================================================
+
+place_edge north Metal4 0.96 [spread [ports me_valid {me_result[*]} me_ready] [expr {$::die_w / 2}] 1.92]
+
+# ==============================================================================
+# South: register port, configuration clock and reset, test
+# ==============================================================================
+
+# Each scan chain's pins sit below the strip of the die that it covers; the
+# clk_cfg chains and the enables sit beside the register port.
+set scan_targets {}
+set core_chains [expr {$::env(SCAN_CHAINS) - [llength $::env(SCAN_CFG_CHAINS)]}]
+set strip [expr {$::die_w / $core_chains}]
+set cfg_pins [ports cfg_req cfg_we {cfg_addr[*]} {cfg_wdata[*]} clk_cfg rst_cfg_n cfg_ack {cfg_rdata[*]}]
+set cfg_half [expr {[llength $cfg_pins] * 1.44 / 2}]
+set core_index 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    if {$chain in $::env(SCAN_CFG_CHAINS)} {
+        set side [expr {[lsearch $::env(SCAN_CFG_CHAINS) $chain] % 2 ? 1 : -1}]
+        set centre [expr {$::die_w / 2 + $side * ($cfg_half + 6)}]
+    } else {
+        set centre [expr {($core_index + 0.5) * $strip}]
+        incr core_index
+    }
+    lappend scan_targets {*}[spread [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $centre 1.92]
+}
+
+place_edge south Metal4 0.96 [concat \
+    [spread $cfg_pins [expr {$::die_w / 2}] 1.44] \
+    [spread [ports scan_en test_mode] [expr {$::die_w / 2 - $cfg_half - 14}] 1.92] \
+    $scan_targets]
+
+# Every port must now have a pin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "pins: [$bterm getName] is not placed" }
+}

@@ -1,0 +1,171 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl : chains stitched by location
+# ------------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_DIR) flow scan.tcl]
+set block [ord::get_db_block]
+
+# ==============================================================================
+# First placement
+# ==============================================================================
+
+# Pins are fixed, so the flow skips its placement without pins; this one
+# only gives the flops rough places to order the chains by.
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
+
+# ==============================================================================
+# Flops by clock domain
+# ==============================================================================
+
+set scan_masters [dict values [scan_pairs]]
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} { error "scan_stitch: [$inst getName] has no clock port" }
+    dict lappend domains $clock $inst
+}
+
+set cfg_chains $::env(SCAN_CFG_CHAINS)
+set core_chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    if {$chain ni $cfg_chains} { lappend core_chains $chain }
+}
+if {[lsort [dict keys $domains]] ne {clk_cfg clk_core}} {
+    error "scan_stitch: clock domains [dict keys $domains], expected clk_core and clk_cfg"
+}
+
+# ==============================================================================
+# Units: a synchronizer's first stage travels with its second
+# ==============================================================================
+
+# A chain must not end on a first stage, and a first stage may feed only its
+# second stage, so the pair is stitched as one unit, first stage leading.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc units_of {insts} {
+    set block [ord::get_db_block]
+    set first {}
+    foreach inst $insts {
+        if {[regexp {stage1[^.]*$} [$inst getName]]} { lappend first $inst }
+    }
+    set taken {}
+    set units {}
+    foreach inst $first {
+        regsub {stage1([^.]*)$} [$inst getName] {stage2\1} partner_name
+        set partner [$block findInst $partner_name]
+        if {$partner eq "NULL"} { error "scan_stitch: no second stage $partner_name for [$inst getName]" }
+        lappend units [list $partner [list $inst $partner]]
+        lappend taken [$inst getName] $partner_name
+    }
+    foreach inst $insts {
+        if {[$inst getName] ni $taken} { lappend units [list $inst [list $inst]] }
+    }
+    return $units
+}
+
+# Splits units into chains of equal flop count by x, then orders each chain
+# up the left half of its strip and down the right half, so that both ends
+# lie at the south edge beside the chain's pins.
+proc order_chains {units count} {
+    set sorted [lsort -integer -index 0 [lmap unit $units { list [lindex [centre [lindex $unit 0]] 0] $unit }]]
+    set total 0
+    foreach item $sorted { incr total [llength [lindex $item 1 1]] }
+    set chains {}
+    set current {}
+    set filled 0
+    set index 0
+    foreach item $sorted {
+        lappend current [lindex $item 1]
+        incr filled [llength [lindex $item 1 1]]
+        if {$filled >= ($index + 1) * $total / double($count) && $index < $count - 1} {
+            lappend chains $current
+            set current {}
+            incr index
+        }
+    }
+    lappend chains $current
+
+    set ordered {}
+    foreach chain $chains {
+        set half [expr {[llength $chain] / 2}]
+        set by_x [lsort -integer -index 0 [lmap unit $chain { list [lindex [centre [lindex $unit 0]] 0] $unit }]]
+        set left  [lsort -integer -increasing -index 0 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex [centre [lindex $item 1 0]] 1] [lindex $item 1] }]]
+        set right [lsort -integer -decreasing -index 0 [lmap item [lrange $by_x $half end] { list [lindex [centre [lindex $item 1 0]] 1] [lindex $item 1] }]]
+        set flops {}
+        foreach item [concat $left $right] { lappend flops {*}[lindex $item 1 1] }
+        lappend ordered $flops
+    }
+    return $ordered
+}
+
+# ==============================================================================
+# Stitching
+# ==============================================================================
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan_stitch: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set block [ord::get_db_block]
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+# The scan output is tied low in the RTL: drop the tie and drive the port
+# from the last flop of its chain.
+proc drive_scan_out {name inst} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set sinks 0
+        foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+        if {!$sinks && ![llength [$old getBTerms]]} {
+            foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect [output_net $inst]
+}
+
+proc stitch {chain flops} {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+    }
+    drive_scan_out "scan_out\[$chain\]" [lindex $flops end]
+    puts [format "scan_stitch: chain %2d %-8s %5d flops, first %s, last %s" $chain \
+        [clock_source [[lindex $flops 0] findITerm CLK]] [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+
+foreach {clock chains} [list clk_core $core_chains clk_cfg $cfg_chains] {
+    set ordered [order_chains [units_of [dict get $domains $clock]] [llength $chains]]
+    foreach chain $chains flops $ordered {
+        if {![llength $flops]} { error "scan_stitch: chain $chain on $clock is empty" }
+        if {[regexp {stage1[^.]*$} [[lindex $flops end] getName]]} {
+            error "scan_stitch: chain $chain ends on a first stage"
+        }
+        stitch $chain $flops
+    }
+}
