@@ -1,0 +1,370 @@
+# ------------------------------------------------------------------------------
+# check_floorplan.tcl : placed block against floorplan and scan targets
+# ------------------------------------------------------------------------------
+# openroad -exit -no_init scripts/check_floorplan.tcl, with LEF_FILES,
+# DEF_FILE (placed), FLOORPLAN_UTILIZATION (the figures of utilization.tcl
+# on the floorplan) and the flow settings MACRO_NAME,
+# STACK_EDGE_GAP, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y, CHANNEL_DENSITY, CORRIDOR_DENSITY,
+# SCAN_CHAINS, SCAN_CFG_CHAINS, MIN_ROUTING_LAYER and MAX_ROUTING_LAYER.
+# Prints one line per check and fails if any check fails.
+#
+# Seen to fail on bad inputs (runs/check-floorplan.rst): a macro turned
+# from MX to R0 in the DEF, a west pin moved to the south edge, and two
+# chain links swapped across the clock domains.
+
+set ::utilization_proc_only 1
+source [file join [file dirname [info script]] utilization.tcl]
+
+set failures 0
+proc result {name ok detail} {
+    global failures
+    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr failures }
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)]} { error "check_floorplan: $name is not set" }
+    return $::env($name)
+}
+
+# ==============================================================================
+# Utilization of the floorplan, before tree and repair buffers
+# ==============================================================================
+
+# The plan's starting utilization is 52%; the floorplan may exceed it by
+# three points before the outline has to be recomputed.
+set utilization_target 52.0
+set utilization_margin 3.0
+
+set handle [open [setting FLOORPLAN_UTILIZATION]]
+set start [dict create {*}[read $handle]]
+close $handle
+if {![dict exists $start utilization_pct]} { error "check_floorplan: no utilization in [setting FLOORPLAN_UTILIZATION]" }
+
+foreach lef [setting LEF_FILES] { read_lef $lef }
+read_def [setting DEF_FILE]
+set placed [utilization]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { expr {$value / double($::dbu)} }
+
+result utilization [expr {[dict get $start utilization_pct] <= $utilization_target + $utilization_margin}] \
+    [format "floorplan %.1f%% (target %.0f%%), placed %.1f%%, %d placed cells, %.0f um2" \
+        [dict get $start utilization_pct] $utilization_target [dict get $placed utilization_pct] \
+        [dict get $placed cells] [dict get $placed cell_um2]]
+
+# ==============================================================================
+# Macros: slots, orientation, edges
+# ==============================================================================
+
+set plan {
+    west north R0 {*u_line_buffer?u_ram_0?u_macro}
+    west upper MX {*u_line_buffer?u_ram_1?u_macro}
+    west lower R0 {*u_line_buffer?u_ram_2?u_macro}
+    west south MX {*u_line_buffer?u_ram_3?u_macro}
+    east north R0 {*u_state_store?u_ram_0?u_macro}
+    east upper MX {*u_state_store?u_ram_1?u_macro}
+    east lower R0 {*u_block_stats?u_ram?u_macro}
+    east south MX {*u_line_buffer?u_ram_4?u_macro}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+result macro_count [expr {[llength $macros] == 8}] "[llength $macros] macros"
+
+set stacks [dict create west {} east {}]
+set names {}
+foreach inst $macros {
+    lappend names [$inst getName]
+    set box [$inst getBBox]
+    set side [expr {[$box xMin] - [$die xMin] < [$die xMax] - [$box xMax] ? "west" : "east"}]
+    dict lappend stacks $side $inst
+}
+set macro_faults {}
+foreach side {west east} {
+    set ordered [lsort -decreasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks $side]]
+    set slot_index 0
+    foreach {stack slot orientation pattern} $plan {
+        if {$stack ne $side} continue
+        set inst [lindex $ordered $slot_index]
+        incr slot_index
+        if {$inst eq ""} { lappend macro_faults "$side $slot is empty"; continue }
+        set box [$inst getBBox]
+        if {![string match $pattern [$inst getName]]} { lappend macro_faults "$side $slot holds [$inst getName]" }
+        if {[$inst getOrient] ne $orientation} { lappend macro_faults "[$inst getName] is [$inst getOrient], not $orientation" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend macro_faults "[$inst getName] is not fixed" }
+        if {[$box xMin] % 5 || [$box yMin] % 5} { lappend macro_faults "[$inst getName] is off the manufacturing grid" }
+        set edge_gap [expr {$side eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+        if {[um $edge_gap] < [setting STACK_EDGE_GAP] - 1e-6} { lappend macro_faults "[$inst getName] lies [um $edge_gap] um from the die edge" }
+        if {$slot eq "north" && [$box yMax] != [$core yMax]} { lappend macro_faults "[$inst getName] is not flush with the north core edge" }
+        if {$slot eq "south" && [$box yMin] != [$core yMin]} { lappend macro_faults "[$inst getName] is not flush with the south core edge" }
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} { lappend macro_faults "[$inst getName] leaves the core" }
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [[lindex $macros $i] getBBox]
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend macro_faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        }
+    }
+}
+result macros [expr {![llength $macro_faults]}] [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "two stacks of four, R0/MX facing shared channels, flush north and south"}]
+
+# ==============================================================================
+# Keep-outs: macro halos and capped channel density
+# ==============================================================================
+
+set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
+set intruders 0
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity] 0.0]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$box xMin] < [$m xMax] + $halo_x && [$box xMax] > [$m xMin] - $halo_x &&
+            [$box yMin] < [$m yMax] + $halo_y && [$box yMax] > [$m yMin] - $halo_y} { incr intruders }
+    }
+    set index 0
+    foreach region $blockages {
+        lassign $region xlo ylo xhi yhi
+        set dx [expr {min([$box xMax], $xhi) - max([$box xMin], $xlo)}]
+        set dy [expr {min([$box yMax], $yhi) - max([$box yMin], $ylo)}]
+        if {$dx > 0 && $dy > 0} { lset blockages $index 5 [expr {[lindex $blockages $index 5] + double($dx) * $dy}] }
+        incr index
+    }
+}
+set density_faults {}
+foreach region $blockages {
+    lassign $region xlo ylo xhi yhi cap used
+    set density [expr {100.0 * $used / (double($xhi - $xlo) * ($yhi - $ylo))}]
+    if {$cap > 0 && $density > $cap + 5.0} {
+        lappend density_faults [format "(%.0f %.0f)-(%.0f %.0f) at %.0f%% over its %.0f%%" [um $xlo] [um $ylo] [um $xhi] [um $yhi] $density $cap]
+    }
+}
+result keep_outs [expr {!$intruders && [llength $blockages] == 6 && ![llength $density_faults]}] \
+    "$intruders cells in macro halos, [llength $blockages] channel blockages[expr {[llength $density_faults] ? ", " : ""}][join $density_faults "; "]"
+
+# ==============================================================================
+# Pins by edge
+# ==============================================================================
+
+# The interface table of the plan, first match wins
+set edges {
+    {fmb_in\[*} west {pix_*} west clk_core west rst_core_n west
+    {fmb_out\[*} east {mask_*} east
+    {me_*} north
+    {cfg_*} south clk_cfg south rst_cfg_n south {scan_*} south test_mode south
+}
+set pin_faults {}
+set bus_low 1e12
+set bus_high -1e12
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set expected ""
+    foreach {pattern edge} $edges {
+        if {[string match $pattern $name]} { set expected $edge; break }
+    }
+    if {$expected eq ""} { lappend pin_faults "$name has no edge in the plan"; continue }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { lappend pin_faults "$name is not placed"; continue }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "TopMetal2"} { lappend pin_faults "$name is on TopMetal2" }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge [lindex [lsort -integer -index 1 [list \
+        [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+    if {$edge ne $expected} { lappend pin_faults "$name is on the $edge edge, not $expected" }
+    if {[string match fmb_* $name]} {
+        set bus_low [expr {min($bus_low, $y)}]
+        set bus_high [expr {max($bus_high, $y)}]
+    }
+}
+
+# The through bus spreads over about 300 um of each edge, centred on the
+# corridor between the inner strips of the stacks.
+set west_stack [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks west]]
+set corridor_low [[[lindex $west_stack 1] getBBox] yMax]
+set corridor_high [[[lindex $west_stack 2] getBBox] yMin]
+set bus_span [um [expr {$bus_high - $bus_low}]]
+set bus_offset [um [expr {($bus_high + $bus_low) / 2 - ($corridor_low + $corridor_high) / 2}]]
+if {$bus_span < 250 || $bus_span > 350 || abs($bus_offset) > 10} {
+    lappend pin_faults [format "through bus spans %.0f um, centred %.1f um off the corridor" $bus_span $bus_offset]
+}
+result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : [format "every port on its edge, through bus over %.0f um on the corridor" $bus_span]}]
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+# Loads of a net seen through buffers: {iterm ...} and the ports reached
+proc loads_through_buffers {net} {
+    set loads {}
+    set ports {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} { lappend pending $out }
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    list $loads $ports
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach pin {CLK A} {
+                if {[$driver findITerm $pin] ne "NULL"} { set next [[$driver findITerm $pin] getNet]; break }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    if {[$master findMTerm SCD] ne "NULL"} {
+        lappend scan_flops [$inst getName]
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+        lappend plain_flops [$inst getName]
+    }
+}
+
+set chain_faults {}
+set lengths [dict create]
+set seen [dict create]
+set cfg_chains [setting SCAN_CFG_CHAINS]
+for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
+    set expected_clock [expr {$chain in $cfg_chains ? "clk_cfg" : "clk_core"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_in\[$chain\] is not connected"; continue }
+    set net [$bterm getNet]
+    set flops {}
+    set ended 0
+    while {!$ended} {
+        lassign [loads_through_buffers $net] loads ports
+        set next {}
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next [$iterm getInst] }
+        }
+        if {"scan_out\[$chain\]" in $ports && ![llength $next]} { set ended 1; break }
+        if {[llength $next] != 1} {
+            lappend chain_faults "chain $chain breaks after [llength $flops] flops ([llength $next] scan loads)"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $seen [$inst getName]]} { lappend chain_faults "chain $chain loops at [$inst getName]"; break }
+        dict set seen [$inst getName] $chain
+        lappend flops $inst
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} { lappend chain_faults "chain $chain stops at [$inst getName]"; break }
+    }
+    if {!$ended} continue
+    dict set lengths $chain [llength $flops]
+    foreach inst $flops {
+        set clock [clock_port $inst]
+        if {$clock ne $expected_clock} {
+            lappend chain_faults "chain $chain holds [$inst getName] on [expr {$clock eq "" ? "no clock" : $clock}], expected $expected_clock"
+            break
+        }
+    }
+    set last [[lindex $flops end] getName]
+    if {[regexp {stage1[^.]*$} $last]} { lappend chain_faults "chain $chain ends on the first stage $last" }
+    for {set i 0} {$i < [llength $flops] - 1} {incr i} {
+        set name [[lindex $flops $i] getName]
+        if {[regexp {stage1([^.]*)$} $name -> tail]} {
+            regsub {stage1([^.]*)$} $name {stage2\1} partner
+            if {[[lindex $flops [expr {$i + 1}]] getName] ne $partner} {
+                lappend chain_faults "first stage $name is not followed by its second stage"
+            }
+        }
+    }
+}
+
+foreach name $scan_flops {
+    if {![dict exists $seen $name]} { lappend chain_faults "$name is in no chain" }
+}
+if {[llength $plain_flops]} { lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]" }
+
+# Lengths within a domain may differ by two flops or 1%, the synchronizer
+# pairs being stitched as one unit.
+foreach clock {clk_core clk_cfg} {
+    set domain {}
+    dict for {chain length} $lengths {
+        if {($chain in $cfg_chains) == ($clock eq "clk_cfg")} { lappend domain $length }
+    }
+    if {![llength $domain]} continue
+    set spread [expr {[tcl::mathfunc::max {*}$domain] - [tcl::mathfunc::min {*}$domain]}]
+    if {$spread > max(2, 0.01 * [tcl::mathfunc::max {*}$domain])} {
+        lappend chain_faults "$clock chains range from [tcl::mathfunc::min {*}$domain] to [tcl::mathfunc::max {*}$domain] flops"
+    }
+}
+result scan_chains [expr {![llength $chain_faults] && [dict size $lengths] == [setting SCAN_CHAINS]}] \
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "[dict size $lengths] chains, [llength $scan_flops] scan flops, lengths [dict values $lengths]"}]
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+
+# Signals stay at or below TopMetal1, and the grid draws nothing on TopMetal2.
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+set layer_faults {}
+foreach name [list [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER]] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} { lappend layer_faults "routing layer $name is above TopMetal1" }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} { lappend layer_faults "[$net getName] has TopMetal2 shapes" }
+        }
+    }
+}
+result routing_layers [expr {![llength $layer_faults]}] \
+    [expr {[llength $layer_faults] ? [join [lsort -unique $layer_faults] "; "] : "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], no TopMetal2"}]
+
+if {$failures} { error "check_floorplan: $failures checks failed" }
+puts "check_floorplan: all checks passed"
