@@ -105,6 +105,6 @@ set_output_delay {*}$cfg -min 0.0       $cfg_scan_out
 
 # ----- both clocks: scan enable and test mode -----
 set_input_delay  {*}$core -max $core_half           [get_ports {scan_en test_mode}]
-set_input_delay  {*}$cfg  -max $cfg_half  -add_delay [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0.0                   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -max $cfg_half  -add_delay [get_ports {scan_en test_mode}]
 set_input_delay  {*}$cfg  -min 0.0        -add_delay [get_ports {scan_en test_mode}]

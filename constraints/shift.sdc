@@ -86,10 +86,10 @@ set_output_delay {*}$cfg -min 0.0     $cfg_scan_out
 
 # ----- both clocks: scan enable, timed at every scan, gate and macro enable -----
 set_input_delay  {*}$core -max $tester            [get_ports scan_en]
-set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports scan_en]
 set_input_delay  {*}$core -min 0.0                [get_ports scan_en]
+set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports scan_en]
 set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports scan_en]
 set_input_delay  {*}$core -max $tester            [get_ports test_mode]
-set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports test_mode]
 set_input_delay  {*}$core -min 0.0                [get_ports test_mode]
+set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports test_mode]
 set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports test_mode]
