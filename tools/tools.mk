@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------------------
+# tools.mk : command lines of synthesis, layout and equivalence tools
+# ------------------------------------------------------------------------------
+# Included by the top-level Makefile, which sets TOP, RTL, BUILD_DIR, THREADS
+# and the stage outputs named below.
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= $(shell command -v laypnr)
+EQCHECK  ?= eqcheck
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO    := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SYNTH_DIR        ?= $(BUILD_DIR)/synth
+SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMETERS ?= NUM_OFFSETS=5
+
+$(SYNTH_NETLIST): $(RTL) constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE=setup/synthesis_dont_use.txt \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|SDC-002" $(SYNTH_DIR)/synth.log || true
+	@if grep -q "SDC-002.*constraints/" $(SYNTH_DIR)/synth.log; then echo "synthesis: an SDC line failed (SDC-002)"; exit 1; fi
+
+# ==============================================================================
+# Layout: OpenROAD-flow-scripts driven with laypnr
+# ==============================================================================
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	OPENROAD_EXE=$(LAYPNR) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(FLOW_DIR) \
+	NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	PROJECT_DIR=$(CURDIR)
+
+# The netlist comes from gatesyn, so the flow's own synthesis outputs are
+# copied in and kept (-o), or each call would redo every stage.
+FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+FLOW_KEEP    = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+flow-netlist: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp -p constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+flow-floorplan: flow-netlist
+	$(FLOW_MAKE) $(FLOW_KEEP) floorplan
+
+flow-place: flow-floorplan
+	$(FLOW_MAKE) $(FLOW_KEEP) place
+
+LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
+
+# Settings of flow/config.mk that the floorplan check holds the layout to
+FLOW_SETTING_NAMES = MACRO_NAME STACK_EDGE_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CHANNEL_DENSITY CORRIDOR_DENSITY \
+	SCAN_CHAINS SCAN_CFG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOW_SETTINGS = $(foreach name,$(FLOW_SETTING_NAMES),$(name)="$(shell sed -n 's/^export $(name) *:\?= *//p' flow/config.mk)")
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_RESULTS)/write_def.log 2>&1 \
+	  || { tail $(FLOW_RESULTS)/write_def.log; exit 1; }
+
+# Each mode's SDC is read strictly on the placed block in a session of its
+# own; func also reports placed timing at the slow corner.
+flow-place-checks:
+	mkdir -p $(REPORT_DIR)
+	for mode in flow func shift; do \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  SDC_FILE=constraints/$$mode.sdc $$( [ $$mode = func ] && echo REPORT_FILE=$(abspath $(REPORT_DIR))/placed_func.txt ) \
+	    $(LAYPNR) -exit flow/check_constraints.tcl > $(REPORT_DIR)/constraints_$$mode.log 2>&1 \
+	    || { grep -E "Error|Warning|WARN" $(REPORT_DIR)/constraints_$$mode.log | head -20; exit 1; }; \
+	  grep "check_constraints:" $(REPORT_DIR)/constraints_$$mode.log; \
+	done
+
+# ==============================================================================
+# Equivalence: the placed netlist against the RTL
+# ==============================================================================
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the resolved build folder with its inputs one level below.
+# Functional mode only: scan_en is held at 0 and the scan outputs are taken
+# off both sides; with two clocks the glitch and crossing rule is off.
+EQ_DIR       = $(realpath $(BUILD_DIR))/eqcheck
+EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
+EQ_BUDGET_S ?= 900
+EQ_GENERICS  = $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter))
+
+eqcheck-run:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) --lib $(EQ_LIB) --lib $(EQ_MACRO_LIB) $(EQ_GENERICS) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	  $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: ['$(EQ_LIB)', '$(EQ_MACRO_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_cfg']" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
