@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# wiarton_logo.toml : sign-off configuration of the block
+# ------------------------------------------------------------------------------
+
+include = "signoff/wiarton_logo.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/wiarton_logo.v"
+def   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/base/6_final.def"
+gds   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/base/6_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the RTL ties scan_out low; the layout stitches 16 chains after the first global placement"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "resets are asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "test_mode passes the raw reset pins to the registers, so the tester owns reset in scan"
