@@ -210,8 +210,8 @@ Total                      60 mW    plan
 
 At three times the average density (72 mW/mm2) a Metal1 rail carries about
 0.45 uA/um between TopMetal1 straps 60 um apart. Its own drop is below
-0.1 mV, and the via stack at each strap (Via1 to Via4 at 20 ohm a cut)
-drops about 0.5 mV. A TopMetal1 strap fed every 100 um adds less than
+0.1 mV. The via stack at each strap, about 18 ohm with several cuts on each
+of Via1 to Via4 (20 ohm a cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every 100 um adds less than
 0.1 mV. The block's own drop is therefore estimated at about 1 mV per rail,
 under 0.1% of the supply (plan). The grid is sized for routing and for the
 strips' pins rather than for drop, so most of the 2.5% is left to the
