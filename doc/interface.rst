@@ -15,7 +15,7 @@ the external input and output delays that the constraints apply.
 ==================  =====  =====  ========  =====  ================================
 Port                Dir    Bits   Clock     Edge   Budget
 ==================  =====  =====  ========  =====  ================================
-clk_core            in     1      ,         west
+clk_core            in     1      none      west
 rst_core_n          in     1      async     west
 pix_valid           in     1      clk_core  west   3.4 ns input
 pix_sof             in     1      clk_core  west   3.4 ns input
@@ -31,7 +31,7 @@ fmb_out             out    288    clk_core  east   4.2 ns output
 me_valid            in     1      clk_core  north  4.2 ns input
 me_result           in     36     clk_core  north  4.2 ns input
 me_ready            out    1      clk_core  north  4.2 ns output
-clk_cfg             in     1      ,         south
+clk_cfg             in     1      none      south
 rst_cfg_n           in     1      async     south
 cfg_req             in     1      clk_cfg   south  15 ns input
 cfg_we              in     1      clk_cfg   south  15 ns input
@@ -97,8 +97,9 @@ The register port runs on ``clk_cfg``. The host raises ``cfg_req`` with
 ``cfg_ack`` high. ``cfg_ack`` is high for exactly one clock per transfer, and a
 read returns ``cfg_rdata`` in that clock. ``cfg_rdata`` is zero in every other
 clock. The block acknowledges a transfer no earlier than the clock after it
-first samples ``cfg_req`` high, so a request that stays high after an
-acknowledge starts the next transfer. ``cfg_ack`` is low during a cfg reset,
+first samples ``cfg_req`` high. A request sampled high in the clock of an
+acknowledge belongs to the transfer just acknowledged, so a request that
+stays high starts the next transfer one clock after the acknowledge. ``cfg_ack`` is low during a cfg reset,
 and a transfer open at the reset is lost and must be repeated.
 
 Addresses are word addresses. A read of an unlisted address returns zero and a
@@ -113,27 +114,27 @@ write to it, or to a read-only register, is acknowledged and has no effect.
 The registers are listed below. Configuration registers (R/W) return the value
 last written, or the default after a cfg reset.
 
-=======  ==================  ====  =======  =======================================
-Address  Name                Type  Reset    Fields
-=======  ==================  ====  =======  =======================================
-0x00     ID                  RO    0x574C4731  constant
-0x02     GRAD_THRESHOLD      RW    256      [12:0] edge magnitude threshold
-0x03     SAD_MARGIN          RW    512      [17:0] margin added to the estimator SAD
-0x04     EDGE_MIN            RW    16       [8:0] least edge pixels in a block
-0x05     DOMINANCE           RW    3        [3:0] least peak share in eighths
-0x06     CONFIDENCE_STEP     RW    0x0204   [5:0] CONF_INC, [13:8] CONF_DEC
-0x07     CLASS_LEVELS        RW    0x2810   [5:0] CAND_LEVEL, [13:8] OVERLAY_LEVEL
-0x08     STATUS              RO    ,        see below
-0x09     SNAPSHOT            WO    ,        any write requests a counter snapshot
-0x10     FRAMES              RO    ,        frames completed
-0x11     GEOMETRY            RO    ,        [10:0] width, [26:16] height
-0x12     LINE_PERIOD         RO    ,        [15:0] clocks
-0x13     MALFORMED           RO    ,        malformed frames
-0x14     SHORT_BLANKING      RO    ,        frames cut short by pix_sof
-0x15     LATE_RESULTS        RO    ,        results dropped as late
-0x16     DROPPED_RESULTS     RO    ,        results dropped otherwise
-0x17     CLASSIFIED          RO    ,        blocks classified
-=======  ==================  ====  =======  =======================================
+=======  ==================  ====  ==========  ========================================
+Address  Name                Type  Reset       Fields
+=======  ==================  ====  ==========  ========================================
+0x00     ID                  RO    0x574C4731  Constant
+0x02     GRAD_THRESHOLD      RW    256         [12:0] edge magnitude threshold
+0x03     SAD_MARGIN          RW    512         [17:0] margin added to the estimator SAD
+0x04     EDGE_MIN            RW    16          [8:0] least edge pixels in a block
+0x05     DOMINANCE           RW    3           [3:0] least peak share in eighths
+0x06     CONFIDENCE_STEP     RW    0x0204      [5:0] CONF_INC, [13:8] CONF_DEC
+0x07     CLASS_LEVELS        RW    0x2810      [5:0] CAND_LEVEL, [13:8] OVERLAY_LEVEL
+0x08     STATUS              RO    none        See below
+0x09     SNAPSHOT            WO    none        Any write requests a counter snapshot
+0x10     FRAMES              RO    none        Frames completed
+0x11     GEOMETRY            RO    none        [10:0] width, [26:16] height
+0x12     LINE_PERIOD         RO    none        [15:0] clocks
+0x13     MALFORMED           RO    none        Malformed frames
+0x14     SHORT_BLANKING      RO    none        Frames cut short by pix_sof
+0x15     LATE_RESULTS        RO    none        Results dropped as late
+0x16     DROPPED_RESULTS     RO    none        Results dropped otherwise
+0x17     CLASSIFIED          RO    none        Blocks classified
+=======  ==================  ====  ==========  ========================================
 
 The STATUS bits are given below.
 
@@ -205,24 +206,36 @@ acknowledge equal to the request.
 
 Each side holds a synchronized copy of the other side's reset, asserted
 asynchronously by the other side's reset pin and released through two flops
-of its own clock. A side is settling from its own reset release, or from the
-release of its copy of the other side's reset, for a fixed number of its own
-clocks: 64 on ``clk_core`` and 8 on ``clk_cfg``. Each count covers the time
-that the other side takes to see the release and align. The rules below keep
-the handshakes consistent across a reset of either side alone.
+of its own clock, so that a pulse of any length is seen. Two windows follow
+each release that a side sees, its own or the other side's, counted in its
+own clocks.
 
-=========================================  ==================================================
-Condition                                  Rule
-=========================================  ==================================================
-Other side in reset or settling            A destination sets its acknowledge equal to the
-                                           synchronized request each clock and captures
-                                           nothing. A source starts no transfer and closes an
-                                           open one (a snapshot with snapshot_error set).
-Own side settling                          As above, and a source sets its request equal to
-                                           the synchronized acknowledge.
-Neither                                    Normal operation.
-=========================================  ==================================================
+============  ==========  ==========  ==================================================
+Window        clk_core    clk_cfg     Behaviour
+============  ==========  ==========  ==================================================
+Follow        4 clocks    2 clocks    A destination sets its acknowledge equal to the
+                                      synchronized request each clock and captures
+                                      nothing.
+Start delay   64 clocks   8 clocks    A source starts no transfer. After its own
+                                      release it sets its request equal to the
+                                      synchronized acknowledge.
+============  ==========  ==========  ==================================================
+
+While the copy of the other side's reset is asserted, a destination follows
+and a source starts nothing and closes an open transfer (a snapshot ends with
+snapshot_error set).
+
+The windows are sized so that a source's start delay always outlasts the
+other side's follow window and the synchronizer delays on both paths. After
+a release on the core side, the cfg side follows until at most 185 ns later
+(three clk_cfg clocks to see it and two to follow) and its acknowledge is
+back on clk_core by 210 ns, while the core starts nothing for 539 ns. After a
+release on the cfg side, the core follows until at most 60 ns later and its
+acknowledge is back on clk_cfg by 170 ns, while the cfg side starts nothing
+for 296 ns. A destination therefore never follows a request that carries a
+real transfer, and a source never reads an acknowledge that a reset
+produced.
 
 A configuration write made while the core is in reset stays pending and is
-sent once both sides have settled. Because a core reset always ends with a
-full reload, a closed configuration transfer is never lost.
+sent after the start delay. Because a core reset always ends with a full
+reload, a closed configuration transfer is never lost.

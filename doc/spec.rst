@@ -31,8 +31,9 @@ takes no part in detection.
 The block is implemented flat as one level, ``wiarton_logo``, on IHP SG13G2
 with eight RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs. The port and
 register definitions that verification needs are in the Wiarton-LOGO
-interface specification. This document defines the function, the memories,
-clocking, floorplan and budgets.
+interface specification, and the floorplan, power grid and budgets in the
+Wiarton-LOGO physical plan. This document defines the function, the
+memories, clocking and modes.
 
 2 Frame format
 ==============
@@ -55,16 +56,19 @@ Quantity                   Range                   Note
 =========================  ======================  ==========================
 Width W                    64 to 1,920, step 16    taken from the first line
 Height H                   32 to 1,080             any value in the range
-Line period P              at least W/2 + 16       first pair to first pair
+Line period P              W/2 + 16 to 65,535      first pair to first pair
 Block columns BC           W / 16                  at most 120
 Block rows BR              ceil(H / 16)            at most 68
 Blocks                     BC x BR                 at most 8,160
 =========================  ======================  ==========================
 
 The line period ``P`` is measured from the first pair of line 0 to the first
-pair of line 1. Every later line of the frame must start no more than ``P``
-clocks after the start of the line before it. Horizontal blanking is
-therefore at least 16 clocks.
+pair of line 1. Every later line of the frame must start at least
+``W/2 + 16`` and at most ``P`` clocks after the start of the line before it,
+so horizontal blanking is at least 16 clocks. A line that starts later than
+``P`` ends the frame (section 2.2). The block does not check the lower bound,
+and the mask of a line that starts too early is undefined up to the next
+``pix_sof``.
 
 2.2 Vertical blanking and flush lines
 -------------------------------------
@@ -198,11 +202,13 @@ statistics:
    else:                 confidence = max(confidence - CONF_DEC, 0)
    class    = 0 if confidence < CAND_LEVEL
               1 if confidence < OVERLAY_LEVEL
-              3 if dominant is 0 or 4
+              3 if dominant is 0, 3, 4 or 7
               2 otherwise
 
 Class 0 is background, 1 a candidate overlay, 2 a logo and 3 a caption, whose
-strokes give mostly horizontal or vertical edges. ``zero_sad <= sad +
+strokes give mostly horizontal or vertical edges. Bins 0 and 7 hold
+gradients near the horizontal axis (vertical edges), and bins 3 and 4 those
+near the vertical axis (horizontal edges). ``zero_sad <= sad +
 SAD_MARGIN`` is evaluated without overflow.
 
 3.5 Result sequencing
@@ -250,8 +256,9 @@ NUM_OFFSETS    Offsets D            Order of preference
 5              -2 to +2             0, -1, +1, -2, +2
 =============  ===================  =========================
 
-An offset wins when its strength is greater than that of every offset before
-it in the order of preference. Strengths use clamped samples.
+The winner is found by taking the offsets in the order of preference: the
+first is the winner so far, and a later offset replaces it only when its
+strength is strictly greater. Strengths use clamped samples.
 
 .. code-block:: text
 
@@ -305,22 +312,29 @@ RM_IHPSG13_1P_512x64_c2_bm_bist behind the ``sram_512x64`` wrapper, with its
 BIST inputs inactive, ``A_DLY`` tied to 1, and its enable forced off while
 ``scan_en`` is high.
 
-================================  ==========================  ======  =============================
-Instance                          Contents                    Words   Accesses
-================================  ==========================  ======  =============================
-u_line_buffer.u_ram_0 to u_ram_4  one line, six samples/word  320     one read per 3 clocks, and
-                                                                      for the oldest row one write
-                                                                      per 3 clocks, read before
-                                                                      write at each address
-u_block_stats.u_ram               SAD word and count word per 480     two reads and two writes per
-                                  block, two block rows               block column and row (8
-                                  (parity of k)                       clocks), classifier reads in
-                                                                      the free slots
-u_state_store.u_ram_0, u_ram_1    confidence and class, one   510     classifier read and byte-
-                                  byte per block                      masked write per block, filter
-                                                                      fetch of 15 words per block
-                                                                      row, clearing sweep
-================================  ==========================  ======  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 30
+
+   * - Instance
+     - Contents
+     - Words
+     - Accesses
+   * - u_line_buffer.u_ram_0 to u_ram_4
+     - One line, six samples per word
+     - 320
+     - One read per 3 clocks, and for the oldest row one write per 3 clocks,
+       read before write at each address
+   * - u_block_stats.u_ram
+     - SAD word and count word per block, two block rows (parity of k)
+     - 480
+     - Two reads and two writes per block column and row (8 clocks), with
+       classifier reads in the free slots
+   * - u_state_store.u_ram_0, u_ram_1
+     - Confidence and class, one byte per block
+     - 510
+     - Classifier read and byte-masked write per block, filter fetch of 15
+       words per block row, clearing sweep
 
 Line buffer word ``n`` holds samples ``6n`` to ``6n + 5`` of its line, sample
 ``6n + j`` in bits ``[10j + 9 : 10j]``. The five macros rotate by line: while
@@ -328,8 +342,10 @@ input row ``r`` streams in they hold rows ``r - 5`` to ``r - 1``, and the macro
 holding row ``r - 5`` is overwritten by row ``r``.
 
 Block ``(c, k)`` of the statistics macro uses words ``4c + 2 (k mod 2)`` (SAD,
-bits [17:0]) and ``4c + 2 (k mod 2) + 1`` (``count[b]`` in bits
-``[9b + 8 : 9b]``).
+bits [17:0]) and ``4c + 2 (k mod 2) + 1`` (counts, byte ``b`` for
+``count[b]``). A count of 256 is possible only when every other count is
+zero, so it is written as 255 in byte ``b`` and in byte ``(b + 1) mod 8``,
+a pair that no other set of counts can give.
 
 Block row ``k`` of the state store lies in macro ``k mod 2``, at word
 ``(k div 2) x 15 + c div 8``, byte ``c mod 8``. Bits [5:0] of the byte hold the
@@ -339,11 +355,13 @@ a read-after-write hazard. The layout is fixed at 120 block columns, so it
 does not depend on the frame's width.
 
 The filter holds the classes of block rows ``k - 1`` to ``k + 1`` in registers
-(3 x 120 x 2 = 720 bits). It fetches block row ``k + 1`` while output rows of
-block row ``k`` are produced, that is during input rows ``16k + 4`` to
-``16k + 19``. The classifier cannot update block row ``k + 1`` of the current
-frame before input row ``16k + 33``, so the filter always reads the previous
-frame's classes. Block rows 0 and 1 are fetched after ``pix_sof``, once the
+(3 x 120 x 2 = 720 bits). It fetches block row ``k + 1`` while output rows
+``16k`` to ``16k + 13`` are produced, that is during input rows ``16k + 4``
+to ``16k + 17``, because a boundary offset of -2 makes output row
+``16k + 14`` use block row ``k + 1``. The slot it overwrites holds block row
+``k - 2``, which no output row after ``16k - 15`` uses. The classifier cannot
+update block row ``k + 1`` of the current frame before input row
+``16k + 33``, so the filter always reads the previous frame's classes. Block rows 0 and 1 are fetched after ``pix_sof``, once the
 previous frame's classification is closed. When the classifier and the filter
 want the same macro in one clock, the filter is served and the classifier
 waits, holding ``me_ready`` low.
