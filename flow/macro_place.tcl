@@ -46,12 +46,21 @@ foreach inst $macros {
     if {[$inst getName] ni $placed} { error "macro_place: [$inst getName] has no slot in the plan" }
 }
 
-# The placed outline must be exactly what was asked, inside the core
+# Legal placement: inside the core, on the manufacturing grid, no overlap
 set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         error "macro_place: [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro_place: [$inst getName] is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "macro_place: [$inst getName] overlaps [$other getName]"
+        }
     }
     $inst setPlacementStatus FIRM
 }
