@@ -5,14 +5,15 @@
 # set prints the figures, also to UTILIZATION_OUT if set; check_floorplan.tcl
 # sources it for the proc alone.
 #
-# Seen to fail on a bad input: DEF_FILE pointing at a DEF with no rows
-# (the COMPONENTS of a netlist alone) stops with "no core area".
+# Seen to fail on a bad input: the floorplan DEF with its ROW lines deleted
+# stops with "no rows, so no core area" (runs/flow-checks.rst).
 
 # Returns core, macro and standard-cell areas in um2 and the utilization in
 # percent. Fill and tap cells do not count; the kit has no taps.
 proc utilization {} {
     set block [ord::get_db_block]
     if {$block eq "NULL"} { error "utilization: no design loaded" }
+    if {![llength [$block getRows]]} { error "utilization: no rows, so no core area" }
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
