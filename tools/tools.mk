@@ -89,7 +89,7 @@ flow-place-checks:
 # it runs in the resolved build folder with its inputs one level below.
 # Functional mode only: scan_en is held at 0 and the scan outputs are taken
 # off both sides; with two clocks the glitch and crossing rule is off.
-EQ_DIR       = $(realpath $(BUILD_DIR))/eqcheck
+EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
 EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
 EQ_BUDGET_S ?= 900
