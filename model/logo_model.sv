@@ -279,7 +279,7 @@ package logo_model;
   function automatic int class_of(int confidence, int dominant, settings_t s);
     if (confidence < s.cand_level)    return 0;
     if (confidence < s.overlay_level) return 1;
-    if (dominant == 0 || dominant == 4) return 3;
+    if (dominant == 0 || dominant == 3 || dominant == 4 || dominant == 7) return 3;
     return 2;
   endfunction
 
@@ -577,6 +577,7 @@ package logo_model;
     block_stats      stats;
     longint          complete_at [];
     longint          expire_at [];
+    longint          classified_at [];
     longint          last_close;
     longint          last_processed;
     pending_result_t pending [$];
@@ -592,6 +593,7 @@ package logo_model;
       classes     = new[STORE_ROWS * STORE_COLUMNS];
       complete_at = new[STORE_ROWS];
       expire_at   = new[STORE_ROWS];
+      classified_at = new[STORE_ROWS];
       core_reset(0);
     endfunction
 
@@ -626,14 +628,23 @@ package logo_model;
       last_processed   = LONG_AGO;
       pending.delete();
       foreach (complete_at[k]) begin
-        complete_at[k] = NEVER;
-        expire_at[k]   = NEVER;
+        complete_at[k]   = NEVER;
+        expire_at[k]     = NEVER;
+        classified_at[k] = LONG_AGO;
       end
     endfunction
 
     // pix_sof of a frame that is taken: close the previous frame, open this one
-    function frame_mask open_frame(longint now, frame_image image, settings_t applied, bit width_valid);
+    // A result still offered at the close, not yet transferred, counts as held
+    // when the core would have kept it waiting.
+    function frame_mask open_frame(longint now, frame_image image, settings_t applied, bit width_valid,
+                                   bit offered_held);
       frame_mask mask;
+      if (offered_held) begin
+        counters.late_results++;
+        counter_event(now);
+        note($sformatf("%0d: offered result %0d held at the close, late", now, index));
+      end
       if (pending.size() > 0 && pending[0].transferred > now - margin)
         note_ambiguity($sformatf("result transferred at %0d, close at %0d", pending[0].transferred, now));
       if (last_processed > now - margin)
@@ -651,8 +662,9 @@ package logo_model;
       frame_blocks = -1;
       index        = 0;
       foreach (complete_at[k]) begin
-        complete_at[k] = NEVER;
-        expire_at[k]   = NEVER;
+        complete_at[k]   = NEVER;
+        expire_at[k]     = NEVER;
+        classified_at[k] = LONG_AGO;
       end
       if (width_valid) begin
         stats         = new(image, settings.grad_threshold);
@@ -675,7 +687,10 @@ package logo_model;
     endfunction
 
     function void row_expired(longint now, int k);
-      if (k < STORE_ROWS) expire_at[k] = now;
+      if (k >= STORE_ROWS) return;
+      expire_at[k] = now;
+      if (classified_at[k] > now - margin)
+        note_ambiguity($sformatf("block row %0d classified at %0d, expired at %0d", k, classified_at[k], now));
     endfunction
 
     function void result_transferred(longint now, bit [35:0] result);
@@ -698,17 +713,28 @@ package logo_model;
       return index;
     endfunction
 
-    // True when the head result can be handled now, without waiting for its block
-    function bit head_ready();
+    // True when a result transferred now would wait for its block
+    function bit would_wait(bit [35:0] result);
       int block;
       int k;
-      if (pending.size() == 0) return 1;
-      block = head_block();
-      if (block < 0) return 1;
-      if (block_columns == 0) return 0;
+      if (pending.size() > 0) return 1;
+      if (state == SEQ_IDLE) return 0;
+      if (state == SEQ_WAITING) begin
+        if (!result[35]) return 0;
+        block = 0;
+      end else begin
+        if (result[35]) return 0;
+        if (frame_blocks >= 0 && index >= frame_blocks) return 0;
+        block = index;
+      end
+      if (block_columns == 0) return 1;
       k = block / block_columns;
-      if (k >= STORE_ROWS) return 0;
-      return complete_at[k] != NEVER || expire_at[k] != NEVER;
+      if (k >= STORE_ROWS) return 1;
+      return complete_at[k] == NEVER && expire_at[k] == NEVER;
+    endfunction
+
+    function bit presented_is_held(bit [35:0] result);
+      return state == SEQ_ACTIVE && pending.size() == 0 && would_wait(result);
     endfunction
 
     function void step(longint now);
@@ -732,7 +758,7 @@ package logo_model;
           c = block % block_columns;
           if (k >= STORE_ROWS) break;
           if (expire_at[k] != NEVER) begin
-            if (expire_at[k] > now - margin || pending[0].transferred > expire_at[k] - margin)
+            if (complete_at[k] != NEVER && now - expire_at[k] < margin)
               note_ambiguity($sformatf("result %0d at %0d, block row %0d expired at %0d", block, now, k, expire_at[k]));
             counters.late_results++;
             note($sformatf("%0d: result %0d late", now, block));
@@ -741,6 +767,7 @@ package logo_model;
             int class_value;
             classify_block(settings, stats, block, result, confidence[slot], class_value);
             classes[slot] = class_value;
+            classified_at[k] = now;
             counters.classified++;
             note($sformatf("%0d: block %0d (%0d, %0d) confidence %0d class %0d", now, block, c, k,
                            confidence[slot], class_value));
