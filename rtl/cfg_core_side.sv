@@ -26,11 +26,11 @@ module cfg_core_side
   input  logic    reload_acknowledge
 );
 
-  localparam int SETTLE_CLOCKS = 64;
-  localparam int TRACK_CLOCKS  = 8;
+  localparam int FOLLOW_CLOCKS = 4;
+  localparam int START_CLOCKS  = 64;
 
-  logic    settling;
-  logic    tracking;
+  logic    follow;
+  logic    start_delay;
   logic    capture_enable;
   logic    request_enable;
   logic    config_request_synced;
@@ -43,33 +43,32 @@ module cfg_core_side
   logic    reload_wanted;
 
   // --------------------------------------------------------------------------
-  // Settling
+  // Reset windows
   // --------------------------------------------------------------------------
 
-  // The acknowledges follow the requests for the first 8 clocks only, which
-  // end within 93 ns of a reset pin rising. The cfg side starts no transfer
-  // until 407 ns after that, and the reload request waits the full 64 clocks.
   cfg_settle #(
-    .CLOCKS       (SETTLE_CLOCKS),
-    .TRACK_CLOCKS (TRACK_CLOCKS)
+    .FOLLOW_CLOCKS (FOLLOW_CLOCKS),
+    .START_CLOCKS  (START_CLOCKS)
   ) u_settle (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .peer_rst_n (peer_rst_n),
-    .settling   (settling),
-    .tracking   (tracking)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .peer_rst_n  (peer_rst_n),
+    .follow      (follow),
+    .start_delay (start_delay)
   );
 
-  // A cfg reset raises the settling flags between clock edges. They are
-  // sampled once, so that the clock gate of the pending copy sees a change at
-  // an edge only and a capture is either whole or absent.
+  // A cfg reset opens the windows between clock edges. They are sampled once,
+  // so that the clock gate of the pending copy sees a change at an edge only
+  // and a capture is either whole or absent. The follow window thereby lasts
+  // one clock longer, which also covers the synchronizers' reset values after
+  // a core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_enable <= 1'b0;
       request_enable <= 1'b0;
     end else begin
-      capture_enable <= ~tracking;
-      request_enable <= ~settling;
+      capture_enable <= ~follow;
+      request_enable <= ~start_delay;
     end
   end
 

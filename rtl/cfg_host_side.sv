@@ -33,14 +33,15 @@ module cfg_host_side
   output logic    reload_acknowledge
 );
 
-  localparam int SETTLE_CLOCKS = 8;
+  localparam int FOLLOW_CLOCKS = 2;
+  localparam int START_CLOCKS  = 8;
 
-  logic settling;
-  logic tracking;
+  logic follow;
+  logic start_delay;
+  logic capture_enable;
+  logic core_running;
   logic aligned;
   logic align;
-  logic core_running;
-  logic reload_awaited;
   logic ready;
   logic reload_request_synced;
   logic reload_capture;
@@ -53,55 +54,39 @@ module cfg_host_side
   logic snapshot_done;
 
   // --------------------------------------------------------------------------
-  // Settling
+  // Reset windows
   // --------------------------------------------------------------------------
 
   cfg_settle #(
-    .CLOCKS (SETTLE_CLOCKS)
+    .FOLLOW_CLOCKS (FOLLOW_CLOCKS),
+    .START_CLOCKS  (START_CLOCKS)
   ) u_settle (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .peer_rst_n (peer_rst_n),
-    .settling   (settling),
-    .tracking   (tracking)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .peer_rst_n  (peer_rst_n),
+    .follow      (follow),
+    .start_delay (start_delay)
   );
 
-  // The sources take the settled acknowledges in the first clock after settling
+  // The follow window is sampled once, so it ends one clock later. After a
+  // cfg reset the request synchronizer shows its reset value for two clocks,
+  // and the acknowledge needs a third to take the real request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
+      capture_enable <= 1'b0;
+      aligned        <= 1'b0;
     end else begin
-      aligned <= ~settling;
+      capture_enable <= ~follow;
+      aligned        <= ~start_delay;
     end
   end
 
-  // The core settles for longer than this side, and ends with its reload
-  // request. Until that request arrives after a core reset, the core counts
-  // as settling. A cfg reset drops the wait, because its registers then hold
-  // the defaults that the core has too.
-  always_ff @(posedge clk or negedge peer_rst_n) begin
-    if (!peer_rst_n) begin
-      core_running <= 1'b0;
-    end else begin
-      core_running <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reload_awaited <= 1'b0;
-    end else if (!core_running) begin
-      reload_awaited <= 1'b1;
-    end else if (reload_capture) begin
-      reload_awaited <= 1'b0;
-    end
-  end
-
-  // A core reset clears the settling count at once, not at the next edge, so
-  // that ready falls at least one clock before a reset-made acknowledge can
-  // leave its synchronizer.
-  assign align         = ~settling & ~aligned;
-  assign ready         = ~settling & aligned & ~reload_awaited;
+  // The sources take the settled acknowledges in the first clock after the
+  // start delay. A core reset clears the count at once, not at the next edge,
+  // so that ready falls at least one clock before a reset-made acknowledge
+  // can leave its synchronizer.
+  assign align         = ~start_delay & ~aligned;
+  assign ready         = ~start_delay & aligned;
   assign core_in_reset = ~ready;
 
   // --------------------------------------------------------------------------
@@ -123,7 +108,7 @@ module cfg_host_side
     end
   end
 
-  assign reload_capture = ~tracking & (reload_request_synced ^ reload_acknowledge);
+  assign reload_capture = capture_enable & (reload_request_synced ^ reload_acknowledge);
 
   // --------------------------------------------------------------------------
   // Configuration bundle
@@ -139,7 +124,18 @@ module cfg_host_side
   assign config_open  = config_request ^ config_acknowledge_synced;
   assign config_start = ready & config_dirty & ~config_open;
 
-  // A reload is answered as if every register had been written
+  // A reload is answered as if every register had been written. A core reset
+  // also marks the configuration pending at once, since the core has lost it,
+  // and the bundle then goes after the start delay without waiting for the
+  // reload request.
+  always_ff @(posedge clk or negedge peer_rst_n) begin
+    if (!peer_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_request <= 1'b0;
@@ -151,7 +147,7 @@ module cfg_host_side
         config_request <= ~config_request;
       end
 
-      if (config_written || reload_capture) begin
+      if (config_written || reload_capture || !core_running) begin
         config_dirty <= 1'b1;
       end else if (config_start) begin
         config_dirty <= 1'b0;

@@ -1,18 +1,18 @@
 // ----------------------------------------------------------------------------
-// cfg_settle.sv : settling count after either reset of a crossing
+// cfg_settle.sv : follow and start windows after a crossing reset
 // ----------------------------------------------------------------------------
 module cfg_settle #(
-  parameter int CLOCKS       = 8,
-  parameter int TRACK_CLOCKS = CLOCKS
+  parameter int FOLLOW_CLOCKS = 2,
+  parameter int START_CLOCKS  = 8
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic peer_rst_n,
-  output logic settling,
-  output logic tracking
+  output logic follow,
+  output logic start_delay
 );
 
-  localparam int COUNT_BITS = $clog2(CLOCKS);
+  localparam int COUNT_BITS = $clog2(START_CLOCKS);
 
   logic                  restart_n;
   logic [COUNT_BITS-1:0] count;
@@ -28,17 +28,11 @@ module cfg_settle #(
       done  <= 1'b0;
     end else if (!done) begin
       count <= count + 1'b1;
-      done  <= (count == COUNT_BITS'(CLOCKS - 1));
+      done  <= (count == COUNT_BITS'(START_CLOCKS - 1));
     end
   end
 
-  assign settling = ~done;
-
-  // Tracking window
-  if (TRACK_CLOCKS < CLOCKS) begin : g_short_track
-    assign tracking = ~done & (count < COUNT_BITS'(TRACK_CLOCKS));
-  end else begin : g_full_track
-    assign tracking = ~done;
-  end
+  assign start_delay = ~done;
+  assign follow      = ~done & (count < COUNT_BITS'(FOLLOW_CLOCKS));
 
 endmodule
