@@ -72,9 +72,10 @@ module boundary_filter_classes (
         if (word != 4'(WORDS - 1)) begin
           word <= word + 4'd1;
         end else if (second) begin
+          // Only block rows 0 and 1 are fetched as a pair, into slots 0 and 1
           second <= 1'b0;
           row    <= row + 7'd1;
-          slot   <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+          slot   <= slot + 2'd1;
           word   <= '0;
         end else begin
           busy <= 1'b0;

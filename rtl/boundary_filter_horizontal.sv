@@ -35,12 +35,13 @@ module boundary_filter_horizontal #(
     logic signed [2:0]  offset;
   } candidate_t;
 
-  function automatic logic [10:0] pair_difference(input logic [19:0] lower, input logic [19:0] upper);
-    logic [9:0] even;
-    logic [9:0] odd;
-    even = (lower[9:0] > upper[9:0]) ? lower[9:0] - upper[9:0] : upper[9:0] - lower[9:0];
-    odd  = (lower[19:10] > upper[19:10]) ? lower[19:10] - upper[19:10] : upper[19:10] - lower[19:10];
-    return {1'b0, even} + {1'b0, odd};
+  // Both subtractions run side by side and the borrow picks the positive one
+  function automatic logic [9:0] distance(input logic [9:0] first, input logic [9:0] second);
+    logic [10:0] forward;
+    logic [9:0]  backward;
+    forward  = {1'b0, first} - {1'b0, second};
+    backward = second - first;
+    return forward[10] ? backward : forward[9:0];
   endfunction
 
   // A later offset wins only when it is strictly stronger
@@ -73,14 +74,16 @@ module boundary_filter_horizontal #(
   generate
     for (genvar index = 0; index < 4; index++) begin : gen_offset
       if (index >= FIRST_INDEX) begin : gen_sum
-        logic [10:0] edge_sum;
+        logic [9:0] edge_even;
+        logic [9:0] edge_odd;
 
         always_ff @(posedge stored_clk) begin
-          edge_sum <= pair_difference(head_pair[5 - index], head_pair[4 - index]);
+          edge_even <= distance(head_pair[5 - index][9:0], head_pair[4 - index][9:0]);
+          edge_odd  <= distance(head_pair[5 - index][19:10], head_pair[4 - index][19:10]);
           if (edge_first) begin
-            segment_sum[index] <= 14'(edge_sum);
+            segment_sum[index] <= 14'(edge_even) + 14'(edge_odd);
           end else begin
-            segment_sum[index] <= segment_sum[index] + 14'(edge_sum);
+            segment_sum[index] <= segment_sum[index] + 14'(edge_even) + 14'(edge_odd);
           end
         end
       end else begin : gen_no_sum
@@ -163,7 +166,8 @@ module boundary_filter_horizontal #(
       logic        total_clk;
       logic        near_valid;
       logic [2:0]  near_phase;
-      logic [10:0] near_sum;
+      logic [9:0]  near_even;
+      logic [9:0]  near_odd;
       logic [13:0] near_total;
       logic [13:0] best_strength;
 
@@ -179,7 +183,8 @@ module boundary_filter_horizontal #(
       );
 
       always_ff @(posedge near_clk) begin
-        near_sum   <= pair_difference(win_up1, win_in);
+        near_even  <= distance(win_up1[9:0], win_in[9:0]);
+        near_odd   <= distance(win_up1[19:10], win_in[19:10]);
         near_phase <= win_phase;
       end
 
@@ -199,12 +204,17 @@ module boundary_filter_horizontal #(
       );
 
       always_ff @(posedge total_clk) begin
-        near_total <= (near_phase == 3'd0) ? 14'(near_sum) : near_total + 14'(near_sum);
+        if (near_phase == 3'd0) begin
+          near_total <= 14'(near_even) + 14'(near_odd);
+        end else begin
+          near_total <= near_total + 14'(near_even) + 14'(near_odd);
+        end
       end
 
       // The segment's last incoming pair joins the sum in the same clock as
       // the comparison, to keep the mask latency at twelve clocks.
-      assign decision = ({1'b0, near_total} + 15'(near_sum) > {1'b0, best_strength}) ? 3'sd2 : best_offset;
+      assign decision = ({1'b0, near_total} + 15'(near_even) + 15'(near_odd) > {1'b0, best_strength}) ?
+                        3'sd2 : best_offset;
 
       // verilator lint_off SYNCASYNCNET
       assert property (@(posedge clk) disable iff (!rst_n)

@@ -26,8 +26,13 @@ module boundary_filter_vertical #(
     logic signed [2:0]  offset;
   } candidate_t;
 
-  function automatic logic [9:0] difference(input logic [9:0] left, input logic [9:0] right);
-    return (left > right) ? left - right : right - left;
+  // Both subtractions run side by side and the borrow picks the positive one
+  function automatic logic [9:0] distance(input logic [9:0] first, input logic [9:0] second);
+    logic [10:0] forward;
+    logic [9:0]  backward;
+    forward  = {1'b0, first} - {1'b0, second};
+    backward = second - first;
+    return forward[10] ? backward : forward[9:0];
   endfunction
 
   // A later offset wins only when it is strictly stronger
@@ -66,7 +71,7 @@ module boundary_filter_vertical #(
     for (genvar index = 0; index < 5; index++) begin : gen_offset
       if ((NUM_OFFSETS >= 4 || index > 0) && (NUM_OFFSETS == 5 || index < 4)) begin : gen_strength
         always_ff @(posedge edge_clk) begin
-          strength[index] <= difference(sample[index + 1], sample[index]);
+          strength[index] <= distance(sample[index + 1], sample[index]);
         end
       end else begin : gen_no_strength
         assign strength[index] = '0;

@@ -124,15 +124,15 @@ module line_buffer (
   assign store_shift = (fetch_state == SHIFT_FIRST) | (fetch_state == READ_SECOND) |
                        (fetch_state == CAPTURE_SECOND) | px_valid;
 
-  always_comb begin
-    if (px_valid) begin
-      pair_select = phase;
-    end else if (fetch_state == READ_SECOND) begin
-      pair_select = 2'd1;
-    end else if (fetch_state == CAPTURE_SECOND) begin
-      pair_select = 2'd2;
-    end else begin
-      pair_select = 2'd0;
+  // The pair select runs one clock ahead, so the slot multiplexers are driven
+  // from a register. It equals the incoming pair's phase on every line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_select <= '0;
+    end else if (fetch_state == CAPTURE_FIRST) begin
+      pair_select <= '0;
+    end else if (store_shift) begin
+      pair_select <= (pair_select == 2'd2) ? 2'd0 : pair_select + 2'd1;
     end
   end
 
@@ -335,15 +335,22 @@ module line_buffer (
   // Slot selection
   // --------------------------------------------------------------------------
 
+  // The pair is picked in each macro's word first, which halves the rotation
+  logic [4:0][19:0] macro_pair;
+
+  always_comb begin
+    for (int macro = 0; macro < 5; macro++) begin
+      case (pair_select)
+        2'd1:    macro_pair[macro] = capture[macro][39:20];
+        2'd2:    macro_pair[macro] = capture[macro][59:40];
+        default: macro_pair[macro] = capture[macro][19:0];
+      endcase
+    end
+  end
+
   always_comb begin
     for (int slot = 1; slot <= 5; slot++) begin
-      logic [59:0] word;
-      word = capture[slot_macro[slot]];
-      case (pair_select)
-        2'd1:    store_pair[slot] = word[39:20];
-        2'd2:    store_pair[slot] = word[59:40];
-        default: store_pair[slot] = word[19:0];
-      endcase
+      store_pair[slot] = macro_pair[slot_macro[slot]];
     end
   end
 
@@ -355,6 +362,10 @@ module line_buffer (
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(px_valid && px_first && (px_row != '0) && (fetch_state != READY)))
     else $error("line started before its stored rows were read ahead");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(px_valid && (px_row != '0)) || (pair_select == phase))
+    else $error("pair select out of step with the incoming pair");
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(read_now && write_now))

@@ -53,6 +53,7 @@ module pixel_in (
 
   state_t      state;
   logic [15:0] since;
+  logic        period_end;
   logic [4:0]  blank;
   logic [2:0]  period;
   logic        flush_on;
@@ -79,7 +80,6 @@ module pixel_in (
   logic [9:0]  first_width;
   logic        width_ok;
   logic        blank_ok;
-  logic        period_end;
   logic        five_periods;
 
   assign sof_in  = pix_valid & pix_sof;
@@ -94,10 +94,7 @@ module pixel_in (
   assign first_width = px_col + 10'd2;
   assign width_ok    = (first_width[2:0] == 3'd0) && (first_width >= 10'(MIN_PAIRS));
 
-  assign blank_ok = (blank >= 5'(MIN_BLANKING));
-
-  // Before line 1 the period is unknown, so row 0 waits for the counter to saturate
-  assign period_end   = (px_row == '0) ? (since == 16'hffff) : (since == line_period - 16'd1);
+  assign blank_ok     = (blank == 5'(MIN_BLANKING));
   assign five_periods = (period == 3'd5) || ((period == 3'd4) && period_end);
 
   // --------------------------------------------------------------------------
@@ -183,9 +180,6 @@ module pixel_in (
           flush_more = 1'b1;
         end
       end
-
-      default: begin
-      end
     endcase
   end
 
@@ -195,9 +189,16 @@ module pixel_in (
 
   logic line_starts;
   logic flush_last;
+  logic since_reset;
+  logic period_due;
 
   assign line_starts = start_frame | take_first | flush_first;
   assign flush_last  = flush_more & next_is_last;
+  assign since_reset = line_starts | ((state == FLUSH) & period_end & (period < 3'd5));
+
+  // period_end is registered and marks the clock at which since is P-1. Before
+  // line 1 the period is unknown, so row 0 waits for the counter to saturate.
+  assign period_due = (px_row == '0) ? (since == 16'hfffe) : (since + 16'd2 == line_period);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,6 +210,7 @@ module pixel_in (
       px_col            <= '0;
       px_row            <= '0;
       since             <= '0;
+      period_end        <= 1'b0;
       blank             <= '0;
       period            <= '0;
       flush_on          <= 1'b0;
@@ -246,11 +248,12 @@ module pixel_in (
         state <= IDLE;
       end
 
-      if (line_starts || ((state == FLUSH) && period_end && (period < 3'd5))) begin
+      if (since_reset) begin
         since <= '0;
       end else if (since != 16'hffff) begin
         since <= since + 16'd1;
       end
+      period_end <= !since_reset && period_due;
 
       if (take_pair && pix_eol) begin
         blank <= '0;
