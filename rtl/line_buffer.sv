@@ -110,8 +110,8 @@ module line_buffer (
   // Read-ahead sequencing
   // --------------------------------------------------------------------------
 
-  // After each line the first two words of every stored row are read ahead, so
-  // the stored rows run three pairs ahead of the incoming pair from its first clock.
+  // The first two words of every stored row are read in the blanking, so the
+  // window head holds pair p+2 from the clock the pixel input holds pair 0.
   logic       read_now;
   logic       capture_now;
   logic [1:0] pair_select;
@@ -211,12 +211,27 @@ module line_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_macro <= '0;
-      slot_macro  <= '0;
     end else if (frame_start) begin
       write_macro <= '0;
     end else if (px_valid && px_last) begin
       write_macro <= next_macro;
-      slot_macro  <= next_slot;
+    end
+  end
+
+  logic slot_clk;
+
+  clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (px_valid & px_last),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_macro <= '0;
+    end else begin
+      slot_macro <= next_slot;
     end
   end
 
