@@ -154,8 +154,9 @@ module boundary_filter #(
       for (int stage = 2; stage <= LOOKUP_STAGE; stage++) begin
         timing[stage] <= timing[stage - 1];
       end
+      // The pair entering stage 1 with an abort can only be a new frame's first
       if (frame_abort) begin
-        for (int stage = 1; stage <= LOOKUP_STAGE; stage++) begin
+        for (int stage = 2; stage <= LOOKUP_STAGE; stage++) begin
           timing[stage].valid <= 1'b0;
         end
       end

@@ -109,6 +109,7 @@ module pixel_in (
   logic end_frame;
   logic flush_first;
   logic flush_more;
+  logic frame_good;
 
   always_comb begin
     take_pair   = 1'b0;
@@ -120,67 +121,61 @@ module pixel_in (
     flush_first = 1'b0;
     flush_more  = 1'b0;
 
-    case (state)
-      IDLE: begin
-        if (sof_in && sweep_done) begin
-          if (pix_eol) begin
-            bad_frame = 1'b1;
-          end else begin
-            start_frame = 1'b1;
-          end
-        end
-      end
-
-      LINE: begin
-        if (sof_in) begin
-          short_frame = 1'b1;
-        end else if (at_limit || !pix_valid) begin
-          bad_frame = 1'b1;
-        end else if (pix_eol && ((px_row == '0) ? !width_ok : !next_is_last)) begin
+    // A pix_sof always opens a frame, and one that comes less than 5P after
+    // the last line start also cuts the frame before it short.
+    if (sof_in) begin
+      short_frame = (state == LINE) || (state == GAP) || ((state == FLUSH) && !five_periods);
+      if (sweep_done) begin
+        if (pix_eol) begin
           bad_frame = 1'b1;
         end else begin
-          take_pair = 1'b1;
+          start_frame = 1'b1;
         end
       end
-
-      GAP: begin
-        if (sof_in) begin
-          short_frame = 1'b1;
-        end else if (line_in) begin
-          if (!blank_ok || (px_row == 11'(MAX_LINES - 1)) || pix_eol) begin
+    end else begin
+      case (state)
+        LINE: begin
+          if (at_limit || !pix_valid) begin
+            bad_frame = 1'b1;
+          end else if (pix_eol && ((px_row == '0) ? !width_ok : !next_is_last)) begin
             bad_frame = 1'b1;
           end else begin
-            take_pair  = 1'b1;
-            take_first = 1'b1;
+            take_pair = 1'b1;
           end
-        end else if (period_end) begin
-          if (px_row < 11'(MIN_LINES - 1)) begin
+        end
+
+        GAP: begin
+          if (line_in) begin
+            if (!blank_ok || (px_row == 11'(MAX_LINES - 1)) || pix_eol) begin
+              bad_frame = 1'b1;
+            end else begin
+              take_pair  = 1'b1;
+              take_first = 1'b1;
+            end
+          end else if (period_end) begin
+            if (px_row < 11'(MIN_LINES - 1)) begin
+              bad_frame = 1'b1;
+            end else begin
+              end_frame   = 1'b1;
+              flush_first = 1'b1;
+            end
+          end
+        end
+
+        FLUSH: begin
+          if (line_in) begin
             bad_frame = 1'b1;
-          end else begin
-            end_frame   = 1'b1;
+          end else if (period_end && (period < 3'd4)) begin
             flush_first = 1'b1;
+          end else if (flush_on) begin
+            flush_more = 1'b1;
           end
         end
-      end
 
-      FLUSH: begin
-        if (sof_in) begin
-          if (!five_periods) begin
-            short_frame = 1'b1;
-          end else if (pix_eol) begin
-            bad_frame = 1'b1;
-          end else begin
-            start_frame = 1'b1;
-          end
-        end else if (line_in) begin
-          bad_frame = 1'b1;
-        end else if (period_end && (period < 3'd4)) begin
-          flush_first = 1'b1;
-        end else if (flush_on) begin
-          flush_more = 1'b1;
+        default: begin
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -192,6 +187,8 @@ module pixel_in (
   logic since_reset;
   logic period_due;
 
+  // A frame counts as done once 5P have passed without a malformed condition
+  assign frame_good  = (state == FLUSH) & period_end & (period == 3'd4) & ~line_in;
   assign line_starts = start_frame | take_first | flush_first;
   assign flush_last  = flush_more & next_is_last;
   assign since_reset = line_starts | ((state == FLUSH) & period_end & (period < 3'd5));
@@ -276,7 +273,7 @@ module pixel_in (
       frame_start       <= start_frame;
       frame_abort       <= bad_frame | short_frame;
       frame_end         <= end_frame;
-      ev_frame_done     <= end_frame;
+      ev_frame_done     <= frame_good;
       ev_malformed      <= bad_frame;
       ev_short_blanking <= short_frame;
     end
