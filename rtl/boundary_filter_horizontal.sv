@@ -74,17 +74,23 @@ module boundary_filter_horizontal #(
   generate
     for (genvar index = 0; index < 4; index++) begin : gen_offset
       if (index >= FIRST_INDEX) begin : gen_sum
-        logic [9:0] edge_even;
-        logic [9:0] edge_odd;
+        logic signed [10:0] edge_even;
+        logic signed [10:0] edge_odd;
+        logic [13:0]        segment_base;
+
+        // The edge stage only subtracts, and the accumulator takes the magnitude
+        // as an inversion plus a carry, so both stages stay short.
+        always_ff @(posedge stored_clk) begin
+          edge_even <= $signed({1'b0, head_pair[5 - index][9:0]}) - $signed({1'b0, head_pair[4 - index][9:0]});
+          edge_odd  <= $signed({1'b0, head_pair[5 - index][19:10]}) - $signed({1'b0, head_pair[4 - index][19:10]});
+        end
+
+        assign segment_base = edge_first ? 14'd0 : segment_sum[index];
 
         always_ff @(posedge stored_clk) begin
-          edge_even <= distance(head_pair[5 - index][9:0], head_pair[4 - index][9:0]);
-          edge_odd  <= distance(head_pair[5 - index][19:10], head_pair[4 - index][19:10]);
-          if (edge_first) begin
-            segment_sum[index] <= 14'(edge_even) + 14'(edge_odd);
-          end else begin
-            segment_sum[index] <= segment_sum[index] + 14'(edge_even) + 14'(edge_odd);
-          end
+          segment_sum[index] <= segment_base +
+                                14'(edge_even[9:0] ^ {10{edge_even[10]}}) + 14'(edge_even[10]) +
+                                14'(edge_odd[9:0] ^ {10{edge_odd[10]}}) + 14'(edge_odd[10]);
         end
       end else begin : gen_no_sum
         // verilator lint_off UNUSEDSIGNAL
