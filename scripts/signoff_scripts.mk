@@ -15,6 +15,7 @@ PLATFORM     ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO        ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 OWN_DIR      ?= build/own
 OWN_THREADS  ?= 4
+SIGNOFF_OUT  ?= build/signoff/$(TOP)
 
 FLOW_LOGS = $(subst /results/,/logs/,$(FLOW_RESULTS))
 VERDICT   = python3 scripts/own_verdict.py --dir $(OWN_DIR)
@@ -22,11 +23,13 @@ stage_of  = $(basename $(notdir $(1)))
 latest    = $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,$(1))))
 
 SLOW_LIBS   = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
+FAST_LIBS   = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/lib/$(MACRO)_fast_1p32V_m55C.lib
+TECH_LEF    = $(PLATFORM)/lef/sg13g2_tech.lef
 KIT_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/$(MACRO).v
 
-.PHONY: own-signoff scan-sim xprop-sim
+.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-correlation slack-compare
 
 include tools/own_checks.mk
 
@@ -34,7 +37,7 @@ include tools/own_checks.mk
 # All checks
 # ==============================================================================
 
-OWN_CHECKS = scan-sim xprop-sim
+OWN_CHECKS = scan-sim xprop-sim rc-fit rc-correlation slack-compare
 
 # Every check runs even after one fails, so that all figures are current.
 own-signoff:
@@ -83,6 +86,85 @@ xprop-sim:
 	@mkdir -p $(XPROP_DIR) && rm -f $(XPROP_DIR)/sim.log $(XPROP_DIR)/sim.status
 	@$(call own_simulate_xprop,xprop_tb,$(KIT_CELL_MODELS) $(SRAM_MODELS) $(XPROP_RTL) scripts/xprop_tb.sv,$(XPROP_DIR)/sim.log)
 	@$(VERDICT) xprop-sim --log $(XPROP_DIR)/sim.log --status $(XPROP_DIR)/sim.status --marker XPROP --stage RTL
+
+# ==============================================================================
+# RC fit and correlation
+# ==============================================================================
+
+ROUTED_ODB ?= $(call latest,6_final.odb 5_route.odb)
+GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+PLACE_CAPS ?= $(FLOW_RESULTS)/3_place_wire_cap.csv
+RCX_RULES  ?= $(PLATFORM)/rcx_patterns.rules
+RC_TABLE   ?= flow/rc_table.tcl
+RC_DIR      = $(OWN_DIR)/rc
+
+# Estimates use the fitted table once there is one, else the platform's.
+RC_FILE ?= $(firstword $(wildcard $(RC_TABLE)) $(PLATFORM)/setRC.tcl)
+
+# $(1) check: extracts the routed block unless its extraction is newer
+define own_extract
+test -n "$(ROUTED_ODB)" || { $(VERDICT) $(1) --fail "no routed block: neither 6_final.odb nor 5_route.odb in $(FLOW_RESULTS)"; exit 1; }; \
+mkdir -p $(RC_DIR); \
+if [ ! $(RC_DIR)/routed.spef -nt $(ROUTED_ODB) ] || [ ! $(RC_DIR)/routed.def -nt $(ROUTED_ODB) ]; then \
+  rm -f $(RC_DIR)/routed.spef $(RC_DIR)/routed.def; \
+  $(call own_layout,scripts/rc_extract.tcl,ODB_FILE=$(ROUTED_ODB) TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+    DEF_FILE=$(RC_DIR)/routed.def SPEF_FILE=$(RC_DIR)/routed.spef,$(RC_DIR)/extract.log) \
+  || { rm -f $(RC_DIR)/routed.spef; $(VERDICT) $(1) --fail "extraction of $(ROUTED_ODB) failed (see $(RC_DIR)/extract.log)"; exit 1; }; \
+fi
+endef
+
+rc-fit:
+	@$(call own_extract,rc-fit)
+	@python3 scripts/rc_fit.py --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
+	  --previous $(RC_FILE) --stage $(call stage_of,$(ROUTED_ODB)) --table $(RC_TABLE) --dir $(OWN_DIR)
+
+rc-correlation:
+	@missing="$(if $(wildcard $(PLACE_CAPS)),,no placement estimate $(PLACE_CAPS); )$(if $(wildcard $(GRT_ODB)),,no global route $(GRT_ODB); )"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-correlation --fail "$${missing%; }"; exit 1; fi
+	@$(call own_extract,rc-correlation)
+	@rm -f $(RC_DIR)/global_route_caps.csv
+	@$(call own_layout,scripts/wire_cap.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(GRT_ODB) RC_FILE=$(RC_FILE) \
+	  ESTIMATE=global_routing CSV_FILE=$(RC_DIR)/global_route_caps.csv,$(RC_DIR)/global_route_caps.log) \
+	  || { $(VERDICT) rc-correlation --fail "no global-route estimate (see $(RC_DIR)/global_route_caps.log)"; exit 1; }
+	@python3 scripts/rc_correlate.py --placement $(PLACE_CAPS) --global-route $(RC_DIR)/global_route_caps.csv \
+	  --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
+	  --stage "$(call stage_of,$(ROUTED_ODB)) against $(notdir $(PLACE_CAPS)) and $(notdir $(GRT_ODB)) with $(notdir $(RC_FILE))" \
+	  --dir $(OWN_DIR)
+
+# ==============================================================================
+# Post-CTS against routed slack by endpoint
+# ==============================================================================
+
+CTS_ODB     ?= $(FLOW_RESULTS)/4_cts.odb
+FUNC_SDC    ?= constraints/func.sdc
+SPEF_SLOW   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_FAST   ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+SLACK_DIR    = $(OWN_DIR)/slack
+
+# $(1) name, $(2) libraries, $(3) database, $(4) max or min, $(5) SPEF or empty
+own_endpoint_slack = $(call own_layout,scripts/endpoint_slack.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
+	CHECK=$(4) CSV_FILE=$(SLACK_DIR)/$(1).csv $(if $(5),SPEF_FILE=$(5),RC_FILE=$(RC_FILE)),$(SLACK_DIR)/$(1).log) \
+	|| { $(VERDICT) slack-compare --fail "$(1) slack not timed (see $(SLACK_DIR)/$(1).log)"; exit 1; }
+
+# The routed side uses the sign-off's own parasitics, which must be newer
+# than the routed block.
+slack-compare:
+	@mkdir -p $(SLACK_DIR) && rm -f $(SLACK_DIR)/*.csv
+	@missing="$(if $(wildcard $(CTS_ODB)),,no clock tree stage $(CTS_ODB); )$(if $(ROUTED_ODB),,no routed block (6_final.odb or 5_route.odb); )"; \
+	if [ -n "$$missing" ]; then $(VERDICT) slack-compare --fail "$${missing%; }"; exit 1; fi
+	@for spef in $(SPEF_SLOW) $(SPEF_FAST); do \
+	  if [ ! $$spef -nt $(ROUTED_ODB) ]; then \
+	    $(VERDICT) slack-compare --fail "sign-off parasitics $$spef missing or older than $(ROUTED_ODB)"; exit 1; \
+	  fi; \
+	done
+	@$(call own_endpoint_slack,cts_setup,$(SLOW_LIBS),$(CTS_ODB),max,)
+	@$(call own_endpoint_slack,cts_hold,$(FAST_LIBS),$(CTS_ODB),min,)
+	@$(call own_endpoint_slack,routed_setup,$(SLOW_LIBS),$(ROUTED_ODB),max,$(SPEF_SLOW))
+	@$(call own_endpoint_slack,routed_hold,$(FAST_LIBS),$(ROUTED_ODB),min,$(SPEF_FAST))
+	@python3 scripts/slack_compare.py --plan doc/physical.rst \
+	  --cts-setup $(SLACK_DIR)/cts_setup.csv --routed-setup $(SLACK_DIR)/routed_setup.csv \
+	  --cts-hold $(SLACK_DIR)/cts_hold.csv --routed-hold $(SLACK_DIR)/routed_hold.csv \
+	  --stage "$(notdir $(CTS_ODB)) against $(call stage_of,$(ROUTED_ODB)) with the sign-off's parasitics" --dir $(OWN_DIR)
 
 # The including Makefile keeps its own default target.
 ifeq ($(firstword $(MAKEFILE_LIST)),$(OWN_MAKEFILE))
