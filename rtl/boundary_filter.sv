@@ -62,7 +62,7 @@ module boundary_filter #(
   logic        line_decide;
   logic        line_rotate;
   logic        line_above;
-  logic        line_second;
+  logic        line_row_one;
   logic        boundary_ok;
   logic [3:0]  line_ymod;
   logic [6:0]  line_block;
@@ -88,7 +88,7 @@ module boundary_filter #(
       line_decide  <= 1'b0;
       line_rotate  <= 1'b0;
       line_above   <= 1'b0;
-      line_second  <= 1'b0;
+      line_row_one <= 1'b0;
       boundary_ok  <= 1'b0;
       line_ymod    <= '0;
       line_block   <= '0;
@@ -96,15 +96,15 @@ module boundary_filter #(
     end else begin
       line_started <= line_start;
       if (line_start) begin
-        line_mask   <= (px_row >= 11'd4);
-        line_top    <= (px_row == 11'd4);
-        line_decide <= (px_row >= 11'd18) && (next_ymod == 4'd14);
-        line_rotate <= (px_row >= 11'd4) && ((next_ymod == 4'd15) || (next_ymod <= 4'd1));
-        line_above  <= (px_row >= 11'd20);
-        line_second <= (px_row == 11'd1) && !px_flush;
-        line_ymod   <= next_ymod;
-        line_block  <= next_block;
-        line_slot   <= 2'(next_block % 7'd3);
+        line_mask    <= (px_row >= 11'd4);
+        line_top     <= (px_row == 11'd4);
+        line_decide  <= (px_row >= 11'd18) && (next_ymod == 4'd14);
+        line_rotate  <= (px_row >= 11'd4) && ((next_ymod == 4'd15) || (next_ymod <= 4'd1));
+        line_above   <= (px_row >= 11'd20);
+        line_row_one <= (px_row == 11'd1) && !px_flush;
+        line_ymod    <= next_ymod;
+        line_block   <= next_block;
+        line_slot    <= 2'(next_block % 7'd3);
       end
       // Row B = y + 2 lies inside the frame unless a late flush line stands for it
       if (line_start && (px_row >= 11'd18) && (next_ymod == 4'd14)) begin
@@ -216,7 +216,7 @@ module boundary_filter #(
     fetch_begin = 1'b0;
     fetch_row   = 7'd0;
     fetch_slot  = 2'd0;
-    if (line_started && line_second) begin
+    if (line_started && line_row_one) begin
       fetch_begin = 1'b1;
     end else if (line_started && line_mask && (line_ymod == 4'd0) && (line_block != 7'd0) &&
                  (line_block < 7'(logo_pkg::MAX_BLOCK_ROWS - 1))) begin
@@ -233,7 +233,7 @@ module boundary_filter #(
     .fetch_begin   (fetch_begin),
     .fetch_row     (fetch_row),
     .fetch_slot    (fetch_slot),
-    .fetch_pair    (line_second),
+    .fetch_pair    (line_row_one),
     .frame_abort   (frame_abort),
     .fetch_enable  (fetch_enable),
     .fetch_bank    (fetch_bank),
