@@ -160,7 +160,7 @@ module classifier_judge (
       caption <= 1'b0;
     end else if (stage2_valid) begin
       steady  <= still_2 & edged;
-      caption <= (dominant == 3'd0) | (dominant == 3'd4);
+      caption <= (dominant == 3'd0) | (dominant == 3'd3) | (dominant == 3'd4) | (dominant == 3'd7);
     end
   end
 
