@@ -62,8 +62,8 @@ line up to the next ``pix_sof``.
 ---------------
 
 ``mask_valid`` is high for one clock per mask pair. ``mask_sof`` is set on pair
-0 of row 0 and ``mask_eol`` on the last pair of every row. ``mask_sof`` and
-``mask_eol`` are low whenever ``mask_valid`` is low. ``mask_class`` carries two
+0 of row 0 and ``mask_eol`` on the last pair of every row. ``mask_sof``,
+``mask_eol`` and ``mask_class`` are low whenever ``mask_valid`` is low. ``mask_class`` carries two
 2-bit classes, the even pixel in bits [1:0]. The receiver has no way to stall
 the mask. ``mask_valid`` is low during a core reset.
 

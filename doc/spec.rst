@@ -66,9 +66,8 @@ The line period ``P`` is measured from the first pair of line 0 to the first
 pair of line 1. Every later line of the frame must start at least
 ``W/2 + 16`` and at most ``P`` clocks after the start of the line before it,
 so horizontal blanking is at least 16 clocks. A line that starts later than
-``P`` ends the frame (section 2.2). The block does not check the lower bound,
-and the mask of a line that starts too early is undefined up to the next
-``pix_sof``.
+``P`` ends the frame (section 2.2), and one that starts less than 16 clocks
+after the last pair of the line before it is malformed (section 2.3).
 
 2.2 Vertical blanking and flush lines
 -------------------------------------
@@ -96,6 +95,10 @@ the malformed-frame counter once.
   longer than 1,920 pixels.
 - A later line is shorter or longer than the first, or ``pix_valid`` falls
   inside a line.
+- A line starts less than 16 clocks after the last pair of the line before
+  it.
+- No second line starts within 65,535 clocks of the first, so no line
+  period can be measured.
 - A 1,081st line starts.
 - A line starts after the flush lines have begun, without ``pix_sof``.
 - The frame ends (blanking detected) with fewer than 32 lines.
