@@ -645,14 +645,16 @@ package logo_model;
         counter_event(now);
         note($sformatf("%0d: offered result %0d held at the close, late", now, index));
       end
-      if (pending.size() > 0 && pending[0].transferred > now - margin)
-        note_ambiguity($sformatf("result transferred at %0d, close at %0d", pending[0].transferred, now));
       if (last_processed > now - margin)
         note_ambiguity($sformatf("result handled at %0d, close at %0d", last_processed, now));
-      if (pending.size() > 0 && head_started) begin
+
+      // Every result transferred and not yet judged is held by the block
+      while (pending.size() > 0) begin
+        if (pending[0].transferred > now - margin)
+          note_ambiguity($sformatf("result transferred at %0d, close at %0d", pending[0].transferred, now));
         counters.late_results++;
         counter_event(now);
-        note($sformatf("%0d: result %0d held at the close, late", now, index));
+        note($sformatf("%0d: result held at the close, late", now));
         void'(pending.pop_front());
       end
       head_started = 0;

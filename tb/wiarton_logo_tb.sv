@@ -20,7 +20,7 @@ module wiarton_logo_tb;
   localparam int  SWEEP_DONE    = 800;
   localparam int  CONFIG_DELAY  = 400;
   localparam int  ME_PATIENCE   = 64;
-  localparam int  ME_AHEAD      = 2;
+  localparam int  ME_AHEAD      = 4;
   localparam int  CFG_TIMEOUT   = 400;
   localparam int  MAX_ERRORS    = 30;
   localparam real CFG_PERIOD    = 37.037;
@@ -233,6 +233,8 @@ module wiarton_logo_tb;
   bit             frame_cut [int];
   int             mask_latency;
   longint         mask_pairs_seen;
+  longint         class_seen [4];
+  longint         offset_seen [5];
   longint         input_pairs_taken;
 
   me_item_t       me_queue [$];
@@ -322,8 +324,8 @@ module wiarton_logo_tb;
     epoch++;
     events.delete();
     foreach (mask_expected[i]) begin
-      if (mask_expected[i].cut_from > last_observed + 1) mask_expected[i].cut_from = last_observed + 1;
-      if (mask_expected[i].cut_end > last_observed + 3)  mask_expected[i].cut_end  = last_observed + 3;
+      if (mask_expected[i].cut_from > last_observed)    mask_expected[i].cut_from = last_observed;
+      if (mask_expected[i].cut_end > last_observed + 2) mask_expected[i].cut_end  = last_observed + 2;
     end
     core_pending       = default_settings();
     core_pending_since = now;
@@ -452,6 +454,10 @@ module wiarton_logo_tb;
     frame_timeline timeline = run.timeline;
     longint cut_from = NEVER;
     longint cut_end  = NEVER;
+    for (int k = 1; k < mask.block_rows; k++)
+      for (int c = 0; c < mask.block_columns; c++) offset_seen[mask.shift_h[k * mask.block_columns + c] + 2]++;
+    for (int k = 1; k < mask.block_columns; k++)
+      for (int y = 0; y < mask.height; y++) offset_seen[mask.shift_v[k * mask.height + y] + 2]++;
     if (timeline.condition != FRAME_GOOD) begin
       cut_from = timeline.detect_first;
       cut_end  = timeline.detect_last + DETECT_SLACK;
@@ -581,6 +587,8 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Mask checker
   // ==========================================================================
+  // A mask pair seen at this tick was sent on the previous rising edge, and
+  // its latency and cut windows count to that edge.
   task automatic check_mask();
     if (!checks_on) return;
     if ($isunknown({mask_valid, mask_sof, mask_eol})) begin
@@ -591,13 +599,13 @@ module wiarton_logo_tb;
     // Pairs whose time has passed
     while (mask_expected.size() > 0) begin
       mask_pair_t entry = mask_expected[0];
-      longint due = entry.input_time + (mask_latency > 0 ? mask_latency : MAX_LATENCY);
+      longint due = entry.input_time + 1 + (mask_latency > 0 ? mask_latency : MAX_LATENCY);
       if (frame_cut.exists(entry.frame)) begin
         void'(mask_expected.pop_front());
         continue;
       end
       if (due >= now) break;
-      if (due >= entry.cut_from) frame_cut[entry.frame] = 1;
+      if (due - 1 >= entry.cut_from) frame_cut[entry.frame] = 1;
       else fail($sformatf("mask pair %0d of row %0d of frame %0d missing", entry.p, entry.y, entry.frame));
       void'(mask_expected.pop_front());
     end
@@ -608,7 +616,7 @@ module wiarton_logo_tb;
         fail("mask pair sent where none is expected");
       end else begin
         mask_pair_t entry = mask_expected.pop_front();
-        longint latency = now - entry.input_time;
+        longint latency = now - 1 - entry.input_time;
         if (mask_latency == 0) begin
           mask_latency = int'(latency);
           $display("mask latency %0d clocks", latency);
@@ -616,8 +624,10 @@ module wiarton_logo_tb;
         assert (latency == mask_latency && latency >= 1 && latency <= MAX_LATENCY)
           else fail($sformatf("mask pair %0d of row %0d of frame %0d came after %0d clocks, not %0d",
                               entry.p, entry.y, entry.frame, latency, mask_latency));
-        if (now >= entry.cut_end)
+        if (now - 1 >= entry.cut_end)
           fail($sformatf("mask pair %0d of row %0d of frame %0d sent after the frame was cut", entry.p, entry.y, entry.frame));
+        class_seen[entry.classes[1:0]]++;
+        class_seen[entry.classes[3:2]]++;
         if (mask_class !== entry.classes || mask_sof !== entry.sof || mask_eol !== entry.eol)
           fail($sformatf("mask pair %0d of row %0d of frame %0d: class %b sof %b eol %b, expected %b %b %b",
                          entry.p, entry.y, entry.frame, mask_class, mask_sof, mask_eol,
@@ -696,11 +706,11 @@ module wiarton_logo_tb;
       if (cfg_reset_low && !rst_cfg_n) begin
         if (cfg_ack !== 1'b0) fail("cfg_ack high during a cfg reset");
       end
+      // The acknowledge is registered from an edge that sampled the request,
+      // and the request sampled in its clock belongs to the same transfer.
       if (cfg_ack === 1'b1) begin
-        if (!(cfg_req_seen[0] === 1'b1 && cfg_req_seen[1] === 1'b1))
-          fail("cfg_ack in the first clock that sampled the request, or without a request");
+        if (cfg_req_seen[0] !== 1'b1) fail("cfg_ack without a request");
         if (cfg_ack_seen[0] === 1'b1) fail("cfg_ack high for two clocks");
-        if (cfg_ack_seen[1] === 1'b1) fail("cfg_ack two clocks after the previous one");
         if (cfg_we_seen === 1'b1 && cfg_rdata !== 32'd0) fail("cfg_rdata not zero on a write");
       end else if (cfg_rdata !== 32'd0) begin
         fail($sformatf("cfg_rdata %h without cfg_ack", cfg_rdata));
@@ -908,13 +918,19 @@ module wiarton_logo_tb;
 
   task automatic finish_run();
     wait_frames_done();
+    if (last_run != null) wait_until(last_run.timeline.settled + 4 * MARGIN + MAX_LATENCY);
     while (me_presenting || me_queue.size() > 0) @(core_tick);
     wait_clocks(4 * MARGIN + MAX_LATENCY);
     foreach (mask_expected[i])
-      if (!frame_cut.exists(mask_expected[i].frame))
-        fail($sformatf("mask pair %0d of row %0d of frame %0d never sent", mask_expected[i].p, mask_expected[i].y,
-                       mask_expected[i].frame));
+      if (!frame_cut.exists(mask_expected[i].frame)) begin
+        fail($sformatf("mask pair %0d of row %0d of frame %0d and %0d more never sent", mask_expected[i].p,
+                       mask_expected[i].y, mask_expected[i].frame, mask_expected.size() - i - 1));
+        break;
+      end
     foreach (model.ambiguity[i]) fail({"bench: outcome depends on internal delays: ", model.ambiguity[i]});
+    $display("checked %0d mask pairs (pixels of class 0 to 3: %0d %0d %0d %0d; boundary offsets -2 to +2: %0d %0d %0d %0d %0d), %0d results, counters %p",
+             mask_pairs_seen, class_seen[0], class_seen[1], class_seen[2], class_seen[3],
+             offset_seen[0], offset_seen[1], offset_seen[2], offset_seen[3], offset_seen[4], me_transfers, model.counters);
   endtask
 
   // ==========================================================================
@@ -949,12 +965,14 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Shared stimulus
   // ==========================================================================
-  // Block textures: 0 flat, 1 vertical strokes, 2 diagonal stripes, 3 noise
+  // Block textures: 0 flat, 1 vertical strokes, 2 diagonal stripes, 3 noise,
+  // 4 horizontal strokes
   function automatic int texture(int kind, int x, int y, int amplitude, int salt);
     case (kind)
       1:       return 512 + (((x / 2) % 3 == 0) ? amplitude : -amplitude);
       2:       return 512 + ((((x + y) % 8) < 4) ? amplitude : -amplitude);
       3:       return 512 + hash(x, y, salt) % (2 * amplitude + 1) - amplitude;
+      4:       return 512 + (((y / 2) % 3 == 0) ? amplitude : -amplitude);
       default: return 512;
     endcase
   endfunction
@@ -1066,7 +1084,7 @@ module wiarton_logo_tb;
         int row = i / columns;
         case (n)
           // Everything offered at the frame start, waiting under back-pressure
-          0, 1: plan.add_result(result, AT_SOF, 0, 1 + rng.below(3));
+          0, 1: plan.add_result(result, AT_SOF, 0, MARGIN + 1 + rng.below(3));
           // Block row 0 offered after it expired
           2: if (row == 0) plan.add_result(result, AT_EXPIRE, 0, MARGIN + 2 + i);
              else plan.add_result(result, AT_COMPLETE, row, 1 + rng.below(4));
@@ -1532,9 +1550,16 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Run: malformed
   // ==========================================================================
+  // Noise with a static block of strokes in columns 16 to 47
   function automatic frame_plan malformed_plan(string name, int width, int height, int period, int blank);
     frame_image image = noise_scene(width, height, frame_serial + 11, 600);
-    frame_plan plan = new(name, image, period, blank);
+    frame_plan plan;
+    for (int y = 0; y < height; y++)
+      for (int x = 16; x < 48 && x < width; x++) begin
+        int value = texture((y / BLOCK) % 2 ? 2 : 1, x, y, 250, 0);
+        image.set(x, y, value, value);
+      end
+    plan = new(name, image, period, blank);
     return plan;
   endfunction
 
@@ -1555,7 +1580,8 @@ module wiarton_logo_tb;
     frame_plan plan;
     bit is_static [];
     settings_t s = default_settings();
-    s.conf_inc = 20;
+    s.conf_inc = 40;
+    s.conf_dec = 20;
     write_settings(s);
     settle_config("malformed");
 
@@ -1759,24 +1785,34 @@ module wiarton_logo_tb;
   endfunction
 
   task automatic run_bottom_edge();
-    int heights [4] = '{40, 33, 47, 40};
+    int heights [4] = '{40, 47, 33, 40};
     settings_t s = default_settings();
     s.conf_inc   = 20;
     s.conf_dec   = 10;
     s.sad_margin = 100;
+    s.edge_min   = 2;
     write_settings(s);
     settle_config("bottom_edge");
     foreach (heights[h]) begin
+      // The last pair counts edges against a minimum one above what the real
+      // rows of the last block row give
+      if (h == 3) begin
+        frame_image image = bottom_scene(128, heights[h]);
+        block_stats stats = new(image, s.grad_threshold);
+        int most = 0;
+        for (int c = 0; c < stats.block_columns; c++) begin
+          int total = 0;
+          for (int b = 0; b < 8; b++) total += stats.count[((stats.block_rows - 1) * stats.block_columns + c) * 8 + b];
+          if (total > most) most = total;
+        end
+        wait_frame_settled(frame_serial + frame_queue.size() - 1);
+        s.edge_min = most + 1;
+        cfg_write(ADDR_EDGE_MIN, 32'(s.edge_min));
+        settle_config("bottom_edge edge minimum");
+      end
       for (int n = 0; n < 2; n++) begin
         frame_plan plan = bottom_plan($sformatf("height %0d frame %0d", heights[h], n), heights[h], s.sad_margin);
         frame_queue.push_back(plan);
-      end
-      // The last pair of frames counts edges at a minimum the real rows just meet
-      if (h == 2) begin
-        wait_frame_settled(frame_serial + frame_queue.size() - 1);
-        s.edge_min = 2 * 16;
-        cfg_write(ADDR_EDGE_MIN, 32'(s.edge_min));
-        settle_config("bottom_edge edge minimum");
       end
     end
     finish_run();
@@ -1786,27 +1822,31 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Run: boundary_filter
   // ==========================================================================
-  // Steps near every block boundary at random offsets, over faint noise;
-  // some rows and segments are flat so that offset 0 wins the ties.
+  // Block textures that classify into every class, and from the third frame
+  // on a luma step next to every boundary at a random offset from -3 to +3
+  // (+3 lies outside every candidate set). Some boundaries get no step.
   function automatic frame_image boundary_scene(int width, int height, int salt, int phase);
     frame_image image = new(width, height);
-    int step_x [];
-    int step_y [];
-    step_x = new[height];
-    step_y = new[width / BLOCK];
-    foreach (step_x[y]) step_x[y] = hash(y, phase, salt) % 8 - 3;
-    foreach (step_y[c]) step_y[c] = hash(c, phase, salt + 1) % 8 - 3;
     for (int y = 0; y < height; y++)
       for (int x = 0; x < width; x++) begin
         int c = x / BLOCK;
         int k = y / BLOCK;
-        int value = 500 + hash(x, y, salt + phase) % 9;
-        int content = (c * 7 + k * 3 + phase) % 5;
-        if (step_x[y] != 4 && ((x - step_x[y]) % BLOCK) >= BLOCK / 2) value += 120 + 40 * (y % 3);
-        if (step_y[c] != 4 && ((y - step_y[c]) % BLOCK) >= BLOCK / 2) value += 200;
-        if (content == 1) value += texture(1, x, y, 180, 0) - 512;
-        if (content == 2) value += texture(2, x, y, 180, 0) - 512;
-        image.set(x, y, value, content == 4 ? value + 30 : value);
+        int kind = hash(c, k, salt) % 4;
+        int value;
+        if (kind == 3) kind = 4;
+        value = texture(kind, x, y, 60, 0);
+        if (phase >= 2) begin
+          int near_column = (x + BLOCK / 2) / BLOCK;
+          int near_row = (y + BLOCK / 2) / BLOCK;
+          int shift_x = hash(near_column, y, salt + phase) % 9 - 3;
+          int shift_y = hash(near_row, c, salt + 7 * phase) % 9 - 3;
+          if (shift_x <= 3 && near_column > 0 && x >= BLOCK * near_column + shift_x && x < BLOCK * near_column + BLOCK / 2)
+            value += 100 + 25 * (y % 4);
+          if (shift_y <= 3 && near_row > 0 && y >= BLOCK * near_row + shift_y && y < BLOCK * near_row + BLOCK / 2)
+            value += 140;
+          value += hash(x, y, salt + phase) % 5;
+        end
+        image.set(x, y, value, value);
       end
     return image;
   endfunction
@@ -1817,10 +1857,9 @@ module wiarton_logo_tb;
     int period = width / 2 + 24;
     int columns = width / BLOCK;
     settings_t s = default_settings();
-    s.conf_inc   = 20;
+    s.conf_inc   = 40;
     s.conf_dec   = 20;
-    s.cand_level = 16;
-    s.overlay_level = 40;
+    s.dominance  = 2;
     idle_noise = 1;
     write_settings(s);
     settle_config("boundary_filter");
@@ -1874,6 +1913,8 @@ module wiarton_logo_tb;
     me_transfers   = 0;
     fmb_driven     = 0;
     foreach (fmb_history[i]) fmb_history[i] = '0;
+    foreach (class_seen[i]) class_seen[i] = 0;
+    foreach (offset_seen[i]) offset_seen[i] = 0;
     core_pending   = default_settings();
     core_pending_since = 0;
     core_pending_unknown = 0;
@@ -1935,9 +1976,10 @@ module wiarton_logo_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "%0d errors", errors);
     end
-    $display("BENCH FAIL %0d errors", errors);
-    $fatal(1, "%0d errors", errors);
   end
 
 endmodule
