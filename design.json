@@ -60,12 +60,20 @@
       "tb/wiarton_logo_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_width",
+      "+test=full_height",
+      "+test=me_backpressure",
+      "+test=me_sequencing",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=malformed",
+      "+test=threshold_change",
+      "+test=bottom_edge",
+      "+test=boundary_filter"
     ]
   },
   "spec": "doc/spec.rst",
