@@ -82,9 +82,12 @@ set_input_delay  {*}$core -min 0.0 [get_ports {fmb_in[*]}]
 set_output_delay {*}$core -max 4.2 [get_ports {fmb_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {fmb_out[*]}]
 
-# ----- clk_core: reset and scan -----
-set_input_delay  {*}$core -max $core_half [get_ports rst_core_n]
-set_input_delay  {*}$core -min 0.0        [get_ports rst_core_n]
+# ----- clk_core: resets and scan -----
+# rst_cfg_n is also released into clk_core through its reset copy there, so
+# its delay is given on the faster clock; the clk_cfg registers see it under
+# the crossing bound.
+set_input_delay  {*}$core -max $core_half [get_ports {rst_core_n rst_cfg_n}]
+set_input_delay  {*}$core -min 0.0        [get_ports {rst_core_n rst_cfg_n}]
 set_input_delay  {*}$core -max $core_half $core_scan_in
 set_input_delay  {*}$core -min 0.0        $core_scan_in
 set_output_delay {*}$core -max $core_half $core_scan_out
@@ -96,16 +99,13 @@ set_input_delay  {*}$cfg -min 0.0  [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wd
 set_output_delay {*}$cfg -max 15.0 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg -min 0.0  [get_ports {cfg_ack cfg_rdata[*]}]
 
-# ----- clk_cfg: reset and scan -----
-set_input_delay  {*}$cfg -max $cfg_half [get_ports rst_cfg_n]
-set_input_delay  {*}$cfg -min 0.0       [get_ports rst_cfg_n]
+# ----- clk_cfg: scan -----
 set_input_delay  {*}$cfg -max $cfg_half $cfg_scan_in
 set_input_delay  {*}$cfg -min 0.0       $cfg_scan_in
 set_output_delay {*}$cfg -max $cfg_half $cfg_scan_out
 set_output_delay {*}$cfg -min 0.0       $cfg_scan_out
 
-# ----- both clocks: scan enable and test mode -----
-set_input_delay  {*}$core -max $core_half           [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min 0.0                   [get_ports {scan_en test_mode}]
-set_input_delay  {*}$cfg  -max $cfg_half  -add_delay [get_ports {scan_en test_mode}]
-set_input_delay  {*}$cfg  -min 0.0        -add_delay [get_ports {scan_en test_mode}]
+# ----- clk_core: scan enable and test mode -----
+# They also reach clk_cfg registers, under the crossing bound above.
+set_input_delay  {*}$core -max $core_half [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0        [get_ports {scan_en test_mode}]

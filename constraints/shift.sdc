@@ -37,8 +37,11 @@ set_load 0.010 [all_outputs]
 
 # Capture cycles keep the functional crossings: every one ends in a
 # synchronizer or a held bundle, so its data path is bounded as in func.
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+# The bound starts at registers, because the ports' 10 ns tester budget
+# alone exceeds it; a port reaching the other clock's registers is timed
+# against that clock's edge, both clocks having the same 50 ns waveform.
+set_max_delay 8.4 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
+set_max_delay 8.4 -ignore_clock_latency -from [all_registers -clock clk_cfg]  -to [get_clocks clk_core]
 
 # Hold between asynchronous clocks has no defined edge pair to check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
@@ -84,12 +87,6 @@ set_input_delay  {*}$cfg -min 0.0     $cfg_scan_in
 set_output_delay {*}$cfg -max $tester $cfg_scan_out
 set_output_delay {*}$cfg -min 0.0     $cfg_scan_out
 
-# ----- both clocks: scan enable, timed at every scan, gate and macro enable -----
-set_input_delay  {*}$core -max $tester            [get_ports scan_en]
-set_input_delay  {*}$core -min 0.0                [get_ports scan_en]
-set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports scan_en]
-set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports scan_en]
-set_input_delay  {*}$core -max $tester            [get_ports test_mode]
-set_input_delay  {*}$core -min 0.0                [get_ports test_mode]
-set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports test_mode]
-set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports test_mode]
+# ----- clk_core: scan enable, timed at every scan, gate and macro enable -----
+set_input_delay  {*}$core -max $tester [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0     [get_ports {scan_en test_mode}]
