@@ -55,19 +55,21 @@ export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/check_supplies.tcl
 
-# Macro stacks (plan section 6): 50 um from the die edge, 145 um pin channels
+# Macro stacks: 50 um from the die edge, 145 um pin channels
 export STACK_EDGE_GAP  = 50
 export PIN_CHANNEL     = 145
-export CHANNEL_DENSITY = 60
-export CORRIDOR_DENSITY = 40
 
 # ==============================================================================
 # Placement
 # ==============================================================================
 
+# The channels and corridor carry no partial blockages: the detailed placer
+# takes them as hard and emptied the channels. Routability-driven placement
+# keeps them routable instead, and the floorplan check caps their density.
 export PLACE_DENSITY   = 0.60
-export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CHANNEL_DENSITY_MAX = 70
 
 # Scan: 16 chains, the last two on clk_cfg (constraints/*.sdc agree)
 export SCAN_CHAINS     = 16

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# macro_place.tcl : SRAM stacks, halos and channel blockages
+# macro_place.tcl : SRAM stacks placed by query
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -63,25 +63,4 @@ foreach inst $macros {
         }
     }
     $inst setPlacementStatus FIRM
-}
-
-# ==============================================================================
-# Placement blockages
-# ==============================================================================
-
-# Pin channels and the corridor stay open for the memory buses and the
-# through bus, so their cell density is capped rather than closed.
-set slots  [dict get $geometry slots]
-set height [dict get $geometry height]
-set width  [dict get $geometry width]
-set north_channel [list [expr {[lindex $slots 4] + $height}] [lindex $slots 1]]
-set south_channel [list [expr {[lindex $slots 10] + $height}] [lindex $slots 7]]
-set corridor      [dict get $geometry corridor]
-
-foreach x [list [dict get $geometry west_x] [dict get $geometry east_x]] {
-    foreach {span density} [list $north_channel $::env(CHANNEL_DENSITY) $south_channel $::env(CHANNEL_DENSITY) \
-                                 $corridor $::env(CORRIDOR_DENSITY)] {
-        lassign $span ylo yhi
-        create_blockage -region [list $x $ylo [expr {$x + $width}] $yhi] -max_density $density
-    }
 }
