@@ -4,7 +4,7 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl, with LEF_FILES,
 # DEF_FILE (placed), FLOORPLAN_UTILIZATION (the figures of utilization.tcl
 # on the floorplan) and the flow settings MACRO_NAME,
-# STACK_EDGE_GAP, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y, CHANNEL_DENSITY, CORRIDOR_DENSITY,
+# STACK_EDGE_GAP, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y, CHANNEL_DENSITY_MAX,
 # SCAN_CHAINS, SCAN_CFG_CHAINS, MIN_ROUTING_LAYER and MAX_ROUTING_LAYER.
 # Prints one line per check and fails if any check fails.
 #
@@ -118,17 +118,27 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 result macros [expr {![llength $macro_faults]}] [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "two stacks of four, R0/MX facing shared channels, flush north and south"}]
 
 # ==============================================================================
-# Keep-outs: macro halos and capped channel density
+# Keep-outs: macro halos, no blockage, channel and corridor density
 # ==============================================================================
 
+# No cell may stand within the row halo of a macro. The channels and the
+# corridor between the strips of each stack carry no blockage, and their
+# cell density stays under CHANNEL_DENSITY_MAX so that they stay routable.
 set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
-set intruders 0
-set blockages {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity] 0.0]
+
+set regions {}
+foreach side {west east} {
+    set strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks $side]]
+    if {[llength $strips] != 4} continue
+    set xlo [[[lindex $strips 0] getBBox] xMin]
+    set xhi [[[lindex $strips 0] getBBox] xMax]
+    foreach {name lower upper} {channel 0 1 corridor 1 2 channel 2 3} {
+        lappend regions [list "$side $name" $xlo [[[lindex $strips $lower] getBBox] yMax] $xhi [[[lindex $strips $upper] getBBox] yMin] 0.0]
+    }
 }
+
+set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
@@ -139,24 +149,28 @@ foreach inst [$block getInsts] {
             [$box yMin] < [$m yMax] + $halo_y && [$box yMax] > [$m yMin] - $halo_y} { incr intruders }
     }
     set index 0
-    foreach region $blockages {
-        lassign $region xlo ylo xhi yhi
+    foreach region $regions {
+        lassign $region name xlo ylo xhi yhi
         set dx [expr {min([$box xMax], $xhi) - max([$box xMin], $xlo)}]
         set dy [expr {min([$box yMax], $yhi) - max([$box yMin], $ylo)}]
-        if {$dx > 0 && $dy > 0} { lset blockages $index 5 [expr {[lindex $blockages $index 5] + double($dx) * $dy}] }
+        if {$dx > 0 && $dy > 0} { lset regions $index 5 [expr {[lindex $regions $index 5] + double($dx) * $dy}] }
         incr index
     }
 }
-set density_faults {}
-foreach region $blockages {
-    lassign $region xlo ylo xhi yhi cap used
+
+set keep_out_faults {}
+if {$intruders} { lappend keep_out_faults "$intruders cells in macro halos" }
+if {[llength [$block getBlockages]]} { lappend keep_out_faults "[llength [$block getBlockages]] placement blockages" }
+if {[llength $regions] != 6} { lappend keep_out_faults "[llength $regions] of 6 channel and corridor regions found" }
+set densities {}
+foreach region $regions {
+    lassign $region name xlo ylo xhi yhi used
     set density [expr {100.0 * $used / (double($xhi - $xlo) * ($yhi - $ylo))}]
-    if {$cap > 0 && $density > $cap + 5.0} {
-        lappend density_faults [format "(%.0f %.0f)-(%.0f %.0f) at %.0f%% over its %.0f%%" [um $xlo] [um $ylo] [um $xhi] [um $yhi] $density $cap]
-    }
+    lappend densities [format "%s %.0f%%" $name $density]
+    if {$density > [setting CHANNEL_DENSITY_MAX]} { lappend keep_out_faults [format "%s at %.0f%%" $name $density] }
 }
-result keep_outs [expr {!$intruders && [llength $blockages] == 6 && ![llength $density_faults]}] \
-    "$intruders cells in macro halos, [llength $blockages] channel blockages[expr {[llength $density_faults] ? ", " : ""}][join $density_faults "; "]"
+result keep_outs [expr {![llength $keep_out_faults]}] \
+    [expr {[llength $keep_out_faults] ? [join $keep_out_faults "; "] : "no cell in a halo; [join $densities ", "]"}]
 
 # ==============================================================================
 # Pins by edge
@@ -213,27 +227,33 @@ result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? 
 # Scan chains
 # ==============================================================================
 
-proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+# Repair may put buffers and inverters into a scan link. Loads of a net are
+# followed through both: {{iterm inverted} ...} and {{port inverted} ...}.
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} { return [list [$inst findITerm X] 0] }
+    if {[string match sg13g2_inv_* $master]} { return [list [$inst findITerm Y] 1] }
+    return {}
+}
 
-# Loads of a net seen through buffers: {iterm ...} and the ports reached
-proc loads_through_buffers {net} {
+proc loads_through_repeaters {net} {
     set loads {}
     set ports {}
-    set pending [list $net]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inverted
         set pending [lrange $pending 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [list [$bterm getName] $inverted] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} { lappend pending $out }
+            set repeater [repeater_output [$iterm getInst]]
+            if {[llength $repeater]} {
+                lassign $repeater out flips
+                if {[$out getNet] ne "NULL"} { lappend pending [list [$out getNet] [expr {$inverted ^ $flips}]] }
             } else {
-                lappend loads $iterm
+                lappend loads [list $iterm $inverted]
             }
         }
     }
@@ -272,6 +292,7 @@ foreach inst [$block getInsts] {
 }
 
 set chain_faults {}
+set inverted_chains {}
 set lengths [dict create]
 set seen [dict create]
 set cfg_chains [setting SCAN_CFG_CHAINS]
@@ -282,24 +303,33 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
     set net [$bterm getNet]
     set flops {}
     set ended 0
+    set parity 0
     while {!$ended} {
-        lassign [loads_through_buffers $net] loads ports
+        lassign [loads_through_repeaters $net] loads ports
         set next {}
-        foreach iterm $loads {
-            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next [$iterm getInst] }
+        foreach load $loads {
+            lassign $load iterm inverted
+            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend next [list [$iterm getInst] $inverted] }
         }
-        if {"scan_out\[$chain\]" in $ports && ![llength $next]} { set ended 1; break }
+        set out [lsearch -exact -inline -index 0 $ports "scan_out\[$chain\]"]
+        if {[llength $out] && ![llength $next]} {
+            set parity [expr {$parity ^ [lindex $out 1]}]
+            set ended 1
+            break
+        }
         if {[llength $next] != 1} {
             lappend chain_faults "chain $chain breaks after [llength $flops] flops ([llength $next] scan loads)"
             break
         }
-        set inst [lindex $next 0]
+        lassign [lindex $next 0] inst inverted
+        set parity [expr {$parity ^ $inverted}]
         if {[dict exists $seen [$inst getName]]} { lappend chain_faults "chain $chain loops at [$inst getName]"; break }
         dict set seen [$inst getName] $chain
         lappend flops $inst
         set net [[$inst findITerm Q] getNet]
         if {$net eq "NULL"} { lappend chain_faults "chain $chain stops at [$inst getName]"; break }
     }
+    if {$ended && $parity} { lappend inverted_chains $chain }
     if {!$ended} continue
     dict set lengths $chain [llength $flops]
     foreach inst $flops {
@@ -341,7 +371,7 @@ foreach clock {clk_core clk_cfg} {
     }
 }
 result scan_chains [expr {![llength $chain_faults] && [dict size $lengths] == [setting SCAN_CHAINS]}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "[dict size $lengths] chains, [llength $scan_flops] scan flops, lengths [dict values $lengths]"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "[dict size $lengths] chains, [llength $scan_flops] scan flops, lengths [dict values $lengths], inverting: [expr {[llength $inverted_chains] ? $inverted_chains : "none"}]"}]
 
 # ==============================================================================
 # Routing layers
