@@ -61,7 +61,7 @@ flow-place: flow-floorplan
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
-FLOW_SETTING_NAMES = MACRO_NAME STACK_EDGE_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CHANNEL_DENSITY CORRIDOR_DENSITY \
+FLOW_SETTING_NAMES = MACRO_NAME STACK_EDGE_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CHANNEL_DENSITY_MAX \
 	SCAN_CHAINS SCAN_CFG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_SETTINGS = $(foreach name,$(FLOW_SETTING_NAMES),$(name)="$(shell sed -n 's/^export $(name) *:\?= *//p' flow/config.mk)")
 
@@ -88,7 +88,10 @@ flow-place-checks:
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the resolved build folder with its inputs one level below.
 # Functional mode only: scan_en is held at 0 and the scan outputs are taken
-# off both sides; with two clocks the glitch and crossing rule is off.
+# off both sides; with two clocks the glitch and crossing rule is off. Where
+# the reference's findings name an x (a read past an array's end, say), an
+# x of the RTL may match any value (golden_x: dont_care), as gatesyn ref
+# prescribes; otherwise the netlist must agree whatever the x holds.
 EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
 EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
@@ -103,6 +106,7 @@ eqcheck-run:
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -111,7 +115,7 @@ eqcheck-run:
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: ['$(EQ_LIB)', '$(EQ_MACRO_LIB)']" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $$golden_x" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_cfg']" \
 	  "constants: {scan_en: 0}" \
