@@ -1053,13 +1053,16 @@ module wiarton_logo_tb;
   // Run: me_backpressure
   // ==========================================================================
   // Block row 1 of the left half has its edges only on its last row (31),
-  // whose Sobel row is computed while input row 32 arrives.
+  // whose Sobel row is computed while input row 32 arrives. The last block
+  // row of the right half has edges only on its last two rows (62 and 63),
+  // and row 63's Sobel row is computed during the first flush line.
   function automatic frame_image last_row_edge_scene(int width, int height);
     frame_image image = new(width, height);
     for (int y = 0; y < height; y++)
       for (int x = 0; x < width; x++) begin
         int value = (x < width / 2 && y >= 32) ? 700 : 300;
         if (x >= width / 2 && y < 16) value = texture(2, x, y, 300, 0);
+        if (x >= width / 2 && y == height - 1) value = 800;
         image.set(x, y, value, value);
       end
     return image;
@@ -1076,15 +1079,15 @@ module wiarton_logo_tb;
     s.conf_dec = 5;
     write_settings(s);
     settle_config("me_backpressure");
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 8; n++) begin
       frame_image image = last_row_edge_scene(width, height);
-      frame_plan plan = new($sformatf("me_backpressure %0d", n), image, period, BLANKING_PERIODS * period);
+      frame_plan plan = new($sformatf("me_backpressure %0d", n), image, period, BLANKING_PERIODS * period + (n == 4 ? 600 : 0));
       for (int i = 0; i < blocks; i++) begin
         bit [35:0] result = estimate(i == 0, 0, 0, rng.range(0, 300));
         int row = i / columns;
         case (n)
           // Everything offered at the frame start, waiting under back-pressure
-          0, 1: plan.add_result(result, AT_SOF, 0, MARGIN + 1 + rng.below(3));
+          0, 1, 5, 6: plan.add_result(result, AT_SOF, 0, MARGIN + 1 + rng.below(3));
           // Block row 0 offered after it expired
           2: if (row == 0) plan.add_result(result, AT_EXPIRE, 0, MARGIN + 2 + i);
              else plan.add_result(result, AT_COMPLETE, row, 1 + rng.below(4));
@@ -1099,6 +1102,11 @@ module wiarton_logo_tb;
       end
       frame_queue.push_back(plan);
     end
+
+    // From frame 5 an edge minimum of 17 needs both of the last two rows
+    wait_frame_started(4);
+    wait_until(runs[4].lines[height - 1].start + 10);
+    cfg_write(ADDR_EDGE_MIN, 17);
     finish_run();
     snapshot("me_backpressure");
   endtask
@@ -1133,8 +1141,10 @@ module wiarton_logo_tb;
     int blocks = columns * (height / BLOCK);
     int long_blank = BLANKING_PERIODS * period + 2000;
     settings_t s = default_settings();
-    s.conf_inc = 20;
-    s.conf_dec = 10;
+    s.conf_inc      = 17;
+    s.conf_dec      = 9;
+    s.cand_level    = 17;
+    s.overlay_level = 34;
     write_settings(s);
     settle_config("me_sequencing");
     for (int n = 0; n < 8; n++) begin
@@ -1704,7 +1714,7 @@ module wiarton_logo_tb;
     frame_queue.push_back(plan);
     plan = graded_plan("thresholds 1", 1, blank + 700, 300);
     frame_queue.push_back(plan);
-    for (int n = 2; n < 7; n++) begin
+    for (int n = 2; n < 9; n++) begin
       plan = graded_plan($sformatf("thresholds %0d", n), n, blank + 700, 2);
       frame_queue.push_back(plan);
     end
@@ -1741,6 +1751,13 @@ module wiarton_logo_tb;
     wait_frame_started(5);
     wait_until(runs[5].start + 20 * period);
     cfg_write(ADDR_CLASS_LEVELS, (32'd50 << 8) | 32'd25);
+
+    // Odd steps and levels, so that confidences land next to the levels
+    wait_frame_started(6);
+    wait_until(runs[6].start + 20 * period);
+    cfg_write(ADDR_CONFIDENCE_STEP, (32'd3 << 8) | 32'd7, 1);
+    cfg_write(ADDR_CLASS_LEVELS, (32'd33 << 8) | 32'd19, 1);
+    cfg_write(ADDR_GRAD_THRESHOLD, 150);
     finish_run();
     snapshot("threshold_change");
   endtask
@@ -1857,9 +1874,12 @@ module wiarton_logo_tb;
     int period = width / 2 + 24;
     int columns = width / BLOCK;
     settings_t s = default_settings();
-    s.conf_inc   = 40;
-    s.conf_dec   = 20;
-    s.dominance  = 2;
+    // Confidences land exactly on the levels after one and two frames
+    s.conf_inc      = 17;
+    s.conf_dec      = 9;
+    s.cand_level    = 17;
+    s.overlay_level = 34;
+    s.dominance     = 2;
     idle_noise = 1;
     write_settings(s);
     settle_config("boundary_filter");
