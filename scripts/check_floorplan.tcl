@@ -9,8 +9,8 @@
 # Prints one line per check and fails if any check fails.
 #
 # Seen to fail on bad inputs (runs/flow-checks.rst): a macro turned from
-# MX to R0 in the DEF, a west pin moved to the south edge, and the scan
-# inputs of a clk_core and a clk_cfg flop swapped between their chains.
+# MX to R0 in the DEF, a west pin moved to the south edge, a clk_cfg flop
+# moved into a clk_core chain, and two scan inputs swapped across chains.
 
 set ::utilization_proc_only 1
 source [file join [file dirname [info script]] utilization.tcl]
