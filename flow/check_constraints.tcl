@@ -52,8 +52,9 @@ if {[info exists ::env(REPORT_FILE)]} {
     set tns [sta::total_negative_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     set report [open $::env(REPORT_FILE) w]
-    puts $report [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncells %d\narea_um2 %.1f" \
-        [sta::time_sta_ui [expr {min($wns, 0)}]] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold] $cells $area]
+    puts $report [format "worst_slack_ns %.3f\nwns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncells %d\narea_um2 %.1f" \
+        [sta::time_sta_ui $wns] [sta::time_sta_ui [expr {min($wns, 0)}]] [sta::time_sta_ui $tns] \
+        [sta::time_sta_ui $hold] $cells $area]
     close $report
     puts "check_constraints: placed WNS [sta::format_time $wns 3] TNS [sta::format_time $tns 3] hold [sta::format_time $hold 3], $cells cells, [format %.0f $area] um2"
 
