@@ -4,10 +4,12 @@ Flow checks on faulty inputs
 The flow through placement and the floorplan check must fail on the faults
 that CI is meant to catch. Each fault below was planted in a copy of the
 repository and run with ``make floorplan`` or ``make place``; the floorplan
-and utilization scripts were given edited DEF files. All runs used the
-flow on a temporary top that instantiates the eight SRAM wrappers, the
+and utilization scripts were given edited DEF files. The flow faults were
+run on a temporary top that instantiates the eight SRAM wrappers, the
 through bus and a few registers on both clocks, since the RTL then held
-only the through bus. That top was not kept.
+only the through bus (that top was not kept). The floorplan check's faults
+were planted again in the placed DEF of the full RTL after the check began
+to follow scan links through inverters.
 
 1 Flow
 ------
@@ -39,14 +41,22 @@ Script                  Bad input                                            Res
 ======================  ===================================================  ==================================================
 check_floorplan.tcl     u_line_buffer.u_ram_1 turned from FS (MX) to N       ``FAIL macros ... is R0, not MX``
 check_floorplan.tcl     pix_valid moved to (500, 0.36) um                    ``FAIL pin_edges pix_valid is on the south edge``
-check_floorplan.tcl     scan inputs of cfg_rdata[13] and                     ``FAIL scan_chains chain 0 breaks after 33 flops;
-                        u_line_buffer.captured[3][0] swapped                 chain 15 breaks after 87 flops``
+check_floorplan.tcl     u_cfg_regs.grad_threshold[9] moved from its          ``FAIL scan_chains chain 10 holds
+                        clk_cfg chain into chain 10, links kept whole        u_cfg_regs.grad_threshold[9] on clk_cfg``
+check_floorplan.tcl     scan inputs of a u_cfg_regs and a u_line_buffer      ``FAIL scan_chains chain 10 breaks after 346
+                        flop swapped between their chains                    flops; chain 14 breaks after 89 flops``
 utilization.tcl         floorplan DEF with its ROW lines deleted             ``utilization: no rows, so no core area``
 ======================  ===================================================  ==================================================
 
-3 Not covered
+3 Equivalence job
+-----------------
+
+One sg13g2_nand2_1 of the placed netlist was changed to sg13g2_nor2_1 in a
+copy, and the same job was run on it. eqcheck ended ``NOT-EQUIVALENT
+(exit 1)`` after 7.5 minutes; the unchanged netlist is proved in 5 s.
+
+4 Not covered
 -------------
 
-A macro supply that reaches the grid through another macro's straps only
-is not a planted case. The domain test of a chain is reached only when a
-chain is continuous; the swap above broke continuity first.
+A macro supply that reaches the grid only through another macro's straps
+is not a planted case.
