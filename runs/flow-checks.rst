@@ -22,7 +22,7 @@ Fault                       Planted as                                  Stopped 
 ==========================  ==========================================  =================================================================
 Unconstrained endpoint      mask output delays deleted from flow.sdc    ``check_setup: flow.sdc leaves gaps on the placed block``
                                                                         (7 ports missing set_output_delay, 7 unconstrained endpoints)
-Constraint matching nothing ``set_false_path -from [get_ports           synthesis: ``SDC-002 constraints/flow.sdc:112: get_ports:
+Unmatched constraint        ``set_false_path -from [get_ports           synthesis: ``SDC-002 constraints/flow.sdc:112: get_ports:
                             no_such_port]`` added to flow.sdc           nothing is named no_such_port``; check_constraints.tcl on the
                                                                         placed block alone: ``get_ports no_such_port matches nothing``
 Macro outside the core      STACK_EDGE_GAP = 0                          ``MPL-0034`` from place_macro, stage 2_2
