@@ -16,6 +16,8 @@ package logo_model;
   localparam int FLUSH_LINES      = 4;
   localparam int BLANKING_PERIODS = 5;
   localparam int MAX_CONFIDENCE   = 63;
+  localparam int MAX_PERIOD       = 65535;
+  localparam int MIN_HBLANK       = 16;
 
   // ==========================================================================
   // Register map
@@ -417,6 +419,8 @@ package logo_model;
     FRAME_BAD_WIDTH,
     FRAME_LINE_LENGTH,
     FRAME_LINE_GAP,
+    FRAME_SHORT_HBLANK,
+    FRAME_NO_SECOND_LINE,
     FRAME_TOO_MANY_LINES,
     FRAME_STRAY_LINE,
     FRAME_TOO_FEW_LINES,
@@ -456,8 +460,9 @@ package logo_model;
       return lines[l].start + lines[l].pairs - 1 + (lines[l].gap_at >= 0 ? lines[l].gap_length : 0);
     endfunction
 
+    // The condition seen first is the one that counts
     function void flag(frame_condition_t c, longint first, longint last);
-      if (condition != FRAME_GOOD) return;
+      if (condition != FRAME_GOOD && first >= detect_first) return;
       condition    = c;
       detect_first = first;
       detect_last  = last;
@@ -478,14 +483,19 @@ package logo_model;
       width  = 2 * pairs;
       period = lines.size() > 1 ? int'(lines[1].start - lines[0].start) : 0;
       height = 1;
-      for (int l = 1; l < lines.size(); l++) begin
-        if (lines[l].start - lines[l - 1].start > period) break;
-        height++;
+      if (lines.size() < 2 || period > MAX_PERIOD) begin
+        period = 0;
+        flag(FRAME_NO_SECOND_LINE, lines[0].start + MAX_PERIOD, lines[0].start + MAX_PERIOD + 2);
+      end else begin
+        for (int l = 1; l < lines.size(); l++) begin
+          if (lines[l].start - lines[l - 1].start > period) break;
+          height++;
+        end
       end
       block_columns = width / BLOCK;
       block_rows    = (height + BLOCK - 1) / BLOCK;
-      blanking = lines[height - 1].start + period;
-      settled  = lines[height - 1].start + BLANKING_PERIODS * period;
+      blanking = period > 0 ? lines[height - 1].start + period : NEVER;
+      settled  = period > 0 ? lines[height - 1].start + BLANKING_PERIODS * period : NEVER;
 
       // First line
       if (pairs > MAX_WIDTH / 2)
@@ -497,7 +507,9 @@ package logo_model;
 
       // Later lines
       for (int l = 1; l < height; l++) begin
-        if (l == MAX_HEIGHT)
+        if (lines[l].start - line_end(l - 1) < MIN_HBLANK)
+          flag(FRAME_SHORT_HBLANK, lines[l].start, lines[l].start);
+        else if (l == MAX_HEIGHT)
           flag(FRAME_TOO_MANY_LINES, lines[l].start, lines[l].start);
         else if (lines[l].gap_at >= 0 && lines[l].gap_at < lines[l].pairs)
           flag(FRAME_LINE_GAP, lines[l].start + lines[l].gap_at, lines[l].start + lines[l].gap_at + lines[l].gap_length);
@@ -508,12 +520,14 @@ package logo_model;
       end
 
       // After the last line
-      if (height < MIN_HEIGHT)
-        flag(FRAME_TOO_FEW_LINES, blanking, blanking);
-      if (height < lines.size())
-        flag(FRAME_STRAY_LINE, lines[height].start, lines[height].start);
-      if (next_sof < settled)
-        flag(FRAME_SHORT_BLANKING, next_sof, next_sof);
+      if (period > 0) begin
+        if (height < MIN_HEIGHT)
+          flag(FRAME_TOO_FEW_LINES, blanking, blanking);
+        if (height < lines.size())
+          flag(FRAME_STRAY_LINE, lines[height].start, lines[height].start);
+        if (next_sof < settled)
+          flag(FRAME_SHORT_BLANKING, next_sof, next_sof);
+      end
 
       // Completion and expiry of block rows
       row_complete = new[block_rows > 0 ? block_rows : 1];
@@ -522,8 +536,8 @@ package logo_model;
         longint sad_done;
         longint count_done;
         sad_done   = line_end((BLOCK * k + BLOCK - 1) < height - 1 ? BLOCK * k + BLOCK - 1 : height - 1);
-        count_done = (BLOCK * k + BLOCK <= height - 1) ? line_end(BLOCK * k + BLOCK)
-                                                       : blanking + pairs - 1;
+        if (BLOCK * k + BLOCK <= height - 1) count_done = line_end(BLOCK * k + BLOCK);
+        else count_done = blanking == NEVER ? NEVER : blanking + pairs - 1;
         row_complete[k] = sad_done > count_done ? sad_done : count_done;
         row_expire[k]   = (BLOCK * k + 2 * BLOCK <= height - 1) ? lines[BLOCK * k + 2 * BLOCK].start : NEVER;
         if (near_detection(row_complete[k]) || near_detection(row_expire[k]))

@@ -458,6 +458,7 @@ module wiarton_logo_tb;
       for (int c = 0; c < mask.block_columns; c++) offset_seen[mask.shift_h[k * mask.block_columns + c] + 2]++;
     for (int k = 1; k < mask.block_columns; k++)
       for (int y = 0; y < mask.height; y++) offset_seen[mask.shift_v[k * mask.height + y] + 2]++;
+    if (timeline.period == 0) return;
     if (timeline.condition != FRAME_GOOD) begin
       cut_from = timeline.detect_first;
       cut_end  = timeline.detect_last + DETECT_SLACK;
@@ -591,7 +592,7 @@ module wiarton_logo_tb;
   // its latency and cut windows count to that edge.
   task automatic check_mask();
     if (!checks_on) return;
-    if ($isunknown({mask_valid, mask_sof, mask_eol})) begin
+    if ($isunknown({mask_valid, mask_sof, mask_eol, mask_class})) begin
       fail("mask control is unknown");
       return;
     end
@@ -633,8 +634,8 @@ module wiarton_logo_tb;
                          entry.p, entry.y, entry.frame, mask_class, mask_sof, mask_eol,
                          entry.classes, entry.sof, entry.eol));
       end
-    end else if (mask_sof || mask_eol) begin
-      fail("mask_sof or mask_eol set without mask_valid");
+    end else if (mask_sof || mask_eol || mask_class != 0) begin
+      fail("mask_sof, mask_eol or mask_class set without mask_valid");
     end
   endtask
 
@@ -1625,6 +1626,17 @@ module wiarton_logo_tb;
     add_cut_results(plan, 0, 4, 3);
     frame_queue.push_back(plan);
 
+    // A line 9 clocks after the last pair of the line before it
+    plan = malformed_plan("short horizontal blanking", 64, 48, period, blank);
+    plan.lines[15].start = plan.lines[14].start + 32 + 8;
+    add_cut_results(plan, 0, 4, 3);
+    frame_queue.push_back(plan);
+
+    // No second line within 65,535 clocks
+    plan = malformed_plan("one line", 64, 1, period, MAX_PERIOD + 200);
+    plan.add_result(estimate(1, 0, 0, 0), AT_DETECT, 0, 10);
+    frame_queue.push_back(plan);
+
     // Too few lines
     plan = malformed_plan("31 lines", 64, 31, period, blank);
     add_cut_results(plan, 1, 4, 2);
@@ -1660,7 +1672,7 @@ module wiarton_logo_tb;
     plan = malformed_plan("good 2", 64, 32, period, blank);
     add_block_results(plan, is_static, 2);
     frame_queue.push_back(plan);
-    wait_frame_settled(14);
+    wait_frame_settled(16);
     snapshot("malformed");
     finish_run();
   endtask
