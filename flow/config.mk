@@ -39,8 +39,8 @@ export FASTROUTE_TCL   = $(PROJECT_DIR)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Pins are placed with the outline, so the flow's own pin placement and its
-# placement without pins are skipped.
+# Pins are placed and fixed with the outline, so the flow's pin placement
+# finds none to move and its placement without pins is skipped.
 export FOOTPRINT_TCL   = $(PROJECT_DIR)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 
