@@ -8,56 +8,56 @@
 # Design and libraries
 # ==============================================================================
 
-export DESIGN_NAME     = wiarton_logo
-export DESIGN_NICKNAME = wiarton_logo
-export PLATFORM        = ihp-sg13g2
-export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+export DESIGN_NAME                   =  wiarton_logo
+export DESIGN_NICKNAME               =  wiarton_logo
+export PLATFORM                      =  ihp-sg13g2
+export SDC_FILE                      =  $(PROJECT_DIR)/constraints/flow.sdc
 
-export MACRO_NAME      = RM_IHPSG13_1P_512x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
-export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(PLATFORM_DIR)/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
-export LIB_FILES       = $(SLOW_LIB_FILES)
+export MACRO_NAME                    =  RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS               =  $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export CORNERS                       =  slow fast
+export SLOW_LIB_FILES                =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                        $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES                =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                        $(PLATFORM_DIR)/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES                     =  $(SLOW_LIB_FILES)
 
-export DONT_USE_CELLS := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/dont_use.txt)
-export FILL_CELLS     := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/fill_cells.txt)
-export CTS_BUF_LIST   := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/clock_tree_cells.txt)
+export DONT_USE_CELLS                := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/dont_use.txt)
+export FILL_CELLS                    := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/fill_cells.txt)
+export CTS_BUF_LIST                  := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/clock_tree_cells.txt)
 
 # ==============================================================================
 # Floorplan
 # ==============================================================================
 
 # First outline of the plan: 2,060 x 1,210 um with a 10 um core inset
-export DIE_AREA        = 0 0 2060 1210
-export CORE_AREA       = 10 10 2050 1200
+export DIE_AREA                      =  0 0 2060 1210
+export CORE_AREA                     =  10 10 2050 1200
 
-export MAKE_TRACKS     = $(PROJECT_DIR)/setup/tracks.tcl
-export FASTROUTE_TCL   = $(PROJECT_DIR)/flow/fastroute.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS                   =  $(PROJECT_DIR)/setup/tracks.tcl
+export FASTROUTE_TCL                 =  $(PROJECT_DIR)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER             =  Metal2
+export MAX_ROUTING_LAYER             =  Metal5
 
 # Pins are placed and fixed with the outline, so the flow's pin placement
 # finds none to move and its placement without pins is skipped.
-export FOOTPRINT_TCL   = $(PROJECT_DIR)/flow/pins.tcl
-export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL                 =  $(PROJECT_DIR)/flow/pins.tcl
+export LOAD_ADDITIONAL_FILES         =  0
 
-export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export POST_FLOORPLAN_TCL            =  $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL           =  $(PROJECT_DIR)/flow/macro_place.tcl
 # The macro placer only checks the fixed stacks; without a halo of its own it
 # adds no soft blockages over the channels. Rows keep 5 um from the macros.
-export MACRO_PLACE_HALO    = 0 0
-export MACRO_ROWS_HALO_X   = 5
-export MACRO_ROWS_HALO_Y   = 5
-export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
-export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_DIR)/flow/check_supplies.tcl
+export MACRO_PLACE_HALO              =  0 0
+export MACRO_ROWS_HALO_X             =  5
+export MACRO_ROWS_HALO_Y             =  5
+export TAPCELL_TCL                   =  $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL                       =  $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL                  =  $(PROJECT_DIR)/flow/check_supplies.tcl
 
 # Macro stacks: 50 um from the die edge, 145 um pin channels
-export STACK_EDGE_GAP  = 50
-export PIN_CHANNEL     = 145
+export STACK_EDGE_GAP                =  50
+export PIN_CHANNEL                   =  145
 
 # ==============================================================================
 # Placement
@@ -66,13 +66,13 @@ export PIN_CHANNEL     = 145
 # The channels and corridor carry no partial blockages: the detailed placer
 # takes them as hard and emptied the channels. Routability-driven placement
 # keeps them routable instead, and the floorplan check caps their density.
-export PLACE_DENSITY   = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export CHANNEL_DENSITY_MAX = 70
+export PLACE_DENSITY                 =  0.60
+export GPL_TIMING_DRIVEN             =  1
+export GPL_ROUTABILITY_DRIVEN        =  1
+export CHANNEL_DENSITY_MAX           =  70
 
 # Scan: 16 chains, the last two on clk_cfg (constraints/*.sdc agree)
-export SCAN_CHAINS     = 16
-export SCAN_CFG_CHAINS = 14 15
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
+export SCAN_CHAINS                   =  16
+export SCAN_CFG_CHAINS               =  14 15
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
