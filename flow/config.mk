@@ -76,3 +76,19 @@ export SCAN_CHAINS                   =  16
 export SCAN_CFG_CHAINS               =  14 15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The cells' fanout limit of 8 binds clock nets too. Timing is repaired in
+# the post-CTS hook, after the SDC is read again on the built tree, to the
+# physical plan's margins for this stage (the flow's own margin variables
+# would also act at the floorplan).
+export CTS_CLUSTER_SIZE              =  8
+export CTS_BUF_DISTANCE              =  100
+export SKIP_CTS_REPAIR_TIMING        =  1
+export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
+export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl
+export CTS_SETUP_MARGIN              =  0.6
+export CTS_HOLD_MARGIN               =  0.1
