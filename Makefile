@@ -11,10 +11,11 @@ REPORT_DIR   := $(BUILD_DIR)/reports
 FLOW_DIR     ?= $(abspath $(BUILD_DIR))/orfs
 FLOW_VARIANT ?= base
 
-.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow
+.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow ci ci-function
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include scripts/signoff_scripts.mk
 
 # ==============================================================================
 # Flow through global and detailed placement
@@ -65,3 +66,17 @@ ci-flow:
 	  $(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
+
+# ==============================================================================
+# Continuous integration: testbench, coverage and mutants, then the flow
+# ==============================================================================
+
+ci-function:
+	mkdir -p build
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci-function \
+	  2>&1 | tee build/ci-function.log | tail -20
+	grep -q "SIGNOFF PARTIAL" build/ci-function.log
+
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-flow
