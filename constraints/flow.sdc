@@ -46,6 +46,18 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 
 # ==============================================================================
+# Asynchronous resets
+# ==============================================================================
+
+# rst_core_n and rst_cfg_n follow no clock. Each is asserted asynchronously
+# and released through a reset_sync in its own domain and through a reset copy
+# in the other one (u_cfg_cdc.u_cfg_reset_copy for rst_cfg_n), so it is bounded
+# like a crossing instead of taking a clocked input delay. Their release is
+# synchronized, so no hold check applies.
+set_max_delay 8.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# ==============================================================================
 # Port budgets
 # ==============================================================================
 
@@ -81,12 +93,7 @@ set_input_delay  {*}$core -min 0.0 [get_ports {fmb_in[*]}]
 set_output_delay {*}$core -max 4.2 [get_ports {fmb_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {fmb_out[*]}]
 
-# ----- clk_core: resets and scan -----
-# rst_cfg_n is also released into clk_core through its reset copy there, so
-# its delay is given on the faster clock; the clk_cfg registers see it under
-# the crossing bound.
-set_input_delay  {*}$core -max $core_half [get_ports {rst_core_n rst_cfg_n}]
-set_input_delay  {*}$core -min 0.0        [get_ports {rst_core_n rst_cfg_n}]
+# ----- clk_core: scan -----
 set_input_delay  {*}$core -max $core_half $core_scan_in
 set_input_delay  {*}$core -min 0.0        $core_scan_in
 set_output_delay {*}$core -max $core_half $core_scan_out

@@ -26,7 +26,21 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 read_sdc $::env(SDC_FILE)
 
-if {![check_setup -verbose]} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }
+# An input without a delay passes only if a set_max_delay bounds it, as for
+# the asynchronous resets: it must then start a timed path.
+set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks]
+with_output_to_variable missing { check_setup -verbose -no_input_delay }
+foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
+    set port [get_ports [string trim $name]]
+    with_output_to_variable paths { report_checks -from $port -path_delay max -format end }
+    if {[string match "*No paths found*" $paths]} {
+        puts "check_constraints: input [get_full_name $port] has no input delay and no set_max_delay"
+        set clean 0
+    } else {
+        puts "check_constraints: input [get_full_name $port] is bounded by set_max_delay alone"
+    }
+}
+if {!$clean} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }
 puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean"
 
 # ==============================================================================
