@@ -30,9 +30,11 @@ export CTS_BUF_LIST                  := $(shell grep -v '^\#' $(PROJECT_DIR)/set
 # Floorplan
 # ==============================================================================
 
-# First outline of the plan: 2,060 x 1,210 um with a 10 um core inset
-export DIE_AREA                      =  0 0 2060 1210
-export CORE_AREA                     =  10 10 2050 1200
+# Outline fixed at RTL freeze: 52% utilization at 1.70 : 1, 293 rows of
+# 3,921 sites (runs/outline-freeze.rst). The core is given on the site grid,
+# so that the floorplan moves none of its edges.
+export DIE_AREA                      =  0 0 1902.24 1128.88
+export CORE_AREA                     =  10.08 11.34 1892.16 1118.88
 
 export MAKE_TRACKS                   =  $(PROJECT_DIR)/setup/tracks.tcl
 export FASTROUTE_TCL                 =  $(PROJECT_DIR)/flow/fastroute.tcl
@@ -55,9 +57,10 @@ export TAPCELL_TCL                   =  $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL                       =  $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL                  =  $(PROJECT_DIR)/flow/check_supplies.tcl
 
-# Macro stacks: 50 um from the die edge, 145 um pin channels
+# Macro stacks: 50 um from the die edge, 121 um pin channels, which leave
+# the corridor 100.18 um
 export STACK_EDGE_GAP                =  50
-export PIN_CHANNEL                   =  145
+export PIN_CHANNEL                   =  121
 
 # ==============================================================================
 # Placement
@@ -81,14 +84,25 @@ export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
 # Clock tree
 # ==============================================================================
 
-# The cells' fanout limit of 8 binds clock nets too. Timing is repaired in
-# the post-CTS hook, after the SDC is read again on the built tree, to the
-# physical plan's margins for this stage (the flow's own margin variables
-# would also act at the floorplan).
+# The cells' fanout limit of 8 binds clock nets too. The tree builder spends
+# skew on timing unless it is bounded (1.34 ns at first), which broke the
+# port budgets, so skew is held to the plan's 150 ps and none is spent on
+# purpose. No buffer distance is given. With one, the tree builder keeps
+# its cells at most that far apart (151 um or more) and balances every branch
+# to the longest, which took clk_core from 11 to 28 levels and from 1.7 to
+# 3.8 ns of latency at 200 um.
+# CTS_ARGS replaces the flow's own options, so they are repeated there.
 export CTS_CLUSTER_SIZE              =  8
-export CTS_BUF_DISTANCE              =  100
+export CTS_MAX_SKEW                  =  0.15
+export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                        -buf_list "$(CTS_BUF_LIST)" \
+                                        -max_skew $(CTS_MAX_SKEW) -useful_skew 0
+
+# Timing is repaired in the post-CTS hook, after the SDC is read again on
+# the built tree, to the physical plan's setup margin for this stage. The
+# hold margin of 0.1 ns covers the SRAM inputs and holds at global route too.
 export SKIP_CTS_REPAIR_TIMING        =  1
 export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
 export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl
 export CTS_SETUP_MARGIN              =  0.6
-export CTS_HOLD_MARGIN               =  0.1
+export HOLD_SLACK_MARGIN             =  0.1

@@ -95,11 +95,38 @@ proc order_chains {units count} {
         set by_x [lsort -integer -index 0 [lmap unit $chain { list [lindex [centre [lindex $unit 0]] 0] $unit }]]
         set left  [lsort -integer -increasing -index 0 [lmap item [lrange $by_x 0 [expr {$half - 1}]] { list [lindex [centre [lindex $item 1 0]] 1] [lindex $item 1] }]]
         set right [lsort -integer -decreasing -index 0 [lmap item [lrange $by_x $half end] { list [lindex [centre [lindex $item 1 0]] 1] [lindex $item 1] }]]
-        set flops {}
-        foreach item [concat $left $right] { lappend flops {*}[lindex $item 1 1] }
-        lappend ordered $flops
+        lappend ordered [lmap item [concat $left $right] { lindex $item 1 }]
     }
     return $ordered
+}
+
+# Moves the unit nearest the chain's scan_in pin to the front and the one
+# nearest its scan_out pin to the back, so that neither port path crosses
+# the strip. Returns the flops in chain order.
+proc pin_ends {chain units} {
+    set block [ord::get_db_block]
+    foreach end {in out} {
+        set bterm [$block findBTerm "scan_${end}\[$chain\]"]
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} { error "scan_stitch: scan_${end}\[$chain\] has no pin" }
+        # The pins stand 1.92 um apart: the unit put first is not taken again
+        set best -1
+        set first [expr {$end eq "in" ? 0 : 1}]
+        set nearest $first
+        set index $first
+        foreach unit [lrange $units $first end] {
+            lassign [centre [lindex $unit 1 [expr {$end eq "in" ? 0 : "end"}]]] unit_x unit_y
+            set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+            if {$best < 0 || $distance < $best} { set best $distance; set nearest $index }
+            incr index
+        }
+        set unit [lindex $units $nearest]
+        set units [lreplace $units $nearest $nearest]
+        set units [expr {$end eq "in" ? [linsert $units 0 $unit] : [linsert $units end $unit]}]
+    }
+    set flops {}
+    foreach unit $units { lappend flops {*}[lindex $unit 1] }
+    return $flops
 }
 
 # ==============================================================================
@@ -161,8 +188,9 @@ proc stitch {chain flops} {
 
 foreach {clock chains} [list clk_core $core_chains clk_cfg $cfg_chains] {
     set ordered [order_chains [units_of [dict get $domains $clock]] [llength $chains]]
-    foreach chain $chains flops $ordered {
-        if {![llength $flops]} { error "scan_stitch: chain $chain on $clock is empty" }
+    foreach chain $chains units $ordered {
+        if {![llength $units]} { error "scan_stitch: chain $chain on $clock is empty" }
+        set flops [pin_ends $chain $units]
         if {[regexp {stage1[^.]*$} [[lindex $flops end] getName]]} {
             error "scan_stitch: chain $chain ends on a first stage"
         }
