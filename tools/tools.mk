@@ -58,6 +58,9 @@ flow-floorplan: flow-netlist
 flow-place: flow-floorplan
 	$(FLOW_MAKE) $(FLOW_KEEP) place
 
+flow-cts: flow-place
+	$(FLOW_MAKE) $(FLOW_KEEP) cts
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
