@@ -15,6 +15,7 @@ export SDC_FILE                      =  $(PROJECT_DIR)/constraints/flow.sdc
 
 export MACRO_NAME                    =  RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS               =  $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export ADDITIONAL_GDS                =  $(PLATFORM_DIR)/gds/$(MACRO_NAME).gds
 export CORNERS                       =  slow fast
 export SLOW_LIB_FILES                =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                                         $(PLATFORM_DIR)/lib/$(MACRO_NAME)_slow_1p08V_125C.lib
@@ -106,3 +107,26 @@ export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
 export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl
 export CTS_SETUP_MARGIN              =  0.6
 export HOLD_SLACK_MARGIN             =  0.1
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+# Diodes at the SRAM pins, then the router's layer reductions at this size
+export PRE_GLOBAL_ROUTE_TCL          =  $(PROJECT_DIR)/flow/macro_antennas.tcl
+export GRT_ADJUST_METAL2             =  0.65
+export GRT_ADJUST_METAL3             =  0.50
+export GRT_ADJUST_UPPER              =  0.15
+
+# Antennas are repaired in the hooks, which name the diode
+export SKIP_ANTENNA_REPAIR           =  1
+export POST_GLOBAL_ROUTE_TCL         =  $(PROJECT_DIR)/flow/grt_antennas.tcl
+export ANTENNA_RATIO_MARGIN          =  10
+
+# ==============================================================================
+# Detailed route and fill
+# ==============================================================================
+
+export SKIP_ANTENNA_REPAIR_POST_DRT  =  1
+export POST_DETAIL_ROUTE_TCL         =  $(PROJECT_DIR)/flow/drt_antennas.tcl
+export ANTENNA_ROUTE_ROUNDS          =  2

@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# macro_antennas.tcl : diodes at the SRAM pins, before global route
+# ------------------------------------------------------------------------------
+
+# The SRAM abstract has no antenna values, so a net across its edge can
+# break the rule in the GDS while check_antennas passes. Each macro input and
+# each pin that a macro output drives gets a diode beside it.
+set block [ord::get_db_block]
+set ::diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$::diode_master eq "NULL"} { error "macro_antennas: no sg13g2_antennanp" }
+
+proc add_diode {net iterm} {
+    set block [ord::get_db_block]
+    set name "macro_antenna_[incr ::macro_antenna_count]"
+    set diode [odb::dbInst_create $block $::diode_master $name]
+    [$diode findITerm A] connect $net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+
+set ::macro_antenna_count 0
+set inputs 0
+set sinks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        switch [[$iterm getMTerm] getIoType] {
+            INPUT {
+                add_diode $net $iterm
+                incr inputs
+            }
+            OUTPUT {
+                foreach sink [$net getITerms] {
+                    if {$sink eq $iterm || ![$sink isInputSignal]} continue
+                    add_diode $net $sink
+                    incr sinks
+                }
+            }
+        }
+    }
+}
+if {!$inputs} { error "macro_antennas: no macro input found" }
+
+global_connect
+detailed_placement
+check_placement -verbose
+puts "macro_antennas: $inputs diodes at macro inputs, $sinks at pins that macros drive"
+
+# ==============================================================================
+# Global route capacity
+# ==============================================================================
+
+# Placement was tuned with the floorplan's adjustments; routing at this size
+# takes the larger reductions on Metal2 and Metal3, which shorten detailed
+# routing.
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
