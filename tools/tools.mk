@@ -61,6 +61,15 @@ flow-place: flow-floorplan
 flow-cts: flow-place
 	$(FLOW_MAKE) $(FLOW_KEEP) cts
 
+flow-grt: flow-cts
+	$(FLOW_MAKE) $(FLOW_KEEP) grt
+
+flow-route: flow-grt
+	$(FLOW_MAKE) $(FLOW_KEEP) route
+
+flow-final: flow-route
+	$(FLOW_MAKE) $(FLOW_KEEP) finish
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
