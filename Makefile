@@ -10,12 +10,67 @@ BUILD_DIR    ?= build/flow
 REPORT_DIR   := $(BUILD_DIR)/reports
 FLOW_DIR     ?= $(abspath $(BUILD_DIR))/orfs
 FLOW_VARIANT ?= base
+STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow ci ci-function
+.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow ci ci-function signoff layout-picture FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# Each stage is redone when the content of what it reads changes, not its
+# date. A stamp lists the hash of every input and of the stage before it.
+# When it changes, the stage's results are deleted, so that the flow builds
+# them and every later stage again. When it does not, they are touched,
+# because the flow itself compares the dates of hook scripts.
+FLOW_LOGS_DIR = $(subst /results/,/logs/,$(FLOW_RESULTS))
+
+STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl
+STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
+	setup/clock_tree_cells.txt setup/scan_pairs.txt setup/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
+	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
+	flow/check_supplies.tcl
+STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/placed.tcl
+STAGE_INPUTS_cts       = flow/post_cts.tcl
+STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
+STAGE_INPUTS_route     = flow/drt_antennas.tcl
+STAGE_INPUTS_final     =
+
+# Stage, the stage before it, and the prefixes of its results
+STAGES = floorplan:synth:2_ place:floorplan:3_ cts:place:4_ grt:cts:5_1_ route:grt:5_2_,5_3_,5_route final:route:6_
+
+$(STAMP_DIR)/synth.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(STAGE_INPUTS_synth) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+# The netlist counts by content too, so the flow's copy keeps its date when
+# synthesis writes the same netlist again.
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@stage=$*; entry=$$(printf '%s\n' $(STAGES) | grep "^$$stage:"); \
+	before=$$(echo $$entry | cut -d: -f2); prefixes=$$(echo $$entry | cut -d: -f3 | tr , ' '); \
+	{ cat $(STAMP_DIR)/$$before.sha; [ $$stage != floorplan ] || sha256sum $(SYNTH_NETLIST); \
+	  $(if $(strip $(STAGE_INPUTS_$*)),sha256sum $(STAGE_INPUTS_$*);) } > $@.new; \
+	if cmp -s $@.new $@; then \
+	  rm $@.new; for prefix in $$prefixes; do touch -c $(FLOW_RESULTS)/$$prefix* $(FLOW_LOGS_DIR)/$$prefix*; done; \
+	else \
+	  for prefix in $$prefixes; do rm -f $(FLOW_RESULTS)/$$prefix* $(FLOW_LOGS_DIR)/$$prefix*; done; \
+	  mv $@.new $@; echo "$$stage: inputs changed, its results are built again"; \
+	fi
+
+stamp-%:
+	@$(MAKE) --no-print-directory $(STAMP_DIR)/synth.sha
+	@for stage in $$(printf '%s\n' $(STAGES) | cut -d: -f1); do \
+	  $(MAKE) --no-print-directory $(STAMP_DIR)/$$stage.sha || exit 1; \
+	  [ $$stage != $* ] || break; \
+	done
+
+FORCE:
 
 # ==============================================================================
 # Flow through global and detailed placement
@@ -80,3 +135,31 @@ ci-function:
 ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-flow
+
+# ==============================================================================
+# Sign-off: every stage to the merged GDS, the sign-off command, own checks
+# ==============================================================================
+
+SIGNOFF_DIR = build/signoff/$(TOP)
+
+# Both sets of checks run even if the first fails, so that all figures are
+# current; the target fails if either does.
+signoff:
+	$(MAKE) --no-print-directory flow-final
+	python3 flow/power_sources.py --def $(FLOW_RESULTS)/6_final.def --config signoff/$(TOP).toml
+	@mkdir -p $(REPORT_DIR); status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) > $(REPORT_DIR)/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Picture of the routed block
+# ==============================================================================
+
+layout-picture:
+	mkdir -p $(REPORT_DIR)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOW_RESULTS)/6_final.def \
+	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
+	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
+	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png
