@@ -18,7 +18,7 @@ SYNTH_DIR        ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
 SYNTH_PARAMETERS ?= NUM_OFFSETS=5
 
-$(SYNTH_NETLIST): $(RTL) constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
@@ -47,27 +47,29 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
 FLOW_KEEP    = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# Copied only when the content differs, so that the flow goes by content
 flow-netlist: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
-	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp -p constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cmp -s constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || cp -p constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-flow-floorplan: flow-netlist
+# Each stage first deletes its results if its stamp changed (Makefile)
+flow-floorplan: flow-netlist stamp-floorplan
 	$(FLOW_MAKE) $(FLOW_KEEP) floorplan
 
-flow-place: flow-floorplan
+flow-place: flow-floorplan stamp-place
 	$(FLOW_MAKE) $(FLOW_KEEP) place
 
-flow-cts: flow-place
+flow-cts: flow-place stamp-cts
 	$(FLOW_MAKE) $(FLOW_KEEP) cts
 
-flow-grt: flow-cts
+flow-grt: flow-cts stamp-grt
 	$(FLOW_MAKE) $(FLOW_KEEP) grt
 
-flow-route: flow-grt
+flow-route: flow-grt stamp-route
 	$(FLOW_MAKE) $(FLOW_KEEP) route
 
-flow-final: flow-route
+flow-final: flow-route stamp-final
 	$(FLOW_MAKE) $(FLOW_KEEP) finish
 
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
