@@ -676,6 +676,7 @@ module wiarton_logo_tb;
     scan_in = 16'(rng.next());
     #0.1;
     observe_estimator();
+    while (model.trace.size() > 0) $display("model %s", model.trace.pop_front());
     check_mask();
     check_through_bus();
     if (checks_on) check_reset_outputs();
@@ -1115,22 +1116,24 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Run: me_sequencing
   // ==========================================================================
-  // Moving blocks (odd texture index) differ from the previous frame, so they
-  // are static only under the zero vector.
+  // Blocks in odd columns differ from the previous frame, so they are static
+  // only under the zero vector. Both column-0 blocks are static and edged, so
+  // their confidences pass through the levels in both state macros.
   function automatic frame_image sequencing_scene(int width, int height);
     frame_image image = new(width, height);
+    int kinds [8] = '{1, 3, 2, 0, 2, 1, 0, 3};
     for (int y = 0; y < height; y++)
       for (int x = 0; x < width; x++) begin
-        int kind = (x / BLOCK + 2 * (y / BLOCK)) % 4;
+        int kind = kinds[((y / BLOCK) * (width / BLOCK) + x / BLOCK) % 8];
         int value = texture(kind, x, y, 250, 7);
-        bit moving = ((x / BLOCK + y / BLOCK) % 2) == 1;
+        bit moving = ((x / BLOCK) % 2) == 1;
         image.set(x, y, value, moving ? value + 60 : value);
       end
     return image;
   endfunction
 
   function automatic bit [35:0] sequencing_result(int block, int columns, bit first);
-    bit moving = ((block % columns + block / columns) % 2) == 1;
+    bit moving = ((block % columns) % 2) == 1;
     return moving ? estimate(first, 1, 0, 50) : estimate(first, 0, 0, 100);
   endfunction
 
@@ -1142,10 +1145,12 @@ module wiarton_logo_tb;
     int blocks = columns * (height / BLOCK);
     int long_blank = BLANKING_PERIODS * period + 2000;
     settings_t s = default_settings();
-    s.conf_inc      = 17;
+    // Confidences land one below the levels, so a confidence off by one
+    // either way crosses them
+    s.conf_inc      = 16;
     s.conf_dec      = 9;
     s.cand_level    = 17;
-    s.overlay_level = 34;
+    s.overlay_level = 33;
     write_settings(s);
     settle_config("me_sequencing");
     for (int n = 0; n < 8; n++) begin
@@ -1516,20 +1521,28 @@ module wiarton_logo_tb;
     wait_frame_settled(3);
     snapshot("reset_cfg counters kept");
 
-    // A 5 ns cfg reset in mid-frame with a read in the first cycle after it
+    // 5 ns cfg resets in mid-frame with a read in the first cycle after each.
+    // One configuration transfer lies between the two, so the toggles meet
+    // both resets with both parities.
     wait_frame_started(4);
     wait_until(runs[4].start + 12 * period);
-    cfg_write(ADDR_DOMINANCE, 2);
-    settle_config("before the short cfg reset");
-    @(negedge clk_cfg);
-    #0.05;
-    cfg_reset_assert();
-    #5;
-    rst_cfg_n = 1'b1;
-    begin
-      bit acked;
-      cfg_access(0, ADDR_DOMINANCE, 0, value, acked, 0, 1);
-      if (value !== register_default(ADDR_DOMINANCE)) fail($sformatf("DOMINANCE %h after a 5 ns cfg reset", value));
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      cfg_write(ADDR_DOMINANCE, 2 + pulse);
+      settle_config("before a short cfg reset");
+      @(negedge clk_cfg);
+      #0.05;
+      cfg_reset_assert();
+      #5;
+      rst_cfg_n = 1'b1;
+      begin
+        bit acked;
+        cfg_access(0, ADDR_DOMINANCE, 0, value, acked, 0, 1);
+        if (value !== register_default(ADDR_DOMINANCE)) fail($sformatf("DOMINANCE %h after a 5 ns cfg reset", value));
+      end
+
+      // Nothing was written, so nothing is pending while the crossing settles
+      for (int tries = 0; tries < 8; tries++)
+        expect_status(5'b00000, 5'b01111, "after a cfg reset without a write");
     end
 
     // A write cut by a cfg reset leaves the core's settings open until the
@@ -1919,6 +1932,7 @@ module wiarton_logo_tb;
     if (!$value$plusargs("offsets=%d", num_offsets)) num_offsets = 5;
     rng            = new(seed);
     model          = new(num_offsets, MARGIN);
+    model.tracing  = $test$plusargs("trace");
     host_registers = new();
     errors         = 0;
     idle_noise     = 0;
