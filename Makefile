@@ -39,9 +39,19 @@ STAGE_INPUTS_cts       = flow/post_cts.tcl
 STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
 STAGE_INPUTS_route     = flow/drt_antennas.tcl
 STAGE_INPUTS_final     =
+STAGE_INPUTS_eco       = flow/eco.tcl
 
-# Stage, the stage before it, and the prefixes of its results
-STAGES = floorplan:synth:2_ place:floorplan:3_ cts:place:4_ grt:cts:5_1_ route:grt:5_2_,5_3_,5_route final:route:6_
+# Stage, the stage before it, and the prefixes of its results; the ECO
+# writes to a variant of its own
+STAGES = floorplan:synth:2_ place:floorplan:3_ cts:place:4_ grt:cts:5_1_ route:grt:5_2_,5_3_,5_route \
+	final:route:6_ eco:final:../$(ECO_VARIANT)/6_
+
+# The ECO's settings, from flow/config.mk where the flow has them
+config_value = $(shell sed -n 's/^export $(1) *:\?= *//p' flow/config.mk)
+ECO_SETTINGS = FILL_CELLS="$(shell grep -v '^\#' setup/fill_cells.txt)" DONT_USE_CELLS="$(shell grep -v '^\#' setup/dont_use.txt)" \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	ECO_SETUP_MARGIN=$(call config_value,ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(call config_value,ECO_HOLD_MARGIN) \
+	ECO_LIMIT_MARGIN=$(call config_value,ECO_LIMIT_MARGIN)
 
 $(STAMP_DIR)/synth.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -145,12 +155,13 @@ SIGNOFF_DIR = build/signoff/$(TOP)
 # Both sets of checks run even if the first fails, so that all figures are
 # current; the target fails if either does.
 signoff:
-	$(MAKE) --no-print-directory flow-final
-	python3 flow/power_sources.py --def $(FLOW_RESULTS)/6_final.def --config signoff/$(TOP).toml
+	$(MAKE) --no-print-directory flow-eco
+	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).toml
 	@mkdir -p $(REPORT_DIR); status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) > $(REPORT_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) \
+	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -159,7 +170,7 @@ signoff:
 
 layout-picture:
 	mkdir -p $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOW_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO_RESULTS)/6_final.def \
 	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
 	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
 	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png

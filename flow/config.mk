@@ -130,3 +130,14 @@ export ANTENNA_RATIO_MARGIN          =  10
 export SKIP_ANTENNA_REPAIR_POST_DRT  =  1
 export POST_DETAIL_ROUTE_TCL         =  $(PROJECT_DIR)/flow/drt_antennas.tcl
 export ANTENNA_ROUTE_ROUNDS          =  2
+
+# ==============================================================================
+# ECO on the routed block
+# ==============================================================================
+
+# flow/eco.tcl repairs what sign-off found on the routed block. Timing
+# margins are the plan's for the routed stage; slew and capacitance keep 15%
+# for sign-off's largest RC, which lies about 11% above the nominal.
+export ECO_SETUP_MARGIN              =  0
+export ECO_HOLD_MARGIN               =  0
+export ECO_LIMIT_MARGIN              =  15
