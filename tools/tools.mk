@@ -72,6 +72,24 @@ flow-route: flow-grt stamp-route
 flow-final: flow-route stamp-final
 	$(FLOW_MAKE) $(FLOW_KEEP) finish
 
+# ECO: a scripted repair of the routed block, written as 6_1_fill of a
+# variant of its own, whose report and GDS the flow then makes. -o keeps
+# the flow from building that variant's earlier stages.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+
+flow-eco: flow-final stamp-eco
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	test -f $(ECO_RESULTS)/6_1_fill.odb || \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/flow.sdc \
+	  RESULTS_DIR=$(ECO_RESULTS) $(ECO_SETTINGS) \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { rm -f $(ECO_RESULTS)/6_1_fill.*; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cmp -s $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/6_1_fill.odb -o $(ECO_RESULTS)/6_1_fill.sdc \
+	  $(ECO_RESULTS)/6_final.gds
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
