@@ -150,7 +150,8 @@ ci:
 # Sign-off: every stage to the merged GDS, the sign-off command, own checks
 # ==============================================================================
 
-SIGNOFF_DIR = build/signoff/$(TOP)
+SIGNOFF_DIR   = build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 
 # Both sets of checks run even if the first fails, so that all figures are
 # current; the target fails if either does.
@@ -158,7 +159,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-eco
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) > $(REPORT_DIR)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(REPORT_DIR)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
