@@ -28,10 +28,12 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Ports
   // ==========================================================================
-  logic         clk_core;
-  logic         rst_core_n;
-  logic         clk_cfg;
-  logic         rst_cfg_n;
+  // The resets start high and fall at time 0, so that every asynchronous
+  // reset acts at once whatever state the flops start in.
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         clk_cfg = 1'b0;
+  logic         rst_cfg_n = 1'b1;
   logic         pix_valid;
   logic         pix_sof;
   logic         pix_eol;
@@ -211,6 +213,10 @@ module wiarton_logo_tb;
   int             errors;
   bit             idle_noise;
   event           core_tick;
+
+  // Set once every bench object exists. Gate-level runs start the bench's
+  // variables at random values, so the clock ticks wait for it.
+  bit             started = 1'b0;
 
   longint         now;
   longint         core_edges;
@@ -667,7 +673,9 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Core clock tick
   // ==========================================================================
-  always @(negedge clk_core) begin
+  always @(negedge clk_core) if (started) core_clock_tick();
+
+  task automatic core_clock_tick();
     now = core_edges + 1;
     drive_pixels();
     fire_events();
@@ -682,7 +690,7 @@ module wiarton_logo_tb;
     if (checks_on) check_reset_outputs();
     last_observed = now;
     -> core_tick;
-  end
+  endtask
 
   task automatic wait_clocks(int count);
     repeat (count) @(core_tick);
@@ -700,7 +708,9 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Register port
   // ==========================================================================
-  always @(negedge clk_cfg) begin
+  always @(negedge clk_cfg) if (started) cfg_clock_tick();
+
+  task automatic cfg_clock_tick();
     #0.1;
     cfg_now++;
     if (checks_on) begin
@@ -723,7 +733,7 @@ module wiarton_logo_tb;
     cfg_req_seen[1] = cfg_req_seen[0];
     cfg_req_seen[0] = cfg_req;
     cfg_we_seen     = cfg_we;
-  end
+  endtask
 
   // One transfer. The request is driven just after a falling clk_cfg edge and
   // held through the rising edge that samples the acknowledge.
@@ -1989,6 +1999,7 @@ module wiarton_logo_tb;
     test_mode      = 0;
     scan_in        = 0;
 
+    started        = 1;
     case (test_name)
       "full_height", "malformed": limit_ns = 3.0e6;
       default:                    limit_ns = 1.5e6;
