@@ -156,6 +156,23 @@ proc output_net {inst} {
     return $net
 }
 
+# A net left with no sink and no port goes, with its drivers and whatever
+# fed only them: the port buffer of a scan output and the tie behind it.
+proc drop_dead {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs { drop_dead $input }
+    }
+}
+
 # The scan output is tied low in the RTL: drop the tie and drive the port
 # from the last flop of its chain.
 proc drive_scan_out {name inst} {
@@ -164,12 +181,7 @@ proc drive_scan_out {name inst} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set sinks 0
-        foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
-        if {!$sinks && ![llength [$old getBTerms]]} {
-            foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
-            odb::dbNet_destroy $old
-        }
+        drop_dead $old
     }
     $bterm connect [output_net $inst]
 }
