@@ -553,10 +553,6 @@ package logo_model;
       return t > detect_first - margin && t < detect_last + margin;
     endfunction
 
-    function bit counted_good();
-      return condition == FRAME_GOOD;
-    endfunction
-
     // The block learns the frame's block rows when blanking begins
     function bit geometry_known();
       return blanking < detect_first && height >= MIN_HEIGHT;
@@ -593,6 +589,7 @@ package logo_model;
     longint          expire_at [];
     longint          classified_at [];
     longint          last_close;
+    bit              close_confirmed;
     longint          last_processed;
     pending_result_t pending [$];
     string           ambiguity [$];
@@ -639,6 +636,7 @@ package logo_model;
       settings         = default_settings();
       stats            = null;
       last_close       = LONG_AGO;
+      close_confirmed  = 0;
       last_processed   = LONG_AGO;
       pending.delete();
       foreach (complete_at[k]) begin
@@ -671,9 +669,10 @@ package logo_model;
         note($sformatf("%0d: result held at the close, late", now));
         void'(pending.pop_front());
       end
-      head_started = 0;
-      last_close   = now;
-      state        = SEQ_WAITING;
+      head_started    = 0;
+      last_close      = now;
+      close_confirmed = 0;
+      state           = SEQ_WAITING;
       settings     = applied;
       frame_blocks = -1;
       index        = 0;
@@ -709,11 +708,15 @@ package logo_model;
         note_ambiguity($sformatf("block row %0d classified at %0d, expired at %0d", k, classified_at[k], now));
     endfunction
 
-    function void result_transferred(longint now, bit [35:0] result);
+    // A result that the link blocked across the close, while the block held
+    // results that could not go on, is taken only once the core has closed,
+    // so it and every later result belong to the new frame.
+    function void result_transferred(longint now, bit [35:0] result, bit blocked_across_close = 0);
       pending_result_t entry;
       entry.result      = result;
       entry.transferred = now;
-      if (now - last_close < margin)
+      if (blocked_across_close) close_confirmed = 1;
+      if (now - last_close < margin && !close_confirmed)
         note_ambiguity($sformatf("result transferred at %0d, close at %0d", now, last_close));
       pending.push_back(entry);
     endfunction

@@ -248,6 +248,7 @@ module wiarton_logo_tb;
   me_item_t       me_current;
   longint         me_since;
   bit             me_consumed;
+  bit             me_blocked;
   int             me_stall;
   longint         me_transfers;
 
@@ -431,6 +432,7 @@ module wiarton_logo_tb;
       if (width_valid) image = cropped_image(plan.image, timeline.width, timeline.height);
       held = me_presenting && !me_consumed && model.presented_is_held(me_current.result);
       if (held && me_since > now - MARGIN) fail("bench: a result was presented just before the close");
+      me_blocked = me_presenting && !held && me_since <= now - MARGIN && model.pending.size() > 0;
       mask = model.open_frame(now, image, applied, width_valid, held);
       if (held) me_consumed = 1;
       if (mask != null) push_mask(run, mask);
@@ -561,6 +563,7 @@ module wiarton_logo_tb;
       me_presenting = 1;
       me_since      = now;
       me_consumed   = 0;
+      me_blocked    = 0;
       me_stall      = 0;
     end
     me_valid  = me_presenting;
@@ -575,7 +578,7 @@ module wiarton_logo_tb;
     end
     if (me_presenting && me_ready) begin
       me_transfers++;
-      if (!me_consumed) model.result_transferred(now, me_current.result);
+      if (!me_consumed) model.result_transferred(now, me_current.result, me_blocked);
       me_presenting = 0;
     end
     model.step(now);
@@ -1597,13 +1600,14 @@ module wiarton_logo_tb;
     return plan;
   endfunction
 
-  // Results for the blocks that complete, then one held result, then the rest
-  // after the next pix_sof
-  function automatic void add_cut_results(frame_plan plan, int complete_rows, int columns, int rows);
+  // Results for the blocks that complete, then held results, then the rest
+  // after the next pix_sof. Every result that the link takes before the
+  // close is held there.
+  function automatic void add_cut_results(frame_plan plan, int complete_rows, int columns, int rows, int held = 1);
     for (int i = 0; i < columns * rows; i++) begin
       bit [35:0] result = estimate(i == 0, 0, 0, 20);
       if (i < complete_rows * columns) plan.add_result(result, AT_COMPLETE, i / columns, 2);
-      else if (i == complete_rows * columns) plan.add_result(result, AT_DETECT, 0, 10);
+      else if (i < complete_rows * columns + held) plan.add_result(result, AT_DETECT, 0, 10 + i);
       else plan.add_result(result, AT_NEXT_SOF, 0, MARGIN + 2 + i);
     end
   endfunction
@@ -1637,7 +1641,7 @@ module wiarton_logo_tb;
     // Short and long later lines, and a gap in pix_valid
     plan = malformed_plan("short line", 64, 48, period, blank);
     plan.lines[20].pairs = 31;
-    add_cut_results(plan, 1, 4, 3);
+    add_cut_results(plan, 1, 4, 3, 6);
     frame_queue.push_back(plan);
     plan = malformed_plan("long line", 64, 48, period, blank);
     plan.lines[9].pairs = 33;
@@ -1964,6 +1968,7 @@ module wiarton_logo_tb;
     input_pairs_taken = 0;
     me_presenting  = 0;
     me_consumed    = 0;
+    me_blocked     = 0;
     me_stall       = 0;
     me_since       = 0;
     me_transfers   = 0;
