@@ -978,7 +978,7 @@ module wiarton_logo_tb;
   endtask
 
   // ==========================================================================
-  // Shared stimulus
+  // Common stimulus
   // ==========================================================================
   // Block textures: 0 flat, 1 vertical strokes, 2 diagonal stripes, 3 noise,
   // 4 horizontal strokes
@@ -1804,8 +1804,8 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Run: bottom_edge
   // ==========================================================================
-  // The last block row holds caption strokes whose samples differ from the
-  // previous frame by 20, so its zero-vector SAD is 320 per real row.
+  // The last block row holds caption strokes of odd samples that differ from
+  // the previous frame by 20, so its zero-vector SAD is 320 per real row.
   function automatic frame_image bottom_scene(int width, int height);
     frame_image image = new(width, height);
     int last_row = ((height - 1) / BLOCK) * BLOCK;
@@ -1813,7 +1813,7 @@ module wiarton_logo_tb;
       for (int x = 0; x < width; x++) begin
         int value;
         if (y >= last_row) begin
-          value = texture(1, x, y, 200, 0);
+          value = texture(1, x, y, 201, 0);
           image.set(x, y, value, value + 20);
         end else begin
           value = texture(((x / BLOCK) % 2) ? 2 : 0, x, y, 150, 0);
@@ -1823,7 +1823,8 @@ module wiarton_logo_tb;
     return image;
   endfunction
 
-  // The estimator's SAD over the real rows only, just inside the margin
+  // The estimator's SAD over the real rows only, exactly at the margin, so
+  // that either SAD off by one changes the verdict
   function automatic frame_plan bottom_plan(string name, int height, int sad_margin);
     int width = 128;
     int period = width / 2 + 16;
@@ -1834,7 +1835,7 @@ module wiarton_logo_tb;
     frame_plan plan = new(name, image, period, BLANKING_PERIODS * period);
     for (int i = 0; i < columns * rows; i++) begin
       int k = i / columns;
-      int sad = (k == rows - 1) ? 20 * BLOCK * real_rows - sad_margin + 10 : 30;
+      int sad = (k == rows - 1) ? 20 * BLOCK * real_rows - sad_margin : 30;
       plan.add_result(estimate(i == 0, k == rows - 1 ? 1 : 0, 0, sad), AT_COMPLETE, k, 1 + rng.below(3));
     end
     return plan;
@@ -1845,7 +1846,7 @@ module wiarton_logo_tb;
     settings_t s = default_settings();
     s.conf_inc   = 20;
     s.conf_dec   = 10;
-    s.sad_margin = 100;
+    s.sad_margin = 101;
     s.edge_min   = 2;
     write_settings(s);
     settle_config("bottom_edge");
