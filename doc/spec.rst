@@ -67,7 +67,9 @@ pair of line 1. Every later line of the frame must start at least
 ``W/2 + 16`` and at most ``P`` clocks after the start of the line before it,
 so horizontal blanking is at least 16 clocks. A line that starts later than
 ``P`` ends the frame (section 2.2), and one that starts less than 16 clocks
-after the last pair of the line before it is malformed (section 2.3).
+after the last pair of the line before it is malformed (section 2.3). A line
+after exactly 15 idle clocks is neither legal nor flagged, and its mask is
+not defined.
 
 2.2 Vertical blanking and flush lines
 -------------------------------------
