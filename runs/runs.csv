@@ -8,3 +8,8 @@ cts-trial-first-outline,6520048,clock tree,-2.046,-309.500,-2.046,0.100,not run,
 cts-distance-100,6520048 working tree,clock tree,-1.703,-482.200,-1.703,0.100,not run,not run,not kept,not kept,not kept,clock-tree.rst
 cts-distance-200,6520048 working tree,clock tree,-1.051,-273.400,-1.051,0.100,not run,not run,not kept,not kept,not kept,clock-tree.rst
 cts-skew-bounded,6520048 working tree,clock tree,0.000,0.000,0.746,0.097,not run,not run,23375,489639,55.4,clock-tree.rst
+regions-400,6520048 working tree,global route (failed),0.000,0.000,0.680,0.100,GRT-0116 (13.3% of the die over capacity),not run,not kept,not kept,not kept,route.rst
+regions-150,6520048 working tree,global route (failed),0.000,0.000,0.098,0.100,GRT-0116 (15.2% of the die over capacity),not run,not kept,not kept,not kept,route.rst
+routed-first,b7e151f,sign-off (routed),0.000,0.000,0.302,0.041,0 (12420 over adjusted),0,26023,514248,58.2,signoff-2026-12-20.rst
+routed-eco,977702f,sign-off (ECO variant),0.000,0.000,0.334,0.041,0 (12420 over adjusted),0,26026,514299,58.2,signoff-2026-12-20.rst
+final-flow,26c8ef3,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over adjusted),0,25414,505793,57.2,signoff-2026-12-20.rst
