@@ -20,9 +20,11 @@ DR-8 to DR-10 were found after the plan was fixed. Their fixes are in the
 Wiarton-LOGO block specification and the Wiarton-LOGO interface
 specification.
 
-Every finding is covered by a testbench run, a sign-off check or a flow run.
-No testbench run and no flow run has passed yet, so each cover below is
-marked planned until it does.
+Every finding is covered by a testbench run, a sign-off check or a flow
+run. The testbench runs are judged by the sign-off command's bench check,
+which ran all twelve of them in the whole sign-off runs of 2026-12-20. Each
+cover below passed in run 3 of those, the run of the final flow (Sign-off
+runs of 2026-12-20, sections 4 and 6).
 
 2 Findings
 ==========
@@ -51,7 +53,7 @@ named.
        transfer while it is asserted, and closes an open transfer with a
        defined result. The bundle has no reset, and a core reset ends with
        one full reload (interface specification, section 4).
-     - reset_core, reset_cfg (planned)
+     - Testbench runs reset_core and reset_cfg, passed in sign-off run 3
    * - DR-2
      - The estimator repeated one result in a 1,080-row frame. Every later
        result moved up one block, and the 8,161st named block 8,160, which
@@ -61,7 +63,8 @@ named.
      - A result whose index is not below the frame's block count, or that
        is still held at the next pix_sof, is dropped and counted
        (section 3.5).
-     - me_sequencing (planned)
+     - Testbench run me_sequencing (a repeated result, results beyond the
+       block count, a missing one), passed in sign-off run 3
    * - DR-3
      - At 1,920 x 1,080 block row 67 is complete only on the first flush
        line. Results arriving after the next pix_sof were judged with the
@@ -73,7 +76,8 @@ named.
        classifier only at the close, block rows 0 and 1 are fetched after
        pix_sof, and the least vertical blanking covers the flush lines and
        the estimator's last block row (sections 2.2, 3.5 and 4).
-     - threshold_change, me_sequencing (planned)
+     - Testbench runs threshold_change, me_sequencing and full_width
+       (1,920 x 32 frames), passed in sign-off run 3
    * - DR-4
      - The Sobel row of input row r is computed during row r + 1, so when a
        block's SAD held all 16 rows its counts held 15. A result waiting
@@ -82,7 +86,7 @@ named.
      - medium
      - A block is complete only when both its SAD and its counts hold all
        of its rows, and the rows of each are fixed (section 3.3).
-     - me_backpressure (planned)
+     - Testbench run me_backpressure, passed in sign-off run 3
    * - DR-5
      - Mode func held scan_en at 0 and mode shift held it at 1. The
        sign-off check of constrained paths failed in both modes, and the
@@ -92,8 +96,10 @@ named.
      - Mode shift holds only test_mode at 1. scan_en is a timed input with
        the 10 ns tester budget, and the flow repairs hold with it free
        (section 5.4).
-     - Sign-off timing in mode shift, and the scan shift simulation
-       through every chain (planned)
+     - Sign-off timing in mode shift at all three corners, passed in
+       sign-off run 3. The scan shift simulation (make scan-sim) through
+       all 16 chains of 6_final, passed after run 3 with every pattern back
+       after exactly its chain's length
    * - DR-6
      - A core reset after 4,000 results of a frame, while the estimator
        kept its place. After the clearing sweep result 4,000 was taken as
@@ -102,7 +108,9 @@ named.
      - medium
      - After a core reset results are dropped and counted until one with
        first set arrives for a frame taken from its start (section 3.5).
-     - reset_core (planned)
+     - Testbench runs reset_core and me_sequencing (a core reset in
+       mid-frame while the estimator keeps sending), passed in sign-off
+       run 3
    * - DR-7
      - Sign-off reads cells as the planned size and allows 1.5 times it, so
        the locked 62,000 passes a synthesized netlist of 93,000 cells
@@ -110,11 +118,12 @@ named.
      - high (as reported)
      - Not changed. The value is a ceiling at twice the plan, because
        synthesis settings alone move the count by half. The size target is
-       held by setting NUM_OFFSETS (3 to 5) nearest 31,000 placed cells on
-       a placement of each setting, and the README reports the placed count
-       against 31,000.
-     - Trial synthesis and placement counts for each NUM_OFFSETS, recorded
-       in runs/ (planned)
+       held by setting NUM_OFFSETS (3 to 5) nearest 31,000 placed cells,
+       and the README reports the placed count against 31,000.
+     - Placement counts in the run records at NUM_OFFSETS = 5, the largest
+       accepted value. The count stayed under 31,000 at every stage (21,914
+       placed on the frozen outline, 25,414 routed, 28,454 with diodes at
+       sign-off run 3), so no smaller setting was placed
    * - DR-8
      - At H = 1,080 block row 67 holds only lines 1,072 to 1,079. Its
        zero-vector SAD covered 8 lines and the estimator's SAD 16, so
@@ -124,7 +133,9 @@ named.
      - Both SADs cover only the block's real rows, and the estimator's SAD
        for a cut block is defined so (section 3.3, interface
        specification, section 2.3).
-     - bottom_edge (planned)
+     - Testbench runs bottom_edge (heights 33, 40 and 47, so 1, 8 and 15
+       real rows in the cut block row) and full_height (1,080 lines), passed
+       in sign-off run 3
    * - DR-9
      - After a core reset alone the core's request toggle returned to 0
        while the cfg side's acknowledge stayed at 1. The core asked for its
@@ -136,7 +147,7 @@ named.
        release a source sets its request to the settled synchronized
        acknowledge before it starts (interface specification,
        section 4.2).
-     - reset_core (planned)
+     - Testbench run reset_core, passed in sign-off run 3
    * - DR-10
      - The acknowledge and the copy of the other side's reset crossed
        through separate synchronizers. A core reset could complete an open
@@ -146,7 +157,8 @@ named.
      - The other side's reset is caught asynchronously by a reset
        synchronizer and held until it is seen. Transfers wait a settling
        count after it is released (interface specification, section 4.2).
-     - reset_core (planned)
+     - Testbench runs reset_core (a 12 ns core reset) and reset_cfg (5 ns
+       cfg resets), passed in sign-off run 3
 
 3 Checked without a finding
 ===========================
