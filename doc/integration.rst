@@ -11,9 +11,10 @@ Wiarton-LOGO integration notes
 
 Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
-IHP SG13G2. The first outline is 2,060 x 1,210 um, and the outline is fixed
-at RTL freeze (Wiarton-LOGO physical plan, section 2). The block routes on
-Metal1 to TopMetal1 and draws nothing on TopMetal2.
+IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
+(Wiarton-LOGO physical plan, section 2). Signals are routed on Metal2 to
+Metal5, the supplies use Metal1, Metal5 and TopMetal1, and the block draws
+nothing on TopMetal2.
 
 The pixel source drives the west edge and the interpolator takes the mask
 on the east edge. The motion estimator connects on the north edge and the
@@ -22,7 +23,8 @@ memory controller to the interpolator passes through the block from west to
 east. Protocols and registers are defined in the Wiarton-LOGO interface
 specification, and the function in the Wiarton-LOGO block specification.
 
-Figures marked plan are estimates that the block's runs will replace.
+Figures are those of the routed block of the final flow and of its
+sign-off run (run 3 of the Sign-off runs of 2026-12-20).
 
 2 Clocks
 ========
@@ -46,8 +48,10 @@ register host runs on clk_cfg.
 
 The port budgets count from the mean clock arrival at the block's
 registers. The chip balances its clock tree to the block's insertion delay,
-which is about 1.5 ns at the slow corner (plan) and is stated in the
-block's Liberty views. In test both clocks run at 20 MHz (section 8).
+which sign-off measured as a mean of 1.839 ns at the slow corner for
+clk_core on the routed block. The block's Liberty views are to state it, but
+they have not been built yet (section 9). In test both clocks run at 20 MHz
+(section 8).
 
 3 Resets
 ========
@@ -70,8 +74,10 @@ rst_cfg_n   south  clk_cfg   returns the registers to their defaults and holds
 
 The resets need no order and either can be asserted alone at any time. At
 power-up both are held until both clocks run, because their release needs
-clock edges. In test mode (test_mode at 1) the raw pins reach the flops and
-the tester controls them.
+clock edges. The block bounds each reset pin's path to its flops to 8.4 ns
+and gives it no input delay, so the chip may drive either reset from any
+clock domain, or none. In test mode (test_mode at 1) the raw pins reach the
+flops and the tester controls them.
 
 After rst_core_n is released the block clears its state memories in 510
 clk_core clocks (4.3 us). A frame whose pix_sof arrives before that is
@@ -125,11 +131,13 @@ a fixed L clk_core clocks after input pair (p, y + 4), with L at most 12
 =============
 
 The bus passes fmb_in to fmb_out through exactly two clk_core register
-stages, a latency of two clocks, with no logic, reset or enable. Stage A
-stands at the west edge and stage B at the east edge. Bit n enters and
-leaves at the same height on both edges, with the 288 pins spread over
-300 um centred 605 um above the block's south edge and bit 0 at the south
-end (plan).
+stages, a latency of two clocks, with no logic, reset or enable. The two
+stages are placed by timing inside the block, not at its edges, and the
+port budgets of section 4 hold at the pins. Bit n enters and leaves at the
+same height on both edges. The 288 pins of each edge lie from 414.96 to
+715.26 um above the block's south edge, centred at 565.11 um, with bit 0 at
+the south end. Neighbouring pins stand 0.84 or 1.26 um apart, two or three
+Metal3 tracks.
 
 The stages have no reset, so fmb_out is undefined for the first two clocks
 after clk_core starts, and a valid flag carried in the bus means something
@@ -172,75 +180,108 @@ produces no further mask pairs (block specification, section 2.3).
 
 The block has one supply, VDD, and its ground, VSS, at 1.20 V (1.08 V at
 the slow corner and 1.32 V at the fast one). The SRAMs' array supply is
-joined to VDD inside the block. The power at the sustained workload is about
-60 mW (plan).
+joined to VDD inside the block. Sign-off measured 51.43 mW at the
+sustained workload, at the typical corner.
 
-The supply pins are the block's TopMetal1 straps. They run vertically over
-the full core height, 4 um wide, with a VDD and VSS pair every 60 um across
-the core. TopMetal2 belongs to the chip and is empty over the block.
+The supply pins are the block's TopMetal1 straps, 4 um wide, which run
+vertically from about 11 to 1,119 um above the block's south edge. Their
+positions are listed below, as the x of each strap's centre from the
+block's west edge. TopMetal2 belongs to the chip and is empty over the
+block.
+
+=====  ======  ===================  ==============================================
+Net    Straps  x (um)               Extent
+=====  ======  ===================  ==============================================
+VDD    32      30.08 + 60 n         full height, n = 0 to 31
+VSS    31      38.08 + 60 n         full height, n = 0 to 30
+VSS    1       1,871.24             four pieces beside the east strips, y 10.7 to
+                                    208.5, 313.1 to 526.1, 608.0 to 813.3 and
+                                    917.9 to 1,119.1
+=====  ======  ===================  ==============================================
 
 The chip must run horizontal VDD and VSS straps on TopMetal2 across the
 whole block, no more than 100 um apart for each net, with TopVia2 at every
 crossing with a TopMetal1 strap of the same net. This gives each TopMetal1
 strap a source every 100 um along it, which is the pitch that the block's
-IR-drop sign-off assumes. The straps may be placed at any height, but a
-wider pitch raises the block's drop.
+IR-drop sign-off assumes. The sign-off check took the VDD straps at
+50 + 100 n um and the VSS straps at 100 + 100 n um above the south edge,
+which gives 352 VDD and 349 VSS crossings. The straps may be placed at any
+height, but a wider pitch raises the block's drop.
 
 The block is signed off at a static drop of 2.5% per rail (30 mV at
 1.20 V), measured from those crossings. That is the block's share of the
 budget only if the chip adds nothing. The chip's own drop up to the
 crossings adds to the block's, so the chip must account for its drop and
-the block's measured drop together against its own limit. The block's own
-drop is estimated at about 1 mV per rail (physical plan, section 5.2), and
-the measured figure will be given with the views.
+the block's measured drop together against its own limit. Sign-off
+measured the block's own drop at 0.660 mV (physical plan, section 5.2).
 
 8 Test
 ======
 
-Every flop of the block is a scan flop. The flops are stitched into 16
-chains, each within one clock domain, with lengths balanced within a domain
-and none ending on a synchronizer's first stage.
+Every flop of the block is a scan flop, 4,926 in all. The flops are
+stitched into 16 chains, each within one clock domain, with lengths balanced
+within a domain and none ending on a synchronizer's first stage. The chains
+of the routed block are listed below, with pin positions from the block's
+west edge.
 
-==========  ===============  =========  ======================================
-Chains      Clock            Pins       Length
-==========  ===============  =========  ======================================
-0 to 13     clk_core         south      about 390 flops each (plan)
-14 and 15   clk_cfg          south      about 200 flops each (plan)
-==========  ===============  =========  ======================================
+==========  ========  =====  ==================  ===========================
+Chains      Clock     Pins   x (um)              Length (flops)
+==========  ========  =====  ==================  ===========================
+0 to 13     clk_core  south  67.20 + 135.84 n    339 (chain 0), 338 (others)
+14          clk_cfg   south  888.96              97
+15          clk_cfg   south  1,011.84            96
+==========  ========  =====  ==================  ===========================
 
 test_mode is static. It is 0 in functional use and 1 throughout test, when
 it passes the raw reset pins to the flops. scan_en is 1 while shifting and
 0 in capture, and is timed in shift mode with the 10 ns tester budget, like
 scan_in and scan_out. Both clocks shift at 20 MHz (50 ns), so the chip must
 deliver clk_cfg from the tester at that rate too. One load of the longest
-chain then takes about 20 us.
+chain (339 flops) then takes 17 us. The scan_out pin of a chain stands
+1.92 um east of its scan_in pin.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
+Shifting was simulated through every chain of the routed netlist, each
+pattern returning after exactly its chain's length. Capture, the switch of
+scan_en at speed and the SRAM enables during shift were not simulated. The
+switch of scan_en is timed by sign-off in mode shift, which passed.
 
 9 Hand-off views
 ================
 
-The views listed below are built by make from the routed database, and
-none of them is committed. None has been built yet.
+The views are listed below with where ``make signoff`` writes them, below
+``build/``. The layout views come from the ECO's variant of the routed
+block, which is what sign-off judges. None of them is committed, and the
+LEF and Liberty views are not built yet, because no make target writes
+them.
 
-=========  ==================================================  ===========================
-View       Contents                                            Corners
-=========  ==================================================  ===========================
-GDS        merged layout with the standard cells and the
-           eight SRAMs
-LEF        outline, signal pins on Metal3 and Metal4, VDD
+=========  ==================================================  ====================================
+View       Contents                                            Written to
+=========  ==================================================  ====================================
+GDS        merged layout with the standard cells and the       flow/orfs/results/ihp-sg13g2/
+           eight SRAMs                                         wiarton_logo/eco/6_final.gds
+DEF        routed layout with pins and supply straps           same folder, 6_final.def
+Netlist    final Verilog with the SRAMs as instances and the   same folder, 6_final.v
+           scan chains stitched
+SPEF       sign-off's extraction at max, nominal and min RC    signoff/wiarton_logo/parasitics/,
+           (corners slow_1p08V_125C, typ_1p20V_25C and         one file per corner
+           fast_1p32V_m40C)
+LEF        outline, signal pins on Metal3 and Metal4, VDD      not built
            and VSS on TopMetal1, obstructions on Metal1 to
            TopMetal1
-Liberty    timing view of the block, one corner per session,   slow_1p08V_125C,
-           written from constraints without driving cells      typ_1p20V_25C,
-                                                               fast_1p32V_m40C
-Netlist    final Verilog with the SRAMs as instances and the
-           scan chains stitched
-SPEF       extracted parasitics                                max, nominal and min RC
-SDC        the functional and shift-mode constraints           func, shift
-=========  ==================================================  ===========================
+Liberty    timing view of the block for each of the three      not built
+           corners, from constraints without driving cells
+=========  ==================================================  ====================================
+
+The constraints of modes func and shift are the committed constraints/func.sdc
+and constraints/shift.sdc. Their port delays count from the mean register
+arrival through the sign-off command's SDC procedure at_mean_arrival, so a
+tool at the chip needs that procedure, or the delays written out against
+the clock at the block's pins, to read them. The 6_final.sdc beside the
+layout is the flow's own constraint set, with scan_en and test_mode left
+free, and is not a hand-off view.
 
 For flat timing at the chip, the netlist and SPEF are read with the block's
 SDC. Note that the SRAM's fast Liberty is characterized at -55 C while the
