@@ -221,7 +221,7 @@ straps over both pins in either orientation.
 
 The TopMetal1 straps are the block's supply pins. The routed block has 32
 VDD straps at x = 30.08 + 60 n um and 31 VSS straps 8 um east of the first
-31 of them, each from y = 11.1 to 1,119.5 um. A further VSS strap stands in
+31 of them, each from about y = 11 to 1,119 um. A further VSS strap stands in
 the east margin at x = 1,871.24 um, in four pieces beside the east strips.
 
 Two pairs of Metal5 straps cross the corridor, at y = 543.32 and 547.10 um
