@@ -134,7 +134,20 @@ With the regions, the bus wires of the pins outside the corridor's height
 crowded over the west end of the lower west macro, where only Metal5 is
 free.
 
-5 Not checked
+5 IR sources
+------------
+
+``flow/power_sources.py`` writes the ``[power]`` sources of the sign-off
+configuration from the routed DEF: a point wherever a TopMetal2 strap of
+the chip, one per net every 100 um (VDD at y = 50 + 100k um, VSS 50 um
+above), crosses a TopMetal1 strap of the same net. That gives 352 VDD and
+349 VSS points. On a DEF without its SPECIALNETS section, and on one whose
+TopMetal1 stripes were renamed to TopMetal2, it stopped without writing::
+
+    power_sources: the DEF has no SPECIALNETS section
+    power_sources: no TopMetal1 stripe on VDD
+
+6 Not checked
 -------------
 
 The GDS was checked by sign-off's decks only; the stricter antenna deck
