@@ -29,16 +29,42 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 load_parasitics
 
-# A net that the SPEF misses would be timed without wires
+# A net that the SPEF misses would be timed without wires. A driver with no
+# load has no wire to extract, so only drivers that reach a load count.
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated} $annotation -> missing]
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated} $annotation -> listed]
         || ![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
         error "endpoint_slack: cannot read the annotation report: $annotation"
     }
-    if {$missing || $partial} {
-        error "endpoint_slack: $missing drivers without parasitics and $partial in part, from $::env(SPEF_FILE)"
+    set missing 0
+    set unloaded 0
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {Found \d+ (partially )?unannotated} $line]} {
+            set section $line
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || ![string match "*Found*unannotated*" $section]} { continue }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { error "endpoint_slack: cannot find unannotated driver $name" }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads 0
+        if {$net ne ""} {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] { incr loads }
+            foreach load [get_ports -quiet -of_objects $net -filter "direction == output"] { incr loads }
+        }
+        if {$loads == 0} { incr unloaded } else { incr missing }
     }
+    if {$missing + $unloaded != $listed + $partial} {
+        error "endpoint_slack: read [expr {$missing + $unloaded}] unannotated drivers of [expr {$listed + $partial}] reported"
+    }
+    if {$missing} {
+        error "endpoint_slack: $missing drivers with loads have no parasitics in $::env(SPEF_FILE)"
+    }
+    puts "endpoint_slack: $unloaded drivers without a load have no parasitics, as expected"
 }
 
 # ==============================================================================
