@@ -13,3 +13,5 @@ regions-150,6520048 working tree,global route (failed),0.000,0.000,0.098,0.100,G
 routed-first,b7e151f,sign-off (routed),0.000,0.000,0.302,0.041,0 (12420 over adjusted),0,26023,514248,58.2,signoff-2026-12-20.rst
 routed-eco,977702f,sign-off (ECO variant),0.000,0.000,0.334,0.041,0 (12420 over adjusted),0,26026,514299,58.2,signoff-2026-12-20.rst
 final-flow,26c8ef3,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over adjusted),0,25414,505793,57.2,signoff-2026-12-20.rst
+num-offsets-3,4b6237e,placement,0.000,0.000,0.393,-0.401,not run,not run,20426,441890,49.6,num-offsets.rst
+num-offsets-4,4b6237e,placement,0.000,0.000,0.578,-0.427,not run,not run,21019,452862,50.8,num-offsets.rst
