@@ -1291,6 +1291,19 @@ module wiarton_logo_tb;
     cfg_write(ADDR_SNAPSHOT, 0, 1);
     expect_counters("double snapshot");
     expect_status(5'b01000, 5'b01110, "double snapshot");
+    snapshot("registers after the double snapshot");
+
+    // Short frames back to back, so that FRAMES passes 64
+    begin
+      int last = frame_serial + 63;
+      for (int n = 6; n < 70; n++) begin
+        frame_image image = overlay_scene(width, height, n, seed, 0, 0, 32, 32, 32, 16, 32, 16);
+        frame_plan plan = new($sformatf("registers %0d", n), image, period, BLANKING_PERIODS * period);
+        add_block_results(plan, is_static, 3);
+        frame_queue.push_back(plan);
+      end
+      wait_frame_settled(last);
+    end
     snapshot("registers final");
     finish_run();
   endtask
@@ -1580,6 +1593,50 @@ module wiarton_logo_tb;
     write_settings(second);
     settle_config("after the cut write");
     wait_frame_settled(5);
+    snapshot("reset_cfg after the cut write");
+
+    // Transfers cut by a cfg reset 2 ns after the clk_cfg edge that follows
+    // the write's acknowledge, the earliest edge at which the bundle can take
+    // the new value. No clk_core edge can pass the request through both
+    // synchronizer flops in that time, and the core captures nothing while it
+    // sees the cfg reset, so its pending configuration stays as it was. The
+    // reset leaves the request at its reset value, and one transfer between
+    // the two cuts makes one of them meet a request that falls back.
+    begin
+      settings_t kept = core_pending;
+      settings_t stepped = default_settings();
+      stepped.conf_inc = 40;
+      stepped.conf_dec = 63;
+      for (int cut = 0; cut < 2; cut++) begin
+        if (cut == 1) begin
+          cfg_write(ADDR_CONFIDENCE_STEP, (32'(stepped.conf_dec) << 8) | 32'(stepped.conf_inc));
+          settle_config("between the cut transfers");
+          kept = core_pending;
+        end
+        fork
+          cfg_write(ADDR_GRAD_THRESHOLD, 100);
+          begin
+            @(cfg_request_driven);
+            while (cfg_ack !== 1'b1) @(negedge clk_cfg);
+            @(posedge clk_cfg);
+            #2;
+            cfg_reset_assert();
+            #100;
+            rst_cfg_n = 1'b1;
+          end
+        join
+        core_pending       = kept;
+        core_pending_since = now;
+        wait_clocks(CONFIG_DELAY);
+      end
+
+      // The kept steps clear every block under the default threshold, while
+      // a threshold of 100 would keep the stroke blocks above CAND_LEVEL
+      if (kept.grad_threshold != stepped.grad_threshold || kept.conf_inc != stepped.conf_inc || kept.conf_dec != stepped.conf_dec)
+        fail("bench: settings before the last cut transfer");
+      queue_weak("after the cut transfers", 2, blank);
+      wait_frame_settled(7);
+    end
     snapshot("reset_cfg final");
     finish_run();
   endtask
