@@ -9,10 +9,11 @@ import statistics
 import sys
 
 from own_verdict import result
-from rc_data import InputError, routed_nets, spef_nets, wire_caps, write_rows
+from rc_data import InputError, routed_nets, spef_nets, tie_cells, wire_caps, write_rows
 
 NAME = "rc-correlation"
 LONG_UM = 100.0
+BANDS_UM = (0.0, 10.0, 30.0, 100.0, 300.0, float("inf"))
 
 # Targets of the flow bring-up: median error, and the share of nets over
 # 100 um that must lie within the tolerance.
@@ -22,24 +23,35 @@ TARGETS = {
 }
 
 
-def correlate(stage, estimates, extracted, wires, folder):
-    """Figures of one record; nets whose pins changed since the estimate are left out."""
+def correlate(record, stage, estimates, extracted, wires, ties, folder):
+    """Figures of one record.
+
+    A net counts when it is a routed signal net with a driver and a load and
+    the estimate gives it the same pins. Placement estimates leave nets
+    driven by a tie cell at zero, so such a net is left out where its
+    estimate is zero, and counted apart.
+    """
     rows = []
     skipped = 0
+    tied = 0
     for name, (pins, estimate) in estimates.items():
         net = wires.get(name)
-        if net is None or net["clock"] or name not in extracted or net["pins"] != pins:
+        parasitics = extracted.get(name)
+        if net is None or net["clock"] or parasitics is None or net["pins"] != pins:
             skipped += 1
             continue
-        reference = extracted[name]["cap_ff"]
-        if reference <= 0:
+        if not parasitics["drivers"] or not parasitics["loads"] or parasitics["cap_ff"] <= 0:
             skipped += 1
             continue
+        if estimate == 0 and parasitics["driver_cells"] & ties:
+            tied += 1
+            continue
+        reference = parasitics["cap_ff"]
         length = sum(net["lengths"].values())
         rows.append((name, length, estimate, reference, (estimate - reference) / reference))
     if not rows:
-        raise InputError(f"no {stage} estimate matches a routed net")
-    slug = stage.replace(" ", "_")
+        raise InputError(f"no {record} estimate matches a routed net")
+    slug = record.replace(" ", "_").replace(",", "")
     write_rows(f"{folder}/rc/correlation_{slug}.csv", ["net", "routed_um", "estimate_ff", "extracted_ff", "error"],
                [(name, f"{length:.1f}", f"{estimate:.3f}", f"{reference:.3f}", f"{error:.4f}")
                 for name, length, estimate, reference, error in rows])
@@ -48,13 +60,21 @@ def correlate(stage, estimates, extracted, wires, folder):
     long_nets = [row for row in rows if row[1] > LONG_UM]
     within = sum(1 for row in long_nets if abs(row[4]) <= target["tolerance"])
     share = within / len(long_nets) if long_nets else 0.0
+    bands = []
+    for low, high in zip(BANDS_UM, BANDS_UM[1:]):
+        band = [row[4] for row in rows if low < row[1] <= high or (low == 0 and row[1] == 0)]
+        if band:
+            bands.append((low, high, len(band), statistics.median(abs(e) for e in band), statistics.median(band)))
     figures = {
+        "stage": stage,
         "nets": len(rows),
         "skipped": skipped,
+        "tied": tied,
         "median": statistics.median(errors),
         "bias": statistics.median(row[4] for row in rows),
         "long": len(long_nets),
         "share": share,
+        "bands": bands,
     }
     figures["passed"] = bool(long_nets) and figures["median"] <= target["median"] and share >= target["share"]
     return figures
@@ -62,8 +82,12 @@ def correlate(stage, estimates, extracted, wires, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--placement", required=True, help="wire capacitance estimated at placement")
-    parser.add_argument("--global-route", dest="global_route", required=True, help="the same at global route")
+    parser.add_argument("--placement", required=True, help="the flow's own placement estimate")
+    parser.add_argument("--placement-table", dest="placement_table", required=True,
+                        help="placement estimated again with the fitted table")
+    parser.add_argument("--global-route", dest="global_route", required=True,
+                        help="global route estimated again with the fitted table")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells, for the tie cells")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--lef", required=True)
@@ -71,29 +95,37 @@ def main():
     parser.add_argument("--dir", default="build/own")
     args = parser.parse_args()
 
+    inputs = (
+        ("placement, flow", "placement", args.placement, "the flow's placement estimate"),
+        ("placement, table", "placement", args.placement_table, "placement estimate with the fitted table"),
+        ("global route, table", "global route", args.global_route, "global-route estimate with the fitted table"),
+    )
     try:
         _, _, wires = routed_nets(args.def_file, args.lef)
         extracted = spef_nets(args.spef)
-        records = {
-            "placement": correlate("placement", wire_caps(args.placement, "placement estimate"),
-                                   extracted, wires, args.dir),
-            "global route": correlate("global route", wire_caps(args.global_route, "global-route estimate"),
-                                      extracted, wires, args.dir),
-        }
+        ties = tie_cells(args.liberty)
+        records = {record: correlate(record, stage, wire_caps(path, what), extracted, wires, ties, args.dir)
+                   for record, stage, path, what in inputs}
     except (InputError, OSError) as error:
         return result(NAME, False, str(error), args.dir)
 
-    print(f"{'Record':<14} {'Nets':>7} {'Median':>8} {'Bias':>8} {'>100um':>7} {'Within':>8}  Target")
-    for stage, figures in records.items():
-        target = TARGETS[stage]
-        print(f"{stage:<14} {figures['nets']:>7} {100 * figures['median']:>7.1f}% {100 * figures['bias']:>7.1f}% "
-              f"{figures['long']:>7} {100 * figures['share']:>7.1f}%  median {100 * target['median']:g}%, "
-              f"{100 * target['share']:g}% within {100 * target['tolerance']:g}%")
+    print(f"{'Record':<20} {'Nets':>6} {'Ties':>5} {'Median':>7} {'Bias':>7} {'>100um':>7} {'Within':>7}  Target")
+    for record, figures in records.items():
+        target = TARGETS[figures["stage"]]
+        print(f"{record:<20} {figures['nets']:>6} {figures['tied']:>5} {100 * figures['median']:>6.1f}% "
+              f"{100 * figures['bias']:>6.1f}% {figures['long']:>7} {100 * figures['share']:>6.1f}%  "
+              f"median {100 * target['median']:g}%, {100 * target['share']:g}% within {100 * target['tolerance']:g}%")
+    print(f"\n{'Record':<20} {'Routed um':>12} {'Nets':>6} {'Median':>7} {'Bias':>7}")
+    for record, figures in records.items():
+        for low, high, count, median, bias in figures["bands"]:
+            span = f"{low:g} to {high:g}" if high != float("inf") else f"over {low:g}"
+            print(f"{record:<20} {span:>12} {count:>6} {100 * median:>6.1f}% {100 * bias:>6.1f}%")
+
     text = "; ".join(
-        f"{stage} median {100 * figures['median']:.1f}% (target {100 * TARGETS[stage]['median']:g}%), "
+        f"{record} median {100 * figures['median']:.1f}% (target {100 * TARGETS[figures['stage']]['median']:g}%), "
         f"{100 * figures['share']:.1f}% of {figures['long']} nets over {LONG_UM:g} um within "
-        f"{100 * TARGETS[stage]['tolerance']:g}%"
-        for stage, figures in records.items())
+        f"{100 * TARGETS[figures['stage']]['tolerance']:g}%"
+        for record, figures in records.items())
     return result(NAME, all(figures["passed"] for figures in records.values()), f"{args.stage}, {text}", args.dir)
 
 

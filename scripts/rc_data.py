@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 import csv
 import os
+import re
 
 
 class InputError(Exception):
@@ -216,7 +217,8 @@ UNITS = {"PF": 1e3, "FF": 1.0, "NF": 1e6, "OHM": 1.0, "KOHM": 1e3}
 
 
 def spef_nets(path):
-    """Per net: total capacitance (fF, ground and coupling) and summed resistance (ohm)."""
+    """Per net: total capacitance (fF, ground and coupling), summed resistance (ohm),
+    driver and load counts and the cells that drive it."""
     names = {}
     nets = {}
     c_scale = None
@@ -241,7 +243,8 @@ def spef_nets(path):
                 if c_scale is None or r_scale is None:
                     raise InputError(f"{path} gives no C or R unit before its nets")
                 name = net_key(names.get(words[1], words[1]))
-                current = {"cap_ff": float(words[2]) * c_scale, "res_ohm": 0.0}
+                current = {"cap_ff": float(words[2]) * c_scale, "res_ohm": 0.0,
+                           "drivers": 0, "loads": 0, "driver_cells": set()}
                 nets[name] = current
                 section = None
             elif head in ("*CONN", "*CAP"):
@@ -251,6 +254,17 @@ def spef_nets(path):
             elif head == "*END":
                 current = None
                 section = None
+            elif section == "*CONN" and current is not None and head in ("*I", "*P") and len(words) >= 3:
+                # An input port drives the net and an output port loads it
+                direction = words[2].upper()
+                if direction not in ("I", "O", "B"):
+                    raise InputError(f"{path}: no direction I, O or B in '{raw.strip()}'")
+                drives = direction in ("O", "B") if head == "*I" else direction in ("I", "B")
+                loads = direction in ("I", "B") if head == "*I" else direction in ("O", "B")
+                current["drivers"] += drives
+                current["loads"] += loads
+                if drives and head == "*I" and "*D" in words:
+                    current["driver_cells"].add(words[words.index("*D") + 1])
             elif section == "res" and current is not None and len(words) >= 4:
                 current["res_ohm"] += float(words[3]) * r_scale
     if not nets:
@@ -259,22 +273,62 @@ def spef_nets(path):
 
 
 # ==============================================================================
+# Liberty
+# ==============================================================================
+
+def tie_cells(paths):
+    """Cells without inputs whose every output is a constant."""
+    ties = set()
+    for path in paths:
+        cell = None
+        pins = []
+        with open(need(path, "Liberty")) as handle:
+            for raw in handle:
+                line = raw.strip()
+                found = re.match(r"cell\s*\(\s*\"?([^\s\")]+)", line)
+                if found:
+                    if cell and pins and all(d == "output" and f in ("0", "1") for d, f in pins):
+                        ties.add(cell)
+                    cell = found.group(1)
+                    pins = []
+                    continue
+                if re.match(r"(pin|bus)\s*\(", line):
+                    pins.append(["", ""])
+                elif pins and line.startswith("direction"):
+                    pins[-1][0] = line.split(":")[1].strip(' ";')
+                elif pins and line.startswith("function"):
+                    pins[-1][1] = line.split(":")[1].strip(' ";')
+        if cell and pins and all(d == "output" and f in ("0", "1") for d, f in pins):
+            ties.add(cell)
+    if not ties:
+        raise InputError(f"no tie cell in {' '.join(paths)}")
+    return ties
+
+
+# ==============================================================================
 # Wire-load tables
 # ==============================================================================
 
 def wire_caps(path, what):
     """net -> (pins, wire capacitance in fF) from a table with net, pins and wire_cap_ff."""
+    return {name: (row["pins"], row["wire_cap_ff"]) for name, row in estimate_table(path, what).items()}
+
+
+def estimate_table(path, what, columns=()):
+    """net -> pins, wire_cap_ff and the named length columns (um) of an estimate."""
     table = {}
     with open(need(path, what)) as handle:
         reader = csv.DictReader(handle)
-        for column in ("net", "pins", "wire_cap_ff"):
+        for column in ("net", "pins", "wire_cap_ff", *columns):
             if column not in (reader.fieldnames or []):
                 raise InputError(f"{path} has no column {column}")
         for row in reader:
             try:
-                table[net_key(row["net"])] = (int(row["pins"]), float(row["wire_cap_ff"]))
-            except ValueError:
+                entry = {"pins": int(row["pins"]), "wire_cap_ff": float(row["wire_cap_ff"])}
+                entry.update((column, float(row[column])) for column in columns)
+            except (TypeError, ValueError):
                 raise InputError(f"{path}: cannot read the row of {row['net']}") from None
+            table[net_key(row["net"])] = entry
     if not table:
         raise InputError(f"{path} is empty")
     return table

@@ -11,15 +11,13 @@ import sys
 import numpy
 
 from own_verdict import result
-from rc_data import InputError, routed_nets, spef_nets, write_rows
+from rc_data import InputError, estimate_table, routed_nets, spef_nets, write_rows
 
 NAME = "rc-fit"
 
-# A layer that carries less than this share of the signal wire cannot be
-# fitted, and keeps the value of the previous table.
+# A layer that carries less than this share of the estimated signal wire
+# cannot be fitted, and keeps the value of the previous table.
 FIT_SHARE = 0.01
-# Nets shorter than this are mostly pin access and are left out of the fit.
-FIT_MIN_UM = 10.0
 
 
 def nonnegative_fit(matrix, target):
@@ -41,6 +39,38 @@ def nonnegative_fit(matrix, target):
     return best[1]
 
 
+def log_fit(lengths, capacitance, start):
+    """Per-column C/um with the least mean |log(estimate / extracted)|.
+
+    The log ratio weighs an estimate twice too high as badly as one half too
+    low. Relative least squares did not: a few hundred nets whose estimated
+    length is many times their routed one (moved or rerouted after the
+    estimate) pulled every value low.
+    """
+    used = lengths.sum(axis=1) > 0
+    lengths = lengths[used]
+    log_reference = numpy.log(capacitance[used])
+
+    def cost(values):
+        return float(numpy.mean(numpy.abs(numpy.log(lengths @ values) - log_reference)))
+
+    values = numpy.array(start, dtype=float)
+    best = cost(values)
+    step = 0.2
+    while step > 1e-3:
+        moved = False
+        for column in range(len(values)):
+            for factor in (1 + step, 1 / (1 + step)):
+                trial = values.copy()
+                trial[column] *= factor
+                trial_cost = cost(trial)
+                if trial_cost < best:
+                    best, values, moved = trial_cost, trial, True
+        if not moved:
+            step /= 2
+    return values
+
+
 def previous_values(path):
     """set_layer_rc values of the table in force, by layer or via."""
     values = {}
@@ -55,11 +85,26 @@ def previous_values(path):
     return values
 
 
+def matched(wires, extracted, estimate):
+    """Routed signal nets with a driver and a load that the estimate holds with the same pins."""
+    return [name for name, net in wires.items()
+            if not net["clock"] and name in extracted and name in estimate
+            and extracted[name]["drivers"] and extracted[name]["loads"]
+            and estimate[name]["pins"] == net["pins"]]
+
+
+def relative_error(estimate, reference):
+    return numpy.abs(estimate - reference) / reference
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--global-route", dest="global_route", required=True,
+                        help="global-route estimate with the length of each net by layer")
+    parser.add_argument("--placement", required=True, help="placement estimate with the length of each net by direction")
     parser.add_argument("--previous", required=True, help="RC table in force, for layers that cannot be fitted")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--table", required=True)
@@ -70,42 +115,61 @@ def main():
         routing, cuts, wires = routed_nets(args.def_file, args.lef)
         extracted = spef_nets(args.spef)
         previous = previous_values(args.previous)
-    except (InputError, OSError) as error:
+        layers = routing[: routing.index("TopMetal1") + 1]
+        global_route = estimate_table(args.global_route, "global-route estimate",
+                                      [f"{layer}_um" for layer in layers])
+        placement = estimate_table(args.placement, "placement estimate", ["horizontal_um", "vertical_um"])
+    except (InputError, OSError, ValueError) as error:
         return result(NAME, False, str(error), args.dir)
 
-    # Layers from Metal1 to the highest the block may use
-    layers = routing[: routing.index("TopMetal1") + 1]
     vias = [cut for cut in cuts if cut != "Cont"][: len(layers) - 1]
-    nets = [name for name, net in wires.items()
-            if name in extracted and not net["clock"] and sum(net["lengths"].values()) >= FIT_MIN_UM]
-    if len(nets) < 100:
-        return result(NAME, False, f"only {len(nets)} routed signal nets of {FIT_MIN_UM:g} um or more match the extraction", args.dir)
+    nets = matched(wires, extracted, global_route)
+    placed = matched(wires, extracted, placement)
+    if len(nets) < 100 or len(placed) < 100:
+        return result(NAME, False, f"only {len(nets)} global-route and {len(placed)} placement estimates "
+                      "match a routed signal net", args.dir)
 
-    lengths = numpy.array([[wires[name]["lengths"].get(layer, 0.0) for layer in layers] for name in nets])
-    counts = numpy.array([[wires[name]["vias"].get(cut, 0) for cut in vias] for name in nets], dtype=float)
+    # ==========================================================================
+    # Capacitance by layer, against the global route's lengths
+    # ==========================================================================
+
+    # Each layer's C/um is fitted to the length that the global route puts on
+    # it, which is what estimates will multiply, not to the routed length.
+    estimated = numpy.array([[global_route[name][f"{layer}_um"] for layer in layers] for name in nets])
     capacitance = numpy.array([extracted[name]["cap_ff"] for name in nets])
-    resistance = numpy.array([extracted[name]["res_ohm"] for name in nets])
-    total = lengths.sum(axis=0)
+    total = estimated.sum(axis=0)
     fitted = [layer for layer, length in zip(layers, total) if length >= FIT_SHARE * total.sum()]
     columns = [layers.index(layer) for layer in fitted]
-    used_vias = [index for index, count in enumerate(counts.sum(axis=0)) if count > 0]
+    start = [float(previous.get(layer, (0, 0))[1] or 0) * 1e3 or 0.16 for layer in fitted]
+    cap_per_um = log_fit(estimated[:, columns], capacitance, start)
+    error_grt = relative_error(estimated[:, columns] @ cap_per_um, capacitance)
 
-    # Relative error is what the correlation targets judge, so each net is
-    # weighted by the inverse of its extracted value.
-    weight_c = 1.0 / numpy.maximum(capacitance, 1e-3)
+    # One C/um for placement estimates, against the Steiner length
+    steiner = numpy.array([placement[name]["horizontal_um"] + placement[name]["vertical_um"] for name in placed])
+    placed_cap = numpy.array([extracted[name]["cap_ff"] for name in placed])
+    signal_cap = log_fit(steiner[:, None], placed_cap, [0.16])[0]
+    error_place = relative_error(steiner * signal_cap, placed_cap)[steiner > 0]
+
+    # ==========================================================================
+    # Resistance by layer and via, against the routed geometry
+    # ==========================================================================
+
+    routed = [name for name in nets if sum(wires[name]["lengths"].values()) > 0]
+    lengths = numpy.array([[wires[name]["lengths"].get(layer, 0.0) for layer in fitted] for name in routed])
+    counts = numpy.array([[wires[name]["vias"].get(cut, 0) for cut in vias] for name in routed], dtype=float)
+    resistance = numpy.array([extracted[name]["res_ohm"] for name in routed])
+    used_vias = [index for index, count in enumerate(counts.sum(axis=0)) if count > 0]
+    design = numpy.hstack([lengths, counts[:, used_vias]])
     weight_r = 1.0 / numpy.maximum(resistance, 1e-3)
-    cap_per_um = nonnegative_fit(lengths[:, columns] * weight_c[:, None], capacitance * weight_c)
-    design = numpy.hstack([lengths[:, columns], counts[:, used_vias]])
     res_fit = nonnegative_fit(design * weight_r[:, None], resistance * weight_r)
-    res_per_um = res_fit[: len(columns)]
-    res_per_via = res_fit[len(columns):]
+    res_per_um = res_fit[: len(fitted)]
+    res_per_via = res_fit[len(fitted):]
+    error_r = numpy.abs(design @ res_fit - resistance) / numpy.maximum(resistance, 1e-3)
 
     faults = [f"{layer} fitted to zero {what}" for layer, c, r in zip(fitted, cap_per_um, res_per_um)
               for what, value in (("capacitance", c), ("resistance", r)) if value <= 0]
-    predicted = lengths[:, columns] @ cap_per_um
-    error_c = numpy.abs(predicted - capacitance) / capacitance
-    predicted_r = design @ res_fit
-    error_r = numpy.abs(predicted_r - resistance) / numpy.maximum(resistance, 1e-3)
+    if signal_cap <= 0:
+        faults.append("placement wire fitted to zero capacitance")
 
     # Per-layer record
     rows = []
@@ -118,22 +182,28 @@ def main():
             rows.append([layer, f"{total[index]:.0f}", r or "", c or "", "previous table" if r else "none"])
     for slot, index in enumerate(used_vias):
         rows.append([vias[index], f"{counts[:, index].sum():.0f} vias", f"{res_per_via[slot]:.3f}", "", "fitted"])
-    write_rows(f"{args.dir}/rc/fit.csv", ["layer", "wire_um", "ohm_per_um", "ff_per_um", "source"], rows)
+    rows.append(["placement", f"{steiner.sum():.0f}", "", f"{signal_cap:.5f}", "fitted"])
+    write_rows(f"{args.dir}/rc/fit.csv", ["layer", "estimated_um", "ohm_per_um", "ff_per_um", "source"], rows)
 
     if faults:
         return result(NAME, False, "; ".join(faults), args.dir)
 
-    # The table: OpenROAD's units are kohm and pF per um
-    signal = numpy.array([[wires[name]["lengths"].get(layer, 0.0) for layer in fitted]
-                          for name, net in wires.items() if not net["clock"]]).sum(axis=0)
+    # ==========================================================================
+    # Table
+    # ==========================================================================
+
+    # OpenROAD's units are kohm and pF per um. Vias get no capacitance,
+    # because OpenROAD's set_layer_rc refuses one (EST-0206).
+    usage = numpy.array([[wires[name]["lengths"].get(layer, 0.0) for layer in fitted]
+                         for name, net in wires.items() if not net["clock"]]).sum(axis=0)
     clock = numpy.array([[wires[name]["lengths"].get(layer, 0.0) for layer in fitted]
                          for name, net in wires.items() if net["clock"]] or [[0.0] * len(fitted)]).sum(axis=0)
     lines = [
         "# ------------------------------------------------------------------------------",
         "# rc_table.tcl : per-layer wire R and C of the routed block",
         "# ------------------------------------------------------------------------------",
-        f"# Generated by scripts/rc_fit.py (make rc-fit) from OpenRCX extraction of",
-        f"# {args.stage}, {len(nets)} signal nets; do not edit.",
+        "# Generated by scripts/rc_fit.py (make rc-fit) from OpenRCX extraction of",
+        f"# {args.stage}; do not edit.",
         "",
     ]
     for index, layer in enumerate(layers):
@@ -143,26 +213,30 @@ def main():
                          f"-capacitance {cap_per_um[slot] / 1e3:.5E}")
         elif layer in previous and previous[layer][0]:
             r, c = previous[layer]
-            lines.append(f"# {layer} carries {total[index]:.0f} um of signal wire, too little to fit")
+            lines.append(f"# {layer} carries {total[index]:.0f} um of estimated signal wire, too little to fit")
             lines.append(f"set_layer_rc -layer {layer:<9} -resistance {r} -capacitance {c}")
         else:
-            lines.append(f"# {layer} carries {total[index]:.0f} um of signal wire and has no previous value")
+            lines.append(f"# {layer} carries {total[index]:.0f} um of estimated signal wire and has no previous value")
     for slot, index in enumerate(used_vias):
         lines.append(f"set_layer_rc -via {vias[index]:<11} -resistance {res_per_via[slot] / 1e3:.5E}")
-    for kind, usage in (("signal", signal), ("clock", clock)):
-        if usage.sum() > 0:
-            share = usage / usage.sum()
-            lines.append(f"set_wire_rc -{kind:<6} -resistance {float(share @ res_per_um) / 1e3:.5E} "
-                         f"-capacitance {float(share @ cap_per_um) / 1e3:.5E}")
+    lines.append("")
+    lines.append("# Placement: fitted to the Steiner length; clock wires weigh the layers")
+    lines.append("# by routed use.")
+    signal_r = float(usage / usage.sum() @ res_per_um)
+    lines.append(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -capacitance {signal_cap / 1e3:.5E}")
+    if clock.sum() > 0:
+        share = clock / clock.sum()
+        lines.append(f"set_wire_rc -clock  -resistance {float(share @ res_per_um) / 1e3:.5E} "
+                     f"-capacitance {float(share @ cap_per_um) / 1e3:.5E}")
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    figure = (f"{args.stage}, {len(nets)} nets, layers {' '.join(fitted)} fitted, "
-              f"median error C {100 * numpy.median(error_c):.1f}% R {100 * numpy.median(error_r):.1f}%, "
-              f"table {args.table}")
+    figure = (f"{args.stage}, layers {' '.join(fitted)} fitted, median error C {100 * numpy.median(error_grt):.1f}% "
+              f"on {len(nets)} global-route nets and {100 * numpy.median(error_place):.1f}% on {len(error_place)} "
+              f"placement nets with a Steiner length, R {100 * numpy.median(error_r):.1f}%, table {args.table}")
     unfitted = [layer for layer in layers if layer not in fitted]
     if unfitted:
-        figure += f"; not fitted (under {100 * FIT_SHARE:g}% of the wire): {' '.join(unfitted)}"
+        figure += f"; not fitted (under {100 * FIT_SHARE:g}% of the estimated wire): {' '.join(unfitted)}"
     return result(NAME, True, figure, args.dir)
 
 

@@ -93,6 +93,7 @@ xprop-sim:
 
 ROUTED_ODB ?= $(call latest,6_final.odb 5_route.odb)
 GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+PLACE_ODB  ?= $(FLOW_RESULTS)/3_place.odb
 PLACE_CAPS ?= $(FLOW_RESULTS)/3_place_wire_cap.csv
 RCX_RULES  ?= $(PLATFORM)/rcx_patterns.rules
 RC_TABLE   ?= flow/rc_table.tcl
@@ -113,22 +114,41 @@ if [ ! $(RC_DIR)/routed.spef -nt $(ROUTED_ODB) ] || [ ! $(RC_DIR)/routed.def -nt
 fi
 endef
 
-rc-fit:
-	@$(call own_extract,rc-fit)
-	@python3 scripts/rc_fit.py --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
-	  --previous $(RC_FILE) --stage $(call stage_of,$(ROUTED_ODB)) --table $(RC_TABLE) --dir $(OWN_DIR)
+# $(1) check, $(2) layout, $(3) placement or global_routing, $(4) table name
+define own_estimate
+rm -f $(RC_DIR)/$(4).csv; \
+$(call own_layout,scripts/wire_cap.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(2) RC_FILE=$(RC_FILE) \
+  ESTIMATE=$(3) CSV_FILE=$(RC_DIR)/$(4).csv,$(RC_DIR)/$(4).log) \
+|| { $(VERDICT) $(1) --fail "no $(3) estimate of $(notdir $(2)) (see $(RC_DIR)/$(4).log)"; exit 1; }
+endef
 
+rc_missing = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,no $(notdir $(file)) in $(dir $(file));)))
+
+# Per-layer C is fitted to the lengths that the global route estimates, so
+# both stages are estimated first. Lengths do not depend on the table.
+rc-fit:
+	@missing="$(call rc_missing,$(GRT_ODB) $(PLACE_ODB))"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-fit --fail "$${missing%;}"; exit 1; fi
+	@$(call own_extract,rc-fit)
+	@$(call own_estimate,rc-fit,$(GRT_ODB),global_routing,global_route_lengths)
+	@$(call own_estimate,rc-fit,$(PLACE_ODB),placement,placement_lengths)
+	@python3 scripts/rc_fit.py --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
+	  --global-route $(RC_DIR)/global_route_lengths.csv --placement $(RC_DIR)/placement_lengths.csv \
+	  --previous $(RC_FILE) --table $(RC_TABLE) --dir $(OWN_DIR) \
+	  --stage "$(call stage_of,$(ROUTED_ODB)), lengths of $(call stage_of,$(GRT_ODB)) and $(call stage_of,$(PLACE_ODB))"
+
+# The flow's own placement record is judged as it stands; placement and
+# global route are also estimated again with the table in force.
 rc-correlation:
-	@missing="$(if $(wildcard $(PLACE_CAPS)),,no placement estimate $(PLACE_CAPS); )$(if $(wildcard $(GRT_ODB)),,no global route $(GRT_ODB); )"; \
-	if [ -n "$$missing" ]; then $(VERDICT) rc-correlation --fail "$${missing%; }"; exit 1; fi
+	@missing="$(call rc_missing,$(PLACE_CAPS) $(PLACE_ODB) $(GRT_ODB))"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-correlation --fail "$${missing%;}"; exit 1; fi
 	@$(call own_extract,rc-correlation)
-	@rm -f $(RC_DIR)/global_route_caps.csv
-	@$(call own_layout,scripts/wire_cap.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(GRT_ODB) RC_FILE=$(RC_FILE) \
-	  ESTIMATE=global_routing CSV_FILE=$(RC_DIR)/global_route_caps.csv,$(RC_DIR)/global_route_caps.log) \
-	  || { $(VERDICT) rc-correlation --fail "no global-route estimate (see $(RC_DIR)/global_route_caps.log)"; exit 1; }
-	@python3 scripts/rc_correlate.py --placement $(PLACE_CAPS) --global-route $(RC_DIR)/global_route_caps.csv \
+	@$(call own_estimate,rc-correlation,$(PLACE_ODB),placement,placement_caps)
+	@$(call own_estimate,rc-correlation,$(GRT_ODB),global_routing,global_route_caps)
+	@python3 scripts/rc_correlate.py --placement $(PLACE_CAPS) --placement-table $(RC_DIR)/placement_caps.csv \
+	  --global-route $(RC_DIR)/global_route_caps.csv --liberty $(SLOW_LIBS) \
 	  --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
-	  --stage "$(call stage_of,$(ROUTED_ODB)) against $(notdir $(PLACE_CAPS)) and $(notdir $(GRT_ODB)) with $(notdir $(RC_FILE))" \
+	  --stage "$(call stage_of,$(ROUTED_ODB)) against $(notdir $(PLACE_CAPS)), and $(call stage_of,$(PLACE_ODB)) and $(call stage_of,$(GRT_ODB)) with $(notdir $(RC_FILE))" \
 	  --dir $(OWN_DIR)
 
 # ==============================================================================
