@@ -17,6 +17,7 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
+include tools/handoff.mk
 
 # ==============================================================================
 # Content stamps
@@ -175,3 +176,12 @@ layout-picture:
 	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
 	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
 	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png
+
+# ==============================================================================
+# Hand-off views of the routed block
+# ==============================================================================
+
+.PHONY: handoff
+handoff: flow-eco
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-checks
