@@ -286,3 +286,124 @@ free, and is not a hand-off view.
 For flat timing at the chip, the netlist and SPEF are read with the block's
 SDC. Note that the SRAM's fast Liberty is characterized at -55 C while the
 standard cells' fast corner is at -40 C, so the fast view combines the two.
+
+10 Views built by make handoff
+==============================
+
+``make handoff`` builds every hand-off view of the block, LEF and Liberty
+included, in ``build/handoff/``. It first runs ``make flow-eco`` and then
+writes each view afresh from the ECO variant of the routed block, which is
+the layout that sign-off judged. The views are never committed.
+
+The views and how each is made are listed below.
+
+==========  ====================================  ==================================================
+View        File in build/handoff/                Made by
+==========  ====================================  ==================================================
+GDS         wiarton_logo.gds                      copy of the variant's merged 6_final.gds
+LEF         wiarton_logo.lef                      abstract of the routed block, with every layer
+                                                  that it uses (Metal1 to TopMetal1) blocked over
+                                                  the whole outline apart from the pins
+Netlist     wiarton_logo.v                        written from the routed block without the fill
+                                                  cells, which have no signal pin
+Liberty     wiarton_logo_CORNER.lib               timing model in mode func, one session for each
+                                                  corner with only that corner's views and SPEF
+                                                  loaded, from func.sdc without set_driving_cell
+SPEF        wiarton_logo_CORNER.spef              copy of sign-off's extraction at that corner
+SDC         wiarton_logo_func.sdc,                the mode's constraints read on the routed block
+            wiarton_logo_shift.sdc                at the slow corner and written back by the timer
+==========  ====================================  ==================================================
+
+The corners and the views that each Liberty model is made from are listed
+below. The SPEF files hold one extraction, and the corner is set by the
+capacitance unit in their header, which a reader must honour.
+
+=================  ==========================  ==================  ============
+Corner             Standard cells              SRAM                SPEF C_UNIT
+=================  ==========================  ==================  ============
+slow_1p08V_125C    sg13g2_stdcell, slow        slow_1p08V_125C     1.12 pF
+typ_1p20V_25C      sg13g2_stdcell, typical     typ_1p20V_25C       1 pF
+fast_1p32V_m40C    sg13g2_stdcell, fast        fast_1p32V_m55C     0.88 pF
+=================  ==========================  ==================  ============
+
+10.1 Parasitics
+---------------
+
+The SPEF is sign-off's own rather than a new extraction, so that the
+Liberty views and a flat run at the chip rest on the same parasitics as
+the block's sign-off. It is copied only when sign-off's report records the
+SHA-256 of the current 6_final.def among its inputs. Otherwise the target
+stops and asks for ``make signoff``. The views of this section come from
+the sign-off run with the verdict PASS.
+
+10.2 Constraints
+----------------
+
+The committed SDC files take their port delays from the sign-off command's
+procedure at_mean_arrival. The hand-off SDC files hold the result instead.
+Each port delay is written against the clock pin of the register whose
+clock arrival lies nearest the mean, chosen at the slow corner, with the
+clocks propagated. These files name pins inside the block, so they serve
+flat timing with the netlist and SPEF. A top that reads the Liberty view
+uses its own constraints at the block's pins.
+
+10.3 Liberty views
+------------------
+
+The models carry mode func only, with scan_en and test_mode held at 0, so
+shift timing is given by wiarton_logo_shift.sdc alone. They keep the 5%
+early and late derates of func.sdc, so a top that derates the block's arcs
+again counts them twice. The model leaves out exceptions that name an end
+point, which here are the bounds between clk_core and clk_cfg. A port path
+under such a bound is then timed as an ordinary path, so the view can be
+tighter than the block.
+
+10.4 Checks
+-----------
+
+``make handoff`` fails if any of the checks below fails or if a check
+session prints a warning. The results are those of the views described
+above.
+
+=========  ======================================================  =================================
+View       Check                                                   Result
+=========  ======================================================  =================================
+LEF        read by OpenROAD. Its size equals the DEF's die, it     1,902.24 x 1,128.88 um, 779 pins
+           has every pin of the DEF with the same direction, each
+           signal pin touches exactly the edge that section 4
+           gives its interface, on Metal3 or Metal4, and VDD and
+           VSS lie on TopMetal1 only
+Netlist    read by OpenSTA and linked with the kit's slow cells     28,462 cells, 777 ports
+           and the SRAM, with no black box
+Liberty    each read by OpenSTA, with every port of the netlist    777 pins each, clk_cfg tree delay
+           as a pin of the same direction, nominal voltage and     0.579, 0.374 and 0.258 ns
+           temperature of its own corner, and a clock tree delay
+           that falls from the slow to the fast corner
+SPEF       each read on the netlist, every driver with a load      34 drivers without a load and
+           annotated                                               without parasitics
+SDC        each read by OpenSTA on the netlist with the slow       setup 0.556 ns and hold 0.186 ns
+           SPEF, with no source command and no warning             in func, setup 5.797 ns and hold
+                                                                   0.186 ns in shift (slow corner)
+=========  ======================================================  =================================
+
+The 34 drivers without a load are cfg_wdata[31:18], which are never
+stored, and A_DOUT[63:60] of five SRAMs. The func setup slack at the slow
+corner equals sign-off's (0.556 ns).
+
+Each check was seen to fail once, on a copy of the views with one fault,
+run as ``make handoff-checks HANDOFF_DIR=COPY``. The faults and what the
+checks reported are listed below.
+
+==========================================================  ==========================================
+Fault                                                       Reported
+==========================================================  ==========================================
+LEF pin cfg_ack moved 5 um off the south edge               cfg_ack touches no edge
+Liberty pin mask_eol renamed in the slow view               port mask_eol missing
+SDC port cfg_req misspelt in func                           port not found, as a warning
+one netlist cell replaced by a name that the kit lacks      the instance has no Liberty cell
+sign-off report with another SHA-256 for 6_final.def        the last sign-off run judged another layout
+==========================================================  ==========================================
+
+The GDS copy is not checked by the target. The Liberty arcs are not
+compared with flat timing of the netlist and SPEF, and the LEF's antenna
+figures and obstructions are not checked.
