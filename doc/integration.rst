@@ -301,9 +301,9 @@ The views and how each is made are listed below.
 View        File in build/handoff/                Made by
 ==========  ====================================  ==================================================
 GDS         wiarton_logo.gds                      copy of the variant's merged 6_final.gds
-LEF         wiarton_logo.lef                      abstract of the routed block, with every layer
-                                                  that it uses (Metal1 to TopMetal1) blocked over
-                                                  the whole outline apart from the pins
+LEF         wiarton_logo.lef                      abstract of the routed block, with its pins and
+                                                  every layer that it uses (Metal1 to TopMetal1)
+                                                  blocked over the whole outline
 Netlist     wiarton_logo.v                        written from the routed block without the fill
                                                   cells, which have no signal pin
 Liberty     wiarton_logo_CORNER.lib               timing model in mode func, one session for each

@@ -10,8 +10,8 @@ set top [$block getName]
 # Abstract
 # ==============================================================================
 
-# Every used layer is blocked over the whole die, apart from the pins, so
-# that the chip routes nothing across the block.
+# Every layer in use is blocked over the whole die, so that the chip routes
+# nothing across the block.
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$top.lef
 
 # ==============================================================================
