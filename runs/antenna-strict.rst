@@ -15,8 +15,9 @@ on IHP describe, and was not committed::
     klayout -b -r strict.drc -rd input=eco/6_final.gds -rd topcell=wiarton_logo -rd report=antenna.lyrdb
 
 The GDS was the ECO variant's 6_final.gds of the layout that sign-off run 3
-judged (runs/signoff-2026-12-20.rst), merged at 19:04 on 2026-12-20. The
-run took 10 minutes on one core and ended with exit 0. Its report holds the
+judged (runs/signoff-2026-12-20.rst), read at 19:12 on 2026-12-20, before
+the hand-off target merged it again from the same DEF. The run took 10
+minutes on one core and ended with exit 0. Its report holds the
 31 rule categories of the deck (Ant.a to Ant.i on every layer) and no item.
 
 =====================  ==========
