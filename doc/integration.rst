@@ -253,9 +253,9 @@ switch of scan_en is timed by sign-off in mode shift, which passed.
 
 The views are listed below with where ``make signoff`` writes them, below
 ``build/``. The layout views come from the ECO's variant of the routed
-block, which is what sign-off judges. None of them is committed, and the
-LEF and Liberty views are not built yet, because no make target writes
-them.
+block, which is what sign-off judges. None of them is committed. ``make
+handoff`` gathers them, with the LEF, Liberty and resolved SDC views, in
+``build/handoff/`` (section 10).
 
 =========  ==================================================  ====================================
 View       Contents                                            Written to
@@ -268,18 +268,18 @@ Netlist    final Verilog with the SRAMs as instances and the   same folder, 6_fi
 SPEF       sign-off's extraction at max, nominal and min RC    signoff/wiarton_logo/parasitics/,
            (corners slow_1p08V_125C, typ_1p20V_25C and         one file per corner
            fast_1p32V_m40C)
-LEF        outline, signal pins on Metal3 and Metal4, VDD      not built
+LEF        outline, signal pins on Metal3 and Metal4, VDD      handoff/wiarton_logo.lef
            and VSS on TopMetal1, obstructions on Metal1 to
            TopMetal1
-Liberty    timing view of the block for each of the three      not built
+Liberty    timing view of the block for each of the three      handoff/, one file per corner
            corners, from constraints without driving cells
 =========  ==================================================  ====================================
 
 The constraints of modes func and shift are the committed constraints/func.sdc
 and constraints/shift.sdc. Their port delays count from the mean register
-arrival through the sign-off command's SDC procedure at_mean_arrival, so a
-tool at the chip needs that procedure, or the delays written out against
-the clock at the block's pins, to read them. The 6_final.sdc beside the
+arrival through the sign-off command's SDC procedure at_mean_arrival, so
+the hand-off carries copies resolved by the timer (section 10), which a
+tool at the chip reads without it. The 6_final.sdc beside the
 layout is the flow's own constraint set, with scan_en and test_mode left
 free, and is not a hand-off view.
 
