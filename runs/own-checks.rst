@@ -111,7 +111,7 @@ scan-sim        3_place with flop 101 of chain 5 bypassed   ``chain 5 returns th
                 (its successor's SCD on flop 100's Q)       337 flops``
 scan-sim        3_place with one SCD of chain 15 opened     ``chain 15 (96 flops reported) is broken: its output never
                                                             follows the pattern``
-scan-sim        report with chains 14 and 15 given 98      ``chain 14 returns the pattern after 97 shifts, the report gives
+scan-sim        report with chains 14 and 15 given 98       ``chain 14 returns the pattern after 97 shifts, the report gives
                 and 95 flops                                98 flops`` and the same for chain 15
 scan-sim        report with chain 14 alone given 98 flops   ``the netlist holds 4918 scan flops and the chains 4919``
 xprop-sim       RTL copy with the reset values of           ``6182 unknown of 6205 core and 1414 cfg samples``, me_ready
@@ -143,3 +143,21 @@ value. The scan check shifts only: capture, the scan_en switch at speed and
 the SRAM's enable during shift are not simulated. The four-state run covers
 the RTL, not the netlist, and judges control outputs only, so mask_class,
 cfg_rdata and fmb_out may be unknown without a failure.
+
+5 Later changes
+---------------
+
+The routed checks have since run on the signed-off block. Their results
+stand in runs/signoff-2026-12-20.rst and runs/rc-correlation.rst, which
+supersede section 4's first sentence.
+
+- slack-compare first stopped on the routed block, because sign-off's SPEF
+  has no entry for 34 drivers that have no load (cfg_wdata[31:18] and
+  A_DOUT[63:60] of the line-buffer SRAMs). The timing script now takes a
+  driver without a load as having no wire and still fails on a driver with
+  loads and no parasitics. Given the placed block's database against the
+  ECO variant's SPEF, it failed with ``1 drivers with loads have no
+  parasitics``. On the ECO variant it passes: post-CTS WNS 0.756 ns, routed
+  0.556 ns, and no endpoint that met its post-CTS margin fails.
+- rc-fit and rc-correlation now fit per-layer C to the global route's
+  per-layer lengths and judge three records (runs/rc-correlation.rst).
