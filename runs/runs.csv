@@ -15,3 +15,4 @@ routed-eco,977702f,sign-off (ECO variant),0.000,0.000,0.334,0.041,0 (12420 over 
 final-flow,26c8ef3,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over adjusted),0,25414,505793,57.2,signoff-2026-12-20.rst
 num-offsets-3,4b6237e,placement,0.000,0.000,0.393,-0.401,not run,not run,20426,441890,49.6,num-offsets.rst
 num-offsets-4,4b6237e,placement,0.000,0.000,0.578,-0.427,not run,not run,21019,452862,50.8,num-offsets.rst
+final-testbench,90b0e47,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over adjusted),0,25414,505793,57.2,signoff-2026-12-20.rst

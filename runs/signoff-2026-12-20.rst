@@ -18,6 +18,7 @@ Run  Layout                 Change before it                           Verdict
 1    routed, no ECO         first routed block                         FAIL
 2    ECO variant            unread cfg_wdata bits listed, ECO stage    PASS
 3    ECO variant            dangling scan-output ties removed          PASS
+4    ECO variant            mutant checks in the bench, slack script   PASS
 ===  =====================  =========================================  ================
 
 2 Run 1: routed block
@@ -141,3 +142,33 @@ SRAM pins rest on the diodes placed beside them and on the LEF rules that
 sign-off applies. No [[fault]] is listed, so the faults check had nothing
 to plant. The macros' clock arrival against their capture registers was not
 measured, since slack passed at every corner without clocking them early.
+
+8 Run 4: final testbench
+------------------------
+
+The testbench gained checks for two mutant survivors (runs/mutants.rst), and
+the slack comparison learnt to pass over drivers without a load. The whole
+flow was taken again through ``make signoff SIGNOFF_FLAGS=--record`` on
+commit 90b0e47. Every stage was reused by its content stamp except the GDS
+merge, so the layout is that of run 3. The command's lines were::
+
+    PASS  bench        16 of 16 items passed, 239 s
+    PASS  slack        42 of 42 items passed, 249 s
+    PASS  gatesim      24 of 24 items passed, 406 s
+    PASS  lvs          10 of 10 items passed, 499 s
+    PASS  mutants      2 of 2 items passed, 556 s
+    PASS  drc          3 of 3 items passed, 1290 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wiarton_logo: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure of run 3 stands, except the mutants caught in the draw over
+all modules, which rose from 26 to 28 of 30. The own checks gave::
+
+    PASS scan-sim: 6_final, 16 chains, 4926 flops, each pattern back after exactly its chain's length
+    PASS xprop-sim: RTL, 0 unknown of 6205 core and 1414 cfg samples, 1280 mask pairs, 4 acknowledges
+    PASS rc-fit: 6_final, lengths of 5_1_grt and 3_place, layers Metal2 Metal3 Metal4 Metal5 fitted, median error C 12.7% on 25244 global-route nets ...
+    FAIL rc-correlation: ... placement, flow median 19.6% (target 10%), 70.3% of 3295 nets over 100 um within 25%; ... global route, table median 12.7% (target 5%), 73.6% of 4405 nets over 100 um within 15%
+    PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.710 ns, routed 0.556 ns (shift -0.154, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
+
+``make signoff`` therefore ended with exit 2, on rc-correlation alone,
+which stands in signoff/pending (runs/rc-correlation.rst).
