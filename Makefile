@@ -12,7 +12,7 @@ FLOW_DIR     ?= $(abspath $(BUILD_DIR))/orfs
 FLOW_VARIANT ?= base
 STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place eqcheck early check-floorplan ci-flow ci ci-function signoff layout-picture FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture FORCE
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -110,7 +110,7 @@ check-floorplan:
 	  | tee $(REPORT_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan|Error"
 	grep -q "check_floorplan: all checks passed" $(REPORT_DIR)/check_floorplan.log
 
-eqcheck: eqcheck-run
+equivalence: eqcheck-run
 
 # ==============================================================================
 # Sign-off on the placed block, constraints only
@@ -127,7 +127,7 @@ early:
 
 ci-flow:
 	@start=$$(date +%s); \
-	for target in synth floorplan place check-floorplan eqcheck early; do \
+	for target in synth floorplan place check-floorplan equivalence early; do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target || exit 1; \
 	done; \

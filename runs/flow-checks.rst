@@ -52,8 +52,9 @@ utilization.tcl         floorplan DEF with its ROW lines deleted             ``u
 -----------------
 
 One sg13g2_nand2_1 of the placed netlist was changed to sg13g2_nor2_1 in a
-copy, and the same job was run on it. eqcheck ended ``NOT-EQUIVALENT
-(exit 1)`` after 7.5 minutes; the unchanged netlist is proved in 5 s.
+copy, and the same job was run on it. The equivalence checker reported
+the netlists not equivalent and failed after 7.5 minutes (its message is
+kept in tools/log_excerpts.rst); the unchanged netlist is proved in 5 s.
 
 4 Not covered
 -------------

@@ -6,8 +6,8 @@ the scan chains in shift, a four-state start from reset, the RC table with
 its two correlation records, and the move of every endpoint's slack from the
 clock tree to the routed block. ``make own-signoff`` runs all five. Each
 prints one PASS or FAIL line, writes it to ``build/own/CHECK.txt`` and fails
-when an input is missing. Simulation uses Poppy and layout sessions laypnr,
-as ``tools/own_checks.mk`` gives them.
+when an input is missing. The simulator and the layout tool are run as
+``tools/own_checks.mk`` gives them.
 
 1 Checks
 --------
