@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the planned 31,000 placed standard cells
-cells = 62000
+# Ceiling: twice the planned size. The estimate of about 31,000 placed standard cells
+# is corrected to the 28,454 that the frozen design places with NUM_OFFSETS = 5.
+cells = 57000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -125,3 +126,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 2.0
+
+# Outline fixed at RTL freeze: 52% starting utilization at about 1.7:1, a die of 1,902.24 x 1,128.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 2147000
+max = 2147402
