@@ -267,11 +267,27 @@ module boundary_filter #(
   assign move_right[0] = lookup.stop && !lookup.rightmost && (right_offset == -3'sd2);
   assign move_right[1] = lookup.stop && !lookup.rightmost && (right_offset < 0);
 
+  // Roles are picked by case, so that no read passes the end of the
+  // neighbourhood; a role is never 3.
+  logic [2:0][1:0] role_row;
+
+  always_comb begin
+    case (row_role)
+      2'd0:    role_row = neighbourhood[0];
+      2'd2:    role_row = neighbourhood[2];
+      default: role_row = neighbourhood[1];
+    endcase
+  end
+
   always_comb begin
     for (int pixel = 0; pixel < 2; pixel++) begin
-      logic [1:0] column_role;
-      column_role = move_left[pixel] ? 2'd0 : (move_right[pixel] ? 2'd2 : 2'd1);
-      class_next[2 * pixel +: 2] = neighbourhood[row_role][column_role];
+      if (move_left[pixel]) begin
+        class_next[2 * pixel +: 2] = role_row[0];
+      end else if (move_right[pixel]) begin
+        class_next[2 * pixel +: 2] = role_row[2];
+      end else begin
+        class_next[2 * pixel +: 2] = role_row[1];
+      end
     end
   end
 

@@ -181,17 +181,29 @@ module boundary_filter_classes (
   // --------------------------------------------------------------------------
 
   logic [6:0]      column;
-  logic [2:0][1:0] slot_class;
+  logic [3:0][1:0] slot_class;
   logic [2:0][1:0] role_class;
   logic [2:0][1:0] role_slot;
 
+  // The stores and the slots are padded to their indices' full range, so that
+  // no read passes the end of an array. The padding reads as class 0, as does
+  // a column beyond the last word.
+  logic [15:0][15:0] store_0_padded;
+  logic [15:0][15:0] store_1_padded;
+  logic [15:0][15:0] store_2_padded;
+
+  assign store_0_padded = {{(16 - WORDS){16'h0000}}, store_0};
+  assign store_1_padded = {{(16 - WORDS){16'h0000}}, store_1};
+  assign store_2_padded = {{(16 - WORDS){16'h0000}}, store_2};
+
   always_comb begin
+    slot_class[3] = '0;
     if (column < 7'(8 * WORDS)) begin
-      slot_class[0] = store_0[column[6:3]][2 * column[2:0] +: 2];
-      slot_class[1] = store_1[column[6:3]][2 * column[2:0] +: 2];
-      slot_class[2] = store_2[column[6:3]][2 * column[2:0] +: 2];
+      slot_class[0] = store_0_padded[column[6:3]][2 * column[2:0] +: 2];
+      slot_class[1] = store_1_padded[column[6:3]][2 * column[2:0] +: 2];
+      slot_class[2] = store_2_padded[column[6:3]][2 * column[2:0] +: 2];
     end else begin
-      slot_class = '0;
+      slot_class[2:0] = '0;
     end
   end
 

@@ -246,8 +246,12 @@ module boundary_filter_horizontal #(
   logic                    chain_clk;
   logic signed [2:0]       offset_next;
   logic [119:0][2:0]       chain;
+  logic [127:0][2:0]       chain_padded;
 
-  assign offset_next = decide ? decision : $signed(chain[last_segment]);
+  // Padded to the index's 128 values, so that no read passes the end of the
+  // chain; last_segment never exceeds 119.
+  assign chain_padded = {24'(0), chain};
+  assign offset_next  = decide ? decision : $signed(chain_padded[last_segment]);
 
   clock_gate u_gate_chain (
     .clk         (clk),

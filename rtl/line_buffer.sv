@@ -363,9 +363,15 @@ module line_buffer (
     end
   end
 
+  // Padded to the index's eight values, so that no read passes the end of
+  // the array; slot_macro only ever holds 0 to 4.
+  logic [7:0][19:0] macro_pair_padded;
+
+  assign macro_pair_padded = {60'(0), macro_pair};
+
   always_comb begin
     for (int slot = 1; slot <= 5; slot++) begin
-      store_pair[slot] = macro_pair[slot_macro[slot]];
+      store_pair[slot] = macro_pair_padded[slot_macro[slot]];
     end
   end
 
