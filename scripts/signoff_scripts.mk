@@ -29,7 +29,7 @@ KIT_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/$(MACRO).v
 
-.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-correlation slack-compare
+.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-settle rc-correlation rc-split rc-grt-trial slack-compare
 
 include tools/own_checks.mk
 
@@ -37,7 +37,7 @@ include tools/own_checks.mk
 # All checks
 # ==============================================================================
 
-OWN_CHECKS = scan-sim xprop-sim rc-fit rc-correlation slack-compare
+OWN_CHECKS = scan-sim xprop-sim rc-fit rc-correlation slack-compare clock-report-cts clock-report
 
 # Every check runs even after one fails, so that all figures are current.
 own-signoff:
@@ -91,19 +91,29 @@ xprop-sim:
 # RC fit and correlation
 # ==============================================================================
 
-ROUTED_ODB ?= $(call latest,6_final.odb 5_route.odb)
-GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
-PLACE_ODB  ?= $(FLOW_RESULTS)/3_place.odb
-PLACE_CAPS ?= $(FLOW_RESULTS)/3_place_wire_cap.csv
-RCX_RULES  ?= $(PLATFORM)/rcx_patterns.rules
-RC_TABLE   ?= flow/rc_table.tcl
-RC_DIR      = $(OWN_DIR)/rc
+ROUTED_ODB   ?= $(call latest,6_final.odb 5_route.odb)
+GRT_ODB      ?= $(FLOW_RESULTS)/5_1_grt.odb
+PLACE_ODB    ?= $(FLOW_RESULTS)/3_place.odb
+PLACE_CAPS   ?= $(FLOW_RESULTS)/3_place_wire_cap.csv
+RCX_RULES    ?= $(PLATFORM)/rcx_patterns.rules
+RC_TABLE     ?= flow/rc_table.tcl
+RC_TOLERANCE ?= 0.02
+RC_DIR        = $(OWN_DIR)/rc
 
 # Estimates use the fitted table once there is one, else the platform's.
 RC_FILE ?= $(firstword $(wildcard $(RC_TABLE)) $(PLATFORM)/setRC.tcl)
 
+# The routed block is extracted here, unless ROUTED_SPEF names an extraction
+# of it (the sign-off's typical corner, say) and ROUTED_DEF the DEF that was
+# extracted.
+ROUTED_SPEF ?=
+ROUTED_DEF  ?=
+RC_SPEF      = $(or $(ROUTED_SPEF),$(RC_DIR)/routed.spef)
+RC_DEF       = $(if $(ROUTED_SPEF),$(ROUTED_DEF),$(RC_DIR)/routed.def)
+RC_ROUTED    = $(if $(ROUTED_SPEF),$(notdir $(ROUTED_SPEF)),$(call stage_of,$(ROUTED_ODB)))
+
 # $(1) check: extracts the routed block unless its extraction is newer
-define own_extract
+define own_extract_here
 test -n "$(ROUTED_ODB)" || { $(VERDICT) $(1) --fail "no routed block: neither 6_final.odb nor 5_route.odb in $(FLOW_RESULTS)"; exit 1; }; \
 mkdir -p $(RC_DIR); \
 if [ ! $(RC_DIR)/routed.spef -nt $(ROUTED_ODB) ] || [ ! $(RC_DIR)/routed.def -nt $(ROUTED_ODB) ]; then \
@@ -113,6 +123,15 @@ if [ ! $(RC_DIR)/routed.spef -nt $(ROUTED_ODB) ] || [ ! $(RC_DIR)/routed.def -nt
   || { rm -f $(RC_DIR)/routed.spef; $(VERDICT) $(1) --fail "extraction of $(ROUTED_ODB) failed (see $(RC_DIR)/extract.log)"; exit 1; }; \
 fi
 endef
+
+define own_extract_given
+mkdir -p $(RC_DIR); \
+test -n "$(ROUTED_DEF)" || { $(VERDICT) $(1) --fail "ROUTED_SPEF is given without ROUTED_DEF"; exit 1; }; \
+missing="$(call rc_missing,$(ROUTED_SPEF) $(ROUTED_DEF))"; \
+if [ -n "$$missing" ]; then $(VERDICT) $(1) --fail "$${missing%;}"; exit 1; fi
+endef
+
+own_extract = $(if $(ROUTED_SPEF),$(call own_extract_given,$(1)),$(call own_extract_here,$(1)))
 
 # $(1) check, $(2) layout, $(3) placement or global_routing, $(4) table name
 define own_estimate
@@ -125,17 +144,24 @@ endef
 rc_missing = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,no $(notdir $(file)) in $(dir $(file));)))
 
 # Per-layer C is fitted to the lengths that the global route estimates, so
-# both stages are estimated first. Lengths do not depend on the table.
+# both stages are estimated first. Lengths do not depend on the table. The
+# fit also judges the step against the table in force (rc-settle).
 rc-fit:
+	@rm -f $(OWN_DIR)/rc-settle.txt
 	@missing="$(call rc_missing,$(GRT_ODB) $(PLACE_ODB))"; \
 	if [ -n "$$missing" ]; then $(VERDICT) rc-fit --fail "$${missing%;}"; exit 1; fi
 	@$(call own_extract,rc-fit)
 	@$(call own_estimate,rc-fit,$(GRT_ODB),global_routing,global_route_lengths)
 	@$(call own_estimate,rc-fit,$(PLACE_ODB),placement,placement_lengths)
-	@python3 scripts/rc_fit.py --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
+	@python3 scripts/rc_fit.py --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
 	  --global-route $(RC_DIR)/global_route_lengths.csv --placement $(RC_DIR)/placement_lengths.csv \
-	  --previous $(RC_FILE) --table $(RC_TABLE) --dir $(OWN_DIR) \
-	  --stage "$(call stage_of,$(ROUTED_ODB)), lengths of $(call stage_of,$(GRT_ODB)) and $(call stage_of,$(PLACE_ODB))"
+	  --previous $(RC_FILE) --table $(RC_TABLE) --tolerance $(RC_TOLERANCE) --dir $(OWN_DIR) \
+	  --stage "$(RC_ROUTED), lengths of $(call stage_of,$(GRT_ODB)) and $(call stage_of,$(PLACE_ODB))"
+
+# Fails until a fit from a block made with the table in force moves no value
+# by more than RC_TOLERANCE.
+rc-settle: rc-fit
+	@cat $(OWN_DIR)/rc-settle.txt && grep -q '^PASS' $(OWN_DIR)/rc-settle.txt
 
 # The flow's own placement record is judged as it stands; placement and
 # global route are also estimated again with the table in force.
@@ -147,8 +173,53 @@ rc-correlation:
 	@$(call own_estimate,rc-correlation,$(GRT_ODB),global_routing,global_route_caps)
 	@python3 scripts/rc_correlate.py --placement $(PLACE_CAPS) --placement-table $(RC_DIR)/placement_caps.csv \
 	  --global-route $(RC_DIR)/global_route_caps.csv --liberty $(SLOW_LIBS) \
-	  --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --lef $(TECH_LEF) \
-	  --stage "$(call stage_of,$(ROUTED_ODB)) against $(notdir $(PLACE_CAPS)), and $(call stage_of,$(PLACE_ODB)) and $(call stage_of,$(GRT_ODB)) with $(notdir $(RC_FILE))" \
+	  --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
+	  --stage "$(RC_ROUTED) against $(notdir $(PLACE_CAPS)), and $(call stage_of,$(PLACE_ODB)) and $(call stage_of,$(GRT_ODB)) with $(notdir $(RC_FILE))" \
+	  --dir $(OWN_DIR)
+
+# Global route trials: the clock-tree stage routed again with other layer
+# adjustments (Metal2 to Metal5) or options, and estimated with the table in
+# force. TRIAL_HOOKS are the floorplan's routing layers and the global-route
+# stage's diodes, as the block was made with them. No repair follows, so a
+# trial compares with 5_1_grt on the nets that the flow's repair left alone.
+# rc-split judges the trials in RC_TRIALS.
+CTS_SDC        ?= $(FLOW_RESULTS)/4_cts.sdc
+TRIAL          ?= trial
+TRIAL_ADJUST   ?= 0.65 0.50 0.15 0.15
+TRIAL_GRT_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+TRIAL_HOOKS    ?= flow/fastroute.tcl flow/macro_antennas.tcl
+TRIAL_DIR       = $(RC_DIR)/$(TRIAL)
+RC_TRIALS      ?=
+
+rc-grt-trial:
+	@missing="$(call rc_missing,$(CTS_ODB) $(CTS_SDC))"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-grt-trial --fail "$${missing%;}"; exit 1; fi
+	@test $(words $(TRIAL_ADJUST)) -eq 4 || { $(VERDICT) rc-grt-trial --fail "TRIAL_ADJUST needs four values, Metal2 to Metal5"; exit 1; }
+	@mkdir -p $(TRIAL_DIR) && rm -f $(TRIAL_DIR)/5_1_grt.odb
+	@$(call own_layout,scripts/rc_global_route.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(CTS_ODB) SDC_FILE=$(CTS_SDC) \
+	  RC_FILE=$(RC_FILE) FASTROUTE_TCL=$(word 1,$(TRIAL_HOOKS)) ANTENNA_TCL=$(word 2,$(TRIAL_HOOKS)) \
+	  GRT_ADJUST_METAL2=$(word 1,$(TRIAL_ADJUST)) GRT_ADJUST_METAL3=$(word 2,$(TRIAL_ADJUST)) \
+	  GRT_ADJUST_METAL4=$(word 3,$(TRIAL_ADJUST)) GRT_ADJUST_METAL5=$(word 4,$(TRIAL_ADJUST)) \
+	  GRT_ARGS="$(TRIAL_GRT_ARGS)" REPORT_FILE=$(TRIAL_DIR)/congestion.rpt OUT_ODB=$(TRIAL_DIR)/5_1_grt.odb,$(TRIAL_DIR)/global_route.log) \
+	  || { $(VERDICT) rc-grt-trial --fail "global route of $(notdir $(CTS_ODB)) failed (see $(TRIAL_DIR)/global_route.log)"; exit 1; }
+	@$(call own_estimate,rc-grt-trial,$(TRIAL_DIR)/5_1_grt.odb,global_routing,$(TRIAL)/global_route_caps)
+	@total=$$(awk '/Final congestion report/ {found = 1} found && $$1 == "Total" {print; exit}' $(TRIAL_DIR)/global_route.log); \
+	if [ -z "$$total" ]; then $(VERDICT) rc-grt-trial --fail "no final congestion report in $(TRIAL_DIR)/global_route.log"; exit 1; fi; \
+	echo "rc-grt-trial: $(TRIAL), adjustments $(TRIAL_ADJUST), final congestion: $$total"
+
+# The correlation's error split into length, layer mix, value and scatter,
+# on the nets that every record judges.
+rc-split:
+	@missing="$(call rc_missing,$(PLACE_CAPS) $(PLACE_ODB) $(GRT_ODB))"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-split --fail "$${missing%;}"; exit 1; fi
+	@$(call own_extract,rc-split)
+	@$(call own_estimate,rc-split,$(PLACE_ODB),placement,placement_caps)
+	@$(call own_estimate,rc-split,$(GRT_ODB),global_routing,global_route_caps)
+	@python3 scripts/rc_split.py --placement-flow $(PLACE_CAPS) --placement $(RC_DIR)/placement_caps.csv \
+	  --global-route $(RC_DIR)/global_route_caps.csv --table $(RC_FILE) --liberty $(SLOW_LIBS) \
+	  --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
+	  $(foreach trial,$(RC_TRIALS),--trial $(trial)=$(RC_DIR)/$(trial)/global_route_caps.csv) \
+	  --stage "$(RC_ROUTED) against $(call stage_of,$(PLACE_ODB)) and $(call stage_of,$(GRT_ODB)) with $(notdir $(RC_FILE))" \
 	  --dir $(OWN_DIR)
 
 # ==============================================================================
@@ -185,6 +256,59 @@ slack-compare:
 	  --cts-setup $(SLACK_DIR)/cts_setup.csv --routed-setup $(SLACK_DIR)/routed_setup.csv \
 	  --cts-hold $(SLACK_DIR)/cts_hold.csv --routed-hold $(SLACK_DIR)/routed_hold.csv \
 	  --stage "$(notdir $(CTS_ODB)) against $(call stage_of,$(ROUTED_ODB)) with the sign-off's parasitics" --dir $(OWN_DIR)
+
+# ==============================================================================
+# Clock insertion delay and skew
+# ==============================================================================
+
+.PHONY: clock-report-cts clock-report
+
+CLOCK_DIR = $(OWN_DIR)/clock
+
+# Bounds in ns, one value or clock and value pairs; empty reports only.
+CLOCK_LATENCY_MAX     ?=
+CLOCK_SPREAD_MAX      ?=
+CLOCK_PORT_SPREAD_MAX ?=
+CLOCK_PORT_GAP_MAX    ?=
+CLOCK_SRAM_OFFSET_MAX ?=
+
+CLOCK_BOUNDS = CLOCK_LATENCY_MAX="$(CLOCK_LATENCY_MAX)" CLOCK_SPREAD_MAX="$(CLOCK_SPREAD_MAX)" \
+	CLOCK_PORT_SPREAD_MAX="$(CLOCK_PORT_SPREAD_MAX)" CLOCK_PORT_GAP_MAX="$(CLOCK_PORT_GAP_MAX)" \
+	CLOCK_SRAM_OFFSET_MAX="$(CLOCK_SRAM_OFFSET_MAX)"
+
+# $(1) check, $(2) libraries, $(3) database, $(4) SPEF or empty, $(5) verdict
+# folder. A session that stops before its verdict line fails on its own.
+define own_clock_report
+{ $(call own_layout,scripts/clock_report.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
+    $(if $(4),SPEF_FILE=$(4),RC_FILE=$(RC_FILE)) $(CLOCK_BOUNDS),$(CLOCK_DIR)/$(1).log); \
+  echo $$? > $(CLOCK_DIR)/$(1).status; }; \
+if grep -q '^clock_report \(PASS\|FAIL\):' $(CLOCK_DIR)/$(1).log; then \
+  $(VERDICT) $(1) --log $(CLOCK_DIR)/$(1).log --status $(CLOCK_DIR)/$(1).status --marker clock_report --dir $(5); \
+else \
+  $(VERDICT) $(1) --fail "clock report of $(notdir $(3)) ended without a verdict (see $(CLOCK_DIR)/$(1).log)" --dir $(5); \
+fi
+endef
+
+clock-report-cts:
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/clock-report-cts.*
+	@test -f $(CTS_ODB) || { $(VERDICT) clock-report-cts --fail "no clock tree stage $(CTS_ODB)"; exit 1; }
+	@$(call own_clock_report,clock-report-cts,$(SLOW_LIBS),$(CTS_ODB),,$(OWN_DIR))
+
+# One session a corner. Both verdicts go to the check's record, and the
+# parasitics must be newer than the routed block.
+clock-report:
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/clock-report-slow.* $(CLOCK_DIR)/clock-report-fast.*
+	@test -n "$(ROUTED_ODB)" || { $(VERDICT) clock-report --fail "no routed block: neither 6_final.odb nor 5_route.odb in $(FLOW_RESULTS)"; exit 1; }
+	@for spef in $(SPEF_SLOW) $(SPEF_FAST); do \
+	  if [ ! $$spef -nt $(ROUTED_ODB) ]; then \
+	    $(VERDICT) clock-report --fail "sign-off parasitics $$spef missing or older than $(ROUTED_ODB)"; exit 1; \
+	  fi; \
+	done
+	@failed=0; \
+	$(call own_clock_report,clock-report-slow,$(SLOW_LIBS),$(ROUTED_ODB),$(SPEF_SLOW),$(CLOCK_DIR)) || failed=1; \
+	$(call own_clock_report,clock-report-fast,$(FAST_LIBS),$(ROUTED_ODB),$(SPEF_FAST),$(CLOCK_DIR)) || failed=1; \
+	cat $(CLOCK_DIR)/clock-report-slow.txt $(CLOCK_DIR)/clock-report-fast.txt > $(OWN_DIR)/clock-report.txt; \
+	exit $$failed
 
 # The including Makefile keeps its own default target.
 ifeq ($(firstword $(MAKEFILE_LIST)),$(OWN_MAKEFILE))
