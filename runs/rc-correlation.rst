@@ -7,8 +7,10 @@ the estimates at placement (3_place) and global route (5_1_grt) of the
 final flow. The Wiarton-LOGO block implementation specification, Flow
 bring-up, asks for a median error within 5% at global route with 90% of
 nets over 100 um within 15%, and within 10% and 25% at placement. Both
-records still miss. ``make rc-fit rc-correlation`` repeats every figure
-below in about 15 s.
+records still miss. ``make rc-fit rc-correlation`` repeats the figures of
+sections 1 to 4 in about 30 s. ``make rc-split``, given the sign-off's
+extraction as in section 7, repeats those of section 5, and
+``make rc-grt-trial`` makes the trials of section 6.
 
 1 What is compared
 ------------------
@@ -66,9 +68,11 @@ layer, left a median error of 14.1% on those same lengths. The bias
 follows the coupling share. With the new table, the long nets in the lowest
 third of coupling share are estimated 8.6% high at global route and those
 in the highest third 5.6% low (placement +17.0% and -12.9%). Short nets add the pin access, which neither estimate
-models. The global route also puts more wire on Metal4 and Metal5 than the
-router does (1,751 against 1,248 mm of the matched nets' wire), and its
-length exceeds the routed one by a median 16% on nets over 100 um.
+models. The capacitance that the global-route estimate reads back per
+layer at 1 fF/um puts more wire on Metal4 and Metal5 than the router does
+(1,751 against 1,248 mm of the matched nets' wire) and exceeds the routed
+length by a median 16% on nets over 100 um. Section 5 shows that most of
+this excess is the estimate's own pricing of crowded wire, not length.
 
 3 Fit
 -----
@@ -151,10 +155,246 @@ up to 10 um     7,646  18.3%   -2.0%
 over 300 um     1,734  7.2%    -1.1%
 ==============  =====  ======  ======
 
-5 Faulty inputs
+5 Error split
+-------------
+
+The error of each record was split by cause on the 17,846 nets that all
+three records judge (3,295 of them over 100 um). The reference in sections
+5 to 7 is the sign-off's extraction of the same routed DEF at the typical
+corner (``typ_1p20V_25C.spef`` of the r4 sign-off), which OpenRCX made in
+OpenROAD with the same rules and which timing sign-off reads. The layout
+tool's own extraction of section 1 differs from it mainly on short nets.
+The median ratio of the two, over all routed signal nets, is listed below.
+
+==============  =====  ============================
+Routed length   Nets   Section 1 over sign-off's
+==============  =====  ============================
+up to 10 um     7,646  1.168
+10 to 30 um     6,856  1.072
+30 to 100 um    6,337  1.050
+100 to 300 um   2,671  1.019
+over 300 um     1,746  1.009
+==============  =====  ============================
+
+Against the sign-off's extraction, and with the table in force, the records
+on their own nets (17,846 at placement, 25,244 at global route) are 19.6%
+and 69.4% within 25% (placement, flow), 21.0% and 71.4% (placement, table)
+and 14.1% and 70.8% within 15% (global route, table, biased 7.7% high).
+
+Each estimate E of a net is the extracted capacitance X times five
+factors::
+
+    E / X = L_G / L_R  *  (P_G / L_G) / (P_R / L_R)  *  P_C / P_G  *  E / P_C  *  P_R / X
+            length        layer mix                     crowding      value       scatter
+
+L_R is the routed length, read from the routed DEF. L_G is the length of
+the estimate's own route. At global route it is read from the estimate's
+resistance with 1 ohm/um on one layer and none on the other layers or on
+the vias (the ``<layer>_route_um`` columns of ``scripts/wire_cap.tcl``), and
+at placement it is the Steiner length. P_R, P_G and P_C price the routed
+wire, the route's wire and the capacitance read back per layer (section 3)
+with a C/um per layer fitted to the routed lengths: 0.141, 0.194, 0.182 and
+0.184 fF/um on Metal2 to Metal5. Scatter is therefore the spread of the
+extracted C/um about those values. Crowding is the rise of the estimate's
+capacitance above its route's length times those values, and value is the
+table's C/um against the routed one. A placement estimate has neither
+layers nor crowding. The factors of each record are listed below, as the
+median error over all nets and the share of nets over 100 um within the
+record's tolerance (25% at placement, 15% at global route).
+
+===========  ================  ================  ===================
+Factor       Placement, flow   Placement, table  Global route, table
+===========  ================  ================  ===================
+Length       6.6%, 89.0%       6.6%, 89.0%       3.4%, 97.8%
+Layer mix    none              none              1.9%, 98.8%
+Crowding     none              none              12.3%, 46.1%
+Value        6.8%, 100%        8.6%, 99.0%       6.8%, 36.0%
+Scatter      13.8%, 82.5%      13.8%, 82.5%      13.8%, 60.0%
+Record       19.6%, 69.4%      21.0%, 71.4%      13.1%, 73.0%
+===========  ================  ================  ===================
+
+The global route's own route follows the router. Its length is within 3.4%
+of the routed length (median), 97.8% of the long nets lie within 15%, and
+its total on these nets is 2.4% over the routed wire. Its layers differ
+more (section 6), but the routed C/um of Metal3, Metal4 and Metal5 lie
+within 7% of each other, so the layer mix moves the capacitance by 1.9%.
+The length and layer of the global route carry little of the error.
+
+The excess of 16% in section 2 is crowding. The estimate prices a wire a
+median 12.3% above its length times the layer's value (bias +9.3%, and
++23% on nets over 300 um), and the fitted table lies 13% under the routed
+C/um to make up for it on average. The rise is largest where the extracted
+C/um is largest, and its logarithm correlates with that of the scatter at
+-0.62 on nets over 100 um, so crowding follows part of the density
+dependence of section 2. It helps. The global route priced with the
+routed C/um on its route and one scale would give 15.3% and 59.9% within
+15%, its read-back lengths with one scale 14.0% and 67.5%, and the same
+with a value per layer refitted to them, as rc-fit does, 12.7% and 74.2%.
+
+Scatter is the floor of any per-layer table. The routed geometry itself,
+priced with the best value per layer, leaves 13.8% and 60.0% of the long
+nets within 15% (82.5% within 25%). Placement has no crowding, so its
+length and scatter add. The global-route record by routed length is listed
+below (median error, with the bias in parentheses).
+
+==============  =====  ============  ============  ============  ============
+Routed length   Nets   Length        Crowding      Scatter       Record
+==============  =====  ============  ============  ============  ============
+up to 10 um     5,014  7.0 (-3.0)    19.3 (+18.7)  15.3 (-4.8)   19.0 (+10.2)
+10 to 30 um     4,617  3.5 (+1.0)    9.8 (+5.7)    13.6 (-1.7)   13.7 (+4.7)
+30 to 100 um    4,920  3.0 (+1.5)    8.5 (+3.5)    13.6 (+5.8)   12.1 (+6.3)
+100 to 300 um   2,129  2.3 (+2.1)    12.9 (+12.0)  12.8 (+3.7)   9.8 (+2.7)
+over 300 um     1,166  2.0 (+1.6)    23.3 (+23.3)  10.4 (-4.4)   6.8 (+0.1)
+==============  =====  ============  ============  ============  ============
+
+Pin access is small. On nets up to 10 um the global route's route lacks
+under 0.1 um of routed wire per pin, and the extraction lies 0.014 to
+0.021 fF per pin above the routed wire's pricing, a median 4.8% of their
+capacitance (0.90 fF). The extraction of section 1 puts 0.033 to 0.056 fF
+per pin there, about twice as much. The short nets by pin count are listed
+below.
+
+====  =====  ==============  ============  ============  ===============
+Pins  Nets   Route lacks     Extra C       Scatter bias  Global route
+====  =====  ==============  ============  ============  ===============
+2     3,588  0.04 um/pin     0.014 fF/pin  -4.6%         19.3% (+8.5%)
+3     1,312  0.09 um/pin     0.021 fF/pin  -5.1%         18.2% (+12.6%)
+4, 5  114    0.07 um/pin     0.018 fF/pin  -5.0%         22.5% (+21.9%)
+====  =====  ==============  ============  ============  ===============
+
+The error of short nets at global route therefore comes from crowding and
+scatter, and at placement (26.4%) from the Steiner length (15.8%) and
+scatter (15.3%). Against the extraction of section 1 the split is alike
+(global route 12.2%, with length 3.4%, layer mix 1.4%, crowding 12.3% and
+scatter 13.2%, and 75.8% within 15%).
+
+6 Global route that follows the router
+--------------------------------------
+
+The router's layer use was compared with the global route's own route on
+the nets over 100 um, as listed below (the 17,830 nets of the trials).
+
+=======  =========  =========  ==========  =============
+Layer    Routed     Route      Read back   Routed/route
+=======  =========  =========  ==========  =============
+Metal2   103.2 mm   80.7 mm    90.5 mm     1.280
+Metal3   384.5 mm   273.5 mm   300.7 mm    1.406
+Metal4   253.1 mm   282.7 mm   339.7 mm    0.895
+Metal5   475.1 mm   611.1 mm   754.2 mm    0.777
+Total    1,215.9    1,248.0    1,485.1     0.974
+=======  =========  =========  ==========  =============
+
+To move wire from Metal4 and Metal5 down to Metal2 and Metal3, the
+clock-tree stage of r4 (4_cts) was routed again with lower reductions on
+Metal2 and Metal3 and higher ones above. Each trial ran
+``scripts/rc_global_route.tcl`` through ``make rc-grt-trial`` on 4 threads,
+with the floorplan's routing layers (``flow/fastroute.tcl``), the stage's
+SRAM diodes (``flow/macro_antennas.tcl`` as committed for r4, both named
+by ``TRIAL_HOOKS``) and
+``flow/rc_table.tcl`` sourced, and was estimated as 5_1_grt is. No repair
+follows a trial, so the routes are compared on the 17,830 nets that every
+record judges and that keep their name and pins in 4_cts, 5_1_grt and
+6_final. Nets that the repair buffered or gave a diode, and nets that the
+ECO changed, fall out. Each route is judged with its values per layer
+refitted to its own read-back lengths, as rc-fit would do after a flow run
+with it. A trial is made and judged as below, with the r4 results given
+in ``FLOW_RESULTS`` and the sign-off's extraction as in section 7::
+
+    make rc-grt-trial TRIAL=t3 TRIAL_ADJUST="0.20 0.10 0.30 0.30"
+    make rc-split RC_TRIALS="t0 t1 t2 t3 t4"
+
+The trials are listed below, with the overflow against the adjusted
+capacity. No gcell edge of any trial lacks real tracks.
+
+========  ========================  ==================  ==========================  =============
+Route     Adjustment Metal2 to 5    Overflow (edges)    Routed/route Metal2 to 5    Record
+========  ========================  ==================  ==========================  =============
+5_1_grt   0.65, 0.50, 0.15, 0.15    11,798 (5,074)      1.28, 1.41, 0.90, 0.78      12.7%, 74.2%
+t0        0.65, 0.50, 0.15, 0.15    11,358 (4,843)      1.27, 1.39, 0.92, 0.79      13.5%, 69.5%
+t1        0.50, 0.30, 0.20, 0.20    6,324 (2,859)       1.11, 1.21, 0.99, 0.86      13.5%, 69.0%
+t2        0.35, 0.20, 0.25, 0.25    5,770 (2,545)       1.03, 1.16, 1.02, 0.88      13.5%, 68.2%
+t3        0.20, 0.10, 0.30, 0.30    3,717 (1,618)       0.97, 1.09, 1.04, 0.93      13.5%, 68.5%
+t4        0.65, 0.50, 0.40, 0.40    28,506 (11,723)     1.11, 1.26, 0.94, 0.82      13.5%, 70.0%
+========  ========================  ==================  ==========================  =============
+
+The trial t3 brings every layer within 10% of the router and cuts the
+overflow to a third, and the capacitance record does not move. The length
+and layer of the global route were already close, and the layer mix
+carries 2% (section 5). Trial t0, with the flow's own values, is 0.8
+points worse in median and 4.7 points in share than 5_1_grt on the same
+nets. 5_1_grt was routed with the platform's values, then repaired and
+partly rerouted, and which of these makes the gap was not measured. That
+gap between two routes of one placement is larger than any change made by
+the adjustments.
+
+Detailed routing of t0 and t3 in a session of their own (4 threads, the
+flow's detailed-route options, without repair or antenna rounds) took
+183 s, with 1 violation left after 64 iterations, and 24 s with none. The
+router's layer split of the two came out within 3% on every layer. The
+flow's own detailed route of r4 took 87 s on 8 threads. Each was run once.
+
+No change of the adjustments is proposed for the estimates, because none
+of them moves the capacitance record. The setting that makes the global
+route follow the router is that of t3.
+
+7 Refitting the table
+---------------------
+
+``make rc-fit`` writes ``flow/rc_table.tcl`` from the routed block and the
+lengths of its 5_1_grt and 3_place, as before. The table now names the
+routed block that it was fitted to (a SHA-256 of the routed DEF without its
+comment lines), and rc-fit reports the largest relative change of any value
+against the table in force: C and R of each layer, R of each via, and the
+placement's signal and clock wires. ``make rc-settle`` runs rc-fit and
+passes when no value moved by more than ``RC_TOLERANCE`` (0.02) and the
+table in force was fitted to another routed block. It fails when the table
+moved more, when the table in force names no block (as the present one),
+or when it was fitted to the same block, because a second fit of one block
+cannot show that the flow has settled. The step is repeated as below until
+rc-settle passes.
+
+#. Run the flow with the table in force.
+#. Run ``make rc-settle``, which writes the new table.
+
+A tolerance of 2% lies above the noise of the fit itself. Fits to two
+random halves of the nets differ by 0.5% to 1.1% per layer on average
+(3.0% at most, on Metal5), and a fit started from another table lands
+within 0.1%. It is close to what a reroute moves, since the values
+refitted to 5_1_grt and to t0 differ by 1.4% on Metal3, so settling may
+take more than one flow run.
+
+The fit takes the sign-off's extraction when it is named, with the DEF
+that was extracted::
+
+    make rc-settle ROUTED_SPEF=build/signoff/wiarton_logo/parasitics/typ_1p20V_25C.spef \
+                   ROUTED_DEF=build/signoff/wiarton_logo/layout/final.def
+
+Fitted to the r4 sign-off extraction, the table would change as listed
+below. It was written to the build folder only, and ``flow/rc_table.tcl``
+is unchanged.
+
+=========  =============  ==============  ======
+Value      In force       Sign-off fit    Change
+=========  =============  ==============  ======
+Metal2 C   0.1555 fF/um   0.1428 fF/um    -8.2%
+Metal3 C   0.1785 fF/um   0.1607 fF/um    -9.9%
+Metal4 C   0.1453 fF/um   0.1446 fF/um    -0.5%
+Metal5 C   0.1456 fF/um   0.1452 fF/um    -0.3%
+Placement  0.1914 fF/um   0.1781 fF/um    -7.0%
+Metal2 R   0.432 ohm/um   0.449 ohm/um    +3.8%
+=========  =============  ==============  ======
+
+With it, the global-route record against the sign-off's extraction goes
+from 14.1% (bias +7.7%) and 70.8% within 15% to 13.1% and 71.8%, and the
+placement record with the table from 21.0% and 71.4% to 19.7% and 70.9%
+(25,244 and 17,846 nets). ``rc-settle`` fails on it, because the table in
+force names no routed block.
+
+8 Faulty inputs
 ---------------
 
-Each changed script was given a faulty input and failed.
+Each changed script was given a faulty input and failed. The settling
+check was also given a good step, which passed.
 
 ==============  ===========================================  ==========================================================
 Check           Bad input                                    Result
@@ -165,9 +405,22 @@ rc-correlation  SPEF without the ``*CONN`` directions          ``no direction I,
 rc-correlation  Liberty without tie cells                    ``no tie cell in ...``
 rc-correlation  tie nets given 1.5 fF in the placement       all 19,975 nets judged, none left out as ties
                 estimate
+rc-split        estimates made with Metal3 C 10% higher      ``18015 of 21393 estimates over 1 fF differ from ...
+                than the table named                         applied to their lengths by more than 1%``
+rc-split        global-route estimate without the route      ``has no column Metal1_route_um``
+                lengths
+rc-split        ``ROUTED_SPEF`` without ``ROUTED_DEF``       ``ROUTED_SPEF is given without ROUTED_DEF``
+rc-fit          ``ROUTED_SPEF`` naming a missing file        ``no none.spef in build/signoff-r4/wiarton_logo/parasitics/``
+rc-settle       previous table of another block, Metal3 C    FAIL, ``largest change 2.8% (Metal3 C) ... run the flow
+                2.9% above the new fit                       with the new table and fit again``
+rc-settle       previous table of another block, same        PASS, ``largest change 0.0% ... settled``
+                values
+rc-settle       previous table fitted to the same block      FAIL, ``the previous table was fitted to this same routed
+                                                             block, not to a run made with it``
+rc-grt-trial    three adjustments in ``TRIAL_ADJUST``        ``TRIAL_ADJUST needs four values, Metal2 to Metal5``
 ==============  ===========================================  ==========================================================
 
-6 Not met and not checked
+9 Not met and not checked
 -------------------------
 
 Neither record meets its target, with the flow's own estimates or with the
@@ -179,4 +432,22 @@ has no fitted value, and Metal1 keeps the platform's. No supply net is
 written to the SPEF, so coupling to supply wires can only lie in the ground
 capacitance, and it was not measured apart. The table was read by OpenROAD
 without a warning, but OpenROAD's own estimates were not compared, because
-it cannot read the flow's databases.
+it cannot read the flow's databases. The crowding of section 5 belongs to
+the layout tool's estimate, and the table lies 13% under the routed C/um to
+make up for it. An estimate that prices the route's length alone, as
+OpenROAD's is expected to, would therefore come out about 13% low with the
+hand-off table. This was not checked.
+
+The two extractions of section 5 differ by 17% on nets up to 10 um, and
+neither was checked against a third reference. Sections 1 to 4 still use
+the layout tool's own extraction, which rc-fit takes unless ``ROUTED_SPEF``
+is given, so the table in force is fitted to it.
+
+The global-route trials had no repair and none of the diodes that antenna
+repair adds after global route, were judged on 17,830 nets, and no flow was
+run with their settings. The detailed-route times come from one run of
+each. The route lengths read from resistance carry a small part on every
+layer of every net, the same on each layer (a median 0.013 um, 0.06 um at
+the 99th percentile), which was left in. The route-length columns of
+``scripts/wire_cap.tcl`` were not given a faulty input. rc-split and
+rc-settle are not among the checks of ``make own-signoff``.

@@ -23,15 +23,15 @@ TARGETS = {
 }
 
 
-def correlate(record, stage, estimates, extracted, wires, ties, folder):
-    """Figures of one record.
+def judged(estimates, extracted, wires, ties):
+    """Nets that a record judges, and the counts left out.
 
     A net counts when it is a routed signal net with a driver and a load and
     the estimate gives it the same pins. Placement estimates leave nets
     driven by a tie cell at zero, so such a net is left out where its
     estimate is zero, and counted apart.
     """
-    rows = []
+    names = []
     skipped = 0
     tied = 0
     for name, (pins, estimate) in estimates.items():
@@ -46,8 +46,18 @@ def correlate(record, stage, estimates, extracted, wires, ties, folder):
         if estimate == 0 and parasitics["driver_cells"] & ties:
             tied += 1
             continue
-        reference = parasitics["cap_ff"]
-        length = sum(net["lengths"].values())
+        names.append(name)
+    return names, skipped, tied
+
+
+def correlate(record, stage, estimates, extracted, wires, ties, folder):
+    """Figures of one record."""
+    names, skipped, tied = judged(estimates, extracted, wires, ties)
+    rows = []
+    for name in names:
+        estimate = estimates[name][1]
+        reference = extracted[name]["cap_ff"]
+        length = sum(wires[name]["lengths"].values())
         rows.append((name, length, estimate, reference, (estimate - reference) / reference))
     if not rows:
         raise InputError(f"no {record} estimate matches a routed net")

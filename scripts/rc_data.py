@@ -2,6 +2,7 @@
 # rc_data.py : routed wires, extracted parasitics and wire-load tables
 # ------------------------------------------------------------------------------
 import csv
+import hashlib
 import os
 import re
 
@@ -303,6 +304,52 @@ def tie_cells(paths):
     if not ties:
         raise InputError(f"no tie cell in {' '.join(paths)}")
     return ties
+
+
+# ==============================================================================
+# RC tables
+# ==============================================================================
+
+def rc_table(path):
+    """(name, R or C) -> value of an RC table, in ohm and fF per um (per via for R).
+
+    Names are the layers and vias of set_layer_rc, and "signal wire" and
+    "clock wire" for set_wire_rc. OpenROAD's units are kohm and pF.
+    """
+    values = {}
+    with open(need(path, "RC table")) as handle:
+        for number, raw in enumerate(handle, 1):
+            words = raw.split("#")[0].split()
+            if not words or words[0] not in ("set_layer_rc", "set_wire_rc"):
+                continue
+            if words[0] == "set_layer_rc":
+                options = dict(zip(words[1::2], words[2::2]))
+                name = options.get("-layer") or options.get("-via")
+            else:
+                kind = [word for word in words if word in ("-signal", "-clock")]
+                options = dict(zip(*[iter([word for word in words[1:] if word not in ("-signal", "-clock")])] * 2))
+                name = f"{kind[0][1:]} wire" if kind else "signal wire"
+            if not name:
+                raise InputError(f"{path}:{number}: no layer or via in '{raw.strip()}'")
+            for option, quantity in (("-resistance", "R"), ("-capacitance", "C")):
+                if option in options:
+                    try:
+                        values[(name, quantity)] = float(options[option]) * 1e3
+                    except ValueError:
+                        raise InputError(f"{path}:{number}: cannot read {option} {options[option]}") from None
+    if not values:
+        raise InputError(f"no set_layer_rc or set_wire_rc in {path}")
+    return values
+
+
+def def_digest(path):
+    """SHA-256 of a DEF without its comment lines, which name the writer."""
+    digest = hashlib.sha256()
+    with open(need(path, "routed DEF"), "rb") as handle:
+        for line in handle:
+            if not line.lstrip().startswith(b"#"):
+                digest.update(line)
+    return digest.hexdigest()
 
 
 # ==============================================================================

@@ -29,6 +29,46 @@ foreach net [$block getNets] {
     lappend nets [list [$net getName] $pins $sta_net]
 }
 
+# Summed resistance in ohm of every net in a SPEF, by name
+proc spef_resistance {path} {
+    set handle [open $path]
+    set names [dict create]
+    set sums [dict create]
+    set scale 1.0
+    set section ""
+    set name ""
+    while {[gets $handle line] >= 0} {
+        set words [regexp -inline -all {\S+} $line]
+        if {![llength $words]} continue
+        set head [lindex $words 0]
+        if {$section eq "res" && [llength $words] >= 4 && [string is integer -strict $head]} {
+            dict set sums $name [expr {[dict get $sums $name] + [lindex $words 3] * $scale}]
+            continue
+        }
+        if {$section eq "map" && [regexp {^\*[0-9]+$} $head]} {
+            dict set names $head [lindex $words 1]
+            continue
+        }
+        switch -- $head {
+            *R_UNIT {
+                set scale [lindex $words 1]
+                if {[string toupper [lindex $words 2]] eq "KOHM"} { set scale [expr {$scale * 1e3}] }
+            }
+            *NAME_MAP { set section map }
+            *D_NET {
+                set key [lindex $words 1]
+                set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+                dict set sums $name 0.0
+                set section net
+            }
+            *RES { set section res }
+            default { if {$section ne "net"} { set section "" } }
+        }
+    }
+    close $handle
+    return $sums
+}
+
 proc wire_caps_ff {} {
     set caps {}
     foreach entry $::nets {
@@ -64,6 +104,34 @@ if {$::env(ESTIMATE) eq "global_routing"} {
         estimate_parasitics -global_routing
         lappend columns ${layer}_um
         set values(${layer}_um) [wire_caps_ff]
+    }
+
+    # The capacitance read back above can exceed the route's length, where
+    # the estimate prices crowded wires higher. The route's own length comes
+    # from resistance: 1 ohm/um on one layer and none on the others or on
+    # vias, summed per net from the estimate's SPEF.
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT" && [$layer getName] ne "Cont"} { lappend cuts [$layer getName] }
+    }
+    foreach cut $cuts { set_layer_rc -via $cut -resistance 0 }
+    set spef [file rootname $::env(CSV_FILE)]_length.spef
+    foreach layer $layers {
+        foreach other $layers { set_layer_rc -layer $other -resistance 0 -capacitance $unit }
+        set_layer_rc -layer $layer -resistance $unit
+        file delete $spef
+        estimate_parasitics -global_routing -spef_file $spef
+        if {![file exists $spef]} { error "wire_cap: estimate_parasitics wrote no $spef" }
+        set ohms [spef_resistance $spef]
+        file delete $spef
+        set lengths {}
+        foreach entry $nets {
+            set name [string map {\\ {}} [lindex $entry 0]]
+            if {![dict exists $ohms $name]} { error "wire_cap: no net $name in the estimate's SPEF" }
+            lappend lengths [dict get $ohms $name]
+        }
+        lappend columns ${layer}_route_um
+        set values(${layer}_route_um) $lengths
     }
 } else {
     foreach {direction h v} [list horizontal $unit 0 vertical 0 $unit] {
