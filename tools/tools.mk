@@ -23,7 +23,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_DONT_USE=setup/synthesis_dont_use.txt \
+	SYNTH_DONT_USE=setup/synthesis_dont_use.txt SETUP_STAGE_MARGIN=$(call config_value,SYNTH_SETUP_MARGIN) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|SDC-002" $(SYNTH_DIR)/synth.log || true
@@ -82,9 +82,10 @@ ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 flow-eco: flow-final stamp-eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	test -f $(ECO_RESULTS)/6_1_fill.odb || \
-	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/flow.sdc \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=flow/rc_table.tcl \
+	  ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/flow.sdc \
 	  RESULTS_DIR=$(ECO_RESULTS) $(ECO_SETTINGS) \
-	  $(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  $(LAYPNR) -threads $(THREADS) -exit tools/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { rm -f $(ECO_RESULTS)/6_1_fill.*; tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	cmp -s $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || cp -p $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/6_1_fill.odb -o $(ECO_RESULTS)/6_1_fill.sdc \
@@ -94,7 +95,7 @@ LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
 FLOW_SETTING_NAMES = MACRO_NAME STACK_EDGE_GAP MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CHANNEL_DENSITY_MAX \
-	SCAN_CHAINS SCAN_CFG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+	SCAN_CHAINS SCAN_CFG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_STAGE_LENGTH BUS_PIN_CLEARANCE
 FLOW_SETTINGS = $(foreach name,$(FLOW_SETTING_NAMES),$(name)="$(shell sed -n 's/^export $(name) *:\?= *//p' flow/config.mk)")
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
@@ -120,10 +121,10 @@ flow-place-checks:
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the resolved build folder with its inputs one level below.
 # Functional mode only: scan_en is held at 0 and the scan outputs are taken
-# off both sides; with two clocks the glitch and crossing rule is off. Where
-# the reference's findings name an x (a read past an array's end, say), an
-# x of the RTL may match any value (golden_x: dont_care), as gatesyn ref
-# prescribes; otherwise the netlist must agree whatever the x holds.
+# off both sides; with two clocks the glitch and crossing rule is off. The
+# netlist must agree whatever an x of the RTL holds (golden_x: free). The
+# RTL reads no array past its end, and the x defaults that gatesyn ref
+# writes for if-else chains are never selected.
 EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
 EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
@@ -138,7 +139,8 @@ eqcheck-run:
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt && echo dont_care || echo free); \
+	if grep -E '^(x Index|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
+	  echo "equivalence: the RTL has an x that the netlist may resolve freely"; exit 1; fi; \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -147,7 +149,7 @@ eqcheck-run:
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: ['$(EQ_LIB)', '$(EQ_MACRO_LIB)']" \
 	  "mode: replace" \
-	  "golden_x: $$golden_x" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_cfg']" \
 	  "constants: {scan_en: 0}" \
@@ -159,3 +161,20 @@ eqcheck-run:
 	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
+
+# ==============================================================================
+# Timing and size of each saved stage, against its margin
+# ==============================================================================
+
+# Func at both corners; the routed stages read the flow's own extraction.
+STAGE_ODBS = 3_place 4_cts 5_1_grt
+
+stage-figures:
+	mkdir -p $(REPORT_DIR)/stages
+	for stage in $(STAGE_ODBS); do \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=flow/rc_table.tcl \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb SDC_FILE=constraints/flow.sdc FIGURES_FILE=$(REPORT_DIR)/stages/$$stage.txt \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/stage_figures.tcl > $(REPORT_DIR)/stages/$$stage.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/stages/$$stage.log; exit 1; }; \
+	  grep "^stage_figures:" $(REPORT_DIR)/stages/$$stage.log; \
+	done

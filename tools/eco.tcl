@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : last repairs on the routed block
+# eco.tcl : last repairs on the routed block (layout tool hook)
 # ------------------------------------------------------------------------------
-# Environment: PLATFORM_DIR, MACRO_NAME, ODB_FILE, SDC_FILE, RESULTS_DIR,
+# Environment: PLATFORM_DIR, MACRO_NAME, LAYER_PARASITICS_FILE, ODB_FILE,
+# SDC_FILE, RESULTS_DIR,
 # FILL_CELLS, DONT_USE_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and the
 # margins ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_LIMIT_MARGIN.
 
@@ -16,7 +17,7 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
