@@ -30,17 +30,18 @@ include tools/handoff.mk
 # because the flow itself compares the dates of hook scripts.
 FLOW_LOGS_DIR = $(subst /results/,/logs/,$(FLOW_RESULTS))
 
-STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl
+STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl \
+	flow/config.mk
 STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
 	setup/clock_tree_cells.txt setup/scan_pairs.txt setup/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
 	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
-	flow/check_supplies.tcl
+	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl
 STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/placed.tcl
 STAGE_INPUTS_cts       = flow/post_cts.tcl
 STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
 STAGE_INPUTS_route     = flow/drt_antennas.tcl
 STAGE_INPUTS_final     =
-STAGE_INPUTS_eco       = flow/eco.tcl
+STAGE_INPUTS_eco       = tools/eco.tcl
 
 # Stage, the stage before it, and the prefixes of its results; the ECO
 # writes to a variant of its own

@@ -12,9 +12,15 @@ set cfg_period  37.037
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+# Synthesis keeps its stage margin (SETUP_STAGE_MARGIN) on top of the
+# setup uncertainty. The layout stages repair to margins of their own and
+# read the uncertainty alone.
+set stage_margin 0.0
+if {[info exists ::env(SETUP_STAGE_MARGIN)]} { set stage_margin $::env(SETUP_STAGE_MARGIN) }
+
+set_clock_uncertainty -setup [expr {0.25 + $stage_margin}] [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.75 [get_clocks clk_cfg]
+set_clock_uncertainty -setup [expr {0.75 + $stage_margin}] [get_clocks clk_cfg]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_cfg]
 
 set_timing_derate -early 0.95 -cell_delay
@@ -112,6 +118,10 @@ set_output_delay {*}$cfg -max $cfg_half $cfg_scan_out
 set_output_delay {*}$cfg -min 0.0       $cfg_scan_out
 
 # ----- clk_core: scan enable and test mode -----
-# They also reach clk_cfg registers, under the crossing bound above.
-set_input_delay  {*}$core -max $core_half [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min 0.0        [get_ports {scan_en test_mode}]
+# Both are held in func and change only between shifts at 20 MHz, where the
+# tester takes 10 ns of the 50 ns period. The flow therefore gives their
+# trees the whole clk_core period, which still covers shift several times
+# over; half of it made placement buffer scan_en for a setup check that no
+# mode has. They also reach clk_cfg registers, under the crossing bound.
+set_input_delay  {*}$core -max 0.0 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0 [get_ports {scan_en test_mode}]

@@ -23,6 +23,10 @@ export FAST_LIB_FILES                =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_
                                         $(PLATFORM_DIR)/lib/$(MACRO_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES                     =  $(SLOW_LIB_FILES)
 
+# Per-layer R and C fitted to the extraction of this routed block, in place
+# of the platform's table at every step that estimates parasitics
+export LAYER_PARASITICS_FILE         =  $(PROJECT_DIR)/flow/rc_table.tcl
+
 export DONT_USE_CELLS                := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/dont_use.txt)
 export FILL_CELLS                    := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/fill_cells.txt)
 export CTS_BUF_LIST                  := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/clock_tree_cells.txt)
@@ -58,18 +62,38 @@ export TAPCELL_TCL                   =  $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL                       =  $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL                  =  $(PROJECT_DIR)/flow/check_supplies.tcl
 
-# Macro stacks: 50 um from the die edge, 121 um pin channels, which leave
-# the corridor 100.18 um
+# Macro stacks: 50 um from the die edge, 116 um pin channels, which leave
+# the corridor 110.18 um
 export STACK_EDGE_GAP                =  50
-export PIN_CHANNEL                   =  121
+export PIN_CHANNEL                   =  116
+
+# Through bus: pins inside the corridor, 3 um from the strips, and each
+# register stage within 380 um of its core edge. The corridor between the
+# stages and the middle column holds no cells (doc/physical.rst, through
+# bus).
+export BUS_PIN_CLEARANCE             =  3
+export BUS_STAGE_LENGTH              =  380
+
+# Metal5 straps over the cell area, read by the grid and by the pin placement
+export STRAP_WIDTH                   =  2.00
+export STRAP_SPACING                 =  1.78
+export STRAP_PITCH                   =  37.8
+export STRAP_OFFSET                  =  2.78
 
 # ==============================================================================
 # Placement
 # ==============================================================================
 
-# The channels and corridor carry no partial blockages: the detailed placer
-# takes them as hard and emptied the channels. Routability-driven placement
-# keeps them routable instead, and the floorplan check caps their density.
+# The channels carry no partial blockages: the detailed placer takes them as
+# hard and emptied the channels. Routability-driven placement keeps them
+# routable instead, and the floorplan check caps their density. The corridor
+# outside the bus stages and the middle column carries a soft blockage
+# (flow/bus_stages.tcl).
+# Stage margins (doc/physical.rst, stage margins): synthesis keeps its own
+# on the setup uncertainty, placement repairs to its own before the tree.
+export SYNTH_SETUP_MARGIN            =  1.2
+export PLACE_SETUP_MARGIN            =  0.9
+
 export PLACE_DENSITY                 =  0.60
 export GPL_TIMING_DRIVEN             =  1
 export GPL_ROUTABILITY_DRIVEN        =  1
@@ -135,7 +159,7 @@ export ANTENNA_ROUTE_ROUNDS          =  2
 # ECO on the routed block
 # ==============================================================================
 
-# flow/eco.tcl repairs what sign-off found on the routed block. Timing
+# tools/eco.tcl repairs what sign-off found on the routed block. Timing
 # margins are the plan's for the routed stage; slew and capacitance keep 15%
 # for sign-off's largest RC, which lies about 11% above the nominal.
 export ECO_SETUP_MARGIN              =  0

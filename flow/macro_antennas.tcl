@@ -61,3 +61,19 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+
+# The through-bus wires run straight along the corridor, one to a track, so
+# detailed routing needs no reserve for them there. The corridor outside
+# the middle column keeps the full Metal3 and Metal5 capacity.
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [stack_geometry]
+lassign [dict get $geometry corridor] corridor_lo corridor_hi
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
+set west_inner [expr {[dict get $geometry west_x] + [dict get $geometry width]}]
+set east_inner [dict get $geometry east_x]
+foreach {x_lo x_hi} [list 0 $west_inner $east_inner $die_w] {
+    foreach layer {Metal3 Metal5} {
+        set_global_routing_region_adjustment [list $x_lo $corridor_lo $x_hi $corridor_hi] -layer $layer -adjustment 0
+    }
+}

@@ -64,3 +64,9 @@ foreach inst $macros {
     }
     $inst setPlacementStatus FIRM
 }
+
+# ==============================================================================
+# Through-bus stages
+# ==============================================================================
+
+source [file join [file dirname [info script]] bus_stages.tcl]

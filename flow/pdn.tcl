@@ -35,7 +35,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # grid of their own because the rails and these straps run the same way.
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
 
-add_pdn_stripe -grid straps -layer Metal5    -width 2.00 -spacing 1.78 -pitch 37.8 -offset 2.78
+add_pdn_stripe -grid straps -layer Metal5    -width $::env(STRAP_WIDTH) -spacing $::env(STRAP_SPACING) \
+    -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid straps -layer TopMetal1 -width 4.00 -spacing 4.00 -pitch 60.0 -offset 20.0
 
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}

@@ -60,29 +60,95 @@ proc place_edge {edge layer least_pitch targets} {
 }
 
 # ==============================================================================
+# Through bus band
+# ==============================================================================
+
+# Bit n of fmb_in and fmb_out stands at the same height inside the corridor,
+# so that each wire runs straight along it. Even bits take two of every
+# three Metal3 tracks, and odd bits the Metal5 tracks clear of the grid's
+# straps that cross the corridor.
+lassign [dict get $geometry corridor] corridor_lo corridor_hi
+set band_lo [expr {$corridor_lo + $::env(BUS_PIN_CLEARANCE)}]
+set band_hi [expr {$corridor_hi - $::env(BUS_PIN_CLEARANCE)}]
+set track 0.42
+
+proc strap_clear {y} {
+    set block [ord::get_db_block]
+    set core_lo [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+    set first [expr {$core_lo + $::env(STRAP_OFFSET)}]
+    set pair [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
+    set phase [expr {fmod($y - $first, $::env(STRAP_PITCH))}]
+    if {$phase < 0} { set phase [expr {$phase + $::env(STRAP_PITCH)}] }
+    expr {$phase > $pair + 0.5 && $phase < $::env(STRAP_PITCH) - 0.5}
+}
+
+# Tracks of the band, from its lower edge
+proc bus_tracks {low high clear_straps skip_third} {
+    set tracks {}
+    set index 0
+    for {set y [expr {ceil($low / 0.42) * 0.42}]} {$y <= $high} {set y [expr {$y + 0.42}]} {
+        set free [expr {!$clear_straps || [strap_clear $y]}]
+        if {$free && !($skip_third && $index % 3 == 2)} { lappend tracks [expr {round($y * 1000) / 1000.0}] }
+        incr index
+    }
+    return $tracks
+}
+
+set bus_in  [ports {fmb_in[*]}]
+set bus_out [ports {fmb_out[*]}]
+set bits [llength $bus_in]
+set metal3_tracks [bus_tracks $band_lo $band_hi 0 1]
+set metal5_tracks [bus_tracks $band_lo $band_hi 1 0]
+set half [expr {$bits / 2}]
+foreach {layer tracks} [list Metal3 $metal3_tracks Metal5 $metal5_tracks] {
+    if {[llength $tracks] < $half} {
+        error "pins: the corridor band holds [llength $tracks] $layer tracks for $half bus bits"
+    }
+}
+
+# Each layer's bits are spread evenly over its tracks
+proc bus_targets {names tracks} {
+    set step [expr {double([llength $tracks]) / [llength $names]}]
+    set targets {}
+    set index 0
+    foreach name $names {
+        lappend targets $name [lindex $tracks [expr {int($index * $step + $step / 2)}]]
+        incr index
+    }
+    return $targets
+}
+
+set even_in {}; set odd_in {}; set even_out {}; set odd_out {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+    if {$bit % 2} {
+        lappend odd_in [lindex $bus_in $bit]; lappend odd_out [lindex $bus_out $bit]
+    } else {
+        lappend even_in [lindex $bus_in $bit]; lappend even_out [lindex $bus_out $bit]
+    }
+}
+
+# ==============================================================================
 # West: through bus in, pixel input, core clock and reset
 # ==============================================================================
 
-# The bus spreads over 300 um centred on the corridor; the pixel pins face
-# the south pin channel of the west stack.
-lassign [dict get $geometry corridor] corridor_lo corridor_hi
-set corridor_mid [expr {($corridor_lo + $corridor_hi) / 2}]
-set bus_pitch [expr {300.0 / 287}]
+# The pixel pins face the south pin channel of the west stack.
 set south_channel_mid [expr {([lindex $slots 10] + $height + [lindex $slots 7]) / 2}]
 set north_channel_mid [expr {([lindex $slots 4] + $height + [lindex $slots 1]) / 2}]
 
+place_edge west Metal3 $track [bus_targets $even_in $metal3_tracks]
+place_edge west Metal5 $track [bus_targets $odd_in $metal5_tracks]
 place_edge west Metal3 0.84 [concat \
-    [spread [ports {fmb_in[*]}] $corridor_mid $bus_pitch] \
     [spread [ports pix_valid pix_sof pix_eol {pix_cur[*]} {pix_prv[*]}] $south_channel_mid 1.68] \
-    [spread [ports clk_core rst_core_n] [expr {$corridor_mid + 160}] 4.2]]
+    [spread [ports clk_core rst_core_n] [expr {$corridor_hi + 100}] 4.2]]
 
 # ==============================================================================
 # East: through bus out and mask
 # ==============================================================================
 
-place_edge east Metal3 0.84 [concat \
-    [spread [ports {fmb_out[*]}] $corridor_mid $bus_pitch] \
-    [spread [ports mask_valid mask_sof mask_eol {mask_class[*]}] $north_channel_mid 1.68]]
+place_edge east Metal3 $track [bus_targets $even_out $metal3_tracks]
+place_edge east Metal5 $track [bus_targets $odd_out $metal5_tracks]
+place_edge east Metal3 0.84 \
+    [spread [ports mask_valid mask_sof mask_eol {mask_class[*]}] $north_channel_mid 1.68]
 
 # ==============================================================================
 # North: motion estimator link

@@ -2,6 +2,47 @@
 # placed.tcl : placed layout as DEF and wire loads per net
 # ------------------------------------------------------------------------------
 
+# ==============================================================================
+# Port buffers of the through bus
+# ==============================================================================
+
+# Port buffering comes after the floorplan made the stage regions, so the
+# buffers at fmb_in and fmb_out join their stage here and are legalized
+# beside its flops.
+set block [ord::get_db_block]
+foreach {pattern stage} {fmb_in* bus_stage_a fmb_out* bus_stage_b} {
+    set group [$block findGroup $stage]
+    if {$group eq "NULL"} { error "placed: no group $stage" }
+    set joined 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *buf* [[$inst getMaster] getName]]} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+    if {$joined != 288} { error "placed: $joined port buffers joined $stage, expected 288" }
+}
+detailed_placement
+
+# ==============================================================================
+# Timing repair to the placement margin
+# ==============================================================================
+
+# The flow's detailed placement reads the platform's table again, so the
+# fitted one is read back before any estimate.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+repair_timing_helper -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # ==============================================================================

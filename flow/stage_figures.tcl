@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # stage_figures.tcl : timing and size of a saved stage
 # ------------------------------------------------------------------------------
-# Environment: PLATFORM_DIR, MACRO_NAME, ODB_FILE, SDC_FILE, FIGURES_FILE and,
+# Environment: PLATFORM_DIR, MACRO_NAME, LAYER_PARASITICS_FILE, ODB_FILE, SDC_FILE,
+# FIGURES_FILE and,
 # for a routed stage, SPEF_SLOW and SPEF_FAST.
 
 set platform $::env(PLATFORM_DIR)
@@ -23,7 +24,7 @@ if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 # Parasitics
 # ==============================================================================
 
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(SPEF_SLOW)]} {
     read_spef -corner slow $::env(SPEF_SLOW)
     read_spef -corner fast $::env(SPEF_FAST)

@@ -65,7 +65,7 @@ The first sign-off found four drivers over the capacitance limit and 18
 pins over the slew limit, all on long nets in the west margin. The net of
 ``u_window.row_4[32]`` runs from its flop at (28.3, 423.4) um to gates at
 (57.6, 892.1) um and read 511.5 fF at the slow corner, where 300 fF is the
-limit. The ECO stage (``flow/eco.tcl``, ``make flow-eco``) repairs such
+limit. The ECO stage (``tools/eco.tcl``, ``make flow-eco``) repairs such
 limits and timing on the routed block, routes the changed nets again and
 places fill. Its first version left one driver at 300.5 fF, because the
 routed repair judges limits on working parasitics of its own, on which that

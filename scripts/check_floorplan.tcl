@@ -10,7 +10,9 @@
 #
 # Seen to fail on bad inputs (runs/flow-checks.rst): a macro turned from
 # MX to R0 in the DEF, a west pin moved to the south edge, a clk_cfg flop
-# moved into a clk_core chain, and two scan inputs swapped across chains.
+# moved into a clk_core chain, and two scan inputs swapped across chains;
+# the through-bus checks on the placement of sign-off run 4, whose bus pins
+# spread over 300 um and whose stages stood mid-die (runs/through-bus.rst).
 
 set ::utilization_proc_only 1
 source [file join [file dirname [info script]] utilization.tcl]
@@ -121,9 +123,10 @@ result macros [expr {![llength $macro_faults]}] [expr {[llength $macro_faults] ?
 # Keep-outs: macro halos, no blockage, channel and corridor density
 # ==============================================================================
 
-# No cell may stand within the row halo of a macro. The channels and the
-# corridor between the strips of each stack carry no blockage, and their
-# cell density stays under CHANNEL_DENSITY_MAX so that they stay routable.
+# No cell may stand within the row halo of a macro. The only blockages are
+# the two soft ones over the corridor between the bus stages and the middle
+# column. The channels and the corridor keep their cell density under
+# CHANNEL_DENSITY_MAX so that they stay routable.
 set halo_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
 
@@ -160,7 +163,33 @@ foreach inst [$block getInsts] {
 
 set keep_out_faults {}
 if {$intruders} { lappend keep_out_faults "$intruders cells in macro halos" }
-if {[llength [$block getBlockages]]} { lappend keep_out_faults "[llength [$block getBlockages]] placement blockages" }
+set west_strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks west]]
+set east_strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks east]]
+set stage_length [expr {round([setting BUS_STAGE_LENGTH] * $dbu)}]
+set expected_blockages {}
+if {[llength $west_strips] == 4 && [llength $east_strips] == 4} {
+    set band_lo [[[lindex $west_strips 1] getBBox] yMax]
+    set band_hi [[[lindex $west_strips 2] getBBox] yMin]
+    lappend expected_blockages [list [expr {[$core xMin] + $stage_length}] $band_lo [[[lindex $west_strips 1] getBBox] xMax] $band_hi]
+    lappend expected_blockages [list [[[lindex $east_strips 1] getBBox] xMin] $band_lo [expr {[$core xMax] - $stage_length}] $band_hi]
+}
+set found_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$found ni $expected_blockages} {
+        lappend keep_out_faults [format "blockage at (%.2f, %.2f) to (%.2f, %.2f) um is not a corridor blockage" \
+            [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    } elseif {![$blockage isSoft]} {
+        lappend keep_out_faults [format "corridor blockage from x %.2f um is hard" [um [$box xMin]]]
+    }
+    lappend found_blockages $found
+}
+foreach expected $expected_blockages {
+    if {$expected ni $found_blockages} {
+        lappend keep_out_faults [format "no corridor blockage from x %.2f to %.2f um" [um [lindex $expected 0]] [um [lindex $expected 2]]]
+    }
+}
 if {[llength $regions] != 6} { lappend keep_out_faults "[llength $regions] of 6 channel and corridor regions found" }
 set densities {}
 foreach region $regions {
@@ -186,6 +215,7 @@ set edges {
 set pin_faults {}
 set bus_low 1e12
 set bus_high -1e12
+set bus_layers [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -206,22 +236,60 @@ foreach bterm [$block getBTerms] {
         [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
     if {$edge ne $expected} { lappend pin_faults "$name is on the $edge edge, not $expected" }
     if {[string match fmb_* $name]} {
-        set bus_low [expr {min($bus_low, $y)}]
-        set bus_high [expr {max($bus_high, $y)}]
+        set bus_low [expr {min($bus_low, [$box yMin])}]
+        set bus_high [expr {max($bus_high, [$box yMax])}]
+        dict incr bus_layers $layer
     }
 }
 
-# The through bus spreads over about 300 um of each edge, centred on the
-# corridor between the inner strips of the stacks.
+# The through bus stands inside the corridor between the inner strips of
+# the stacks, at least BUS_PIN_CLEARANCE from either strip, on Metal3 and
+# Metal5.
 set west_stack [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks west]]
 set corridor_low [[[lindex $west_stack 1] getBBox] yMax]
 set corridor_high [[[lindex $west_stack 2] getBBox] yMin]
-set bus_span [um [expr {$bus_high - $bus_low}]]
-set bus_offset [um [expr {($bus_high + $bus_low) / 2 - ($corridor_low + $corridor_high) / 2}]]
-if {$bus_span < 250 || $bus_span > 350 || abs($bus_offset) > 10} {
-    lappend pin_faults [format "through bus spans %.0f um, centred %.1f um off the corridor" $bus_span $bus_offset]
+set clearance [expr {round([setting BUS_PIN_CLEARANCE] * $dbu)}]
+if {$bus_low < $corridor_low + $clearance || $bus_high > $corridor_high - $clearance} {
+    lappend pin_faults [format "through bus from y %.2f to %.2f um leaves the band %.2f to %.2f um" \
+        [um $bus_low] [um $bus_high] [um [expr {$corridor_low + $clearance}]] [um [expr {$corridor_high - $clearance}]]]
 }
-result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : [format "every port on its edge, through bus over %.0f um on the corridor" $bus_span]}]
+foreach layer [lsort [dict keys $bus_layers]] {
+    if {$layer ni {Metal3 Metal5}} { lappend pin_faults "[dict get $bus_layers $layer] through-bus pins on $layer" }
+}
+result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : \
+    [format "every port on its edge, through bus from y %.2f to %.2f um in the corridor on %s" [um $bus_low] [um $bus_high] [join [lsort [dict keys $bus_layers]] " and "]]}]
+
+# ==============================================================================
+# Through-bus stages
+# ==============================================================================
+
+# Every flop of stage A stands within BUS_STAGE_LENGTH of the west core edge
+# and every flop of stage B within it of the east core edge, both inside the
+# corridor.
+set stage_faults {}
+set stage_counts [dict create stage_a 0 stage_b 0]
+set stage_reach [dict create stage_a 0 stage_b 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_through_bus.stage_* $name] || [$inst findITerm CLK] eq "NULL"} continue
+    set stage [expr {[string match u_through_bus.stage_a* $name] ? "stage_a" : "stage_b"}]
+    dict incr stage_counts $stage
+    set box [$inst getBBox]
+    set reach [expr {$stage eq "stage_a" ? [$box xMax] - [$core xMin] : [$core xMax] - [$box xMin]}]
+    if {$reach > [dict get $stage_reach $stage]} { dict set stage_reach $stage $reach }
+    if {$reach > $stage_length} {
+        lappend stage_faults [format "%s stands %.2f um from its core edge" $name [um $reach]]
+    }
+    if {[$box yMin] < $corridor_low || [$box yMax] > $corridor_high} {
+        lappend stage_faults [format "%s at y %.2f um is outside the corridor" $name [um [$box yMin]]]
+    }
+}
+foreach stage {stage_a stage_b} {
+    if {[dict get $stage_counts $stage] != 288} { lappend stage_faults "[dict get $stage_counts $stage] flops of $stage, expected 288" }
+}
+result bus_stages [expr {![llength $stage_faults]}] [expr {[llength $stage_faults] ? [join [lrange $stage_faults 0 5] "; "] : \
+    [format "288 flops of stage A within %.2f um of the west core edge, 288 of stage B within %.2f um of the east, limit %.0f um" \
+        [um [dict get $stage_reach stage_a]] [um [dict get $stage_reach stage_b]] [setting BUS_STAGE_LENGTH]]}]
 
 # ==============================================================================
 # Scan chains

@@ -29,7 +29,7 @@ KIT_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/$(MACRO).v
 
-.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-settle rc-correlation rc-split rc-grt-trial slack-compare
+.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-settle rc-table rc-correlation rc-split rc-grt-trial slack-compare
 
 include tools/own_checks.mk
 
@@ -37,7 +37,7 @@ include tools/own_checks.mk
 # All checks
 # ==============================================================================
 
-OWN_CHECKS = scan-sim xprop-sim rc-fit rc-correlation slack-compare clock-report-cts clock-report
+OWN_CHECKS = scan-sim xprop-sim rc-settle rc-correlation slack-compare clock-report-cts clock-report
 
 # Every check runs even after one fails, so that all figures are current.
 own-signoff:
@@ -96,12 +96,12 @@ GRT_ODB      ?= $(FLOW_RESULTS)/5_1_grt.odb
 PLACE_ODB    ?= $(FLOW_RESULTS)/3_place.odb
 PLACE_CAPS   ?= $(FLOW_RESULTS)/3_place_wire_cap.csv
 RCX_RULES    ?= $(PLATFORM)/rcx_patterns.rules
-RC_TABLE     ?= flow/rc_table.tcl
+RC_TABLE     ?= $(OWN_DIR)/rc_table.tcl
 RC_TOLERANCE ?= 0.02
 RC_DIR        = $(OWN_DIR)/rc
 
 # Estimates use the fitted table once there is one, else the platform's.
-RC_FILE ?= $(firstword $(wildcard $(RC_TABLE)) $(PLATFORM)/setRC.tcl)
+RC_FILE ?= $(firstword $(wildcard flow/rc_table.tcl) $(PLATFORM)/setRC.tcl)
 
 # The routed block is extracted here, unless ROUTED_SPEF names an extraction
 # of it (the sign-off's typical corner, say) and ROUTED_DEF the DEF that was
@@ -162,6 +162,11 @@ rc-fit:
 # by more than RC_TOLERANCE.
 rc-settle: rc-fit
 	@cat $(OWN_DIR)/rc-settle.txt && grep -q '^PASS' $(OWN_DIR)/rc-settle.txt
+
+# The fitted table becomes the flow's only by this step, which starts the
+# next flow run; sign-off never changes the table in force.
+rc-table: rc-fit
+	cp $(RC_TABLE) flow/rc_table.tcl
 
 # The flow's own placement record is judged as it stands; placement and
 # global route are also estimated again with the table in force.
