@@ -2,8 +2,9 @@
 # handoff_sdc.tcl : one mode's constraints resolved on the routed block
 # ------------------------------------------------------------------------------
 
+foreach lef $::env(LEF_FILES) { read_lef $lef }
 foreach library $::env(LIBERTY_FILES) { read_liberty $library }
-read_db $::env(ODB_FILE)
+read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 
 # The port delays are written against the register whose clock arrival
