@@ -10,13 +10,15 @@ Wiarton-LOGO physical plan
 ========
 
 Wiarton-LOGO is laid out flat as one level, ``wiarton_logo``, on IHP SG13G2.
-It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and 25,414 standard
-cells after routing (fill and diodes aside), and runs ``clk_core`` at
-118.8 MHz. The floorplan follows the data flow. Pixels enter on the west edge
-and the mask leaves on the east edge, and the 288-bit frame-memory read bus
-crosses from west to east along the long axis in a corridor of its own.
-Signals are routed on Metal2 to Metal5, with Metal1 for pin access. The
-supplies use Metal1, Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 25,400
+standard cells after routing (fill and diodes aside), and runs ``clk_core``
+at 118.8 MHz. The floorplan follows the data flow. Pixels enter on the west
+edge and the mask leaves on the east edge. The 288-bit frame-memory read bus
+enters and leaves inside a corridor of its own between the SRAM stacks and
+crosses the block along the long axis, with one register stage at each end
+of the corridor. Signals are routed on Metal2 to Metal5, with Metal1 for pin
+access. The supplies use Metal1, Metal5 and TopMetal1, and TopMetal2 is left
+to the chip.
 
 Every figure carries its basis. *Macro* figures come from the SRAM's LEF.
 *SRAM slow*, *SRAM typ* and *SRAM fast* mark figures that come from, or rest
@@ -25,6 +27,17 @@ and fast_1p32V_m55C). *Spec* figures are the specification's, *plan*
 figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
+
+The layout flow has changed since the sign-off runs of 2026-12-20. The
+through bus now enters inside the corridor with its stages held at the
+corridor's ends (section 3.3), each stage repairs to a setup margin of its
+own (section 8), and every stage estimates parasitics with the RC table
+fitted to the routed block (``flow/rc_table.tcl``, the flow's
+LAYER_PARASITICS_FILE). Routed and sign-off figures still come from the
+layout of the *earlier flow*, which sign-off runs 3 and 4 judged (Sign-off
+runs of 2026-12-20, sections 4 and 8). Figures marked *this flow* come from
+the stage reports and the floorplan check of the current flow up to global
+route, which no run record holds yet.
 
 2 Outline
 =========
@@ -72,7 +85,7 @@ tree and repair buffers) over the core area less the macro footprints, so
 the figure of the frozen outline is the floorplan's 52.0%. The sign-off
 command's utilisation_pct counts the macros as well, and reads 82.7% on
 the routed block, so the project measures its own figure. The same ratio
-with the cells of each later stage of the final flow is listed below.
+with the cells of each later stage of the earlier flow is listed below.
 
 ==============  ==============  ===========  ==============================
 Stage           Cell area um2   Utilization  Record
@@ -84,10 +97,14 @@ Global route    505,760         57.2%        Routing and GDS
 Routed, ECO     505,793         57.2%        Routing and GDS
 ==============  ==============  ===========  ==============================
 
+The placement of this flow holds 464,595 um2 after its setup repair, or
+52.6%.
+
 The stacks set the least core height. Four strips take 765.36 um, and the
 plan's 145 um channels with a 100 um corridor would have needed 1,155.4 um
-of core height, which is 42% at this cell area. The frozen outline keeps the
-corridor and narrows the two pin channels to 121 um instead (section 3.2).
+of core height, which is 42% at this cell area. The frozen outline narrows
+the two pin channels to 116 um instead, which leaves the corridor 110.18 um
+for the through bus and its pins (section 3.2).
 
 3 Macro placement
 =================
@@ -99,25 +116,27 @@ The macros stand in two stacks of four, the line buffers to the west and
 the state, statistics and fifth line buffer to the east. R0 puts a macro's
 pins on its south edge and MX on its north edge. Each pair of strips faces a
 shared pin channel, and the backs of the inner strips face the corridor. The
-outer strips are flush with the north and south core edges. The placed
-positions are listed below, as the lower-left corners of the macros in die
-coordinates (Outline at RTL freeze, section 2).
+outer strips are flush with the north and south core edges. The positions
+that follow from the flow's settings are listed below, as the lower-left
+corners of the macros in die coordinates.
 
 =============================  =====  ======  ========  ========  =======
 Instance                       Stack  Orient    x (um)    y (um)  Pins to
 =============================  =====  ======  ========  ========  =======
 u_line_buffer.u_ram_0.u_macro  west   R0         50.40    927.54  W1
-u_line_buffer.u_ram_1.u_macro  west   MX         50.40    615.20  W1
-u_line_buffer.u_ram_2.u_macro  west   R0         50.40    323.68  W2
+u_line_buffer.u_ram_1.u_macro  west   MX         50.40    620.20  W1
+u_line_buffer.u_ram_2.u_macro  west   R0         50.40    318.68  W2
 u_line_buffer.u_ram_3.u_macro  west   MX         50.40     11.34  W2
 u_state_store.u_ram_0.u_macro  east   R0      1,067.52    927.54  E1
-u_state_store.u_ram_1.u_macro  east   MX      1,067.52    615.20  E1
-u_block_stats.u_ram.u_macro    east   R0      1,067.52    323.68  E2
+u_state_store.u_ram_1.u_macro  east   MX      1,067.52    620.20  E1
+u_block_stats.u_ram.u_macro    east   R0      1,067.52    318.68  E2
 u_line_buffer.u_ram_4.u_macro  east   MX      1,067.52     11.34  E2
 =============================  =====  ======  ========  ========  =======
 
-The stacks sit on the 0.48 um site grid at least 50 um from the die edge
-(STACK_EDGE_GAP, flow). The west stack takes the first site beyond 50 um,
+The inner strips of the earlier flow stood at y = 615.20 and 323.68 um, with
+121 um channels (Outline at RTL freeze, section 2). The stacks sit on the
+0.48 um site grid at least 50 um from the die edge (STACK_EDGE_GAP, flow).
+The west stack takes the first site beyond 50 um,
 10.08 + 84 x 0.48 = 50.40 um. The east stack takes the last site that
 leaves 50 um, 10.08 + 2,203 x 0.48 = 1,067.52 um, so it ends at 1,852.00 um,
 50.24 um from the east edge. Rows are cut with a 5 um keep-out on every side
@@ -127,70 +146,177 @@ of each macro, which keeps cells clear of the macros' pin edges.
 -----------
 
 The space between and beside the strips is divided as listed below. The
-vertical split is 1,107.54 = 4 x 191.34 + 2 x 121 + 100.18 um, with the
+vertical split is 1,107.54 = 4 x 191.34 + 2 x 116 + 110.18 um, with the
 channel width set in the flow (PIN_CHANNEL) and the corridor taking the
-rest. The regions carry no placement blockages, because the detailed placer
-took partial blockages as hard and emptied the channels (Full RTL through
-placement, section 2). Global placement aims at 60% everywhere, and the
-floorplan check holds the channels and the corridor to 70%. The densities
-are those of the placement on the frozen outline.
+rest. Global placement aims at 60% everywhere, and the floorplan check holds
+the channels and the corridor to 70% (CHANNEL_DENSITY_MAX). The densities
+are those of this flow's placement, taken over the width of the strips.
 
 =================  ==========================  =========  ========  ================================
 Region             Span (um)                   Size (um)  Density   Contents
 =================  ==========================  =========  ========  ================================
-Channel W1, E1     y 806.54 to 927.54          121.00     53, 52%   pins of both strips, A_DOUT
+Channel W1, E1     y 811.54 to 927.54          116.00     58, 59%   pins of both strips, A_DOUT
                                                                     capture registers
-Corridor           y 515.02 to 615.20          100.18     49%       through bus
-Channel W2, E2     y 202.68 to 323.68          121.00     52, 52%   pins of both strips, capture
+Corridor           y 510.02 to 620.20          110.18     23, 21%   through bus, its pins and its
+                                                                    two register stages
+Channel W2, E2     y 202.68 to 318.68          116.00     54, 61%   pins of both strips, capture
                                                                     registers
 Middle column      x 834.88 to 1,067.52        232.64     no cap    window, gradient, block
                                                                     statistics, classifier,
                                                                     boundary filter, register port
-West margin        x 10.08 to 50.40            40.32      no cap    pin escape, bus wires
-East margin        x 1,852.00 to 1,892.16      40.16      no cap    pin escape, bus wires
+West margin        x 10.08 to 50.40            40.32      no cap    pin escape
+East margin        x 1,852.00 to 1,892.16      40.16      no cap    pin escape
 =================  ==========================  =========  ========  ================================
 
 The 64 A_DOUT pins of a macro are spread over 763 um of its pin edge, and
 placement lines the channel with the capture registers. With the 0.42 um
-horizontal track pitch each channel holds 288 Metal3 tracks, and the
-corridor 238 tracks on each of Metal3 and Metal5, less the power straps
-(section 5.1), for the 288 bus bits.
+horizontal track pitch each channel holds 276 Metal3 tracks. The channels
+carry no placement blockage, because the detailed placer took partial
+blockages as hard and emptied the channels (Full RTL through placement,
+section 2).
+
+3.3 Through-bus corridor
+------------------------
+
+The through bus runs from its pins on the west edge to those on the east
+edge at the same heights inside the corridor (section 4), through stage A
+at the corridor's west end and stage B at its east end. The corridor is
+divided along its length as listed below (flow).
+
+==============  ======================  =================  ==========================================
+Part            x (um)                  Placement          Holds
+==============  ======================  =================  ==========================================
+Stage A         10.08 to 390.08         inclusive region   stage A flops, fmb_in port buffers, other
+                                                           cells
+West stretch    390.08 to 834.88        soft blockage      bus wires and their repeaters
+Middle column   834.88 to 1,067.52      open               logic of the middle column
+East stretch    1,067.52 to 1,512.16    soft blockage      bus wires and their repeaters
+Stage B         1,512.16 to 1,892.16    inclusive region   stage B flops, fmb_out port buffers, other
+                                                           cells
+==============  ======================  =================  ==========================================
+
+Each stage region spans the corridor's height and BUS_STAGE_LENGTH (380 um)
+from its core edge. A region holds its own stage's flops in and lets other
+cells join them, so that the tree's and the repairs' buffers can stand
+beside the flops. Port buffering comes after the floorplan has made the
+regions, so the 288 input and the 288 output port buffers of the bus are
+added to their stage after placement and legalized there.
+
+The stretches between the stage regions and the middle column carry soft
+placement blockages. The strips block Metal1 to Metal4, so a cell placed
+there can reach the rest of the block only along the corridor, whose tracks
+belong to the bus. The blockages are soft so that the bus's own repeaters
+can still stand along its wires. Without them placement put logic into the
+west stretch, and global routing failed because 1,301 nets had to leave the
+corridor's west part over 515 tracks. Hard blockages pushed the bus's
+repeaters into the pin channels and the west margin, and global routing
+failed again with 93 gcell edges short of tracks.
+
+The area of a stage region is budgeted below.
+
+=================================================  ========
+Item                                               um2
+=================================================  ========
+288 stage flops, sg13g2_sdfrbpq_1 at 63.504 um2    18,289
+288 port buffers, sg13g2_buf_1 at 7.258 um2        2,090
+Flops and port buffers                             20,379
+Region rows, 26 of 3.78 um (98.28 um) x 380 um     37,346
+Left for hold cells and repeaters                  16,967
+=================================================  ========
+
+The rows keep 5 um from each strip, so the corridor holds 26 rows. The flops
+and port buffers fill 55% of a region. At global route region A held
+24,518 um2 (66%) in 288 flops, 418 sg13g2_buf_1, 143 sg13g2_buf_2 and 121
+delay cells, and region B held 20,401 um2 (55%).
+
+Along the corridor each of Metal3 and Metal5 has 262 tracks
+(110.18 / 0.42 um). Each pair of Metal5 straps that crosses it takes about
+16 tracks (section 5.1). Two pairs cross it and a further strap covers its
+upper 1.28 um, so about 226 Metal5 tracks remain. The 288 bus wires run
+straight, one to a track, 144 on each layer. That leaves about 118 Metal3
+and 82 Metal5 tracks for the stages' own wiring, their clock, scan and
+repeaters. Global routing keeps the full Metal3 and Metal5 capacity along
+the corridor outside the middle column (``flow/macro_antennas.tcl``),
+because the straight bus wires need no reserve for detailed routing. With
+the reductions of the rest of the block (50% on Metal3, 15% on Metal5) the
+gcells at the west entrance of the pin band read 34 wires over a capacity
+of 22.
+
+The floorplan check holds every stage A flop within 380 um of the west core
+edge and every stage B flop within 380 um of the east core edge, both
+inside the corridor. It also requires the bus pins to lie inside the pin
+band on Metal3 and Metal5 (section 4), and exactly the two soft corridor
+blockages. On this flow's placement the farthest flop of either stage
+stands 379.68 um from its edge. On the layout of sign-off run 4 the check
+fails with the lines below, and finds neither corridor blockage. The band
+of that layout is narrower, because its corridor was 100.18 um high.
+
+::
+
+    FAIL pin_edges              through bus from y 414.86 to 715.36 um leaves the band 518.02 to 612.20 um
+    FAIL bus_stages             u_through_bus.stage_a\[0\]$_DFF_P_ stands 865.92 um from its core edge; ...
+
+The earlier flow spread the bus pins over 300 um centred on the corridor,
+so two thirds of them faced the inner strips. Stage regions were tried on
+it and dropped, because the wires of the pins outside the corridor's height
+crowded over the west end of the lower west macro and global routing failed
+with 13% to 15% of the die over capacity (Routing and GDS, section 4). Its
+stages were placed by timing, with about 85% of the flops of each stage
+between x = 800 and 1,600 um.
 
 4 Pins
 ======
 
 Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
-south edges, each a 0.2 x 0.72 um shape at the die boundary. Their groups,
-counts and positions on the routed block are listed below.
+south edges, each a 0.2 x 0.72 um shape at the die boundary. The odd bits of
+the through bus use Metal5, which runs horizontally as Metal3 does. The
+groups, counts and positions of this flow are listed below.
 
-=====  ====  ===========================================  ============================  ============
-Edge   Pins  Ports                                        Position (um)                 Pitch (um)
-=====  ====  ===========================================  ============================  ============
-West   288   fmb_in, bit 0 at the south end               y 414.96 to 715.26            0.84 or 1.26
-West   43    pix_valid, pix_sof, pix_eol, pix_cur,        y 228.06 to 298.62 (W2)       1.68
+=====  ====  ===========================================  ==============================  =============
+Edge   Pins  Ports                                        Position (um)                   Pitch (um)
+=====  ====  ===========================================  ==============================  =============
+West   144   fmb_in even bits on Metal3, bit 0 at the     y 513.24 to 616.98 (corridor)   0.42 to 1.26
+             south end
+West   144   fmb_in odd bits on Metal5                    y 513.24 to 616.98 (corridor)   0.42 or 0.84
+West   43    pix_valid, pix_sof, pix_eol, pix_cur,        y 225.54 to 296.10 (W2)         1.68
              pix_prv
-West   2     clk_core, rst_core_n                         y 722.82, 727.02              4.2
-East   288   fmb_out, bit 0 at the south end              y 414.96 to 715.26            0.84 or 1.26
-East   7     mask_valid, mask_sof, mask_eol, mask_class   y 861.84 to 871.92 (E1)       1.68
-North  38    me_valid, me_result, me_ready                x 915.84 to 986.88            1.92
-South  77    cfg_req, cfg_we, cfg_addr, cfg_wdata,        x 896.64 to 1,006.08          1.44
+West   2     clk_core, rst_core_n                         y 718.20, 722.40                4.2
+East   144   fmb_out even bits on Metal3, bit 0 at the    y 513.24 to 616.98 (corridor)   0.42 to 1.26
+             south end
+East   144   fmb_out odd bits on Metal5                   y 513.24 to 616.98 (corridor)   0.42 or 0.84
+East   7     mask_valid, mask_sof, mask_eol, mask_class   y 864.36 to 874.44 (E1)         1.68
+North  38    me_valid, me_result, me_ready                x 915.84 to 986.88              1.92
+South  77    cfg_req, cfg_we, cfg_addr, cfg_wdata,        x 896.64 to 1,006.08            1.44
              clk_cfg, rst_cfg_n, cfg_ack, cfg_rdata
-South  2     scan_en, test_mode                           x 880.80, 883.20              2.4
-South  4     scan_in and scan_out of chains 14 and 15     x 888.96 and 1,011.84         1.92
-South  28    scan_in and scan_out of chains 0 to 13       x 67.20 + 135.84 n            1.92
-=====  ====  ===========================================  ============================  ============
+South  2     scan_en, test_mode                           x 880.80, 883.20                2.4
+South  4     scan_in and scan_out of chains 14 and 15     x 888.96 and 1,011.84           1.92
+South  28    scan_in and scan_out of chains 0 to 13       x 67.20 + 135.84 n              1.92
+=====  ====  ===========================================  ==============================  =============
 
 The edges carry 333 pins (west), 295 (east), 38 (north) and 111 (south),
-777 in all. The through bus spreads over 300 um centred on the corridor
-(y = 565.11 um), and bit n of fmb_in and fmb_out stands at the same height.
-Its pins take every second or third Metal3 track, 1.046 um apart on
-average, which leaves about 2.5 tracks a pin. Two thirds of them face the
-inner strips rather than the corridor, so their wires run along the edge
-margins into the corridor. clk_core and rst_core_n sit 160 um above the bus
-centre. The flops of clk_core are split by x into 14 chains, each running up
-and back down a strip of 135.87 um (the die width over 14), and each pin
-pair sits below the middle of its strip. The two clk_cfg chains have their
-pins on either side of the register port.
+777 in all. The through-bus pins keep 3 um from the strips
+(BUS_PIN_CLEARANCE), so they use a band from y = 513.02 to 617.20 um,
+104.18 um of the corridor's 110.18 um, with 248 tracks of 0.42 um on each
+layer. The budget of the band is listed below.
+
+=====================  ===========  =========================  ==============================
+Layer                  Bus bits     Tracks in the band         Pin spacing (um)
+=====================  ===========  =========================  ==============================
+Metal3                 144, even    166, two of every three    0.42, 0.84 or 1.26
+Metal5                 144, odd     216, clear of the straps   0.42 or 0.84, and 7.56 at
+                                                               each strap pair
+=====================  ===========  =========================  ==============================
+
+Each layer's bits are spread evenly over its tracks, and a Metal5 pin keeps
+0.5 um from the straps that cross the band (section 5.1). Bit n of fmb_in
+and fmb_out stands at the same height, so each wire runs straight along the
+corridor. The placed pin shapes span y = 513.14 to 617.08 um.
+
+clk_core and rst_core_n sit about 100 um above the corridor. The flops of
+clk_core are split by x into 14 chains, each running up and back down a
+strip of 135.87 um (the die width over 14), and each pin pair sits below
+the middle of its strip. The two clk_cfg chains have their pins on either
+side of the register port.
 
 5 Power grid
 ============
@@ -214,8 +340,11 @@ TopMetal1   vertical    4.0     60 um, 8 um apart            the block's VDD and
 TopMetal2   none                                             left to the chip
 ==========  ==========  ======  ===========================  =====================================
 
-All widths and pitches are flow figures in microns. VDDARRAY! is joined to
-VDD. On an R0 strip VDD! covers the lowest 38.8 um and VDDARRAY! the rest
+All widths and pitches are flow figures in microns. The Metal5 straps over
+the cell area are the settings STRAP_WIDTH, STRAP_SPACING, STRAP_PITCH and
+STRAP_OFFSET (2.0, 1.78, 37.8, and 2.78 um from the core's lower edge),
+which the grid and the pin placement both read. VDDARRAY! is joined to VDD.
+On an R0 strip VDD! covers the lowest 38.8 um and VDDARRAY! the rest
 (macro), mirrored under MX, so a 20 um strap pitch from 4 um puts VDD
 straps over both pins in either orientation.
 
@@ -224,10 +353,12 @@ VDD straps at x = 30.08 + 60 n um and 31 VSS straps 8 um east of the first
 31 of them, each from about y = 11 to 1,119 um. A further VSS strap stands in
 the east margin at x = 1,871.24 um, in four pieces beside the east strips.
 
-Two pairs of Metal5 straps cross the corridor, at y = 543.32 and 547.10 um
-and at y = 581.12 and 584.90 um. A 2 um strap with its spacing takes about
-six 0.42 um tracks, so about 214 of the corridor's 238 Metal5 tracks (90%)
-are left to the bus, beside all 238 Metal3 tracks.
+Two pairs of Metal5 straps cross the corridor's pin band, at y = 543.32 and
+547.10 um and at y = 581.12 and 584.90 um, and one strap at y = 618.92 um
+covers the corridor's upper 1.28 um, above the band. A pair with its
+spacing and 0.5 um of clearance on either side takes 6.78 um, or 16 tracks
+of 0.42 um, so 216 of the band's 248 Metal5 tracks are left to the bus,
+beside all 248 Metal3 tracks.
 
 5.2 IR drop
 -----------
@@ -255,9 +386,9 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 51.43 mW at the workload (Sign-off runs of 2026-12-20,
-run 3, typical corner, SRAM typ). The block has 4,926 registers against
-the 5,500 estimated.
+Sign-off measured 51.43 mW at the workload on the earlier flow's layout
+(Sign-off runs of 2026-12-20, run 3, typical corner, SRAM typ). The block
+has 4,926 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
 density (72 mW/mm2) a Metal1 rail carries about 0.45 uA/um between TopMetal1
@@ -265,43 +396,51 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.660 mV (Sign-off runs of 2026-12-20,
-run 3, SRAM typ), 0.055% of the supply. The grid is sized for routing
-and for the strips' pins rather than for drop, so most of the 2.5% is left
-to the chip's own network.
+1 mV per rail. Sign-off measured 0.660 mV on the earlier flow's layout
+(Sign-off runs of 2026-12-20, run 3, SRAM typ), 0.055% of the supply. The
+grid is sized for routing and for the strips' pins rather than for drop, so
+most of the 2.5% is left to the chip's own network.
 
 6 Clocks
 ========
 
 The block has two clock trees, one for each clock. Their figures are listed
-below, measured at the slow corner after the clock-tree stage (Clock tree,
-section 3) unless a sign-off run is named.
+below at the slow corner. The clk_core latencies after the tree and at
+global route are this flow's. The other measured figures are the earlier
+flow's, after its clock-tree stage (Clock tree, section 3) or at sign-off
+(Sign-off runs of 2026-12-20, run 3).
 
-==========================  ==============================  ====================  ==========
+==========================  ==============================  ====================  ============
 Quantity                    clk_core                        clk_cfg               Basis
-==========================  ==============================  ====================  ==========
-Root pin                    west edge, y 722.82 um          south edge,           measured
+==========================  ==============================  ====================  ============
+Root pin                    west edge, y 718.20 um          south edge,           flow
                                                             x 957.12 um
 Frequency                   118.8 MHz                       27 MHz                spec
 Sinks                       4,733 registers and 8 SRAM      193 registers         measured
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Levels                      11                              not recorded          measured
-Register latency            1.513 to 1.705 ns               0.796 to 0.819 ns     measured
-Mean, spread                1.643, 0.192 ns                                       measured
-Largest gap to the mean     130 ps                                                measured
-Latency at sign-off         1.839 ns (run 3)                                      measured
-Spread at sign-off          459 ps, port registers 322 ps                         measured
-==========================  ==============================  ====================  ==========
+Levels                      11                              not recorded          earlier flow
+Register latency            1.451 to 1.665 ns               0.796 to 0.819 ns     this flow,
+                                                                                  earlier flow
+Mean, spread                1.564, 0.214 ns                                       this flow
+Spread at global route      0.556 ns, mean about 1.70 ns                          this flow
+Stage flops at global       about 2.19 to 2.38 ns                                 this flow
+route
+Largest gap to the mean     130 ps                                                earlier flow
+Latency at sign-off         1.839 ns (run 3)                                      earlier flow
+Spread at sign-off          459 ps, port registers 322 ps                         earlier flow
+==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
 The Liberty fanout limit of 8 binds clock nets as well, so the leaf clusters
 hold at most eight sinks. The skew is bounded to 150 ps and none is spent on
-timing on purpose. No buffer distance is given, because with one the tree
-builder keeps its cells no further apart than that distance and balances
-every branch to the longest, which made clk_core 28 to 34 levels deep and
-failed timing (Clock tree, section 2).
+timing on purpose, although the tree of this flow still spreads over
+214 ps. No buffer distance is given, because with one the tree builder keeps
+its cells no further apart than that distance and balances every branch to
+the longest, which made clk_core 28 to 34 levels deep and failed timing
+(Clock tree, section 2). The stage flops of the through bus are the latest
+clk_core sinks at global route (section 7.4).
 
 Every register group with a common enable is clocked through
 ``clock_gate`` (sg13g2_slgcp_1), placed beside its group, which counts as
@@ -310,20 +449,54 @@ last register, so a skew report that counts the gates reads 1.35 ns for
 clk_core. The through bus, the port registers and the synchronizers are
 ungated.
 
-Port paths are timed from the mean clock arrival at the registers, and
-sign-off holds port registers to 2% of the period (168 ps) or 300 ps of that
-mean. The plan keeps them within 150 ps. After the clock-tree stage every
-register lies within 130 ps of the mean. On the routed block of run 3 the
-port registers spread over 322 ps, and each stays within the sign-off
-limit.
+``make clock-report`` measures the register spread, the port registers' gap
+to the mean and the SRAMs' clock offsets on the tree and on the routed
+block (Clock skew and insertion delay, section 1). The bounds that the plan
+allows for clk_core are listed below, against the routed layout of the
+earlier flow at the slow corner (Clock skew and insertion delay, sections 2
+and 3).
 
-The SRAMs share the registers' tree. The plan allowed clocking them up to
-0.5 ns before their capture registers to give the read path margin
-(section 7.3), but the capture registers met the stage's 0.6 ns margin
-without it, so the macros are not clocked early. Hold at the capture
-registers stays safe, because the fast-corner clock to A_DOUT is 2.32 ns
-(SRAM fast). The macros' clock arrival relative to their capture registers
-has not been measured.
+======================================  ===========  ======================  ==========================
+Figure                                  After tree   At sign-off             Earlier flow, routed
+======================================  ===========  ======================  ==========================
+Register spread                         150 ps       0.6 ns                  460 ps
+Port register gap to the register mean  150 ps       168 ps                  155 ps
+SRAM against its capture registers'                  0.5 ns early to         248 ps early to 2 ps late
+mean                                                 0.1 ns late
+SRAM against its latest driving                      0.5 ns early            309 ps early
+register
+======================================  ===========  ======================  ==========================
+
+Every register-to-register path is timed with its own clock arrivals, so
+the register spread is bounded only to keep its growth after the tree
+within the clock-tree stage's setup margin of 0.6 ns (section 8).
+
+Port paths are timed from the mean clock arrival at the registers, and the
+chip balances its tree to that mean, so the gap of a port register to the
+mean comes off its port path beyond the 0.10 ns of clock variation that the
+port budgets hold (section 7.1). The plan keeps every port register within
+150 ps of the mean after the tree, the tree's own skew bound, and allows
+168 ps at sign-off. Sign-off holds port registers to 2% of the period
+(168 ps) or 300 ps of the mean, and the plan takes the tighter figure.
+Routing widened the largest gap of the earlier flow from 112 ps after the
+tree to 155 ps, so a tree at its bound is not sure to stay within 168 ps
+once routed, and the gap must be read on the routed block.
+
+The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
+up to 0.5 ns before the mean of its capture registers, which the read path
+gains (section 7.3), and at most 0.10 ns after it, the clock variation that
+the read budget already holds. Clocking an SRAM early costs the paths into
+it as much, so the same 0.5 ns bounds its offset to the latest register
+that drives it. The macros are not clocked early on purpose. On the routed
+layout of the earlier flow the tree still left them between 2 ps later and
+248 ps earlier than their capture registers' mean, and up to 309 ps before
+the latest register that drives them, all inside these bounds. At the fast
+corner u_line_buffer.u_ram_2 and u_ram_3 are clocked 103 ps after their
+earliest driving register, which is timed as hold at their inputs and met
+at sign-off. Hold at the capture registers stays safe, because the
+fast-corner clock to A_DOUT is 2.32 ns (SRAM fast). The report's bounds are
+not yet set in the project's checks, so it reports these figures without
+judging them.
 
 7 Timing budgets
 ================
@@ -366,16 +539,20 @@ mask_* out      3.8      4.37         4.27       4.06        output register nea
 me_* in         4.2      3.97         3.57       3.40        two-entry skid buffer for me_result
                                                              near the north pins
 me_ready out    4.2      3.97         3.87       3.68        me_ready straight from a register
-fmb_in          4.6      3.57         3.17       3.02        stage A near the west pins
-fmb_out         4.2      3.97         3.87       3.68        stage B near the east pins
+fmb_in          4.6      3.57         3.17       3.02        stage A within 380 um of the west
+                                                             pins
+fmb_out         4.2      3.97         3.87       3.68        stage B within 380 um of the east
+                                                             pins
 cfg_* in        15.0     21.29        20.89      19.89       no constraint on placement
 cfg_* out       15.0     21.29        21.19      20.18       no constraint on placement
 ==============  =======  ===========  =========  ==========  ====================================
 
 Every clk_core port path therefore ends or starts at a register, and an
 output's budget includes that register's clock to output. The positions in
-the last column are the plan's. Placement is not held to them, and sign-off
-timed every port within its budget (Sign-off runs of 2026-12-20, run 3).
+the last column are the plan's. Placement holds the two bus stages to
+theirs (section 3.3) and no other register. Sign-off timed every port
+within its budget on the earlier flow's layout (Sign-off runs of
+2026-12-20, run 3).
 
 7.3 SRAM read path
 ------------------
@@ -398,27 +575,36 @@ With the macro clocked up to 0.5 ns early              up to 1.27
 The 6.66 ns figure already covers a 64 fF load, and a 100 um wire to the
 capture register adds about 20 fF, so the wire costs only its own RC of a
 few picoseconds. The path was therefore expected to close with about
-0.75 ns before early clocking. It kept 0.84 to 0.88 ns on placement with
-ideal clocks (Full RTL through placement, section 1) and 0.75 to 0.79 ns
-after the clock-tree stage, where the capture registers were the worst
-endpoints (Clock tree, section 3).
+0.75 ns before early clocking. In the earlier flow it kept 0.84 to 0.88 ns
+on placement with ideal clocks (Full RTL through placement, section 1) and
+0.75 to 0.79 ns after the clock-tree stage, where the capture registers
+were the worst endpoints (Clock tree, section 3). In this flow it is the
+latest path at synthesis, where it misses the synthesis margin by 0.005 ns
+(section 8).
 
 7.4 Through bus
 ---------------
 
 Stage A to stage B has one clk_core period. The period less setup
 uncertainty, setup and clock variation leaves 7.77 ns, or 7.40 ns before
-derate, for the clock to output, the wire and the repeaters. The plan put
-stage A at the west edge and stage B at the east edge, with the 1.95 mm
-between them on Metal3 and Metal5 in the corridor. Regions for the two
-stages at the ends of the corridor were tried on variants of the flow and
-dropped, because the bus wires of the pins outside the corridor's height
-then crowded over the west end of the lower west macro and global routing
-failed with 13% to 15% of the die over capacity (Routing and GDS,
-section 4). The stages are placed by timing, and the long wire lies on
-whichever side of them the budgets allow. In the layout of run 3 about
-85% of the flops of each stage stand between x = 800 and 1,600 um, near the
-corridor's height, and a few dozen stand near each edge.
+derate, for the clock to output, the wire and the repeaters. Stage A stands
+within 380 um of the west pins and stage B within 380 um of the east pins
+(section 3.3), so the wire between them is 1,122 to 1,882 um long and runs
+straight along the corridor on Metal3 and Metal5. The port paths keep their
+budgets of 3.02 ns (fmb_in) and 3.68 ns (fmb_out) before derate over at
+most a region's length and a port buffer.
+
+The stage flops are the latest clk_core sinks at global route, at about
+2.19 to 2.38 ns against a mean of about 1.70 ns. The tree builder groups
+them with registers of the pin channels and places its buffers in the
+channels, so their clock wires run round the strips. A variant of the flow
+that moved every tree buffer clocking one stage alone into that stage's
+region made the spread worse, 0.733 ns at global route against 0.556 ns
+without it, and the worst setup fell to +0.357 ns against +0.486 ns, so it
+was dropped. Clock cluster diameters of 50 and 100 um made the stage flops
+later still, up to 3.0 and 2.5 ns at global route. The stage flops are
+therefore left to the tree builder, and their late clock is timed path by
+path.
 
 7.5 Crossings and shift mode
 ----------------------------
@@ -433,52 +619,127 @@ reaches its copy on clk_core in 0.77 ns (Clock tree, section 2).
 In mode shift both clocks run at 50 ns and every port has the 10 ns tester
 budget (spec). scan_en reaches every scan-enable pin, clock-gate test enable
 and macro-enable gate through a buffer tree of its own, with 39.75 ns of
-the period less tester budget and uncertainty (plan). Sign-off timing in
-mode shift passed at all three corners (Sign-off runs of 2026-12-20,
-run 3), with +0.040 ns of hold at the fast corner.
+the period less tester budget and uncertainty (plan). In mode func scan_en
+and test_mode are held, and they change only between shifts. The flow's
+constraints therefore give their trees the whole clk_core period, with no
+input delay, which still covers shift several times over. With half the
+period, placement buffered scan_en for a setup check that no mode has.
+Sign-off timing in mode shift passed at all three corners on the earlier
+flow's layout (Sign-off runs of 2026-12-20, run 3), with +0.040 ns of hold
+at the fast corner.
 
 8 Stage margins
 ===============
 
 Each stage is closed to a setup margin that covers what the later stages
-are known to lose. On this kit setup was expected to read about 0.6 ns worse
-at global route than after the clock tree and to improve again once
-extracted. The specification requires the routed, extracted WNS to land
-within 0.3 ns of the post-CTS figure, and no endpoint that met its post-CTS
-margin may fail sign-off. The margins are derived from the route backwards,
-and those set in the flow are listed below.
+were measured to lose. The specification requires the routed, extracted WNS
+to land within 0.3 ns of the post-CTS figure, and no endpoint that met its
+post-CTS margin may fail sign-off. The margins set in the flow are listed
+below.
 
 ==============================  ==========  ============  =================================================
 Stage (after its repair)        Setup       Hold (fast)   Derivation
 ==============================  ==========  ============  =================================================
 Route, extracted                0 ns        0 ns          sign-off, and within 0.3 ns of post-CTS WNS.
-                                                          The ECO repairs to these (ECO_SETUP_MARGIN,
-                                                          ECO_HOLD_MARGIN) and keeps slew and capacitance
-                                                          15% inside their limits (ECO_LIMIT_MARGIN)
-Global route                    0 ns        0.1 ns        post-CTS margin less the 0.6 ns that global
-                                                          route was expected to read worse, so repair
-                                                          there only touches paths that lost more
-Clock tree                      0.6 ns      0.1 ns        covers the 0.6 ns global-route shift, and an
-                                                          endpoint at its margin still passes after the
-                                                          0.3 ns that the correlation rule allows
-                                                          (CTS_SETUP_MARGIN, HOLD_SLACK_MARGIN)
-Placement (ideal clocks)        none        none          no timing repair, timing-driven placement
-Synthesis (no wires)            none        none          the clock period alone
+                                                          The ECO stage (``tools/eco.tcl``) repairs to
+                                                          these (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) and
+                                                          keeps slew and capacitance 15% inside their
+                                                          limits (ECO_LIMIT_MARGIN)
+Global route                    0 ns        0.1 ns        the clock-tree margin already covers what
+                                                          global route loses, so repair there only
+                                                          touches paths that lost more
+                                                          (HOLD_SLACK_MARGIN)
+Clock tree                      0.6 ns      0.1 ns        the largest later loss measured, 0.42 ns of
+                                                          clock spread grown by global route, with
+                                                          0.18 ns to spare (CTS_SETUP_MARGIN,
+                                                          HOLD_SLACK_MARGIN)
+Placement (ideal clocks)        0.9 ns      none          the clock-tree margin, the tree's spread of
+                                                          0.214 ns and the hold repair's delay cells
+                                                          (PLACE_SETUP_MARGIN)
+Synthesis (no wires)            1.2 ns      none          the 1.24 ns that placement lost on the worst
+                                                          path when synthesis kept no margin
+                                                          (SYNTH_SETUP_MARGIN, added to the setup
+                                                          uncertainty of both clocks)
 ==============================  ==========  ============  =================================================
+
+The change of the worst setup slack from one stage to the next is listed
+below in nanoseconds, with the growth of the clk_core register spread. The
+figures are mode func at the slow corner. This flow's rest on the fitted RC
+table (RC fit and wire-capacitance correlation), the earlier flow's
+estimates on the platform's table (Routing and GDS, section 4), and its
+sign-off figure on sign-off's extraction (Sign-off runs of 2026-12-20,
+section 8).
+
+=================================  ===================================  ===================================
+Change                             Earlier flow                         This flow
+=================================  ===================================  ===================================
+Synthesis to placement             -1.24, from +0.65 to -0.591 with     -0.616, from +1.195 to +0.579 after
+                                   no repair at placement               repair to 0.9
+Placement to clock tree, after     +1.303, from -0.591 to +0.712        +0.022, from +0.579 to +0.601
+its repair
+Clock tree to global route         -0.010, from +0.712 to +0.702        -0.115, from +0.601 to +0.486, or
+                                                                        -0.244 with the stage clock buffers
+                                                                        moved (section 7.4)
+Clock tree to sign-off             -0.154, from +0.710 to +0.556        not yet routed
+Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.342, from 0.214 to 0.556
+route
+=================================  ===================================  ===================================
+
+Each margin is derived from these changes. The clock spread grows after the
+tree as the clock wires are routed, and a path whose capture register moves
+early loses that growth on top of its own wire's change. The growth was
+0.34 ns in this flow and 0.42 ns in the earlier one (0.52 ns in the dropped
+variant of section 7.4), while the WNS fell by at most 0.244 ns. The
+clock-tree margin of 0.6 ns therefore covers the largest loss of either
+flow with 0.18 ns to spare. In the earlier flow no endpoint that met 0.6 ns
+after the tree failed at sign-off, and the routed WNS lay 0.154 ns below the
+post-CTS WNS, inside the specification's 0.3 ns. Global route and the routed
+stage repair setup only to zero, because the clock-tree margin has already
+paid for their losses.
+
+Placement times ideal clocks, so it must keep the clock-tree margin plus
+what the tree takes. The tree adds a spread of 0.214 ns in this flow, and
+its hold repair adds delay cells on paths that also have setup to keep, so
+placement repairs to 0.9 ns. The repair reached only +0.579 ns, and the
+clock tree's own repair then closed at +0.601 ns.
+
+Synthesis sees no wires. In the earlier flow, which kept no synthesis
+margin, the worst path fell from +0.65 ns at synthesis (Full RTL through
+placement, section 3) to -0.591 ns at placement, 1.24 ns. Synthesis
+therefore adds 1.2 ns to the setup uncertainty, so that placement starts its
+repair near zero. A larger margin would gain nothing, because the latest
+path at synthesis already misses the 1.2 ns by 0.005 ns. It runs from an
+SRAM's A_DOUT to its capture register, and its delay is the macro's clock
+to output, which synthesis cannot shorten (section 7.3).
 
 The hold margin of 0.1 ns comes from hold into the SRAM inputs, which needed
 that much on this kit (SRAM fast), while 0.03 ns left nothing at sign-off.
-The ECO's 15% covers sign-off's largest RC, which lies about 11% above the
-nominal one that the routed repair works on. The plan's margins of 0.9 ns at
-placement and 1.2 ns at synthesis are not set in the flow. Synthesis met
-the clock with 0.65 ns to spare (Full RTL through placement, section 3),
-and placement of the final flow read -0.591 ns with ideal clocks, which the
-tree and its repair recovered.
+Placement reads -0.326 ns of hold with ideal clocks in this flow. The tree's
+repair brought it to +0.074 ns, 0.026 ns short of its margin, and global
+route read +0.036 ns. The ECO's 15% covers sign-off's largest RC, which lies
+about 11% above the nominal one that the routed repair works on.
 
-The stages of the final flow are listed below, timed in mode func at both
-corners with propagated clocks (Routing and GDS, section 4). The routed
-figures use the flow's nominal extraction. Setup rests on the SRAM slow
-Liberty and hold on the SRAM fast Liberty.
+The stages of this flow up to global route are listed below, timed in mode
+func with propagated clocks from the clock tree on. Setup is taken at the
+slow corner and hold at the worse of the slow and fast corners.
+
+====================================  ========  =======  ===========
+Stage                                 Worst     Hold ns  clk_core
+                                      setup ns           spread ns
+====================================  ========  =======  ===========
+Synthesis, 1.2 ns margin              +1.195
+Placement (ideal), repaired to 0.9    +0.579    -0.326
+Clock tree                            +0.601    +0.074   0.214
+Global route                          +0.486    +0.036   0.556
+Global route, stage clock buffers     +0.357    +0.049   0.733
+moved (dropped)
+====================================  ========  =======  ===========
+
+The stages of the earlier flow are listed below, timed in mode func at both
+corners with propagated clocks (Routing and GDS, section 4). Its estimates
+used the platform's RC table, and the routed figures use the flow's nominal
+extraction. Setup rests on the SRAM slow Liberty and hold on the SRAM fast
+Liberty. The routed rows have not yet been measured again in this flow.
 
 ==================  ========  ======  =======  ======  ========
 Stage               Worst     TNS     Hold     Cells   Area um2
@@ -491,52 +752,59 @@ Routed              +0.793    0       +0.060   25,413  505,760
 Routed, after ECO   +0.796    0       +0.060   25,414  505,793
 ==================  ========  ======  =======  ======  ========
 
-Global route read only 0.01 ns worse than the clock-tree stage, not the
-0.6 ns that the margin allows for. At sign-off's extraction the routed setup
-slack was +0.556 ns (Sign-off runs of 2026-12-20, run 3). The project's
-endpoint comparison (``make slack-compare``) stops on 34 drivers that have
-no load and so no parasitics. A copy that skips them read 0.756 ns after
-the tree and 0.556 ns routed, a shift of 0.200 ns, with no endpoint that met
-its post-CTS margin failing. That copy is not the project's check, so the
-0.3 ns rule stays open. The margins have not been derived again from these
-differences.
+At sign-off's extraction the routed setup slack of the earlier flow was
++0.556 ns (Sign-off runs of 2026-12-20, run 3). The project's endpoint
+comparison (``make slack-compare``) passed on that layout in run 4 with the
+post-CTS WNS at 0.710 ns, a shift of 0.154 ns, and no setup or hold
+endpoint that met its post-CTS margin failing (Sign-off runs of 2026-12-20,
+section 8).
 
 9 Plan and measured figures
 ===========================
 
-The main figures are listed below against their measured values. Run 3 is
-the sign-off run of the final flow (Sign-off runs of 2026-12-20, sections 4
-and 5). The last column names the SRAM Liberty that a figure rests on.
+The main figures are listed below against their measured values. Runs 3
+and 4 judged the same layout of the earlier flow (Sign-off runs of
+2026-12-20, sections 4, 5 and 8), and *this flow* marks figures of the
+current flow before routing. The last column names the SRAM Liberty that a
+figure rests on.
 
-==============================  ====================  ================================  ===========================  ====
-Figure                          Plan                  Measured                          Record                       SRAM
-==============================  ====================  ================================  ===========================  ====
+==============================  ====================  ================================  ===============================  ====
+Figure                          Plan                  Measured                          Record                           SRAM
+==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
 Utilization (own definition)    52%                   52.0%                             Outline at RTL freeze
 Placed standard cells           31,000                21,914                            Outline at RTL freeze
 Routed standard cells                                 25,414, or 28,454 with diodes     Routing and GDS, run 3
-clk_core insertion delay        1.5 ns (slow)         1.513 to 1.705 ns after the       Clock tree, run 3
+Through-bus stage reach         380 um                379.68 um                         this flow
+clk_core insertion delay        1.5 ns (slow)         1.451 to 1.665 ns after the       this flow, run 3
                                                       tree, 1.839 ns at sign-off
-clk_core skew at port regs      150 ps                130 ps from the mean after the    Clock tree, run 3
-                                                      tree, 322 ps spread at sign-off
-Post-CTS worst setup            0.6 ns or better      +0.712 ns                         Routing and GDS              slow
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.556 ns, 0.200 ns below CTS     Run 3, rule still open       slow
-                                                      by a copy of the comparison
-Worst hold at sign-off          0 ns                  +0.040 ns (fast)                  Run 3                        fast
-Power at the workload           60 mW                 51.43 mW                          Run 3                        typ
-IR drop per rail                about 1 mV            0.660 mV                          Run 3                        typ
-==============================  ====================  ================================  ===========================  ====
+clk_core skew at port regs      150 ps after the      130 ps from the mean after the    Clock tree, Clock skew and
+                                tree, 168 ps at       tree, 155 ps routed               insertion delay
+                                sign-off
+SRAM clock against capture      0.5 ns early to       248 ps early to 2 ps late,        Clock skew and insertion delay   slow
+registers                       0.1 ns late           routed
+Post-CTS worst setup            0.6 ns or better      +0.601 ns (this flow),            this flow, Routing and GDS       slow
+                                                      +0.712 ns (earlier flow)
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.556 ns, 0.154 ns below CTS     Run 4                            slow
+Worst hold at sign-off          0 ns                  +0.040 ns (fast)                  Run 3                            fast
+Power at the workload           60 mW                 51.43 mW                          Run 3                            typ
+IR drop per rail                about 1 mV            0.660 mV                          Run 3                            typ
+==============================  ====================  ================================  ===============================  ====
 
 The run records cited in this plan are listed below.
 
-===============================  ==========================================================
-Record                           Runs
-===============================  ==========================================================
-Full RTL through placement       the full RTL through placement on the first outline
-Outline at RTL freeze            the recomputed outline through placement
-Clock tree                       the clock trees on the frozen outline
-Routing and GDS                  global and detailed route, antennas, ECO and GDS of the
-                                 final flow
-Sign-off runs of 2026-12-20      whole sign-off runs 1 (routed block), 2 and 3 (ECO
-                                 variants), and the project's own checks after them
-===============================  ==========================================================
+=======================================  ==========================================================
+Record                                   Runs
+=======================================  ==========================================================
+Full RTL through placement               the full RTL through placement on the first outline
+Outline at RTL freeze                    the recomputed outline through placement
+Clock tree                               the clock trees on the frozen outline
+Routing and GDS                          global and detailed route, antennas, ECO and GDS of the
+                                         earlier flow
+Sign-off runs of 2026-12-20              whole sign-off runs 1 (routed block), 2 and 3 (ECO
+                                         variants) and 4 (final testbench, on the layout of run 3),
+                                         and the project's own checks after them
+Clock skew and insertion delay           register spread, port register gaps and SRAM clock
+                                         offsets of the earlier flow at the tree and routed
+RC fit and wire-capacitance correlation  the RC table that every stage of this flow reads
+=======================================  ==========================================================
