@@ -1,0 +1,592 @@
+.. ----------------------------------------------------------------------------
+.. flow.rst : Wiarton-LOGO flow as baseline for further blocks
+.. ----------------------------------------------------------------------------
+
+================================
+Wiarton-LOGO implementation flow
+================================
+
+1 Design
+========
+
+The flow takes Wiarton-LOGO from its RTL to a merged GDS on IHP SG13G2. It is
+handed on with its set-up scripts, cell lists, RC table and stage margins, and
+with both correlation records, as the baseline for the processor's remaining
+blocks (Wiarton-LOGO block implementation specification, Hand-off). The layout
+runs on OpenROAD-flow-scripts, driven by the settings in ``flow/config.mk``
+and by hook scripts in ``flow/`` that the flow calls at fixed points of each
+stage. The hooks keep to OpenROAD's commands and variables and find every
+object by query.
+
+The stages, their hooks and the variables of ``flow/config.mk`` that hand
+each hook to the flow are listed below in the order in which they run.
+
+==============  ======================  =============================  =============================================
+Stage           Hook                    Variable                       Work
+==============  ======================  =============================  =============================================
+Synthesis       none                                                   netlist, with the synthesis margin on the
+                                                                       setup uncertainty
+Floorplan       ``pins.tcl``            FOOTPRINT_TCL                  outline, tracks, every pin fixed at its edge
+Floorplan       ``scan_swap.tcl``       POST_FLOORPLAN_TCL             every flop rebuilt on its scan twin
+Floorplan       ``macro_place.tcl``     MACRO_PLACEMENT_TCL            SRAM stacks, then ``bus_stages.tcl`` for the
+                                                                       through-bus stage regions and the corridor
+                                                                       blockages
+Floorplan       ``rows.tcl``            TAPCELL_TCL                    rows cut around the macros
+Floorplan       ``pdn.tcl``             PDN_TCL                        power grid
+Floorplan       ``check_supplies.tcl``  POST_PDN_TCL                   grid and SRAM supply pins checked
+Placement       ``scan_stitch.tcl``     POST_GLOBAL_PLACE_SKIP_IO_TCL  first global placement, scan chains stitched
+                                                                       by location
+Placement       ``placed.tcl``          POST_DETAIL_PLACE_TCL          bus port buffers joined to their stage, setup
+                                                                       repair, wire loads for the correlation
+Clock tree      ``post_cts.tcl``        POST_CTS_TCL                   SDC read again on the built tree, setup and
+                                                                       hold repair
+Global route    ``macro_antennas.tcl``  PRE_GLOBAL_ROUTE_TCL           diodes at the SRAM pins, routing capacity
+Global route    ``grt_antennas.tcl``    POST_GLOBAL_ROUTE_TCL          antenna repair
+Detailed route  ``drt_antennas.tcl``    POST_DETAIL_ROUTE_TCL          antenna repair and routing again, then fill
+Final           none                                                   report, GDS merged with the SRAM's GDS
+ECO             ``eco.tcl``             run by make                    repair on extraction, as a variant of its own
+==============  ======================  =============================  =============================================
+
+Figures of Wiarton-LOGO in this document come from the layout that sign-off
+run 4 judged (Sign-off runs of 2026-12-20, section 8) and from the records
+that they name. That layout was made before the flow held the through-bus
+stages at the ends of the corridor, repaired to the synthesis and placement
+margins and read the fitted RC table.
+
+2 Tools
+=======
+
+The layout flow is the installed OpenROAD-flow-scripts (``$FLOW_HOME``) with
+its IHP SG13G2 platform, run by make with the project's configuration and
+hooks. Synthesis, the layout tool that runs the flow's stages, the simulator
+and the equivalence check are named, with their versions and command lines,
+only in ``tools/``, which the top-level Makefile includes. ``tools/README.rst``
+gives the tool of every step. Other files name none of them and reach them
+through make targets, so that a change of tool touches ``tools/`` alone.
+
+The open tools do the rest. OpenROAD reads the DEF for the floorplan check,
+the layout picture and the check of the hand-off LEF. OpenRCX extracts the
+routed block inside the ECO and for the RC fit. KLayout merges the GDS, and
+Yosys writes the cell models of the scan simulation from the kit's Liberty.
+The sign-off command judges the layout and is configured in ``signoff/``.
+The constraints take their port delays from its SDC procedure
+``at_mean_arrival``, so it must be installed wherever a stage reads them.
+
+3 Common and block files
+========================
+
+Most of the flow serves every block on this kit that uses the
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAM. The files are listed below by scope.
+*Kit* files apply to another block unchanged, *kit, settings* files are
+common code that reads the block's settings or names, and *block* files
+belong to Wiarton-LOGO alone.
+
+==================  =============  ===================================================
+Part                Scope          Files
+==================  =============  ===================================================
+Cell lists, tracks  kit            ``setup/make_cell_lists.tcl``, the lists and
+                                   ``tracks.tcl`` in ``setup/`` (sections 3.1, 3.2)
+Layers, rows        kit            ``flow/fastroute.tcl`` (signals on Metal2 to
+                                   Metal5), ``flow/rows.tcl``
+RC fit              kit            ``scripts/rc_*``, ``scripts/wire_cap.tcl``
+                                   (section 5)
+RC table            block          ``flow/rc_table.tcl``, fitted to this block
+Stage margins       kit, settings  margins in ``flow/config.mk``,
+                                   ``constraints/flow.sdc``, ``flow/placed.tcl``,
+                                   ``flow/post_cts.tcl`` (section 4)
+Power grid          kit, settings  ``flow/pdn.tcl``, ``flow/check_supplies.tcl``,
+                                   ``flow/power_sources.py`` (section 3.3)
+SRAM antennas       kit            the diodes of ``flow/macro_antennas.tcl``,
+                                   ``flow/grt_antennas.tcl``,
+                                   ``flow/drt_antennas.tcl`` (section 3.4)
+Scan                kit, settings  ``flow/scan.tcl``, ``flow/scan_swap.tcl``,
+                                   ``flow/scan_stitch.tcl`` (section 3.5)
+ECO                 kit            ``tools/eco.tcl`` (section 3.6)
+Stage reports       kit            ``flow/stage_figures.tcl``,
+                                   ``flow/check_constraints.tcl``,
+                                   ``flow/write_def.tcl``, ``flow/layout_picture.tcl``
+Own checks          kit, settings  ``scripts/`` (section 6)
+Hand-off            kit, settings  ``flow/handoff_*.tcl``, ``tools/handoff.mk``
+Make                kit            ``Makefile``, ``tools/*.mk``,
+                                   ``scripts/signoff_scripts.mk``
+Settings            block          ``flow/config.mk`` (design, libraries, outline,
+                                   stacks, bus, straps, scan, clock tree)
+Macro plan          block          ``flow/geometry.tcl``, ``flow/macro_place.tcl``
+Pins                block          ``flow/pins.tcl``
+Through bus         block          ``flow/bus_stages.tcl``, the bus parts of
+                                   ``flow/placed.tcl`` and ``flow/macro_antennas.tcl``
+                                   (section 3.7)
+Constraints         block          ``constraints/*.sdc``
+Sign-off            block          ``signoff/*.toml``, ``design.json``
+==================  =============  ===================================================
+
+3.1 Technology set-up and cell lists
+------------------------------------
+
+``setup/make_cell_lists.tcl`` reads the kit's slow standard-cell Liberty,
+technology LEF and cell LEF from the installed platform and writes the cell
+lists and ``tracks.tcl``, each with a header that names its generator. It
+runs in a plain Tcl shell with ``FLOW_HOME`` set, and its output is
+committed. It stops when a kit file is missing, when fewer than 50
+cells are read, or when the vertical routing pitch differs from the site
+width. The lists are given below.
+
+==========================  ================================================  ======================
+File                        Cells                                             Read by
+==========================  ================================================  ======================
+``dont_use.txt``            cells that the kit marks dont_use, latches,       DONT_USE_CELLS, ECO
+                            three-state and state-table cells, the diode,
+                            flops without a scan twin, set-and-reset scan
+                            flops, sg13g2_dfrbp_2 and its twin
+``synthesis_dont_use.txt``  the above, clock gates (instantiated ones stay),  synthesis
+                            scan flops, delay cells and the lockup latch
+``clock_tree_cells.txt``    buffers of drive 2 and up                         CTS_BUF_LIST
+``fill_cells.txt``          fill cells, without decap cells                   FILL_CELLS, ECO
+``scan_pairs.txt``          each plain flop with its scan twin                scan swap, scan checks
+``hold_cells.txt``          delay cells and buffers of drive 1                no stage
+``tie_cells.txt``           sg13g2_tiehi and sg13g2_tielo                     no stage
+``lockup_cells.txt``        sg13g2_dllrq_1                                    no stage
+``tap_cells.txt``           none, because the kit has no well-tap or end-cap  no stage
+                            cell
+==========================  ================================================  ======================
+
+Every list is a subset of the kit's own cells, and the tracks use the
+technology LEF's own pitches. Nothing adds a cell, a layer, a via or a rule,
+and no kit file is changed or copied into the repository. The flow's other
+settings only tighten the kit's rules. Signals stay on Metal2 to Metal5,
+nothing is drawn on TopMetal2, antennas are repaired with a 10% margin on
+the ratio (ANTENNA_RATIO_MARGIN) and the ECO keeps slew and capacitance 15%
+inside their limits. The GDS therefore holds only the kit's cells and its
+SRAM, drawn within the kit's rules, and the kit's DRC and LVS decks apply to
+it unchanged. The cells that the kit marks dont_use are placed only by
+name: the fill cells, the clock gate sg13g2_slgcp_1 that the RTL
+instantiates, and the diode sg13g2_antennanp that the antenna hooks name
+(section 3.4).
+
+3.2 Tracks
+----------
+
+``setup/tracks.tcl`` puts Metal1 to Metal5 on one grid from the die origin,
+0.48 um in x (the site width and the pitch of Metal2 and Metal4) and 0.42 um
+in y (the pitch of Metal1, Metal3 and Metal5), so that every cell pin lies on
+a track of each layer. TopMetal1 keeps its own pitch of 2.28 um at an offset
+of 1.64 um. The flow reads it as MAKE_TRACKS in place of the platform's
+track script. A block's core must start on the 0.48 um site grid counted
+from the die origin, or the floorplan moves its edges (Flow bring-up to
+placement, section 1).
+
+3.3 Power grid over the SRAMs
+-----------------------------
+
+The SRAM strips block Metal1 to Metal4, so the grid crosses them on Metal5
+and TopMetal1. It has one domain. The macros' VDD! and VDDARRAY! are joined
+to VDD and their VSS! to VSS. The layers are listed below.
+
+===================  ==============================================  =============================
+Layer                Shapes                                          Set by
+===================  ==============================================  =============================
+Metal1               0.44 um rails along every row                   ``flow/pdn.tcl``
+Metal5, cell area    2.0 um straps in VDD and VSS pairs every 37.8   STRAP_WIDTH, STRAP_SPACING,
+                     um (ten rows), each over a rail of its own net  STRAP_PITCH, STRAP_OFFSET
+Metal5, over SRAMs   2.0 um straps every 20 um from 4 um, on the     ``flow/pdn.tcl``
+                     macros' Metal4 supply pins
+TopMetal1            4.0 um straps, VDD and VSS 8 um apart, a pair   ``flow/pdn.tcl``
+                     every 60 um from 20 um, the block's supply
+                     pins
+TopMetal2            none, left to the chip
+===================  ==============================================  =============================
+
+The cell-area straps form a grid of their own, because they run the same way
+as the rails. Each stands over a rail of its own net, so the rails' via
+stacks to TopMetal1 pass through it. On an R0 macro VDD! covers the lowest
+38.8 um and VDDARRAY! the rest, mirrored under MX, and the 20 um pitch from
+4 um puts VDD straps over both in either orientation. A block with another
+SRAM must check that pitch again.
+
+``flow/check_supplies.tcl`` stops the floorplan unless both nets pass the
+grid's connectivity check, every Metal4 shape of every SRAM supply pin has
+a via up to Metal5, and neither net has a shape on TopMetal2.
+``flow/power_sources.py`` writes the ``[power]`` sources of the sign-off
+configuration from the routed DEF, wherever a TopMetal1 strap crosses a
+TopMetal2 strap of its net. The chip is assumed to run those straps every
+100 um for each net, and the sign-off IR drop holds only for that pitch,
+which the integration notes state for the chip.
+
+3.4 SRAM antennas
+-----------------
+
+The SRAM's abstract carries no antenna figures, so a net across its edge can
+break the rule in the GDS while the router's antenna check passes.
+``flow/macro_antennas.tcl`` therefore places a diode beside each SRAM input
+and beside each pin that an SRAM output drives, before global route. The
+repairs after global route (ANTENNA_RATIO_MARGIN) and after detailed route
+(up to ANTENNA_ROUTE_ROUNDS rounds) name the diode themselves, because the
+kit marks it dont_use and the flow's own repair then adds nothing. On
+Wiarton-LOGO the hook placed 2,264 diodes at SRAM inputs and 492 at pins
+that SRAMs drive (Routing and GDS, section 1), and the kit's antenna deck
+with every diode counted for nothing found no violation (Stricter antenna
+deck).
+
+3.5 Scan insertion and stitching
+--------------------------------
+
+The RTL carries the ports scan_in, scan_out, scan_en and test_mode, with
+scan_out tied low, and synthesis maps to plain flops. After the floorplan,
+``flow/scan_swap.tcl`` rebuilds every flop under its own name on its scan
+twin and joins its SCE pin to scan_en. It runs before the power grid,
+because on this kit the swap fails once the grid is built, and it stops on
+any register other than a clock gate or a macro that has no twin.
+
+After a first global placement, ``flow/scan_stitch.tcl`` groups the flops by
+the clock port that reaches them and stitches SCAN_CHAINS chains, of which
+those in SCAN_CFG_CHAINS take the second clock. The flops of each clock are
+split by x into chains of equal length. Each chain runs up one half of its
+strip and down the other, so that both ends lie at the south edge beside
+its pins. The first stage of a synchronizer (a register named stage1 beside
+its stage2) is stitched with its second stage as one unit, so no chain ends
+on a first stage. The last flop drives scan_out in place of the tie, which
+is removed with its port buffer. The clock names clk_core and clk_cfg are
+written into the script. The sign-off configuration lists the scan ports as
+inserted by the layout, with scan_en held at 0 for the comparison with the
+RTL. Wiarton-LOGO has 16 chains and 4,926 scan flops, 338 or 339 on each
+clk_core chain and 97 and 96 on the two clk_cfg chains.
+
+3.6 ECO stage
+-------------
+
+``make flow-eco`` runs ``tools/eco.tcl`` on the routed block and writes
+6_1_fill of a variant of its own (``eco``), from which the flow then makes
+the final report and the merged GDS. Sign-off and the hand-off views take
+this variant. The script removes the fill, extracts the block with the
+kit's rules and reads the extraction into both corners. It repairs slew and
+capacitance first, keeping ECO_LIMIT_MARGIN in hand, because sign-off's
+largest RC lies about 11% above the nominal extraction. It then repairs
+timing on extraction for up to three rounds to ECO_SETUP_MARGIN and
+ECO_HOLD_MARGIN, routes every changed net again and undoes a round that
+loses. Fill is placed again, and the script stops if a router marker or an
+antenna violation remains. On Wiarton-LOGO the ECO sized 14 cells and added
+one buffer (Routing and GDS, section 3).
+
+3.7 Through bus
+---------------
+
+The 288-bit through bus (fmb_in on the west edge, fmb_out on the east edge)
+belongs to Wiarton-LOGO alone. It shows how the flow carries a wide bus past
+macro stacks. Its settings are listed below.
+
+===================  ========  =======================================================
+Setting              Value     Use
+===================  ========  =======================================================
+PIN_CHANNEL          116 um    pin channels of the stacks, which leave the corridor
+                               between the inner strips 110.18 um high
+BUS_PIN_CLEARANCE    3 um      gap between the strips and the bus pins
+BUS_STAGE_LENGTH     380 um    length of each stage region from its core edge
+STRAP_*              see 3.3   Metal5 straps, read by the grid and by the pin placement
+===================  ========  =======================================================
+
+The bus pins stand inside the corridor, bit n of fmb_in and fmb_out at the
+same height, so that each wire runs straight along the corridor. Even bits
+are spread over two of every three Metal3 tracks of the band and odd bits
+over the Metal5 tracks clear of the grid's straps. ``flow/pins.tcl`` stops
+when either layer has fewer tracks in the band than it has bits.
+
+``flow/bus_stages.tcl`` holds register stage A in a placement region at the
+corridor's west end and stage B in one at its east end, each over the
+corridor's height and BUS_STAGE_LENGTH from its core edge. The regions only
+hold the stage flops in, so that the tree's and the repairs' buffers can
+stand beside them. After placement has buffered the ports,
+``flow/placed.tcl`` joins the port buffers of fmb_in to stage A and those of
+fmb_out to stage B, and legalizes them. The corridor between each stage
+region and the middle column is a placement blockage, because a cell there
+can reach the rest of the block only along the corridor, whose tracks the
+bus needs. For the same reason global routing keeps the full Metal3 and
+Metal5 capacity of the corridor outside the middle column
+(``flow/macro_antennas.tcl``). Each of these steps stops unless it finds
+exactly 288 flops or port buffers for its stage.
+
+4 Stage margins
+===============
+
+Each stage is closed to a setup margin that covers what the later stages
+are known to lose. The derivation of every value stands in the stage margins of
+the Wiarton-LOGO physical plan (section 8). The values are settings of
+``flow/config.mk``, applied as listed below.
+
+===============  =====================  ===============  ==========================================
+Stage            Settings               Value            Applied by
+===============  =====================  ===============  ==========================================
+Synthesis        SYNTH_SETUP_MARGIN     1.2 ns           ``constraints/flow.sdc``, which adds it to
+                                                         the setup uncertainty of both clocks when
+                                                         synthesis passes it as SETUP_STAGE_MARGIN
+Placement        PLACE_SETUP_MARGIN     0.9 ns           setup repair with ideal clocks after
+                                                         detailed placement (``flow/placed.tcl``)
+Clock tree       CTS_SETUP_MARGIN,      0.6 ns, 0.1 ns   setup and hold repair on the built tree
+                 HOLD_SLACK_MARGIN                       (``flow/post_cts.tcl``)
+Global route     HOLD_SLACK_MARGIN      0.1 ns hold      the flow's own repair after global route
+Route, ECO       ECO_SETUP_MARGIN,      0 ns, 0 ns,      repair on extraction (``tools/eco.tcl``)
+                 ECO_HOLD_MARGIN,       15%
+                 ECO_LIMIT_MARGIN
+===============  =====================  ===============  ==========================================
+
+The layout stages read the SDC without the synthesis margin and repair to
+their own. The specification requires the routed, extracted WNS to land
+within 0.3 ns of the post-CTS WNS, and no endpoint that met its post-CTS
+margin may fail sign-off (Wiarton-LOGO block implementation specification,
+Flow bring-up). ``make slack-compare`` checks both, with the clock-tree
+margins that it reads from the physical plan. On Wiarton-LOGO global route
+read only 0.01 ns worse than the clock-tree stage (Routing and GDS,
+section 4), and the routed WNS at sign-off's extraction lay 0.154 ns below
+the post-CTS WNS, with no endpoint failing (Sign-off runs of 2026-12-20,
+section 8). A new block keeps these
+values until its own stage figures (``make stage-figures``) and slack
+comparison are known, and then derives its margins again in the same way.
+
+5 RC table and correlation
+==========================
+
+5.1 Fit
+-------
+
+The flow reads ``flow/rc_table.tcl`` as its LAYER_PARASITICS_FILE at every
+stage that estimates parasitics, from placement to global route, and so do
+the stage figures and the own checks that time the clock-tree stage. The ECO
+and sign-off work on extraction instead. Note that the flow's detailed
+placement reads the platform's table again, so ``flow/placed.tcl`` sources
+the fitted table once more before its own estimates.
+
+``make rc-fit`` writes the table (``scripts/rc_fit.py``). It extracts the
+routed block with OpenRCX and the kit's rules and estimates 3_place and
+5_1_grt. Each layer's C is fitted to the length that the global-route
+estimate puts on that layer, by the least mean absolute log ratio over every
+matched signal net. The placement wire is fitted to the Steiner length in
+the same way, and R to the routed geometry with its vias. A layer that
+carries less than 1% of the estimated signal wire keeps the previous table's
+value, which holds for Metal1 and TopMetal1 on Wiarton-LOGO. The table's
+header records the digest of the routed DEF that it was fitted to. The
+values in force are listed below.
+
+=========================  ===========  ===========
+Layer or wire              C (fF/um)    R (ohm/um)
+=========================  ===========  ===========
+Metal2                     0.156        0.432
+Metal3                     0.178        0.440
+Metal4                     0.145        0.439
+Metal5                     0.146        0.440
+Placement, signal wire     0.191        0.439
+Placement, clock wire      0.152        0.439
+Via1 to Via4               none         20 ohm a via
+=========================  ===========  ===========
+
+The table is an input of the floorplan stage, so a new table rebuilds every
+layout stage. ``make signoff`` refits it as one of the own checks. The table has
+settled when ``make rc-settle`` passes, that is when a fit from a block made
+with the table in force moves no value by more than RC_TOLERANCE (2%). Until
+then the flow is run again with the new table.
+
+5.2 Correlation records
+-----------------------
+
+Both records compare the estimated wire capacitance of every signal net that
+has a driver and a load with the extraction of the routed block. Their
+figures are listed below as the record gives them (RC fit and
+wire-capacitance correlation, section 4). *Flow* is the flow's own estimate at
+placement, made with the platform's table, and *table* an estimate made
+again with the fitted table. A share counts the nets over 100 um.
+
+===================  ==========================  =====================
+Record               Target                      Measured
+===================  ==========================  =====================
+Placement, flow      median 10%, 90% within 25%  19.6%, 70.3% of 3,295
+Placement, table     median 10%, 90% within 25%  19.5%, 73.8% of 3,295
+Global route, table  median 5%, 90% within 15%   12.7%, 73.6% of 4,405
+===================  ==========================  =====================
+
+Neither record meets its target. Both stand open in ``signoff/pending``, and
+``make signoff`` ends with a failure on rc-correlation although the sign-off
+command passes. The record puts the limit in the wiring itself. Coupling is
+63% of the extracted capacitance, and the extracted C/um of long nets routed
+on one layer spans 0.148 to 0.216 fF/um on Metal3 (10th to 90th percentile),
+so no per-layer value can follow it even on the routed geometry. Short nets
+add pin access, which neither estimate models, and the global-route error
+falls from 18.3% on nets up to 10 um to 7.2% on nets over 300 um. Global
+route also puts more wire on Metal4 and Metal5 than the router does, and its
+lengths exceed the routed ones by a median 16% on nets over 100 um. OpenROAD
+takes neither a via nor a per-pin capacitance, nor a factor for crowded
+wires, so the table cannot carry them. The placement record also loses the
+nets whose pins the clock tree, repair or the ECO changed.
+
+The record was measured before the flow read the fitted table, so the
+flow's own placement estimate still used the platform's table. With the
+table in the flow, the first two records are expected to agree.
+
+5.3 A new block
+---------------
+
+The table holds Wiarton-LOGO's layer mix and wiring density, not the kit's.
+A new block starts from it, refits it after its first route and runs again
+until ``make rc-settle`` passes. Both records are then measured on the new
+block's own extraction, against the specification's targets.
+
+6 Own checks
+============
+
+The project's own checks cover what the sign-off command does not measure.
+Each prints one PASS or FAIL line, writes it to ``build/own/CHECK.txt`` and
+fails when an input is missing. ``make own-signoff`` runs scan-sim,
+xprop-sim, rc-fit, rc-correlation, slack-compare, clock-report-cts and
+clock-report, each even after another has failed. The checks and their
+targets are listed below.
+
+================  =============================================  ===============================================
+Target            Checks                                         Passes when
+================  =============================================  ===============================================
+check-floorplan   placed block against the floorplan and         utilization within three points of the plan,
+                  scan targets (``check_floorplan.tcl``)         macros in their slots, keep-outs and channel
+                                                                 density, pins on their edges, chains by clock
+                                                                 and length, routing layers
+stage-figures     timing and size of 3_place, 4_cts and          reports only
+                  5_1_grt (``flow/stage_figures.tcl``)
+scan-sim          shift through every chain of the latest        every pattern returns after exactly its chain's
+                  layout (``scan_chains.py``,                    length
+                  ``scan_shift_tb.sv``)
+xprop-sim         four-state run of the RTL from an unknown      no control output is unknown after reset
+                  state (``xprop_tb.sv``)
+rc-fit            the RC fit (section 5.1)                       every fitted layer gets a positive R and C
+rc-settle         the RC fit against the table in force          no value moves by more than RC_TOLERANCE
+rc-correlation    both records (section 5.2)                     both meet their targets
+rc-split          correlation error split by cause               reports only
+rc-grt-trial      global route again with other layer            reports only
+                  adjustments
+slack-compare     endpoint slack after the tree against the      routed WNS within 0.3 ns of the post-CTS WNS,
+                  routed block (``endpoint_slack.tcl``,          and no endpoint that met its clock-tree margin
+                  ``slack_compare.py``)                          fails
+clock-report-cts  latency, spread, port registers and SRAM       every figure within its bound (CLOCK_*_MAX,
+                  offsets after the tree (``clock_report.tcl``)  empty by default, which reports only)
+clock-report      the same on the routed block at the slow       the same
+                  and fast corners
+handoff-checks    every hand-off view read back                  each view matches the layout and its corner
+================  =============================================  ===============================================
+
+Each check was seen to fail on a faulty input (Own sign-off checks,
+section 3, Flow checks on faulty inputs, Clock skew and insertion delay,
+section 4, and RC fit and wire-capacitance correlation, section 5). Three
+parts are written for this block. The scan and four-state testbenches
+instantiate ``wiarton_logo`` with its ports, ``check_floorplan.tcl`` holds
+the macro plan and the edge of each port group, and ``slack_compare.py``
+reads the clock-tree margins from the stage margins table of the physical
+plan.
+
+7 A new block
+=============
+
+7.1 Settings
+------------
+
+A block that takes up the flow sets the items listed below.
+
+==================  ==================================================  ===================================================
+Item                Where                                               Note
+==================  ==================================================  ===================================================
+Outline             DIE_AREA, CORE_AREA                                 core on the site grid from the die origin, sized
+                                                                        from the floorplan's cell area at the starting
+                                                                        utilization (``make floorplan`` prints it)
+Macro plan          ``flow/geometry.tcl``, ``flow/macro_place.tcl``,    R0 puts an SRAM's pins on its south edge and MX
+                    STACK_EDGE_GAP, PIN_CHANNEL, MACRO_ROWS_HALO_X      on its north edge, the same plan goes into
+                    and _Y                                              ``check_floorplan.tcl``
+Pins                ``flow/pins.tcl``                                   edges also in ``check_floorplan.tcl`` and
+                                                                        ``flow/handoff_check_lef.tcl``
+Clocks and modes    ``constraints/*.sdc``, ``signoff/NAME.toml``,       port delays from at_mean_arrival, one
+                    CTS_MAX_SKEW, SCAN_CHAINS, SCAN_CFG_CHAINS          ``[[mode]]`` per SDC, clock names in
+                                                                        ``flow/scan_stitch.tcl``
+Margins             the settings of section 4                           start from these, derive again from the block's
+                                                                        own stage figures
+RC table            ``flow/rc_table.tcl``                               start from this one, refit (section 5.3)
+Sign-off            ``signoff/NAME.toml``, ``design.json``, limits      the limits are the specification's
+Own checks          the three parts named in section 6
+==================  ==================================================  ===================================================
+
+7.2 Figures that differ
+-----------------------
+
+The figures of Wiarton-LOGO that another block should expect to differ are
+listed below with what they depend on. They come from sign-off run 4 unless
+another record is named.
+
+===================================  ==================================  ============================================
+Figure                               Wiarton-LOGO                        Depends on
+===================================  ==================================  ============================================
+Placed cells                         28,454 with diodes, 25,414 without  logic, scan flops, tree and repair buffers,
+                                     (fill aside)                        diodes at the SRAM pins and from repair
+Synthesized cells                    16,127                              the RTL
+Cell area, floorplan to routed       459,597 to 505,793 um2 (Routing     tree and repair buffers
+                                     and GDS)
+Utilization, own definition          52.0% at the floorplan, 57.2%       the starting utilization and the buffers
+                                     routed (Routing and GDS)            added after it
+Utilization, sign-off                82.7%                               the macros' share of the core, which it
+                                                                         counts
+clk_core insertion delay (slow)      mean 1.839 ns                       sink count and spread, macro blockages
+clk_core register spread             459 ps, port registers 322 ps       the tree's balance over the die
+Post-CTS to routed WNS               0.710 to 0.556 ns                   the stage margins and the wiring
+Wire C, placement and global route   medians 19.6% and 12.7%             layer mix and wiring density (section 5)
+SRAM diodes                          2,756 (Routing and GDS)             SRAM pins in use
+ECO                                  14 cells sized, one buffer added    long nets at the slew and capacitance limits
+Static IR drop                       0.66 mV                             power density and the chip's strap pitch
+===================================  ==================================  ============================================
+
+8 Running the flow
+==================
+
+The make targets are listed below in the order of a full run. The stage
+targets, from ``make floorplan`` to ``make flow-eco``, first bring the
+stages before them up to date.
+
+========================  ===========================================================
+Command                   Result
+========================  ===========================================================
+``make synth``            netlist and cell counts
+``make floorplan``        floorplan with pins, scan swap, macros, stage regions and
+                          grid, with the utilization
+``make place``            stitched and placed block, each mode's SDC read strictly
+``make check-floorplan``  placed block against the floorplan and scan targets
+``make equivalence``      placed netlist against the RTL
+``make early``            sign-off command on the placed DEF, constraints only
+``make flow-cts``         clock tree
+``make flow-grt``         global route
+``make flow-route``       detailed route and fill
+``make flow-final``       final report and merged GDS
+``make flow-eco``         ECO variant and its GDS
+``make stage-figures``    timing and size of the placed, clock-tree and global-route
+                          stages against their margins
+``make signoff``          ECO variant, IR sources, the whole sign-off run and the own
+                          checks
+``make rc-settle``        whether the RC table has settled (section 5.1)
+``make handoff``          hand-off views in ``build/handoff/``, each read back
+========================  ===========================================================
+
+``make ci`` runs the testbench, coverage and mutants through the sign-off
+command and then the first six targets, as CI does. ``make signoff`` fails
+when either the sign-off command or an own check fails, and runs both to
+the end, so that every figure is current. ``make handoff`` takes its views
+only from the layout and constraints that the last passing sign-off run
+judged.
+
+``build/`` is a link to ``/var/cache/wiarton``, outside the checkout, and
+holds every generated file. Nothing below it is committed. The flow works in
+``build/flow`` (BUILD_DIR), the sign-off run in ``build/signoff``, the own
+checks in ``build/own`` and the hand-off in ``build/handoff``. BUILD_DIR and
+FLOW_VARIANT give a trial a folder of its own.
+
+A stage is redone when the content of its inputs changes, not their date.
+Before a stage runs, make writes a stamp in
+``build/flow/stamps/VARIANT/STAGE.sha`` with the SHA-256 of every input of
+the stage and the stamp of the stage before it. When the stamp changes, the
+stage's results and logs are deleted, so that the flow builds that stage and
+every later one again. When it does not, they are touched, because the flow
+itself compares the dates of hook scripts. A new hook must be added to its
+stage's inputs (STAGE_INPUTS_stage in the Makefile), or a change to it does
+not rebuild the stage.
+
+THREADS (8 by default) sets the threads of synthesis, the flow's stages, the
+ECO, the stage figures and the equivalence check, for example
+``make signoff THREADS=4``. The own checks take OWN_THREADS (4 by default),
+and the hand-off views four threads of their own.
