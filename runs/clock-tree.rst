@@ -10,16 +10,16 @@ settled the three changes below.
 -------
 
 The trial tree (first outline, 100 um buffer distance, no skew limit) spent
-skew on timing. clk_core had 4,741 sinks and 31 levels::
-
-    [INFO CTS-0901]  Latency 2578.8 - 3913.8 ps, skew 1335.0 ps, largest slew at a register 84.4 ps, wire 123177 um
+skew on timing. clk_core had 4,741 sinks and 31 levels, with register
+latency from 2.58 to 3.91 ns (a skew of 1.335 ns) and 123,177 um of clock
+wire; the tool's line is kept in tools/log_excerpts.rst.
 
 The port budgets count from the mean register arrival, so registers 0.7 ns
 away from it lost that much on their port paths, and fmb_out missed its
 budget by 2.46 ns. The repair after the tree ended at -2.046 ns, led by a
-path that the SDC did not describe as it works::
-
-    [INFO LPN-0116] The worst path runs from rst_core_n to u_cfg_cdc.u_host_side.u_settle.count\[2\]$_DFFE_PN0P_/RESET_B, with slack -2.019.
+path that the SDC did not describe as it works: rst_core_n to the reset pin
+of u_cfg_cdc.u_host_side.u_settle.count[2], with a slack of -2.019 ns
+(tools/log_excerpts.rst).
 
 Both resets were clocked inputs on clk_core with half a period of input
 delay, counted from the mean arrival of a 3 ns tree, and then held to the

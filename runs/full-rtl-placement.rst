@@ -94,10 +94,10 @@ Open channels, timing-driven    +0.504     0           21,883      5,374
 ==============================  =========  ==========  ==========  ===========
 
 A global route of the open-channel placement (``global_route`` on
-3_place.odb with flow/fastroute.tcl) found free tracks on every gcell edge::
-
-    [INFO GRT-9010] 162 gcell edges exceed the adjusted capacity by 174 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (460.8, 590.4) (489.6, 619.2) um: 107% of what detailed routing can fill; 0.3% of the die is above 100%.
+3_place.odb with flow/fastroute.tcl) found free tracks on every gcell edge.
+162 edges exceeded the adjusted capacity by 174 tracks in all, and the
+tightest area, (460.8, 590.4) to (489.6, 619.2) um, asked for 107% of what
+detailed routing can fill (tools/log_excerpts.rst).
 
 The tightest area lies in the west corridor, where the through bus runs.
 

@@ -17,10 +17,11 @@ SRAM outputs drive, because the SRAM abstract has no antenna values.
 
 No gcell edge is short of real tracks, and the timing repair at this stage
 stayed above its margins. The lines and figures below are those of the
-final flow (run 3 of runs/signoff-2026-12-20.rst)::
-
-    [INFO GRT-9010] 5074 gcell edges exceed the adjusted capacity by 11798 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (43.2, 691.2) (72.0, 720.0) um: 141% of what detailed routing can fill; 3.3% of the die is above 100%.
+final flow (run 3 of runs/signoff-2026-12-20.rst). 5,074 gcell edges
+exceeded the adjusted capacity by 11,798 tracks, all with free tracks, and
+the tightest area, (43.2, 691.2) to (72.0, 720.0) um, asked for 141% of
+what detailed routing can fill, with 3.3% of the die above 100%
+(tools/log_excerpts.rst).
 
 The usage by layer is listed below.
 
@@ -78,9 +79,10 @@ sign-off's largest RC, about 11% above the nominal. On this layout it sized
     [INFO RSZ-0036] Found 501 capacitance violations.
     [INFO RSZ-0039] Resized 13 instances.
     [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
-    [INFO RCX-0910] Routed: setup slack 0.588, total 0.000, hold slack 0.094, pins at or over limits 492.
 
-On the final flow's block it sized 14 cells and added one buffer.
+The routed repair then reported setup slack 0.588 ns and hold slack
+0.094 ns (tools/log_excerpts.rst). On the final flow's block it sized 14
+cells and added one buffer.
 
 The 492 pins left are the SRAM A_DOUT pins, whose Liberty limit of
 ``6.4e-14`` is read in pF and so is never met; sign-off does not count them.

@@ -16,3 +16,9 @@ final-flow,26c8ef3,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over 
 num-offsets-3,4b6237e,placement,0.000,0.000,0.393,-0.401,not run,not run,20426,441890,49.6,num-offsets.rst
 num-offsets-4,4b6237e,placement,0.000,0.000,0.578,-0.427,not run,not run,21019,452862,50.8,num-offsets.rst
 final-testbench,90b0e47,sign-off (ECO variant),0.000,0.000,0.556,0.040,0 (11798 over adjusted),0,25414,505793,57.2,signoff-2026-12-20.rst
+bus-corridor-1,73178af working tree,global route (failed),0.000,0.000,not kept,not kept,GRT-0116 (9.2% of the die over 100%),not run,not kept,not kept,not kept,through-bus.rst
+bus-corridor-2,73178af working tree,global route (failed),0.000,0.000,not kept,not kept,GRT-0116 (995 nets over 477 tracks),not run,not kept,not kept,not kept,through-bus.rst
+bus-corridor-3,73178af working tree,global route,-0.801,-4.373,-0.801,-0.139,0 (11449 over adjusted),not run,25919,512546,not kept,through-bus.rst
+bus-corridor-4,73178af working tree,global route (failed),0.000,0.000,not kept,not kept,GRT-0232 (93 edges short of real tracks),not run,not kept,not kept,not kept,through-bus.rst
+bus-corridor-5,73178af working tree,routed (ECO variant),0.000,0.000,0.562,0.069,0 (7472 over adjusted),0,not kept,not kept,not kept,through-bus.rst
+bus-clock-regions,73178af working tree,global route,0.000,0.000,0.357,0.049,0,not run,25717,507442,not kept,through-bus.rst

@@ -23,7 +23,7 @@ Run  Floorplan                                   Global route                   
 ===  ==========================================  ========================================  ================================
 1    channels 111 um, corridor 120.18 um, pins   failed (GRT-0116): 1,301 nets must leave  placement had filled the
      in the corridor on Metal3 and Metal5,       the corridor's west part over 515         corridor's west part with
-     stage regions of 300 um, no blockage        tracks (GRT-1285), 9.2% of the die over   53,160 um2 of cells, logic of
+     stage regions of 300 um, no blockage        tracks, 9.2% of the die over   53,160 um2 of cells, logic of
                                                  100%, up to 453%                          the window and line buffer
                                                                                            among them
 2    channels 121 um, corridor 100.18 um,        failed (GRT-0116): 995 nets over 477      the bus's port buffers stood in
@@ -47,10 +47,8 @@ Run  Floorplan                                   Global route                   
 Run 1 shows why the corridor must hold nothing but the bus. A cell between
 the strips can reach the rest of the block only along the corridor,
 because the strips block Metal1 to Metal4, and placement does not know
-that. The report line was::
-
-    [WARNING GRT-1285] 1301 nets must cross the edge of the area from (0.0, 496.8) to (820.8, 626.4) um,
-    but at these settings the router counts 515 tracks across it, so the route can't finish.
+that. The router reported that 1,301 nets had to leave the area from
+(0.0, 496.8) to (820.8, 626.4) um over 515 tracks (tools/log_excerpts.rst).
 
 In run 3 the stage flops were clocked late (up to 2.28 ns against a mean
 of 1.84 ns after the tree), so each fmb_in needed up to three delay cells
