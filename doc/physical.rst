@@ -459,44 +459,49 @@ and 3).
 ======================================  ===========  ======================  ==========================
 Figure                                  After tree   At sign-off             Earlier flow, routed
 ======================================  ===========  ======================  ==========================
-Register spread                         150 ps       0.6 ns                  460 ps
-Port register gap to the register mean  150 ps       168 ps                  155 ps
-SRAM against its capture registers'                  0.5 ns early to         248 ps early to 2 ps late
-mean                                                 0.1 ns late
-SRAM against its latest driving                      0.5 ns early            309 ps early
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.839 ns (mean)
+Register spread                         0.75 ns      0.75 ns                 460 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  155 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  248 ps early to 2 ps late
+mean
+SRAM against its latest driving         0.5 ns       0.5 ns                  309 ps early
 register
 ======================================  ===========  ======================  ==========================
 
+The chip balances its own tree to the block's mean register arrival, so
+every nanosecond of insertion delay is a nanosecond of the chip's tree. The
+plan estimated 1.5 ns and allows 1 ns of growth, 2.5 ns at the slow
+corner, for clk_cfg 1.5 ns.
+
 Every register-to-register path is timed with its own clock arrivals, so
 the register spread is bounded only to keep its growth after the tree
-within the clock-tree stage's setup margin of 0.6 ns (section 8).
+within the clock-tree stage's setup margin of 0.6 ns (section 8). Added to
+the tree's own skew bound of 150 ps, that allows 0.75 ns.
 
 Port paths are timed from the mean clock arrival at the registers, and the
 chip balances its tree to that mean, so the gap of a port register to the
-mean comes off its port path beyond the 0.10 ns of clock variation that the
-port budgets hold (section 7.1). The plan keeps every port register within
-150 ps of the mean after the tree, the tree's own skew bound, and allows
-168 ps at sign-off. Sign-off holds port registers to 2% of the period
-(168 ps) or 300 ps of the mean, and the plan takes the tighter figure.
-Routing widened the largest gap of the earlier flow from 112 ps after the
-tree to 155 ps, so a tree at its bound is not sure to stay within 168 ps
-once routed, and the gap must be read on the routed block.
+mean comes off its port path. Sign-off holds clk_core port registers to
+0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the
+plan takes the same bound, because every port budget keeps more than that
+in hand (section 7.2). The tree's skew bound of 150 ps holds them after the
+tree. The through-bus stage flops are the latest port registers, because
+the tree groups them with registers of the pin channels (section 7.4).
 
 The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
 up to 0.5 ns before the mean of its capture registers, which the read path
-gains (section 7.3), and at most 0.10 ns after it, the clock variation that
-the read budget already holds. Clocking an SRAM early costs the paths into
-it as much, so the same 0.5 ns bounds its offset to the latest register
-that drives it. The macros are not clocked early on purpose. On the routed
-layout of the earlier flow the tree still left them between 2 ps later and
-248 ps earlier than their capture registers' mean, and up to 309 ps before
-the latest register that drives them, all inside these bounds. At the fast
-corner u_line_buffer.u_ram_2 and u_ram_3 are clocked 103 ps after their
-earliest driving register, which is timed as hold at their inputs and met
-at sign-off. Hold at the capture registers stays safe, because the
-fast-corner clock to A_DOUT is 2.32 ns (SRAM fast). The report's bounds are
-not yet set in the project's checks, so it reports these figures without
-judging them.
+gains (section 7.3), and clocking it early costs the paths into it as much,
+so the same 0.5 ns bounds its offset to the latest register that drives it.
+A late SRAM clock comes off the read path, which sign-off times on its own
+arrivals, so the report holds the offset to 0.5 ns either way. The macros
+are not clocked early on purpose. On the routed layout of the earlier flow
+the tree still left them between 2 ps later and 248 ps earlier than their
+capture registers' mean, and up to 309 ps before the latest register that
+drives them, all inside these bounds. At the fast corner
+u_line_buffer.u_ram_2 and u_ram_3 are clocked 103 ps after their earliest
+driving register, which is timed as hold at their inputs and met at sign-
+off. Hold at the capture registers stays safe, because the fast-corner clock
+to A_DOUT is 2.32 ns (SRAM fast). ``make clock-report`` judges every figure
+of the table above against these bounds.
 
 7 Timing budgets
 ================

@@ -271,11 +271,16 @@ slack-compare:
 CLOCK_DIR = $(OWN_DIR)/clock
 
 # Bounds in ns, one value or clock and value pairs; empty reports only.
-CLOCK_LATENCY_MAX     ?=
-CLOCK_SPREAD_MAX      ?=
+# They are the physical plan's (clocks): median latency, spread within the
+# tree's 150 ps plus the clock-tree stage's 0.6 ns margin, port registers
+# within sign-off's own limit of the mean, SRAMs within 0.5 ns of the
+# registers that capture from them and drive them. The port registers'
+# spread is bounded through their gap.
+CLOCK_LATENCY_MAX     ?= clk_core 2.5 clk_cfg 1.5
+CLOCK_SPREAD_MAX      ?= 0.75
 CLOCK_PORT_SPREAD_MAX ?=
-CLOCK_PORT_GAP_MAX    ?=
-CLOCK_SRAM_OFFSET_MAX ?=
+CLOCK_PORT_GAP_MAX    ?= clk_core 0.5 clk_cfg 1.1
+CLOCK_SRAM_OFFSET_MAX ?= 0.5
 
 CLOCK_BOUNDS = CLOCK_LATENCY_MAX="$(CLOCK_LATENCY_MAX)" CLOCK_SPREAD_MAX="$(CLOCK_SPREAD_MAX)" \
 	CLOCK_PORT_SPREAD_MAX="$(CLOCK_PORT_SPREAD_MAX)" CLOCK_PORT_GAP_MAX="$(CLOCK_PORT_GAP_MAX)" \
