@@ -498,8 +498,8 @@ the tree still left them between 2 ps later and 248 ps earlier than their
 capture registers' mean, and up to 309 ps before the latest register that
 drives them, all inside these bounds. At the fast corner
 u_line_buffer.u_ram_2 and u_ram_3 are clocked 103 ps after their earliest
-driving register, which is timed as hold at their inputs and met at sign-
-off. Hold at the capture registers stays safe, because the fast-corner clock
+driving register, which is timed as hold at their inputs and met at
+sign-off. Hold at the capture registers stays safe, because the fast-corner clock
 to A_DOUT is 2.32 ns (SRAM fast). ``make clock-report`` judges every figure
 of the table above against these bounds.
 
