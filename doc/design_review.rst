@@ -18,13 +18,18 @@ finding marked fixed, and DR-1 to DR-7 are those findings.
 
 DR-8 to DR-10 were found after the plan was fixed. Their fixes are in the
 Wiarton-LOGO block specification and the Wiarton-LOGO interface
-specification.
+specification. DR-11 to DR-14 were found when the testbench and both
+specifications were read against the RTL. Their fixes are in the
+specifications, the testbench and its model.
 
 Every finding is covered by a testbench run, a sign-off check or a flow
 run. The testbench runs are judged by the sign-off command's bench check,
 which ran all twelve of them in the whole sign-off runs of 2026-12-20. Each
-cover below passed in run 3 of those, the run of the final flow (Sign-off
-runs of 2026-12-20, sections 4 and 6).
+cover of DR-1 to DR-10 passed in run 3 of those, the run of the final flow
+(Sign-off runs of 2026-12-20, sections 4 and 6). The covers of DR-11 to
+DR-14 passed in the bench check of the testbench review, and each new case
+was seen to fail on a broken copy of the RTL (Testbench review, sections 2
+and 3).
 
 2 Findings
 ==========
@@ -159,6 +164,65 @@ named.
        count after it is released (interface specification, section 4.2).
      - Testbench runs reset_core (a 12 ns core reset) and reset_cfg (5 ns
        cfg resets), passed in sign-off run 3
+   * - DR-11
+     - The reset_cfg run cuts a configuration transfer with a cfg reset 2 ns
+       after the clk_cfg edge at which the host sees the write's acknowledge,
+       and expects the core to keep its settings. The interface
+       specification did not say when a transfer starts or when the core
+       takes the bundle. A design that loaded the bundle one edge earlier,
+       at the acknowledge itself, would have the bundle taken before the cut
+       and fail the run while meeting the specification.
+     - low
+     - The interface specification gives the edge that starts a transfer,
+       the clk_core edge at which the core takes the bundle and the window in
+       which a cfg reset cancels it, as the RTL has them (interface
+       specification, section 3.3). The run adds a cut one clk_cfg clock
+       later, which must find the bundle taken.
+     - Testbench run reset_cfg. The new cut failed on an RTL copy that starts
+       the transfer one clk_cfg edge late
+   * - DR-12
+     - The testbench kept every result 24 clocks away from frame closes and
+       block row expiries, because the block specification did not say at
+       which clock either acts on a result. A result transferred at the edge
+       that samples pix_sof is late in the RTL, while the model had no
+       outcome for it.
+     - medium
+     - A result is taken up one edge after its transfer. The close acts at
+       the pix_sof edge, so a result transferred at that edge is late, while
+       one taken up at that edge is judged in the previous frame. A block
+       row expires for a result taken up more than one clock after the first
+       pair of row 16k + 32 (sections 3.3 and 3.5). The model follows these
+       rules for a result that the block takes up at once.
+     - Testbench runs me_sequencing (the last result at and one clock after
+       the pix_sof, block 0 of the next frame one clock before, at and one
+       clock after it) and me_backpressure (results one clock before, at and
+       one clock after the expiry of block rows 0 and 1). Each case failed on
+       an RTL copy with the close, the take-up or the expiry moved by one or
+       two clocks
+   * - DR-13
+     - A line that followed exactly 15 idle clocks was neither legal nor
+       flagged. The RTL flags it as malformed, and the model took it as
+       legal.
+     - low
+     - A line that follows fewer than 16 idle clocks makes the frame
+       malformed, as the RTL does (sections 2.1 and 2.3). The model counts
+       idle clocks the same way.
+     - Testbench run malformed, with a line after 15 idle clocks. Every line
+       of its other frames follows exactly 16. The new frame failed on an RTL
+       copy that takes a line after 15 idle clocks, and on the former model
+   * - DR-14
+     - An RTL copy whose bins were mirrored (bin b read as 7 - b) passed all
+       twelve runs. The mirror keeps the total, the peak and the kind
+       (caption or logo) of a single peak bin, so it changes a class only
+       where a logo bin and a caption bin tie at the peak, and no run held
+       such a tie.
+     - low
+     - The threshold_change run ends with a block whose bins 0 and 1 tie at
+       the peak. The lowest bin, 0, gives a caption, where the mirror gives
+       bins 6 and 7 and a logo. No case without such a tie can show the
+       mirror. A mirror of one pixel of the pair splits the peak and is seen
+       without a tie by six runs.
+     - Testbench run threshold_change, which failed on the mirrored RTL copy
 
 3 Checked without a finding
 ===========================

@@ -182,6 +182,21 @@ value wins. A write and a frame close in the same period are ordered by the
 transfer: a bundle acknowledged before the ``pix_sof`` is applied at it, a
 later one at the next.
 
+The cfg side starts a transfer at the ``clk_cfg`` edge at which the host
+samples the acknowledge of a configuration write, when no transfer is open and
+core_in_reset is clear, and otherwise at the first edge at which both hold.
+At that edge the bundle takes the registers' values and the request toggles.
+The core's synchronizer passes the toggle in two ``clk_core`` edges, counted
+from the first edge that samples it, and the pending copy takes the bundle at
+the third. The first of these edges comes within one ``clk_core`` period of
+the toggle, or two where the synchronizer resolves late, so the pending copy
+holds the bundle within four periods (33.7 ns) and before the next
+``clk_cfg`` edge. A cfg reset that the core sees before the second edge
+cancels the capture (section 4.2). A cfg reset asserted less than one
+``clk_core`` period after the toggle therefore always leaves the pending copy
+as it was, and one asserted after the next ``clk_cfg`` edge always finds the
+new bundle taken.
+
 After a core reset the core applies the defaults and requests one full
 reload. The cfg side answers by sending the bundle as if every register had
 been written, so the core's configuration matches what the registers read

@@ -65,11 +65,10 @@ Blocks                     BC x BR                 at most 8,160
 The line period ``P`` is measured from the first pair of line 0 to the first
 pair of line 1. Every later line of the frame must start at least
 ``W/2 + 16`` and at most ``P`` clocks after the start of the line before it,
-so horizontal blanking is at least 16 clocks. A line that starts later than
-``P`` ends the frame (section 2.2), and one that starts less than 16 clocks
-after the last pair of the line before it is malformed (section 2.3). A line
-after exactly 15 idle clocks is neither legal nor flagged, and its mask is
-not defined.
+so at least 16 idle clocks separate the last pair of a line from the first
+pair of the next. A line that starts later than ``P`` ends the frame
+(section 2.2), and one that follows fewer than 16 idle clocks is malformed
+(section 2.3).
 
 2.2 Vertical blanking and flush lines
 -------------------------------------
@@ -97,8 +96,8 @@ the malformed-frame counter once.
   longer than 1,920 pixels.
 - A later line is shorter or longer than the first, or ``pix_valid`` falls
   inside a line.
-- A line starts less than 16 clocks after the last pair of the line before
-  it.
+- A line follows fewer than 16 idle clocks, that is its first pair comes
+  less than 17 clocks after the last pair of the line before it.
 - No second line starts within 65,535 clocks of the first, so no line
   period can be measured.
 - A 1,081st line starts.
@@ -185,8 +184,10 @@ The SAD of block row ``k`` is complete at the end of input row
 complete only when both are.
 
 The statistics of block row ``k`` are kept until the SAD accumulation of block
-row ``k + 2`` begins, at the first pair of input row ``16k + 32``. After that
-point the block row has expired.
+row ``k + 2`` begins, at the first pair of input row ``16k + 32``. The block
+row has expired for a result taken up (section 3.5) more than one clock after
+the edge that samples that pair. A result transferred at that edge and taken
+up at the next one still finds the statistics.
 
 3.4 Classification
 ------------------
@@ -237,10 +238,21 @@ Active         A result with ``first`` set is dropped and counted as dropped.
                classified. In every case but the first, ``i`` advances by one.
 =============  ==============================================================
 
+A result is taken up, and judged by the rules above, at the clock edge after
+its transfer. While an earlier result is held, it is taken up instead at the
+edge after that one is dropped or classified. A result that makes the
+classifier active is judged against block 0 one edge after its take-up. A
+result dropped at take-up, as late or otherwise, is gone at that edge. A
+result that is classified stays held until the state of its block is
+written, several clocks later.
+
 Each ``pix_sof`` of a frame that the block takes closes classification of the
-previous frame and enters the waiting state. A result still held at that
-moment is dropped and counted as late. A block whose result did not arrive
-keeps its confidence and class. Configuration written to the registers reaches
+previous frame at the edge that samples it, and the classifier enters the
+waiting state. A result transferred at that edge, and every result still held
+after it, is dropped and counted as late. A result taken up at that edge is
+judged in the state of the previous frame. A result transferred at a later
+edge belongs to the new frame. A block whose result did not arrive keeps its
+confidence and class. Configuration written to the registers reaches
 the classifier only at a frame close, so one frame is judged with one set of
 thresholds.
 

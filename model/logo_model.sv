@@ -217,6 +217,10 @@ package logo_model;
     return value < 0 ? -value : value;
   endfunction
 
+  function automatic longint later_of(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
   function automatic int orientation_bin(int gx_in, int gy_in);
     int gx = gx_in;
     int gy = gy_in;
@@ -507,7 +511,7 @@ package logo_model;
 
       // Later lines
       for (int l = 1; l < height; l++) begin
-        if (lines[l].start - line_end(l - 1) < MIN_HBLANK)
+        if (lines[l].start - line_end(l - 1) - 1 < MIN_HBLANK)
           flag(FRAME_SHORT_HBLANK, lines[l].start, lines[l].start);
         else if (l == MAX_HEIGHT)
           flag(FRAME_TOO_MANY_LINES, lines[l].start, lines[l].start);
@@ -588,9 +592,10 @@ package logo_model;
     longint          complete_at [];
     longint          expire_at [];
     longint          classified_at [];
+    bit              classified_exact [];
     longint          last_close;
-    bit              close_confirmed;
     longint          last_processed;
+    longint          busy_until;
     pending_result_t pending [$];
     string           ambiguity [$];
     bit              tracing;
@@ -605,6 +610,7 @@ package logo_model;
       complete_at = new[STORE_ROWS];
       expire_at   = new[STORE_ROWS];
       classified_at = new[STORE_ROWS];
+      classified_exact = new[STORE_ROWS];
       core_reset(0);
     endfunction
 
@@ -636,13 +642,14 @@ package logo_model;
       settings         = default_settings();
       stats            = null;
       last_close       = LONG_AGO;
-      close_confirmed  = 0;
       last_processed   = LONG_AGO;
+      busy_until       = now;
       pending.delete();
       foreach (complete_at[k]) begin
         complete_at[k]   = NEVER;
         expire_at[k]     = NEVER;
         classified_at[k] = LONG_AGO;
+        classified_exact[k] = 0;
       end
     endfunction
 
@@ -657,7 +664,7 @@ package logo_model;
         counter_event(now);
         note($sformatf("%0d: offered result %0d held at the close, late", now, index));
       end
-      if (last_processed > now - margin)
+      if (last_processed > now - margin && busy_until > now)
         note_ambiguity($sformatf("result handled at %0d, close at %0d", last_processed, now));
 
       // Every result transferred and not yet judged is held by the block
@@ -666,12 +673,12 @@ package logo_model;
           note_ambiguity($sformatf("result transferred at %0d, close at %0d", pending[0].transferred, now));
         counters.late_results++;
         counter_event(now);
+        busy_until = later_of(busy_until, now) + 2;
         note($sformatf("%0d: result held at the close, late", now));
         void'(pending.pop_front());
       end
       head_started    = 0;
       last_close      = now;
-      close_confirmed = 0;
       state           = SEQ_WAITING;
       settings     = applied;
       frame_blocks = -1;
@@ -680,6 +687,7 @@ package logo_model;
         complete_at[k]   = NEVER;
         expire_at[k]     = NEVER;
         classified_at[k] = LONG_AGO;
+        classified_exact[k] = 0;
       end
       if (width_valid) begin
         stats         = new(image, settings.grad_threshold);
@@ -704,20 +712,24 @@ package logo_model;
     function void row_expired(longint now, int k);
       if (k >= STORE_ROWS) return;
       expire_at[k] = now;
-      if (classified_at[k] > now - margin)
+      if (classified_at[k] > now - margin && !(classified_exact[k] && classified_at[k] <= now))
         note_ambiguity($sformatf("block row %0d classified at %0d, expired at %0d", k, classified_at[k], now));
     endfunction
 
-    // A result that the link blocked across the close, while the block held
-    // results that could not go on, is taken only once the core has closed,
-    // so it and every later result belong to the new frame.
-    function void result_transferred(longint now, bit [35:0] result, bit blocked_across_close = 0);
+    // A result transferred at the edge that samples pix_sof belongs to the
+    // frame being closed, so it is held at the close and late.
+    function void result_transferred(longint now, bit [35:0] result);
       pending_result_t entry;
+      if (now == last_close) begin
+        counters.late_results++;
+        counter_event(now);
+        last_processed = now;
+        busy_until     = later_of(busy_until, now) + 2;
+        note($sformatf("%0d: result transferred at the close, late", now));
+        return;
+      end
       entry.result      = result;
       entry.transferred = now;
-      if (blocked_across_close) close_confirmed = 1;
-      if (now - last_close < margin && !close_confirmed)
-        note_ambiguity($sformatf("result transferred at %0d, close at %0d", now, last_close));
       pending.push_back(entry);
     endfunction
 
@@ -756,37 +768,50 @@ package logo_model;
       return state == SEQ_ACTIVE && pending.size() == 0 && would_wait(result);
     endfunction
 
+    // A result handled in its own transfer clock while the block is idle is
+    // taken up exactly one clock later. Only such a result is judged at the
+    // expiry and close points themselves. A classification may start up to a
+    // margin late, while its block completes, and is taken to last a margin.
+    // A drop lasts one clock.
     function void step(longint now);
       while (pending.size() > 0) begin
         bit [35:0] result = pending[0].result;
         int block = head_block();
+        bit exact = pending[0].transferred == now && busy_until <= now;
         if (block < 0) begin
           counters.dropped_results++;
           note($sformatf("%0d: result dropped (state %s, first %0d, index %0d)", now, state.name(), result[35], index));
           if (state == SEQ_ACTIVE && !result[35]) index++;
+          busy_until = later_of(busy_until, now) + 1;
         end else begin
           int k;
           int c;
           if (state == SEQ_WAITING) begin
             state = SEQ_ACTIVE;
             index = 0;
+            exact = 0;
           end
           head_started = 1;
           if (block_columns == 0) break;
           k = block / block_columns;
           c = block % block_columns;
           if (k >= STORE_ROWS) break;
-          if (expire_at[k] != NEVER) begin
-            if (complete_at[k] != NEVER && now - expire_at[k] < margin)
+          // A result transferred at the first pair of row 16k + 32 still
+          // finds block row k
+          if (expire_at[k] != NEVER && !(exact && expire_at[k] == now)) begin
+            if (!exact && complete_at[k] != NEVER && now - expire_at[k] < margin)
               note_ambiguity($sformatf("result %0d at %0d, block row %0d expired at %0d", block, now, k, expire_at[k]));
             counters.late_results++;
+            busy_until = later_of(busy_until, now) + 1;
             note($sformatf("%0d: result %0d late", now, block));
           end else if (complete_at[k] != NEVER) begin
             int slot = k * STORE_COLUMNS + c;
             int class_value;
             classify_block(settings, stats, block, result, confidence[slot], class_value);
             classes[slot] = class_value;
-            classified_at[k] = now;
+            classified_at[k]    = now;
+            classified_exact[k] = exact;
+            busy_until          = later_of(busy_until, now + margin) + margin;
             counters.classified++;
             note($sformatf("%0d: block %0d (%0d, %0d) confidence %0d class %0d", now, block, c, k,
                            confidence[slot], class_value));

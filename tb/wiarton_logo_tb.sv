@@ -10,9 +10,10 @@ module wiarton_logo_tb;
   // ==========================================================================
   // Bench limits
   // ==========================================================================
-  // The specification bounds no internal delay of the core other than the mask
-  // latency, so outcomes that depend on when the core sees an event are only
-  // tested this many clocks away from it.
+  // The specification fixes the clock at which a frame close and a block row's
+  // expiry act on a result taken up at once, and the mask latency. It bounds
+  // no other internal delay of the core, so other outcomes that depend on when
+  // the core sees an event are only tested this many clocks away from it.
   localparam int  MARGIN        = 24;
   localparam int  DETECT_SLACK  = 12;
   localparam int  MAX_LATENCY   = 12;
@@ -248,7 +249,6 @@ module wiarton_logo_tb;
   me_item_t       me_current;
   longint         me_since;
   bit             me_consumed;
-  bit             me_blocked;
   int             me_stall;
   longint         me_transfers;
 
@@ -432,7 +432,6 @@ module wiarton_logo_tb;
       if (width_valid) image = cropped_image(plan.image, timeline.width, timeline.height);
       held = me_presenting && !me_consumed && model.presented_is_held(me_current.result);
       if (held && me_since > now - MARGIN) fail("bench: a result was presented just before the close");
-      me_blocked = me_presenting && !held && me_since <= now - MARGIN && model.pending.size() > 0;
       mask = model.open_frame(now, image, applied, width_valid, held);
       if (held) me_consumed = 1;
       if (mask != null) push_mask(run, mask);
@@ -563,7 +562,6 @@ module wiarton_logo_tb;
       me_presenting = 1;
       me_since      = now;
       me_consumed   = 0;
-      me_blocked    = 0;
       me_stall      = 0;
     end
     me_valid  = me_presenting;
@@ -578,7 +576,7 @@ module wiarton_logo_tb;
     end
     if (me_presenting && me_ready) begin
       me_transfers++;
-      if (!me_consumed) model.result_transferred(now, me_current.result, me_blocked);
+      if (!me_consumed) model.result_transferred(now, me_current.result);
       me_presenting = 0;
     end
     model.step(now);
@@ -1094,12 +1092,13 @@ module wiarton_logo_tb;
     s.conf_dec = 5;
     write_settings(s);
     settle_config("me_backpressure");
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 10; n++) begin
       frame_image image = last_row_edge_scene(width, height);
       frame_plan plan = new($sformatf("me_backpressure %0d", n), image, period, BLANKING_PERIODS * period + (n == 4 ? 600 : 0));
       for (int i = 0; i < blocks; i++) begin
         bit [35:0] result = estimate(i == 0, 0, 0, rng.range(0, 300));
         int row = i / columns;
+        int probe = 3 + 2 * row;
         case (n)
           // Everything offered at the frame start, waiting under back-pressure
           0, 1, 5, 6: plan.add_result(result, AT_SOF, 0, MARGIN + 1 + rng.below(3));
@@ -1112,6 +1111,15 @@ module wiarton_logo_tb;
           // Last block row just after the next pix_sof
           4: if (row == 3) plan.add_result(result, AT_NEXT_SOF, 0, MARGIN + 2 + i % columns);
              else plan.add_result(result, AT_COMPLETE, row, 1 + rng.below(4));
+          // One result of block rows 0 and 1 at the first pair of the row that
+          // expires them, or one clock to either side, with the block idle.
+          // Frame 8 puts them at 0 and -1 clocks, frame 9 at +1 and 0.
+          8, 9: if (row < 2 && i % columns == probe)
+                  plan.add_result(result, AT_EXPIRE, row, (n == 8) ? -row : 1 - row);
+                else if (row < 2 && i % columns > probe)
+                  plan.add_result(result, AT_EXPIRE, row, MARGIN + 2 + i % columns);
+                else
+                  plan.add_result(result, AT_COMPLETE, row, 1 + rng.below(4));
           default: plan.add_result(result, AT_COMPLETE, row, 1 + rng.below(6));
         endcase
       end
@@ -1148,6 +1156,25 @@ module wiarton_logo_tb;
   function automatic bit [35:0] sequencing_result(int block, int columns, bit first);
     bit moving = ((block % columns) % 2) == 1;
     return moving ? estimate(first, 1, 0, 50) : estimate(first, 0, 0, 100);
+  endfunction
+
+  // A frame of the close cases. The frame's last result moves to last_offset
+  // clocks from the next pix_sof, and block 0 of the next frame is sent at
+  // first_offset from it, each when asked for.
+  function automatic frame_plan close_plan(string name, bit own_first, bit move_last, int last_offset,
+                                           bit send_next_first, int first_offset);
+    int width = 64;
+    int height = 32;
+    int period = width / 2 + 16;
+    int columns = width / BLOCK;
+    int blocks = columns * (height / BLOCK);
+    frame_image image = sequencing_scene(width, height);
+    frame_plan plan = new(name, image, period, BLANKING_PERIODS * period);
+    for (int i = own_first ? 0 : 1; i < blocks; i++)
+      if (move_last && i == blocks - 1) plan.add_result(sequencing_result(i, columns, 0), AT_NEXT_SOF, 0, last_offset);
+      else plan.add_result(sequencing_result(i, columns, i == 0), AT_COMPLETE, i / columns, 1 + rng.below(4));
+    if (send_next_first) plan.add_result(sequencing_result(0, columns, 1), AT_NEXT_SOF, 0, first_offset);
+    return plan;
   endfunction
 
   task automatic run_me_sequencing();
@@ -1193,6 +1220,19 @@ module wiarton_logo_tb;
     core_reset_pulse(100.0);
     finish_run();
     snapshot("me_sequencing");
+
+    // Results at the close, with the block idle: the closing frame's last
+    // result, then block 0 of the next frame, each transferred at the edge
+    // that samples pix_sof or one clock to either side
+    frame_queue.push_back(close_plan("close 0, last result at the pix_sof", 1, 1, 0, 0, 0));
+    frame_queue.push_back(close_plan("close 1, last result one clock after", 1, 1, 1, 0, 0));
+    frame_queue.push_back(close_plan("close 2, next block 0 one clock before", 1, 0, 0, 1, -1));
+    frame_queue.push_back(close_plan("close 3, next block 0 at the pix_sof", 0, 0, 0, 1, 0));
+    frame_queue.push_back(close_plan("close 4, next block 0 one clock after", 0, 0, 0, 1, 1));
+    frame_queue.push_back(close_plan("close 5", 0, 0, 0, 0, 0));
+    frame_queue.push_back(close_plan("close 6", 1, 0, 0, 0, 0));
+    finish_run();
+    snapshot("me_sequencing close");
   endtask
 
   // ==========================================================================
@@ -1596,8 +1636,8 @@ module wiarton_logo_tb;
     snapshot("reset_cfg after the cut write");
 
     // Transfers cut by a cfg reset 2 ns after the clk_cfg edge that follows
-    // the write's acknowledge, the earliest edge at which the bundle can take
-    // the new value. No clk_core edge can pass the request through both
+    // the write's acknowledge, the edge at which the bundle takes the new
+    // value. No clk_core edge can pass the request through both
     // synchronizer flops in that time, and the core captures nothing while it
     // sees the cfg reset, so its pending configuration stays as it was. The
     // reset leaves the request at its reset value, and one transfer between
@@ -1637,6 +1677,31 @@ module wiarton_logo_tb;
       queue_weak("after the cut transfers", 2, blank);
       wait_frame_settled(7);
     end
+
+    // A cfg reset 2 ns after the next clk_cfg edge finds the transfer done,
+    // since the core takes the bundle within four clk_core periods of the
+    // toggle. The steps written then raise the stroke blocks, under a
+    // threshold of 100, to OVERLAY_LEVEL in one frame, while the steps before
+    // it leave them at class 0.
+    cfg_write(ADDR_GRAD_THRESHOLD, 100);
+    settle_config("before the late cut");
+    fork
+      cfg_write(ADDR_CONFIDENCE_STEP, (32'd3 << 8) | 32'd40);
+      begin
+        @(cfg_request_driven);
+        while (cfg_ack !== 1'b1) @(negedge clk_cfg);
+        @(posedge clk_cfg);
+        @(posedge clk_cfg);
+        #2;
+        cfg_reset_assert();
+        #100;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    core_pending_since = now;
+    wait_clocks(CONFIG_DELAY);
+    queue_weak("after the late cut", 2, blank);
+    wait_frame_settled(9);
     snapshot("reset_cfg final");
     finish_run();
   endtask
@@ -1710,9 +1775,14 @@ module wiarton_logo_tb;
     add_cut_results(plan, 0, 4, 3);
     frame_queue.push_back(plan);
 
-    // A line 9 clocks after the last pair of the line before it
+    // A line after 8 idle clocks, and one after 15. Every line of the other
+    // frames of this run starts after exactly 16 (P = W/2 + 16).
     plan = malformed_plan("short horizontal blanking", 64, 48, period, blank);
     plan.lines[15].start = plan.lines[14].start + 32 + 8;
+    add_cut_results(plan, 0, 4, 3);
+    frame_queue.push_back(plan);
+    plan = malformed_plan("15 idle clocks", 64, 48, period, blank);
+    plan.lines[15].start = plan.lines[14].start + 32 + 15;
     add_cut_results(plan, 0, 4, 3);
     frame_queue.push_back(plan);
 
@@ -1756,7 +1826,7 @@ module wiarton_logo_tb;
     plan = malformed_plan("good 2", 64, 32, period, blank);
     add_block_results(plan, is_static, 2);
     frame_queue.push_back(plan);
-    wait_frame_settled(16);
+    wait_frame_settled(17);
     snapshot("malformed");
     finish_run();
   endtask
@@ -1797,11 +1867,42 @@ module wiarton_logo_tb;
     return plan;
   endfunction
 
+  // Block (1, 0) holds two ramps, of bins 0 and 1, which meet at raster
+  // position split of the block. All other blocks are flat.
+  function automatic frame_image tie_scene(int split);
+    frame_image image = new(64, 32);
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 64; x++) begin
+        int value = 512;
+        if (x >= BLOCK && x < 2 * BLOCK && y < BLOCK)
+          value = 512 + 40 * (x - 24) + ((BLOCK * y + x - BLOCK < split) ? 10 : 25) * (y - 8);
+        image.set(x, y, value, value);
+      end
+    return image;
+  endfunction
+
+  // The split at which bins 0 and 1 tie at the peak. The specification takes
+  // the lower bin, a caption bin. A mirror of the bins (b to 7 - b) makes the
+  // tie one of bins 6 and 7 and gives a logo bin, and no histogram without a
+  // tie between a logo bin and a caption bin can show such a mirror.
+  function automatic frame_image tie_image(int threshold);
+    for (int split = 4 * BLOCK; split < 12 * BLOCK; split++) begin
+      frame_image image = tie_scene(split);
+      block_stats stats = new(image, threshold);
+      int peak = 0;
+      for (int b = 0; b < 8; b++) if (stats.count[8 + b] > peak) peak = stats.count[8 + b];
+      if (stats.count[8] == peak && stats.count[9] == peak) return image;
+    end
+    fail("bench: no split ties bins 0 and 1");
+    return tie_scene(0);
+  endfunction
+
   task automatic run_threshold_change();
     int period = 80;
     int blank = BLANKING_PERIODS * period;
     settings_t s = default_settings();
     frame_plan plan;
+    frame_image image;
     s.conf_inc = 16;
     s.conf_dec = 8;
     write_settings(s);
@@ -1856,6 +1957,22 @@ module wiarton_logo_tb;
     cfg_write(ADDR_GRAD_THRESHOLD, 150);
     finish_run();
     snapshot("threshold_change");
+
+    // A tie of a caption bin and a logo bin at the peak, in a block that
+    // rises to full confidence in one frame
+    s = default_settings();
+    s.conf_inc = MAX_CONFIDENCE;
+    s.conf_dec = MAX_CONFIDENCE;
+    write_settings(s);
+    settle_config("orientation tie");
+    image = tie_image(s.grad_threshold);
+    for (int n = 0; n < 2; n++) begin
+      frame_plan tie = new($sformatf("orientation tie %0d", n), image, 48, BLANKING_PERIODS * 48);
+      for (int i = 0; i < 8; i++) tie.add_result(estimate(i == 0, 0, 0, 0), AT_COMPLETE, i / 4, 1 + rng.below(3));
+      frame_queue.push_back(tie);
+    end
+    finish_run();
+    snapshot("threshold_change tie");
   endtask
 
   // ==========================================================================
@@ -2026,7 +2143,6 @@ module wiarton_logo_tb;
     input_pairs_taken = 0;
     me_presenting  = 0;
     me_consumed    = 0;
-    me_blocked     = 0;
     me_stall       = 0;
     me_since       = 0;
     me_transfers   = 0;
