@@ -12,19 +12,29 @@ Wiarton-LOGO integration notes
 Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
-(Wiarton-LOGO physical plan, section 2). Signals are routed on Metal2 to
-Metal5, the supplies use Metal1, Metal5 and TopMetal1, and the block draws
-nothing on TopMetal2.
+(Wiarton-LOGO physical plan, section 2). The block contains eight
+512 x 64 SRAMs and 29,657 placed standard cells, counting the antenna
+diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
+supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
+on TopMetal2.
 
 The pixel source drives the west edge and the interpolator takes the mask
 on the east edge. The motion estimator connects on the north edge and the
 register host on the south edge. The 288-bit frame-memory read bus from the
 memory controller to the interpolator passes through the block from west to
-east. Protocols and registers are defined in the Wiarton-LOGO interface
-specification, and the function in the Wiarton-LOGO block specification.
+east, inside a corridor between the SRAM stacks. Protocols and registers
+are defined in the Wiarton-LOGO interface specification, and the function
+in the Wiarton-LOGO block specification.
 
-Figures are those of the routed block of the final flow and of its
-sign-off run (run 3 of the Sign-off runs of 2026-12-20).
+Figures are those of the routed block of run 5 of the Sign-off runs of
+2026-12-20, the first run on the layout with the through bus in its
+corridor. That run ended with the verdict FAIL. The equivalence of the
+routed netlist with the synthesized netlist and with the RTL failed on 108
+of the 4,926 registers, and the cell area, power and setup slack moved
+beyond the tolerance of the figures recorded for the earlier layout. Every
+other check passed. The figures below therefore describe a layout that is
+not yet signed off, and no hand-off view has been made from it
+(section 13).
 
 2 Clocks
 ========
@@ -44,14 +54,43 @@ Every port other than the register port and the test ports is synchronous
 to clk_core. The pixel source, the motion estimator, the memory controller
 and the interpolator must therefore clock their side of these ports from
 clk_core itself, not from a divided or separately generated clock. The
-register host runs on clk_cfg.
+register host runs on clk_cfg. In test both clocks run at 20 MHz
+(section 9).
 
 The port budgets count from the mean clock arrival at the block's
-registers. The chip balances its clock tree to the block's insertion delay,
-which sign-off measured as a mean of 1.839 ns at the slow corner for
-clk_core on the routed block. The block's Liberty views are to state it, but
-they have not been built yet (section 9). In test both clocks run at 20 MHz
-(section 8).
+registers, and the chip balances its clock tree to that insertion delay.
+The arrivals and port register gaps that sign-off measured are listed
+below, in ns.
+
+===========================================  ===============  =============  ===============
+Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+===========================================  ===============  =============  ===============
+clk_core mean register arrival               2.006            1.315          0.912
+clk_cfg mean register arrival                0.871            0.544          0.357
+clk_core largest port register gap to mean   0.446            0.348          0.292
+clk_cfg largest port register gap to mean    0.042            0.024          0.014
+===========================================  ===============  =============  ===============
+
+The clock report of the project's own checks (Clock skew and insertion
+delay, section 1) gives the same means within 1 ps at the slow and fast
+corners. It puts the clk_core register spread at 0.669 ns at the slow
+corner, as sign-off does, and at 0.414 ns at the fast corner. The clock
+slew at the typical corner is at most 78.9 ps.
+
+The latest clk_core port registers are the stage A flops of the through
+bus. At the slow corner u_through_bus.stage_a[80] is clocked at 2.452 ns,
+446 ps after the mean. Sign-off holds every port register within 0.5 ns of
+the mean for clk_core and passed, but the gap exceeds the 168 ps that the
+plan allows at sign-off (physical plan, section 6). The fmb_in paths meet
+their budget with the gap included (section 4). Sign-off counts 784
+clk_core port registers, and the own clock report counts 771, with a
+spread of 0.635 ns and the same largest gap of 0.445 ns.
+
+The Liberty views give a clock tree delay for each clock, but it is the
+model writer's figure and not the mean register arrival. On the views of
+the earlier layout it was 0.579 ns for clk_cfg at the slow corner, against
+a mean arrival of 0.692 ns. The chip balances to the arrivals of this
+section.
 
 3 Resets
 ========
@@ -108,44 +147,145 @@ Mask                mask_valid, mask_sof, mask_eol,  east        clk_core  3.8 n
                     mask_class[3:0]
 Motion estimator    me_valid, me_result[35:0],       north       clk_core  4.2 ns each way  interface 2.3
                     me_ready
-Through bus         fmb_in[287:0], fmb_out[287:0]    west, east  clk_core  4.6 ns in,       section 5
+Through bus         fmb_in[287:0], fmb_out[287:0]    west, east  clk_core  4.6 ns in,       section 6
                                                                            4.2 ns out
 Register port       cfg_req, cfg_we, cfg_addr[7:0],  south       clk_cfg   15 ns each way   interface 2.4, 3
                     cfg_wdata[31:0], cfg_ack,
                     cfg_rdata[31:0]
-Test                scan_en, test_mode,              south       both      10 ns in shift   section 8
+Test                scan_en, test_mode,              south       both      10 ns in shift   section 9
                     scan_in[15:0], scan_out[15:0]
 ==================  ===============================  ==========  ========  ===============  ================
 
 The least outside delay is 0 ns on every port, so data at an input must not
 change before the clock edge at the block's registers. The block is closed
 for a sg13g2_buf_4 driving each input and a 10 fF load on each output. A
-weaker driver or a heavier load is taken from the outside budget. Pin
-positions are given in the physical plan, section 4.
+weaker driver or a heavier load is taken from the outside budget. The pins
+are placed as section 5 gives.
 
 The pixel input and the mask have no back-pressure. Mask pair (p, y) leaves
 a fixed L clk_core clocks after input pair (p, y + 4), with L at most 12
 (block specification, section 3.7).
 
-5 Through bus
+The headroom that sign-off left at each interface is listed below, in ns,
+with setup at the slow corner and hold at the fast corner. Each figure is
+the least slack in sign-off's table of endpoint slacks among the endpoints
+whose worst path starts at an input of the interface or ends at one of its
+outputs. The interfaces are timed in mode func and the test ports in mode
+shift.
+
+==================  ======================  ======================  ==============================
+Interface           Setup slack, slow       Hold slack, fast        Worst setup path
+==================  ======================  ======================  ==============================
+Pixel input         1.108                   0.340                   pix_eol to
+                                                                    u_pixel_in.period_end
+Mask                2.723                   0.262                   u_boundary_filter.mask_sof to
+                                                                    mask_sof
+Motion estimator    2.019 in, 2.776 out     0.164 in, 0.338 out     me_valid to the skid buffer's
+                                                                    clock gate
+Through bus         0.791 in, 2.199 out     0.129 in, 0.221 out     fmb_in[134] to stage A
+Register port       15.811 in, 20.617 out   0.117 in, 0.136 out     cfg_addr[0] to cfg_rdata[3]
+Test (shift)        32.606                  0.051                   scan_en to the scan enable of
+                                                                    stage_a[184]
+==================  ======================  ======================  ==============================
+
+The block's worst setup path is internal, the read of
+u_line_buffer.u_ram_4 at 0.348 ns (section 10). Its worst hold path is the
+test input scan_in[12], at 0.051 ns in both modes.
+
+5 Pins
+======
+
+Pins lie on Metal3 on the west and east edges, with the odd bits of the
+through bus on Metal5, and on Metal4 on the north and south edges. Each is a
+shape 0.2 um wide along the die boundary and 0.72 um deep. The groups are
+listed below with the centre of each pin, measured from the block's
+south-west corner.
+
+=====  ====  ===========================================  ======  ======================  ============
+Edge   Pins  Ports                                        Layer   Position (um)           Pitch (um)
+=====  ====  ===========================================  ======  ======================  ============
+West   144   fmb_in even bits, bit 0 at the south end     Metal3  y 513.24 to 616.98      0.42 to 1.26
+West   144   fmb_in odd bits                              Metal5  y 513.24 to 616.98      0.42 or 0.84
+West   43    pix_valid, pix_sof, pix_eol, pix_cur,        Metal3  y 225.54 to 296.10      1.68
+             pix_prv
+West   2     clk_core, rst_core_n                         Metal3  y 718.20 and 722.40     4.2
+East   144   fmb_out even bits                            Metal3  as fmb_in, bit for bit
+East   144   fmb_out odd bits                             Metal5  as fmb_in, bit for bit
+East   7     mask_valid, mask_sof, mask_eol, mask_class   Metal3  y 864.36 to 874.44      1.68
+North  38    me_valid, me_result, me_ready                Metal4  x 915.84 to 986.88      1.92
+South  77    cfg_req, cfg_we, cfg_addr, cfg_wdata,        Metal4  x 896.64 to 1,006.08    1.44
+             clk_cfg, rst_cfg_n, cfg_ack, cfg_rdata
+South  2     scan_en, test_mode                           Metal4  x 880.80 and 883.20     2.4
+South  32    scan_in and scan_out                         Metal4  x 67.20 to 1,835.04     section 9
+=====  ====  ===========================================  ======  ======================  ============
+
+The edges carry 333 pins (west), 295 (east), 38 (north) and 111 (south),
+777 signal pins in all, besides VDD and VSS (section 8). clk_cfg stands at
+x = 957.12 um and rst_cfg_n at x = 958.56 um within the register port. The
+pixel pins face the pin channel south of the west SRAM stack, the mask pins
+the channel north of the east stack, and clk_core and rst_core_n stand about
+100 um above the corridor.
+
+The through-bus pins keep 3 um from the SRAM strips on either side of the
+corridor (y 510.02 to 620.20 um), so they lie in a band from y = 513.02 to
+617.20 um. The band is used as listed below, on each of the west and east
+edges.
+
+======  ========  ===================  ===========================  ===========================================
+Layer   Bus bits  Pin centres (um)     Spacing of neighbours (um)   Tracks
+======  ========  ===================  ===========================  ===========================================
+Metal3  144 even  y 513.24 to 616.98   0.42, 0.84 or 1.26           two of every three 0.42 um tracks
+Metal5  144 odd   y 513.24 to 616.98   0.42 or 0.84, and 7.56 at    the tracks at least 0.5 um clear of the
+                                       each strap pair              Metal5 strap pairs at y 543.32 and 547.10,
+                                                                    and 581.12 and 584.90 um
+======  ========  ===================  ===========================  ===========================================
+
+Bit n of fmb_in and bit n of fmb_out stand at the same height on the same
+layer, so each wire runs straight along the corridor. The chip must reach
+the odd bus bits on Metal5 at the die edge. On the layouts signed off
+before run 5 every west and east pin was on Metal3.
+
+6 Through bus
 =============
 
 The bus passes fmb_in to fmb_out through exactly two clk_core register
-stages, a latency of two clocks, with no logic, reset or enable. The two
-stages are placed by timing inside the block, not at its edges, and the
-port budgets of section 4 hold at the pins. Bit n enters and leaves at the
-same height on both edges. The 288 pins of each edge lie from 414.96 to
-715.26 um above the block's south edge, centred at 565.11 um, with bit 0 at
-the south end. Neighbouring pins stand 0.84 or 1.26 um apart, two or three
-Metal3 tracks.
+stages, a latency of two clocks, with no logic, reset or enable. The stages
+have no reset, so fmb_out is undefined for the first two clocks after
+clk_core starts, and a valid flag carried in the bus means something only
+from the third. A core reset does not stop the bus. The stage registers are
+on the scan chains, so fmb_out carries scan data in test mode, and the
+interpolator must ignore the bus there.
 
-The stages have no reset, so fmb_out is undefined for the first two clocks
-after clk_core starts, and a valid flag carried in the bus means something
-only from the third. A core reset does not stop the bus. The stage
-registers are on the scan chains, so fmb_out carries scan data in test mode,
-and the interpolator must ignore the bus there.
+Stage A stands at the corridor's west end and stage B at its east end.
+Placement holds each stage, with the 288 port buffers on its side, in a
+region of the corridor's height that reaches 380 um from its core edge, x
+10.08 to 390.08 um for stage A and x 1,512.16 to 1,892.16 um for stage B
+(physical plan, section 3.3). Between the regions the bus runs along the
+corridor on Metal3 and Metal5. The placed stages are listed below.
 
-6 Stream timing
+=================================  ===========================  ===========================
+Figure                             Stage A, fmb_in              Stage B, fmb_out
+=================================  ===========================  ===========================
+Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
+Flops, y (um)                      517.86 to 612.36             517.86 to 612.36
+Farthest flop from the core edge   379.68 um                    379.68 um
+Port buffers, x (um)               288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
+Cells between pin and flop         port buffer and up to 7      port buffer
+                                   hold cells
+Wire from pin to flop, median      328 um                       326 um
+Wire from pin to flop, longest     1,791 um (fmb_in[39])        1,490 um (fmb_out[227])
+Setup slack, slow                  0.791 ns                     2.199 ns
+Hold slack, fast                   0.129 ns                     0.221 ns
+=================================  ===========================  ===========================
+
+The stage A flops are the latest clk_core sinks (section 2), so 182 of the
+288 fmb_in paths carry hold cells to meet the least outside delay of 0 ns.
+The router took two nets round through the middle column, fmb_in[39] from
+its pin to its port buffer (1,522 um) and fmb_out[227] from its port buffer
+to its pin (1,405 um), while the other nets between a pin and its buffer
+have a median of 63 um. Both bits still meet their budgets.
+
+7 Stream timing
 ===============
 
 The pixel stream must give the blanking listed below, from the block
@@ -175,28 +315,26 @@ inside the frame (interface specification, section 2.3). A frame that breaks
 these rules is counted in the MALFORMED or SHORT_BLANKING register and
 produces no further mask pairs (block specification, section 2.3).
 
-7 Power
+8 Power
 =======
 
 The block has one supply, VDD, and its ground, VSS, at 1.20 V (1.08 V at
 the slow corner and 1.32 V at the fast one). The SRAMs' array supply is
-joined to VDD inside the block. Sign-off measured 51.43 mW at the
-sustained workload, at the typical corner.
+joined to VDD inside the block.
 
 The supply pins are the block's TopMetal1 straps, 4 um wide, which run
 vertically from about 11 to 1,119 um above the block's south edge. Their
 positions are listed below, as the x of each strap's centre from the
-block's west edge. TopMetal2 belongs to the chip and is empty over the
-block.
+block's west edge.
 
 =====  ======  ===================  ==============================================
 Net    Straps  x (um)               Extent
 =====  ======  ===================  ==============================================
 VDD    32      30.08 + 60 n         full height, n = 0 to 31
 VSS    31      38.08 + 60 n         full height, n = 0 to 30
-VSS    1       1,871.24             four pieces beside the east strips, y 10.7 to
-                                    208.5, 313.1 to 526.1, 608.0 to 813.3 and
-                                    917.9 to 1,119.1
+VSS    1       1,871.24             four pieces beside the east strips, y 10.71 to
+                                    208.53, 305.55 to 518.49, 607.95 to 820.89 and
+                                    917.91 to 1,119.10
 =====  ======  ===================  ==============================================
 
 The chip must run horizontal VDD and VSS straps on TopMetal2 across the
@@ -206,16 +344,46 @@ strap a source every 100 um along it, which is the pitch that the block's
 IR-drop sign-off assumes. The sign-off check took the VDD straps at
 50 + 100 n um and the VSS straps at 100 + 100 n um above the south edge,
 which gives 352 VDD and 349 VSS crossings. The straps may be placed at any
-height, but a wider pitch raises the block's drop.
+height.
 
-The block is signed off at a static drop of 2.5% per rail (30 mV at
-1.20 V), measured from those crossings. That is the block's share of the
-budget only if the chip adds nothing. The chip's own drop up to the
-crossings adds to the block's, so the chip must account for its drop and
-the block's measured drop together against its own limit. Sign-off
-measured the block's own drop at 0.660 mV (physical plan, section 5.2).
+Sign-off measured the block's static drop from those crossings as listed
+below, at the typical corner.
 
-8 Test
+=====  =======  =========  ============================================
+Rail   Drop     Of supply  Worst node
+=====  =======  =========  ============================================
+VDD    1.08 mV  0.090%     rebuffer8532, at (361.85, 302.12) um
+VSS    1.32 mV  0.110%     clkbuf_2_0__f_clk_core, at (403.92, 525.03) um
+=====  =======  =========  ============================================
+
+The specification limits the static drop to 2.5% per rail, 30 mV at
+1.20 V. In the chip the drop inside the block adds to the drop of the
+chip's network up to the crossings, so the two share that limit. The block
+claims 3 mV (0.25%) per rail, from the TopVia2 crossings down to its cells,
+which is more than twice its measured drop. The chip has the other 27 mV
+(2.25%) per rail, from its supply pads to the TopVia2 crossings. Note that
+the block's own sign-off still judges its drop against the whole 2.5%, so a
+later layout whose drop exceeds 3 mV passes sign-off and must be reported
+to the chip. The block's figure holds only for the strap pattern above. A
+TopMetal2 pitch wider than 100 um, or a crossing without TopVia2, voids it.
+
+The power at the testbench's sustained workload, at the typical corner, is
+listed below.
+
+============================  ========
+Part                          Power
+============================  ========
+SRAMs                         19.85 mW
+Clock tree                    7.11 mW
+Registers                     17.16 mW
+Logic                         10.58 mW
+Total                         54.71 mW
+============================  ========
+
+Leakage is 0.01 mW of the total. The activity comes from a run without cell
+delays, so glitch power is left out.
+
+9 Test
 ======
 
 Every flop of the block is a scan flop, 4,926 in all. The flops are
@@ -232,91 +400,117 @@ Chains      Clock     Pins   x (um)              Length (flops)
 15          clk_cfg   south  1,011.84            96
 ==========  ========  =====  ==================  ===========================
 
-test_mode is static. It is 0 in functional use and 1 throughout test, when
-it passes the raw reset pins to the flops. scan_en is 1 while shifting and
-0 in capture, and is timed in shift mode with the 10 ns tester budget, like
-scan_in and scan_out. Both clocks shift at 20 MHz (50 ns), so the chip must
-deliver clk_cfg from the tester at that rate too. One load of the longest
-chain (339 flops) then takes 17 us. The scan_out pin of a chain stands
-1.92 um east of its scan_in pin.
+The x given is that of the scan_in pin, and the scan_out pin of a chain
+stands 1.92 um east of it. test_mode is static. It is 0 in functional use
+and 1 throughout test, when it passes the raw reset pins to the flops.
+scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
+with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
+at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
+rate too. One load of the longest chain (339 flops) then takes 17 us. In
+mode shift sign-off left 5.995 ns of setup slack at the slow corner and
+0.051 ns of hold slack at the fast corner.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
-Shifting was simulated through every chain of the routed netlist, each
-pattern returning after exactly its chain's length. Capture, the switch of
-scan_en at speed and the SRAM enables during shift were not simulated. The
-switch of scan_en is timed by sign-off in mode shift, which passed.
+Shifting was simulated through every chain of the routed netlist of run 5,
+each pattern returning after exactly its chain's length. Capture, the
+switch of scan_en at speed and the SRAM enables during shift were not
+simulated. The switch of scan_en is timed by sign-off in mode shift, which
+passed.
 
-9 Hand-off views
+10 SRAM clocking
 ================
 
-The views are listed below with where ``make signoff`` writes them, below
-``build/``. The layout views come from the ECO's variant of the routed
-block, which is what sign-off judges. None of them is committed. ``make
-handoff`` gathers them, with the LEF, Liberty and resolved SDC views, in
-``build/handoff/`` (section 10).
+The SRAMs share clk_core's tree with the registers and are not clocked
+early on purpose. Their clock arrivals were measured by the project's own
+clock report on the routed block with sign-off's parasitics. The offsets
+are listed below, in ns. An offset is the SRAM's A_CLK arrival less the
+mean arrival of its capture registers, or less the mean, the latest and the
+earliest arrival of the registers that drive its inputs, so a negative
+offset means that the SRAM is clocked earlier.
 
-=========  ==================================================  ====================================
-View       Contents                                            Written to
-=========  ==================================================  ====================================
-GDS        merged layout with the standard cells and the       flow/orfs/results/ihp-sg13g2/
-           eight SRAMs                                         wiarton_logo/eco/6_final.gds
-DEF        routed layout with pins and supply straps           same folder, 6_final.def
-Netlist    final Verilog with the SRAMs as instances and the   same folder, 6_final.v
-           scan chains stitched
-SPEF       sign-off's extraction at max, nominal and min RC    signoff/wiarton_logo/parasitics/,
-           (corners slow_1p08V_125C, typ_1p20V_25C and         one file per corner
-           fast_1p32V_m40C)
-LEF        outline, signal pins on Metal3 and Metal4, VDD      handoff/wiarton_logo.lef
-           and VSS on TopMetal1, obstructions on Metal1 to
-           TopMetal1
-Liberty    timing view of the block for each of the three      handoff/, one file per corner
-           corners, from constraints without driving cells
-=========  ==================================================  ====================================
+===============================  ================  ================  ============================
+SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
+                                 slow and fast     slow and fast     earliest (slow)
+===============================  ================  ================  ============================
+u_block_stats.u_ram.u_macro      2.006, 0.916      -0.036, -0.021    +0.005, -0.064, +0.149
+u_line_buffer.u_ram_0.u_macro    1.852, 0.834      +0.018, +0.033    -0.394, -0.459, -0.097
+u_line_buffer.u_ram_1.u_macro    1.848, 0.833      -0.411, -0.246    -0.398, -0.463, -0.101
+u_line_buffer.u_ram_2.u_macro    2.226, 1.060      -0.076, -0.040    -0.020, -0.086, +0.277
+u_line_buffer.u_ram_3.u_macro    2.217, 1.057      -0.071, -0.038    -0.030, -0.095, +0.267
+u_line_buffer.u_ram_4.u_macro    1.973, 0.903      +0.045, +0.063    -0.273, -0.339, +0.024
+u_state_store.u_ram_0.u_macro    1.918, 0.865      -0.025, -0.009    -0.012, -0.221, +0.100
+u_state_store.u_ram_1.u_macro    2.107, 1.010      +0.130, +0.126    +0.177, -0.032, +0.289
+===============================  ================  ================  ============================
 
-The constraints of modes func and shift are the committed constraints/func.sdc
-and constraints/shift.sdc. Their port delays count from the mean register
-arrival through the sign-off command's SDC procedure at_mean_arrival, so
-the hand-off carries copies resolved by the timer (section 10), which a
-tool at the chip reads without it. The 6_final.sdc beside the
-layout is the flow's own constraint set, with scan_en and test_mode left
-free, and is not a hand-off view.
+The A_CLK arrivals range from 1.848 to 2.226 ns at the slow corner and from
+0.833 to 1.060 ns at the fast corner. The physical plan allows an SRAM up
+to 0.5 ns before the mean of its capture registers and at most 0.10 ns
+after it (physical plan, section 6). u_state_store.u_ram_1 is 130 ps after
+it at the slow corner and 126 ps at the fast corner, outside that
+allowance, and its read path still keeps 0.576 ns of setup slack. The SRAMs
+are clocked up to 463 ps before the latest register that drives them, which
+is taken off the setup margin at their inputs. u_line_buffer.u_ram_2 and
+u_ram_3 and u_state_store.u_ram_1 are clocked 267 to 289 ps (slow) and 209
+to 212 ps (fast) after their earliest driving register, which is taken off
+the hold margin at their inputs.
 
-For flat timing at the chip, the netlist and SPEF are read with the block's
-SDC. Note that the SRAM's fast Liberty is characterized at -55 C while the
-standard cells' fast corner is at -40 C, so the fast view combines the two.
+The slacks of the SRAM paths at sign-off are listed below.
 
-10 Views built by make handoff
-==============================
+===============================  ===========  ===================================================
+Path                             Slack (ns)   Worst endpoint
+===============================  ===========  ===================================================
+Read, setup, slow                0.348        u_line_buffer.capture_4[5], from u_ram_4's A_DOUT[5]
+SRAM inputs, setup, slow         1.574        A_ADDR[3] of u_line_buffer.u_ram_0
+SRAM inputs, hold, fast          0.055        A_DIN[2] of u_block_stats.u_ram
+Read, hold, fast                 1.969        u_line_buffer.capture_1[35]
+===============================  ===========  ===================================================
 
-``make handoff`` builds every hand-off view of the block, LEF and Liberty
-included, in ``build/handoff/``. It first runs ``make flow-eco`` and then
-writes each view afresh from the ECO variant of the routed block, which is
-the layout that sign-off judged. The views are never committed.
+The SRAM's fast Liberty is characterized at -55 C while the standard cells'
+fast corner is at -40 C, so the fast-corner SRAM figures are estimates.
 
-The views and how each is made are listed below.
+11 Keep-outs above the block
+============================
 
-==========  ====================================  ==================================================
-View        File in build/handoff/                Made by
-==========  ====================================  ==================================================
-GDS         wiarton_logo.gds                      copy of the variant's merged 6_final.gds
-LEF         wiarton_logo.lef                      abstract of the routed block, with its pins and
-                                                  every layer that it uses (Metal1 to TopMetal1)
-                                                  blocked over the whole outline
-Netlist     wiarton_logo.v                        written from the routed block without the fill
-                                                  cells, which have no signal pin
-Liberty     wiarton_logo_CORNER.lib               timing model in mode func, one session for each
-                                                  corner with only that corner's views and SPEF
-                                                  loaded, from func.sdc without set_driving_cell
-SPEF        wiarton_logo_CORNER.spef              copy of sign-off's extraction at that corner
-SDC         wiarton_logo_func.sdc,                the mode's constraints read on the routed block
-            wiarton_logo_shift.sdc                at the slow corner and written back by the timer
-==========  ====================================  ==================================================
+The hand-off LEF blocks every layer that the block uses, Metal1 to
+TopMetal1, over the whole outline, pins aside, so the chip routes nothing
+across the block below TopMetal2. The chip reaches the signal pins only at
+the die edge, on Metal3 on the west and east edges, on Metal5 for the odd
+through-bus bits, and on Metal4 on the north and south edges.
 
-The corners and the views that each Liberty model is made from are listed
-below. The SPEF files hold one extraction, and the corner is set by the
-capacitance unit in their header, which a reader must honour.
+TopMetal2 is free for the chip. The block draws no signal or supply wire
+above TopMetal1, which sign-off's routing check confirmed on run 5. Over
+the block TopMetal2 carries the chip's VDD and VSS straps of section 8, and
+no chip signal may cross the block on it, because the block's parasitics
+and its timing at sign-off hold no wire above TopMetal1.
+
+The signal pins of the LEF carry the antenna figures of the block's own
+wiring, gates and diodes, for the chip's router. The block holds 2,788
+antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
+outputs). The seal ring, the pad ring and metal fill are the chip's. The
+block carries no metal fill, and its density was not checked at sign-off.
+
+12 Timing the block at the chip
+===============================
+
+The chip can time the block flat, from its netlist and parasitics, or as a
+cell, from its Liberty views. The files are those of section 13.
+
+12.1 Flat timing
+----------------
+
+For flat timing the chip reads the physical netlist
+``wiarton_logo_physical.v`` with the SPEF of each corner
+(``wiarton_logo_CORNER.spef``) and the resolved SDC of each mode
+(``wiarton_logo_func.sdc``, ``wiarton_logo_shift.sdc``). The SPEF names the
+antenna diodes, so it reads onto the physical netlist and not onto the
+logical one.
+
+The SPEF files are sign-off's own extraction, copied unchanged, so that the
+chip's timing rests on the parasitics that the block was signed off with.
+They hold one extraction, and the corner is set by the capacitance unit in
+their header, which a reader must honour. The corners are listed below.
 
 =================  ==========================  ==================  ============
 Corner             Standard cells              SRAM                SPEF C_UNIT
@@ -326,84 +520,164 @@ typ_1p20V_25C      sg13g2_stdcell, typical     typ_1p20V_25C       1 pF
 fast_1p32V_m40C    sg13g2_stdcell, fast        fast_1p32V_m55C     0.88 pF
 =================  ==========================  ==================  ============
 
-10.1 Parasitics
----------------
+The committed constraints take their port delays from the sign-off
+command's procedure at_mean_arrival. The resolved SDC files are these
+constraints read on the routed block at the slow corner and written back by
+the timer, with each port delay set against the clock pin of the register
+whose arrival lies nearest the mean and with the clocks propagated. A tool
+at the chip reads them without that procedure. They name pins inside the
+block, so they serve flat timing only.
 
-The SPEF is sign-off's own rather than a new extraction, so that the
-Liberty views and a flat run at the chip rest on the same parasitics as
-the block's sign-off. It is copied only when sign-off's report records the
-SHA-256 of the current 6_final.def among its inputs. Otherwise the target
-stops and asks for ``make signoff``. The views of this section come from
-the sign-off run with the verdict PASS.
-
-10.2 Constraints
-----------------
-
-The committed SDC files take their port delays from the sign-off command's
-procedure at_mean_arrival. The hand-off SDC files hold the result instead.
-Each port delay is written against the clock pin of the register whose
-clock arrival lies nearest the mean, chosen at the slow corner, with the
-clocks propagated. These files name pins inside the block, so they serve
-flat timing with the netlist and SPEF. A top that reads the Liberty view
-uses its own constraints at the block's pins.
-
-10.3 Liberty views
+12.2 Liberty views
 ------------------
 
-The models carry mode func only, with scan_en and test_mode held at 0, so
-shift timing is given by wiarton_logo_shift.sdc alone. They keep the 5%
-early and late derates of func.sdc, so a top that derates the block's arcs
-again counts them twice. The model leaves out exceptions that name an end
-point, which here are the bounds between clk_core and clk_cfg. A port path
-under such a bound is then timed as an ordinary path, so the view can be
-tighter than the block.
+The block has a Liberty view for each mode and corner,
+``wiarton_logo_MODE_CORNER.lib`` for modes func and shift at the three
+corners of section 12.1, six in all. Each view is made in a session of its
+own, with only its corner's cell and SRAM views and its corner's SPEF
+loaded, from the mode's constraints without set_driving_cell, which would
+count the clock port's driver into every arc. The func views hold scan_en
+and test_mode at 0. The shift views hold test_mode at 1 and carry the arcs
+of scan_en and of the resets in shift. A top that reads a view uses its own
+constraints at the block's pins.
 
-10.4 Checks
+The hand-off checks time every data port of each view, placed in a wrapper,
+against flat timing of the physical netlist with sign-off's SPEF at the
+view's corner, with the mode's case analysis, loads and port exceptions, no
+derate and propagated clocks. A port may differ by 0.05 ns and the median
+over all ports by 0.01 ns.
+
+12.3 Derates
+------------
+
+The Liberty views carry no derate for on-chip variation. Each view is
+written from its mode's constraints without the block's 5% early and late
+derates, so its arcs are the nominal delays of the routed block at that
+corner with sign-off's parasitics. The chip applies its own on-chip
+variation derate once, to the block's arcs as to its own paths. The
+resolved SDC files keep the block's derates, because they repeat the
+block's own sign-off on the netlist and SPEF. A chip that times the block
+flat replaces them with its own.
+
+12.4 Limits
 -----------
 
-``make handoff`` fails if any of the checks below fails or if a check
-session prints a warning. The results are those of the views described
-above.
+The model writer leaves out exceptions that name an end point (-to or
+-through), which here are the bounds between clk_core and clk_cfg. A port
+path under such a bound is then timed as an ordinary path, so a view can be
+tighter than the block. The hand-off timing check sets every path between
+the two clocks false in both of its sessions and therefore does not compare
+those paths. Each view's minimum period of a clock includes the mode's
+clock uncertainty. The fast views combine the cells at -40 C with the SRAM
+at -55 C (section 10).
 
-=========  ======================================================  =================================
-View       Check                                                   Result
-=========  ======================================================  =================================
-LEF        read by OpenROAD. Its size equals the DEF's die, it     1,902.24 x 1,128.88 um, 779 pins
-           has every pin of the DEF with the same direction, each
-           signal pin touches exactly the edge that section 4
-           gives its interface, on Metal3 or Metal4, and VDD and
-           VSS lie on TopMetal1 only
-Netlist    read by OpenSTA and linked with the kit's slow cells     28,462 cells, 777 ports
-           and the SRAM, with no black box
-Liberty    each read by OpenSTA, with every port of the netlist    777 pins each, clk_cfg tree delay
-           as a pin of the same direction, nominal voltage and     0.579, 0.374 and 0.258 ns
-           temperature of its own corner, and a clock tree delay
-           that falls from the slow to the fast corner
-SPEF       each read on the netlist, every driver with a load      34 drivers without a load and
-           annotated                                               without parasitics
-SDC        each read by OpenSTA on the netlist with the slow       setup 0.556 ns and hold 0.186 ns
-           SPEF, with no source command and no warning             in func, setup 5.797 ns and hold
-                                                                   0.186 ns in shift (slow corner)
-=========  ======================================================  =================================
+13 Hand-off views
+=================
 
-The 34 drivers without a load are cfg_wdata[31:18], which are never
-stored, and A_DOUT[63:60] of five SRAMs. The func setup slack at the slow
-corner equals sign-off's (0.556 ns).
+``make handoff`` runs the flow's ECO stage and then writes every view
+afresh in ``build/handoff/``. The views are listed below. None of them is
+committed.
 
-Each check was seen to fail once, on a copy of the views with one fault,
-run as ``make handoff-checks HANDOFF_DIR=COPY``. The faults and what the
-checks reported are listed below.
+==================  ================================  ======================================================
+View                File in build/handoff/            Made from
+==================  ================================  ======================================================
+GDS                 wiarton_logo.gds                  copy of the judged 6_final.gds, with the standard
+                                                      cells and the eight SRAMs
+LEF                 wiarton_logo.lef                  abstract of the judged DEF, with the outline, the
+                                                      signal pins and their antenna figures, VDD and VSS on
+                                                      TopMetal1, and Metal1 to TopMetal1 blocked over the
+                                                      whole outline
+Logical netlist     wiarton_logo.v                    the judged DEF without fill and diodes, the SRAMs as
+                                                      instances and the scan chains stitched
+Physical netlist    wiarton_logo_physical.v           every placed cell of the judged DEF
+Liberty             wiarton_logo_MODE_CORNER.lib      section 12.2, six views
+SPEF                wiarton_logo_CORNER.spef          copy of sign-off's extraction at that corner
+SDC                 wiarton_logo_func.sdc,            the mode's constraints resolved on the routed block
+                    wiarton_logo_shift.sdc            (section 12.1)
+==================  ================================  ======================================================
 
-==========================================================  ==========================================
-Fault                                                       Reported
-==========================================================  ==========================================
-LEF pin cfg_ack moved 5 um off the south edge               cfg_ack touches no edge
-Liberty pin mask_eol renamed in the slow view               port mask_eol missing
-SDC port cfg_req misspelt in func                           port not found, as a warning
-one netlist cell replaced by a name that the kit lacks      the instance has no Liberty cell
-sign-off report with another SHA-256 for 6_final.def        the last sign-off run judged another layout
-==========================================================  ==========================================
+Every view is written from the DEF and GDS whose SHA-256 the last sign-off
+report records, and from the constraints that it records. The target stops
+before any view is written when the report's verdict is not PASS or when
+one of those files differs from the judged one. The checks compare the
+DEF, the GDS copy and both SDC files with the same digests again, so the
+views are never checked against a layout that changed after they were
+written. ``make handoff`` fails if any check fails or if a check session
+prints a warning.
 
-The GDS copy is not checked by the target. The Liberty arcs are not
-compared with flat timing of the netlist and SPEF, and the LEF's antenna
-figures and obstructions are not checked.
+13.1 Checks
+-----------
+
+The layout of run 5 has no views yet, because that run did not pass. The
+results below are those of the hand-off record (Hand-off views, section 2),
+on the layout of sign-off run 4, before the through bus moved into its
+corridor.
+
+================  ========================================  =============================================
+Check             Passes when                               Result on the layout of run 4
+================  ========================================  =============================================
+Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
+                  the inputs of a passing sign-off run
+LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
+                  DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
+                  same direction, each signal pin on the    equal to the DEF's (1,606 partial metal
+                  edge of its interface on Metal3, Metal4   areas)
+                  or Metal5, VDD and VSS on TopMetal1
+                  only, antenna figures equal to the
+                  routed DEF's
+Logical netlist   linked with the kit's cells and the       25,422 cells, the DEF's 59,575 less 31,113
+                  SRAM, with every cell of the DEF but      fill cells and 3,040 diodes
+                  fill and diodes
+Physical netlist  linked, with every cell of the DEF        59,575 cells, equal for each of the 61 cell
+                                                            types
+Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clk_cfg
+                  the same direction, the voltage and       clock tree delay 0.579, 0.374 and 0.258 ns
+                  temperature of its corner, a clock tree   from slow to fast in both modes
+                  delay that falls from slow to fast
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0045 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0315 ns at every port, medians within
+                                                            0.0002 ns
+SPEF              each file read on the physical netlist    34 drivers without a load and without
+                  under its own name, every driver with a   parasitics in each file
+                  load annotated
+SDC               each read on the physical netlist with    func setup 0.556 ns and hold 0.186 ns,
+                  the slow SPEF, with no warning            shift setup 5.797 ns and hold 0.186 ns
+================  ========================================  =============================================
+
+The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
+and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
+join no gate and no diode, so they carry no antenna figure. The own checks
+of run 5 also found 34 drivers without a load. The DEF of run 5 holds
+56,578 cells, 26,913 of them fill and 2,788 diodes, so its physical netlist
+is to hold 56,578 cells and its logical netlist 26,877.
+
+13.2 Faults
+-----------
+
+Each check was seen to fail once, on a copy of the views or of the
+sign-off report with one fault (Hand-off views, section 3). The faults are
+listed below.
+
+================  ===================================================================================
+Check             Faults that it caught
+================  ===================================================================================
+Sources           report verdict FAIL, the recorded digest of the DEF, the GDS or func.sdc changed,
+                  the layout read without its recorded name, the DEF changed after the views were
+                  written
+LEF               pin cfg_ack moved 5 um off the south edge, every antenna statement taken out, one
+                  partial metal area changed
+Netlists          one diode taken out of the physical netlist, one left in the logical netlist, one
+                  cell renamed to a name that the kit lacks
+Liberty           pin mask_eol renamed in the slow func view
+Liberty against   the slow or the fast func view written with the 5% derates, the slow func view
+flat timing       renamed as the slow shift view
+SPEF              the net of cfg_addr[0] taken out of the typical file
+SDC               port cfg_req misspelt in func
+================  ===================================================================================
+
+13.3 Not checked
+----------------
+
+The GDS copy is compared with the judged GDS by digest only. The LEF's
+obstructions, side areas, cut areas and maximum ratios are not checked.
+Neither netlist carries supply connections.
