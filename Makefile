@@ -44,8 +44,10 @@ STAGE_INPUTS_final     =
 STAGE_INPUTS_eco       = tools/eco.tcl
 
 # Stage, the stage before it, and the prefixes of its results; the ECO
-# writes to a variant of its own
-STAGES = floorplan:synth:2_ place:floorplan:3_ cts:place:4_ grt:cts:5_1_ route:grt:5_2_,5_3_,5_route \
+# writes to a variant of its own. The flow's database of the netlist
+# (1_synth) goes with the floorplan, because make is told that the netlist
+# itself never changes (-o).
+STAGES = floorplan:synth:1_synth,2_ place:floorplan:3_ cts:place:4_ grt:cts:5_1_ route:grt:5_2_,5_3_,5_route \
 	final:route:6_ eco:final:../$(ECO_VARIANT)/6_
 
 # The ECO's settings, from flow/config.mk where the flow has them

@@ -126,11 +126,6 @@ export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE
 # Timing is repaired in the post-CTS hook, after the SDC is read again on
 # the built tree, to the physical plan's setup margin for this stage. The
 # hold margin of 0.1 ns covers the SRAM inputs and holds at global route too.
-# Timing repair keeps the synthesized logic: the repair's rebuilt logic
-# changed the next state of 108 registers in the run of runs/signoff-2026-12-20.rst,
-# section 7, which sign-off's equivalence check failed.
-export SKIP_PIN_SWAP                 =  1
-
 export SKIP_CTS_REPAIR_TIMING        =  1
 export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
 export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl

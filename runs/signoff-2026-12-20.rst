@@ -19,6 +19,8 @@ Run  Layout                 Change before it                           Verdict
 2    ECO variant            unread cfg_wdata bits listed, ECO stage    PASS
 3    ECO variant            dangling scan-output ties removed          PASS
 4    ECO variant            mutant checks in the bench, slack script   PASS
+5    ECO variant            through bus in its corridor, stage         FAIL
+                            margins, fitted RC table in the flow
 ===  =====================  =========================================  ================
 
 2 Run 1: routed block
@@ -172,3 +174,48 @@ all modules, which rose from 26 to 28 of 30. The own checks gave::
 
 ``make signoff`` therefore ended with exit 2, on rc-correlation alone,
 which stands in signoff/pending (runs/rc-correlation.rst).
+
+9 Run 5: through bus in its corridor
+------------------------------------
+
+The flow of runs/through-bus.rst (run 5 there), with the synthesis and
+placement margins, the RC table of its first refit in the flow, the RTL
+without reads past an array's end (commit 73178af) and the testbench as it
+stood in the working tree, was taken through ``make signoff`` from commit
+ef46fd3. The command's lines that failed were::
+
+    FAIL  equiv        5 of 6 items passed, 332 s
+    FAIL  rtl          5 of 6 items passed, 608 s
+    FAIL  record       13 of 16 items passed, 0 s
+    SIGNOFF FAIL wiarton_logo (not signed off): 27 passed; failed: equiv, rtl, record; not applicable: frozen, rebuilt, levels, faults
+
+Both equivalence checks found that 108 of 4,926 registers' next states
+differ from the synthesized netlist and from the RTL, among them
+``u_boundary_filter.u_classes.neighbourhood[10]``,
+``u_boundary_filter.u_horizontal.chain[0]`` to ``[2]`` and the rows of
+``u_window``, every one of them behind an array read that the RTL change of
+commit 73178af had padded. The same check failed alike on the clock-tree
+stage, the placed block, the floorplan and even on the flow's own database
+of the netlist (1_synth), before any layout step. That database dated from
+the synthesis of run 4: make is told that the copied netlist never changes
+(``-o``, tools/README.rst), and the content stamps deleted the floorplan's
+results but not 1_synth, so every layout since then had been built from the
+netlist of the RTL before that change and of a synthesis without its stage
+margin. The floorplan stage now deletes 1_synth with its own results. A
+first reading blamed the timing repair's rebuilt logic, and a run with
+SKIP_PIN_SWAP (run 6, stopped before its end) failed in the same registers,
+so that setting was taken out again. The record check failed because the
+figures moved with the new floorplan: cell area 539,463 against
+522,340 um2, power 54.71 against 51.43 mW and setup slack 0.348 against
+0.556 ns; the next whole run records them again.
+
+Every other check passed. clk_core's port registers came within 0.446 ns
+of the mean at the slow corner, against sign-off's 0.5 ns, with stage A
+flops the latest. The own checks gave::
+
+    FAIL rc-settle: 6_final, lengths of 5_1_grt and 3_place, largest change 2.8% (Metal5 C) against the previous table, tolerance 2%; run the flow with the new table and fit again
+    FAIL rc-correlation: ... placement, flow median 17.4% (target 10%), 81.1% of 3594 nets over 100 um within 25%; ... global route, table median 11.9% (target 5%), 74.5% of 4277 nets over 100 um within 15%
+    PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.581 ns, routed 0.345 ns (shift -0.236, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
+
+and scan-sim, xprop-sim and the clock reports (without bounds then)
+passed.
