@@ -122,12 +122,10 @@ flow-place-checks:
 # it runs in the resolved build folder with its inputs one level below.
 # Functional mode only: scan_en is held at 0 and the scan outputs are taken
 # off both sides; with two clocks the glitch and crossing rule is off. The
+# netlist must agree whatever an x of the RTL holds (golden_x: free). The
 # RTL reads no array past its end, and a finding of an indexed x, an
-# undriven net or a case pragma fails the target. The x defaults that
-# gatesyn ref writes for if-else chains remain, and the job lets an x of the
-# RTL match any value (golden_x: dont_care): under golden_x: free eqcheck
-# ends without an answer (exit 2) even on a reference with those defaults
-# set to 0 (runs/equivalence.rst).
+# undriven net or a case pragma fails the target; the x defaults that
+# gatesyn ref writes for if-else chains are never selected.
 EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
 EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
@@ -152,7 +150,7 @@ eqcheck-run:
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: ['$(EQ_LIB)', '$(EQ_MACRO_LIB)']" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core', 'clk_cfg']" \
 	  "constants: {scan_en: 0}" \
