@@ -2,6 +2,8 @@
 # post_cts.tcl : port budgets on the built tree, then repair
 # ------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # Port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again first.
 set ::clock_tree_built 1
