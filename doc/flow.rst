@@ -47,11 +47,15 @@ Final           none                                                   report, G
 ECO             ``eco.tcl``             run by make                    repair on extraction, as a variant of its own
 ==============  ======================  =============================  =============================================
 
-Figures of Wiarton-LOGO in this document come from the layout that sign-off
-run 4 judged (Sign-off runs of 2026-12-20, section 8) and from the records
-that they name. That layout was made before the flow held the through-bus
-stages at the ends of the corridor, repaired to the synthesis and placement
-margins and read the fitted RC table.
+Figures of Wiarton-LOGO in this document come from sign-off run 7 (Sign-off
+runs of 2026-12-20), the first whole sign-off of this flow, with the
+through-bus stages at the ends of the corridor, the synthesis and placement
+margins and the fitted RC table, and from the stage reports and own checks
+of its layout. Run 7 has no verdict. It was stopped while its DRC check was
+running, and its LVS check had failed, because the GDS merged in that run
+found none of the cell LEFs and placed every flipped cell one row off.
+Figures of the layout that sign-off run 4 judged, made before these
+changes, are named as the run-4 layout where they still explain a setting.
 
 2 Tools
 =======
@@ -223,9 +227,11 @@ repairs after global route (ANTENNA_RATIO_MARGIN) and after detailed route
 (up to ANTENNA_ROUTE_ROUNDS rounds) name the diode themselves, because the
 kit marks it dont_use and the flow's own repair then adds nothing. On
 Wiarton-LOGO the hook placed 2,264 diodes at SRAM inputs and 492 at pins
-that SRAMs drive (Routing and GDS, section 1), and the kit's antenna deck
-with every diode counted for nothing found no violation (Stricter antenna
-deck).
+that SRAMs drive. In run 7 global route then found 36 nets over the ratio
+and its repair added 5 diodes, detailed routing added 35 more and ended
+with no violation, so the routed block holds 2,796 diodes. On the run-4
+layout the kit's antenna deck with every diode counted for nothing found no
+violation (Stricter antenna deck).
 
 3.5 Scan insertion and stitching
 --------------------------------
@@ -264,8 +270,11 @@ largest RC lies about 11% above the nominal extraction. It then repairs
 timing on extraction for up to three rounds to ECO_SETUP_MARGIN and
 ECO_HOLD_MARGIN, routes every changed net again and undoes a round that
 loses. Fill is placed again, and the script stops if a router marker or an
-antenna violation remains. On Wiarton-LOGO the ECO sized 14 cells and added
-one buffer (Routing and GDS, section 3).
+antenna violation remains. In run 7 the ECO started from +0.271 ns of
+setup and +0.077 ns of hold on its own extraction, sized 3 cells and added
+no buffer, and its timing rounds changed nothing. It still reports 492 SRAM
+output pins (A_DOUT) over the capacitance limit less its margin, which
+sign-off's electrical check passed.
 
 3.7 Through bus
 ---------------
@@ -333,11 +342,12 @@ their own. The specification requires the routed, extracted WNS to land
 within 0.3 ns of the post-CTS WNS, and no endpoint that met its post-CTS
 margin may fail sign-off (Wiarton-LOGO block implementation specification,
 Flow bring-up). ``make slack-compare`` checks both, with the clock-tree
-margins that it reads from the physical plan. On Wiarton-LOGO global route
-read only 0.01 ns worse than the clock-tree stage (Routing and GDS,
-section 4), and the routed WNS at sign-off's extraction lay 0.154 ns below
-the post-CTS WNS, with no endpoint failing (Sign-off runs of 2026-12-20,
-section 8). A new block keeps these
+margins that it reads from the physical plan. In run 7 of Wiarton-LOGO
+global route read 0.458 ns worse than the clock-tree stage, and the routed
+WNS at sign-off's extraction lay 0.423 ns below the post-CTS WNS, both on
+the same SRAM read path. No endpoint that met its clock-tree margin failed,
+but the shift exceeds the specification's 0.3 ns and the comparison fails
+(Wiarton-LOGO physical plan, section 8). A new block keeps these
 values until its own stage figures (``make stage-figures``) and slack
 comparison are known, and then derives its margins again in the same way.
 
@@ -368,12 +378,12 @@ values in force are listed below.
 =========================  ===========  ===========
 Layer or wire              C (fF/um)    R (ohm/um)
 =========================  ===========  ===========
-Metal2                     0.156        0.432
-Metal3                     0.178        0.440
-Metal4                     0.145        0.439
-Metal5                     0.146        0.440
-Placement, signal wire     0.191        0.439
-Placement, clock wire      0.152        0.439
+Metal2                     0.157        0.432
+Metal3                     0.177        0.439
+Metal4                     0.146        0.439
+Metal5                     0.147        0.439
+Placement, signal wire     0.193        0.438
+Placement, clock wire      0.159        0.438
 Via1 to Via4               none         20 ohm a via
 =========================  ===========  ===========
 
@@ -381,43 +391,45 @@ The table is an input of the floorplan stage, so a new table rebuilds every
 layout stage. ``make signoff`` refits it as one of the own checks. The table has
 settled when ``make rc-settle`` passes, that is when a fit from a block made
 with the table in force moves no value by more than RC_TOLERANCE (2%). Until
-then the flow is run again with the new table.
+then the flow is run again with the new table. On the layout of run 7 the
+fit moved no value by more than 1.8% (Metal4 C), so the table in force has
+settled.
 
 5.2 Correlation records
 -----------------------
 
 Both records compare the estimated wire capacitance of every signal net that
 has a driver and a load with the extraction of the routed block. Their
-figures are listed below as the record gives them (RC fit and
-wire-capacitance correlation, section 4). *Flow* is the flow's own estimate at
-placement, made with the platform's table, and *table* an estimate made
-again with the fitted table. A share counts the nets over 100 um.
+figures on the layout of run 7 are listed below. *Flow* is the flow's own
+estimate at placement, and *table* an estimate made again with the table in
+force. A share counts the nets over 100 um.
 
 ===================  ==========================  =====================
 Record               Target                      Measured
 ===================  ==========================  =====================
-Placement, flow      median 10%, 90% within 25%  19.6%, 70.3% of 3,295
-Placement, table     median 10%, 90% within 25%  19.5%, 73.8% of 3,295
-Global route, table  median 5%, 90% within 15%   12.7%, 73.6% of 4,405
+Placement, flow      median 10%, 90% within 25%  17.0%, 83.2% of 4,009
+Placement, table     median 10%, 90% within 25%  17.0%, 83.2% of 4,009
+Global route, table  median 5%, 90% within 15%   11.9%, 77.5% of 4,496
 ===================  ==========================  =====================
 
 Neither record meets its target. Both stand open in ``signoff/pending``, and
 ``make signoff`` ends with a failure on rc-correlation although the sign-off
-command passes. The record puts the limit in the wiring itself. Coupling is
+command passes. The correlation record (RC fit and wire-capacitance
+correlation, section 4) puts the limit in the wiring itself. Coupling is
 63% of the extracted capacitance, and the extracted C/um of long nets routed
 on one layer spans 0.148 to 0.216 fF/um on Metal3 (10th to 90th percentile),
 so no per-layer value can follow it even on the routed geometry. Short nets
-add pin access, which neither estimate models, and the global-route error
-falls from 18.3% on nets up to 10 um to 7.2% on nets over 300 um. Global
-route also puts more wire on Metal4 and Metal5 than the router does, and its
-lengths exceed the routed ones by a median 16% on nets over 100 um. OpenROAD
-takes neither a via nor a per-pin capacitance, nor a factor for crowded
-wires, so the table cannot carry them. The placement record also loses the
+add pin access, which neither estimate models, and in run 7 the
+global-route error falls from 17.5% on nets up to 10 um to 7.7% on nets
+over 300 um. Global route also puts more wire on Metal4 and Metal5 than the
+router does, and its lengths exceed the routed ones by a median 16% on nets
+over 100 um. OpenROAD takes neither a via nor a per-pin capacitance, nor a
+factor for crowded wires, so the table cannot carry them. The placement record also loses the
 nets whose pins the clock tree, repair or the ECO changed.
 
-The record was measured before the flow read the fitted table, so the
-flow's own placement estimate still used the platform's table. With the
-table in the flow, the first two records are expected to agree.
+The record itself was measured before the flow read the fitted table. In
+run 7, whose placement reads it, the flow's own estimate and the estimate
+made again with the table agree.
 
 5.3 A new block
 ---------------
@@ -509,28 +521,27 @@ Own checks          the three parts named in section 6
 -----------------------
 
 The figures of Wiarton-LOGO that another block should expect to differ are
-listed below with what they depend on. They come from sign-off run 4 unless
-another record is named.
+listed below with what they depend on. They come from sign-off run 7 and
+the checks on its layout.
 
 ===================================  ==================================  ============================================
 Figure                               Wiarton-LOGO                        Depends on
 ===================================  ==================================  ============================================
-Placed cells                         28,454 with diodes, 25,414 without  logic, scan flops, tree and repair buffers,
+Placed cells                         28,832 with diodes, 26,036 without  logic, scan flops, tree and repair buffers,
                                      (fill aside)                        diodes at the SRAM pins and from repair
-Synthesized cells                    16,127                              the RTL
-Cell area, floorplan to routed       459,597 to 505,793 um2 (Routing     tree and repair buffers
-                                     and GDS)
-Utilization, own definition          52.0% at the floorplan, 57.2%       the starting utilization and the buffers
-                                     routed (Routing and GDS)            added after it
-Utilization, sign-off                82.7%                               the macros' share of the core, which it
+Synthesized cells                    16,094                              the RTL
+Cell area, floorplan to routed       459,559 to 511,164 um2              tree and repair buffers
+Utilization, own definition          52.0% at the floorplan, 57.8%       the starting utilization and the buffers
+                                     routed                              added after it
+Utilization, sign-off                82.9%                               the macros' share of the core, which it
                                                                          counts
-clk_core insertion delay (slow)      mean 1.839 ns                       sink count and spread, macro blockages
-clk_core register spread             459 ps, port registers 322 ps       the tree's balance over the die
-Post-CTS to routed WNS               0.710 to 0.556 ns                   the stage margins and the wiring
-Wire C, placement and global route   medians 19.6% and 12.7%             layer mix and wiring density (section 5)
-SRAM diodes                          2,756 (Routing and GDS)             SRAM pins in use
-ECO                                  14 cells sized, one buffer added    long nets at the slew and capacitance limits
-Static IR drop                       0.66 mV                             power density and the chip's strap pitch
+clk_core insertion delay (slow)      mean 1.881 ns                       sink count and spread, macro blockages
+clk_core register spread             449 ps, port registers 315 ps       the tree's balance over the die
+Post-CTS to routed WNS               0.634 to 0.211 ns                   the stage margins and the wiring
+Wire C, placement and global route   medians 17.0% and 11.9%             layer mix and wiring density (section 5)
+SRAM diodes                          2,756                               SRAM pins in use
+ECO                                  3 cells sized, no buffer added      long nets at the slew and capacitance limits
+Static IR drop                       1.08 mV                             power density and the chip's strap pitch
 ===================================  ==================================  ============================================
 
 8 Running the flow

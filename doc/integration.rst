@@ -13,7 +13,7 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 29,657 placed standard cells, counting the antenna
+512 x 64 SRAMs and 28,832 placed standard cells, counting the antenna
 diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
 supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
 on TopMetal2.
@@ -26,15 +26,18 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-Figures are those of the routed block of run 5 of the Sign-off runs of
-2026-12-20, the first run on the layout with the through bus in its
-corridor. That run ended with the verdict FAIL. The equivalence of the
-routed netlist with the synthesized netlist and with the RTL failed on 108
-of the 4,926 registers, and the cell area, power and setup slack moved
-beyond the tolerance of the figures recorded for the earlier layout. Every
-other check passed. The figures below therefore describe a layout that is
-not yet signed off, and no hand-off view has been made from it
-(section 13).
+Figures are those of the routed block of sign-off run 7 (Sign-off runs of
+2026-12-20), the first whole sign-off of the layout with the through bus in
+its corridor that was built from the netlist of the current RTL. That run
+has no verdict. It was stopped while its DRC check was running and before
+the project's own checks, and its LVS check had failed, because the GDS
+merged in that run placed every flipped cell one row off. Every other check
+that finished passed, among them timing, clocks and the equivalence with
+the RTL. The timing, power and IR figures below rest on the DEF and
+sign-off's parasitics, which the GDS does not enter, and the clock report
+and the scan simulation were run on the same layout afterwards. The figures
+therefore describe a layout that is not yet signed off, and no hand-off view
+has been made from it (section 13).
 
 2 Clocks
 ========
@@ -59,36 +62,35 @@ register host runs on clk_cfg. In test both clocks run at 20 MHz
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the chip balances its clock tree to that insertion delay.
-The arrivals and port register gaps that sign-off measured are listed
-below, in ns.
+The arrivals that sign-off timed and the port register gaps of the
+project's clock report (Clock skew and insertion delay, section 1), both
+with sign-off's parasitics, are listed below in ns.
 
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               2.006            1.315          0.912
-clk_cfg mean register arrival                0.871            0.544          0.357
-clk_core largest port register gap to mean   0.446            0.348          0.292
-clk_cfg largest port register gap to mean    0.042            0.024          0.014
+clk_core mean register arrival               1.881            1.214          0.834
+clk_cfg mean register arrival                0.743            0.462          0.299
+clk_core largest port register gap to mean   0.315            0.256          0.221
+clk_cfg largest port register gap to mean    0.037            0.030          0.025
 ===========================================  ===============  =============  ===============
 
-The clock report of the project's own checks (Clock skew and insertion
-delay, section 1) gives the same means within 1 ps at the slow and fast
-corners. It puts the clk_core register spread at 0.669 ns at the slow
-corner, as sign-off does, and at 0.414 ns at the fast corner. The clock
-slew at the typical corner is at most 78.9 ps.
+The clock report gives the same means within 1 ps. It puts the clk_core
+register spread at 0.448 ns at the slow corner and at 0.291 ns at the fast
+corner, and sign-off's spread at the slow corner is 0.449 ns. The clock
+slew at the typical corner is at most 76.7 ps.
 
 The latest clk_core port registers are the stage A flops of the through
-bus. At the slow corner u_through_bus.stage_a[80] is clocked at 2.452 ns,
-446 ps after the mean. Sign-off holds every port register within 0.5 ns of
+bus. At the slow corner u_through_bus.stage_a[28] is clocked at 2.197 ns,
+315 ps after the mean. Sign-off holds every port register within 0.5 ns of
 the mean for clk_core and passed, but the gap exceeds the 168 ps that the
 plan allows at sign-off (physical plan, section 6). The fmb_in paths meet
-their budget with the gap included (section 4). Sign-off counts 784
-clk_core port registers, and the own clock report counts 771, with a
-spread of 0.635 ns and the same largest gap of 0.445 ns.
+their budget with the gap included (section 4). The clock report counts
+772 clk_core port registers, with a spread of 0.448 ns.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. On the views of
-the earlier layout it was 0.579 ns for clk_cfg at the slow corner, against
+the run-4 layout it was 0.579 ns for clk_cfg at the slow corner, against
 a mean arrival of 0.692 ns. The chip balances to the arrivals of this
 section.
 
@@ -176,21 +178,22 @@ shift.
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.108                   0.340                   pix_eol to
-                                                                    u_pixel_in.period_end
-Mask                2.723                   0.262                   u_boundary_filter.mask_sof to
-                                                                    mask_sof
-Motion estimator    2.019 in, 2.776 out     0.164 in, 0.338 out     me_valid to the skid buffer's
+Pixel input         1.001                   0.218                   pix_valid to the clock gate
+                                                                    of u_pixel_in
+Mask                3.081                   0.226                   u_boundary_filter.mask_class[1]
+                                                                    to mask_class[1]
+Motion estimator    2.108 in, 3.078 out     0.163 in, 0.233 out     me_valid to the skid buffer's
                                                                     clock gate
-Through bus         0.791 in, 2.199 out     0.129 in, 0.221 out     fmb_in[134] to stage A
-Register port       15.811 in, 20.617 out   0.117 in, 0.136 out     cfg_addr[0] to cfg_rdata[3]
-Test (shift)        32.606                  0.051                   scan_en to the scan enable of
-                                                                    stage_a[184]
+Through bus         1.244 in, 2.601 out     0.215 in, 0.182 out     fmb_in[282] to stage A
+Register port       15.637 in, 20.529 out   0.091 in, 0.131 out     cfg_addr[3] to cfg_rdata[2]
+Test (shift)        32.964                  0.108                   scan_en to the scan enable of
+                                                                    stage_a[215]
 ==================  ======================  ======================  ==============================
 
 The block's worst setup path is internal, the read of
-u_line_buffer.u_ram_4 at 0.348 ns (section 10). Its worst hold path is the
-test input scan_in[12], at 0.051 ns in both modes.
+u_line_buffer.u_ram_2 at 0.212 ns (section 10). Its worst hold path is
+internal too, at 0.079 ns in both modes, into the scan input of
+u_boundary_filter.u_horizontal.gen_plus_two.best_strength[8].
 
 5 Pins
 ======
@@ -266,24 +269,25 @@ corridor on Metal3 and Metal5. The placed stages are listed below.
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
+Flops, x (um)                      288, 12.00 to 389.76         288, 1,512.48 to 1,892.16
 Flops, y (um)                      517.86 to 612.36             517.86 to 612.36
 Farthest flop from the core edge   379.68 um                    379.68 um
 Port buffers, x (um)               288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
-Cells between pin and flop         port buffer and up to 7      port buffer
+Cells between pin and flop         port buffer and up to 5      port buffer
                                    hold cells
-Wire from pin to flop, median      328 um                       326 um
-Wire from pin to flop, longest     1,791 um (fmb_in[39])        1,490 um (fmb_out[227])
-Setup slack, slow                  0.791 ns                     2.199 ns
-Hold slack, fast                   0.129 ns                     0.221 ns
+Wire from pin to flop, median      325 um                       333 um
+Wire from pin to flop, longest     1,763 um (fmb_in[283])       1,556 um (fmb_out[221])
+Setup slack, slow                  1.244 ns                     2.601 ns
+Hold slack, fast                   0.215 ns                     0.182 ns
 =================================  ===========================  ===========================
 
-The stage A flops are the latest clk_core sinks (section 2), so 182 of the
-288 fmb_in paths carry hold cells to meet the least outside delay of 0 ns.
-The router took two nets round through the middle column, fmb_in[39] from
-its pin to its port buffer (1,522 um) and fmb_out[227] from its port buffer
-to its pin (1,405 um), while the other nets between a pin and its buffer
-have a median of 63 um. Both bits still meet their budgets.
+The stage A flops are the latest clk_core sinks (section 2), so 280 of the
+288 fmb_in paths carry hold cells to meet the least outside delay of 0 ns,
+and on 33 of them the port buffer itself was made a delay cell. The router
+took two nets round through the middle column, fmb_in[283] from its pin to
+its port buffer (1,539 um) and fmb_out[221] from its port buffer to its pin
+(1,535 um), while the other nets between a pin and its buffer have a median
+of 62 um. Both bits still meet their budgets.
 
 7 Stream timing
 ===============
@@ -352,8 +356,8 @@ below, at the typical corner.
 =====  =======  =========  ============================================
 Rail   Drop     Of supply  Worst node
 =====  =======  =========  ============================================
-VDD    1.08 mV  0.090%     rebuffer8532, at (361.85, 302.12) um
-VSS    1.32 mV  0.110%     clkbuf_2_0__f_clk_core, at (403.92, 525.03) um
+VDD    1.00 mV  0.083%     rebuffer7385, at (286.49, 566.72) um
+VSS    1.08 mV  0.090%     rebuffer8194, at (365.80, 298.83) um
 =====  =======  =========  ============================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
@@ -374,10 +378,10 @@ listed below.
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    7.11 mW
-Registers                     17.16 mW
-Logic                         10.58 mW
-Total                         54.71 mW
+Clock tree                    6.68 mW
+Registers                     17.29 mW
+Logic                         10.18 mW
+Total                         54.00 mW
 ============================  ========
 
 Leakage is 0.01 mW of the total. The activity comes from a run without cell
@@ -407,13 +411,13 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (339 flops) then takes 17 us. In
-mode shift sign-off left 5.995 ns of setup slack at the slow corner and
-0.051 ns of hold slack at the fast corner.
+mode shift sign-off left 5.664 ns of setup slack at the slow corner and
+0.079 ns of hold slack at the fast corner.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
-Shifting was simulated through every chain of the routed netlist of run 5,
+Shifting was simulated through every chain of the routed netlist of run 7,
 each pattern returning after exactly its chain's length. Capture, the
 switch of scan_en at speed and the SRAM enables during shift were not
 simulated. The switch of scan_en is timed by sign-off in mode shift, which
@@ -434,37 +438,37 @@ offset means that the SRAM is clocked earlier.
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      2.006, 0.916      -0.036, -0.021    +0.005, -0.064, +0.149
-u_line_buffer.u_ram_0.u_macro    1.852, 0.834      +0.018, +0.033    -0.394, -0.459, -0.097
-u_line_buffer.u_ram_1.u_macro    1.848, 0.833      -0.411, -0.246    -0.398, -0.463, -0.101
-u_line_buffer.u_ram_2.u_macro    2.226, 1.060      -0.076, -0.040    -0.020, -0.086, +0.277
-u_line_buffer.u_ram_3.u_macro    2.217, 1.057      -0.071, -0.038    -0.030, -0.095, +0.267
-u_line_buffer.u_ram_4.u_macro    1.973, 0.903      +0.045, +0.063    -0.273, -0.339, +0.024
-u_state_store.u_ram_0.u_macro    1.918, 0.865      -0.025, -0.009    -0.012, -0.221, +0.100
-u_state_store.u_ram_1.u_macro    2.107, 1.010      +0.130, +0.126    +0.177, -0.032, +0.289
+u_block_stats.u_ram.u_macro      1.746, 0.738      -0.090, -0.067    -0.107, -0.167, -0.022
+u_line_buffer.u_ram_0.u_macro    1.857, 0.818      -0.049, -0.030    -0.060, -0.281, +0.075
+u_line_buffer.u_ram_1.u_macro    1.857, 0.818      -0.079, -0.039    -0.061, -0.281, +0.075
+u_line_buffer.u_ram_2.u_macro    1.784, 0.791      -0.057, -0.017    -0.134, -0.354, +0.002
+u_line_buffer.u_ram_3.u_macro    1.784, 0.791      -0.119, -0.053    -0.134, -0.354, +0.002
+u_line_buffer.u_ram_4.u_macro    1.746, 0.738      -0.114, -0.078    -0.172, -0.392, -0.036
+u_state_store.u_ram_0.u_macro    1.840, 0.866      -0.036, +0.041    -0.020, -0.062, +0.072
+u_state_store.u_ram_1.u_macro    1.840, 0.866      -0.058, +0.032    -0.020, -0.062, +0.072
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.848 to 2.226 ns at the slow corner and from
-0.833 to 1.060 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.746 to 1.857 ns at the slow corner and from
+0.738 to 0.866 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). u_state_store.u_ram_1 is 130 ps after
-it at the slow corner and 126 ps at the fast corner, outside that
-allowance, and its read path still keeps 0.576 ns of setup slack. The SRAMs
-are clocked up to 463 ps before the latest register that drives them, which
-is taken off the setup margin at their inputs. u_line_buffer.u_ram_2 and
-u_ram_3 and u_state_store.u_ram_1 are clocked 267 to 289 ps (slow) and 209
-to 212 ps (fast) after their earliest driving register, which is taken off
-the hold margin at their inputs.
+after it (physical plan, section 6). Every SRAM is clocked before that mean
+at the slow corner. At the fast corner the two u_state_store SRAMs are 41
+and 32 ps after it, inside the allowance. The SRAMs are clocked up to
+392 ps before the latest register that drives them, which is taken off the
+setup margin at their inputs. u_line_buffer.u_ram_0 to u_ram_3 and both
+u_state_store SRAMs are clocked 2 to 75 ps (slow) and 2 to 102 ps (fast)
+after their earliest driving register, which is taken off the hold margin
+at their inputs.
 
 The slacks of the SRAM paths at sign-off are listed below.
 
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.348        u_line_buffer.capture_4[5], from u_ram_4's A_DOUT[5]
-SRAM inputs, setup, slow         1.574        A_ADDR[3] of u_line_buffer.u_ram_0
-SRAM inputs, hold, fast          0.055        A_DIN[2] of u_block_stats.u_ram
-Read, hold, fast                 1.969        u_line_buffer.capture_1[35]
+Read, setup, slow                0.212        u_line_buffer.capture_2[3], from u_ram_2's A_DOUT[3]
+SRAM inputs, setup, slow         1.377        A_DIN[0] of u_block_stats.u_ram
+SRAM inputs, hold, fast          0.090        A_DIN[45] of u_block_stats.u_ram
+Read, hold, fast                 2.181        u_line_buffer.capture_4[30]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -480,13 +484,13 @@ the die edge, on Metal3 on the west and east edges, on Metal5 for the odd
 through-bus bits, and on Metal4 on the north and south edges.
 
 TopMetal2 is free for the chip. The block draws no signal or supply wire
-above TopMetal1, which sign-off's routing check confirmed on run 5. Over
+above TopMetal1, which sign-off's routing check confirmed on run 7. Over
 the block TopMetal2 carries the chip's VDD and VSS straps of section 8, and
 no chip signal may cross the block on it, because the block's parasitics
 and its timing at sign-off hold no wire above TopMetal1.
 
 The signal pins of the LEF carry the antenna figures of the block's own
-wiring, gates and diodes, for the chip's router. The block holds 2,788
+wiring, gates and diodes, for the chip's router. The block holds 2,796
 antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
 outputs). The seal ring, the pad ring and metal fill are the chip's. The
 block carries no metal fill, and its density was not checked at sign-off.
@@ -608,7 +612,7 @@ prints a warning.
 13.1 Checks
 -----------
 
-The layout of run 5 has no views yet, because that run did not pass. The
+The layout of run 7 has no views yet, because that run did not pass. The
 results below are those of the hand-off record (Hand-off views, section 2),
 on the layout of sign-off run 4, before the through bus moved into its
 corridor.
@@ -646,10 +650,11 @@ SDC               each read on the physical netlist with    func setup 0.556 ns 
 
 The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
 and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
-join no gate and no diode, so they carry no antenna figure. The own checks
-of run 5 also found 34 drivers without a load. The DEF of run 5 holds
-56,578 cells, 26,913 of them fill and 2,788 diodes, so its physical netlist
-is to hold 56,578 cells and its logical netlist 26,877.
+join no gate and no diode, so they carry no antenna figure. The endpoint
+comparison on the layout of run 7 also found 34 drivers without a load. The
+DEF of run 7 holds 56,513 cells, 27,673 of them fill and 2,796 diodes, so
+its physical netlist is to hold 56,513 cells and its logical netlist
+26,044.
 
 13.2 Faults
 -----------

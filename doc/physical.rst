@@ -10,7 +10,7 @@ Wiarton-LOGO physical plan
 ========
 
 Wiarton-LOGO is laid out flat as one level, ``wiarton_logo``, on IHP SG13G2.
-It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 25,400
+It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 26,000
 standard cells after routing (fill and diodes aside), and runs ``clk_core``
 at 118.8 MHz. The floorplan follows the data flow. Pixels enter on the west
 edge and the mask leaves on the east edge. The 288-bit frame-memory read bus
@@ -28,16 +28,31 @@ figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
 
-The layout flow has changed since the sign-off runs of 2026-12-20. The
-through bus now enters inside the corridor with its stages held at the
-corridor's ends (section 3.3), each stage repairs to a setup margin of its
-own (section 8), and every stage estimates parasitics with the RC table
-fitted to the routed block (``flow/rc_table.tcl``, the flow's
-LAYER_PARASITICS_FILE). Routed and sign-off figures still come from the
-layout of the *earlier flow*, which sign-off runs 3 and 4 judged (Sign-off
-runs of 2026-12-20, sections 4 and 8). Figures marked *this flow* come from
-the stage reports and the floorplan check of the current flow up to global
-route, which no run record holds yet.
+The layout flow has changed since sign-off run 4. The through bus now
+enters inside the corridor with its stages held at the corridor's ends
+(section 3.3), each stage repairs to a setup margin of its own (section 8),
+and every stage estimates parasitics with the RC table fitted to the routed
+block (``flow/rc_table.tcl``, the flow's LAYER_PARASITICS_FILE). Measured
+figures marked *run 7* come from sign-off run 7 (Sign-off runs of
+2026-12-20), the first whole sign-off of this flow, and from the stage
+reports, the floorplan check, the clock report and the endpoint comparison
+of the same layout. The layouts of sign-off runs 5 and 6 were built from
+the netlist of run 4, because the flow's database of the netlist was not
+rebuilt (Sign-off runs of 2026-12-20, section 9), so their figures are not
+used here, apart from the clock trials of section 7.4. Figures of the
+layout that runs 3 and 4 judged are kept only where they explain a
+decision, and are marked *run-4 layout*.
+
+Run 7 has no verdict and is not signed off. It was stopped while its DRC
+check was running and before the project's own checks. Its LVS check had
+failed, because the GDS merged in that run found none of the cell LEFs and
+placed every flipped cell one row off, so that 61,492 cells of the GDS
+differ from the DEF, and the DRC decks that had finished found markers in
+the same GDS. Every other check that finished passed. The figures here
+rest on the DEF and on sign-off's parasitics, timing, power and IR drop,
+which the GDS does not enter. The clock report and the endpoint comparison
+were run afterwards on the same layout and parasitics, and the endpoint
+comparison fails (section 8).
 
 2 Outline
 =========
@@ -83,22 +98,22 @@ sides, 11.34 um (three rows) at the bottom and 10.00 um at the top.
 Utilization is the standard-cell area (synthesized, with scan flops, before
 tree and repair buffers) over the core area less the macro footprints, so
 the figure of the frozen outline is the floorplan's 52.0%. The sign-off
-command's utilisation_pct counts the macros as well, and reads 82.7% on
-the routed block, so the project measures its own figure. The same ratio
-with the cells of each later stage of the earlier flow is listed below.
+command's utilisation_pct counts the macros as well, and reads 82.9% on
+the routed block of run 7, so the project measures its own figure. The same
+ratio with the cells of each stage of run 7 is listed below.
 
 ==============  ==============  ===========  ==============================
 Stage           Cell area um2   Utilization  Record
 ==============  ==============  ===========  ==============================
-Floorplan       459,597         52.0%        Outline at RTL freeze
-Placement       462,309         52.3%        Routing and GDS
-Clock tree      486,927         55.1%        Routing and GDS
-Global route    505,760         57.2%        Routing and GDS
-Routed, ECO     505,793         57.2%        Routing and GDS
+Floorplan       459,559         52.0%        run 7
+Placement       462,982         52.4%        run 7, after its setup repair
+Clock tree      487,629         55.2%        run 7
+Global route    511,155         57.8%        run 7
+Routed, ECO     511,164         57.8%        run 7
 ==============  ==============  ===========  ==============================
 
-The placement of this flow holds 464,595 um2 after its setup repair, or
-52.6%.
+The cell areas leave out the antenna diodes, which take 15,219 um2 on the
+routed block.
 
 The stacks set the least core height. Four strips take 765.36 um, and the
 plan's 145 um channels with a 100 um corridor would have needed 1,155.4 um
@@ -133,7 +148,7 @@ u_block_stats.u_ram.u_macro    east   R0      1,067.52    318.68  E2
 u_line_buffer.u_ram_4.u_macro  east   MX      1,067.52     11.34  E2
 =============================  =====  ======  ========  ========  =======
 
-The inner strips of the earlier flow stood at y = 615.20 and 323.68 um, with
+The inner strips of the run-4 layout stood at y = 615.20 and 323.68 um, with
 121 um channels (Outline at RTL freeze, section 2). The stacks sit on the
 0.48 um site grid at least 50 um from the die edge (STACK_EDGE_GAP, flow).
 The west stack takes the first site beyond 50 um,
@@ -150,7 +165,7 @@ vertical split is 1,107.54 = 4 x 191.34 + 2 x 116 + 110.18 um, with the
 channel width set in the flow (PIN_CHANNEL) and the corridor taking the
 rest. Global placement aims at 60% everywhere, and the floorplan check holds
 the channels and the corridor to 70% (CHANNEL_DENSITY_MAX). The densities
-are those of this flow's placement, taken over the width of the strips.
+are those of the placement of run 7, taken over the width of the strips.
 
 =================  ==========================  =========  ========  ================================
 Region             Span (um)                   Size (um)  Density   Contents
@@ -159,7 +174,7 @@ Channel W1, E1     y 811.54 to 927.54          116.00     58, 59%   pins of both
                                                                     capture registers
 Corridor           y 510.02 to 620.20          110.18     23, 21%   through bus, its pins and its
                                                                     two register stages
-Channel W2, E2     y 202.68 to 318.68          116.00     54, 61%   pins of both strips, capture
+Channel W2, E2     y 202.68 to 318.68          116.00     56, 59%   pins of both strips, capture
                                                                     registers
 Middle column      x 834.88 to 1,067.52        232.64     no cap    window, gradient, block
                                                                     statistics, classifier,
@@ -225,9 +240,12 @@ Left for hold cells and repeaters                  16,967
 =================================================  ========
 
 The rows keep 5 um from each strip, so the corridor holds 26 rows. The flops
-and port buffers fill 55% of a region. At global route region A held
-24,518 um2 (66%) in 288 flops, 418 sg13g2_buf_1, 143 sg13g2_buf_2 and 121
-delay cells, and region B held 20,401 um2 (55%).
+and port buffers fill 55% of a region. At global route of run 7 region A
+held 32,289 um2 (86%) in 288 flops, 529 sg13g2_buf_1, 158 sg13g2_buf_2, two
+sg13g2_buf_4 and 553 delay cells, and region B held 20,414 um2 (55%).
+Nearly all the delay cells and most of the extra buffers of region A repair
+hold on fmb_in, because the stage A flops are clocked late (section 7.4).
+They leave 5,057 um2 of the region's budget free.
 
 Along the corridor each of Metal3 and Metal5 has 262 tracks
 (110.18 / 0.42 um). Each pair of Metal5 straps that crosses it takes about
@@ -246,7 +264,7 @@ The floorplan check holds every stage A flop within 380 um of the west core
 edge and every stage B flop within 380 um of the east core edge, both
 inside the corridor. It also requires the bus pins to lie inside the pin
 band on Metal3 and Metal5 (section 4), and exactly the two soft corridor
-blockages. On this flow's placement the farthest flop of either stage
+blockages. On the placement of run 7 the farthest flop of either stage
 stands 379.68 um from its edge. On the layout of sign-off run 4 the check
 fails with the lines below, and finds neither corridor blockage. The band
 of that layout is narrower, because its corridor was 100.18 um high.
@@ -256,7 +274,7 @@ of that layout is narrower, because its corridor was 100.18 um high.
     FAIL pin_edges              through bus from y 414.86 to 715.36 um leaves the band 518.02 to 612.20 um
     FAIL bus_stages             u_through_bus.stage_a\[0\]$_DFF_P_ stands 865.92 um from its core edge; ...
 
-The earlier flow spread the bus pins over 300 um centred on the corridor,
+The run-4 layout spread the bus pins over 300 um centred on the corridor,
 so two thirds of them faced the inner strips. Stage regions were tried on
 it and dropped, because the wires of the pins outside the corridor's height
 crowded over the west end of the lower west macro and global routing failed
@@ -270,7 +288,7 @@ between x = 800 and 1,600 um.
 Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
 south edges, each a 0.2 x 0.72 um shape at the die boundary. The odd bits of
 the through bus use Metal5, which runs horizontally as Metal3 does. The
-groups, counts and positions of this flow are listed below.
+groups, counts and positions of run 7 are listed below.
 
 =====  ====  ===========================================  ==============================  =============
 Edge   Pins  Ports                                        Position (um)                   Pitch (um)
@@ -386,9 +404,10 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 51.43 mW at the workload on the earlier flow's layout
-(Sign-off runs of 2026-12-20, run 3, typical corner, SRAM typ). The block
-has 4,926 registers against the 5,500 estimated.
+Sign-off measured 54.00 mW at the workload on the layout of run 7
+(typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock tree
+6.68 mW, the registers 17.29 mW and the logic 10.18 mW. The block has 4,926
+registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
 density (72 mW/mm2) a Metal1 rail carries about 0.45 uA/um between TopMetal1
@@ -396,19 +415,18 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.660 mV on the earlier flow's layout
-(Sign-off runs of 2026-12-20, run 3, SRAM typ), 0.055% of the supply. The
-grid is sized for routing and for the strips' pins rather than for drop, so
-most of the 2.5% is left to the chip's own network.
+1 mV per rail. Sign-off measured 0.997 mV on VDD and 1.077 mV on VSS on
+the layout of run 7 (SRAM typ), at most 0.090% of the supply. The grid is
+sized for routing and for the strips' pins rather than for drop, so most
+of the 2.5% is left to the chip's own network.
 
 6 Clocks
 ========
 
 The block has two clock trees, one for each clock. Their figures are listed
-below at the slow corner. The clk_core latencies after the tree and at
-global route are this flow's. The other measured figures are the earlier
-flow's, after its clock-tree stage (Clock tree, section 3) or at sign-off
-(Sign-off runs of 2026-12-20, run 3).
+below at the slow corner, from the stage reports of run 7 after the tree
+and at global route, from the project's clock report after the tree, and
+from sign-off run 7.
 
 ==========================  ==============================  ====================  ============
 Quantity                    clk_core                        clk_cfg               Basis
@@ -420,51 +438,51 @@ Sinks                       4,733 registers and 8 SRAM      193 registers       
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Levels                      11                              not recorded          earlier flow
-Register latency            1.451 to 1.665 ns               0.796 to 0.819 ns     this flow,
-                                                                                  earlier flow
-Mean, spread                1.564, 0.214 ns                                       this flow
-Spread at global route      0.556 ns, mean about 1.70 ns                          this flow
-Stage flops at global       about 2.19 to 2.38 ns                                 this flow
-route
-Largest gap to the mean     130 ps                                                earlier flow
-Latency at sign-off         1.839 ns (run 3)                                      earlier flow
-Spread at sign-off          459 ps, port registers 322 ps                         earlier flow
+Levels, with clock gates    9 to 11                         3 to 4                run 7
+Register latency            1.688 to 1.852 ns               0.729 to 0.749 ns     run 7
+Mean, spread                1.785, 0.164 ns                 0.737, 0.020 ns       run 7
+Spread at global route      0.472 ns, mean 2.105 ns         0.063 ns              run 7
+Stage flops at global       2.095 to 2.433 ns (A),                                run 7
+route                       2.030 to 2.239 ns (B)
+Largest port register gap   89 ps                           12 ps                 run 7
+to the mean after the tree
+Latency at sign-off         1.881 ns (mean)                 0.743 ns (mean)       run 7
+Spread at sign-off          449 ps, port registers 315 ps   61 ps                 run 7
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
 The Liberty fanout limit of 8 binds clock nets as well, so the leaf clusters
 hold at most eight sinks. The skew is bounded to 150 ps and none is spent on
-timing on purpose, although the tree of this flow still spreads over
-214 ps. No buffer distance is given, because with one the tree builder keeps
+timing on purpose, although the tree of run 7 still spreads over 164 ps.
+No buffer distance is given, because with one the tree builder keeps
 its cells no further apart than that distance and balances every branch to
 the longest, which made clk_core 28 to 34 levels deep and failed timing
-(Clock tree, section 2). The stage flops of the through bus are the latest
+(Clock tree, section 2). The stage A flops of the through bus are the latest
 clk_core sinks at global route (section 7.4).
 
 Every register group with a common enable is clocked through
 ``clock_gate`` (sg13g2_slgcp_1), placed beside its group, which counts as
-one level of the tree. The tree reaches the gates about 1.0 ns before the
-last register, so a skew report that counts the gates reads 1.35 ns for
-clk_core. The through bus, the port registers and the synchronizers are
-ungated.
+one level of the tree. The tree reaches the gates about 0.95 ns before the
+last register, so a skew report that counts the gates reads 1.15 ns for
+clk_core on the routed block of run 7. The through bus, the port registers
+and the synchronizers are ungated.
 
 ``make clock-report`` measures the register spread, the port registers' gap
 to the mean and the SRAMs' clock offsets on the tree and on the routed
 block (Clock skew and insertion delay, section 1). The bounds that the plan
-allows for clk_core are listed below, against the routed layout of the
-earlier flow at the slow corner (Clock skew and insertion delay, sections 2
-and 3).
+allows for clk_core are listed below, against the routed block of run 7 at
+the slow corner with sign-off's parasitics. The report met every bound
+after the tree and on the routed block at both corners.
 
 ======================================  ===========  ======================  ==========================
-Figure                                  After tree   At sign-off             Earlier flow, routed
+Figure                                  After tree   At sign-off             Run 7, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.839 ns (mean)
-Register spread                         0.75 ns      0.75 ns                 460 ps
-Port register gap to the register mean  0.5 ns       0.5 ns                  155 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  248 ps early to 2 ps late
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.871 ns (mean 1.882 ns)
+Register spread                         0.75 ns      0.75 ns                 448 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  315 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  119 to 36 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  309 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  392 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -483,9 +501,11 @@ chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
 0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the
 plan takes the same bound, because every port budget keeps more than that
-in hand (section 7.2). The tree's skew bound of 150 ps holds them after the
-tree. The through-bus stage flops are the latest port registers, because
-the tree groups them with registers of the pin channels (section 7.4).
+in hand (section 7.2). After the tree of run 7 they lay within 89 ps of
+the mean, inside the tree's skew bound of 150 ps. The through-bus stage A
+flops are the latest port registers, because the tree groups them with
+registers of the pin channels (section 7.4), and on the routed block
+u_through_bus.stage_a[28] lies 315 ps after the mean at the slow corner.
 
 The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
 up to 0.5 ns before the mean of its capture registers, which the read path
@@ -493,15 +513,16 @@ gains (section 7.3), and clocking it early costs the paths into it as much,
 so the same 0.5 ns bounds its offset to the latest register that drives it.
 A late SRAM clock comes off the read path, which sign-off times on its own
 arrivals, so the report holds the offset to 0.5 ns either way. The macros
-are not clocked early on purpose. On the routed layout of the earlier flow
-the tree still left them between 2 ps later and 248 ps earlier than their
-capture registers' mean, and up to 309 ps before the latest register that
-drives them, all inside these bounds. At the fast corner
-u_line_buffer.u_ram_2 and u_ram_3 are clocked 103 ps after their earliest
-driving register, which is timed as hold at their inputs and met at
-sign-off. Hold at the capture registers stays safe, because the fast-corner clock
-to A_DOUT is 2.32 ns (SRAM fast). ``make clock-report`` judges every figure
-of the table above against these bounds.
+are not clocked early on purpose. On the routed block of run 7 the tree
+still left them 36 to 119 ps earlier than their capture registers' mean at
+the slow corner, and up to 392 ps before the latest register that drives
+them, all inside these bounds. At the fast corner the two u_state_store
+SRAMs are clocked 102 ps after their earliest driving register, which is
+timed as hold at their inputs and met at sign-off with 0.090 ns to spare
+on the worst SRAM input. Hold at the capture registers stays safe, because
+the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast). ``make
+clock-report`` judges every figure of the table above against these
+bounds.
 
 7 Timing budgets
 ================
@@ -556,8 +577,8 @@ Every clk_core port path therefore ends or starts at a register, and an
 output's budget includes that register's clock to output. The positions in
 the last column are the plan's. Placement holds the two bus stages to
 theirs (section 3.3) and no other register. Sign-off timed every port
-within its budget on the earlier flow's layout (Sign-off runs of
-2026-12-20, run 3).
+within its budget on the layout of run 7, with at least 1.001 ns of setup
+slack on a clk_core input (pix_valid) and 1.244 ns on fmb_in.
 
 7.3 SRAM read path
 ------------------
@@ -580,12 +601,14 @@ With the macro clocked up to 0.5 ns early              up to 1.27
 The 6.66 ns figure already covers a 64 fF load, and a 100 um wire to the
 capture register adds about 20 fF, so the wire costs only its own RC of a
 few picoseconds. The path was therefore expected to close with about
-0.75 ns before early clocking. In the earlier flow it kept 0.84 to 0.88 ns
-on placement with ideal clocks (Full RTL through placement, section 1) and
-0.75 to 0.79 ns after the clock-tree stage, where the capture registers
-were the worst endpoints (Clock tree, section 3). In this flow it is the
-latest path at synthesis, where it misses the synthesis margin by 0.005 ns
-(section 8).
+0.75 ns before early clocking. Before the current flow it kept 0.84 to
+0.88 ns on placement with ideal clocks (Full RTL through placement,
+section 1) and 0.75 to 0.79 ns after the clock-tree stage, where the
+capture registers were the worst endpoints (Clock tree, section 3). In
+run 7 it is the latest path at synthesis, where it misses the synthesis margin by 0.005 ns
+(section 8), and it is the worst setup path at sign-off, 0.212 ns from
+u_line_buffer.u_ram_2's A_DOUT[3] to its capture register. The next read
+path keeps 0.501 ns.
 
 7.4 Through bus
 ---------------
@@ -599,17 +622,18 @@ straight along the corridor on Metal3 and Metal5. The port paths keep their
 budgets of 3.02 ns (fmb_in) and 3.68 ns (fmb_out) before derate over at
 most a region's length and a port buffer.
 
-The stage flops are the latest clk_core sinks at global route, at about
-2.19 to 2.38 ns against a mean of about 1.70 ns. The tree builder groups
-them with registers of the pin channels and places its buffers in the
-channels, so their clock wires run round the strips. A variant of the flow
-that moved every tree buffer clocking one stage alone into that stage's
-region made the spread worse, 0.733 ns at global route against 0.556 ns
-without it, and the worst setup fell to +0.357 ns against +0.486 ns, so it
-was dropped. Clock cluster diameters of 50 and 100 um made the stage flops
-later still, up to 3.0 and 2.5 ns at global route. The stage flops are
-therefore left to the tree builder, and their late clock is timed path by
-path.
+The stage A flops hold the latest clk_core sinks at global route. In run 7
+they were clocked at 2.095 to 2.433 ns and the stage B flops at 2.030 to
+2.239 ns, against a mean of 2.105 ns. The tree builder groups them with
+registers of the pin channels and places its buffers in the channels, so
+their clock wires run round the strips. Two changes were tried on layouts
+built from the netlist of run 4 (section 1) and dropped. A variant that
+moved every tree buffer clocking one stage alone into that stage's region
+made the spread worse, 0.733 ns at global route against 0.556 ns without
+it, and the worst setup fell to +0.357 ns against +0.486 ns. Clock cluster
+diameters of 50 and 100 um made the stage flops later still, up to 3.0 and
+2.5 ns at global route. The stage flops are therefore left to the tree
+builder, and their late clock is timed path by path.
 
 7.5 Crossings and shift mode
 ----------------------------
@@ -618,8 +642,9 @@ Every path between clk_core and clk_cfg is bounded by 8.4 ns with
 set_max_delay -ignore_clock_latency (spec). The synchronizers and held
 bundles of the register port sit in the middle column, so these paths stay
 short. rst_core_n and rst_cfg_n follow no clock, so each has no input delay
-and is bounded in the same way from its pin, with no hold check. rst_cfg_n
-reaches its copy on clk_core in 0.77 ns (Clock tree, section 2).
+and is bounded in the same way from its pin, with no hold check. At
+sign-off of run 7 rst_cfg_n reaches its copy on clk_core with 7.77 ns of
+the bound to spare.
 
 In mode shift both clocks run at 50 ns and every port has the 10 ns tester
 budget (spec). scan_en reaches every scan-enable pin, clock-gate test enable
@@ -629,9 +654,9 @@ and test_mode are held, and they change only between shifts. The flow's
 constraints therefore give their trees the whole clk_core period, with no
 input delay, which still covers shift several times over. With half the
 period, placement buffered scan_en for a setup check that no mode has.
-Sign-off timing in mode shift passed at all three corners on the earlier
-flow's layout (Sign-off runs of 2026-12-20, run 3), with +0.040 ns of hold
-at the fast corner.
+Sign-off timing in mode shift passed at all three corners on the layout of
+run 7, with +5.664 ns of setup at the slow corner and +0.079 ns of hold at
+the fast corner.
 
 8 Stage margins
 ===============
@@ -654,61 +679,66 @@ Global route                    0 ns        0.1 ns        the clock-tree margin 
                                                           global route loses, so repair there only
                                                           touches paths that lost more
                                                           (HOLD_SLACK_MARGIN)
-Clock tree                      0.6 ns      0.1 ns        the largest later loss measured, 0.42 ns of
-                                                          clock spread grown by global route, with
-                                                          0.18 ns to spare (CTS_SETUP_MARGIN,
+Clock tree                      0.6 ns      0.1 ns        the largest later loss measured, 0.458 ns
+                                                          from the tree to global route in run 7, with
+                                                          0.14 ns to spare (CTS_SETUP_MARGIN,
                                                           HOLD_SLACK_MARGIN)
 Placement (ideal clocks)        0.9 ns      none          the clock-tree margin, the tree's spread of
-                                                          0.214 ns and the hold repair's delay cells
+                                                          0.164 ns and the hold repair's delay cells
                                                           (PLACE_SETUP_MARGIN)
 Synthesis (no wires)            1.2 ns      none          the 1.24 ns that placement lost on the worst
-                                                          path when synthesis kept no margin
-                                                          (SYNTH_SETUP_MARGIN, added to the setup
-                                                          uncertainty of both clocks)
+                                                          path of the run-4 layout, whose synthesis kept
+                                                          no margin (SYNTH_SETUP_MARGIN, added to the
+                                                          setup uncertainty of both clocks)
 ==============================  ==========  ============  =================================================
 
 The change of the worst setup slack from one stage to the next is listed
 below in nanoseconds, with the growth of the clk_core register spread. The
-figures are mode func at the slow corner. This flow's rest on the fitted RC
-table (RC fit and wire-capacitance correlation), the earlier flow's
-estimates on the platform's table (Routing and GDS, section 4), and its
-sign-off figure on sign-off's extraction (Sign-off runs of 2026-12-20,
-section 8).
+figures are mode func at the slow corner. Those of run 7 rest on the fitted
+RC table (RC fit and wire-capacitance correlation) up to global route, on
+the flow's own extraction for the routed block and on sign-off's extraction
+for sign-off. Those of the run-4 layout rest on the platform's table
+(Routing and GDS, section 4) and, at sign-off, on sign-off's extraction
+(Sign-off runs of 2026-12-20, section 8).
 
 =================================  ===================================  ===================================
-Change                             Earlier flow                         This flow
+Change                             Run-4 layout                         Run 7
 =================================  ===================================  ===================================
-Synthesis to placement             -1.24, from +0.65 to -0.591 with     -0.616, from +1.195 to +0.579 after
+Synthesis to placement             -1.24, from +0.65 to -0.591 with     -0.495, from +1.195 to +0.700 after
                                    no repair at placement               repair to 0.9
-Placement to clock tree, after     +1.303, from -0.591 to +0.712        +0.022, from +0.579 to +0.601
+Placement to clock tree, after     +1.303, from -0.591 to +0.712        -0.066, from +0.700 to +0.634
 its repair
-Clock tree to global route         -0.010, from +0.712 to +0.702        -0.115, from +0.601 to +0.486, or
-                                                                        -0.244 with the stage clock buffers
-                                                                        moved (section 7.4)
-Clock tree to sign-off             -0.154, from +0.710 to +0.556        not yet routed
-Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.342, from 0.214 to 0.556
+Clock tree to global route         -0.010, from +0.712 to +0.702        -0.458, from +0.634 to +0.176
+Clock tree to routed, flow's       +0.084, from +0.712 to +0.796        -0.363, from +0.634 to +0.271
+extraction, after ECO
+Clock tree to sign-off             -0.154, from +0.710 to +0.556        -0.423, from +0.634 to +0.211
+Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.308, from 0.164 to 0.472
 route
 =================================  ===================================  ===================================
 
 Each margin is derived from these changes. The clock spread grows after the
 tree as the clock wires are routed, and a path whose capture register moves
 early loses that growth on top of its own wire's change. The growth was
-0.34 ns in this flow and 0.42 ns in the earlier one (0.52 ns in the dropped
-variant of section 7.4), while the WNS fell by at most 0.244 ns. The
-clock-tree margin of 0.6 ns therefore covers the largest loss of either
-flow with 0.18 ns to spare. In the earlier flow no endpoint that met 0.6 ns
-after the tree failed at sign-off, and the routed WNS lay 0.154 ns below the
-post-CTS WNS, inside the specification's 0.3 ns. Global route and the routed
-stage repair setup only to zero, because the clock-tree margin has already
-paid for their losses.
+0.31 ns in run 7 and 0.42 ns on the run-4 layout. In run 7 the worst path
+lost more than the growth, 0.458 ns from the tree to global route and
+0.423 ns to sign-off. That path is a single read of
+u_line_buffer.u_ram_2 (A_DOUT[3] to its capture register), which kept
++0.634 ns after the tree, and the next endpoint at sign-off keeps 0.501 ns.
+The clock-tree margin of 0.6 ns therefore covers the largest loss measured
+with 0.14 ns to spare, and no endpoint that met 0.6 ns after the tree
+failed at sign-off. The specification's 0.3 ns is missed, though. The
+routed WNS of run 7 lies 0.423 ns below the post-CTS WNS, and
+``make slack-compare`` fails on that layout, while the run-4 layout came
+within 0.154 ns. Global route and the routed stage repair setup only to
+zero, because the clock-tree margin has already paid for their losses.
 
 Placement times ideal clocks, so it must keep the clock-tree margin plus
-what the tree takes. The tree adds a spread of 0.214 ns in this flow, and
-its hold repair adds delay cells on paths that also have setup to keep, so
-placement repairs to 0.9 ns. The repair reached only +0.579 ns, and the
-clock tree's own repair then closed at +0.601 ns.
+what the tree takes. The tree adds a spread of 0.164 ns in run 7, and its
+hold repair adds delay cells on paths that also have setup to keep, so
+placement repairs to 0.9 ns. The repair reached only +0.700 ns, and the
+clock tree's own repair then closed at +0.634 ns.
 
-Synthesis sees no wires. In the earlier flow, which kept no synthesis
+Synthesis sees no wires. On the run-4 layout, whose synthesis kept no
 margin, the worst path fell from +0.65 ns at synthesis (Full RTL through
 placement, section 3) to -0.591 ns at placement, 1.24 ns. Synthesis
 therefore adds 1.2 ns to the setup uncertainty, so that placement starts its
@@ -719,82 +749,76 @@ to output, which synthesis cannot shorten (section 7.3).
 
 The hold margin of 0.1 ns comes from hold into the SRAM inputs, which needed
 that much on this kit (SRAM fast), while 0.03 ns left nothing at sign-off.
-Placement reads -0.326 ns of hold with ideal clocks in this flow. The tree's
-repair brought it to +0.074 ns, 0.026 ns short of its margin, and global
-route read +0.036 ns. The ECO's 15% covers sign-off's largest RC, which lies
+Placement reads -0.346 ns of hold with ideal clocks in run 7. The tree's
+repair brought it to +0.082 ns, 0.018 ns short of its margin, global route
+read +0.087 ns and the routed block +0.077 ns. Sign-off found +0.079 ns at
+the fast corner. The ECO's 15% covers sign-off's largest RC, which lies
 about 11% above the nominal one that the routed repair works on.
 
-The stages of this flow up to global route are listed below, timed in mode
-func with propagated clocks from the clock tree on. Setup is taken at the
-slow corner and hold at the worse of the slow and fast corners.
+The stages of run 7 are listed below, timed in mode func with propagated
+clocks from the clock tree on. Setup is taken at the slow corner and hold
+at the worse of the slow and fast corners. Up to global route the figures
+are the flow's estimates with the fitted RC table, the routed row uses the
+flow's own extraction and the last row sign-off's. Cells and area leave out
+fill and diodes.
 
-====================================  ========  =======  ===========
-Stage                                 Worst     Hold ns  clk_core
+====================================  ========  =======  ===========  ======  ========
+Stage                                 Worst     Hold ns  clk_core     Cells   Area um2
                                       setup ns           spread ns
-====================================  ========  =======  ===========
-Synthesis, 1.2 ns margin              +1.195
-Placement (ideal), repaired to 0.9    +0.579    -0.326
-Clock tree                            +0.601    +0.074   0.214
-Global route                          +0.486    +0.036   0.556
-Global route, stage clock buffers     +0.357    +0.049   0.733
-moved (dropped)
-====================================  ========  =======  ===========
+====================================  ========  =======  ===========  ======  ========
+Synthesis, 1.2 ns margin              +1.195                          16,094
+Placement (ideal), repaired to 0.9    +0.700    -0.346                21,790  462,982
+Clock tree                            +0.634    +0.082   0.164        23,434  487,629
+Global route                          +0.176    +0.087   0.472        26,036  511,155
+Routed, after ECO                     +0.271    +0.077                26,036  511,164
+Sign-off                              +0.212    +0.079   0.449        26,036  511,164
+====================================  ========  =======  ===========  ======  ========
 
-The stages of the earlier flow are listed below, timed in mode func at both
-corners with propagated clocks (Routing and GDS, section 4). Its estimates
-used the platform's RC table, and the routed figures use the flow's nominal
-extraction. Setup rests on the SRAM slow Liberty and hold on the SRAM fast
-Liberty. The routed rows have not yet been measured again in this flow.
+The endpoint comparison on the layout of run 7 (``make slack-compare``,
+4_cts against the routed block with sign-off's parasitics) gave the line
+below. Both sides time the same read path worst (into
+u_line_buffer.capture_2[3]), and the next endpoint of the routed block
+keeps 0.500 ns.
 
-==================  ========  ======  =======  ======  ========
-Stage               Worst     TNS     Hold     Cells   Area um2
-                    setup ns  ns      ns
-==================  ========  ======  =======  ======  ========
-Placement (ideal)   -0.591    -4.165  -0.420   21,760  462,309
-Clock tree          +0.712    0       +0.094   23,177  486,927
-Global route        +0.702    0       +0.010   25,413  505,760
-Routed              +0.793    0       +0.060   25,413  505,760
-Routed, after ECO   +0.796    0       +0.060   25,414  505,793
-==================  ========  ======  =======  ======  ========
+::
 
-At sign-off's extraction the routed setup slack of the earlier flow was
-+0.556 ns (Sign-off runs of 2026-12-20, run 3). The project's endpoint
-comparison (``make slack-compare``) passed on that layout in run 4 with the
-post-CTS WNS at 0.710 ns, a shift of 0.154 ns, and no setup or hold
-endpoint that met its post-CTS margin failing (Sign-off runs of 2026-12-20,
-section 8).
+    FAIL slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.634 ns, routed 0.211 ns (shift -0.423, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
 
 9 Plan and measured figures
 ===========================
 
-The main figures are listed below against their measured values. Runs 3
-and 4 judged the same layout of the earlier flow (Sign-off runs of
-2026-12-20, sections 4, 5 and 8), and *this flow* marks figures of the
-current flow before routing. The last column names the SRAM Liberty that a
-figure rests on.
+The main figures are listed below against their measured values, which
+come from sign-off run 7 (Sign-off runs of 2026-12-20) and from the
+project's checks on its layout unless another record is named. The last
+column names the SRAM Liberty that a figure rests on.
 
 ==============================  ====================  ================================  ===============================  ====
 Figure                          Plan                  Measured                          Record                           SRAM
 ==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
-Utilization (own definition)    52%                   52.0%                             Outline at RTL freeze
-Placed standard cells           31,000                21,914                            Outline at RTL freeze
-Routed standard cells                                 25,414, or 28,454 with diodes     Routing and GDS, run 3
-Through-bus stage reach         380 um                379.68 um                         this flow
-clk_core insertion delay        1.5 ns (slow)         1.451 to 1.665 ns after the       this flow, run 3
-                                                      tree, 1.839 ns at sign-off
-clk_core skew at port regs      150 ps after the      130 ps from the mean after the    Clock tree, Clock skew and
-                                tree, 168 ps at       tree, 155 ps routed               insertion delay
+Utilization (own definition)    52%                   52.0%                             run 7
+Placed standard cells           31,000                21,790                            run 7
+Routed standard cells                                 26,036, or 28,832 with diodes     run 7
+Through-bus stage reach         380 um                379.68 um                         run 7
+clk_core insertion delay        1.5 ns (slow)         1.688 to 1.852 ns after the       run 7
+                                                      tree, 1.881 ns (mean) at
+                                                      sign-off
+clk_core skew at port regs      150 ps after the      89 ps from the mean after the     run 7
+                                tree, 168 ps at       tree, 315 ps routed
                                 sign-off
-SRAM clock against capture      0.5 ns early to       248 ps early to 2 ps late,        Clock skew and insertion delay   slow
-registers                       0.1 ns late           routed
-Post-CTS worst setup            0.6 ns or better      +0.601 ns (this flow),            this flow, Routing and GDS       slow
-                                                      +0.712 ns (earlier flow)
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.556 ns, 0.154 ns below CTS     Run 4                            slow
-Worst hold at sign-off          0 ns                  +0.040 ns (fast)                  Run 3                            fast
-Power at the workload           60 mW                 51.43 mW                          Run 3                            typ
-IR drop per rail                about 1 mV            0.660 mV                          Run 3                            typ
+SRAM clock against capture      0.5 ns early to       119 to 36 ps early, routed        run 7                            slow
+registers                       0.1 ns late
+Post-CTS worst setup            0.6 ns or better      +0.634 ns                         run 7                            slow
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.212 ns, 0.423 ns below CTS     run 7, slack-compare fails       slow
+Worst hold at sign-off          0 ns                  +0.079 ns (fast)                  run 7                            fast
+Power at the workload           60 mW                 54.00 mW                          run 7                            typ
+IR drop per rail                about 1 mV            0.997 mV (VDD), 1.077 mV (VSS)    run 7                            typ
 ==============================  ====================  ================================  ===============================  ====
+
+Two figures miss the plan. The routed WNS lies 0.423 ns below the post-CTS
+WNS against the specification's 0.3 ns (section 8), and the latest port
+register lies 315 ps after the mean against the 168 ps planned for
+sign-off, inside sign-off's own bound of 0.5 ns (section 6).
 
 The run records cited in this plan are listed below.
 
@@ -805,11 +829,13 @@ Full RTL through placement               the full RTL through placement on the f
 Outline at RTL freeze                    the recomputed outline through placement
 Clock tree                               the clock trees on the frozen outline
 Routing and GDS                          global and detailed route, antennas, ECO and GDS of the
-                                         earlier flow
+                                         run-4 layout
 Sign-off runs of 2026-12-20              whole sign-off runs 1 (routed block), 2 and 3 (ECO
-                                         variants) and 4 (final testbench, on the layout of run 3),
-                                         and the project's own checks after them
+                                         variants), 4 (final testbench, on the layout of run 3),
+                                         5 and 6 (layouts built from the netlist of run 4) and 7
+                                         (the current flow), and the project's own checks after
+                                         them
 Clock skew and insertion delay           register spread, port register gaps and SRAM clock
-                                         offsets of the earlier flow at the tree and routed
-RC fit and wire-capacitance correlation  the RC table that every stage of this flow reads
+                                         offsets of the run-4 layout at the tree and routed
+RC fit and wire-capacitance correlation  the RC table that every stage of the current flow reads
 =======================================  ==========================================================

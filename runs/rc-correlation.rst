@@ -340,8 +340,12 @@ route follow the router is that of t3.
 7 Refitting the table
 ---------------------
 
-``make rc-fit`` writes ``flow/rc_table.tcl`` from the routed block and the
-lengths of its 5_1_grt and 3_place, as before. The table now names the
+``make rc-fit`` fits a new table from the routed block and the lengths of
+its 5_1_grt and 3_place and writes it to the build folder; ``make
+rc-table`` runs it and copies the table into ``flow/rc_table.tcl``, which
+the flow reads at every step that estimates parasitics
+(LAYER_PARASITICS_FILE). Sign-off's own checks fit and judge but never
+change the table in force. The table now names the
 routed block that it was fitted to (a SHA-256 of the routed DEF without its
 comment lines), and rc-fit reports the largest relative change of any value
 against the table in force: C and R of each layer, R of each via, and the
@@ -354,7 +358,8 @@ cannot show that the flow has settled. The step is repeated as below until
 rc-settle passes.
 
 #. Run the flow with the table in force.
-#. Run ``make rc-settle``, which writes the new table.
+#. Run ``make rc-settle``; if it fails, ``make rc-table`` adopts the new
+   table and the flow runs again.
 
 A tolerance of 2% lies above the noise of the fit itself. Fits to two
 random halves of the nets differ by 0.5% to 1.1% per layer on average

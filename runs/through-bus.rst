@@ -1,6 +1,14 @@
 Through bus in its corridor
 ===========================
 
+Note that the layouts of the runs below were built from the netlist of
+sign-off run 4, of the RTL before commit 73178af and of a synthesis without
+its stage margin, because the flow's database of the netlist was never
+rebuilt (Sign-off runs of 2026-12-20, section 9). The floorplan conclusions
+stand, since they rest on the corridor, the pins and the placement of the
+stages. The timing figures are those of that netlist. The final flow's
+figures, from sign-off run 7, are added in section 3.
+
 The 288-bit frame-memory read bus was moved into the corridor between the
 inner strips, with stage A at the corridor's west end and stage B at its
 east end, as the specification's Physical and Known risks sections ask. On
@@ -8,9 +16,9 @@ the layout of sign-off run 4 both stages stood mid-die (stage A flops
 between 866 and 1,387 um from the west core edge) and the pins spread over
 300 um of each edge, two thirds of them beside the inner strips rather than
 the corridor. The budget behind the new floorplan is in the physical plan
-(through bus). Every run below started from the RTL of commit 73178af, on
-the frozen outline, with the synthesis and placement margins of 1.2 and
-0.9 ns, and was judged at global route before any detailed routing.
+(through bus). Every run below was made on the frozen outline, with the
+placement margin of 0.9 ns, and was judged at global route before any
+detailed routing.
 
 1 Runs
 ------
@@ -23,7 +31,7 @@ Run  Floorplan                                   Global route                   
 ===  ==========================================  ========================================  ================================
 1    channels 111 um, corridor 120.18 um, pins   failed (GRT-0116): 1,301 nets must leave  placement had filled the
      in the corridor on Metal3 and Metal5,       the corridor's west part over 515         corridor's west part with
-     stage regions of 300 um, no blockage        tracks, 9.2% of the die over   53,160 um2 of cells, logic of
+     stage regions of 300 um, no blockage        tracks, 9.2% of the die over              53,160 um2 of cells, logic of
                                                  100%, up to 453%                          the window and line buffer
                                                                                            among them
 2    channels 121 um, corridor 100.18 um,        failed (GRT-0116): 995 nets over 477      the bus's port buffers stood in
@@ -101,25 +109,34 @@ sign-off (Clock skew and insertion delay).
 ------------------
 
 The flow of run 5 is compared below with the layout of run 4 of the
-sign-off runs of 2026-12-20. Timing is the flow's own, slow corner, mode
-func, with the fitted RC table of the flow in force.
+sign-off runs of 2026-12-20 and with the layout of sign-off run 7 (Sign-off
+runs of 2026-12-20), which is the same flow built from the netlist of the
+current RTL with the synthesis margin. Timing is the flow's own, slow
+corner, mode func, with the fitted RC table of the flow in force.
 
-============================  ===========================  ===========================
-Figure                        Run 4 layout                 Run 5
-============================  ===========================  ===========================
-Bus pins                      y 414.86 to 715.36 um,       y 513.14 to 617.08 um,
-                              Metal3                       Metal3 and Metal5
-Stage A from the west edge    866 to 1,387 um              at most 379.68 um
-Stage B from the east edge    mid-die                      at most 379.68 um
-Global route, tightest        141%, 3.3% of the die over   129%, 2.9% of the die over
-fmb_in antenna diodes         269                          none needed
-Placement setup               -0.591 ns (no repair)        +0.579 ns (repair to 0.9)
-Clock tree setup, hold        +0.712, +0.094 ns            +0.605, +0.073 ns
-Global route setup, hold      +0.702, +0.010 ns            +0.486, +0.036 ns
-Routed after ECO, setup,      +0.796, +0.060 ns            +0.562, +0.069 ns
+============================  ===========================  ===========================  ===========================
+Figure                        Run 4 layout                 Run 5                        Sign-off run 7
+============================  ===========================  ===========================  ===========================
+Bus pins                      y 414.86 to 715.36 um,       y 513.14 to 617.08 um,       y 513.14 to 617.08 um,
+                              Metal3                       Metal3 and Metal5            Metal3 and Metal5
+Stage A from the west edge    866 to 1,387 um              at most 379.68 um            at most 379.68 um
+Stage B from the east edge    mid-die                      at most 379.68 um            at most 379.68 um
+Global route, tightest        141%, 3.3% of the die over   129%, 2.9% of the die over   127%, 1.6% of the die over
+fmb_in antenna diodes         269                          none needed                  30
+Placement setup               -0.591 ns (no repair)        +0.579 ns (repair to 0.9)    +0.700 ns (repair to 0.9)
+Clock tree setup, hold        +0.712, +0.094 ns            +0.605, +0.073 ns            +0.634, +0.082 ns
+Global route setup, hold      +0.702, +0.010 ns            +0.486, +0.036 ns            +0.176, +0.087 ns
+Routed after ECO, setup,      +0.796, +0.060 ns            +0.562, +0.069 ns            +0.271, +0.077 ns
 hold
-Detailed route                87 s, 25 iterations          199 s, clean
-============================  ===========================  ===========================
+Detailed route                87 s, 25 iterations          199 s, clean                 247 s, clean
+============================  ===========================  ===========================  ===========================
+
+In run 7 the worst setup slack fell by 0.458 ns from the clock tree to
+global route, against 0.119 ns in run 5, while the clk_core register spread
+grew from 0.164 to 0.472 ns. At global route the stage A flops were clocked
+at 2.095 to 2.433 ns against a mean of 2.105 ns, and region A held
+32,289 um2 (86% of its rows), with 553 delay cells beside the flops and
+buffers, nearly all of them hold repair on fmb_in.
 
 4 Not checked
 -------------
