@@ -22,3 +22,7 @@ bus-corridor-3,73178af working tree,global route,-0.801,-4.373,-0.801,-0.139,0 (
 bus-corridor-4,73178af working tree,global route (failed),0.000,0.000,not kept,not kept,GRT-0232 (93 edges short of real tracks),not run,not kept,not kept,not kept,through-bus.rst
 bus-corridor-5,73178af working tree,routed (ECO variant),0.000,0.000,0.562,0.069,0 (7472 over adjusted),0,not kept,not kept,not kept,through-bus.rst
 bus-clock-regions,73178af working tree,global route,0.000,0.000,0.357,0.049,0,not run,25717,507442,not kept,through-bus.rst
+signoff-run-5,ef46fd3,sign-off (ECO variant; FAIL equiv rtl record),0.000,0.000,0.348,not kept,0 (7472 over adjusted),0,not kept,539463,not kept,signoff-2026-12-20.rst
+signoff-run-6,d258b86,sign-off (stopped),0.000,0.000,not kept,not kept,not kept,not run,not kept,not kept,not kept,signoff-2026-12-20.rst
+signoff-run-7,9f22ace,sign-off (stopped in DRC),0.000,0.000,0.212,0.079,0 (5216 over adjusted),not run,28832,not kept,57.8,signoff-2026-12-20.rst
+sram-clock-early,b99810d,routed (ECO variant),0.000,0.000,0.775,0.074,0,0,not kept,not kept,not kept,release-1.0.rst

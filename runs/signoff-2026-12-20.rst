@@ -21,6 +21,8 @@ Run  Layout                 Change before it                           Verdict
 4    ECO variant            mutant checks in the bench, slack script   PASS
 5    ECO variant            through bus in its corridor, stage         FAIL
                             margins, fitted RC table in the flow
+6    ECO variant            SKIP_PIN_SWAP, second refit of the table   stopped
+7    ECO variant            flow built from the current netlist        stopped
 ===  =====================  =========================================  ================
 
 2 Run 1: routed block
@@ -219,3 +221,23 @@ flops the latest. The own checks gave::
 
 and scan-sim, xprop-sim and the clock reports (without bounds then)
 passed.
+
+10 Runs 6 and 7
+---------------
+
+Run 6 took the flow with SKIP_PIN_SWAP and the table of the second refit
+through ``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit
+d258b86 that was given a copy of the built flow. Its equivalence checks
+failed on the same 108 registers as run 5, which showed that the timing
+repair was not the cause, and the run was stopped once the stale database
+of the netlist had been found.
+
+Run 7 took the flow built from the current netlist (commit 9f22ace) the same
+way. Every check that finished passed, among them timing, clocks, both
+equivalence checks, power and IR drop, but LVS found 61,492 cells that
+differ between the GDS and the database and the front-end DRC decks found
+hundreds of thousands of markers. The clone's flow had merged the GDS again
+with the technology files copied from the other build folder, whose LEF
+paths count from the DEF's folder and no longer resolved, so the merge
+placed dummy cells and mirrored cells one row off. The run was stopped in
+its DRC. The release run (Release 1.0) starts from an empty build folder.
