@@ -15,6 +15,9 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture FORCE
 .DELETE_ON_ERROR:
 
+# The last sign-off run, which the hand-off views are taken from
+SIGNOFF_DIR   = build/signoff/$(TOP)
+
 include tools/tools.mk
 include scripts/signoff_scripts.mk
 include tools/handoff.mk
@@ -154,7 +157,6 @@ ci:
 # Sign-off: every stage to the merged GDS, the sign-off command, own checks
 # ==============================================================================
 
-SIGNOFF_DIR   = build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
 # Both sets of checks run even if the first fails, so that all figures are
@@ -184,7 +186,9 @@ layout-picture:
 # Hand-off views of the routed block
 # ==============================================================================
 
+# The views take the layout as sign-off judged it: the flow is not run
+# again, since its GDS merge would write a new file with a new digest.
 .PHONY: handoff
-handoff: flow-eco
+handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-checks

@@ -126,8 +126,8 @@ export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE
 # Timing is repaired in the post-CTS hook, after the SDC is read again on
 # the built tree, to the physical plan's setup margin for this stage. The
 # hold margin of 0.1 ns covers the SRAM inputs and holds at global route too.
-# SRAM clock pins two tree buffers early (flow/sram_clock.tcl)
-export SRAM_CLOCK_LEAD               =  2
+# SRAM clock pins one tree buffer early (flow/sram_clock.tcl)
+export SRAM_CLOCK_LEAD               =  1
 
 export SKIP_CTS_REPAIR_TIMING        =  1
 export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
