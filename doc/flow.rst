@@ -38,8 +38,9 @@ Placement       ``scan_stitch.tcl``     POST_GLOBAL_PLACE_SKIP_IO_TCL  first glo
                                                                        by location
 Placement       ``placed.tcl``          POST_DETAIL_PLACE_TCL          bus port buffers joined to their stage, setup
                                                                        repair, wire loads for the correlation
-Clock tree      ``post_cts.tcl``        POST_CTS_TCL                   SDC read again on the built tree, setup and
-                                                                       hold repair
+Clock tree      ``post_cts.tcl``        POST_CTS_TCL                   SRAM clock pins taken one tree buffer early
+                                                                       (``sram_clock.tcl``), SDC read again on the
+                                                                       built tree, setup and hold repair
 Global route    ``macro_antennas.tcl``  PRE_GLOBAL_ROUTE_TCL           diodes at the SRAM pins, routing capacity
 Global route    ``grt_antennas.tcl``    POST_GLOBAL_ROUTE_TCL          antenna repair
 Detailed route  ``drt_antennas.tcl``    POST_DETAIL_ROUTE_TCL          antenna repair and routing again, then fill
@@ -47,15 +48,15 @@ Final           none                                                   report, G
 ECO             ``eco.tcl``             run by make                    repair on extraction, as a variant of its own
 ==============  ======================  =============================  =============================================
 
-Figures of Wiarton-LOGO in this document come from sign-off run 7 (Sign-off
-runs of 2026-12-20), the first whole sign-off of this flow, with the
-through-bus stages at the ends of the corridor, the synthesis and placement
-margins and the fitted RC table, and from the stage reports and own checks
-of its layout. Run 7 has no verdict. It was stopped while its DRC check was
-running, and its LVS check had failed, because the GDS merged in that run
-found none of the cell LEFs and placed every flipped cell one row off.
-Figures of the layout that sign-off run 4 judged, made before these
-changes, are named as the run-4 layout where they still explain a setting.
+Figures of Wiarton-LOGO in this document come from the release run
+(Release 1.0), a whole sign-off of this flow from an empty build folder,
+with the through-bus stages at the ends of the corridor, the synthesis and
+placement margins, the fitted RC table and the SRAMs clocked one tree
+buffer early, and from the stage reports and own checks of its layout.
+Sign-off passed. Of the own checks, rc-settle and rc-correlation failed
+(section 5) and the others passed. Figures of the layout that sign-off
+run 4 judged, made before these changes, are named as the run-4 layout
+where they still explain a setting.
 
 2 Tools
 =======
@@ -106,6 +107,7 @@ SRAM antennas       kit            the diodes of ``flow/macro_antennas.tcl``,
 Scan                kit, settings  ``flow/scan.tcl``, ``flow/scan_swap.tcl``,
                                    ``flow/scan_stitch.tcl`` (section 3.5)
 ECO                 kit            ``tools/eco.tcl`` (section 3.6)
+SRAM clocks         kit, settings  ``flow/sram_clock.tcl`` (SRAM_CLOCK_LEAD)
 Stage reports       kit            ``flow/stage_figures.tcl``,
                                    ``flow/check_constraints.tcl``,
                                    ``flow/write_def.tcl``, ``flow/layout_picture.tcl``
@@ -219,19 +221,19 @@ which the integration notes state for the chip.
 3.4 SRAM antennas
 -----------------
 
-The SRAM's abstract carries no antenna figures, so a net across its edge can
-break the rule in the GDS while the router's antenna check passes.
+The SRAM's abstract carries no antenna figures, so a net across its edge
+can break the rule in the GDS while the router's antenna check passes.
 ``flow/macro_antennas.tcl`` therefore places a diode beside each SRAM input
 and beside each pin that an SRAM output drives, before global route. The
 repairs after global route (ANTENNA_RATIO_MARGIN) and after detailed route
 (up to ANTENNA_ROUTE_ROUNDS rounds) name the diode themselves, because the
 kit marks it dont_use and the flow's own repair then adds nothing. On
 Wiarton-LOGO the hook placed 2,264 diodes at SRAM inputs and 492 at pins
-that SRAMs drive. In run 7 global route then found 36 nets over the ratio
-and its repair added 5 diodes, detailed routing added 35 more and ended
-with no violation, so the routed block holds 2,796 diodes. On the run-4
-layout the kit's antenna deck with every diode counted for nothing found no
-violation (Stricter antenna deck).
+that SRAMs drive. In the release run global route then found 32 nets over
+the ratio and its repair added 6 diodes, detailed routing added 37 more and
+ended with no violation, so the routed block holds 2,799 diodes. On the
+run-4 layout the kit's antenna deck with every diode counted for nothing
+found no violation (Stricter antenna deck).
 
 3.5 Scan insertion and stitching
 --------------------------------
@@ -270,10 +272,11 @@ largest RC lies about 11% above the nominal extraction. It then repairs
 timing on extraction for up to three rounds to ECO_SETUP_MARGIN and
 ECO_HOLD_MARGIN, routes every changed net again and undoes a round that
 loses. Fill is placed again, and the script stops if a router marker or an
-antenna violation remains. In run 7 the ECO started from +0.271 ns of
-setup and +0.077 ns of hold on its own extraction, sized 3 cells and added
-no buffer, and its timing rounds changed nothing. It still reports 492 SRAM
-output pins (A_DOUT) over the capacitance limit less its margin, which
+antenna violation remains. In the release run the ECO started from
++0.775 ns of setup and +0.074 ns of hold on its own extraction. Its limit
+repair sized 2 cells and added one buffer, its first timing round buffered
+one more net for slew, and the second changed nothing. It still reports 492
+SRAM output pins (A_DOUT) over the capacitance limit less its margin, which
 sign-off's electrical check passed.
 
 3.7 Through bus
@@ -342,14 +345,17 @@ their own. The specification requires the routed, extracted WNS to land
 within 0.3 ns of the post-CTS WNS, and no endpoint that met its post-CTS
 margin may fail sign-off (Wiarton-LOGO block implementation specification,
 Flow bring-up). ``make slack-compare`` checks both, with the clock-tree
-margins that it reads from the physical plan. In run 7 of Wiarton-LOGO
-global route read 0.458 ns worse than the clock-tree stage, and the routed
-WNS at sign-off's extraction lay 0.423 ns below the post-CTS WNS, both on
-the same SRAM read path. No endpoint that met its clock-tree margin failed,
-but the shift exceeds the specification's 0.3 ns and the comparison fails
-(Wiarton-LOGO physical plan, section 8). A new block keeps these
-values until its own stage figures (``make stage-figures``) and slack
-comparison are known, and then derives its margins again in the same way.
+margins that it reads from the physical plan. In the release run of
+Wiarton-LOGO global route read 0.256 ns worse than the clock-tree stage,
+and its worst endpoint 0.476 ns worse, while the routed WNS at sign-off's
+extraction lay 0.029 ns above the post-CTS WNS, so the comparison passes
+(Wiarton-LOGO physical plan, section 8). Sign-off run 7 (Sign-off runs of
+2026-12-20), made before the SRAMs were clocked early, lost 0.423 ns on an
+SRAM read path and failed the comparison. That run was stopped in its DRC,
+because the GDS merge of its clone read copied technology files. A new
+block keeps these values until its own stage figures
+(``make stage-figures``) and slack comparison are known, and then derives
+its margins again in the same way.
 
 5 RC table and correlation
 ==========================
@@ -391,25 +397,27 @@ The table is an input of the floorplan stage, so a new table rebuilds every
 layout stage. ``make signoff`` refits it as one of the own checks. The table has
 settled when ``make rc-settle`` passes, that is when a fit from a block made
 with the table in force moves no value by more than RC_TOLERANCE (2%). Until
-then the flow is run again with the new table. On the layout of run 7 the
-fit moved no value by more than 1.8% (Metal4 C), so the table in force has
-settled.
+then the flow is run again with the new table. On the layout of the release
+run the fit moved Metal4 C by 2.6% and every other value by less than 2%,
+so rc-settle fails and the table in force has not settled. On the layout of
+sign-off run 7, before the SRAMs were clocked early, no value had moved by
+more than 1.8%.
 
 5.2 Correlation records
 -----------------------
 
-Both records compare the estimated wire capacitance of every signal net that
-has a driver and a load with the extraction of the routed block. Their
-figures on the layout of run 7 are listed below. *Flow* is the flow's own
-estimate at placement, and *table* an estimate made again with the table in
-force. A share counts the nets over 100 um.
+Both records compare the estimated wire capacitance of every signal net
+that has a driver and a load with the extraction of the routed block. Their
+figures on the layout of the release run are listed below. *Flow* is the
+flow's own estimate at placement, and *table* an estimate made again with
+the table in force. A share counts the nets over 100 um.
 
 ===================  ==========================  =====================
 Record               Target                      Measured
 ===================  ==========================  =====================
-Placement, flow      median 10%, 90% within 25%  17.0%, 83.2% of 4,009
-Placement, table     median 10%, 90% within 25%  17.0%, 83.2% of 4,009
-Global route, table  median 5%, 90% within 15%   11.9%, 77.5% of 4,496
+Placement, flow      median 10%, 90% within 25%  17.0%, 83.7% of 3,990
+Placement, table     median 10%, 90% within 25%  17.0%, 83.7% of 3,990
+Global route, table  median 5%, 90% within 15%   11.9%, 77.6% of 4,483
 ===================  ==========================  =====================
 
 Neither record meets its target. Both stand open in ``signoff/pending``, and
@@ -419,8 +427,8 @@ correlation, section 4) puts the limit in the wiring itself. Coupling is
 63% of the extracted capacitance, and the extracted C/um of long nets routed
 on one layer spans 0.148 to 0.216 fF/um on Metal3 (10th to 90th percentile),
 so no per-layer value can follow it even on the routed geometry. Short nets
-add pin access, which neither estimate models, and in run 7 the
-global-route error falls from 17.5% on nets up to 10 um to 7.7% on nets
+add pin access, which neither estimate models, and in the release run the
+global-route error falls from 17.6% on nets up to 10 um to 7.1% on nets
 over 300 um. Global route also puts more wire on Metal4 and Metal5 than the
 router does, and its lengths exceed the routed ones by a median 16% on nets
 over 100 um. OpenROAD takes neither a via nor a per-pin capacitance, nor a
@@ -428,8 +436,8 @@ factor for crowded wires, so the table cannot carry them. The placement record a
 nets whose pins the clock tree, repair or the ECO changed.
 
 The record itself was measured before the flow read the fitted table. In
-run 7, whose placement reads it, the flow's own estimate and the estimate
-made again with the table agree.
+the release run, whose placement reads it, the flow's own estimate and the
+estimate made again with the table agree.
 
 5.3 A new block
 ---------------
@@ -521,27 +529,27 @@ Own checks          the three parts named in section 6
 -----------------------
 
 The figures of Wiarton-LOGO that another block should expect to differ are
-listed below with what they depend on. They come from sign-off run 7 and
+listed below with what they depend on. They come from the release run and
 the checks on its layout.
 
 ===================================  ==================================  ============================================
 Figure                               Wiarton-LOGO                        Depends on
 ===================================  ==================================  ============================================
-Placed cells                         28,832 with diodes, 26,036 without  logic, scan flops, tree and repair buffers,
+Placed cells                         28,787 with diodes, 25,988 without  logic, scan flops, tree and repair buffers,
                                      (fill aside)                        diodes at the SRAM pins and from repair
-Synthesized cells                    16,094                              the RTL
-Cell area, floorplan to routed       459,559 to 511,164 um2              tree and repair buffers
+Synthesized cells                    16,047                              the RTL
+Cell area, floorplan to routed       459,559 to 510,806 um2              tree and repair buffers
 Utilization, own definition          52.0% at the floorplan, 57.8%       the starting utilization and the buffers
                                      routed                              added after it
-Utilization, sign-off                82.9%                               the macros' share of the core, which it
+Utilization, sign-off                82.8%                               the macros' share of the core, which it
                                                                          counts
-clk_core insertion delay (slow)      mean 1.881 ns                       sink count and spread, macro blockages
-clk_core register spread             449 ps, port registers 315 ps       the tree's balance over the die
-Post-CTS to routed WNS               0.634 to 0.211 ns                   the stage margins and the wiring
+clk_core insertion delay (slow)      mean 1.910 ns                       sink count and spread, macro blockages
+clk_core register spread             446 ps, port registers 318 ps       the tree's balance over the die
+Post-CTS to routed WNS               0.720 to 0.749 ns                   the stage margins and the wiring
 Wire C, placement and global route   medians 17.0% and 11.9%             layer mix and wiring density (section 5)
 SRAM diodes                          2,756                               SRAM pins in use
-ECO                                  3 cells sized, no buffer added      long nets at the slew and capacitance limits
-Static IR drop                       1.08 mV                             power density and the chip's strap pitch
+ECO                                  2 cells sized, 2 buffers added      long nets at the slew and capacitance limits
+Static IR drop                       1.06 mV                             power density and the chip's strap pitch
 ===================================  ==================================  ============================================
 
 8 Running the flow

@@ -13,7 +13,7 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 28,832 placed standard cells, counting the antenna
+512 x 64 SRAMs and 28,787 placed standard cells, counting the antenna
 diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
 supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
 on TopMetal2.
@@ -26,18 +26,16 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-Figures are those of the routed block of sign-off run 7 (Sign-off runs of
-2026-12-20), the first whole sign-off of the layout with the through bus in
-its corridor that was built from the netlist of the current RTL. That run
-has no verdict. It was stopped while its DRC check was running and before
-the project's own checks, and its LVS check had failed, because the GDS
-merged in that run placed every flipped cell one row off. Every other check
-that finished passed, among them timing, clocks and the equivalence with
-the RTL. The timing, power and IR figures below rest on the DEF and
-sign-off's parasitics, which the GDS does not enter, and the clock report
-and the scan simulation were run on the same layout afterwards. The figures
-therefore describe a layout that is not yet signed off, and no hand-off view
-has been made from it (section 13).
+Figures are those of the routed block of the release run (Release 1.0), a
+whole sign-off of the layout with the through bus in its corridor, built
+from the netlist of the current RTL in an empty build folder. After the
+clock tree the layout clocks the SRAMs one tree buffer early (section 10).
+Sign-off passed every check that applied, among them DRC, LVS, timing,
+clocks, power, IR drop and the equivalence with the RTL. The project's own
+checks on the same layout passed too, the clock report and the scan
+simulation among them, apart from the two that judge the layout flow's
+parasitic estimates (Wiarton-LOGO implementation flow, section 5). The
+hand-off checks have not yet been run on this layout (section 13).
 
 2 Clocks
 ========
@@ -62,31 +60,32 @@ register host runs on clk_cfg. In test both clocks run at 20 MHz
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the chip balances its clock tree to that insertion delay.
-The arrivals that sign-off timed and the port register gaps of the
-project's clock report (Clock skew and insertion delay, section 1), both
-with sign-off's parasitics, are listed below in ns.
+The arrivals and the port register gaps that sign-off timed with its own
+parasitics are listed below in ns.
 
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.881            1.214          0.834
-clk_cfg mean register arrival                0.743            0.462          0.299
-clk_core largest port register gap to mean   0.315            0.256          0.221
-clk_cfg largest port register gap to mean    0.037            0.030          0.025
+clk_core mean register arrival               1.910            1.239          0.853
+clk_cfg mean register arrival                0.742            0.461          0.298
+clk_core largest port register gap to mean   0.318            0.252          0.208
+clk_cfg largest port register gap to mean    0.024            0.022          0.021
 ===========================================  ===============  =============  ===============
 
-The clock report gives the same means within 1 ps. It puts the clk_core
-register spread at 0.448 ns at the slow corner and at 0.291 ns at the fast
-corner, and sign-off's spread at the slow corner is 0.449 ns. The clock
-slew at the typical corner is at most 76.7 ps.
+The project's clock report (Clock skew and insertion delay, section 1)
+gives the same means within 1 ps, and the same gaps at the slow and fast
+corners. It puts the clk_core register spread at 0.446 ns at the slow
+corner and at 0.273 ns at the fast corner, and sign-off's spread at the
+slow corner is 0.446 ns. The clock slew at the typical corner is at most
+81.4 ps.
 
 The latest clk_core port registers are the stage A flops of the through
-bus. At the slow corner u_through_bus.stage_a[28] is clocked at 2.197 ns,
-315 ps after the mean. Sign-off holds every port register within 0.5 ns of
-the mean for clk_core and passed, but the gap exceeds the 168 ps that the
-plan allows at sign-off (physical plan, section 6). The fmb_in paths meet
-their budget with the gap included (section 4). The clock report counts
-772 clk_core port registers, with a spread of 0.448 ns.
+bus. At the slow corner u_through_bus.stage_a[33] is clocked at 2.228 ns,
+318 ps after the mean. Sign-off holds every port register within 0.5 ns of
+the mean for clk_core, the bound that the plan takes as well (physical
+plan, section 6), and passed. The fmb_in paths meet their budget with the
+gap included (section 4). The clock report counts
+772 clk_core port registers, with a spread of 0.446 ns.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. On the views of
@@ -178,22 +177,23 @@ shift.
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.001                   0.218                   pix_valid to the clock gate
+Pixel input         1.140                   0.225                   pix_valid to the clock gate
                                                                     of u_pixel_in
-Mask                3.081                   0.226                   u_boundary_filter.mask_class[1]
+Mask                3.051                   0.236                   u_boundary_filter.mask_class[1]
                                                                     to mask_class[1]
-Motion estimator    2.108 in, 3.078 out     0.163 in, 0.233 out     me_valid to the skid buffer's
+Motion estimator    2.032 in, 3.107 out     0.119 in, 0.221 out     me_valid to the skid buffer's
                                                                     clock gate
-Through bus         1.244 in, 2.601 out     0.215 in, 0.182 out     fmb_in[282] to stage A
-Register port       15.637 in, 20.529 out   0.091 in, 0.131 out     cfg_addr[3] to cfg_rdata[2]
-Test (shift)        32.964                  0.108                   scan_en to the scan enable of
-                                                                    stage_a[215]
+Through bus         0.954 in, 2.023 out     0.211 in, 0.196 out     fmb_in[113] to stage A
+Register port       15.853 in, 20.548 out   0.083 in, 0.137 out     cfg_addr[3] to cfg_rdata[4]
+Test (shift)        33.021                  0.109                   scan_en to the scan enable of
+                                                                    stage_a[270]
 ==================  ======================  ======================  ==============================
 
 The block's worst setup path is internal, the read of
-u_line_buffer.u_ram_2 at 0.212 ns (section 10). Its worst hold path is
-internal too, at 0.079 ns in both modes, into the scan input of
-u_boundary_filter.u_horizontal.gen_plus_two.best_strength[8].
+u_line_buffer.u_ram_2 at 0.749 ns (section 10). Its worst hold path in mode
+func is internal too, at 0.069 ns into A_DIN[37] of u_block_stats.u_ram. In
+mode shift the removal check of u_reset_cfg.stage1 from rst_cfg_n keeps
+0.068 ns at the fast corner.
 
 5 Pins
 ======
@@ -269,25 +269,26 @@ corridor on Metal3 and Metal5. The placed stages are listed below.
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 12.00 to 389.76         288, 1,512.48 to 1,892.16
+Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
 Flops, y (um)                      517.86 to 612.36             517.86 to 612.36
 Farthest flop from the core edge   379.68 um                    379.68 um
 Port buffers, x (um)               288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
-Cells between pin and flop         port buffer and up to 5      port buffer
+Cells between pin and flop         port buffer and up to 4      port buffer
                                    hold cells
-Wire from pin to flop, median      325 um                       333 um
-Wire from pin to flop, longest     1,763 um (fmb_in[283])       1,556 um (fmb_out[221])
-Setup slack, slow                  1.244 ns                     2.601 ns
-Hold slack, fast                   0.215 ns                     0.182 ns
+Wire from pin to flop, median      311 um                       334 um
+Wire from pin to flop, longest     1,617 um (fmb_in[113])       1,599 um (fmb_out[224])
+Setup slack, slow                  0.954 ns                     2.023 ns
+Hold slack, fast                   0.211 ns                     0.196 ns
 =================================  ===========================  ===========================
 
-The stage A flops are the latest clk_core sinks (section 2), so 280 of the
+The stage A flops are the latest clk_core sinks (section 2), so 277 of the
 288 fmb_in paths carry hold cells to meet the least outside delay of 0 ns,
-and on 33 of them the port buffer itself was made a delay cell. The router
-took two nets round through the middle column, fmb_in[283] from its pin to
-its port buffer (1,539 um) and fmb_out[221] from its port buffer to its pin
-(1,535 um), while the other nets between a pin and its buffer have a median
-of 62 um. Both bits still meet their budgets.
+and on 40 of them the port buffer itself was made a delay cell. The router
+took two nets round by the middle column, fmb_in[113] from its port buffer
+to its flop (1,557 um) and fmb_out[224] from its port buffer to its pin
+(1,433 um), while the other nets between a pin and its buffer have a median
+of 67 um. Both bits still meet their budgets, and each is the worst setup
+path of its side of the bus.
 
 7 Stream timing
 ===============
@@ -356,8 +357,8 @@ below, at the typical corner.
 =====  =======  =========  ============================================
 Rail   Drop     Of supply  Worst node
 =====  =======  =========  ============================================
-VDD    1.00 mV  0.083%     rebuffer7385, at (286.49, 566.72) um
-VSS    1.08 mV  0.090%     rebuffer8194, at (365.80, 298.83) um
+VDD    1.00 mV  0.084%     hold11515, at (255.08, 574.24) um
+VSS    1.06 mV  0.089%     load_slew11639, at (15.24, 502.36) um
 =====  =======  =========  ============================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
@@ -378,10 +379,10 @@ listed below.
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    6.68 mW
-Registers                     17.29 mW
-Logic                         10.18 mW
-Total                         54.00 mW
+Clock tree                    6.69 mW
+Registers                     17.31 mW
+Logic                         10.08 mW
+Total                         53.92 mW
 ============================  ========
 
 Leakage is 0.01 mW of the total. The activity comes from a run without cell
@@ -411,26 +412,29 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (339 flops) then takes 17 us. In
-mode shift sign-off left 5.664 ns of setup slack at the slow corner and
-0.079 ns of hold slack at the fast corner.
+mode shift sign-off left 5.786 ns of setup slack at the slow corner and
+0.068 ns of hold slack at the fast corner.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
-Shifting was simulated through every chain of the routed netlist of run 7,
-each pattern returning after exactly its chain's length. Capture, the
-switch of scan_en at speed and the SRAM enables during shift were not
-simulated. The switch of scan_en is timed by sign-off in mode shift, which
-passed.
+Shifting was simulated through every chain of the routed netlist of the
+release run, each pattern returning after exactly its chain's length.
+Capture, the switch of scan_en at speed and the SRAM enables during shift
+were not simulated. The switch of scan_en is timed by sign-off in mode
+shift, which passed.
 
 10 SRAM clocking
 ================
 
-The SRAMs share clk_core's tree with the registers and are not clocked
-early on purpose. Their clock arrivals were measured by the project's own
-clock report on the routed block with sign-off's parasitics. The offsets
-are listed below, in ns. An offset is the SRAM's A_CLK arrival less the
-mean arrival of its capture registers, or less the mean, the latest and the
+The SRAMs share clk_core's tree with the registers. The tree balances each
+pair of SRAM clock pins with buffers that drive nothing else, and after the
+tree the layout takes out the buffer ahead of each of the four SRAM clock
+nets, so that every SRAM is clocked one tree buffer early, which the read
+path gains. Their clock arrivals were measured by the project's own clock
+report on the routed block with sign-off's parasitics. The offsets are
+listed below, in ns. An offset is the SRAM's A_CLK arrival less the mean
+arrival of its capture registers, or less the mean, the latest and the
 earliest arrival of the registers that drive its inputs, so a negative
 offset means that the SRAM is clocked earlier.
 
@@ -438,37 +442,37 @@ offset means that the SRAM is clocked earlier.
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      1.746, 0.738      -0.090, -0.067    -0.107, -0.167, -0.022
-u_line_buffer.u_ram_0.u_macro    1.857, 0.818      -0.049, -0.030    -0.060, -0.281, +0.075
-u_line_buffer.u_ram_1.u_macro    1.857, 0.818      -0.079, -0.039    -0.061, -0.281, +0.075
-u_line_buffer.u_ram_2.u_macro    1.784, 0.791      -0.057, -0.017    -0.134, -0.354, +0.002
-u_line_buffer.u_ram_3.u_macro    1.784, 0.791      -0.119, -0.053    -0.134, -0.354, +0.002
-u_line_buffer.u_ram_4.u_macro    1.746, 0.738      -0.114, -0.078    -0.172, -0.392, -0.036
-u_state_store.u_ram_0.u_macro    1.840, 0.866      -0.036, +0.041    -0.020, -0.062, +0.072
-u_state_store.u_ram_1.u_macro    1.840, 0.866      -0.058, +0.032    -0.020, -0.062, +0.072
+u_block_stats.u_ram.u_macro      1.708, 0.733      -0.191, -0.112    -0.189, -0.259, -0.084
+u_line_buffer.u_ram_0.u_macro    1.776, 0.786      -0.147, -0.073    -0.150, -0.342, -0.030
+u_line_buffer.u_ram_1.u_macro    1.776, 0.786      -0.165, -0.078    -0.150, -0.342, -0.030
+u_line_buffer.u_ram_2.u_macro    1.712, 0.766      -0.161, -0.063    -0.214, -0.406, -0.093
+u_line_buffer.u_ram_3.u_macro    1.712, 0.766      -0.219, -0.099    -0.214, -0.406, -0.093
+u_line_buffer.u_ram_4.u_macro    1.708, 0.733      -0.204, -0.122    -0.218, -0.410, -0.098
+u_state_store.u_ram_0.u_macro    1.750, 0.839      -0.148, +0.003    -0.134, -0.166, -0.042
+u_state_store.u_ram_1.u_macro    1.750, 0.839      -0.171, -0.011    -0.134, -0.166, -0.042
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.746 to 1.857 ns at the slow corner and from
-0.738 to 0.866 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.708 to 1.776 ns at the slow corner and from
+0.733 to 0.839 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). Every SRAM is clocked before that mean
-at the slow corner. At the fast corner the two u_state_store SRAMs are 41
-and 32 ps after it, inside the allowance. The SRAMs are clocked up to
-392 ps before the latest register that drives them, which is taken off the
-setup margin at their inputs. u_line_buffer.u_ram_0 to u_ram_3 and both
-u_state_store SRAMs are clocked 2 to 75 ps (slow) and 2 to 102 ps (fast)
-after their earliest driving register, which is taken off the hold margin
-at their inputs.
+after it (physical plan, section 6). Every SRAM is clocked 147 to 219 ps
+before that mean at the slow corner. At the fast corner
+u_state_store.u_ram_0 is 3 ps after it, inside the allowance. The SRAMs are
+clocked up to 410 ps before the latest register that drives them, which is
+taken off the setup margin at their inputs. At the slow corner every SRAM
+is clocked before its earliest driving register as well. At the fast corner
+the two u_state_store SRAMs are clocked 37 ps after theirs, which is taken
+off the hold margin at their inputs.
 
 The slacks of the SRAM paths at sign-off are listed below.
 
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.212        u_line_buffer.capture_2[3], from u_ram_2's A_DOUT[3]
-SRAM inputs, setup, slow         1.377        A_DIN[0] of u_block_stats.u_ram
-SRAM inputs, hold, fast          0.090        A_DIN[45] of u_block_stats.u_ram
-Read, hold, fast                 2.181        u_line_buffer.capture_4[30]
+Read, setup, slow                0.749        u_line_buffer.capture_2[3], from u_ram_2's A_DOUT[3]
+SRAM inputs, setup, slow         1.404        A_MEN of u_line_buffer.u_ram_0
+SRAM inputs, hold, fast          0.069        A_DIN[37] of u_block_stats.u_ram
+Read, hold, fast                 2.137        u_line_buffer.capture_2[4]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -484,13 +488,13 @@ the die edge, on Metal3 on the west and east edges, on Metal5 for the odd
 through-bus bits, and on Metal4 on the north and south edges.
 
 TopMetal2 is free for the chip. The block draws no signal or supply wire
-above TopMetal1, which sign-off's routing check confirmed on run 7. Over
-the block TopMetal2 carries the chip's VDD and VSS straps of section 8, and
-no chip signal may cross the block on it, because the block's parasitics
-and its timing at sign-off hold no wire above TopMetal1.
+above TopMetal1, which sign-off's routing check confirmed on the release
+run. Over the block TopMetal2 carries the chip's VDD and VSS straps of
+section 8, and no chip signal may cross the block on it, because the
+block's parasitics and its timing at sign-off hold no wire above TopMetal1.
 
 The signal pins of the LEF carry the antenna figures of the block's own
-wiring, gates and diodes, for the chip's router. The block holds 2,796
+wiring, gates and diodes, for the chip's router. The block holds 2,799
 antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
 outputs). The seal ring, the pad ring and metal fill are the chip's. The
 block carries no metal fill, and its density was not checked at sign-off.
@@ -612,10 +616,9 @@ prints a warning.
 13.1 Checks
 -----------
 
-The layout of run 7 has no views yet, because that run did not pass. The
-results below are those of the hand-off record (Hand-off views, section 2),
-on the layout of sign-off run 4, before the through bus moved into its
-corridor.
+The layout of the release run has no checked views yet. The results below
+are those of the hand-off record (Hand-off views, section 2), on the layout
+of sign-off run 4, before the through bus moved into its corridor.
 
 ================  ========================================  =============================================
 Check             Passes when                               Result on the layout of run 4
@@ -651,10 +654,10 @@ SDC               each read on the physical netlist with    func setup 0.556 ns 
 The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
 and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
 join no gate and no diode, so they carry no antenna figure. The endpoint
-comparison on the layout of run 7 also found 34 drivers without a load. The
-DEF of run 7 holds 56,513 cells, 27,673 of them fill and 2,796 diodes, so
-its physical netlist is to hold 56,513 cells and its logical netlist
-26,044.
+comparison on the layout of the release run also found 34 drivers without
+a load. The DEF of the release run holds 56,488 cells, 27,693 of them fill
+and 2,799 diodes, so its physical netlist is to hold 56,488 cells and its
+logical netlist 25,996.
 
 13.2 Faults
 -----------

@@ -31,28 +31,30 @@ The records are cited by title (section 9).
 The layout flow has changed since sign-off run 4. The through bus now
 enters inside the corridor with its stages held at the corridor's ends
 (section 3.3), each stage repairs to a setup margin of its own (section 8),
-and every stage estimates parasitics with the RC table fitted to the routed
-block (``flow/rc_table.tcl``, the flow's LAYER_PARASITICS_FILE). Measured
-figures marked *run 7* come from sign-off run 7 (Sign-off runs of
-2026-12-20), the first whole sign-off of this flow, and from the stage
-reports, the floorplan check, the clock report and the endpoint comparison
-of the same layout. The layouts of sign-off runs 5 and 6 were built from
-the netlist of run 4, because the flow's database of the netlist was not
-rebuilt (Sign-off runs of 2026-12-20, section 9), so their figures are not
-used here, apart from the clock trials of section 7.4. Figures of the
-layout that runs 3 and 4 judged are kept only where they explain a
-decision, and are marked *run-4 layout*.
+every stage estimates parasitics with the RC table fitted to the routed
+block (``flow/rc_table.tcl``, the flow's LAYER_PARASITICS_FILE), and the
+SRAMs are clocked one tree buffer early (section 6). Measured figures marked
+*release* come from the release run (Release 1.0), a whole sign-off of this
+flow from an empty build folder, and from the stage reports, the floorplan
+check, the clock report and the endpoint comparison of the same layout.
+Sign-off run 7 (Sign-off runs of 2026-12-20) judged the same flow before
+the SRAM clocks were taken early, and its figures are cited only where they
+explain that change (sections 6 to 8). The run was stopped in its DRC,
+because the GDS merge of its clone read copied technology files. The
+layouts of sign-off runs 5 and 6 were built from the netlist of run 4,
+because the flow's database of the netlist was not rebuilt (Sign-off runs
+of 2026-12-20, section 9), so their figures are not used here, apart from
+the clock trials of section 7.4. Figures of the layout that runs 3 and 4
+judged are kept only where they explain a decision, and are marked *run-4
+layout*.
 
-Run 7 has no verdict and is not signed off. It was stopped while its DRC
-check was running and before the project's own checks. Its LVS check had
-failed, because the GDS merged in that run found none of the cell LEFs and
-placed every flipped cell one row off, so that 61,492 cells of the GDS
-differ from the DEF, and the DRC decks that had finished found markers in
-the same GDS. Every other check that finished passed. The figures here
-rest on the DEF and on sign-off's parasitics, timing, power and IR drop,
-which the GDS does not enter. The clock report and the endpoint comparison
-were run afterwards on the same layout and parasitics, and the endpoint
-comparison fails (section 8).
+The release run passed sign-off (SIGNOFF PASS), DRC and LVS included, with
+28 checks passed, none failed and six that did not apply. Of the project's
+own checks after it, the scan and four-state simulations, the endpoint
+comparison and the clock reports passed. The RC fit's settling check and
+the wire-capacitance correlation failed (Wiarton-LOGO implementation flow,
+section 5), so ``make signoff`` ended with a failure, although neither
+judges the layout.
 
 2 Outline
 =========
@@ -98,21 +100,22 @@ sides, 11.34 um (three rows) at the bottom and 10.00 um at the top.
 Utilization is the standard-cell area (synthesized, with scan flops, before
 tree and repair buffers) over the core area less the macro footprints, so
 the figure of the frozen outline is the floorplan's 52.0%. The sign-off
-command's utilisation_pct counts the macros as well, and reads 82.9% on
-the routed block of run 7, so the project measures its own figure. The same
-ratio with the cells of each stage of run 7 is listed below.
+command's utilisation_pct counts the macros as well, and reads 82.8% on
+the routed block of the release run, so the project measures its own
+figure. The same ratio with the cells of each stage of the release run is
+listed below.
 
 ==============  ==============  ===========  ==============================
 Stage           Cell area um2   Utilization  Record
 ==============  ==============  ===========  ==============================
-Floorplan       459,559         52.0%        run 7
-Placement       462,982         52.4%        run 7, after its setup repair
-Clock tree      487,629         55.2%        run 7
-Global route    511,155         57.8%        run 7
-Routed, ECO     511,164         57.8%        run 7
+Floorplan       459,559         52.0%        release
+Placement       462,982         52.4%        release, after its setup repair
+Clock tree      487,324         55.1%        release
+Global route    510,750         57.8%        release
+Routed, ECO     510,806         57.8%        release
 ==============  ==============  ===========  ==============================
 
-The cell areas leave out the antenna diodes, which take 15,219 um2 on the
+The cell areas leave out the antenna diodes, which take 15,236 um2 on the
 routed block.
 
 The stacks set the least core height. Four strips take 765.36 um, and the
@@ -165,7 +168,8 @@ vertical split is 1,107.54 = 4 x 191.34 + 2 x 116 + 110.18 um, with the
 channel width set in the flow (PIN_CHANNEL) and the corridor taking the
 rest. Global placement aims at 60% everywhere, and the floorplan check holds
 the channels and the corridor to 70% (CHANNEL_DENSITY_MAX). The densities
-are those of the placement of run 7, taken over the width of the strips.
+are those of the placement of the release run, taken over the width of
+the strips.
 
 =================  ==========================  =========  ========  ================================
 Region             Span (um)                   Size (um)  Density   Contents
@@ -240,12 +244,12 @@ Left for hold cells and repeaters                  16,967
 =================================================  ========
 
 The rows keep 5 um from each strip, so the corridor holds 26 rows. The flops
-and port buffers fill 55% of a region. At global route of run 7 region A
-held 32,289 um2 (86%) in 288 flops, 529 sg13g2_buf_1, 158 sg13g2_buf_2, two
-sg13g2_buf_4 and 553 delay cells, and region B held 20,414 um2 (55%).
-Nearly all the delay cells and most of the extra buffers of region A repair
-hold on fmb_in, because the stage A flops are clocked late (section 7.4).
-They leave 5,057 um2 of the region's budget free.
+and port buffers fill 55% of a region. At global route of the release run
+region A held 32,033 um2 (86%) in 288 flops, 517 sg13g2_buf_1, 160
+sg13g2_buf_2, two sg13g2_buf_4 and 541 delay cells, and region B held
+20,470 um2 (55%). Nearly all the delay cells and most of the extra buffers
+of region A repair hold on fmb_in, because the stage A flops are clocked
+late (section 7.4). They leave 5,313 um2 of the region's budget free.
 
 Along the corridor each of Metal3 and Metal5 has 262 tracks
 (110.18 / 0.42 um). Each pair of Metal5 straps that crosses it takes about
@@ -264,10 +268,10 @@ The floorplan check holds every stage A flop within 380 um of the west core
 edge and every stage B flop within 380 um of the east core edge, both
 inside the corridor. It also requires the bus pins to lie inside the pin
 band on Metal3 and Metal5 (section 4), and exactly the two soft corridor
-blockages. On the placement of run 7 the farthest flop of either stage
-stands 379.68 um from its edge. On the layout of sign-off run 4 the check
-fails with the lines below, and finds neither corridor blockage. The band
-of that layout is narrower, because its corridor was 100.18 um high.
+blockages. On the placement of the release run the farthest flop of either
+stage stands 379.68 um from its edge. On the layout of sign-off run 4 the
+check fails with the lines below, and finds neither corridor blockage. The
+band of that layout is narrower, because its corridor was 100.18 um high.
 
 ::
 
@@ -288,7 +292,7 @@ between x = 800 and 1,600 um.
 Pins lie on Metal3 on the west and east edges and on Metal4 on the north and
 south edges, each a 0.2 x 0.72 um shape at the die boundary. The odd bits of
 the through bus use Metal5, which runs horizontally as Metal3 does. The
-groups, counts and positions of run 7 are listed below.
+groups, counts and positions of the release run are listed below.
 
 =====  ====  ===========================================  ==============================  =============
 Edge   Pins  Ports                                        Position (um)                   Pitch (um)
@@ -404,10 +408,10 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 54.00 mW at the workload on the layout of run 7
-(typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock tree
-6.68 mW, the registers 17.29 mW and the logic 10.18 mW. The block has 4,926
-registers against the 5,500 estimated.
+Sign-off measured 53.92 mW at the workload on the layout of the release
+run (typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock
+tree 6.69 mW, the registers 17.31 mW and the logic 10.08 mW. The block has
+4,926 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
 density (72 mW/mm2) a Metal1 rail carries about 0.45 uA/um between TopMetal1
@@ -415,18 +419,18 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.997 mV on VDD and 1.077 mV on VSS on
-the layout of run 7 (SRAM typ), at most 0.090% of the supply. The grid is
-sized for routing and for the strips' pins rather than for drop, so most
-of the 2.5% is left to the chip's own network.
+1 mV per rail. Sign-off measured 1.003 mV on VDD and 1.062 mV on VSS on
+the layout of the release run (SRAM typ), at most 0.089% of the supply.
+The grid is sized for routing and for the strips' pins rather than for
+drop, so most of the 2.5% is left to the chip's own network.
 
 6 Clocks
 ========
 
 The block has two clock trees, one for each clock. Their figures are listed
-below at the slow corner, from the stage reports of run 7 after the tree
-and at global route, from the project's clock report after the tree, and
-from sign-off run 7.
+below at the slow corner, from the project's clock report after the tree,
+from the flow's own timing of the global-route stage with the SRAM clock
+pins left out, and from the sign-off of the release run.
 
 ==========================  ==============================  ====================  ============
 Quantity                    clk_core                        clk_cfg               Basis
@@ -438,51 +442,53 @@ Sinks                       4,733 registers and 8 SRAM      193 registers       
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Levels, with clock gates    9 to 11                         3 to 4                run 7
-Register latency            1.688 to 1.852 ns               0.729 to 0.749 ns     run 7
-Mean, spread                1.785, 0.164 ns                 0.737, 0.020 ns       run 7
-Spread at global route      0.472 ns, mean 2.105 ns         0.063 ns              run 7
-Stage flops at global       2.095 to 2.433 ns (A),                                run 7
-route                       2.030 to 2.239 ns (B)
-Largest port register gap   89 ps                           12 ps                 run 7
+Levels, with clock gates    9 to 11, SRAMs 8 or 9           3 to 4                release
+Register latency            1.688 to 1.852 ns               0.729 to 0.749 ns     release
+Mean, spread                1.786, 0.164 ns                 0.737, 0.020 ns       release
+SRAM clock pins after the   1.593 to 1.672 ns                                     release
+tree
+Spread at global route      0.465 ns, mean 2.108 ns         0.063 ns              release
+Stage flops at global       2.078 to 2.432 ns (A),                                release
+route                       2.055 to 2.300 ns (B)
+Largest port register gap   89 ps                           12 ps                 release
 to the mean after the tree
-Latency at sign-off         1.881 ns (mean)                 0.743 ns (mean)       run 7
-Spread at sign-off          449 ps, port registers 315 ps   61 ps                 run 7
+Latency at sign-off         1.910 ns (mean)                 0.742 ns (mean)       release
+Spread at sign-off          446 ps, port registers 318 ps   45 ps                 release
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
 The Liberty fanout limit of 8 binds clock nets as well, so the leaf clusters
 hold at most eight sinks. The skew is bounded to 150 ps and none is spent on
-timing on purpose, although the tree of run 7 still spreads over 164 ps.
-No buffer distance is given, because with one the tree builder keeps
-its cells no further apart than that distance and balances every branch to
-the longest, which made clk_core 28 to 34 levels deep and failed timing
-(Clock tree, section 2). The stage A flops of the through bus are the latest
-clk_core sinks at global route (section 7.4).
+timing on purpose, although the registers of the release run still spread
+over 164 ps after the tree. No buffer distance is given, because with one
+the tree builder keeps its cells no further apart than that distance and
+balances every branch to the longest, which made clk_core 28 to 34 levels
+deep and failed timing (Clock tree, section 2). The stage A flops of the
+through bus are the latest clk_core sinks at global route (section 7.4).
 
 Every register group with a common enable is clocked through
 ``clock_gate`` (sg13g2_slgcp_1), placed beside its group, which counts as
 one level of the tree. The tree reaches the gates about 0.95 ns before the
-last register, so a skew report that counts the gates reads 1.15 ns for
-clk_core on the routed block of run 7. The through bus, the port registers
-and the synchronizers are ungated.
+last register, so a skew report that counts the gates reads 1.14 ns for
+clk_core on the routed block of the release run. The through bus, the port
+registers and the synchronizers are ungated.
 
 ``make clock-report`` measures the register spread, the port registers' gap
 to the mean and the SRAMs' clock offsets on the tree and on the routed
 block (Clock skew and insertion delay, section 1). The bounds that the plan
-allows for clk_core are listed below, against the routed block of run 7 at
-the slow corner with sign-off's parasitics. The report met every bound
-after the tree and on the routed block at both corners.
+allows for clk_core are listed below, against the routed block of the
+release run at the slow corner with sign-off's parasitics. The report met
+every bound after the tree and on the routed block at both corners.
 
 ======================================  ===========  ======================  ==========================
-Figure                                  After tree   At sign-off             Run 7, routed
+Figure                                  After tree   At sign-off             Release, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.871 ns (mean 1.882 ns)
-Register spread                         0.75 ns      0.75 ns                 448 ps
-Port register gap to the register mean  0.5 ns       0.5 ns                  315 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  119 to 36 ps early
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.904 ns (mean 1.911 ns)
+Register spread                         0.75 ns      0.75 ns                 446 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  318 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  219 to 147 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  392 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  410 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -501,28 +507,35 @@ chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
 0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the
 plan takes the same bound, because every port budget keeps more than that
-in hand (section 7.2). After the tree of run 7 they lay within 89 ps of
-the mean, inside the tree's skew bound of 150 ps. The through-bus stage A
-flops are the latest port registers, because the tree groups them with
-registers of the pin channels (section 7.4), and on the routed block
-u_through_bus.stage_a[28] lies 315 ps after the mean at the slow corner.
+in hand (section 7.2). After the tree of the release run they lay within
+89 ps of the mean, inside the tree's skew bound of 150 ps. The through-bus
+stage A flops are the latest port registers, because the tree groups them
+with registers of the pin channels (section 7.4), and on the routed block
+u_through_bus.stage_a[33] lies 318 ps after the mean at the slow corner.
 
 The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
 up to 0.5 ns before the mean of its capture registers, which the read path
 gains (section 7.3), and clocking it early costs the paths into it as much,
 so the same 0.5 ns bounds its offset to the latest register that drives it.
 A late SRAM clock comes off the read path, which sign-off times on its own
-arrivals, so the report holds the offset to 0.5 ns either way. The macros
-are not clocked early on purpose. On the routed block of run 7 the tree
-still left them 36 to 119 ps earlier than their capture registers' mean at
-the slow corner, and up to 392 ps before the latest register that drives
-them, all inside these bounds. At the fast corner the two u_state_store
-SRAMs are clocked 102 ps after their earliest driving register, which is
-timed as hold at their inputs and met at sign-off with 0.090 ns to spare
-on the worst SRAM input. Hold at the capture registers stays safe, because
-the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast). ``make
-clock-report`` judges every figure of the table above against these
-bounds.
+arrivals, so the report holds the offset to 0.5 ns either way.
+
+The tree balances each pair of SRAM clock pins with buffers that drive
+nothing else. In sign-off run 7 global routing made the macros' clock later
+than their capture registers', and the worst read path lost 0.458 ns from
+the tree to global route (section 8). After the tree the flow therefore
+takes out the buffer ahead of each of the four SRAM clock nets
+(``flow/sram_clock.tcl``), so that every SRAM is clocked one tree buffer
+early. On the tree of the release run the SRAMs lie 143 to 214 ps before
+their capture registers' mean. On the routed block they lie 147 to 219 ps
+before it at the slow corner, and up to 410 ps before the latest register
+that drives them, all inside these bounds. At the fast corner the two
+u_state_store SRAMs are clocked 37 ps after their earliest driving
+register, which is timed as hold at their inputs. The worst SRAM input
+(A_DIN[37] of u_block_stats.u_ram) kept 0.069 ns of hold at sign-off. Hold
+at the capture registers stays safe, because the fast-corner clock to
+A_DOUT is 2.32 ns (SRAM fast). ``make clock-report`` judges every figure of
+the table above against these bounds.
 
 7 Timing budgets
 ================
@@ -577,8 +590,10 @@ Every clk_core port path therefore ends or starts at a register, and an
 output's budget includes that register's clock to output. The positions in
 the last column are the plan's. Placement holds the two bus stages to
 theirs (section 3.3) and no other register. Sign-off timed every port
-within its budget on the layout of run 7, with at least 1.001 ns of setup
-slack on a clk_core input (pix_valid) and 1.244 ns on fmb_in.
+within its budget on the layout of the release run, with at least 0.954 ns
+of setup slack on a clk_core input. That is fmb_in[113], whose wire the
+router took round by the middle column, and the next interface keeps
+1.140 ns (pix_valid).
 
 7.3 SRAM read path
 ------------------
@@ -604,11 +619,13 @@ few picoseconds. The path was therefore expected to close with about
 0.75 ns before early clocking. Before the current flow it kept 0.84 to
 0.88 ns on placement with ideal clocks (Full RTL through placement,
 section 1) and 0.75 to 0.79 ns after the clock-tree stage, where the
-capture registers were the worst endpoints (Clock tree, section 3). In
-run 7 it is the latest path at synthesis, where it misses the synthesis margin by 0.005 ns
-(section 8), and it is the worst setup path at sign-off, 0.212 ns from
-u_line_buffer.u_ram_2's A_DOUT[3] to its capture register. The next read
-path keeps 0.501 ns.
+capture registers were the worst endpoints (Clock tree, section 3). In the
+release run it is the latest path at synthesis, where it misses the
+synthesis margin by 0.005 ns (section 8). With the SRAMs clocked one tree
+buffer early (section 6) it is also the worst setup path after the tree and
+at sign-off, with 0.749 ns from u_line_buffer.u_ram_2's A_DOUT[3] to its
+capture register, and the next read path keeps 0.832 ns. In sign-off run 7,
+before that change, the same path kept only 0.212 ns.
 
 7.4 Through bus
 ---------------
@@ -622,11 +639,11 @@ straight along the corridor on Metal3 and Metal5. The port paths keep their
 budgets of 3.02 ns (fmb_in) and 3.68 ns (fmb_out) before derate over at
 most a region's length and a port buffer.
 
-The stage A flops hold the latest clk_core sinks at global route. In run 7
-they were clocked at 2.095 to 2.433 ns and the stage B flops at 2.030 to
-2.239 ns, against a mean of 2.105 ns. The tree builder groups them with
-registers of the pin channels and places its buffers in the channels, so
-their clock wires run round the strips. Two changes were tried on layouts
+The stage A flops hold the latest clk_core sinks at global route. In the
+release run they were clocked at 2.078 to 2.432 ns and the stage B flops at
+2.055 to 2.300 ns, against a mean of 2.108 ns. The tree builder groups them
+with registers of the pin channels and places its buffers in the channels,
+so their clock wires run round the strips. Two changes were tried on layouts
 built from the netlist of run 4 (section 1) and dropped. A variant that
 moved every tree buffer clocking one stage alone into that stage's region
 made the spread worse, 0.733 ns at global route against 0.556 ns without
@@ -643,8 +660,8 @@ set_max_delay -ignore_clock_latency (spec). The synchronizers and held
 bundles of the register port sit in the middle column, so these paths stay
 short. rst_core_n and rst_cfg_n follow no clock, so each has no input delay
 and is bounded in the same way from its pin, with no hold check. At
-sign-off of run 7 rst_cfg_n reaches its copy on clk_core with 7.77 ns of
-the bound to spare.
+sign-off of the release run rst_cfg_n reaches its copy on clk_core with
+7.82 ns of the bound to spare.
 
 In mode shift both clocks run at 50 ns and every port has the 10 ns tester
 budget (spec). scan_en reaches every scan-enable pin, clock-gate test enable
@@ -655,8 +672,9 @@ constraints therefore give their trees the whole clk_core period, with no
 input delay, which still covers shift several times over. With half the
 period, placement buffered scan_en for a setup check that no mode has.
 Sign-off timing in mode shift passed at all three corners on the layout of
-run 7, with +5.664 ns of setup at the slow corner and +0.079 ns of hold at
-the fast corner.
+the release run, with +5.786 ns of setup at the slow corner and +0.068 ns
+of hold at the fast corner, the removal check of u_reset_cfg.stage1 from
+rst_cfg_n.
 
 8 Stage margins
 ===============
@@ -679,10 +697,10 @@ Global route                    0 ns        0.1 ns        the clock-tree margin 
                                                           global route loses, so repair there only
                                                           touches paths that lost more
                                                           (HOLD_SLACK_MARGIN)
-Clock tree                      0.6 ns      0.1 ns        the largest later loss measured, 0.458 ns
-                                                          from the tree to global route in run 7, with
-                                                          0.14 ns to spare (CTS_SETUP_MARGIN,
-                                                          HOLD_SLACK_MARGIN)
+Clock tree                      0.6 ns      0.1 ns        the largest later loss measured near the
+                                                          worst path, 0.476 ns from the tree to global
+                                                          route in the release run, with 0.12 ns to
+                                                          spare (CTS_SETUP_MARGIN, HOLD_SLACK_MARGIN)
 Placement (ideal clocks)        0.9 ns      none          the clock-tree margin, the tree's spread of
                                                           0.164 ns and the hold repair's delay cells
                                                           (PLACE_SETUP_MARGIN)
@@ -694,49 +712,66 @@ Synthesis (no wires)            1.2 ns      none          the 1.24 ns that place
 
 The change of the worst setup slack from one stage to the next is listed
 below in nanoseconds, with the growth of the clk_core register spread. The
-figures are mode func at the slow corner. Those of run 7 rest on the fitted
-RC table (RC fit and wire-capacitance correlation) up to global route, on
-the flow's own extraction for the routed block and on sign-off's extraction
-for sign-off. Those of the run-4 layout rest on the platform's table
-(Routing and GDS, section 4) and, at sign-off, on sign-off's extraction
-(Sign-off runs of 2026-12-20, section 8).
+figures are mode func at the slow corner. Those of the release run rest on
+the fitted RC table (RC fit and wire-capacitance correlation) up to global
+route, on the flow's own extraction for the routed block and on sign-off's
+extraction for sign-off. Its register spread leaves out the SRAM clock
+pins, which are clocked early on purpose (section 6). Those of the run-4
+layout rest on the platform's table (Routing and GDS, section 4) and, at
+sign-off, on sign-off's extraction (Sign-off runs of 2026-12-20,
+section 8).
 
 =================================  ===================================  ===================================
-Change                             Run-4 layout                         Run 7
+Change                             Run-4 layout                         Release run
 =================================  ===================================  ===================================
 Synthesis to placement             -1.24, from +0.65 to -0.591 with     -0.495, from +1.195 to +0.700 after
                                    no repair at placement               repair to 0.9
-Placement to clock tree, after     +1.303, from -0.591 to +0.712        -0.066, from +0.700 to +0.634
+Placement to clock tree, after     +1.303, from -0.591 to +0.712        +0.020, from +0.700 to +0.720
 its repair
-Clock tree to global route         -0.010, from +0.712 to +0.702        -0.458, from +0.634 to +0.176
-Clock tree to routed, flow's       +0.084, from +0.712 to +0.796        -0.363, from +0.634 to +0.271
+Clock tree to global route         -0.010, from +0.712 to +0.702        -0.256, from +0.720 to +0.464
+Clock tree to routed, flow's       +0.084, from +0.712 to +0.796        +0.055, from +0.720 to +0.775
 extraction, after ECO
-Clock tree to sign-off             -0.154, from +0.710 to +0.556        -0.423, from +0.634 to +0.211
-Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.308, from 0.164 to 0.472
+Clock tree to sign-off             -0.154, from +0.710 to +0.556        +0.029, from +0.720 to +0.749
+Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.301, from 0.164 to 0.465
 route
 =================================  ===================================  ===================================
 
 Each margin is derived from these changes. The clock spread grows after the
 tree as the clock wires are routed, and a path whose capture register moves
 early loses that growth on top of its own wire's change. The growth was
-0.31 ns in run 7 and 0.42 ns on the run-4 layout. In run 7 the worst path
-lost more than the growth, 0.458 ns from the tree to global route and
-0.423 ns to sign-off. That path is a single read of
-u_line_buffer.u_ram_2 (A_DOUT[3] to its capture register), which kept
-+0.634 ns after the tree, and the next endpoint at sign-off keeps 0.501 ns.
-The clock-tree margin of 0.6 ns therefore covers the largest loss measured
-with 0.14 ns to spare, and no endpoint that met 0.6 ns after the tree
-failed at sign-off. The specification's 0.3 ns is missed, though. The
-routed WNS of run 7 lies 0.423 ns below the post-CTS WNS, and
-``make slack-compare`` fails on that layout, while the run-4 layout came
-within 0.154 ns. Global route and the routed stage repair setup only to
-zero, because the clock-tree margin has already paid for their losses.
+0.30 ns in the release run and 0.42 ns on the run-4 layout. Sign-off run 7
+(Sign-off runs of 2026-12-20), the same flow before the SRAM clocks were
+taken early, lost more than the growth on its worst path, 0.458 ns from the
+tree to global route and 0.423 ns to sign-off. That path is a single read
+of u_line_buffer.u_ram_2 (A_DOUT[3] to its capture register), which lost
+because global routing made the macro's clock later than its capture
+registers' (section 6). In the release run the same path kept +0.720 ns
+after the tree and +0.749 ns at sign-off.
+
+Of the endpoints of the release run that kept less than 1.2 ns after the
+tree, u_window.row_4[1] lost most. Its estimate fell 0.476 ns from
++0.940 ns after the tree to +0.464 ns at global route, the worst slack
+there, and sign-off times it at +0.985 ns. None of those endpoints lost
+more than 0.1 ns from the tree to sign-off. Endpoints with more slack after
+the tree lost more. u_window.row_1[9] fell 1.17 ns from +2.114 to
++0.948 ns, fmb_in[113], whose wire the router took round by the middle
+column, 1.53 ns from +2.488 to +0.954 ns, and SRAM inputs up to 1.84 ns,
+but none of them fell below +0.94 ns. The clock-tree margin of 0.6 ns
+therefore covers the losses measured near the worst path with 0.12 ns to
+spare, and no endpoint that met 0.6 ns after the tree failed at sign-off.
+It would not cover a loss as large as those of the slacker endpoints on the
+worst path itself. The routed WNS of the release run lies 0.029 ns above
+the post-CTS WNS, inside the specification's 0.3 ns, and
+``make slack-compare`` passes. Run 7 missed that limit by 0.123 ns, and the
+run-4 layout came within 0.154 ns. Global route and the routed stage repair
+setup only to zero, because the clock-tree margin has already paid for
+their losses.
 
 Placement times ideal clocks, so it must keep the clock-tree margin plus
-what the tree takes. The tree adds a spread of 0.164 ns in run 7, and its
-hold repair adds delay cells on paths that also have setup to keep, so
-placement repairs to 0.9 ns. The repair reached only +0.700 ns, and the
-clock tree's own repair then closed at +0.634 ns.
+what the tree takes. The tree adds a register spread of 0.164 ns in the
+release run, and its hold repair adds delay cells on paths that also have
+setup to keep, so placement repairs to 0.9 ns. The repair reached only
++0.700 ns, and the clock tree's own repair then closed at +0.720 ns.
 
 Synthesis sees no wires. On the run-4 layout, whose synthesis kept no
 margin, the worst path fell from +0.65 ns at synthesis (Full RTL through
@@ -747,78 +782,78 @@ path at synthesis already misses the 1.2 ns by 0.005 ns. It runs from an
 SRAM's A_DOUT to its capture register, and its delay is the macro's clock
 to output, which synthesis cannot shorten (section 7.3).
 
-The hold margin of 0.1 ns comes from hold into the SRAM inputs, which needed
-that much on this kit (SRAM fast), while 0.03 ns left nothing at sign-off.
-Placement reads -0.346 ns of hold with ideal clocks in run 7. The tree's
-repair brought it to +0.082 ns, 0.018 ns short of its margin, global route
-read +0.087 ns and the routed block +0.077 ns. Sign-off found +0.079 ns at
-the fast corner. The ECO's 15% covers sign-off's largest RC, which lies
+The hold margin of 0.1 ns comes from hold into the SRAM inputs, which
+needed that much on this kit (SRAM fast), while 0.03 ns left nothing at
+sign-off. Placement reads -0.346 ns of hold with ideal clocks in the
+release run. The tree's repair brought it to +0.089 ns, 0.011 ns short of
+its margin, global route read +0.084 ns and the routed block +0.074 ns.
+Sign-off found +0.069 ns at the fast corner, on A_DIN[37] of
+u_block_stats.u_ram. The ECO's 15% covers sign-off's largest RC, which lies
 about 11% above the nominal one that the routed repair works on.
 
-The stages of run 7 are listed below, timed in mode func with propagated
-clocks from the clock tree on. Setup is taken at the slow corner and hold
-at the worse of the slow and fast corners. Up to global route the figures
-are the flow's estimates with the fitted RC table, the routed row uses the
-flow's own extraction and the last row sign-off's. Cells and area leave out
-fill and diodes.
+The stages of the release run are listed below, timed in mode func with
+propagated clocks from the clock tree on. Setup is taken at the slow corner
+and hold at the worse of the slow and fast corners. Up to global route the
+figures are the flow's estimates with the fitted RC table, the routed row
+uses the flow's own extraction and the last row sign-off's. The spread is
+that of the registers, and cells and area leave out fill and diodes.
 
 ====================================  ========  =======  ===========  ======  ========
 Stage                                 Worst     Hold ns  clk_core     Cells   Area um2
                                       setup ns           spread ns
 ====================================  ========  =======  ===========  ======  ========
-Synthesis, 1.2 ns margin              +1.195                          16,094
+Synthesis, 1.2 ns margin              +1.195                          16,047
 Placement (ideal), repaired to 0.9    +0.700    -0.346                21,790  462,982
-Clock tree                            +0.634    +0.082   0.164        23,434  487,629
-Global route                          +0.176    +0.087   0.472        26,036  511,155
-Routed, after ECO                     +0.271    +0.077                26,036  511,164
-Sign-off                              +0.212    +0.079   0.449        26,036  511,164
+Clock tree                            +0.720    +0.089   0.164        23,373  487,324
+Global route                          +0.464    +0.084   0.465        25,986  510,750
+Routed, after ECO                     +0.775    +0.074                25,988  510,806
+Sign-off                              +0.749    +0.069   0.446        25,988  510,806
 ====================================  ========  =======  ===========  ======  ========
 
-The endpoint comparison on the layout of run 7 (``make slack-compare``,
-4_cts against the routed block with sign-off's parasitics) gave the line
-below. Both sides time the same read path worst (into
-u_line_buffer.capture_2[3]), and the next endpoint of the routed block
-keeps 0.500 ns.
+The endpoint comparison on the layout of the release run
+(``make slack-compare``, 4_cts against the routed block with sign-off's
+parasitics) gave the line below. Both sides time the same read path worst
+(into u_line_buffer.capture_2[3]), and the next endpoint of the routed
+block keeps 0.832 ns.
 
 ::
 
-    FAIL slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.634 ns, routed 0.211 ns (shift -0.423, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
+    PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.720 ns, routed 0.749 ns (shift +0.029, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
 
 9 Plan and measured figures
 ===========================
 
 The main figures are listed below against their measured values, which
-come from sign-off run 7 (Sign-off runs of 2026-12-20) and from the
-project's checks on its layout unless another record is named. The last
-column names the SRAM Liberty that a figure rests on.
+come from the release run (Release 1.0) and from the project's checks on
+its layout unless another record is named. The last column names the SRAM
+Liberty that a figure rests on.
 
 ==============================  ====================  ================================  ===============================  ====
 Figure                          Plan                  Measured                          Record                           SRAM
 ==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
-Utilization (own definition)    52%                   52.0%                             run 7
-Placed standard cells           31,000                21,790                            run 7
-Routed standard cells                                 26,036, or 28,832 with diodes     run 7
-Through-bus stage reach         380 um                379.68 um                         run 7
-clk_core insertion delay        1.5 ns (slow)         1.688 to 1.852 ns after the       run 7
-                                                      tree, 1.881 ns (mean) at
+Utilization (own definition)    52%                   52.0%                             release
+Placed standard cells           31,000                21,790                            release
+Routed standard cells                                 25,988, or 28,787 with diodes     release
+Through-bus stage reach         380 um                379.68 um                         release
+clk_core insertion delay        1.5 ns (slow)         1.688 to 1.852 ns after the       release
+                                                      tree, 1.910 ns (mean) at
                                                       sign-off
-clk_core skew at port regs      150 ps after the      89 ps from the mean after the     run 7
-                                tree, 168 ps at       tree, 315 ps routed
+clk_core skew at port regs      150 ps after the      89 ps from the mean after the     release
+                                tree, 0.5 ns at       tree, 318 ps routed
                                 sign-off
-SRAM clock against capture      0.5 ns early to       119 to 36 ps early, routed        run 7                            slow
-registers                       0.1 ns late
-Post-CTS worst setup            0.6 ns or better      +0.634 ns                         run 7                            slow
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.212 ns, 0.423 ns below CTS     run 7, slack-compare fails       slow
-Worst hold at sign-off          0 ns                  +0.079 ns (fast)                  run 7                            fast
-Power at the workload           60 mW                 54.00 mW                          run 7                            typ
-IR drop per rail                about 1 mV            0.997 mV (VDD), 1.077 mV (VSS)    run 7                            typ
+SRAM clock against capture      0.5 ns either way     219 to 147 ps early, routed       release                          slow
+registers
+Post-CTS worst setup            0.6 ns or better      +0.720 ns                         release                          slow
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.749 ns, 0.029 ns above CTS     release, slack-compare passes    slow
+Worst hold at sign-off          0 ns                  +0.068 ns (fast, mode shift)      release                          fast
+Power at the workload           60 mW                 53.92 mW                          release                          typ
+IR drop per rail                about 1 mV            1.003 mV (VDD), 1.062 mV (VSS)    release                          typ
 ==============================  ====================  ================================  ===============================  ====
 
-Two figures miss the plan. The routed WNS lies 0.423 ns below the post-CTS
-WNS against the specification's 0.3 ns (section 8), and the latest port
-register lies 315 ps after the mean against the 168 ps planned for
-sign-off, inside sign-off's own bound of 0.5 ns (section 6).
+Every figure above meets the plan. The latest port register lies 318 ps
+after the mean, inside the 0.5 ns that the plan and sign-off allow
+(section 6).
 
 The run records cited in this plan are listed below.
 
@@ -833,8 +868,12 @@ Routing and GDS                          global and detailed route, antennas, EC
 Sign-off runs of 2026-12-20              whole sign-off runs 1 (routed block), 2 and 3 (ECO
                                          variants), 4 (final testbench, on the layout of run 3),
                                          5 and 6 (layouts built from the netlist of run 4) and 7
-                                         (the current flow), and the project's own checks after
-                                         them
+                                         (the current flow before the SRAM clocks were taken
+                                         early, stopped in its DRC), and the project's own
+                                         checks after them
+Release 1.0                              the release run, a whole sign-off of the current flow
+                                         from an empty build folder, and the project's own
+                                         checks after it
 Clock skew and insertion delay           register spread, port register gaps and SRAM clock
                                          offsets of the run-4 layout at the tree and routed
 RC fit and wire-capacitance correlation  the RC table that every stage of the current flow reads

@@ -456,3 +456,58 @@ layer of every net, the same on each layer (a median 0.013 um, 0.06 um at
 the 99th percentile), which was left in. The route-length columns of
 ``scripts/wire_cap.tcl`` were not given a faulty input. rc-split and
 rc-settle are not among the checks of ``make own-signoff``.
+
+10 The table in the flow, and three attempts on the records
+-----------------------------------------------------------
+
+The fitted table is now the flow's LAYER_PARASITICS_FILE, read at
+placement, repair, the clock tree, global route and the ECO's working
+parasitics, and it was fitted again on each routed block that the flow
+made with the table before, with a tolerance of 2% on every value. The
+steps are listed below. The first two blocks were built from the netlist of
+sign-off run 4 (Sign-off runs of 2026-12-20, section 9); their routing
+geometry is that of the final floorplan.
+
+==========================================  ============================  ===================
+Routed block, table in force                 Largest change of the refit   Adopted
+==========================================  ============================  ===================
+through-bus run 5, table of run 4            5.7% (clock wire C)           iteration 1
+sign-off run 5, iteration 1                  2.8% (Metal5 C)               iteration 2
+sign-off run 7, iteration 2                  1.8%                          not needed then
+release run, iteration 2 (after the SRAM     2.6% (Metal4 C)               not adopted; a
+clock change)                                                              candidate run
+                                                                           follows
+==========================================  ============================  ===================
+
+The refits move by about as much as one flow run moves the block (a reroute
+alone moved Metal3 by 1.4%, section 7), so the table settles within the
+noise of the fit rather than below it. rc-settle therefore fails on the
+release run at 2.6%, and stands in signoff/pending.
+
+Three attempts were aimed at the records' errors, each at a different
+cause. The figures are the median error and the share of nets over 100 um
+within the record's tolerance (25% for placement, 15% for global route).
+
+================================  =======================  =======================  ================================
+Attempt                           Placement                Global route             Result
+================================  =======================  =======================  ================================
+Before (sign-off run 4, platform  19.6%, 70.3% of 3,295    12.7%, 73.6% of 4,405    
+table at placement)
+A: global route that follows the  not changed              13.5%, 68.2% to 70.0%    no gain: the route length was
+router's layer use (section 6)                                                      within 3.4% already
+B: the fitted table in the flow,  17.4%, 81.1% of 3,594    11.9%, 74.5% of 4,277    placement estimates on the
+refitted (sign-off run 5)                                                           fitted wire, small gain
+C: the corridor kept for the bus  17.0%, 83.7% of 3,990    11.9%, 77.6% of 4,483    fewer long mixed bundles, more
+with its stages at the ends                                                         nets within
+(release run)
+Targets                           10%, 90%                 5%, 90%
+================================  =======================  =======================  ================================
+
+Attempts B and C came in together: sign-off run 5 already had the
+corridor, and the release run adds the current netlist and the early SRAM
+clock, so no run separates the table's effect from the floorplan's. From
+run 4 to the release the share of long nets within tolerance rose by 13
+points at placement and 4 at global route, but the medians stay near the
+floor that the scatter of C/um with neighbour density sets (section 5: a
+median of 13.8% even on the routed geometry with the best per-layer
+values), so both records stay open in signoff/pending.

@@ -7,7 +7,7 @@ its stage margin, because the flow's database of the netlist was never
 rebuilt (Sign-off runs of 2026-12-20, section 9). The floorplan conclusions
 stand, since they rest on the corridor, the pins and the placement of the
 stages. The timing figures are those of that netlist. The final flow's
-figures, from sign-off run 7, are added in section 3.
+figures, from the release run (Release 1.0), are added in section 3.
 
 The 288-bit frame-memory read bus was moved into the corridor between the
 inner strips, with stage A at the corridor's west end and stage B at its
@@ -109,34 +109,39 @@ sign-off (Clock skew and insertion delay).
 ------------------
 
 The flow of run 5 is compared below with the layout of run 4 of the
-sign-off runs of 2026-12-20 and with the layout of sign-off run 7 (Sign-off
-runs of 2026-12-20), which is the same flow built from the netlist of the
-current RTL with the synthesis margin. Timing is the flow's own, slow
-corner, mode func, with the fitted RC table of the flow in force.
+sign-off runs of 2026-12-20 and with the layout of the release run
+(Release 1.0). That is the same flow built from the netlist of the current
+RTL with the synthesis margin, and with each SRAM clock pin taken one tree
+buffer early after the tree. Timing is the flow's own, slow corner, mode
+func, with the fitted RC table of the flow in force.
 
 ============================  ===========================  ===========================  ===========================
-Figure                        Run 4 layout                 Run 5                        Sign-off run 7
+Figure                        Run 4 layout                 Run 5                        Release run
 ============================  ===========================  ===========================  ===========================
 Bus pins                      y 414.86 to 715.36 um,       y 513.14 to 617.08 um,       y 513.14 to 617.08 um,
                               Metal3                       Metal3 and Metal5            Metal3 and Metal5
 Stage A from the west edge    866 to 1,387 um              at most 379.68 um            at most 379.68 um
 Stage B from the east edge    mid-die                      at most 379.68 um            at most 379.68 um
-Global route, tightest        141%, 3.3% of the die over   129%, 2.9% of the die over   127%, 1.6% of the die over
-fmb_in antenna diodes         269                          none needed                  30
+Global route, tightest        141%, 3.3% of the die over   129%, 2.9% of the die over   128%, 1.8% of the die over
+fmb_in antenna diodes         269                          none needed                  33
 Placement setup               -0.591 ns (no repair)        +0.579 ns (repair to 0.9)    +0.700 ns (repair to 0.9)
-Clock tree setup, hold        +0.712, +0.094 ns            +0.605, +0.073 ns            +0.634, +0.082 ns
-Global route setup, hold      +0.702, +0.010 ns            +0.486, +0.036 ns            +0.176, +0.087 ns
-Routed after ECO, setup,      +0.796, +0.060 ns            +0.562, +0.069 ns            +0.271, +0.077 ns
+Clock tree setup, hold        +0.712, +0.094 ns            +0.605, +0.073 ns            +0.720, +0.089 ns
+Global route setup, hold      +0.702, +0.010 ns            +0.486, +0.036 ns            +0.464, +0.084 ns
+Routed after ECO, setup,      +0.796, +0.060 ns            +0.562, +0.069 ns            +0.775, +0.074 ns
 hold
-Detailed route                87 s, 25 iterations          199 s, clean                 247 s, clean
+Detailed route                87 s, 25 iterations          199 s, clean                 265 s, clean
 ============================  ===========================  ===========================  ===========================
 
-In run 7 the worst setup slack fell by 0.458 ns from the clock tree to
-global route, against 0.119 ns in run 5, while the clk_core register spread
-grew from 0.164 to 0.472 ns. At global route the stage A flops were clocked
-at 2.095 to 2.433 ns against a mean of 2.105 ns, and region A held
-32,289 um2 (86% of its rows), with 553 delay cells beside the flops and
-buffers, nearly all of them hold repair on fmb_in.
+In the release run the worst setup slack fell by 0.256 ns from the clock
+tree to global route, against 0.119 ns in run 5, while the clk_core
+register spread grew from 0.164 to 0.465 ns. Sign-off run 7 (Sign-off runs
+of 2026-12-20) had built the same flow without the early SRAM clocks and
+lost 0.458 ns there, on an SRAM read path. That run was stopped in its DRC,
+because the GDS merge of its clone read copied technology files. At global
+route of the release run the stage A flops were clocked at 2.078 to
+2.432 ns against a mean of 2.108 ns, and region A held 32,033 um2 (86% of
+its rows), with 541 delay cells beside the flops and buffers, nearly all of
+them hold repair on fmb_in.
 
 4 Not checked
 -------------
