@@ -161,10 +161,10 @@ The check was given the faulty inputs below and failed each time.
 ==========================================  ===================================================================
 Bad input                                   Result
 ==========================================  ===================================================================
-Copy of 4_cts with the A_CLK pin of         ``FAIL clock-report-cts: 4_cts_sram_clock_open.odb, ..., SRAM
-u_line_buffer.u_ram_2.u_macro disconnected  u_line_buffer.u_ram_2.u_macro has no clock arrival``
-The plan's figures as bounds: latency       clock tree: ``clk_core register latency 1.878 over 1.500 ns;
-``clk_core 1.5 clk_cfg 0.8``, spread,       clk_core register spread 0.216 over 0.150 ns``, routed slow:
+Copy of 4_cts with the A_CLK pin of         FAIL clock-report-cts: 4_cts_sram_clock_open.odb, ..., SRAM
+u_line_buffer.u_ram_2.u_macro disconnected  u_line_buffer.u_ram_2.u_macro has no clock arrival
+The plan's figures as bounds: latency       clock tree: clk_core register latency 1.878 over 1.500 ns;
+``clk_core 1.5 clk_cfg 0.8``, spread,       clk_core register spread 0.216 over 0.150 ns, routed slow:
 port gap 0.150, SRAM offset 0.5             latency 2.161, spread 0.460 and port gap 0.155 over their bounds,
                                             routed fast: ``clk_core register spread 0.261 over 0.150 ns``
 CLOCK_SPREAD_MAX naming a clock clk_fast    ``clock report of 4_cts.odb ended without a verdict``, the log

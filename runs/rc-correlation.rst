@@ -474,10 +474,17 @@ Routed block, table in force                 Largest change of the refit   Adopt
 through-bus run 5, table of run 4            5.7% (clock wire C)           iteration 1
 sign-off run 5, iteration 1                  2.8% (Metal5 C)               iteration 2
 sign-off run 7, iteration 2                  1.8%                          not needed then
-release run, iteration 2 (after the SRAM     2.6% (Metal4 C)               not adopted; a
-clock change)                                                              candidate run
-                                                                           follows
+release run, iteration 2 (after the SRAM     2.6% (Metal4 C)               not adopted
+clock change)
+candidate flow, iteration 3                  2.6% (Metal4 C)               not adopted
 ==========================================  ============================  ===================
+
+The candidate flow with the release run's refit (iteration 3) moved
+Metal4 C by 2.6% again, and its routed block ended the ECO at +0.004 ns of
+setup slack on the flow's own extraction, against +0.775 ns with iteration 2,
+after its repairs had taken more hold cells (625 after the tree and 1,224
+at global route, against 480 and 942 with iteration 2). The table in force
+therefore stays at iteration 2.
 
 The refits move by about as much as one flow run moves the block (a reroute
 alone moved Metal3 by 1.4%, section 7), so the table settles within the

@@ -26,3 +26,4 @@ signoff-run-5,ef46fd3,sign-off (ECO variant; FAIL equiv rtl record),0.000,0.000,
 signoff-run-6,d258b86,sign-off (stopped),0.000,0.000,not kept,not kept,not kept,not run,not kept,not kept,not kept,signoff-2026-12-20.rst
 signoff-run-7,9f22ace,sign-off (stopped in DRC),0.000,0.000,0.212,0.079,0 (5216 over adjusted),not run,28832,not kept,57.8,signoff-2026-12-20.rst
 sram-clock-early,b99810d,routed (ECO variant),0.000,0.000,0.775,0.074,0,0,not kept,not kept,not kept,release-1.0.rst
+release-1.0,8345d36,sign-off (ECO variant; release run),0.000,0.000,0.749,0.068,0,0,28787,526042,57.8,release-1.0.rst
