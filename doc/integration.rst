@@ -616,39 +616,38 @@ prints a warning.
 13.1 Checks
 -----------
 
-The layout of the release run has no checked views yet. The results below
-are those of the hand-off record (Hand-off views, section 2), on the layout
-of sign-off run 4, before the through bus moved into its corridor.
+The checks of ``make handoff`` on the layout of the release run
+(Release 1.0, section 4) are listed below.
 
 ================  ========================================  =============================================
-Check             Passes when                               Result on the layout of run 4
+Check             Passes when                               Result on the release layout
 ================  ========================================  =============================================
 Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,606 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,135 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       25,422 cells, the DEF's 59,575 less 31,113
-                  SRAM, with every cell of the DEF but      fill cells and 3,040 diodes
+Logical netlist   linked with the kit's cells and the       25,996 cells, the DEF's 56,488 less its
+                  SRAM, with every cell of the DEF but      30,492 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        59,575 cells, equal for each of the 61 cell
+Physical netlist  linked, with every cell of the DEF        56,488 cells, equal for each of the 58 cell
                                                             types
-Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clk_cfg
-                  the same direction, the voltage and       clock tree delay 0.579, 0.374 and 0.258 ns
-                  temperature of its corner, a clock tree   from slow to fast in both modes
+Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
+                  the same direction, the voltage and       tree delay 0.598, 0.387 and 0.268 ns from
+                  temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0045 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0315 ns at every port, medians within
-                                                            0.0002 ns
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0038 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0055 ns at every port, medians within
+                                                            0.0006 ns
 SPEF              each file read on the physical netlist    34 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.556 ns and hold 0.186 ns,
-                  the slow SPEF, with no warning            shift setup 5.797 ns and hold 0.186 ns
+SDC               each read on the physical netlist with    func setup 0.749 ns and hold 0.176 ns,
+                  the slow SPEF, with no warning            shift setup 5.786 ns and hold 0.176 ns
 ================  ========================================  =============================================
 
 The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
