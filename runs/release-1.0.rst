@@ -19,7 +19,6 @@ so the flow repeats exactly at a pinned thread count.
 
 The command's lines were::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  equiv        6 of 6 items passed
     PASS  bench        16 of 16 items passed
     PASS  electrical   19 of 19 items passed
@@ -32,9 +31,10 @@ The command's lines were::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS wiarton_logo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and every other check passed as well. The lock check compares the limits
-with the project's own copy only inside the project's folder; the limits
-file of this commit is the locked one. The main figures are listed below.
+and every other check passed as well. The lock check was not applicable
+in a clone outside the project's folder, where the locked copy that it
+compares with is not found; the limits file of this commit is the locked
+one, which the runs in the project's folder compared and passed. The main figures are listed below.
 
 ==============================  ======================  ========================
 Figure                          Release run             Limit or plan

@@ -165,7 +165,8 @@ ends as follows.
 The figures before and after are given below. The figures before are the
 sign-off command's on the previous testbench. The two survivors are the
 known ones (Mutant survivors, section 3). The simulation time moves by about
-a second between runs on this shared machine. An earlier run of the same
+a second between runs on this machine, which other runs used at the
+same time. An earlier run of the same
 check on the new cases gave 9.6 s.
 
 ==============================  ===============  ===============
