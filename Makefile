@@ -12,7 +12,7 @@ FLOW_DIR     ?= $(abspath $(BUILD_DIR))/orfs
 FLOW_VARIANT ?= base
 STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture router-use FORCE
 .DELETE_ON_ERROR:
 
 # The last sign-off run, which the hand-off views are taken from
@@ -40,7 +40,7 @@ STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt 
 	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl
 STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/placed.tcl
-STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl
+STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_clock.tcl
 STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
 STAGE_INPUTS_route     = flow/drt_antennas.tcl
 STAGE_INPUTS_final     =
@@ -170,6 +170,15 @@ signoff:
 	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Track fill of the routed block, from which the global route's capacity is set
+# ==============================================================================
+
+router-use:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/router_use.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
+	  --csv $(REPORT_DIR)/router_use.csv | tee $(REPORT_DIR)/router_use.txt
 
 # ==============================================================================
 # Picture of the routed block

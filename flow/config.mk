@@ -129,6 +129,11 @@ export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE
 # SRAM clock pins one tree buffer early (flow/sram_clock.tcl)
 export SRAM_CLOCK_LEAD               =  1
 
+# Each through-bus stage gets a branch of its own (flow/stage_clock.tcl)
+export PRE_CTS_TCL                   =  $(PROJECT_DIR)/flow/stage_clock.tcl
+export STAGE_CLOCK_CELL              =  sg13g2_buf_16
+export STAGE_CLOCK_INSET             =  10
+
 export SKIP_CTS_REPAIR_TIMING        =  1
 export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
 export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl
@@ -139,11 +144,15 @@ export HOLD_SLACK_MARGIN             =  0.1
 # Global route
 # ==============================================================================
 
-# Diodes at the SRAM pins, then the router's layer reductions at this size
+# Diodes at the SRAM pins, then the capacity that detailed routing can
+# fill: each layer keeps the share of its free tracks that the router filled
+# in the fullest 1% of gcells of a clean routed block (scripts/router_use.py,
+# runs/global-route.rst).
 export PRE_GLOBAL_ROUTE_TCL          =  $(PROJECT_DIR)/flow/macro_antennas.tcl
-export GRT_ADJUST_METAL2             =  0.65
-export GRT_ADJUST_METAL3             =  0.50
-export GRT_ADJUST_UPPER              =  0.15
+export GRT_ADJUST_METAL2             =  0.40
+export GRT_ADJUST_METAL3             =  0.15
+export GRT_ADJUST_METAL4             =  0.05
+export GRT_ADJUST_METAL5             =  0.10
 
 # Antennas are repaired in the hooks, which name the diode
 export SKIP_ANTENNA_REPAIR           =  1

@@ -54,13 +54,11 @@ puts "macro_antennas: $inputs diodes at macro inputs, $sinks at pins that macros
 # Global route capacity
 # ==============================================================================
 
-# Placement was tuned with the floorplan's adjustments; routing at this size
-# takes the larger reductions on Metal2 and Metal3, which shorten detailed
-# routing.
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_UPPER)
-set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
+# Placement was tuned with the floorplan's adjustments; global routing takes
+# the capacity that detailed routing was seen to fill.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_[string toupper $layer])
+}
 
 # The through-bus wires run straight along the corridor, one to a track, so
 # detailed routing needs no reserve for them there. The corridor outside

@@ -8,8 +8,23 @@
 
 # Port buffering comes after the floorplan made the stage regions, so the
 # buffers at fmb_in and fmb_out join their stage here and are legalized
-# beside its flops.
+# beside its flops. Left at their pins, the 288 buffers of each edge filled
+# its first 40 um, and their pins took the vertical tracks that the bus and
+# the west margin's traffic need there. Each buffer goes halfway between its
+# pin and its flop instead.
 set block [ord::get_db_block]
+
+proc other_end {buffer} {
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $buffer} { return [$other getInst] }
+        }
+    }
+    return ""
+}
+
 foreach {pattern stage} {fmb_in* bus_stage_a fmb_out* bus_stage_b} {
     set group [$block findGroup $stage]
     if {$group eq "NULL"} { error "placed: no group $stage" }
@@ -18,10 +33,14 @@ foreach {pattern stage} {fmb_in* bus_stage_a fmb_out* bus_stage_b} {
         if {![string match $pattern [$bterm getName]]} continue
         foreach iterm [[$bterm getNet] getITerms] {
             set inst [$iterm getInst]
-            if {[string match *buf* [[$inst getMaster] getName]]} {
-                $group addInst $inst
-                incr joined
-            }
+            if {![string match *buf* [[$inst getMaster] getName]]} continue
+            set flop [other_end $inst]
+            if {$flop eq ""} { error "placed: port buffer [$inst getName] drives nothing" }
+            lassign [$bterm getFirstPinLocation] found pin_x pin_y
+            lassign [$flop getLocation] flop_x flop_y
+            $inst setLocation [expr {($pin_x + $flop_x) / 2}] [expr {($pin_y + $flop_y) / 2}]
+            $group addInst $inst
+            incr joined
         }
     }
     if {$joined != 288} { error "placed: $joined port buffers joined $stage, expected 288" }

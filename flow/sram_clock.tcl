@@ -2,11 +2,11 @@
 # sram_clock.tcl : SRAM clock pins taken early up their tree branch
 # ------------------------------------------------------------------------------
 
-# The tree balances each pair of SRAM clock pins with a chain of buffers
-# that drive nothing else. Taking SRAM_CLOCK_LEAD of them out clocks the
-# macros early, which the read path gains and the plan allows (up to 0.5 ns
-# before the capture registers); global routing had made the macros' clock
-# later than their capture registers'.
+# The tree gives the SRAM clock pins buffers of their own at its lowest
+# levels. Taking SRAM_CLOCK_LEAD of them out clocks the macros early, which
+# the read path gains and the plan allows (up to 0.5 ns before the capture
+# registers); global routing had made the macros' clock later than their
+# capture registers'. A buffer that also drives registers stays.
 set block [ord::get_db_block]
 
 proc output_driver {net} {
@@ -31,11 +31,18 @@ foreach net $nets {
         if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} break
         set buffer [$driver getInst]
         set parent [[$buffer findITerm A] getNet]
-        if {$parent eq "NULL" || [llength [$parent getITerms]] != 2} break
+        if {$parent eq "NULL"} break
         set loads {}
         foreach iterm [$net getITerms] {
             if {$iterm ne $driver} { lappend loads $iterm }
         }
+        set macros [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock]} }]
+        if {0 in $macros} break
+
+        # The parent takes the loads in place of the buffer, within the
+        # tree's fanout limit.
+        set fanout [expr {[llength [$parent getITerms]] - 2 + [llength $loads]}]
+        if {$fanout > $::env(CTS_CLUSTER_SIZE)} break
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $parent

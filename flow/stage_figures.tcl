@@ -84,3 +84,79 @@ if {$::clock_tree_built} {
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $::env(FIGURES_FILE).setup
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $::env(FIGURES_FILE).hold
 report_clock_skew > $::env(FIGURES_FILE).skew
+
+# ==============================================================================
+# Through-bus stages
+# ==============================================================================
+
+# Clock arrival of each stage's flops against all clk_core registers, the
+# buffers and delay cells between the bus ports and the stage flops, and how
+# full each stage region is.
+proc add_line {line} {
+    set figures [open $::env(FIGURES_FILE) a]
+    puts $figures $line
+    close $figures
+    puts "stage_figures: $line"
+}
+
+proc chain_cells {net direction} {
+    set cells 0
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] eq "CORE_ANTENNACELL"} continue
+            if {$direction eq "in" && [$iterm isInputSignal]} { set next [[$inst findITerm X] getNet] }
+            if {$direction eq "out" && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
+        }
+        if {$next eq "NULL"} break
+        incr cells
+        set net $next
+    }
+    return $cells
+}
+
+if {$::clock_tree_built} {
+    set core_pins [dict get [::clock_arrival::sinks clk_core] slow]
+    set core_mean [::clock_arrival::mean $core_pins]
+    foreach stage {stage_a stage_b} {
+        set times {}
+        dict for {pin time} $core_pins {
+            if {[string match "u_through_bus.${stage}*" [get_full_name $pin]]} { lappend times $time }
+        }
+        if {[llength $times] != 288} { error "stage_figures: [llength $times] clock arrivals at $stage flops" }
+        add_line [format "%s_latency_ns %.3f to %.3f, mean %.3f, latest %.3f after the clk_core mean %.3f" $stage \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [expr {[tcl::mathfunc::max {*}$times] - $core_mean}] $core_mean]
+    }
+}
+
+foreach {pattern direction} {fmb_in* in fmb_out* out} {
+    set cells 0
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { incr cells [chain_cells [$bterm getNet] $direction] }
+    }
+    add_line "[string trimright $pattern *]_chain_cells $cells"
+}
+
+foreach stage {stage_a stage_b} {
+    set box [lindex [[[$block findGroup bus_$stage] getRegion] getBoundaries] 0]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        set width [expr {min([$bounds xMax], [$box xMax]) - max([$bounds xMin], [$box xMin])}]
+        if {$width <= 0 || [$bounds yMin] < [$box yMin] || [$bounds yMax] > [$box yMax]} continue
+        set rows [expr {$rows + $width * [$bounds dy] / double($dbu) / $dbu}]
+    }
+    add_line [format "%s_region_um2 %.0f of %.0f in rows, %.1f%%" $stage $used $rows [expr {100 * $used / $rows}]]
+}

@@ -12,13 +12,9 @@ set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
 
 # Routing layers as in the floorplan, then the diodes and capacity of the
-# global-route stage. The hook reads one adjustment for both upper layers,
-# so Metal4 and Metal5 are set again after it.
+# global-route stage, which reads the adjustments.
 source $::env(FASTROUTE_TCL)
-set ::env(GRT_ADJUST_UPPER) $::env(GRT_ADJUST_METAL4)
 source $::env(ANTENNA_TCL)
-set_global_routing_layer_adjustment Metal4 $::env(GRT_ADJUST_METAL4)
-set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_METAL5)
 
 pin_access
 global_route -congestion_report_file $::env(REPORT_FILE) {*}$::env(GRT_ARGS)
