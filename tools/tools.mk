@@ -63,8 +63,22 @@ flow-place: flow-floorplan stamp-place
 flow-cts: flow-place stamp-cts
 	$(FLOW_MAKE) $(FLOW_KEEP) cts
 
+# Detailed routing starts only from a global route that every gcell edge's
+# real tracks can hold and that kept every clock net's rule: otherwise the
+# stage's database is set aside, so that the next call routes again, and the
+# router's lines are shown. Overflow against the adjusted capacity alone is
+# reported.
+GRT_LOG = $(FLOW_LOGS_DIR)/5_1_grt.log
+
 flow-grt: flow-cts stamp-grt
 	$(FLOW_MAKE) $(FLOW_KEEP) grt
+	@grep -q "GRT-0096" $(GRT_LOG) || { echo "flow-grt: no congestion report in $(GRT_LOG)"; exit 1; }
+	@grep -h "GRT-9010\|GRT-9016\|GRT-9011" $(GRT_LOG) || true
+	@if grep -E "GRT-0273|[1-9][0-9]* (gcell edges )?have more wires than free tracks" $(GRT_LOG); then \
+	  mv $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.rejected.odb; \
+	  echo "flow-grt: the global route drops a clock rule or has edges short of real tracks (lines above); 5_1_grt.odb set aside"; \
+	  exit 1; \
+	fi
 
 flow-route: flow-grt stamp-route
 	$(FLOW_MAKE) $(FLOW_KEEP) route
