@@ -16,6 +16,9 @@
 # length. A placement estimate has neither layers nor crowding, so both are
 # 1. The value factor holds the table's C/um against the routed one; the
 # hand-off table is fitted to the read-back lengths, so it is not used for P.
+# An attempt is another estimate model applied to the same global route: it
+# shares that route's length and layer mix, and its own pricing of the route
+# is its crowding factor, with a value of 1.
 import argparse
 import math
 import sys
@@ -64,6 +67,8 @@ def main():
                         help="the flow's own placement estimate")
     parser.add_argument("--trial", action="append", default=[], metavar="NAME=CSV",
                         help="another global-route estimate of the same block, judged with C/um refitted to it")
+    parser.add_argument("--attempt", action="append", default=[], metavar="NAME=CSV",
+                        help="the global route estimated by another model, judged on the flow's route")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--dir", default="build/own")
     args = parser.parse_args()
@@ -81,6 +86,12 @@ def main():
             if not label or not path or label in by_layer:
                 raise InputError(f"--trial {entry} is not NAME=CSV with a name of its own")
             by_layer[label] = estimate_table(path, f"global-route trial {label}", columns)
+        attempts = {}
+        for entry in args.attempt:
+            label, _, path = entry.partition("=")
+            if not label or not path or label in attempts or label in by_layer:
+                raise InputError(f"--attempt {entry} is not NAME=CSV with a name of its own")
+            attempts[label] = wire_caps(path, f"global-route attempt {label}")
         placement = estimate_table(args.placement, "placement estimate", ["horizontal_um", "vertical_um"])
         placement_flow = wire_caps(args.placement_flow, "the flow's placement estimate")
     except (InputError, OSError, ValueError) as error:
@@ -114,6 +125,8 @@ def main():
     for source, table in by_layer.items():
         records[f"{source}, table"] = ("global route", source, {name: (row["pins"], row["wire_cap_ff"])
                                                                 for name, row in table.items()})
+    for label, estimates in attempts.items():
+        records[f"{label}, attempt"] = ("global route", "global route", estimates)
     judged_names = {record: set(judged(estimates, extracted, wires, ties)[0])
                     for record, (_, _, estimates) in records.items()}
     common = set.intersection(*judged_names.values())
@@ -176,6 +189,10 @@ def main():
             length_g = numpy.array([steiner[name] for name in nets])
             priced_g = length_g * priced_r / length_r
             priced_c = priced_g
+        elif record.endswith(", attempt"):
+            length_g = numpy.array([route_length[source][name] for name in nets])
+            priced_g = matrix(source, "_route_um") @ estimate_cap
+            priced_c = estimate
         else:
             length_g = numpy.array([route_length[source][name] for name in nets])
             priced_g = matrix(source, "_route_um") @ estimate_cap

@@ -29,7 +29,8 @@ KIT_REF     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/$(MACRO).v
 
-.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-settle rc-table rc-correlation rc-split rc-grt-trial slack-compare
+.PHONY: own-signoff scan-sim xprop-sim rc-fit rc-settle rc-table rc-correlation rc-split rc-grt-trial slack-compare \
+	rc-attempt rc-crowding-fit
 
 include tools/own_checks.mk
 
@@ -101,7 +102,10 @@ RC_TOLERANCE ?= 0.02
 RC_DIR        = $(OWN_DIR)/rc
 
 # Estimates use the fitted table once there is one, else the platform's.
+# RC_HOOK, empty for the flow's estimates, names an estimate model of the
+# layout tool's that is sourced after the table.
 RC_FILE ?= $(firstword $(wildcard flow/rc_table.tcl) $(PLATFORM)/setRC.tcl)
+RC_HOOK ?=
 
 # The routed block is extracted here, unless ROUTED_SPEF names an extraction
 # of it (the sign-off's typical corner, say) and ROUTED_DEF the DEF that was
@@ -137,7 +141,7 @@ own_extract = $(if $(ROUTED_SPEF),$(call own_extract_given,$(1)),$(call own_extr
 define own_estimate
 rm -f $(RC_DIR)/$(4).csv; \
 $(call own_layout,scripts/wire_cap.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(2) RC_FILE=$(RC_FILE) \
-  ESTIMATE=$(3) CSV_FILE=$(RC_DIR)/$(4).csv,$(RC_DIR)/$(4).log) \
+  RC_HOOK=$(RC_HOOK) RCX_RULES=$(RCX_RULES) ESTIMATE=$(3) CSV_FILE=$(RC_DIR)/$(4).csv,$(RC_DIR)/$(4).log) \
 || { $(VERDICT) $(1) --fail "no $(3) estimate of $(notdir $(2)) (see $(RC_DIR)/$(4).log)"; exit 1; }
 endef
 
@@ -212,6 +216,35 @@ rc-grt-trial:
 	if [ -z "$$total" ]; then $(VERDICT) rc-grt-trial --fail "no final congestion report in $(TRIAL_DIR)/global_route.log"; exit 1; fi; \
 	echo "rc-grt-trial: $(TRIAL), adjustments $(TRIAL_ADJUST), final congestion: $$total"
 
+# Estimate models aimed at the density dependence of the extracted C/um
+# (runs/rc-correlation.rst, section 11). An attempt estimates placement and
+# global route of the same block with ATTEMPT_HOOK in force and is judged as
+# rc-correlation judges the flow, in a folder of its own; rc-split then
+# splits the attempts named in RC_ATTEMPTS on the flow's global route.
+ATTEMPT      ?= rules
+ATTEMPT_HOOK ?= tools/rc_rules.tcl
+RC_ATTEMPTS  ?=
+
+rc-attempt:
+	@$(MAKE) --no-print-directory -f $(OWN_MAKEFILE) rc-correlation OWN_DIR=$(OWN_DIR)/$(ATTEMPT) \
+	  RC_HOOK=$(ATTEMPT_HOOK) ROUTED_SPEF=$(RC_SPEF) ROUTED_DEF=$(RC_DEF) || true
+	@test -f $(OWN_DIR)/$(ATTEMPT)/rc-correlation.txt
+
+# Lone and crowded C per layer, fitted to the routed block on the flow's
+# global route; the factors go to CROWDING_HOOK.
+CROWDING_HOOK ?= $(OWN_DIR)/rc_crowding.tcl
+
+rc-crowding-fit:
+	@missing="$(call rc_missing,$(GRT_ODB))"; \
+	if [ -n "$$missing" ]; then $(VERDICT) rc-crowding-fit --fail "$${missing%;}"; exit 1; fi
+	@$(call own_extract,rc-crowding-fit)
+	@$(call own_layout,tools/rc_crowding_basis.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(GRT_ODB) RC_FILE=$(RC_FILE) \
+	  CSV_FILE=$(RC_DIR)/crowding_basis.csv,$(RC_DIR)/crowding_basis.log) \
+	  || { $(VERDICT) rc-crowding-fit --fail "no lengths from $(GRT_ODB) (see $(RC_DIR)/crowding_basis.log)"; exit 1; }
+	@python3 scripts/rc_crowding_fit.py --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) --liberty $(SLOW_LIBS) \
+	  --table $(RC_FILE) --basis $(RC_DIR)/crowding_basis.csv --hook $(CROWDING_HOOK) \
+	  --stage "$(RC_ROUTED) and $(call stage_of,$(GRT_ODB))" --dir $(OWN_DIR)
+
 # The correlation's error split into length, layer mix, value and scatter,
 # on the nets that every record judges.
 rc-split:
@@ -224,6 +257,7 @@ rc-split:
 	  --global-route $(RC_DIR)/global_route_caps.csv --table $(RC_FILE) --liberty $(SLOW_LIBS) \
 	  --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
 	  $(foreach trial,$(RC_TRIALS),--trial $(trial)=$(RC_DIR)/$(trial)/global_route_caps.csv) \
+	  $(foreach attempt,$(RC_ATTEMPTS),--attempt $(attempt)=$(OWN_DIR)/$(attempt)/rc/global_route_caps.csv) \
 	  --stage "$(RC_ROUTED) against $(call stage_of,$(PLACE_ODB)) and $(call stage_of,$(GRT_ODB)) with $(notdir $(RC_FILE))" \
 	  --dir $(OWN_DIR)
 

@@ -2,11 +2,16 @@
 # wire_cap.tcl : estimated wire capacitance and length of signal nets
 # ------------------------------------------------------------------------------
 # Environment: LIB_FILES, ODB_FILE, RC_FILE, ESTIMATE (placement or
-# global_routing), CSV_FILE.
+# global_routing), CSV_FILE, and RC_HOOK, which may be empty.
 
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 source $::env(RC_FILE)
+
+# An estimate model of the layout tool's own, sourced after the table. The
+# length passes below set plain values, which end such a model, so only the
+# first column carries it.
+if {[info exists ::env(RC_HOOK)] && $::env(RC_HOOK) ne ""} { source $::env(RC_HOOK) }
 
 # The slow corner, as in the placement's own table
 set scene [sta::cmd_scene]
