@@ -16,7 +16,7 @@ import numpy
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True, help="technology and macro LEFs")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the macros")
     parser.add_argument("--layers", default="Metal2:V Metal3:H Metal4:V Metal5:H")
     parser.add_argument("--macro-blocks", default="Metal1 Metal2 Metal3 Metal4")
     parser.add_argument("--percentiles", default="50 90 99 99.9")
@@ -25,15 +25,23 @@ def parse_arguments():
 
 
 def macro_sizes(lef_files):
+    """Sizes of the LEF macros of class BLOCK; standard cells block no track."""
     sizes = {}
     name = None
+    block = False
     for path in lef_files:
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
+                name, block, size = words[1], False, None
+            elif name and len(words) >= 2 and words[0] == "CLASS":
+                block = words[1] == "BLOCK"
             elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
+                size = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                if block and size:
+                    sizes[name] = size
+                name = None
     return sizes
 
 
