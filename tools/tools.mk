@@ -146,7 +146,7 @@ EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
 EQ_BUDGET_S ?= 900
 EQ_GENERICS  = $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter))
 
-eqcheck-run:
+equivalence-proof:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) --lib $(EQ_LIB) --lib $(EQ_MACRO_LIB) $(EQ_GENERICS) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
