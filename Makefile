@@ -116,7 +116,7 @@ check-floorplan:
 	  | tee $(REPORT_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan|Error"
 	grep -q "check_floorplan: all checks passed" $(REPORT_DIR)/check_floorplan.log
 
-equivalence: eqcheck-run
+equivalence: equivalence-proof
 
 # ==============================================================================
 # Sign-off on the placed block, constraints only
