@@ -64,7 +64,7 @@ export POST_PDN_TCL                  =  $(PROJECT_DIR)/flow/check_supplies.tcl
 
 # Macro stacks: 50 um from the die edge, 116 um pin channels, which leave
 # the corridor 110.18 um
-export STACK_EDGE_GAP                =  50
+export STACK_EDGE_GAP                =  70
 export PIN_CHANNEL                   =  116
 
 # Through bus: pins inside the corridor, 3 um from the strips, and each
