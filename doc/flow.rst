@@ -286,15 +286,18 @@ The 288-bit through bus (fmb_in on the west edge, fmb_out on the east edge)
 belongs to Wiarton-LOGO alone. It shows how the flow carries a wide bus past
 macro stacks. Its settings are listed below.
 
-===================  ========  =======================================================
-Setting              Value     Use
-===================  ========  =======================================================
-PIN_CHANNEL          116 um    pin channels of the stacks, which leave the corridor
-                               between the inner strips 110.18 um high
-BUS_PIN_CLEARANCE    3 um      gap between the strips and the bus pins
-BUS_STAGE_LENGTH     380 um    length of each stage region from its core edge
-STRAP_*              see 3.3   Metal5 straps, read by the grid and by the pin placement
-===================  ========  =======================================================
+===================  =============  ==================================================
+Setting              Value          Use
+===================  =============  ==================================================
+PIN_CHANNEL          116 um         pin channels of the stacks, which leave the
+                                    corridor between the inner strips 110.18 um high
+BUS_PIN_CLEARANCE    3 um           gap between the strips and the bus pins
+BUS_STAGE_LENGTH     380 um         length of each stage region from its core edge
+STAGE_CLOCK_CELL     sg13g2_buf_16  each stage's own clock buffer
+STAGE_CLOCK_INSET    10 um          distance of that buffer into the middle column
+STRAP_*              see 3.3        Metal5 straps, read by the grid and by the pin
+                                    placement
+===================  =============  ==================================================
 
 The bus pins stand inside the corridor, bit n of fmb_in and fmb_out at the
 same height, so that each wire runs straight along the corridor. Even bits
@@ -308,13 +311,58 @@ corridor's height and BUS_STAGE_LENGTH from its core edge. The regions only
 hold the stage flops in, so that the tree's and the repairs' buffers can
 stand beside them. After placement has buffered the ports,
 ``flow/placed.tcl`` joins the port buffers of fmb_in to stage A and those of
-fmb_out to stage B, and legalizes them. The corridor between each stage
+fmb_out to stage B, puts each halfway between its pin and its flop and
+legalizes them. Left at their pins, the buffers filled the first 40 um of
+each edge and took the vertical tracks that the entry of the bus needs.
+
+Before the tree is built, ``flow/stage_clock.tcl`` gives each stage a
+buffer of its own (STAGE_CLOCK_CELL) that drives its 288 flops, placed
+STAGE_CLOCK_INSET into the middle column where the corridor meets it. The
+tree builder then balances one branch for each stage, from beside its
+trunk and straight along the corridor, and ``flow/post_cts.tcl`` adds the
+branch's cells near the region to the region's group, each at the middle of
+what it drives. Clustered with the rest of the block, the stage flops had
+hung below buffers in the pin channels, whose wires ran round the strips,
+and were the latest sinks of clk_core. The corridor between each stage
 region and the middle column is a placement blockage, because a cell there
 can reach the rest of the block only along the corridor, whose tracks the
 bus needs. For the same reason global routing keeps the full Metal3 and
 Metal5 capacity of the corridor outside the middle column
 (``flow/macro_antennas.tcl``). Each of these steps stops unless it finds
 exactly 288 flops or port buffers for its stage.
+
+3.8 Global-route capacity
+-------------------------
+
+Global routing reduces each layer's capacity to what detailed routing was
+seen to fill. ``make router-use`` counts, in every gcell of a routed DEF,
+the signal wire along each layer's preferred direction against the tracks
+that supply wires and macros leave free (``scripts/router_use.py``). A
+layer's reduction is one less the fill of its fullest 1% of gcells, rounded
+up to 0.05. On the release 1.0 block of Wiarton-LOGO that gave the values
+below (GRT_ADJUST_METAL2 to GRT_ADJUST_METAL5, set in
+``flow/macro_antennas.tcl`` before global routing). Placement keeps the
+floorplan's own reductions (``flow/fastroute.tcl``), with which it was
+tuned.
+
+=======  ============  =========
+Layer    Fill (99th)   Reduction
+=======  ============  =========
+Metal2   0.615         0.40
+Metal3   0.849         0.15
+Metal4   0.964         0.05
+Metal5   0.920         0.10
+=======  ============  =========
+
+The global-route stage fails when the router drops the non-default rule of
+a clock net to ease congestion, or leaves any gcell edge with more wires
+than free tracks, in its main route or in the incremental routes of the
+stage's repair. It then sets 5_1_grt.odb aside, so that the next call routes
+again, and prints the router's lines; the recipe is that of ``flow-grt``
+(``tools/tools.mk``). Overflow against the reduced capacity alone is
+reported but passes, because the reduction is a reserve and not a limit of
+the router. A new block measures its own fill on its first routed layout
+and sets its reductions from it.
 
 4 Stage margins
 ===============

@@ -141,24 +141,28 @@ corners of the macros in die coordinates.
 =============================  =====  ======  ========  ========  =======
 Instance                       Stack  Orient    x (um)    y (um)  Pins to
 =============================  =====  ======  ========  ========  =======
-u_line_buffer.u_ram_0.u_macro  west   R0         50.40    927.54  W1
-u_line_buffer.u_ram_1.u_macro  west   MX         50.40    620.20  W1
-u_line_buffer.u_ram_2.u_macro  west   R0         50.40    318.68  W2
-u_line_buffer.u_ram_3.u_macro  west   MX         50.40     11.34  W2
-u_state_store.u_ram_0.u_macro  east   R0      1,067.52    927.54  E1
-u_state_store.u_ram_1.u_macro  east   MX      1,067.52    620.20  E1
-u_block_stats.u_ram.u_macro    east   R0      1,067.52    318.68  E2
-u_line_buffer.u_ram_4.u_macro  east   MX      1,067.52     11.34  E2
+u_line_buffer.u_ram_0.u_macro  west   R0         70.08    927.54  W1
+u_line_buffer.u_ram_1.u_macro  west   MX         70.08    620.20  W1
+u_line_buffer.u_ram_2.u_macro  west   R0         70.08    318.68  W2
+u_line_buffer.u_ram_3.u_macro  west   MX         70.08     11.34  W2
+u_state_store.u_ram_0.u_macro  east   R0      1,047.36    927.54  E1
+u_state_store.u_ram_1.u_macro  east   MX      1,047.36    620.20  E1
+u_block_stats.u_ram.u_macro    east   R0      1,047.36    318.68  E2
+u_line_buffer.u_ram_4.u_macro  east   MX      1,047.36     11.34  E2
 =============================  =====  ======  ========  ========  =======
 
 The inner strips of the run-4 layout stood at y = 615.20 and 323.68 um, with
 121 um channels (Outline at RTL freeze, section 2). The stacks sit on the
-0.48 um site grid at least 50 um from the die edge (STACK_EDGE_GAP, flow).
-The west stack takes the first site beyond 50 um,
-10.08 + 84 x 0.48 = 50.40 um. The east stack takes the last site that
-leaves 50 um, 10.08 + 2,203 x 0.48 = 1,067.52 um, so it ends at 1,852.00 um,
-50.24 um from the east edge. Rows are cut with a 5 um keep-out on every side
-of each macro, which keeps cells clear of the macros' pin edges.
+0.48 um site grid at least 70 um from the die edge (STACK_EDGE_GAP, flow).
+The west stack takes the first site beyond 70 um,
+10.08 + 125 x 0.48 = 70.08 um. The east stack takes the last site that
+leaves 70 um, 10.08 + 2,161 x 0.48 = 1,047.36 um, so it ends at 1,831.84 um,
+70.40 um from the east edge. Rows are cut with a 5 um keep-out on every side
+of each macro, which keeps cells clear of the macros' pin edges. Release 1.0
+kept 50 um. The west margin is the only way north and south west of the
+west stack, and its 40 um of core held nearly all of the global route's
+remaining overflow (Global route within the router's reach, section 1), so
+both margins were widened by 20 um at the cost of the middle column.
 
 3.2 Regions
 -----------
@@ -180,11 +184,12 @@ Corridor           y 510.02 to 620.20          110.18     23, 21%   through bus,
                                                                     two register stages
 Channel W2, E2     y 202.68 to 318.68          116.00     56, 59%   pins of both strips, capture
                                                                     registers
-Middle column      x 834.88 to 1,067.52        232.64     no cap    window, gradient, block
+Middle column      x 854.56 to 1,047.36        192.80     no cap    window, gradient, block
                                                                     statistics, classifier,
                                                                     boundary filter, register port
-West margin        x 10.08 to 50.40            40.32      no cap    pin escape
-East margin        x 1,852.00 to 1,892.16      40.16      no cap    pin escape
+West margin        x 10.08 to 70.08            60.00      no cap    pin escape, traffic between
+                                                                    the west channels
+East margin        x 1,831.84 to 1,892.16      60.32      no cap    pin escape
 =================  ==========================  =========  ========  ================================
 
 The 64 A_DOUT pins of a macro are spread over 763 um of its pin edge, and

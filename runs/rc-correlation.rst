@@ -518,3 +518,118 @@ points at placement and 4 at global route, but the medians stay near the
 floor that the scatter of C/um with neighbour density sets (section 5: a
 median of 13.8% even on the routed geometry with the best per-layer
 values), so both records stay open in signoff/pending.
+
+11 Estimate models aimed at the density dependence
+---------------------------------------------------
+
+Two further attempts were aimed at the cause that section 5 puts first, the
+scatter of the extracted C/um with neighbour density, and at the estimate's
+crowding. Both use estimate models of the layout tool's own, in hooks
+sourced after the table (``tools/rc_rules.tcl`` and a crowding file fitted
+by ``make rc-crowding-fit``), and leave ``flow/rc_table.tcl`` as it is. They
+were judged on the routed block of flow run 5, the release 1.1 flow (Global
+route within the router's reach, section 3), against the same extraction
+and on the same nets as the records of the flow itself::
+
+    make rc-attempt ATTEMPT=rules ATTEMPT_HOOK=tools/rc_rules.tcl
+    make rc-crowding-fit
+    make rc-attempt ATTEMPT=crowding ATTEMPT_HOOK=build/own/rc_crowding.tcl
+    make rc-split RC_ATTEMPTS="rules crowding"
+
+Attempt D puts the kit's extraction rules in force for every estimate
+(set_extraction_rules_file), so that the estimate foretells extraction from
+the rules, including the coupling to neighbours that the global route puts
+beside each wire, instead of pricing by the table. The table's values then
+no longer count for estimates; the estimator's own messages say which model
+is in force (EST-0322 and EST-0324). Marking the table's values as fitted
+(set_layer_rc -fitted) kept the rules in force, and the estimates were the
+same as with the rules alone.
+
+Attempt E keeps the table and fits the estimator's two crowding factors of
+each layer, for a lone and for a crowded wire (set_layer_rc -crowding),
+jointly with C to the routed block. The lone and crowded length of every
+net on each layer is read back with 1 fF/um on that layer and factors of
+{1 0} and {0 1} (``tools/rc_crowding_basis.tcl``). On the release block
+the estimate with the table at three other pairs of factors matched these
+lengths within 0.01% on 99% of the nets, so it is linear in both factors. C for lone and crowded wire is then fitted
+per layer by the least mean absolute log ratio, as rc-fit fits C. The fit
+gave the factors listed below, on the table of iteration 6. Fitted alike,
+the estimator's default factors come out near 0.68 and 1.64 on every layer.
+
+=======  ==============  =================  ===================
+Layer    Lone, crowded   Lone C (fF/um)     Crowded C (fF/um)
+=======  ==============  =================  ===================
+Metal2   0.76, 1.27      0.117              0.197
+Metal3   0.77, 1.53      0.127              0.253
+Metal4   0.73, 1.52      0.108              0.225
+Metal5   0.77, 1.58      0.121              0.248
+=======  ==============  =================  ===================
+
+The records of both attempts are listed below, with the flow's own records
+on the same block before them.
+
+===========================  ======================  ======================
+Estimate (run 5 block)       Placement               Global route
+===========================  ======================  ======================
+Flow, table in force         16.9%, 85.5% of 4,093   11.7%, 78.4% of 4,557
+D: extraction rules          14.4%, 81.0%            11.8%, 74.9%
+E: crowding fitted with C    16.9%, 85.5% (no        11.7%, 78.5%
+                             crowding at placement)
+Targets                      10%, 90%                5%, 90%
+===========================  ======================  ======================
+
+In the split's terms, on the 19,491 nets that every record judges (4,093
+over 100 um), the attempts change only the pricing of the same route, which
+the split counts as crowding with a value of 1. The factors are listed
+below as median error and share of long nets within 15%.
+
+===============  ==============  ==============  ==============
+Factor           Flow            D: rules        E: crowding
+===============  ==============  ==============  ==============
+Length           3.5%, 99.7%     3.5%, 99.7%     3.5%, 99.7%
+Layer mix        1.3%, 100%      1.3%, 100%      1.3%, 100%
+Crowding         15.3%, 31.4%    11.0%, 76.0%    8.4%, 85.0%
+Value            15.3%, 18.0%    none            none
+Scatter          11.3%, 73.5%    11.3%, 73.5%    11.3%, 73.5%
+Record           11.2%, 79.0%    11.4%, 75.6%    11.2%, 79.1%
+===============  ==============  ==============  ==============
+
+Both models price the route closer to its routed value than the table with
+the default factors does, but neither follows the scatter better. The log
+of each model's pricing correlates with the log of the scatter at -0.55
+(flow), -0.58 (rules) and -0.54 (crowding) over all nets and at -0.59,
+-0.61 and -0.59 on the long nets, so each recovers about the same part of
+the density dependence, and the record stays at the scatter's floor. By
+routed length the rules model gains on nets over 100 um (8.4% against
+21.4% of pricing error) and loses on nets of 30 to 100 um, where it prices
+6.6% low. The rules model gains 2.5 points of median at placement and
+loses 4.5 points of share, because it prices the Steiner length of long
+nets low. Neither attempt meets a record, so neither was adopted and the
+flow keeps the table with the estimator's default factors.
+
+12 Settling the table with the new flow
+---------------------------------------
+
+The release 1.1 flow changed the global route's capacity, the stage clocks,
+the port buffers and the stacks' margins (Global route within the router's
+reach, Through-bus stage clocks). Each change moved the layers' share of
+wire, so the table was refitted on each routed block, as listed below.
+
+===================================  ==========================  =========
+Routed block, table in force         Largest change of the refit  Adopted
+===================================  ==========================  =========
+flow run 1, iteration 2              7.7% (Metal5 C)             iteration 4
+flow run 2, iteration 4              2.2% (Metal4 C)             iteration 5
+flow run 3, iteration 5              1.8% (Metal4 C)             settled
+flow run 4 (margins 70 um),          3.7% (Metal4 C)             iteration 6
+iteration 5
+flow run 5, iteration 6              0.8% (Metal3 C)             settled
+===================================  ==========================  =========
+
+The candidate flow of section 10 had swung with a table that moved by
+2.6%. That swing came from the stage A flops' clock branch and their hold
+repair (Through-bus stage clocks, section 1), which the new flow removes.
+Between runs 4 and 5 the table moved Metal4 C by 3.7%, and the routed setup
+slack of the flow's extraction went from +0.870 to +0.830 ns. Metal4
+carries the least signal wire of the four layers (355 mm of 2,396 mm in
+run 3), so its fitted C moves most when the vertical wiring shifts.

@@ -27,3 +27,8 @@ signoff-run-6,d258b86,sign-off (stopped),0.000,0.000,not kept,not kept,not kept,
 signoff-run-7,9f22ace,sign-off (stopped in DRC),0.000,0.000,0.212,0.079,0 (5216 over adjusted),not run,28832,not kept,57.8,signoff-2026-12-20.rst
 sram-clock-early,b99810d,routed (ECO variant),0.000,0.000,0.775,0.074,0,0,not kept,not kept,not kept,release-1.0.rst
 release-1.0,8345d36,sign-off (ECO variant; release run),0.000,0.000,0.749,0.068,0,0,28787,526042,57.8,release-1.0.rst
+flow-1.1-run-1,7aeee97 working tree,routed (ECO variant; flow extraction),0.000,0.000,0.740,0.077,0 (620 over adjusted),0,not kept,not kept,not kept,global-route.rst
+flow-1.1-run-2,7aeee97 working tree,routed (ECO variant; flow extraction),0.000,0.000,0.929,0.066,0 (273 over adjusted),0,not kept,not kept,not kept,global-route.rst
+flow-1.1-run-3,719afe9 working tree,routed (ECO variant; flow extraction),0.000,0.000,0.861,0.083,0 (553 over adjusted),0,not kept,not kept,not kept,global-route.rst
+flow-1.1-run-4,2a08810 working tree,routed (ECO variant; flow extraction),0.000,0.000,0.870,0.074,0 (32 over adjusted),0,not kept,not kept,not kept,global-route.rst
+flow-1.1-run-5,2a08810,routed (ECO variant; flow extraction),0.000,0.000,0.830,0.047,0 (22 over adjusted),0,not kept,not kept,not kept,stage-clock.rst
