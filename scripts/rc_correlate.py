@@ -90,6 +90,37 @@ def correlate(record, stage, estimates, extracted, wires, ties, folder):
     return figures
 
 
+def judge(name, inputs, args):
+    """Judges each record of INPUTS (record, stage, estimate, description) against the extraction."""
+    try:
+        _, _, wires = routed_nets(args.def_file, args.lef)
+        extracted = spef_nets(args.spef)
+        ties = tie_cells(args.liberty)
+        records = {record: correlate(record, stage, wire_caps(path, what), extracted, wires, ties, args.dir)
+                   for record, stage, path, what in inputs}
+    except (InputError, OSError) as error:
+        return result(name, False, str(error), args.dir)
+
+    print(f"{'Record':<20} {'Nets':>6} {'Ties':>5} {'Median':>7} {'Bias':>7} {'>100um':>7} {'Within':>7}  Target")
+    for record, figures in records.items():
+        target = TARGETS[figures["stage"]]
+        print(f"{record:<20} {figures['nets']:>6} {figures['tied']:>5} {100 * figures['median']:>6.1f}% "
+              f"{100 * figures['bias']:>6.1f}% {figures['long']:>7} {100 * figures['share']:>6.1f}%  "
+              f"median {100 * target['median']:g}%, {100 * target['share']:g}% within {100 * target['tolerance']:g}%")
+    print(f"\n{'Record':<20} {'Routed um':>12} {'Nets':>6} {'Median':>7} {'Bias':>7}")
+    for record, figures in records.items():
+        for low, high, count, median, bias in figures["bands"]:
+            span = f"{low:g} to {high:g}" if high != float("inf") else f"over {low:g}"
+            print(f"{record:<20} {span:>12} {count:>6} {100 * median:>6.1f}% {100 * bias:>6.1f}%")
+
+    text = "; ".join(
+        f"{record} median {100 * figures['median']:.1f}% (target {100 * TARGETS[figures['stage']]['median']:g}%), "
+        f"{100 * figures['share']:.1f}% of {figures['long']} nets over {LONG_UM:g} um within "
+        f"{100 * TARGETS[figures['stage']]['tolerance']:g}%"
+        for record, figures in records.items())
+    return result(name, all(figures["passed"] for figures in records.values()), f"{args.stage}, {text}", args.dir)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placement", required=True, help="the flow's own placement estimate")
@@ -110,33 +141,7 @@ def main():
         ("placement, table", "placement", args.placement_table, "placement estimate with the fitted table"),
         ("global route, table", "global route", args.global_route, "global-route estimate with the fitted table"),
     )
-    try:
-        _, _, wires = routed_nets(args.def_file, args.lef)
-        extracted = spef_nets(args.spef)
-        ties = tie_cells(args.liberty)
-        records = {record: correlate(record, stage, wire_caps(path, what), extracted, wires, ties, args.dir)
-                   for record, stage, path, what in inputs}
-    except (InputError, OSError) as error:
-        return result(NAME, False, str(error), args.dir)
-
-    print(f"{'Record':<20} {'Nets':>6} {'Ties':>5} {'Median':>7} {'Bias':>7} {'>100um':>7} {'Within':>7}  Target")
-    for record, figures in records.items():
-        target = TARGETS[figures["stage"]]
-        print(f"{record:<20} {figures['nets']:>6} {figures['tied']:>5} {100 * figures['median']:>6.1f}% "
-              f"{100 * figures['bias']:>6.1f}% {figures['long']:>7} {100 * figures['share']:>6.1f}%  "
-              f"median {100 * target['median']:g}%, {100 * target['share']:g}% within {100 * target['tolerance']:g}%")
-    print(f"\n{'Record':<20} {'Routed um':>12} {'Nets':>6} {'Median':>7} {'Bias':>7}")
-    for record, figures in records.items():
-        for low, high, count, median, bias in figures["bands"]:
-            span = f"{low:g} to {high:g}" if high != float("inf") else f"over {low:g}"
-            print(f"{record:<20} {span:>12} {count:>6} {100 * median:>6.1f}% {100 * bias:>6.1f}%")
-
-    text = "; ".join(
-        f"{record} median {100 * figures['median']:.1f}% (target {100 * TARGETS[figures['stage']]['median']:g}%), "
-        f"{100 * figures['share']:.1f}% of {figures['long']} nets over {LONG_UM:g} um within "
-        f"{100 * TARGETS[figures['stage']]['tolerance']:g}%"
-        for record, figures in records.items())
-    return result(NAME, all(figures["passed"] for figures in records.values()), f"{args.stage}, {text}", args.dir)
+    return judge(NAME, inputs, args)
 
 
 if __name__ == "__main__":

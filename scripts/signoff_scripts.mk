@@ -172,6 +172,71 @@ rc-settle: rc-fit
 rc-table: rc-fit
 	cp $(RC_TABLE) flow/rc_table.tcl
 
+# OpenROAD's own estimates of the placed DEF. OpenROAD prices a wire at its
+# length times the layer's C, where the layout tool prices crowded wires
+# higher, so a block that estimates with OpenROAD takes a table of its own.
+.PHONY: rc-plain rc-plain-table rc-plain-adopt
+
+OPENROAD       ?= openroad
+PLACE_DEF      ?= $(FLOW_RESULTS)/3_place.def
+PLAIN_RC_FILE  ?= $(firstword $(wildcard flow/rc_table_plain.tcl) $(RC_FILE))
+PLAIN_TABLE    ?= $(OWN_DIR)/rc_table_plain.tcl
+PLAIN_LEFS      = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
+PLAIN_DIR       = $(RC_DIR)/plain
+
+# Global route as in the flow: the floorplan's routing layers, then the
+# global-route stage's reductions from flow/config.mk. OpenROAD stops with
+# GRT-0116 when overflow is left, which the flow's own route of this block
+# also leaves, so congestion is allowed.
+PLAIN_FASTROUTE ?= flow/fastroute.tcl
+PLAIN_SETTINGS   = GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_METAL4 GRT_ADJUST_METAL5
+PLAIN_GRT_ARGS  ?= $(TRIAL_GRT_ARGS) -allow_congestion
+plain_setting    = $(shell sed -n 's/^export $(1) *:\?= *//p' flow/config.mk)
+
+# $(1) check, $(2) table, $(3) name of the estimates
+define own_plain_estimate
+missing="$(strip $(call rc_missing,$(PLACE_DEF) $(2) $(PLAIN_FASTROUTE)) \
+  $(foreach name,$(PLAIN_SETTINGS),$(if $(call plain_setting,$(name)),,no $(name) in flow/config.mk;)))"; \
+if [ -n "$$missing" ]; then $(VERDICT) $(1) --fail "$${missing%;}"; exit 1; fi; \
+mkdir -p $(PLAIN_DIR) && rm -f $(PLAIN_DIR)/placement_$(3).csv $(PLAIN_DIR)/global_route_$(3).csv; \
+env LEF_FILES="$(PLAIN_LEFS)" LIB_FILES="$(SLOW_LIBS)" DEF_FILE=$(PLACE_DEF) RC_FILE=$(2) FASTROUTE_TCL=$(PLAIN_FASTROUTE) \
+  $(foreach name,$(PLAIN_SETTINGS),$(name)=$(call plain_setting,$(name))) GRT_ARGS="$(PLAIN_GRT_ARGS)" \
+  REPORT_FILE=$(PLAIN_DIR)/congestion_$(3).rpt PLACEMENT_CSV=$(PLAIN_DIR)/placement_$(3).csv \
+  GLOBAL_ROUTE_CSV=$(PLAIN_DIR)/global_route_$(3).csv \
+  $(OPENROAD) -threads $(OWN_THREADS) -no_init -exit scripts/rc_plain.tcl > $(PLAIN_DIR)/$(3).log 2>&1 \
+  && test -s $(PLAIN_DIR)/global_route_$(3).csv \
+|| { $(VERDICT) $(1) --fail "no OpenROAD estimate of $(notdir $(PLACE_DEF)) (see $(PLAIN_DIR)/$(3).log)"; exit 1; }
+endef
+
+# Both records of OpenROAD's estimates with PLAIN_RC_FILE, judged as
+# rc-correlation judges the flow's
+rc-plain:
+	@$(call own_extract,rc-plain)
+	@$(call own_plain_estimate,rc-plain,$(PLAIN_RC_FILE),caps)
+	@python3 scripts/rc_plain.py --placement $(PLAIN_DIR)/placement_caps.csv \
+	  --global-route $(PLAIN_DIR)/global_route_caps.csv --liberty $(SLOW_LIBS) \
+	  --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
+	  --stage "$(RC_ROUTED) against OpenROAD's placement and global route of $(notdir $(PLACE_DEF)) with $(notdir $(PLAIN_RC_FILE))" \
+	  --dir $(OWN_DIR)
+
+# Per-layer C fitted to the lengths of OpenROAD's own route, R to the routed
+# geometry and the placement wire to the Steiner length, as rc-fit does.
+# Layers that cannot be fitted keep the values of PLAIN_RC_FILE.
+rc-plain-table:
+	@rm -f $(PLAIN_TABLE)
+	@$(call own_extract,rc-plain-table)
+	@$(call own_plain_estimate,rc-plain-table,$(PLAIN_RC_FILE),lengths)
+	@python3 scripts/rc_fit.py --def $(RC_DEF) --spef $(RC_SPEF) --lef $(TECH_LEF) \
+	  --global-route $(PLAIN_DIR)/global_route_lengths.csv --placement $(PLAIN_DIR)/placement_lengths.csv \
+	  --previous $(PLAIN_RC_FILE) --table $(PLAIN_TABLE) --dir $(OWN_DIR) \
+	  --name rc-plain-table --settle "" --fit-csv $(PLAIN_DIR)/fit.csv --target "make rc-plain-table" \
+	  --banner "rc_table_plain.tcl : per-layer wire R and C for OpenROAD's estimates" \
+	  --stage "$(RC_ROUTED), lengths of OpenROAD's global route and placement of $(notdir $(PLACE_DEF))"
+
+# The flow itself never reads this table.
+rc-plain-adopt: rc-plain-table
+	cp $(PLAIN_TABLE) flow/rc_table_plain.tcl
+
 # The flow's own placement record is judged as it stands; placement and
 # global route are also estimated again with the table in force.
 rc-correlation:
