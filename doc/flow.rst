@@ -394,13 +394,12 @@ within 0.3 ns of the post-CTS WNS, and no endpoint that met its post-CTS
 margin may fail sign-off (Wiarton-LOGO block implementation specification,
 Flow bring-up). ``make slack-compare`` checks both, with the clock-tree
 margins that it reads from the physical plan. In the release run of
-Wiarton-LOGO global route read 0.256 ns worse than the clock-tree stage,
-and its worst endpoint 0.476 ns worse, while the routed WNS at sign-off's
-extraction lay 0.029 ns above the post-CTS WNS, so the comparison passes
-(Wiarton-LOGO physical plan, section 8). Sign-off run 7 (Sign-off runs of
-2026-12-20), made before the SRAMs were clocked early, lost 0.423 ns on an
-SRAM read path and failed the comparison. That run was stopped in its DRC,
-because the GDS merge of its clone read copied technology files. A new
+release 1.1 global route read 0.033 ns worse than the clock-tree stage, and
+the routed WNS at sign-off's extraction lay 0.052 ns below the post-CTS
+WNS, so the comparison passes (Wiarton-LOGO physical plan, section 8). In
+release 1.0, before the stage flops had a clock branch of their own and
+the global route its measured capacity, global route had read 0.256 ns
+worse than the tree. A new
 block keeps these values until its own stage figures
 (``make stage-figures``) and slack comparison are known, and then derives
 its margins again in the same way.
@@ -432,12 +431,12 @@ values in force are listed below.
 =========================  ===========  ===========
 Layer or wire              C (fF/um)    R (ohm/um)
 =========================  ===========  ===========
-Metal2                     0.157        0.432
-Metal3                     0.177        0.439
-Metal4                     0.146        0.439
-Metal5                     0.147        0.439
-Placement, signal wire     0.193        0.438
-Placement, clock wire      0.159        0.438
+Metal2                     0.155        0.431
+Metal3                     0.164        0.440
+Metal4                     0.148        0.439
+Metal5                     0.157        0.440
+Placement, signal wire     0.190        0.439
+Placement, clock wire      0.158        0.438
 Via1 to Via4               none         20 ohm a via
 =========================  ===========  ===========
 
@@ -445,55 +444,87 @@ The table is an input of the floorplan stage, so a new table rebuilds every
 layout stage. ``make signoff`` refits it as one of the own checks. The table has
 settled when ``make rc-settle`` passes, that is when a fit from a block made
 with the table in force moves no value by more than RC_TOLERANCE (2%). Until
-then the flow is run again with the new table. On the layout of the release
-run the fit moved Metal4 C by 2.6% and every other value by less than 2%,
-so rc-settle fails and the table in force has not settled. On the layout of
-sign-off run 7, before the SRAMs were clocked early, no value had moved by
-more than 1.8%.
+then the flow is run again with the new table. The table in force is the
+sixth fit. On the layout of release 1.1 the refit moves no value by more
+than 0.8% (Metal3 C), so rc-settle passes. Each change to the flow of
+release 1.1 moved the layers' share of wire and took one or two refits
+(RC fit and wire-capacitance correlation, section 12).
 
-5.2 Correlation records
+5.2 Estimators and their tables
+-------------------------------
+
+Each estimate takes the table or model listed below.
+
+======================================  ==============================  ==========================================
+Estimate                                Table or model                  Note
+======================================  ==============================  ==========================================
+The layout tool's placement and its     ``flow/rc_table.tcl``,          the flow's own; set_wire_rc prices the
+repairs                                 set_wire_rc values              Steiner length
+The layout tool's global route, tree,   ``flow/rc_table.tcl`` with the  the estimator prices lone and crowded
+repairs and the ECO's working           estimator's default crowding    wires apart (about 0.68 and 1.64 times
+parasitics                              factors                         the layer's C), so the table lies under
+                                                                        the routed C/um
+OpenROAD's placement estimate           ``flow/rc_table_plain.tcl``     fitted to OpenROAD's Steiner length
+OpenROAD's global-route estimate        ``flow/rc_table_plain.tcl``     fitted to OpenROAD's own global route,
+                                                                        which prices gcell centre to centre
+Timing sign-off and the ECO's repair    OpenRCX extraction with the     no table
+                                        kit's rules
+======================================  ==============================  ==========================================
+
+The layout tool's other models, its extraction rules in force for
+estimates and crowding factors fitted with C, were tried and not adopted
+(RC fit and wire-capacitance correlation, section 11).
+
+5.3 Correlation records
 -----------------------
 
 Both records compare the estimated wire capacitance of every signal net
 that has a driver and a load with the extraction of the routed block. Their
-figures on the layout of the release run are listed below. *Flow* is the
-flow's own estimate at placement, and *table* an estimate made again with
-the table in force. A share counts the nets over 100 um.
+figures are listed below with their runs. *Flow* is the flow's own estimate
+at placement, and *table* an estimate made again with the table in force.
+A share counts the nets over 100 um.
 
-===================  ==========================  =====================
-Record               Target                      Measured
-===================  ==========================  =====================
-Placement, flow      median 10%, 90% within 25%  17.0%, 83.7% of 3,990
-Placement, table     median 10%, 90% within 25%  17.0%, 83.7% of 3,990
-Global route, table  median 5%, 90% within 15%   11.9%, 77.6% of 4,483
-===================  ==========================  =====================
+===============================  ==========================  ======================  ======================================
+Record                           Target                      Measured                Run
+===============================  ==========================  ======================  ======================================
+Placement, flow                  median 10%, 90% within 25%  16.9%, 85.5% of 4,093  release 1.1
+Global route, table              median 5%, 90% within 15%   11.7%, 78.4% of 4,557  release 1.1
+Placement, extraction rules      median 10%, 90% within 25%  14.4%, 81.0%            attempt D on the release 1.1 block
+Global route, crowding fitted    median 5%, 90% within 15%   11.7%, 78.5%            attempt E on the release 1.1 block
+OpenROAD placement, plain table  median 10%, 90% within 25%  PLAIN_PLACE             OpenROAD on the release 1.1 block
+OpenROAD global route, plain     median 5%, 90% within 15%   PLAIN_GRT               OpenROAD on the release 1.1 block
+table
+===============================  ==========================  ======================  ======================================
 
-Neither record meets its target. Both stand open in ``signoff/pending``, and
-``make signoff`` ends with a failure on rc-correlation although the sign-off
-command passes. The correlation record (RC fit and wire-capacitance
-correlation, section 4) puts the limit in the wiring itself. Coupling is
-63% of the extracted capacitance, and the extracted C/um of long nets routed
-on one layer spans 0.148 to 0.216 fF/um on Metal3 (10th to 90th percentile),
-so no per-layer value can follow it even on the routed geometry. Short nets
-add pin access, which neither estimate models, and in the release run the
-global-route error falls from 17.6% on nets up to 10 um to 7.1% on nets
-over 300 um. Global route also puts more wire on Metal4 and Metal5 than the
-router does, and its lengths exceed the routed ones by a median 16% on nets
-over 100 um. OpenROAD takes neither a via nor a per-pin capacitance, nor a
-factor for crowded wires, so the table cannot carry them. The placement record also loses the
-nets whose pins the clock tree, repair or the ECO changed.
+Neither record meets its target with any estimate. Both stand open in
+``signoff/pending``, and ``make signoff`` ends with a failure on
+rc-correlation although the sign-off command passes. The limit is in the
+wiring itself. Coupling is 63% of the extracted capacitance, and even the
+routed geometry, priced with the best value per layer, leaves a median
+error of 11.3% (the scatter of the error split, RC fit and wire-capacitance
+correlation, sections 5 and 11). The estimator's crowding follows part of
+that density dependence, about as much with any of its models. Short nets
+add pin access, which no estimate models, and the global-route error falls
+from 17.2% on nets up to 10 um to 7.7% on nets over 300 um. The placement
+record also loses the nets whose pins the clock tree, repair or the ECO
+changed.
 
-The record itself was measured before the flow read the fitted table. In
-the release run, whose placement reads it, the flow's own estimate and the
-estimate made again with the table agree.
+OpenROAD's own global route prices each net from gcell centre to gcell
+centre and adds a wire to each pin, so its route is more than twice the
+routed length on short nets, and no per-layer value corrects that
+(OpenROAD's own wire estimates). The plain table is therefore fitted for
+the average and holds neither record.
 
-5.3 A new block
+5.4 A new block
 ---------------
 
 The table holds Wiarton-LOGO's layer mix and wiring density, not the kit's.
 A new block starts from it, refits it after its first route and runs again
 until ``make rc-settle`` passes. Both records are then measured on the new
-block's own extraction, against the specification's targets.
+block's own extraction, against the specification's targets. A block that
+estimates with OpenROAD itself takes ``flow/rc_table_plain.tcl`` instead,
+refitted on its own placed DEF and extraction with ``make rc-plain-table``
+and ``make rc-plain-adopt``, and judged with ``make rc-plain``.
 
 6 Own checks
 ============

@@ -28,7 +28,19 @@ figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
 
-The layout flow has changed since sign-off run 4. The through bus now
+Release 1.1 changed the layout flow again. Each through-bus stage has a
+clock branch of its own and its port buffers stand halfway between pin and
+flop (sections 3.3 and 7.4), global routing takes the capacity that
+detailed routing was seen to fill, and the stacks stand 70 um from the die
+edge instead of 50 um (section 3.1). Figures marked *release 1.1* come from
+its release run (Release 1.1) and the stage figures, clock reports and
+endpoint comparison of its layout. Sections 3.1, 3.2 (spans), 3.3 (stage
+regions), 6 and 7.4 and the last column of the tables of section 8 give
+release 1.1. Other figures marked *release* still describe the layout of
+release 1.0, which the changes did not touch or whose mechanism they
+explain.
+
+The layout flow had changed since sign-off run 4. The through bus now
 enters inside the corridor with its stages held at the corridor's ends
 (section 3.3), each stage repairs to a setup margin of its own (section 8),
 every stage estimates parasitics with the RC table fitted to the routed
@@ -212,9 +224,9 @@ Part            x (um)                  Placement          Holds
 ==============  ======================  =================  ==========================================
 Stage A         10.08 to 390.08         inclusive region   stage A flops, fmb_in port buffers, other
                                                            cells
-West stretch    390.08 to 834.88        soft blockage      bus wires and their repeaters
-Middle column   834.88 to 1,067.52      open               logic of the middle column
-East stretch    1,067.52 to 1,512.16    soft blockage      bus wires and their repeaters
+West stretch    390.08 to 854.56        soft blockage      bus wires and their repeaters
+Middle column   854.56 to 1,047.36      open               logic of the middle column
+East stretch    1,047.36 to 1,512.16    soft blockage      bus wires and their repeaters
 Stage B         1,512.16 to 1,892.16    inclusive region   stage B flops, fmb_out port buffers, other
                                                            cells
 ==============  ======================  =================  ==========================================
@@ -249,12 +261,14 @@ Left for hold cells and repeaters                  16,967
 =================================================  ========
 
 The rows keep 5 um from each strip, so the corridor holds 26 rows. The flops
-and port buffers fill 55% of a region. At global route of the release run
-region A held 32,033 um2 (86%) in 288 flops, 517 sg13g2_buf_1, 160
-sg13g2_buf_2, two sg13g2_buf_4 and 541 delay cells, and region B held
-20,470 um2 (55%). Nearly all the delay cells and most of the extra buffers
-of region A repair hold on fmb_in, because the stage A flops are clocked
-late (section 7.4). They leave 5,313 um2 of the region's budget free.
+and port buffers fill 55% of a region. At global route of release 1.1
+region A held 26,361 um2 (71.8% of its rows) and region B 21,227 um2
+(57.8%). Between the fmb_in ports and the stage A flops stand 365 cells
+beside the port buffers, about one delay cell a bit, which the hold margin
+and uncertainty ask for on a port path that counts from the mean clock
+arrival. In release 1.0, with the stage A flops clocked late
+(section 7.4), region A held 32,033 um2 (88%), 773 cells of hold repair
+on fmb_in among them.
 
 Along the corridor each of Metal3 and Metal5 has 262 tracks
 (110.18 / 0.42 um). Each pair of Metal5 straps that crosses it takes about
@@ -264,10 +278,11 @@ straight, one to a track, 144 on each layer. That leaves about 118 Metal3
 and 82 Metal5 tracks for the stages' own wiring, their clock, scan and
 repeaters. Global routing keeps the full Metal3 and Metal5 capacity along
 the corridor outside the middle column (``flow/macro_antennas.tcl``),
-because the straight bus wires need no reserve for detailed routing. With
-the reductions of the rest of the block (50% on Metal3, 15% on Metal5) the
-gcells at the west entrance of the pin band read 34 wires over a capacity
-of 22.
+because the straight bus wires need no reserve for detailed routing. The
+rest of the block takes the reductions that detailed routing was seen to
+need (15% on Metal3, 10% on Metal5, Wiarton-LOGO implementation flow,
+section 3.8). With those of release 1.0 (50% and 15%) the gcells at the
+west entrance of the pin band read 34 wires over a capacity of 22.
 
 The floorplan check holds every stage A flop within 380 um of the west core
 edge and every stage B flop within 380 um of the east core edge, both
@@ -433,9 +448,9 @@ drop, so most of the 2.5% is left to the chip's own network.
 ========
 
 The block has two clock trees, one for each clock. Their figures are listed
-below at the slow corner, from the project's clock report after the tree,
-from the flow's own timing of the global-route stage with the SRAM clock
-pins left out, and from the sign-off of the release run.
+below at the slow corner, from the project's clock report after the tree
+and at sign-off, and from the stage figures of the global-route stage, for
+the release run of release 1.1.
 
 ==========================  ==============================  ====================  ============
 Quantity                    clk_core                        clk_cfg               Basis
@@ -447,29 +462,30 @@ Sinks                       4,733 registers and 8 SRAM      193 registers       
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Levels, with clock gates    9 to 11, SRAMs 8 or 9           3 to 4                release
-Register latency            1.688 to 1.852 ns               0.729 to 0.749 ns     release
-Mean, spread                1.786, 0.164 ns                 0.737, 0.020 ns       release
-SRAM clock pins after the   1.593 to 1.672 ns                                     release
+Register latency after the  1.664 to 1.802 ns               0.756 to 0.780 ns     release 1.1
 tree
-Spread at global route      0.465 ns, mean 2.108 ns         0.063 ns              release
-Stage flops at global       2.078 to 2.432 ns (A),                                release
-route                       2.055 to 2.300 ns (B)
-Largest port register gap   89 ps                           12 ps                 release
+Mean, spread                1.739, 0.138 ns                 0.765, 0.024 ns       release 1.1
+SRAM clock pins after the   1.526 to 1.594 ns                                     release 1.1
+tree
+Spread at global route      0.325 ns, mean 1.913 ns                               release 1.1
+(stage figures)
+Stage flops at global       1.893 to 1.956 ns (A),                                release 1.1
+route                       1.878 to 1.958 ns (B)
+Largest port register gap   65 ps                           15 ps                 release 1.1
 to the mean after the tree
-Latency at sign-off         1.910 ns (mean)                 0.742 ns (mean)       release
-Spread at sign-off          446 ps, port registers 318 ps   45 ps                 release
+Latency at sign-off         1.749 ns (mean)                 0.781 ns (mean)       release 1.1
+Spread at sign-off          166 ps, port registers 107 ps   39 ps                 release 1.1
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
 The Liberty fanout limit of 8 binds clock nets as well, so the leaf clusters
 hold at most eight sinks. The skew is bounded to 150 ps and none is spent on
-timing on purpose, although the registers of the release run still spread
-over 164 ps after the tree. No buffer distance is given, because with one
-the tree builder keeps its cells no further apart than that distance and
-balances every branch to the longest, which made clk_core 28 to 34 levels
-deep and failed timing (Clock tree, section 2). The stage A flops of the
-through bus are the latest clk_core sinks at global route (section 7.4).
+timing on purpose. No buffer distance is given, because with one the tree
+builder keeps its cells no further apart than that distance and balances
+every branch to the longest, which made clk_core 28 to 34 levels deep and
+failed timing (Clock tree, section 2). Each through-bus stage has a branch
+of its own, below a buffer where the corridor meets the middle column
+(section 7.4).
 
 Every register group with a common enable is clocked through
 ``clock_gate`` (sg13g2_slgcp_1), placed beside its group, which counts as
@@ -482,18 +498,19 @@ registers and the synchronizers are ungated.
 to the mean and the SRAMs' clock offsets on the tree and on the routed
 block (Clock skew and insertion delay, section 1). The bounds that the plan
 allows for clk_core are listed below, against the routed block of the
-release run at the slow corner with sign-off's parasitics. The report met
-every bound after the tree and on the routed block at both corners.
+release run of release 1.1 at the slow corner with sign-off's parasitics.
+The report met every bound after the tree and on the routed block at both
+corners.
 
 ======================================  ===========  ======================  ==========================
-Figure                                  After tree   At sign-off             Release, routed
+Figure                                  After tree   At sign-off             Release 1.1, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.904 ns (mean 1.911 ns)
-Register spread                         0.75 ns      0.75 ns                 446 ps
-Port register gap to the register mean  0.5 ns       0.5 ns                  318 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  219 to 147 ps early
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.749 ns (mean 1.749 ns)
+Register spread                         0.75 ns      0.75 ns                 166 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  65 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  139 to 251 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  410 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  262 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -512,11 +529,11 @@ chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
 0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the
 plan takes the same bound, because every port budget keeps more than that
-in hand (section 7.2). After the tree of the release run they lay within
-89 ps of the mean, inside the tree's skew bound of 150 ps. The through-bus
-stage A flops are the latest port registers, because the tree groups them
-with registers of the pin channels (section 7.4), and on the routed block
-u_through_bus.stage_a[33] lies 318 ps after the mean at the slow corner.
+in hand (section 7.2). After the tree of release 1.1 they lay within 65 ps
+of the mean, inside the tree's skew bound of 150 ps, and on the routed
+block within 65 ps at the slow corner. In release 1.0, before the stages
+had their own branches, u_through_bus.stage_a[33] lay 318 ps after the
+mean (section 7.4).
 
 The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
 up to 0.5 ns before the mean of its capture registers, which the read path
@@ -525,22 +542,19 @@ so the same 0.5 ns bounds its offset to the latest register that drives it.
 A late SRAM clock comes off the read path, which sign-off times on its own
 arrivals, so the report holds the offset to 0.5 ns either way.
 
-The tree balances each pair of SRAM clock pins with buffers that drive
-nothing else. In sign-off run 7 global routing made the macros' clock later
-than their capture registers', and the worst read path lost 0.458 ns from
-the tree to global route (section 8). After the tree the flow therefore
-takes out the buffer ahead of each of the four SRAM clock nets
-(``flow/sram_clock.tcl``), so that every SRAM is clocked one tree buffer
-early. On the tree of the release run the SRAMs lie 143 to 214 ps before
-their capture registers' mean. On the routed block they lie 147 to 219 ps
-before it at the slow corner, and up to 410 ps before the latest register
-that drives them, all inside these bounds. At the fast corner the two
-u_state_store SRAMs are clocked 37 ps after their earliest driving
-register, which is timed as hold at their inputs. The worst SRAM input
-(A_DIN[37] of u_block_stats.u_ram) kept 0.069 ns of hold at sign-off. Hold
-at the capture registers stays safe, because the fast-corner clock to
-A_DOUT is 2.32 ns (SRAM fast). ``make clock-report`` judges every figure of
-the table above against these bounds.
+The tree gives the SRAM clock pins buffers of their own at its lowest
+levels. In sign-off run 7 global routing made the macros' clock later than
+their capture registers', and the worst read path lost 0.458 ns from the
+tree to global route (section 8). After the tree the flow therefore takes
+out the buffer ahead of each SRAM clock net where it drives macros alone
+and its parent stays within the fanout limit (``flow/sram_clock.tcl``), so
+that every SRAM is clocked one tree buffer early. On the routed block of
+release 1.1 the SRAMs lie 139 to 251 ps before their capture registers'
+mean at the slow corner, and up to 262 ps before the latest register that
+drives them, all inside these bounds. Hold at the capture registers stays
+safe, because the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast).
+``make clock-report`` judges every figure of the table above against
+these bounds.
 
 7 Timing budgets
 ================
@@ -644,18 +658,26 @@ straight along the corridor on Metal3 and Metal5. The port paths keep their
 budgets of 3.02 ns (fmb_in) and 3.68 ns (fmb_out) before derate over at
 most a region's length and a port buffer.
 
-The stage A flops hold the latest clk_core sinks at global route. In the
-release run they were clocked at 2.078 to 2.432 ns and the stage B flops at
-2.055 to 2.300 ns, against a mean of 2.108 ns. The tree builder groups them
-with registers of the pin channels and places its buffers in the channels,
-so their clock wires run round the strips. Two changes were tried on layouts
-built from the netlist of run 4 (section 1) and dropped. A variant that
-moved every tree buffer clocking one stage alone into that stage's region
-made the spread worse, 0.733 ns at global route against 0.556 ns without
-it, and the worst setup fell to +0.357 ns against +0.486 ns. Clock cluster
-diameters of 50 and 100 um made the stage flops later still, up to 3.0 and
-2.5 ns at global route. The stage flops are therefore left to the tree
-builder, and their late clock is timed path by path.
+Each stage has a clock branch of its own. Before the tree is built a
+buffer (sg13g2_buf_16) is put in ahead of each stage's 288 flops, 10 um into
+the middle column where the corridor meets it, beside the tree's trunk. The
+tree builder balances a branch below it that runs straight along the
+corridor, and the branch's cells near the region join the stage's region,
+each at the middle of what it drives (flow). The port buffers stand halfway
+between their pin and their flop. At global route of release 1.1 the
+stage A flops were clocked at 1.893 to 1.956 ns and the stage B flops at
+1.878 to 1.958 ns, against a clk_core mean of 1.913 ns, and region A was
+72% full.
+
+In release 1.0 the tree builder had grouped the stage flops with registers
+of the pin channels and placed its buffers in the channels, so their clock
+wires ran round the strips, and its leaf buffers were legalized outside the
+full region. The stage A flops were then clocked at 2.078 to 2.432 ns at
+global route against a mean of 2.108 ns, and their hold repair on fmb_in
+filled region A to 88% (Through-bus stage clocks, section 1). A variant
+that moved every tree buffer clocking one stage alone into its region, and
+cluster diameters of 50 and 100 um, had been tried on the run-4 layout and
+made the stage flops later.
 
 7.5 Crossings and shift mode
 ----------------------------
@@ -726,20 +748,20 @@ layout rest on the platform's table (Routing and GDS, section 4) and, at
 sign-off, on sign-off's extraction (Sign-off runs of 2026-12-20,
 section 8).
 
-=================================  ===================================  ===================================
-Change                             Run-4 layout                         Release run
-=================================  ===================================  ===================================
-Synthesis to placement             -1.24, from +0.65 to -0.591 with     -0.495, from +1.195 to +0.700 after
-                                   no repair at placement               repair to 0.9
-Placement to clock tree, after     +1.303, from -0.591 to +0.712        +0.020, from +0.700 to +0.720
+=================================  =============================  =============================  =============================
+Change                             Run-4 layout                   Release 1.0                    Release 1.1
+=================================  =============================  =============================  =============================
+Synthesis to placement             -1.24, from +0.65 to -0.591    -0.495, from +1.195 to +0.700  -0.389, from +1.195 to +0.806
+                                   with no repair at placement    after repair to 0.9            after repair to 0.9
+Placement to clock tree, after     +1.303, from -0.591 to +0.712  +0.020, from +0.700 to +0.720  +0.015, from +0.806 to +0.821
 its repair
-Clock tree to global route         -0.010, from +0.712 to +0.702        -0.256, from +0.720 to +0.464
-Clock tree to routed, flow's       +0.084, from +0.712 to +0.796        +0.055, from +0.720 to +0.775
+Clock tree to global route         -0.010, from +0.712 to +0.702  -0.256, from +0.720 to +0.464  -0.033, from +0.821 to +0.788
+Clock tree to routed, flow's       +0.084, from +0.712 to +0.796  +0.055, from +0.720 to +0.775  +0.009, from +0.821 to +0.830
 extraction, after ECO
-Clock tree to sign-off             -0.154, from +0.710 to +0.556        +0.029, from +0.720 to +0.749
-Register spread, tree to global    +0.422, from 0.152 to 0.574          +0.301, from 0.164 to 0.465
-route
-=================================  ===================================  ===================================
+Clock tree to sign-off             -0.154, from +0.710 to +0.556  +0.029, from +0.720 to +0.749  -0.050, from +0.821 to +0.771
+Register spread, tree to global    +0.422, from 0.152 to 0.574    +0.301, from 0.164 to 0.465    +0.049, from 0.276 to 0.325
+route                                                                                            (stage figures)
+=================================  =============================  =============================  =============================
 
 Each margin is derived from these changes. The clock spread grows after the
 tree as the clock wires are routed, and a path whose capture register moves
@@ -796,34 +818,43 @@ Sign-off found +0.069 ns at the fast corner, on A_DIN[37] of
 u_block_stats.u_ram. The ECO's 15% covers sign-off's largest RC, which lies
 about 11% above the nominal one that the routed repair works on.
 
-The stages of the release run are listed below, timed in mode func with
+The stages of release 1.1 are listed below, timed in mode func with
 propagated clocks from the clock tree on. Setup is taken at the slow corner
 and hold at the worse of the slow and fast corners. Up to global route the
 figures are the flow's estimates with the fitted RC table, the routed row
 uses the flow's own extraction and the last row sign-off's. The spread is
-that of the registers, and cells and area leave out fill and diodes.
+that of the registers in the clock report after the tree and at sign-off,
+and that of the stage figures at global route. Cells and area leave out
+fill and diodes.
 
 ====================================  ========  =======  ===========  ======  ========
 Stage                                 Worst     Hold ns  clk_core     Cells   Area um2
                                       setup ns           spread ns
 ====================================  ========  =======  ===========  ======  ========
 Synthesis, 1.2 ns margin              +1.195                          16,047
-Placement (ideal), repaired to 0.9    +0.700    -0.346                21,790  462,982
-Clock tree                            +0.720    +0.089   0.164        23,373  487,324
-Global route                          +0.464    +0.084   0.465        25,986  510,750
-Routed, after ECO                     +0.775    +0.074                25,988  510,806
-Sign-off                              +0.749    +0.069   0.446        25,988  510,806
+Placement (ideal), repaired to 0.9    +0.806    -0.409                21,677  461,877
+Clock tree                            +0.821    +0.074   0.138        23,120  485,025
+Global route                          +0.788    +0.056   0.325        25,048  499,121
+Routed, after ECO                     +0.830    +0.047                25,048  499,127
+Sign-off                              +0.771    +0.031   0.166        25,048  499,127
 ====================================  ========  =======  ===========  ======  ========
 
-The endpoint comparison on the layout of the release run
+The endpoint comparison on the layout of release 1.1
 (``make slack-compare``, 4_cts against the routed block with sign-off's
-parasitics) gave the line below. Both sides time the same read path worst
-(into u_line_buffer.capture_2[3]), and the next endpoint of the routed
-block keeps 0.832 ns.
+parasitics) gave the line below.
 
 ::
 
-    PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.720 ns, routed 0.749 ns (shift +0.029, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
+    PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.821 ns, routed 0.769 ns (shift -0.052, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS
+
+Endpoints with slack in hand still lose more than the margin. Of the
+endpoints of release 1.1, SRAM inputs of u_state_store and u_line_buffer
+lost up to 1.81 ns from the tree to sign-off, from +4.55 to +2.73 ns, and
+267 endpoints lost more than 0.6 ns. Each of them had at least +1.49 ns
+after the tree and kept at least +0.77 ns at sign-off, so the clock-tree
+margin covers them only because they started with slack in hand. The worst
+endpoint at sign-off, u_window.row_4[0], is one of them: it fell 1.12 ns,
+from +1.888 ns after the tree to +0.769 ns.
 
 9 Plan and measured figures
 ===========================

@@ -428,20 +428,29 @@ rc-grt-trial    three adjustments in ``TRIAL_ADJUST``        ``TRIAL_ADJUST need
 9 Not met and not checked
 -------------------------
 
-Neither record meets its target, with the flow's own estimates or with the
-table. The limit is the density dependence of C/um in section 2, which no
-per-layer value can follow. OpenROAD takes neither a via nor a per-pin
-capacitance, nor a factor for crowded wires, so the hand-off table has none.
-TopMetal1 carries 133 um of estimated signal wire and none routed, so it
-has no fitted value, and Metal1 keeps the platform's. No supply net is
-written to the SPEF, so coupling to supply wires can only lie in the ground
-capacitance, and it was not measured apart. The table was read by OpenROAD
-without a warning, but OpenROAD's own estimates were not compared, because
-it cannot read the flow's databases. The crowding of section 5 belongs to
-the layout tool's estimate, and the table lies 13% under the routed C/um to
-make up for it. An estimate that prices the route's length alone, as
-OpenROAD's is expected to, would therefore come out about 13% low with the
-hand-off table. This was not checked.
+Neither record meets its target, with the flow's own estimates, with the
+table or with either of the layout tool's other estimate models
+(section 11). The limit is the density dependence of C/um in section 2,
+which no per-layer value follows, and which the estimator's crowding and
+its extraction rules follow only in part. OpenROAD's estimator takes
+neither a via nor a per-pin capacitance, nor a factor for crowded wires.
+The layout tool's estimator does price crowded wires, by default at about
+0.68 and 1.64 times the layer's C for a lone and a crowded wire, which is
+why the table in force lies about 13% under the routed C/um; a fit of both
+factors with C gains nothing (section 11). TopMetal1 carries 133 um of
+estimated signal wire and none routed, so it has no fitted value, and
+Metal1 keeps the platform's. No supply net is written to the SPEF, so
+coupling to supply wires can only lie in the ground capacitance, and it was
+not measured apart.
+
+OpenROAD cannot read the flow's databases, but it reads the placed DEF, and
+its own estimates were measured against the same extraction (OpenROAD's own
+wire estimates). Its placement estimate prices like the layout tool's. Its
+global route prices each net from gcell centre to gcell centre with a wire
+to each pin, so with the hand-off table it reads high on short nets and low
+on the longest, not 13% low overall as expected here before. A table fitted
+to it (``flow/rc_table_plain.tcl``) removes the bias but not the spread,
+and neither record meets its target with it.
 
 The two extractions of section 5 differ by 17% on nets up to 10 um, and
 neither was checked against a third reference. Sections 1 to 4 still use
@@ -454,8 +463,12 @@ run with their settings. The detailed-route times come from one run of
 each. The route lengths read from resistance carry a small part on every
 layer of every net, the same on each layer (a median 0.013 um, 0.06 um at
 the 99th percentile), which was left in. The route-length columns of
-``scripts/wire_cap.tcl`` were not given a faulty input. rc-split and
-rc-settle are not among the checks of ``make own-signoff``.
+``scripts/wire_cap.tcl`` were not given a faulty input. rc-split is not
+among the checks of ``make own-signoff``; rc-settle is. rc-crowding-fit was
+seen to fail on a length table without the estimate's own column
+(``wire_cap_ff``), before the basis script wrote one. The attempts of
+section 11 were judged on one block each, and no flow was run with either
+model in force.
 
 10 The table in the flow, and three attempts on the records
 -----------------------------------------------------------
