@@ -491,8 +491,8 @@ Placement, flow                  median 10%, 90% within 25%  16.9%, 85.5% of 4,0
 Global route, table              median 5%, 90% within 15%   11.7%, 78.4% of 4,557  release 1.1
 Placement, extraction rules      median 10%, 90% within 25%  14.4%, 81.0%            attempt D on the release 1.1 block
 Global route, crowding fitted    median 5%, 90% within 15%   11.7%, 78.5%            attempt E on the release 1.1 block
-OpenROAD placement, plain table  median 10%, 90% within 25%  PLAIN_PLACE             OpenROAD on the release 1.1 block
-OpenROAD global route, plain     median 5%, 90% within 15%   PLAIN_GRT               OpenROAD on the release 1.1 block
+OpenROAD placement, plain table  median 10%, 90% within 25%  18.1%, 81.5% of 4,209  OpenROAD on the release 1.1 block
+OpenROAD global route, plain     median 5%, 90% within 15%   21.5%, 54.5% of 4,209  OpenROAD on the release 1.1 block
 table
 ===============================  ==========================  ======================  ======================================
 
