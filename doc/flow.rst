@@ -484,17 +484,17 @@ figures are listed below with their runs. *Flow* is the flow's own estimate
 at placement, and *table* an estimate made again with the table in force.
 A share counts the nets over 100 um.
 
-===============================  ==========================  ======================  ======================================
-Record                           Target                      Measured                Run
-===============================  ==========================  ======================  ======================================
-Placement, flow                  median 10%, 90% within 25%  16.9%, 85.5% of 4,093  release 1.1
-Global route, table              median 5%, 90% within 15%   11.7%, 78.4% of 4,557  release 1.1
-Placement, extraction rules      median 10%, 90% within 25%  14.4%, 81.0%            attempt D on the release 1.1 block
-Global route, crowding fitted    median 5%, 90% within 15%   11.7%, 78.5%            attempt E on the release 1.1 block
-OpenROAD placement, plain table  median 10%, 90% within 25%  18.1%, 81.5% of 4,209  OpenROAD on the release 1.1 block
-OpenROAD global route, plain     median 5%, 90% within 15%   21.5%, 54.5% of 4,209  OpenROAD on the release 1.1 block
+===============================  ==========================  =======================  ======================================
+Record                           Target                      Measured                 Run
+===============================  ==========================  =======================  ======================================
+Placement, flow                  median 10%, 90% within 25%  16.9%, 85.5% of 4,093    release 1.1
+Global route, table              median 5%, 90% within 15%   11.7%, 78.4% of 4,557    release 1.1
+Placement, extraction rules      median 10%, 90% within 25%  14.4%, 81.0%             attempt D on the release 1.1 block
+Global route, crowding fitted    median 5%, 90% within 15%   11.7%, 78.5%             attempt E on the release 1.1 block
+OpenROAD placement, plain table  median 10%, 90% within 25%  18.1%, 81.5% of 4,209    OpenROAD on the release 1.1 block
+OpenROAD global route, plain     median 5%, 90% within 15%   21.5%, 54.5% of 4,209    OpenROAD on the release 1.1 block
 table
-===============================  ==========================  ======================  ======================================
+===============================  ==========================  =======================  ======================================
 
 Neither record meets its target with any estimate. Both stand open in
 ``signoff/pending``, and ``make signoff`` ends with a failure on

@@ -628,16 +628,16 @@ the port buffers and the stacks' margins (Global route within the router's
 reach, Through-bus stage clocks). Each change moved the layers' share of
 wire, so the table was refitted on each routed block, as listed below.
 
-===================================  ==========================  =========
+===================================  ===========================  ===========
 Routed block, table in force         Largest change of the refit  Adopted
-===================================  ==========================  =========
-flow run 1, iteration 2              7.7% (Metal5 C)             iteration 4
-flow run 2, iteration 4              2.2% (Metal4 C)             iteration 5
-flow run 3, iteration 5              1.8% (Metal4 C)             settled
-flow run 4 (margins 70 um),          3.7% (Metal4 C)             iteration 6
+===================================  ===========================  ===========
+flow run 1, iteration 2              7.7% (Metal5 C)              iteration 4
+flow run 2, iteration 4              2.2% (Metal4 C)              iteration 5
+flow run 3, iteration 5              1.8% (Metal4 C)              settled
+flow run 4 (margins 70 um),          3.7% (Metal4 C)              iteration 6
 iteration 5
-flow run 5, iteration 6              0.8% (Metal3 C)             settled
-===================================  ==========================  =========
+flow run 5, iteration 6              0.8% (Metal3 C)              settled
+===================================  ===========================  ===========
 
 The candidate flow of section 10 had swung with a table that moved by
 2.6%. That swing came from the stage A flops' clock branch and their hold
