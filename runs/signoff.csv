@@ -1,15 +1,15 @@
 name,figure,value
 wiarton_logo,bench_pixels_per_clock,2
-wiarton_logo,cell_area_um2,526042
+wiarton_logo,cell_area_um2,514188
 wiarton_logo,core_area_um2,2.08448e+06
 wiarton_logo,die_area_um2,2.1474e+06
 wiarton_logo,excepted_endpoints,663
 wiarton_logo,exceptions,13
-wiarton_logo,hold_slack_ns,0.068044
+wiarton_logo,hold_slack_ns,0.031132
 wiarton_logo,max_delays_ns,8.4
 wiarton_logo,period_ns,8.4175
-wiarton_logo,power_mw,53.9214
-wiarton_logo,setup_slack_ns,0.749419
+wiarton_logo,power_mw,51.9259
+wiarton_logo,setup_slack_ns,0.770909
 wiarton_logo,synth_cells,16047
 wiarton_logo,timed_endpoints,28860
-wiarton_logo,wire_length_um,2.59798e+06
+wiarton_logo,wire_length_um,2.33901e+06
