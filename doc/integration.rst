@@ -13,7 +13,7 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 28,787 placed standard cells, counting the antenna
+512 x 64 SRAMs and 27,815 placed standard cells, counting the antenna
 diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
 supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
 on TopMetal2.
@@ -26,16 +26,21 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-Figures are those of the routed block of the release run (Release 1.0), a
-whole sign-off of the layout with the through bus in its corridor, built
-from the netlist of the current RTL in an empty build folder. After the
-clock tree the layout clocks the SRAMs one tree buffer early (section 10).
-Sign-off passed every check that applied, among them DRC, LVS, timing,
-clocks, power, IR drop and the equivalence with the RTL. The project's own
-checks on the same layout passed too, the clock report and the scan
-simulation among them, apart from the two that judge the layout flow's
-parasitic estimates (Wiarton-LOGO implementation flow, section 5). The
-hand-off checks have not yet been run on this layout (section 13).
+Figures are those of the routed block of the release run of release 1.1
+(Release 1.1), a whole sign-off of commit 9f83633 from a clean checkout in
+an empty build folder. Release 1.1 changed the layout flow only. Each
+through-bus stage has a clock branch of its own, the bus's port buffers
+stand halfway between pin and flop, global routing uses new layer
+capacities, and both SRAM stacks stand 70 um from the die edge instead of
+50 um. The RTL, constraints, pins and outline are those of release 1.0.
+After the clock tree the layout clocks the SRAMs one tree buffer early
+(section 10). Sign-off passed every check that applied, among them DRC,
+LVS, timing, clocks, power, IR drop and the equivalence with the RTL. The
+project's own checks on the same layout passed too, the clock report and
+the scan simulation among them, apart from the one that correlates the
+layout flow's wire-capacitance estimates with extraction (Wiarton-LOGO
+implementation flow, section 5). ``make handoff`` built every view from
+this layout, and every hand-off check passed (section 13).
 
 2 Clocks
 ========
@@ -66,31 +71,33 @@ parasitics are listed below in ns.
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.910            1.239          0.853
-clk_cfg mean register arrival                0.742            0.461          0.298
-clk_core largest port register gap to mean   0.318            0.252          0.208
-clk_cfg largest port register gap to mean    0.024            0.022          0.021
+clk_core mean register arrival               1.748            1.121          0.762
+clk_cfg mean register arrival                0.781            0.485          0.316
+clk_core largest port register gap to mean   0.065            0.040          0.037
+clk_cfg largest port register gap to mean    0.021            0.011          0.007
 ===========================================  ===============  =============  ===============
 
 The project's clock report (Clock skew and insertion delay, section 1)
 gives the same means within 1 ps, and the same gaps at the slow and fast
-corners. It puts the clk_core register spread at 0.446 ns at the slow
-corner and at 0.273 ns at the fast corner, and sign-off's spread at the
-slow corner is 0.446 ns. The clock slew at the typical corner is at most
-81.4 ps.
+corners. It puts the clk_core register spread at 0.166 ns at the slow
+corner and at 0.093 ns at the fast corner, and sign-off's spread at the
+slow corner is 0.166 ns. The clock slew at the typical corner is at most
+62.9 ps.
 
-The latest clk_core port registers are the stage A flops of the through
-bus. At the slow corner u_through_bus.stage_a[33] is clocked at 2.228 ns,
-318 ps after the mean. Sign-off holds every port register within 0.5 ns of
-the mean for clk_core, the bound that the plan takes as well (physical
-plan, section 6), and passed. The fmb_in paths meet their budget with the
-gap included (section 4). The clock report counts
-772 clk_core port registers, with a spread of 0.446 ns.
+Each stage of the through bus has a clock branch of its own (section 6).
+At the slow corner the stage A flops are clocked 1.713 to 1.769 ns and the
+stage B flops 1.689 to 1.769 ns, within 59 ps of the mean. The largest
+clk_core port register gap lies on the early side, at u_pixel_in.px_row[7],
+which is clocked at 1.683 ns, 65 ps before the mean. Sign-off holds every
+port register within 0.5 ns of the mean for clk_core, the bound that the
+plan takes as well (physical plan, section 6), and passed. The port paths
+meet their budgets with the gaps included (section 4). The clock report
+counts 772 clk_core port registers, with a spread of 0.107 ns.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. On the views of
-the run-4 layout it was 0.579 ns for clk_cfg at the slow corner, against
-a mean arrival of 0.692 ns. The chip balances to the arrivals of this
+the release layout it is 0.625 ns for clk_cfg at the slow corner, against
+a mean arrival of 0.781 ns. The chip balances to the arrivals of this
 section.
 
 3 Resets
@@ -177,22 +184,23 @@ shift.
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.140                   0.225                   pix_valid to the clock gate
-                                                                    of u_pixel_in
-Mask                3.051                   0.236                   u_boundary_filter.mask_class[1]
-                                                                    to mask_class[1]
-Motion estimator    2.032 in, 3.107 out     0.119 in, 0.221 out     me_valid to the skid buffer's
+Pixel input         0.987                   0.138                   pix_valid to
+                                                                    u_pixel_in.since[11]
+Mask                2.688                   0.211                   u_boundary_filter.mask_sof
+                                                                    to mask_sof
+Motion estimator    2.301 in, 3.265 out     0.090 in, 0.189 out     me_valid to the skid buffer's
                                                                     clock gate
-Through bus         0.954 in, 2.023 out     0.211 in, 0.196 out     fmb_in[113] to stage A
-Register port       15.853 in, 20.548 out   0.083 in, 0.137 out     cfg_addr[3] to cfg_rdata[4]
-Test (shift)        33.021                  0.109                   scan_en to the scan enable of
-                                                                    stage_a[270]
+Through bus         2.173 in, 2.238 out     0.126 in, 0.150 out     fmb_in[89] to stage A
+Register port       15.782 in, 20.574 out   0.094 in, 0.136 out     cfg_addr[4] to cfg_rdata[2]
+Test (shift)        33.154                  0.080                   scan_en to the scan enable of
+                                                                    stage_a[284]
 ==================  ======================  ======================  ==============================
 
-The block's worst setup path is internal, the read of
-u_line_buffer.u_ram_2 at 0.749 ns (section 10). Its worst hold path in mode
-func is internal too, at 0.069 ns into A_DIN[37] of u_block_stats.u_ram. In
-mode shift the removal check of u_reset_cfg.stage1 from rst_cfg_n keeps
+The block's worst setup path is internal, at 0.771 ns from
+u_line_buffer.pair_select[0] to u_window.row_4[0], and the worst SRAM read
+keeps 0.791 ns (section 10). Its worst hold path is internal too, at
+0.031 ns into A_DIN[37] of u_line_buffer.u_ram_2 in both modes. In mode
+shift the removal check of u_reset_cfg.stage1 from rst_cfg_n keeps
 0.068 ns at the fast corner.
 
 5 Pins
@@ -264,31 +272,40 @@ Placement holds each stage, with the 288 port buffers on its side, in a
 region of the corridor's height that reaches 380 um from its core edge, x
 10.08 to 390.08 um for stage A and x 1,512.16 to 1,892.16 um for stage B
 (physical plan, section 3.3). Between the regions the bus runs along the
-corridor on Metal3 and Metal5. The placed stages are listed below.
+corridor on Metal3 and Metal5. Seven stage A flops and eight stage B flops
+stand in the west and east margins, beside the ends of the strips, so the
+flops reach 7.56 um below and above the corridor's own rows. The placed
+stages are listed below.
 
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
-Flops, y (um)                      517.86 to 612.36             517.86 to 612.36
+Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,887.36
+Flops, y (um)                      510.30 to 619.92             510.30 to 619.92
 Farthest flop from the core edge   379.68 um                    379.68 um
-Port buffers, x (um)               288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
-Cells between pin and flop         port buffer and up to 4      port buffer
-                                   hold cells
-Wire from pin to flop, median      311 um                       334 um
-Wire from pin to flop, longest     1,617 um (fmb_in[113])       1,599 um (fmb_out[224])
-Setup slack, slow                  0.954 ns                     2.023 ns
-Hold slack, fast                   0.211 ns                     0.196 ns
+Port buffers, x (um)               288, 10.08 to 195.36         288, 1,704.96 to 1,889.28
+Cells between pin and flop         port buffer and 1 to 3       port buffer, and a hold
+                                   hold cells                   buffer on 6 bits
+Wire from pin to flop, median      270 um                       290 um
+Wire from pin to flop, longest     501 um (fmb_in[117])         1,503 um (fmb_out[235])
+Setup slack, slow                  2.173 ns                     2.238 ns
+Hold slack, fast                   0.126 ns                     0.150 ns
 =================================  ===========================  ===========================
 
-The stage A flops are the latest clk_core sinks (section 2), so 277 of the
-288 fmb_in paths carry hold cells to meet the least outside delay of 0 ns,
-and on 40 of them the port buffer itself was made a delay cell. The router
-took two nets round by the middle column, fmb_in[113] from its port buffer
-to its flop (1,557 um) and fmb_out[224] from its port buffer to its pin
-(1,433 um), while the other nets between a pin and its buffer have a median
-of 67 um. Both bits still meet their budgets, and each is the worst setup
-path of its side of the bus.
+Each stage is clocked from a branch of its own, which keeps its flops
+within 59 ps of the clk_core mean (section 2). Every fmb_in path still
+carries one to three hold cells, 365 in all, to meet the least outside
+delay of 0 ns, because the hold margin of 0.1 ns and the hold uncertainty
+of 50 ps apply to a port path that counts from the mean. No port buffer
+was made a delay cell. The port buffers stand about halfway between pin
+and flop, so the nets between a pin and its buffer have a median of
+136 um. The router took no bus net round by the middle column. The wire
+figures of a stage B bit include the scan wire that its flop's output net
+also carries to the next flop of its chain. On 16 bits that flop stands
+outside the stage's region, which gives the longest fmb_out figures. Of
+the 1,503 um of fmb_out[235], 1,361 um lie on the output net of its flop.
+The worst setup paths of the bus are fmb_in[89] into stage A and
+fmb_out[19] out of stage B.
 
 7 Stream timing
 ===============
@@ -337,10 +354,10 @@ Net    Straps  x (um)               Extent
 =====  ======  ===================  ==============================================
 VDD    32      30.08 + 60 n         full height, n = 0 to 31
 VSS    31      38.08 + 60 n         full height, n = 0 to 30
-VSS    1       1,871.24             four pieces beside the east strips, y 10.71 to
-                                    208.53, 305.55 to 518.49, 607.95 to 820.89 and
-                                    917.91 to 1,119.10
 =====  ======  ===================  ==============================================
+
+The further VSS strap that release 1.0 had in the east margin, at
+x = 1,871.24 um beside the east strips, is not part of this layout.
 
 The chip must run horizontal VDD and VSS straps on TopMetal2 across the
 whole block, no more than 100 um apart for each net, with TopVia2 at every
@@ -348,7 +365,7 @@ crossing with a TopMetal1 strap of the same net. This gives each TopMetal1
 strap a source every 100 um along it, which is the pitch that the block's
 IR-drop sign-off assumes. The sign-off check took the VDD straps at
 50 + 100 n um and the VSS straps at 100 + 100 n um above the south edge,
-which gives 352 VDD and 349 VSS crossings. The straps may be placed at any
+which gives 352 VDD and 341 VSS crossings. The straps may be placed at any
 height.
 
 Sign-off measured the block's static drop from those crossings as listed
@@ -357,8 +374,8 @@ below, at the typical corner.
 =====  =======  =========  ============================================
 Rail   Drop     Of supply  Worst node
 =====  =======  =========  ============================================
-VDD    1.00 mV  0.084%     hold11515, at (255.08, 574.24) um
-VSS    1.06 mV  0.089%     load_slew11639, at (15.24, 502.36) um
+VDD    0.98 mV  0.082%     load_slew10504, at (362.95, 302.12) um
+VSS    1.14 mV  0.095%     rebuffer5566, at (352.78, 298.29) um
 =====  =======  =========  ============================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
@@ -379,10 +396,10 @@ listed below.
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    6.69 mW
-Registers                     17.31 mW
-Logic                         10.08 mW
-Total                         53.92 mW
+Clock tree                    5.82 mW
+Registers                     17.34 mW
+Logic                         8.92 mW
+Total                         51.93 mW
 ============================  ========
 
 Leakage is 0.01 mW of the total. The activity comes from a run without cell
@@ -412,8 +429,8 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (339 flops) then takes 17 us. In
-mode shift sign-off left 5.786 ns of setup slack at the slow corner and
-0.068 ns of hold slack at the fast corner.
+mode shift sign-off left 5.775 ns of setup slack at the slow corner and
+0.031 ns of hold slack at the fast corner.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
@@ -442,37 +459,35 @@ offset means that the SRAM is clocked earlier.
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      1.708, 0.733      -0.191, -0.112    -0.189, -0.259, -0.084
-u_line_buffer.u_ram_0.u_macro    1.776, 0.786      -0.147, -0.073    -0.150, -0.342, -0.030
-u_line_buffer.u_ram_1.u_macro    1.776, 0.786      -0.165, -0.078    -0.150, -0.342, -0.030
-u_line_buffer.u_ram_2.u_macro    1.712, 0.766      -0.161, -0.063    -0.214, -0.406, -0.093
-u_line_buffer.u_ram_3.u_macro    1.712, 0.766      -0.219, -0.099    -0.214, -0.406, -0.093
-u_line_buffer.u_ram_4.u_macro    1.708, 0.733      -0.204, -0.122    -0.218, -0.410, -0.098
-u_state_store.u_ram_0.u_macro    1.750, 0.839      -0.148, +0.003    -0.134, -0.166, -0.042
-u_state_store.u_ram_1.u_macro    1.750, 0.839      -0.171, -0.011    -0.134, -0.166, -0.042
+u_block_stats.u_ram.u_macro      1.583, 0.692      -0.199, -0.073    -0.200, -0.237, -0.116
+u_line_buffer.u_ram_0.u_macro    1.580, 0.688      -0.173, -0.070    -0.156, -0.202, -0.118
+u_line_buffer.u_ram_1.u_macro    1.580, 0.688      -0.153, -0.062    -0.155, -0.202, -0.118
+u_line_buffer.u_ram_2.u_macro    1.592, 0.678      -0.196, -0.078    -0.143, -0.190, -0.105
+u_line_buffer.u_ram_3.u_macro    1.592, 0.678      -0.139, -0.062    -0.143, -0.190, -0.105
+u_line_buffer.u_ram_4.u_macro    1.583, 0.692      -0.184, -0.070    -0.152, -0.199, -0.114
+u_state_store.u_ram_0.u_macro    1.510, 0.655      -0.242, -0.106    -0.208, -0.262, -0.188
+u_state_store.u_ram_1.u_macro    1.510, 0.655      -0.251, -0.109    -0.208, -0.262, -0.188
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.708 to 1.776 ns at the slow corner and from
-0.733 to 0.839 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.510 to 1.592 ns at the slow corner and from
+0.655 to 0.692 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). Every SRAM is clocked 147 to 219 ps
-before that mean at the slow corner. At the fast corner
-u_state_store.u_ram_0 is 3 ps after it, inside the allowance. The SRAMs are
-clocked up to 410 ps before the latest register that drives them, which is
-taken off the setup margin at their inputs. At the slow corner every SRAM
-is clocked before its earliest driving register as well. At the fast corner
-the two u_state_store SRAMs are clocked 37 ps after theirs, which is taken
-off the hold margin at their inputs.
+after it (physical plan, section 6). Every SRAM is clocked 139 to 251 ps
+before that mean at the slow corner and 62 to 109 ps before it at the fast
+corner. The SRAMs are clocked up to 262 ps before the latest register that
+drives them, which is taken off the setup margin at their inputs. Every
+SRAM is clocked before its earliest driving register as well, by at least
+105 ps at the slow corner and 34 ps at the fast corner.
 
 The slacks of the SRAM paths at sign-off are listed below.
 
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.749        u_line_buffer.capture_2[3], from u_ram_2's A_DOUT[3]
-SRAM inputs, setup, slow         1.404        A_MEN of u_line_buffer.u_ram_0
-SRAM inputs, hold, fast          0.069        A_DIN[37] of u_block_stats.u_ram
-Read, hold, fast                 2.137        u_line_buffer.capture_2[4]
+Read, setup, slow                0.791        u_line_buffer.capture_4[4], from u_ram_4's A_DOUT[4]
+SRAM inputs, setup, slow         1.591        A_MEN of u_block_stats.u_ram
+SRAM inputs, hold, fast          0.031        A_DIN[37] of u_line_buffer.u_ram_2
+Read, hold, fast                 2.161        u_state_store.capture_1[32]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -494,7 +509,7 @@ section 8, and no chip signal may cross the block on it, because the
 block's parasitics and its timing at sign-off hold no wire above TopMetal1.
 
 The signal pins of the LEF carry the antenna figures of the block's own
-wiring, gates and diodes, for the chip's router. The block holds 2,799
+wiring, gates and diodes, for the chip's router. The block holds 2,767
 antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
 outputs). The seal ring, the pad ring and metal fill are the chip's. The
 block carries no metal fill, and its density was not checked at sign-off.
@@ -617,7 +632,7 @@ prints a warning.
 -----------
 
 The checks of ``make handoff`` on the layout of the release run
-(Release 1.0, section 4) are listed below.
+(Release 1.1, section 5) are listed below.
 
 ================  ========================================  =============================================
 Check             Passes when                               Result on the release layout
@@ -626,37 +641,37 @@ Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,135 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,069 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       25,996 cells, the DEF's 56,488 less its
-                  SRAM, with every cell of the DEF but      30,492 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       25,056 cells, the DEF's 56,742 less its
+                  SRAM, with every cell of the DEF but      31,686 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        56,488 cells, equal for each of the 58 cell
+Physical netlist  linked, with every cell of the DEF        56,742 cells, equal for each of the 58 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
-                  the same direction, the voltage and       tree delay 0.598, 0.387 and 0.268 ns from
+                  the same direction, the voltage and       tree delay 0.625, 0.404 and 0.276 ns from
                   temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0038 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0055 ns at every port, medians within
-                                                            0.0006 ns
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0046 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0056 ns at every port, medians within
+                                                            0.0002 ns
 SPEF              each file read on the physical netlist    34 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.749 ns and hold 0.176 ns,
-                  the slow SPEF, with no warning            shift setup 5.786 ns and hold 0.176 ns
+SDC               each read on the physical netlist with    func setup 0.771 ns and hold 0.167 ns,
+                  the slow SPEF, with no warning            shift setup 5.775 ns and hold 0.167 ns
 ================  ========================================  =============================================
 
 The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
 and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
 join no gate and no diode, so they carry no antenna figure. The endpoint
 comparison on the layout of the release run also found 34 drivers without
-a load. The DEF of the release run holds 56,488 cells, 27,693 of them fill
-and 2,799 diodes, so its physical netlist is to hold 56,488 cells and its
-logical netlist 25,996.
+a load. The DEF of the release run holds 56,742 cells, 28,919 of them fill
+and 2,767 diodes, so its physical netlist is to hold 56,742 cells and its
+logical netlist 25,056.
 
 13.2 Faults
 -----------

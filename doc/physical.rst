@@ -392,8 +392,10 @@ straps over both pins in either orientation.
 
 The TopMetal1 straps are the block's supply pins. The routed block has 32
 VDD straps at x = 30.08 + 60 n um and 31 VSS straps 8 um east of the first
-31 of them, each from about y = 11 to 1,119 um. A further VSS strap stands in
-the east margin at x = 1,871.24 um, in four pieces beside the east strips.
+31 of them, each from about y = 11 to 1,119 um. In release 1.0 a further
+VSS strap stood in the east margin at x = 1,871.24 um, in four pieces beside
+the east strips. With the east stack 20 um further in (release 1.1) the
+grid no longer draws it.
 
 Two pairs of Metal5 straps cross the corridor's pin band, at y = 543.32 and
 547.10 um and at y = 581.12 and 584.90 um, and one strap at y = 618.92 um
@@ -410,8 +412,9 @@ The static IR-drop limit is 2.5% of the supply per rail (spec), which is
 grid is fed at sources where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The sign-off check assumes a horizontal TopMetal2 strap
 every 100 um for each net, VDD at y = 50 + 100 n um and VSS at
-y = 100 + 100 n um, which gives 352 VDD and 349 VSS sources. The
-integration notes state this pitch for the chip.
+y = 100 + 100 n um, which gives 352 VDD and 341 VSS sources on the layout
+of release 1.1 (349 VSS in release 1.0). The integration notes state this
+pitch for the chip.
 
 The power at the workload's activity was estimated as listed below. The
 SRAM figure uses the macro's typical access energy (68.9 pJ a read, 80.0 pJ
@@ -428,10 +431,10 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 53.92 mW at the workload on the layout of the release
-run (typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock
-tree 6.69 mW, the registers 17.31 mW and the logic 10.08 mW. The block has
-4,926 registers against the 5,500 estimated.
+Sign-off measured 51.93 mW at the workload on the layout of release 1.1
+(typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock
+tree 5.82 mW, the registers 17.34 mW and the logic 8.92 mW (53.92 mW in
+release 1.0). The block has 4,926 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
 density (72 mW/mm2) a Metal1 rail carries about 0.45 uA/um between TopMetal1
@@ -439,8 +442,9 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 1.003 mV on VDD and 1.062 mV on VSS on
-the layout of the release run (SRAM typ), at most 0.089% of the supply.
+1 mV per rail. Sign-off measured 0.98 mV on VDD and 1.14 mV on VSS on
+the layout of release 1.1 (SRAM typ), at most 0.095% of the supply (1.003
+and 1.062 mV in release 1.0).
 The grid is sized for routing and for the strips' pins rather than for
 drop, so most of the 2.5% is left to the chip's own network.
 
