@@ -73,6 +73,12 @@ stage flop before legalization (``flow/placed.tcl``). Both stacks stand
 each margin to 60 um of core and narrows the middle column from 232.64 to
 192.80 um.
 
+The pin band of the bus was kept: it lies inside the corridor by the
+plan, and with the buffers off the edge and the wider margin no gcell at
+its west entrance stays over capacity. The pixel input's nets, which run
+north from the pixel pins along the west margin to the line buffers'
+channel, share the wider margin.
+
 The global-route stage now fails when the router drops a clock net's rule
 or leaves a gcell edge with more wires than free tracks, in the main route
 or in any incremental route of the stage's repair. It sets 5_1_grt.odb
@@ -116,16 +122,16 @@ Routed setup, hold     +0.775,       +0.740,    +0.929,    +0.861,    +0.870,   
 (flow extraction)      +0.074 ns     +0.077     +0.066     +0.083     +0.074     +0.047
 =====================  ============  =========  =========  =========  =========  =========
 
-The overflow of run 5 against the adjusted capacity is one track on each of
-22 gcell edges. After the main route 15 such edges stand in one column at
-x = 1,044 um, where the bus leaves the middle column for the east corridor:
-the middle column keeps its reductions for its own logic, and its last
-gcell column carries the bus's repeater wires at 21 to 25 against 19 to
-23. Four more stand at the west stack's corner in the north margin and at
-the middle column's west edge. Every edge has free tracks. The tightest
-area that the router names lies at the east end of stage region A, where
-the stage's outputs turn into the corridor. The overflow of runs 1 to 3 in
-the west margin went only when the margin was widened (run 4).
+The overflow of run 5 against the adjusted capacity is one or two tracks on
+each of 22 gcell edges. After the main route 13 of its 17 such edges stand
+in one column at x = 1,044 um, where the bus leaves the middle column for
+the east corridor: the middle column keeps its reductions for its own
+logic, and its last gcell column carries the bus's repeater wires at 15 to
+23 against 14 to 21. Two stand at the east end of stage region A, where the
+stage's outputs turn into the corridor and where the router names the
+tightest area, and two at the middle column's west edge and one in channel
+W2. Every edge has free tracks. The overflow of runs 1 to 3 in the west
+margin went only when the margin was widened (run 4).
 
 Detailed routing time varies from run to run with the placement: run 3
 took 78 s and ended with one marker that its cleanup solved only after
