@@ -86,6 +86,9 @@ flow-route: flow-grt stamp-route
 flow-final: flow-route stamp-final
 	$(FLOW_MAKE) $(FLOW_KEEP) finish
 
+# The flow's table, or the estimate model that wraps it
+RC_IN_FORCE = $(subst $$(PROJECT_DIR)/,,$(call config_value,LAYER_PARASITICS_FILE))
+
 # ECO: a scripted repair of the routed block, written as 6_1_fill of a
 # variant of its own, whose report and GDS the flow then makes. -o keeps
 # the flow from building that variant's earlier stages.
@@ -96,7 +99,7 @@ ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 flow-eco: flow-final stamp-eco
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	test -f $(ECO_RESULTS)/6_1_fill.odb || \
-	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=flow/rc_table.tcl \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=$(RC_IN_FORCE) \
 	  ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=constraints/flow.sdc \
 	  RESULTS_DIR=$(ECO_RESULTS) $(ECO_SETTINGS) \
 	  $(LAYPNR) -threads $(THREADS) -exit tools/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
@@ -187,7 +190,7 @@ STAGE_ODBS = 3_place 4_cts 5_1_grt
 stage-figures:
 	mkdir -p $(REPORT_DIR)/stages
 	for stage in $(STAGE_ODBS); do \
-	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=flow/rc_table.tcl \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=$(RC_IN_FORCE) \
 	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb SDC_FILE=constraints/flow.sdc FIGURES_FILE=$(REPORT_DIR)/stages/$$stage.txt \
 	    $(LAYPNR) -threads $(THREADS) -exit flow/stage_figures.tcl > $(REPORT_DIR)/stages/$$stage.log 2>&1 \
 	    || { tail -20 $(REPORT_DIR)/stages/$$stage.log; exit 1; }; \
