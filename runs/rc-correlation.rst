@@ -467,8 +467,8 @@ the 99th percentile), which was left in. The route-length columns of
 among the checks of ``make own-signoff``; rc-settle is. rc-crowding-fit was
 seen to fail on a length table without the estimate's own column
 (``wire_cap_ff``), before the basis script wrote one. The attempts of
-section 11 were judged on one block each, and no flow was run with either
-model in force.
+section 11 were judged on one block each, and each flow with a model in
+force was run once.
 
 10 The table in the flow, and three attempts on the records
 -----------------------------------------------------------
@@ -619,6 +619,32 @@ routed length the rules model gains on nets over 100 um (8.4% against
 loses 4.5 points of share, because it prices the Steiner length of long
 nets low. Neither attempt meets a record, so neither was adopted and the
 flow keeps the table with the estimator's default factors.
+
+Each model was then also put in force at every estimating step of the
+flow, from placement to the ECO's working parasitics, by naming a wrapper
+as LAYER_PARASITICS_FILE in ``flow/config.mk`` (``tools/rc_table_rules.tcl``,
+with the rules kept in force against the platform's own settings, and
+``tools/rc_table_crowding.tcl`` with the factors above), and the flow was
+run from the floorplan on 6 threads. Each block was judged on its own
+extraction, with the model in force for the records' estimates (RC_HOOK).
+The results are listed below against the release 1.1 block.
+
+============================  ======================  ======================  ==========================
+Flow with                     Placement, flow         Global route, table     Routed setup, hold (flow's
+                                                                              extraction)
+============================  ======================  ======================  ==========================
+Table (release 1.1)           16.9%, 85.5% of 4,093   11.7%, 78.4% of 4,557   +0.830, +0.047 ns
+D: extraction rules           14.8%, 80.3% of 4,073   12.0%, 73.3% of 4,686   +0.787, +0.010 ns
+E: crowding fitted with C     17.0%, 85.1% of 4,093   11.7%, 78.3% of 4,545   +0.832, +0.055 ns
+============================  ======================  ======================  ==========================
+
+With the rules in force, placement repair ended at +0.586 ns against
++0.806 ns with the table, global route read +0.268 ns of setup against
++0.788 ns, and the routed block kept less hold. The crowding
+factors leave placement and the tree as they are, since the placement
+estimate has no crowding, and move the global route's record by 0.1 point.
+Both runs routed clean, with no gcell edge short of tracks and no clock
+rule dropped.
 
 12 Settling the table with the new flow
 ---------------------------------------
