@@ -27,7 +27,7 @@ are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
 Figures are those of the routed block of the release run of release 1.1
-(Release 1.1), a whole sign-off of commit 9f83633 from a clean checkout in
+(Release 1.1), a whole sign-off of commit 66a1e06 from a clean checkout in
 an empty build folder. Release 1.1 changed the layout flow only. Each
 through-bus stage has a clock branch of its own, the bus's port buffers
 stand halfway between pin and flop, global routing uses new layer

@@ -2,19 +2,21 @@ Release 1.1
 ===========
 
 The release run rebuilt the block from a clean checkout and judged it. A
-clone of commit 9f83633 was given ``build/`` as a link to an empty folder,
+clone of commit 66a1e06 was given ``build/`` as a link to an empty folder,
 and ran::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
     make handoff
 
-``make signoff`` took 25 minutes on eight cores: synthesis, the flow to the
-ECO variant and its merged GDS in about four, the sign-off command in 22,
-of which the DRC took 22 minutes in parallel with the rest, and the
-project's own checks. Its global route (5_1_grt.odb) is byte for byte that
-of flow run 5 (Global route within the router's reach), and its routed DEF
-that of an earlier clean run of commit 2a08810, whose layout inputs are the
-same.
+``make signoff`` took 23 minutes on eight cores, most of it in the sign-off
+command's DRC, and ``make handoff`` two. Its global route (5_1_grt.odb) is
+byte for byte that of flow run 5 (Global route within the router's reach),
+and its routed DEF that of earlier clean runs of commits 2a08810 and
+9f83633, whose layout inputs are the same. The run on 9f83633, made the
+same way, gave the same figures, the same runs/signoff.csv and the same
+hand-off lines; 66a1e06 adds the trial wrappers of the estimate models,
+under which the ECO and the stage figures read the flow's table from its
+setting instead of by name.
 
 1 Sign-off
 ----------
@@ -134,7 +136,7 @@ flops were clocked 1.893 to 1.956 ns and the stage B flops 1.878 to
 ----------------
 
 ``make handoff`` built the views from the layout that this run judged and
-read each back, in under two minutes. Its lines included::
+read each back. Its lines included::
 
     handoff_judged: 4 sources equal the inputs of the passing sign-off run in build/signoff/wiarton_logo
     handoff_check_lef: 779 pins, 779 in the DEF
