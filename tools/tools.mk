@@ -18,16 +18,20 @@ SYNTH_DIR        ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST    := $(SYNTH_DIR)/$(TOP).v
 SYNTH_PARAMETERS ?= NUM_OFFSETS=5
 
+# $(1) output folder, $(2) RTL files
+define synthesize
+mkdir -p $(1) && SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+SYNTH_RTL="$(2)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_DONT_USE=setup/synthesis_dont_use.txt SETUP_STAGE_MARGIN=$(call config_value,SYNTH_SETUP_MARGIN) \
+$(GATESYN) --run-record $(1)/run_record.json tools/synth.tcl \
+  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }; \
+grep -E "FLOW-040|SDC-002" $(1)/synth.log || true; \
+if grep -q "SDC-002.*constraints/" $(1)/synth.log; then echo "synthesis: an SDC line failed (SDC-002)"; exit 1; fi
+endef
+
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	SYNTH_SDC=constraints/flow.sdc SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_DONT_USE=setup/synthesis_dont_use.txt SETUP_STAGE_MARGIN=$(call config_value,SYNTH_SETUP_MARGIN) \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-040|SDC-002" $(SYNTH_DIR)/synth.log || true
-	@if grep -q "SDC-002.*constraints/" $(SYNTH_DIR)/synth.log; then echo "synthesis: an SDC line failed (SDC-002)"; exit 1; fi
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 # ==============================================================================
 # Layout: OpenROAD-flow-scripts driven with laypnr
@@ -108,6 +112,55 @@ flow-eco: flow-final stamp-eco
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/6_1_fill.odb -o $(ECO_RESULTS)/6_1_fill.sdc \
 	  $(ECO_RESULTS)/6_final.gds
 
+# ==============================================================================
+# Functional ECO 1: the patched RTL brought into the release's routed block
+# ==============================================================================
+
+# Synthesis of the patched copy; the chains of the routed block, applied
+# to its netlist, so that only the change differs; the netlist taken on by
+# the routed block. Redone when an input's content changes.
+ECO1_VARIANT = eco1
+ECO1_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO1_VARIANT)
+ECO1_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO1_VARIANT)
+ECO1_SYNTH   = $(ECO1_DIR)/synth
+ECO1_SCAN    = $(ECO1_DIR)/scan
+ECO1_STAMP   = $(ECO1_DIR)/inputs.sha
+ECO1_INPUTS  = $(ECO1_PATCH) $(RTL) $(wildcard tb/*.sv model/*.sv) design.json eco/design_paths.py \
+	eco/scan_order.tcl eco/scan_netlist.tcl flow/scan.tcl tools/synth.tcl tools/eco_functional.tcl \
+	constraints/flow.sdc setup/synthesis_dont_use.txt setup/dont_use.txt setup/fill_cells.txt \
+	flow/config.mk $(RC_IN_FORCE)
+ECO1_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO1_LAYOUT  = env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) TOP=$(TOP) PROJECT_DIR=$(CURDIR) $(LAYPNR) -threads $(THREADS) -exit
+
+flow-eco1: flow-eco eco1-source
+	@{ cat $(STAMP_DIR)/eco.sha; sha256sum $(ECO1_INPUTS); } > $(ECO1_STAMP).new; \
+	if cmp -s $(ECO1_STAMP).new $(ECO1_STAMP); then rm $(ECO1_STAMP).new; else \
+	  rm -rf $(ECO1_SYNTH) $(ECO1_SCAN) $(ECO1_RESULTS) $(ECO1_LOGS); mv $(ECO1_STAMP).new $(ECO1_STAMP); \
+	  echo "eco1: inputs changed, the ECO is built again"; fi
+	test -f $(ECO1_SYNTH)/$(TOP).v || { $(call synthesize,$(ECO1_SYNTH),$(ECO1_RTL)); }
+	mkdir -p $(ECO1_SCAN) $(ECO1_RESULTS) $(ECO1_LOGS)
+	test -f $(ECO1_SCAN)/$(TOP).v || { \
+	  ODB_FILE=$(ECO_RESULTS)/6_final.odb CHAINS_FILE=$(ECO1_SCAN)/chains.txt \
+	    $(ECO1_LAYOUT) eco/scan_order.tcl > $(ECO1_SCAN)/scan_order.log 2>&1 \
+	  && NETLIST_IN=$(ECO1_SYNTH)/$(TOP).v CHAINS_FILE=$(ECO1_SCAN)/chains.txt CHAINS_REPORT=$(ECO1_SCAN)/chains.rpt \
+	    NETLIST_OUT=$(ECO1_SCAN)/$(TOP).v $(ECO1_LAYOUT) eco/scan_netlist.tcl > $(ECO1_SCAN)/scan_netlist.log 2>&1 \
+	  || { rm -f $(ECO1_SCAN)/$(TOP).v; tail -20 $(ECO1_SCAN)/*.log; exit 1; }; }
+	grep -h "^scan_order:\|^scan_netlist:" $(ECO1_SCAN)/*.log
+	test -f $(ECO1_RESULTS)/6_1_fill.odb || \
+	  LAYER_PARASITICS_FILE=$(RC_IN_FORCE) ODB_FILE=$(ECO_RESULTS)/6_final.odb NETLIST_FILE=$(ECO1_SCAN)/$(TOP).v \
+	  SDC_FILE=constraints/flow.sdc RESULTS_DIR=$(ECO1_RESULTS) $(ECO_SETTINGS) \
+	  $(ECO1_LAYOUT) tools/eco_functional.tcl > $(ECO1_LOGS)/6_0_eco.log 2>&1 \
+	  || { rm -f $(ECO1_RESULTS)/6_1_fill.*; tail -20 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
+	grep "^eco_functional:" $(ECO1_LOGS)/6_0_eco.log
+	cmp -s $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc || cp -p $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO1_VARIANT) -o $(ECO1_RESULTS)/6_1_fill.odb -o $(ECO1_RESULTS)/6_1_fill.sdc \
+	  $(ECO1_RESULTS)/6_final.gds
+
+# The ECO's layout against the patched RTL, with the same job
+equivalence-eco1:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco1 EQ_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  EQ_RTL="$(ECO1_RTL)" EQ_STAGES=$(ECO1_SYNTH)/stages
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
@@ -143,7 +196,11 @@ flow-place-checks:
 # RTL reads no array past its end, and a finding of an indexed x, an
 # undriven net or a case pragma fails the target; the x defaults that
 # gatesyn ref writes for if-else chains are never selected.
-EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck
+EQ_DIR       = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck$(EQ_SUFFIX)
+EQ_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+EQ_RTL      ?= $(RTL)
+EQ_STAGES   ?= $(SYNTH_DIR)/stages
+EQ_SUFFIX   ?=
 EQ_LIB       = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIB = $(PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
 EQ_BUDGET_S ?= 900
@@ -152,11 +209,11 @@ EQ_GENERICS  = $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter))
 equivalence-proof:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) --lib $(EQ_LIB) --lib $(EQ_MACRO_LIB) $(EQ_GENERICS) \
-	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/net.v \
+	ODB_FILE=$(EQ_ODB) NETLIST_FILE=$(EQ_DIR)/in/net.v \
 	  $(LAYPNR) -exit tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	if grep -E '^(x Index|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then \
 	  echo "equivalence: the RTL has an x that the netlist may resolve freely"; exit 1; fi; \
 	printf '%s\n' \
