@@ -15,8 +15,14 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture router-use FORCE
 .DELETE_ON_ERROR:
 
-# The last sign-off run, which the hand-off views are taken from
-SIGNOFF_DIR   = build/signoff/$(TOP)
+# The sign-off run of the layout that the chip takes, which the hand-off
+# views are taken from: the ECO's
+SIGNOFF_DIR   = build/signoff/$(TOP)_eco1
+
+# Functional ECO 1: a patch of the RTL and testbench, applied to a copy
+ECO1_DIR   = build/eco1
+ECO1_SRC   = $(ECO1_DIR)/src
+ECO1_PATCH = eco/eco1.patch
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
@@ -143,11 +149,14 @@ ci-flow:
 # Continuous integration: testbench, coverage and mutants, then the flow
 # ==============================================================================
 
-ci-function:
+# The released RTL and testbench, then the ECO's patched copies
+ci-function: eco1-source
 	mkdir -p build
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci-function \
-	  2>&1 | tee build/ci-function.log | tail -20
-	grep -q "SIGNOFF PARTIAL" build/ci-function.log
+	for config in $(TOP) $(TOP)_eco1; do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/ci-function-$$config \
+	    2>&1 | tee build/ci-function-$$config.log | tail -20; \
+	  grep -q "SIGNOFF PARTIAL" build/ci-function-$$config.log || exit 1; \
+	done
 
 ci:
 	$(MAKE) --no-print-directory ci-function
@@ -159,17 +168,44 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Both sets of checks run even if the first fails, so that all figures are
-# current; the target fails if either does.
+# Both layouts, the release's and the ECO's, are judged by the sign-off
+# command and the own checks. Every check runs even if one fails, so that
+# all figures are current; the target fails if any does. Sign-off checks the
+# ECO with the patched RTL and testbench, and the own checks on the ECO
+# layout are those that its change can move, with the proof of the ECO's
+# layout against the patched RTL.
+ECO1_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
+
 signoff:
 	$(MAKE) --no-print-directory flow-eco
-	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).toml
+	$(MAKE) --no-print-directory flow-eco1
+	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).common.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(REPORT_DIR)/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=$(SIGNOFF_DIR) \
+	for config in $(TOP) $(TOP)_eco1; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
+	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
+	done; \
+	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=build/signoff/$(TOP) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO1_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
+	  SIGNOFF_OUT=build/signoff/$(TOP)_eco1 SCAN_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  SCAN_REPORT=$(ECO1_SCAN)/chains.rpt XPROP_RTL="$(ECO1_RTL)" REMOVED_CELLS=$(ECO1_RESULTS)/6_0_removed.txt || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Functional ECO 1: sources
+# ==============================================================================
+
+# The released RTL and testbench stay as they are; the ECO's design.json
+# names the patched copies. The flow of the ECO is in tools/tools.mk.
+.PHONY: eco1-source flow-eco1 equivalence-eco1
+eco1-source:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model design.json $(ECO1_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
+	python3 eco/design_paths.py --design $(ECO1_SRC)/design.json --prefix $(ECO1_SRC)
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set

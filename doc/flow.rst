@@ -46,6 +46,8 @@ Global route    ``grt_antennas.tcl``    POST_GLOBAL_ROUTE_TCL          antenna r
 Detailed route  ``drt_antennas.tcl``    POST_DETAIL_ROUTE_TCL          antenna repair and routing again, then fill
 Final           none                                                   report, GDS merged with the SRAM's GDS
 ECO             ``eco.tcl``             run by make                    repair on extraction, as a variant of its own
+Functional ECO  ``eco_functional.tcl``  run by make                    patched RTL taken on by the routed block, as
+                                                                       variant ``eco1`` (section 3.9)
 ==============  ======================  =============================  =============================================
 
 Figures of Wiarton-LOGO in this document come from the release run
@@ -107,6 +109,7 @@ SRAM antennas       kit            the diodes of ``flow/macro_antennas.tcl``,
 Scan                kit, settings  ``flow/scan.tcl``, ``flow/scan_swap.tcl``,
                                    ``flow/scan_stitch.tcl`` (section 3.5)
 ECO                 kit            ``tools/eco.tcl`` (section 3.6)
+Functional ECO      kit, settings  ``eco/``, ``tools/eco_functional.tcl`` (section 3.9)
 SRAM clocks         kit, settings  ``flow/sram_clock.tcl`` (SRAM_CLOCK_LEAD)
 Stage reports       kit            ``flow/stage_figures.tcl``,
                                    ``flow/check_constraints.tcl``,
@@ -363,6 +366,52 @@ again, and prints the router's lines; the recipe is that of ``flow-grt``
 reported but passes, because the reduction is a reserve and not a limit of
 the router. A new block measures its own fill on its first routed layout
 and sets its reductions from it.
+
+3.9 Functional ECO
+------------------
+
+A functional change to a released block is made on the release's routed
+database, so that the released RTL and scripts still rebuild that database
+and the chip can take either layout. The change to the RTL and the
+testbench is a patch in ``eco/`` (``eco/eco1.patch`` for ECO 1).
+``make eco1-source`` copies ``rtl/``, ``tb/``, ``model/`` and
+``design.json`` to ``build/eco1/src``, applies the patch there and points
+the copied ``design.json`` at the copied files (``eco/design_paths.py``).
+``make flow-eco1`` then runs the steps below, after the release's own flow
+to its ECO variant.
+
+1. The patched copy is synthesized with the release's synthesis script and
+   settings, so that registers keep their RTL names.
+2. ``eco/scan_order.tcl`` reads the chains of the release's routed block,
+   and ``eco/scan_netlist.tcl`` gives the new netlist the same scan flops,
+   cell sizes and chain order. A flop that the new netlist drops hands its
+   place in the chain to the flop after it. The new netlist then differs
+   from the routed block only where the RTL changed. The script also writes
+   the chain report that the scan shift check reads.
+3. ``tools/eco_functional.tcl`` has the routed block take on that netlist.
+   The layout tool keeps every cell and wire that still serves, removes the
+   logic that the change leaves dead and adds what it needs. Every cell of
+   the start is locked while new cells are placed, and only changed nets are
+   routed. Timing is repaired only if the edit leaves ECO_SETUP_MARGIN or
+   ECO_HOLD_MARGIN unmet, because a repair round on the whole block also
+   pads and buffers far from the edit. The start's fillers are put back
+   wherever no new cell stands, the gaps left by removed cells are filled,
+   and the script stops on a router marker or an antenna violation.
+4. The result is written as 6_1_fill of variant ``eco1``, from which the
+   flow makes the final report and the merged GDS.
+
+The ECO has its own sign-off configuration
+(``signoff/wiarton_logo_eco1.toml``). It shares every setting and the
+locked limits with the release's configuration through
+``signoff/wiarton_logo.common.toml``, judges the patched RTL and testbench,
+and holds the layout to the release's in its ``[frozen]`` table: ports,
+pins, pin order, outline, the placement of every cell that the ECO keeps
+and the clock tree, with the removed cells excepted by name. Its goals are
+the ECO's budget of added, removed, moved and resized cells and rerouted
+nets. ``make equivalence-eco1`` proves the ECO's layout equal to the
+patched RTL with the job of ``make equivalence``. A later ECO adds its own
+patch, stage and configuration in the same way, starting from the layout
+that the chip takes.
 
 4 Stage margins
 ===============
@@ -653,10 +702,11 @@ Command                   Result
 ``make flow-route``       detailed route and fill
 ``make flow-final``       final report and merged GDS
 ``make flow-eco``         ECO variant and its GDS
+``make flow-eco1``        functional ECO 1 on the ECO variant, and its GDS
 ``make stage-figures``    timing and size of the placed, clock-tree and global-route
                           stages against their margins
-``make signoff``          ECO variant, IR sources, the whole sign-off run and the own
-                          checks
+``make signoff``          ECO variant, functional ECO 1, IR sources, the whole
+                          sign-off run and the own checks on each of the two layouts
 ``make rc-settle``        whether the RC table has settled (section 5.1)
 ``make handoff``          hand-off views in ``build/handoff/``, each read back
 ========================  ===========================================================

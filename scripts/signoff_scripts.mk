@@ -335,6 +335,9 @@ FUNC_SDC    ?= constraints/func.sdc
 SPEF_SLOW   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SPEF_FAST   ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 SLACK_DIR    = $(OWN_DIR)/slack
+# Cells that an ECO removed, whose endpoints are set aside; empty for a
+# layout of the flow itself
+REMOVED_CELLS ?=
 
 # $(1) name, $(2) libraries, $(3) database, $(4) max or min, $(5) SPEF or empty
 own_endpoint_slack = $(call own_layout,scripts/endpoint_slack.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
@@ -359,7 +362,8 @@ slack-compare:
 	@python3 scripts/slack_compare.py --plan doc/physical.rst \
 	  --cts-setup $(SLACK_DIR)/cts_setup.csv --routed-setup $(SLACK_DIR)/routed_setup.csv \
 	  --cts-hold $(SLACK_DIR)/cts_hold.csv --routed-hold $(SLACK_DIR)/routed_hold.csv \
-	  --stage "$(notdir $(CTS_ODB)) against $(call stage_of,$(ROUTED_ODB)) with the sign-off's parasitics" --dir $(OWN_DIR)
+	  --stage "$(notdir $(CTS_ODB)) against $(call stage_of,$(ROUTED_ODB)) with the sign-off's parasitics" --dir $(OWN_DIR) \
+	  $(if $(REMOVED_CELLS),--removed $(REMOVED_CELLS))
 
 # ==============================================================================
 # Clock insertion delay and skew

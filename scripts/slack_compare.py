@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--routed-hold", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--dir", default="build/own")
+    parser.add_argument("--removed", help="cells that an ECO removed, one name a line")
     args = parser.parse_args()
 
     try:
@@ -87,6 +88,25 @@ def main():
     except (ValueError, OSError) as error:
         return result(NAME, False, str(error), args.dir)
     os.makedirs(f"{args.dir}/slack", exist_ok=True)
+
+    # Endpoints of cells that an ECO removed are set aside, and only those
+    removed = set()
+    if args.removed:
+        try:
+            with open(args.removed) as handle:
+                removed = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        except OSError as error:
+            return result(NAME, False, str(error), args.dir)
+    cell_of = lambda endpoint: endpoint.rsplit("/", 1)[0].replace("\\", "")
+    still_timed = sorted({cell_of(endpoint) for name in ("routed setup", "routed hold")
+                          for endpoint in tables[name] if cell_of(endpoint) in removed})
+    if still_timed:
+        return result(NAME, False, f"cells listed as removed are still timed: {', '.join(still_timed[:5])}", args.dir)
+    set_aside = 0
+    for name in ("cts setup", "cts hold"):
+        for endpoint in [endpoint for endpoint in tables[name] if cell_of(endpoint) in removed]:
+            del tables[name][endpoint]
+            set_aside += 1
 
     wns_cts = min(tables["cts setup"].values())
     wns_routed = min(tables["routed setup"].values())
@@ -115,6 +135,8 @@ def main():
             f"{setup_margin:g} and {hold_margin:g} ns post-CTS")
     if setup_missing or hold_missing:
         text += f"; {len(setup_missing) + len(hold_missing)} such endpoints not timed once routed"
+    if removed:
+        text += f"; {set_aside} endpoints of {len(removed)} cells removed by the ECO set aside"
     return result(NAME, passed, text, args.dir)
 
 
