@@ -89,6 +89,19 @@ rows that lie inside the frame, the same rows as the block's zero-vector SAD.
 defined in the block specification, section 3.5. A dropped result is still
 transferred, so a surplus, stale or late result never stalls the link.
 
+The block holds two results. A result is taken up one clock after its
+transfer, and a result that is dropped leaves at that edge. ``me_ready``
+falls only when both places are taken, that is while the first result
+waits for its block or while its block is classified. A result offered
+while the block holds no result therefore sees ``me_ready`` low for at
+most two clocks. Result sequencing goes on in a frame stopped by a
+malformed condition (block specification, section 2.3). A result of that
+frame whose block can no longer complete is held until the next
+``pix_sof``, and one more result then holds ``me_ready`` low until that
+edge. Up to release 1.1 the block stopped sequencing at the condition, so
+that the first two results after it held ``me_ready`` low until the next
+``pix_sof`` whatever their kind (block specification, section 6).
+
 2.4 Register port
 -----------------
 

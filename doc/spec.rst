@@ -113,6 +113,12 @@ input until the next ``pix_sof``. Mask pairs sent before that point are those
 of a normal frame. A frame whose ``pix_sof`` arrives before the clearing sweep
 after a core reset has finished is ignored entirely and is not counted.
 
+Result sequencing (section 3.5) goes on unchanged after the condition. A
+result that it drops is dropped at once, a result whose block completed
+before the condition is classified, and a result whose block can no longer
+complete waits under back-pressure until the next ``pix_sof``, where it is
+late.
+
 3 Function
 ==========
 
@@ -457,3 +463,21 @@ none ending on a synchronizer's first stage. Every register group with a
 common enable is clocked through ``clock_gate``, whose test enable is
 ``scan_en``. Only the through bus, the port registers and the synchronizers
 are ungated.
+
+6 Changes
+=========
+
+The changes to the block since release 1.0 are listed below.
+
+==============  ===============================================================
+Release         Change
+==============  ===============================================================
+1.2 (ECO 1)     Result sequencing goes on in a frame stopped by a malformed
+                condition (section 2.3). The RTL of releases 1.0 and 1.1
+                stopped it at the condition, so every later result of the
+                frame was held until the next ``pix_sof`` and counted late
+                there, and two such results held ``me_ready`` low until then.
+                Section 2.3 did not say what sequencing does after the
+                condition, and now does. Sections 3.5 and the reference model
+                are unchanged.
+==============  ===============================================================
