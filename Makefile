@@ -188,11 +188,16 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=build/signoff/$(TOP) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO1_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
-	  SIGNOFF_OUT=build/signoff/$(TOP)_eco1 SCAN_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb \
-	  SCAN_REPORT=$(ECO1_SCAN)/chains.rpt XPROP_RTL="$(ECO1_RTL)" REMOVED_CELLS=$(ECO1_RESULTS)/6_0_removed.txt || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
 	exit $$status
+
+# A target of its own, so that the patched copy's file list is read after
+# the ECO has made it
+own-signoff-eco1:
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO1_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
+	  SIGNOFF_OUT=build/signoff/$(TOP)_eco1 SCAN_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  SCAN_REPORT=$(ECO1_SCAN)/chains.rpt XPROP_RTL="$(ECO1_RTL)" REMOVED_CELLS=$(ECO1_RESULTS)/6_0_removed.txt
 
 # ==============================================================================
 # Functional ECO 1: sources
@@ -200,7 +205,7 @@ signoff:
 
 # The released RTL and testbench stay as they are; the ECO's design.json
 # names the patched copies. The flow of the ECO is in tools/tools.mk.
-.PHONY: eco1-source flow-eco1 equivalence-eco1
+.PHONY: eco1-source flow-eco1 equivalence-eco1 own-signoff-eco1
 eco1-source:
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model design.json $(ECO1_SRC)/
