@@ -222,12 +222,12 @@ router-use:
 	  --csv $(REPORT_DIR)/router_use.csv | tee $(REPORT_DIR)/router_use.txt
 
 # ==============================================================================
-# Picture of the routed block
+# Picture of the layout that the chip takes
 # ==============================================================================
 
 layout-picture:
 	mkdir -p $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO1_RESULTS)/6_final.def \
 	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
 	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
 	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png

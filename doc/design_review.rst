@@ -31,6 +31,11 @@ DR-14 passed in the bench check of the testbench review, and each new case
 was seen to fail on a broken copy of the RTL (Testbench review, sections 2
 and 3).
 
+DR-15 was left open by that review as a difference between the RTL and the
+block specification. It is fixed by functional ECO 1 (release 1.2), a patch
+of the RTL and the testbench applied to the routed block of release 1.1,
+and its cover passes in the ECO's sign-off (Functional ECO 1).
+
 2 Findings
 ==========
 
@@ -223,6 +228,22 @@ named.
        mirror. A mirror of one pixel of the pair splits the peak and is seen
        without a tie by six runs.
      - Testbench run threshold_change, which failed on the mirrored RTL copy
+   * - DR-15
+     - In a frame stopped by a malformed condition the RTL froze its
+       classifier. A result that section 3.5 drops at once (first set while
+       active, first clear while waiting) was held until the next
+       ``pix_sof`` and counted late there, a result of a completed block was
+       not classified, and two such results held ``me_ready`` low until the
+       next ``pix_sof``. The model followed the specification, and no run
+       sent a result after a malformed condition.
+     - high
+     - Functional ECO 1 takes the freeze out, so result sequencing goes on
+       after the condition. Section 2.3 now says so, section 6 lists the
+       change, and the interface specification (section 2.3) bounds
+       ``me_ready`` for a result offered to an empty block.
+     - Testbench run malformed, with results after each of the seven
+       conditions that can stop a frame while results flow. It fails on the
+       released RTL and passes on the patched RTL in the ECO's sign-off
 
 3 Checked without a finding
 ===========================

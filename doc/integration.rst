@@ -13,7 +13,7 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 27,815 placed standard cells, counting the antenna
+512 x 64 SRAMs and 27,813 placed standard cells, counting the antenna
 diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
 supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
 on TopMetal2.
@@ -26,21 +26,32 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-Figures are those of the routed block of the release run of release 1.1
-(Release 1.1), a whole sign-off of commit 66a1e06 from a clean checkout in
-an empty build folder. Release 1.1 changed the layout flow only. Each
-through-bus stage has a clock branch of its own, the bus's port buffers
-stand halfway between pin and flop, global routing uses new layer
-capacities, and both SRAM stacks stand 70 um from the die edge instead of
-50 um. The RTL, constraints, pins and outline are those of release 1.0.
-After the clock tree the layout clocks the SRAMs one tree buffer early
-(section 10). Sign-off passed every check that applied, among them DRC,
-LVS, timing, clocks, power, IR drop and the equivalence with the RTL. The
-project's own checks on the same layout passed too, the clock report and
-the scan simulation among them, apart from the one that correlates the
-layout flow's wire-capacitance estimates with extraction (Wiarton-LOGO
-implementation flow, section 5). ``make handoff`` built every view from
-this layout, and every hand-off check passed (section 13).
+The chip takes the layout of functional ECO 1 (release 1.2, Functional ECO
+1), made by a script on the routed block of release 1.1 from the patched
+RTL. It differs from the release 1.1 layout in one register and two gates
+removed, one tie cell added and 10 nets routed again in the classifier, so
+that estimator results after a malformed condition are handled as the block
+specification says (section 2.3 there). Its ports, pins, outline, clock
+tree and the placement of every other cell are those of release 1.1, and
+its timing, power and IR drop equal those of release 1.1 to the figures
+given here. Figures are those of the release run of release 1.2, a whole
+sign-off of both layouts from a clean checkout in an empty build folder.
+The release 1.1 layout is the one that the release 1.1 flow builds from the
+released RTL. Each through-bus stage has a clock branch of its own, the
+bus's port buffers stand halfway between pin and flop, global routing uses
+new layer capacities, and both SRAM stacks stand 70 um from the die edge
+instead of 50 um. The constraints, pins and outline are those of release
+1.0. After the clock tree the layout clocks the SRAMs one tree buffer early
+(section 10). Sign-off passed every check that applied on each layout,
+among them DRC, LVS, timing, clocks, power, IR drop and the equivalence
+with the RTL (for the ECO layout, the patched RTL), and on the ECO layout
+also the check that the ECO moved nothing else. The project's own checks
+on both layouts passed too, the clock report and the scan simulation among
+them, apart from the one that correlates the layout flow's
+wire-capacitance estimates with extraction (Wiarton-LOGO implementation
+flow, section 5), which is run on the release layout. ``make handoff``
+built every view from the ECO layout, and every hand-off check passed
+(section 13).
 
 2 Clocks
 ========
@@ -597,8 +608,8 @@ at -55 C (section 10).
 13 Hand-off views
 =================
 
-``make handoff`` runs the flow's ECO stage and then writes every view
-afresh in ``build/handoff/``. The views are listed below. None of them is
+``make handoff`` writes every view afresh in ``build/handoff/``, from the
+layout of functional ECO 1 as its sign-off run judged it. The views are listed below. None of them is
 committed.
 
 ==================  ================================  ======================================================

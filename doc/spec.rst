@@ -478,6 +478,6 @@ Release         Change
                 frame was held until the next ``pix_sof`` and counted late
                 there, and two such results held ``me_ready`` low until then.
                 Section 2.3 did not say what sequencing does after the
-                condition, and now does. Sections 3.5 and the reference model
+                condition, and now does. Section 3.5 and the reference model
                 are unchanged.
 ==============  ===============================================================

@@ -192,7 +192,8 @@ The points below were found or left open by this review.
   ``pix_sof`` and counted as late, and two such results stop the link until
   then. The model drops them at once, as the specification says. No run
   sends such a result after a malformed condition, and the RTL was left as
-  it is.
+  it is. Functional ECO 1 later fixed it, with new cases in the malformed
+  run (Functional ECO 1).
 - The model takes the block to be idle one margin after a result's block
   completes plus one margin for each classification. The specification
   bounds no classification time, so this is an estimate. The close and
