@@ -642,11 +642,11 @@ prints a warning.
 13.1 Checks
 -----------
 
-The checks of ``make handoff`` on the layout of the release run
-(Release 1.1, section 5) are listed below.
+The checks of ``make handoff`` on the ECO layout of the release run of
+release 1.2 (Functional ECO 1, section 5) are listed below.
 
 ================  ========================================  =============================================
-Check             Passes when                               Result on the release layout
+Check             Passes when                               Result on the ECO layout
 ================  ========================================  =============================================
 Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
@@ -657,10 +657,10 @@ LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       25,056 cells, the DEF's 56,742 less its
-                  SRAM, with every cell of the DEF but      31,686 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       25,054 cells, the DEF's 56,747 less its
+                  SRAM, with every cell of the DEF but      31,693 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        56,742 cells, equal for each of the 58 cell
+Physical netlist  linked, with every cell of the DEF        56,747 cells, equal for each of the 58 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
                   the same direction, the voltage and       tree delay 0.625, 0.404 and 0.276 ns from
@@ -680,9 +680,10 @@ The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
 and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
 join no gate and no diode, so they carry no antenna figure. The endpoint
 comparison on the layout of the release run also found 34 drivers without
-a load. The DEF of the release run holds 56,742 cells, 28,919 of them fill
-and 2,767 diodes, so its physical netlist is to hold 56,742 cells and its
-logical netlist 25,056.
+a load. The ECO layout's DEF holds 56,747 cells, 28,926 of them fill and
+2,767 diodes, so its physical netlist is to hold 56,747 cells and its
+logical netlist 25,054. The release 1.1 layout held 56,742, 28,919 and
+25,056.
 
 13.2 Faults
 -----------

@@ -141,15 +141,25 @@ register among them as a clock sink.
 5 Timing and sign-off
 ---------------------
 
-The release run of release 1.2 was ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` in a clean clone of commit 3647a90 with ``build/``
-linked to an empty folder. It rebuilt the release 1.1 layout from the
-released RTL (its figures equal those of the release 1.1 run), made the ECO
-layout, and judged both, in 47 minutes on eight cores. Both configurations
-gave SIGNOFF PASS, the release layout with 28 checks passed and the ECO
-layout with 29 (frozen applies to it alone); lock was not applicable
-outside the project folder and passed for both inside it, and record wrote
-its figures. The ECO layout's lines were::
+Two clean runs made and judged both layouts, each in a clone with
+``build/`` linked to an empty folder. The first, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on commit 3647a90, rebuilt the release 1.1 layout
+from the released RTL (its figures equal those of the release 1.1 run),
+made the ECO layout and judged both in 47 minutes on eight cores. Both
+configurations gave SIGNOFF PASS and record wrote their figures, which
+runs/signoff.csv keeps. Of its own checks on the ECO layout, xprop-sim
+failed with no module ``wiarton_logo``, because the ``signoff`` recipe
+read the patched copy's file list before the ECO had made the copy, and
+passed an empty list. Commit f87985e runs those checks from a target of
+their own; run again on the same build, xprop-sim passed.
+
+The release run of release 1.2 was the second, ``make signoff THREADS=8``
+on commit f87985e, in 36 minutes. It gave the same layouts, byte for byte
+in the ECO's log and in every figure, and SIGNOFF PASS for both: the
+release layout with 29 checks passed and the ECO layout with 30 (frozen
+applies to it alone), record included, which compared each layout's
+figures with those of the first run. Lock is not applicable outside the
+project folder and passed for both configurations inside it. The ECO layout's lines were::
 
    PASS  equiv        6 of 6 items passed
    PASS  frozen       7 of 7 items passed
@@ -162,7 +172,8 @@ its figures. The ECO layout's lines were::
    PASS  slack        42 of 42 items passed
    PASS  drc          3 of 3 items passed
    PASS  goals        8 of 8 items passed
-   SIGNOFF PASS wiarton_logo_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS wiarton_logo_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The equivalence proof of the ECO layout against the patched RTL, the job
 of ``make equivalence`` with ``golden_x: free`` and no finding of an x in
@@ -195,17 +206,25 @@ slack moved by more than 0.02 ps. The coverage of the patched RTL moves with its
 classifier, and the branches left open are the saturation of the block
 index and two waits for a state-store grant.
 
-The own checks of the release layout gave the lines of release 1.1:
-scan-sim, xprop-sim, rc-settle (0.8%), slack-compare (0.821 and 0.769 ns)
-and the clock reports pass, and rc-correlation fails as listed in
-``signoff/pending``. On the ECO layout scan-sim (16 chains, 4,925 flops),
-slack-compare (0.821 and 0.769 ns, the six endpoints of the removed
-register set aside) and the clock reports (22 bounds at each corner)
-passed, and xprop-sim failed with no module ``wiarton_logo``, because the
-``signoff`` recipe read the patched copy's file list before the ECO had
-made the copy. Commit f87985e runs those checks from a target of their
-own; run again on the same build, xprop-sim passed (0 unknown of 6,205
-core and 1,414 cfg samples). {REL12B}
+In the release run the own checks of the release layout gave the lines
+of release 1.1: scan-sim, xprop-sim, rc-settle (0.8%), slack-compare
+(0.821 and 0.769 ns) and the clock reports pass, and rc-correlation fails
+as listed in ``signoff/pending``, so ``make signoff`` exits non-zero. On
+the ECO layout every own check passed::
+
+   PASS scan-sim: 6_final, 16 chains, 4925 flops, each pattern back after exactly its chain's length
+   PASS xprop-sim: RTL, 0 unknown of 6205 core and 1414 cfg samples, 1280 mask pairs, 4 acknowledges
+   PASS slack-compare: 4_cts.odb against 6_final with the sign-off's parasitics, WNS post-CTS 0.821 ns, routed 0.769 ns
+        (shift -0.052, limit 0.3); 0 setup and 0 hold endpoints fail routed after meeting 0.6 and 0.1 ns post-CTS;
+        6 endpoints of 3 cells removed by the ECO set aside
+   PASS clock-report-slow: 6_final.odb, sg13g2_stdcell_slow_1p08V_125C, 22 bounds met
+   PASS clock-report-fast: 6_final.odb, sg13g2_stdcell_fast_1p32V_m40C, 22 bounds met
+
+``make handoff`` then built every view from the ECO layout, and every check
+passed: 25,054 cells in the logical netlist and 56,747 in the physical one,
+779 LEF pins with the antenna figures of 763 signal pins, and each Liberty
+view within 0.0046 ns (setup) and 0.0056 ns (hold) of flat timing at every
+port.
 
 6 Checks seen to fail
 ---------------------
