@@ -226,6 +226,19 @@ passed: 25,054 cells in the logical netlist and 56,747 in the physical one,
 view within 0.0046 ns (setup) and 0.0056 ns (hold) of flat timing at every
 port.
 
+A third clean run, ``make signoff THREADS=8`` on commit 87745a8 (the
+release 1.2 documents on f87985e, and CI's install of ``patch``) on a new
+machine with an empty build folder and an empty HOME, took 36 minutes 43
+seconds. It gave SIGNOFF PASS for both layouts, 29 and 30 checks passed,
+and the record check of each passed against the rows of the 3647a90
+run. Its own checks gave the lines above
+for both layouts, rc-correlation failed with the same figures, the
+equivalence proof of the ECO layout was equivalent, and ``make signoff``
+exited non-zero on rc-correlation alone. ``make handoff`` after it built
+and checked every view with the figures above (25,054 and 56,747 cells,
+Liberty within 0.0046 and 0.0056 ns) in under two minutes. ``.ci/run`` in another clean
+clone of that commit, with an empty HOME, passed in 9 minutes.
+
 6 Checks seen to fail
 ---------------------
 

@@ -34,3 +34,4 @@ flow-1.1-run-4,2a08810 working tree,routed (ECO variant; flow extraction),0.000,
 flow-1.1-run-5,2a08810,routed (ECO variant; flow extraction),0.000,0.000,0.830,0.047,0 (22 over adjusted),0,not kept,not kept,not kept,stage-clock.rst
 release-1.1,66a1e06,sign-off (ECO variant; release run),0.000,0.000,0.771,0.031,0 (22 over adjusted),0,27815,514188,82.3,release-1.1.rst
 eco1-release-1.2,f87985e (release RTL and eco/eco1.patch),sign-off (functional ECO 1 on the release 1.1 block; release run),0.000,0.000,0.771,0.031,not rerun (10 nets routed incrementally),0,27813,514116,82.3,eco1.rst
+eco1-rerun-release-1.2,87745a8 (release RTL and eco/eco1.patch),sign-off (functional ECO 1 on the release 1.1 block; clean run on a new machine),0.000,0.000,0.771,0.031,not rerun (10 nets routed incrementally),0,27813,514116,82.3,eco1.rst
