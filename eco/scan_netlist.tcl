@@ -21,6 +21,7 @@ set db [ord::get_db]
 set sources [dict create]
 set masters [dict create]
 set outputs [dict create]
+set spares {}
 set handle [open $::env(CHAINS_FILE)]
 while {[gets $handle line] >= 0} {
     switch [lindex $line 0] {
@@ -29,6 +30,7 @@ while {[gets $handle line] >= 0} {
             dict set sources [lindex $line 1] [lrange $line 3 4]
         }
         out { dict set outputs [lindex $line 1] [lrange $line 2 3] }
+        spare { lappend spares [lrange $line 1 3] }
     }
 }
 close $handle
@@ -110,39 +112,28 @@ foreach port [dict keys $outputs] {
     $bterm connect [chain_net [dict get $outputs $port]]
 }
 
+# ==============================================================================
+# Spare cells of the routed block, as they are connected there
+# ==============================================================================
+
+foreach spare $spares {
+    lassign $spare name master_name connections
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    foreach {pin net_name} $connections {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        [$inst findITerm $pin] connect $net
+    }
+}
+
+puts "scan_netlist: [llength $spares] spare cells"
 puts "scan_netlist: $swapped scan flops, [dict size $outputs] chain outputs, dropped from chains: $dropped"
 
 # ==============================================================================
 # Chain report
 # ==============================================================================
 
-# The same lines as the stitch step's report, read by the scan shift check
-source [file join $::env(PROJECT_DIR) flow scan.tcl]
-
-proc driving_flop {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
-set report [open $::env(CHAINS_REPORT) w]
-foreach port [lsort -dictionary [dict keys $outputs]] {
-    regexp {\[(\d+)\]} $port -> chain
-    set flops {}
-    set flop [driving_flop [[$block findBTerm $port] getNet]]
-    while {$flop ne "NULL" && [llength $flops] < 10000} {
-        set flops [linsert $flops 0 $flop]
-        set flop [driving_flop [[$flop findITerm SCD] getNet]]
-    }
-    set head [[[lindex $flops 0] findITerm SCD] getNet]
-    if {[lmap bterm [$head getBTerms] { $bterm getName }] ne [list "scan_in\[$chain\]"]} {
-        error "scan_netlist: chain $chain does not start at scan_in\[$chain\]"
-    }
-    puts $report [format "scan_stitch: chain %2d %-8s %5d flops, first %s, last %s" $chain \
-        [clock_source [[lindex $flops 0] findITerm CLK]] [llength $flops] \
-        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-}
-close $report
+source [file join $::env(PROJECT_DIR) eco chain_report.tcl]
+write_chain_report $block [dict keys $outputs] $::env(CHAINS_REPORT)
 
 write_verilog $::env(NETLIST_OUT)

@@ -34,7 +34,19 @@ proc chain_source {net} {
 
 set handle [open $::env(CHAINS_FILE) w]
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend connections [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+            }
+        }
+        puts $handle [list spare [$inst getName] [[$inst getMaster] getName] $connections]
+        incr spares
+        continue
+    }
     set scan_data [$inst findITerm SCD]
     if {$scan_data eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
     puts $handle [list flop [$inst getName] [[$inst getMaster] getName] {*}[chain_source [$scan_data getNet]]]
@@ -48,4 +60,4 @@ foreach bterm [$block getBTerms] {
     incr ports
 }
 close $handle
-puts "scan_order: $flops scan flops, $ports chain outputs"
+puts "scan_order: $flops scan flops, $ports chain outputs, $spares spare cells"

@@ -28,7 +28,23 @@ read_sdc $::env(SDC_FILE)
 
 # An input without a delay passes only if a set_max_delay bounds it, as for
 # the asynchronous resets: it must then start a timed path.
-set clean [check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks]
+set clean [check_setup -verbose -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]
+
+# Spare flops have their clock tied low until an ECO uses one, so they are
+# the only unclocked registers allowed.
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set spare_flops 0
+foreach line [lrange [split [string trim $unclocked] "\n"] 1 end] {
+    set pin [get_pins [string trim $line]]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {[string match spare_* [get_full_name $pin]] && $driver ne ""
+        && [string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr spare_flops
+    } else {
+        puts "check_constraints: register pin [get_full_name $pin] has no clock"
+        set clean 0
+    }
+}
 with_output_to_variable missing { check_setup -verbose -no_input_delay }
 foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
     set port [get_ports [string trim $name]]
@@ -41,7 +57,7 @@ foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
     }
 }
 if {!$clean} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }
-puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean"
+puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean ($spare_flops spare flops with the clock tied low)"
 
 # ==============================================================================
 # Placed timing, slow corner

@@ -103,6 +103,18 @@ export CHANNEL_DENSITY_MAX           =  70
 export SCAN_CHAINS                   =  16
 export SCAN_CFG_CHAINS               =  14 15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Spare cells after global placement: one group for every 100 registers of
+# a region, each within SPARE_REACH um of every register, inputs tied low
+# (doc/physical.rst, spare cells)
+export POST_GLOBAL_PLACE_TCL         =  $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_REGISTERS_PER_GROUP     =  100
+export SPARE_REACH                   =  200
+export SPARE_CELLS                   =  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 \
+                                        sg13g2_or2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 2 \
+                                        sg13g2_sdfrbpq_1 1
+export SPARE_TIE_CELL                =  sg13g2_tielo
+export SPARE_TIE_FANOUT              =  8
 export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
 
 # ==============================================================================

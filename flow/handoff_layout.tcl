@@ -36,3 +36,50 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 puts "handoff_layout: left out of the logical netlist: $physical"
 write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/$top.v
 write_verilog $::env(HANDOFF_DIR)/${top}_physical.v
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# A pin is free when it is tied low by its group's tie cell or, for an
+# output, drives nothing. A spare that an ECO used keeps only its free pins.
+proc tied_by_spare {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match spare_*_tie_* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $::env(HANDOFF_DIR)/${top}_spares.txt w]
+puts $handle "# Spare cells of $top, written by flow/handoff_layout.tcl from [file tail $::env(DEF_FILE)]; do not edit."
+puts $handle [format "# %-40s %-18s %10s %10s %-6s %s" instance cell x_um y_um orient free_pins]
+set listed 0
+set free_cells 0
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_*_tie_* [$inst getName]]} { lappend spares [list [$inst getName] $inst] }
+}
+foreach entry [lsort -dictionary -index 0 $spares] {
+    set inst [lindex $entry 1]
+    set free {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net ne "NULL" && [tied_by_spare $net]} { lappend free [[$iterm getMTerm] getName] } else { set used 1 }
+        } elseif {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            lappend free [[$iterm getMTerm] getName]
+        } else {
+            set used 1
+        }
+    }
+    lassign [$inst getLocation] x y
+    puts $handle [format "  %-40s %-18s %10.3f %10.3f %-6s %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] [expr {[llength $free] ? [join $free ,] : "none"}]]
+    incr listed
+    if {!$used} { incr free_cells }
+}
+close $handle
+puts "handoff_layout: $listed spare cells listed, $free_cells of them unused"

@@ -420,8 +420,22 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS]} {incr chain} {
     }
 }
 
+# A spare flop stays out of the chains while its clock is tied low.
+proc tied_spare {block name} {
+    if {![string match spare_* $name]} { return 0 }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+set spare_flops 0
 foreach name $scan_flops {
-    if {![dict exists $seen $name]} { lappend chain_faults "$name is in no chain" }
+    if {[dict exists $seen $name]} continue
+    if {[tied_spare $block $name]} { incr spare_flops; continue }
+    lappend chain_faults "$name is in no chain"
 }
 if {[llength $plain_flops]} { lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]" }
 
@@ -439,7 +453,7 @@ foreach clock {clk_core clk_cfg} {
     }
 }
 result scan_chains [expr {![llength $chain_faults] && [dict size $lengths] == [setting SCAN_CHAINS]}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "[dict size $lengths] chains, [llength $scan_flops] scan flops, lengths [dict values $lengths], inverting: [expr {[llength $inverted_chains] ? $inverted_chains : "none"}]"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "[dict size $lengths] chains, [expr {[llength $scan_flops] - $spare_flops}] scan flops, lengths [dict values $lengths], $spare_flops spare flops outside them, inverting: [expr {[llength $inverted_chains] ? $inverted_chains : "none"}]"}]
 
 # ==============================================================================
 # Routing layers

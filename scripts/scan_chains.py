@@ -71,14 +71,21 @@ def main():
             faults.append(f"chain {number} is reported empty")
 
     # Scan flops of the netlist against the chains' total
+    # A spare flop whose clock is still tied low stays out of the chains.
     masters = scan_masters(args.pairs)
-    instance = re.compile(r"^\s*(\S+)\s+\S+\s*\(")
+    instance = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+    tied_clock = re.compile(r"\.CLK\(\s*\\?spare_\S*_low_\d+\s*\)")
     flops = 0
+    spares = 0
     with open(args.netlist) as handle:
-        for line in handle:
-            found = instance.match(line)
-            if found and found.group(1) in masters:
-                flops += 1
+        text = handle.read()
+    for found in instance.finditer(text):
+        if found.group(1) not in masters:
+            continue
+        if found.group(2).lstrip("\\").startswith("spare_") and tied_clock.search(found.group(3)):
+            spares += 1
+        else:
+            flops += 1
     total = sum(length for _, length in chains.values())
     if flops != total:
         faults.append(f"the netlist holds {flops} scan flops and the chains {total}")
@@ -98,7 +105,7 @@ def main():
         handle.write(f"localparam int MAX_LENGTH = {max(chains[number][1] for number in numbers)};\n")
         handle.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
         handle.write(f"localparam bit CHAIN_ON_CFG [CHAINS] = '{{{on_cfg}}};\n")
-    print(f"scan_chains: {len(numbers)} chains, {total} flops, lengths {lengths}")
+    print(f"scan_chains: {len(numbers)} chains, {total} flops, lengths {lengths}, {spares} spare flops outside them")
 
 
 if __name__ == "__main__":
