@@ -24,7 +24,7 @@ handoff_mode   = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _physical.v \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _physical.v _spares.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_LIBERTY)
 
@@ -56,7 +56,7 @@ $(HANDOFF_WORK)/judged.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_LAYOUT).def
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds $(HANDOFF_WORK)/judged.txt
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v &: $(HANDOFF_LAYOUT).def $(HANDOFF_WORK)/judged.txt
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v $(HANDOFF_DIR)/$(TOP)_spares.txt &: $(HANDOFF_LAYOUT).def $(HANDOFF_WORK)/judged.txt
 	env LEF_FILES="$(LEF_FILES)" DEF_FILE=$< HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_layout.tcl $(call handoff_log,layout)
 
