@@ -161,6 +161,69 @@ equivalence-eco1:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco1 EQ_ODB=$(ECO1_RESULTS)/6_final.odb \
 	  EQ_RTL="$(ECO1_RTL)" EQ_STAGES=$(ECO1_SYNTH)/stages
 
+# ==============================================================================
+# Metal-only ECO 2: spare cells of the ECO 1 block, rewired
+# ==============================================================================
+
+# Synthesis of the patched copy, which sign-off and the proof compare the
+# layout with; the edits on spare cells, found by query on the routed ECO 1
+# block; the changed nets routed with every other net held, and spliced into
+# its DEF; the database and the flow's report and GDS of that DEF. A spare
+# whose pins the router finds shut in is passed over on the next attempt.
+ECO2_VARIANT  = eco2
+ECO2_RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO2_VARIANT)
+ECO2_LOGS     = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/$(ECO2_VARIANT)
+ECO2_SYNTH    = $(ECO2_DIR)/synth
+ECO2_WORK     = $(ECO2_DIR)/layout
+ECO2_STAMP    = $(ECO2_DIR)/inputs.sha
+ECO2_INPUTS   = $(ECO2_PATCH) eco/eco2_edits.tcl tools/wire_shapes.tcl eco/chain_report.tcl eco/scan_report.tcl flow/eco_metal.tcl \
+	flow/def_splice.py flow/read_def.tcl
+ECO2_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+ECO2_ATTEMPTS = $(call config_value,ECO_METAL_ATTEMPTS)
+ECO2_METAL    = LEF_FILES="$(LEF_FILES)" ECO_BOTTOM_LAYER=$(call config_value,ECO_METAL_BOTTOM_LAYER) \
+	ECO_TOP_LAYER=$(call config_value,ECO_METAL_TOP_LAYER) ECO_HELD_LAYERS="$(call config_value,ECO_HELD_LAYERS)"
+
+flow-eco2: flow-eco1 eco2-source
+	@{ cat $(ECO1_STAMP); sha256sum $(ECO1_RESULTS)/6_final.def $(ECO2_INPUTS); } > $(ECO2_STAMP).new; \
+	if cmp -s $(ECO2_STAMP).new $(ECO2_STAMP); then rm $(ECO2_STAMP).new; else \
+	  rm -rf $(ECO2_SYNTH) $(ECO2_WORK) $(ECO2_RESULTS) $(ECO2_LOGS); mv $(ECO2_STAMP).new $(ECO2_STAMP); \
+	  echo "eco2: inputs changed, the ECO is built again"; fi
+	test -f $(ECO2_SYNTH)/$(TOP).v || { $(call synthesize,$(ECO2_SYNTH),$(ECO2_RTL)); }
+	mkdir -p $(ECO2_WORK) $(ECO2_RESULTS) $(ECO2_LOGS)
+	test -f $(ECO2_WORK)/patched.def || { \
+	  rm -f $(ECO2_WORK)/blocked.txt; touch $(ECO2_WORK)/blocked.txt; \
+	  for attempt in $$(seq 1 $(ECO2_ATTEMPTS)); do \
+	    env ODB_FILE=$(ECO1_RESULTS)/6_final.odb EDITS_FILE=$(ECO2_WORK)/edits.tcl SPARES_FILE=$(ECO2_WORK)/spares.txt \
+	      SPARES_BLOCKED=$(ECO2_WORK)/blocked.txt $(ECO2_METAL) \
+	      $(ECO1_LAYOUT) eco/eco2_edits.tcl > $(ECO2_WORK)/edits.log 2>&1 || { tail -5 $(ECO2_WORK)/edits.log; exit 1; }; \
+	    if env DEF_FILE=$(ECO1_RESULTS)/6_final.def EDIT_FILE=$(ECO2_WORK)/edits.tcl RESULTS_DIR=$(ECO2_WORK) $(ECO2_METAL) \
+	      $(LAYPNR) -threads $(THREADS) -exit flow/eco_metal.tcl > $(ECO2_WORK)/eco_metal.log 2>&1; then break; fi; \
+	    spare=$$(sed -n 's|.*DRT-0073\] No access point for \(spare_[^/]*\)/.*|\1|p' $(ECO2_WORK)/eco_metal.log | head -1); \
+	    if [ -z "$$spare" ] || [ $$attempt = $(ECO2_ATTEMPTS) ]; then tail -5 $(ECO2_WORK)/eco_metal.log; exit 1; fi; \
+	    echo "eco2: attempt $$attempt, $$spare shut in, passed over"; echo $$spare >> $(ECO2_WORK)/blocked.txt; \
+	  done; \
+	  python3 flow/def_splice.py --def $(ECO1_RESULTS)/6_final.def --eco-def $(ECO2_WORK)/eco_nets.def \
+	    --nets $(ECO2_WORK)/eco_nets.txt --out $(ECO2_WORK)/patched.def; }
+	grep -h "^eco2_edits:" $(ECO2_WORK)/edits.log
+	grep -h "^eco_metal: \(old\|router\)" $(ECO2_WORK)/eco_metal.log
+	test -f $(ECO2_RESULTS)/6_1_fill.odb || \
+	  env LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO2_WORK)/patched.def ODB_FILE=$(ECO2_RESULTS)/6_1_fill.odb \
+	  $(LAYPNR) -exit flow/read_def.tcl > $(ECO2_LOGS)/6_0_read_def.log 2>&1 \
+	  || { rm -f $(ECO2_RESULTS)/6_1_fill.odb; tail -20 $(ECO2_LOGS)/6_0_read_def.log; exit 1; }
+	cmp -s $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc || cp -p $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cmp -s $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc || cp -p $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO2_VARIANT) -o $(ECO2_RESULTS)/6_1_fill.odb -o $(ECO2_RESULTS)/6_1_fill.sdc \
+	  $(ECO2_RESULTS)/6_final.gds
+	test -f $(ECO2_WORK)/chains.rpt || \
+	  ODB_FILE=$(ECO2_RESULTS)/6_final.odb CHAINS_REPORT=$(ECO2_WORK)/chains.rpt \
+	  $(ECO1_LAYOUT) eco/scan_report.tcl > $(ECO2_WORK)/scan_report.log 2>&1 \
+	  || { rm -f $(ECO2_WORK)/chains.rpt; tail -20 $(ECO2_WORK)/scan_report.log; exit 1; }
+
+# The ECO's layout against its patched RTL, with the same job
+equivalence-eco2:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco2 EQ_ODB=$(ECO2_RESULTS)/6_final.odb \
+	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(ECO2_SYNTH)/stages
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
