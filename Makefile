@@ -16,13 +16,18 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 .DELETE_ON_ERROR:
 
 # The sign-off run of the layout that the chip takes, which the hand-off
-# views are taken from: the ECO's
-SIGNOFF_DIR   = build/signoff/$(TOP)_eco1
+# views are taken from: ECO 2's
+SIGNOFF_DIR   = build/signoff/$(TOP)_eco2
 
 # Functional ECO 1: a patch of the RTL and testbench, applied to a copy
 ECO1_DIR   = build/eco1
 ECO1_SRC   = $(ECO1_DIR)/src
 ECO1_PATCH = eco/eco1.patch
+
+# Metal-only ECO 2: a further patch, applied after ECO 1's to a copy
+ECO2_DIR   = build/eco2
+ECO2_SRC   = $(ECO2_DIR)/src
+ECO2_PATCH = eco/eco2.patch
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
@@ -150,9 +155,9 @@ ci-flow:
 # ==============================================================================
 
 # The released RTL and testbench, then the ECO's patched copies
-ci-function: eco1-source
+ci-function: eco1-source eco2-source
 	mkdir -p build
-	for config in $(TOP) $(TOP)_eco1; do \
+	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/ci-function-$$config \
 	    2>&1 | tee build/ci-function-$$config.log | tail -20; \
 	  grep -q "SIGNOFF PARTIAL" build/ci-function-$$config.log || exit 1; \
@@ -168,20 +173,21 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Both layouts, the release's and the ECO's, are judged by the sign-off
+# Every layout, the release's and each ECO's, is judged by the sign-off
 # command and the own checks. Every check runs even if one fails, so that
-# all figures are current; the target fails if any does. Sign-off checks the
-# ECO with the patched RTL and testbench, and the own checks on the ECO
+# all figures are current; the target fails if any does. Sign-off checks an
+# ECO with its patched RTL and testbench, and the own checks on an ECO
 # layout are those that its change can move, with the proof of the ECO's
-# layout against the patched RTL.
-ECO1_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
+# layout against its patched RTL.
+ECO_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
 
 signoff:
 	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-eco1
+	$(MAKE) --no-print-directory flow-eco2
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).common.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	for config in $(TOP) $(TOP)_eco1; do \
+	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
@@ -190,14 +196,21 @@ signoff:
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco2 || status=1; \
 	exit $$status
 
-# A target of its own, so that the patched copy's file list is read after
+# Targets of their own, so that the patched copy's file list is read after
 # the ECO has made it
 own-signoff-eco1:
-	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO1_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
 	  SIGNOFF_OUT=build/signoff/$(TOP)_eco1 SCAN_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb \
 	  SCAN_REPORT=$(ECO1_SCAN)/chains.rpt XPROP_RTL="$(ECO1_RTL)" REMOVED_CELLS=$(ECO1_RESULTS)/6_0_removed.txt
+
+own-signoff-eco2:
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DIR=build/own-eco2 \
+	  SIGNOFF_OUT=build/signoff/$(TOP)_eco2 SCAN_ODB=$(ECO2_RESULTS)/6_final.odb ROUTED_ODB=$(ECO2_RESULTS)/6_final.odb \
+	  SCAN_REPORT=$(ECO2_WORK)/chains.rpt XPROP_RTL="$(ECO2_RTL)" REMOVED_CELLS=$(ECO1_RESULTS)/6_0_removed.txt
 
 # ==============================================================================
 # Functional ECO 1: sources
@@ -211,6 +224,18 @@ eco1-source:
 	cp -r rtl tb model design.json $(ECO1_SRC)/
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
 	python3 eco/design_paths.py --design $(ECO1_SRC)/design.json --prefix $(ECO1_SRC)
+
+# ==============================================================================
+# Metal-only ECO 2: sources
+# ==============================================================================
+
+.PHONY: eco2-source flow-eco2 equivalence-eco2 own-signoff-eco2
+eco2-source:
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model design.json $(ECO2_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO1_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	python3 eco/design_paths.py --design $(ECO2_SRC)/design.json --prefix $(ECO2_SRC)
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set
@@ -227,7 +252,7 @@ router-use:
 
 layout-picture:
 	mkdir -p $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO1_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO2_RESULTS)/6_final.def \
 	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
 	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
 	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png

@@ -411,7 +411,77 @@ the ECO's budget of added, removed, moved and resized cells and rerouted
 nets. ``make equivalence-eco1`` proves the ECO's layout equal to the
 patched RTL with the job of ``make equivalence``. A later ECO adds its own
 patch, stage and configuration in the same way, starting from the layout
-that the chip takes.
+that the chip takes; ECO 2 does so in metal alone (section 3.11).
+
+3.10 Spare cells
+----------------
+
+Spare cells are placed with the release layout, so that a later fix can be
+made in metal alone. ``flow/spares.tcl`` runs after global placement
+(POST_GLOBAL_PLACE_TCL), when every register has its place and before
+timing repair and legalization. It finds the registers of each region by
+their instance names (configuration, classifier and state store, filter,
+window and gradient, statistics, and the two through-bus stages), gives a
+region one group for every SPARE_REGISTERS_PER_GROUP registers, and places
+the groups at the centres of a k-means clustering of the region's register
+places, each moved onto the nearest register so that it lands in a legal
+area. While a register lies further than SPARE_REACH from every group, a
+group is added on that register. Each group holds the cells of
+SPARE_CELLS. Every input is tied low by a tie cell (SPARE_TIE_CELL) for
+each SPARE_TIE_FANOUT inputs, so that the cells' fanout limit holds, and
+outputs are left open. Gates and tie cells are dont_touch. The flops are
+left free, because the tree builder stops on a dont_touch flop, and their
+clock is tied low, so they are no clock sinks and stay out of the scan
+chains. The checks that count registers (the constraint check, the
+floorplan check and the scan shift check) accept a scan flop outside the
+chains only if its name starts with ``spare_`` and its clock is on a spare
+tie. The physical plan (section 10) gives the mix and the figures, and the
+hand-off views include a list of every spare with its free pins.
+
+3.11 Metal-only ECO
+-------------------
+
+A change after the masks are made is built from spare cells and drawn in
+metal alone. ECO 2 is the first. Its RTL change is ``eco/eco2.patch``,
+applied after ``eco/eco1.patch`` to a copy in ``build/eco2/src`` (``make
+eco2-source``), and ``make flow-eco2`` runs the steps below on the routed
+block of ECO 1.
+
+1. The patched copy is synthesized as the release is. The netlist serves
+   sign-off and the equivalence proof, not the layout.
+2. ``eco/eco2_edits.tcl`` writes the edits as a list of pin connections.
+   The new logic is written out gate by gate on spare kinds, the nets that
+   it reads are found by query (ports through their buffers, flop pins,
+   the clock leaf of the STATUS read flop), and the nearest unused spares
+   of the configuration region take the gates. A net that the edit must
+   reroute is taken only if its wiring stays below the held layers and it
+   has room under the fanout limit. Otherwise a copy of it through buffers,
+   or its complement through one inverter, serves instead. The new register
+   joins the chain after the flop beside which it reads.
+3. ``flow/eco_metal.tcl`` starts from the routed DEF, applies the edits,
+   makes every other net special with its wires, patches and vias as
+   special shapes, and routes the changed nets alone between
+   ECO_METAL_BOTTOM_LAYER and ECO_METAL_TOP_LAYER. It stops on any router
+   violation, any unrouted net and any wire on ECO_HELD_LAYERS. Where the
+   router finds a spare's pin shut in by held wires, the spare is passed
+   over and the edits are written again (up to ECO_METAL_ATTEMPTS times).
+4. ``flow/def_splice.py`` replaces the statements of the changed nets in
+   the routed DEF and adds the new nets, so that every other byte of the
+   DEF stays as it was, and ``flow/read_def.tcl`` saves the patched DEF as
+   6_1_fill of variant ``eco2``, from which the flow makes the final report
+   and the merged GDS. ``eco/scan_report.tcl`` writes the chain report of
+   the result for the scan shift check.
+
+The held nets keep their wires only because they are special while the
+changed nets are routed: the router moves neighbouring wires and clock
+trunks to make way even when they are marked FIXED or dont_touch. A net
+that must be rerouted loses its old wiring, so a net whose wiring reaches
+a held layer can't be edited, and the edit takes another point of the
+logic (ECO 2 moves two read-data terms to the value input of the gate that
+blocks read data outside a read). The sign-off configuration
+(``signoff/wiarton_logo_eco2.toml``) holds the result to the ECO 1 layout in
+its ``[frozen]`` table with ``base_layers`` and the held layers, and its
+goals allow no added, removed, moved or resized cell.
 
 4 Stage margins
 ===============

@@ -115,8 +115,10 @@ acknowledge belongs to the transfer just acknowledged, so a request that
 stays high starts the next transfer one clock after the acknowledge. ``cfg_ack`` is low during a cfg reset,
 and a transfer open at the reset is lost and must be repeated.
 
-Addresses are word addresses. A read of an unlisted address returns zero and a
-write to it, or to a read-only register, is acknowledged and has no effect.
+Addresses are word addresses. A read of an unlisted address returns zero. A
+write to it, or to a read-only register, is acknowledged, changes no register
+and sets write_ignored in STATUS (section 3.1). Up to ECO 1 such a write had no
+effect at all.
 
 3 Registers
 ===========
@@ -130,7 +132,7 @@ last written, or the default after a cfg reset.
 =======  ==================  ====  ==========  ========================================
 Address  Name                Type  Reset       Fields
 =======  ==================  ====  ==========  ========================================
-0x00     ID                  RO    0x574C4731  Constant
+0x00     ID                  RO    0x574C4732  Constant, 0x574C4731 up to ECO 1
 0x02     GRAD_THRESHOLD      RW    256         [12:0] edge magnitude threshold
 0x03     SAD_MARGIN          RW    512         [17:0] margin added to the estimator SAD
 0x04     EDGE_MIN            RW    16          [8:0] least edge pixels in a block
@@ -161,7 +163,17 @@ Bit    Name                  Meaning
                              requested while the core was in reset
 3      snapshot_valid        Counter registers hold a completed snapshot
 4      core_in_reset         The core, or its crossing, is in reset or settling
+5      write_ignored         A write was acknowledged to an address that holds
+                             no writable register (from ECO 2 on)
 =====  ====================  ====================================================
+
+write_ignored is set by an acknowledged write to any address other than
+0x02 to 0x07 and SNAPSHOT (0x09), that is to ID, STATUS, a counter register
+or an unlisted address. It is cleared by a cfg reset and by an acknowledged
+read of STATUS, which returns the value from before the clear. A core reset
+leaves it as it is. A set needs an acknowledged write and a clear an
+acknowledged read, and one ``clk_cfg`` clock acknowledges at most one
+transfer, so a set and a clear never fall in the same clock.
 
 3.2 Counters
 ------------

@@ -189,3 +189,15 @@ export ANTENNA_ROUTE_ROUNDS          =  2
 export ECO_SETUP_MARGIN              =  0
 export ECO_HOLD_MARGIN               =  0
 export ECO_LIMIT_MARGIN              =  15
+
+# ==============================================================================
+# Metal-only ECO on the routed block
+# ==============================================================================
+
+# Changed nets are routed on Metal2 and Metal3, with Metal1 and Metal4 only
+# to reach pins, and every other net is held. Via4 and the layers above it
+# keep their masks.
+export ECO_METAL_BOTTOM_LAYER        =  Metal2
+export ECO_METAL_TOP_LAYER           =  Metal3
+export ECO_HELD_LAYERS               =  Via4 Metal5 TopVia1 TopMetal1
+export ECO_METAL_ATTEMPTS            =  20

@@ -121,9 +121,9 @@ module xprop_tb;
   always @(negedge clk_cfg) begin
     if (cfg_watch) begin
       cfg_samples++;
-      if ($isunknown(cfg_ack)) begin
+      if ($isunknown({cfg_ack, cfg_rdata})) begin
         unknown_samples++;
-        if (unknown_samples <= REPORT_LIMIT) $error("%0t: unknown cfg_ack=%b", $realtime, cfg_ack);
+        if (unknown_samples <= REPORT_LIMIT) $error("%0t: unknown cfg_ack=%b cfg_rdata=%h", $realtime, cfg_ack, cfg_rdata);
       end
     end
   end
@@ -229,10 +229,14 @@ module xprop_tb;
     rst_cfg_n = 1'b1;
     core_clocks(SETTLE);
 
-    // Register port, then one whole frame
+    // Register port, STATUS around an ignored write, then one whole frame
     cfg_access(1'b0, 8'h00, '0);
     cfg_access(1'b1, 8'h02, 32'd300);
     cfg_access(1'b0, 8'h02, '0);
+    cfg_access(1'b0, 8'h08, '0);
+    cfg_access(1'b1, 8'h0C, '0);
+    cfg_access(1'b0, 8'h08, '0);
+    cfg_access(1'b0, 8'h08, '0);
     send_frame(LINES);
     core_clocks(5 * LINE_PERIOD + 100);
 
