@@ -49,9 +49,9 @@ STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis
 STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
 	setup/clock_tree_cells.txt setup/scan_pairs.txt setup/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
 	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
-	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl
+	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl flow/rc_corners.tcl
 STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/spares.tcl flow/placed.tcl
-STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_clock.tcl
+STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_clock.tcl flow/macro_antennas.tcl
 STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
 STAGE_INPUTS_route     = flow/drt_antennas.tcl
 STAGE_INPUTS_final     =

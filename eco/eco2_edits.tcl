@@ -110,9 +110,40 @@ proc read_data {flop} {
 set read_pins [dict create]
 foreach bit {0 1 5} { dict set read_pins $bit [read_data [dict get $rdata $bit]] }
 
-# The new register takes the clk_cfg leaf of the STATUS bit's flop and joins
-# the chain after that flop.
+# The new register joins the chain after the STATUS bit's flop. It takes
+# that flop's clk_cfg leaf, or the nearest ungated clk_cfg leaf with room
+# for a sink.
+proc ungated_clock {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} { return "" }
+        set net [pin_net $driver A]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set net [$iterm getNet]
+    if {$net in [lmap leaf $leaves { lindex $leaf 1 }]} continue
+    if {[ungated_clock $net] eq "clk_cfg"} { lappend leaves [list [distance $net] $net] }
+}
+proc leaf_room {net} {
+    expr {![llength [$net getBTerms]] && ![held $net] && [loads_of $net] + 1 <= $::fanout_limit}
+}
 set clock_net [pin_net $status_flop CLK]
+if {![leaf_room $clock_net]} {
+    set clock_net ""
+    foreach leaf [lsort -real -index 0 $leaves] {
+        if {[leaf_room [lindex $leaf 1]]} { set clock_net [lindex $leaf 1]; break }
+    }
+}
+if {$clock_net eq ""} { error "eco2_edits: no ungated clk_cfg leaf has room for a sink" }
 set chain_net [pin_net $status_flop Q]
 set chain_next {}
 foreach iterm [$chain_net getITerms] {
@@ -214,7 +245,6 @@ foreach bit {0 1 5} {
     if {[loads_of $net] - 1 + [dict get $uses rdata$bit] > $fanout_limit} { error "eco2_edits: [$net getName] has no room" }
     dict set nets rdata$bit [$net getName]
 }
-if {![room $clock_net 1]} { error "eco2_edits: clock leaf [$clock_net getName] has no room for a sink" }
 dict set nets clock [$clock_net getName]
 dict set nets chain [$chain_net getName]
 dict set nets write_ignored u_cfg_regs.write_ignored

@@ -24,8 +24,9 @@ export FAST_LIB_FILES                =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_
 export LIB_FILES                     =  $(SLOW_LIB_FILES)
 
 # Per-layer R and C fitted to the extraction of this routed block, in place
-# of the platform's table at every step that estimates parasitics
-export LAYER_PARASITICS_FILE         =  $(PROJECT_DIR)/flow/rc_table.tcl
+# of the platform's table at every step that estimates parasitics, with C
+# at each corner as sign-off extracts it (flow/rc_corners.tcl)
+export LAYER_PARASITICS_FILE         =  $(PROJECT_DIR)/flow/rc_corners.tcl
 
 export DONT_USE_CELLS                := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/dont_use.txt)
 export FILL_CELLS                    := $(shell grep -v '^\#' $(PROJECT_DIR)/setup/fill_cells.txt)
@@ -151,6 +152,16 @@ export FLOW_SDC                      =  $(PROJECT_DIR)/constraints/flow.sdc
 export POST_CTS_TCL                  =  $(PROJECT_DIR)/flow/post_cts.tcl
 export CTS_SETUP_MARGIN              =  0.6
 export HOLD_SLACK_MARGIN             =  0.1
+
+# The tree stage keeps slews 60% inside their limit (1.0 of 2.5 ns), so
+# that long nets keep strong drivers when routing adds to their load.
+export CTS_SLEW_MARGIN               =  60
+
+# SRAM inputs and the paths from the reset pins keep margins of their own
+# after the tree, which cover what global route was seen to take from them
+# (doc/physical.rst, stage margins); the stage stops if one is missed.
+export CTS_SRAM_INPUT_MARGIN         =  1.5
+export CTS_RESET_MARGIN              =  1.6
 
 # ==============================================================================
 # Global route

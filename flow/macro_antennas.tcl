@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# macro_antennas.tcl : diodes at the SRAM pins, before global route
+# macro_antennas.tcl : SRAM pin diodes for the tree and global route
 # ------------------------------------------------------------------------------
 
 # The SRAM abstract has no antenna values, so a net across its edge can
@@ -18,6 +18,13 @@ proc add_diode {net iterm} {
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+}
+
+# The clock-tree stage places them first, so that its repairs count them,
+# and they are placed anew before global route on the nets that the repairs
+# left.
+foreach inst [$block getInsts] {
+    if {[string match macro_antenna_* [$inst getName]]} { odb::dbInst_destroy $inst }
 }
 
 set ::macro_antenna_count 0

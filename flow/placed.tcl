@@ -69,7 +69,11 @@ write_def $::env(RESULTS_DIR)/3_place.def
 # ==============================================================================
 
 # Kept for the correlation of placement estimates with extraction of the
-# routed block: slow corner, from the placement's estimate_parasitics.
+# routed block: slow corner, from the placement's estimate_parasitics. The
+# extraction is nominal, so the record takes the table without the corners'
+# scale (flow/rc_corners.tcl).
+source [file join $::env(PROJECT_DIR) flow rc_table.tcl]
+estimate_parasitics -placement
 set scene [sta::cmd_scene]
 foreach candidate [sta::scenes] {
     if {[$candidate name] eq "slow"} { set scene $candidate }

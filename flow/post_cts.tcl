@@ -61,13 +61,67 @@ foreach stage {stage_a stage_b} {
 }
 detailed_placement
 
+# SRAM pin diodes
+# The diodes count against the fanout limit, and global route rebuilt the
+# nets into the SRAMs with small buffers after this stage had timed them.
+# They are placed here first, so that this stage's repairs count them. The
+# routing capacity that the script also sets only serves global route.
+source [file join [file dirname [info script]] macro_antennas.tcl]
+
 # Port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again first.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Slow edges on long nets lost most to routing, so slews keep
+# CTS_SLEW_MARGIN percent of their limit in hand from here on.
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN)
+estimate_parasitics -placement
+
 repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ==============================================================================
+# Class margins
+# ==============================================================================
+
+# SRAM inputs and the paths from the reset pins lose more after the tree
+# than CTS_SETUP_MARGIN covers, in repairs that this stage can't see
+# (doc/physical.rst, stage margins). The repair takes one margin for every
+# endpoint, so each class is held to its own margin here, and the stage
+# stops if one misses it.
+proc worst_of {paths} {
+    set worst {Inf ""}
+    foreach {slack pin} $paths {
+        if {$slack < [lindex $worst 0]} { set worst [list $slack $pin] }
+    }
+    return $worst
+}
+
+set sram_paths {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MACRO_NAME)} {
+        lappend sram_paths $slack [get_full_name $pin]
+    }
+}
+set reset_paths {}
+foreach path [find_timing_paths -from [get_ports {rst_core_n rst_cfg_n}] -path_delay max \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    lappend reset_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+set class_faults {}
+foreach {class paths margin} [list "SRAM inputs" $sram_paths $::env(CTS_SRAM_INPUT_MARGIN) \
+                                  "reset paths" $reset_paths $::env(CTS_RESET_MARGIN)] {
+    if {![llength $paths]} { error "post_cts: no endpoint among the $class" }
+    lassign [worst_of $paths] slack pin
+    puts [format "post_cts: %s, %d endpoints, worst %.3f ns at %s, margin %.1f ns" \
+        $class [expr {[llength $paths] / 2}] $slack $pin $margin]
+    if {$slack < $margin} { lappend class_faults "$class: $pin keeps [format %.3f $slack] ns" }
+}
+if {[llength $class_faults]} { error "post_cts: class margins missed: [join $class_faults {; }]" }

@@ -2,7 +2,8 @@
 # endpoint_slack.tcl : worst slack of every timing endpoint
 # ------------------------------------------------------------------------------
 # Environment: LIB_FILES, ODB_FILE, SDC_FILE, CHECK (max or min), CSV_FILE,
-# and SPEF_FILE for extracted parasitics or RC_FILE for the placement estimate.
+# and SPEF_FILE for extracted parasitics or RC_FILE for the placement estimate
+# (with RC_CORNER where the file scales it by corner).
 
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)

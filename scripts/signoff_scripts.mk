@@ -107,6 +107,10 @@ RC_DIR        = $(OWN_DIR)/rc
 RC_FILE ?= $(firstword $(wildcard flow/rc_table.tcl) $(PLATFORM)/setRC.tcl)
 RC_HOOK ?=
 
+# The clock-tree stage is timed as the flow times it, with the table's C at
+# the session's corner (RC_CORNER).
+TIMING_RC_FILE ?= $(firstword $(wildcard flow/rc_corners.tcl) $(RC_FILE))
+
 # The routed block is extracted here, unless ROUTED_SPEF names an extraction
 # of it (the sign-off's typical corner, say) and ROUTED_DEF the DEF that was
 # extracted.
@@ -339,9 +343,10 @@ SLACK_DIR    = $(OWN_DIR)/slack
 # layout of the flow itself
 REMOVED_CELLS ?=
 
-# $(1) name, $(2) libraries, $(3) database, $(4) max or min, $(5) SPEF or empty
+# $(1) name, $(2) libraries, $(3) database, $(4) max or min, $(5) SPEF or
+# empty, $(6) corner of the estimate
 own_endpoint_slack = $(call own_layout,scripts/endpoint_slack.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
-	CHECK=$(4) CSV_FILE=$(SLACK_DIR)/$(1).csv $(if $(5),SPEF_FILE=$(5),RC_FILE=$(RC_FILE)),$(SLACK_DIR)/$(1).log) \
+	CHECK=$(4) CSV_FILE=$(SLACK_DIR)/$(1).csv $(if $(5),SPEF_FILE=$(5),RC_FILE=$(TIMING_RC_FILE) RC_CORNER=$(6)),$(SLACK_DIR)/$(1).log) \
 	|| { $(VERDICT) slack-compare --fail "$(1) slack not timed (see $(SLACK_DIR)/$(1).log)"; exit 1; }
 
 # The routed side uses the sign-off's own parasitics, which must be newer
@@ -355,8 +360,8 @@ slack-compare:
 	    $(VERDICT) slack-compare --fail "sign-off parasitics $$spef missing or older than $(ROUTED_ODB)"; exit 1; \
 	  fi; \
 	done
-	@$(call own_endpoint_slack,cts_setup,$(SLOW_LIBS),$(CTS_ODB),max,)
-	@$(call own_endpoint_slack,cts_hold,$(FAST_LIBS),$(CTS_ODB),min,)
+	@$(call own_endpoint_slack,cts_setup,$(SLOW_LIBS),$(CTS_ODB),max,,slow)
+	@$(call own_endpoint_slack,cts_hold,$(FAST_LIBS),$(CTS_ODB),min,,fast)
 	@$(call own_endpoint_slack,routed_setup,$(SLOW_LIBS),$(ROUTED_ODB),max,$(SPEF_SLOW))
 	@$(call own_endpoint_slack,routed_hold,$(FAST_LIBS),$(ROUTED_ODB),min,$(SPEF_FAST))
 	@python3 scripts/slack_compare.py --plan doc/physical.rst \
@@ -393,7 +398,7 @@ CLOCK_BOUNDS = CLOCK_LATENCY_MAX="$(CLOCK_LATENCY_MAX)" CLOCK_SPREAD_MAX="$(CLOC
 # folder. A session that stops before its verdict line fails on its own.
 define own_clock_report
 { $(call own_layout,scripts/clock_report.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
-    $(if $(4),SPEF_FILE=$(4),RC_FILE=$(RC_FILE)) $(CLOCK_BOUNDS),$(CLOCK_DIR)/$(1).log); \
+    $(if $(4),SPEF_FILE=$(4),RC_FILE=$(TIMING_RC_FILE) RC_CORNER=slow) $(CLOCK_BOUNDS),$(CLOCK_DIR)/$(1).log); \
   echo $$? > $(CLOCK_DIR)/$(1).status; }; \
 if grep -q '^clock_report \(PASS\|FAIL\):' $(CLOCK_DIR)/$(1).log; then \
   $(VERDICT) $(1) --log $(CLOCK_DIR)/$(1).log --status $(CLOCK_DIR)/$(1).status --marker clock_report --dir $(5); \

@@ -20,7 +20,7 @@ gds   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/eco2/6_final.gds"
 start  = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/eco1/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_configuration_4_sdfrbpq_1_0"]
+except = ["spare_configuration_3_sdfrbpq_1_0"]
 reason = "the spare flop that becomes write_ignored is tapped into the clk_cfg leaf of the STATUS read flop, its one new sink"
 
 # ==============================================================================
