@@ -169,8 +169,9 @@ foreach spef $::env(SPEF_FILES) {
             fault "[file tail $spef]: unannotated $name is no pin or port"
             continue
         }
+        # An open output, such as a spare cell's, has no net at all
         set loads {}
-        if {$net ne ""} { set loads [get_pins -quiet -of_objects $net -filter "direction == input"] }
+        if {$net ne "" && $net ne "NULL"} { set loads [get_pins -quiet -of_objects $net -filter "direction == input"] }
         if {[llength $loads]} { fault "[file tail $spef]: $name drives [llength $loads] pins but has no parasitics" }
         incr open
     }
