@@ -36,6 +36,11 @@ block specification. It is fixed by functional ECO 1 (release 1.2), a patch
 of the RTL and the testbench applied to the routed block of release 1.1,
 and its cover passes in the ECO's sign-off (Functional ECO 1).
 
+DR-16 to DR-18 come with release 1.3: the spare cells of the release layout,
+the margin that endpoints lost after the clock tree, and metal-only ECO 2.
+Their covers pass in the release run of release 1.3 (Metal-only ECO 2,
+section 5).
+
 2 Findings
 ==========
 
@@ -244,6 +249,44 @@ named.
      - Testbench run malformed, with results after each of the seven
        conditions that can stop a frame while results flow. It fails on the
        released RTL and passes on the patched RTL in the ECO's sign-off
+   * - DR-16
+     - The released layout held no spare cell, so any fix after the masks
+       are made would cost every layer.
+     - medium
+     - Spare groups of 14 cells (inverters, nand2, nor2, and2, or2, a21oi,
+       o21ai, mux2 and a scan flop with reset) are placed after global
+       placement, one for every 100 registers of a region and within 200 um
+       of every register (physical plan, section 10). Inputs are tied low,
+       gates are dont_touch, and the flops stay off the tree and the chains
+       until used.
+     - The floorplan check counts spare flops outside the chains by name and
+       tied clock, and fails on one whose clock is not tied. Sign-off of the
+       release layout (DRC, LVS, timing, power) with the spares, and the
+       spare-cell list of the hand-off views
+   * - DR-17
+     - Endpoints lost up to 1.81 ns from the tree to sign-off, 267 of them
+       more than the tree's margin of 0.6 ns, so the rule that no endpoint
+       which met its post-CTS margin fails held only because they started
+       with slack.
+     - medium
+     - Estimates price wire C at sign-off's corners, the SRAM pin diodes
+       are placed before the tree's repair, slews keep 60% of their limit in
+       hand after the tree, and SRAM inputs (1.5 ns) and paths from the
+       reset pins (1.6 ns) keep clock-tree margins of their own, which the
+       tree stage checks (physical plan, section 8).
+     - ``make slack-compare`` on the release layout, and the class check of
+       the tree stage; the comparison of the cause and fix in Margin loss
+       after the clock tree
+   * - DR-18
+     - Software could not tell the metal revision of the block, and a
+       write to an address without a writable register went unseen.
+     - low
+     - ECO 2 (release 1.3): ID reads 0x574C4732 and STATUS bit 5 records an
+       ignored write (interface specification, sections 2.4 and 3.1), drawn
+       in metal from spare cells on the ECO 1 layout.
+     - Testbench runs registers, reset_core and reset_cfg, which fail on the
+       ECO 1 RTL and pass on the patched RTL; equivalence of the ECO 2 layout
+       with the patched RTL; the ``[frozen]`` check of the ECO's sign-off
 
 3 Checked without a finding
 ===========================

@@ -452,8 +452,8 @@ block of ECO 1.
 2. ``eco/eco2_edits.tcl`` writes the edits as a list of pin connections.
    The new logic is written out gate by gate on spare kinds, the nets that
    it reads are found by query (ports through their buffers, flop pins,
-   the clock leaf of the STATUS read flop), and the nearest unused spares
-   of the configuration region take the gates. A net that the edit must
+   the deepest clk_cfg net with room for a sink), and the nearest unused
+   spares of the configuration region take the gates. A net that the edit must
    reroute is taken only if its wiring stays below the held layers and it
    has room under the fanout limit. Otherwise a copy of it through buffers,
    or its complement through one inverter, serves instead. The new register
@@ -501,6 +501,11 @@ Placement        PLACE_SETUP_MARGIN     0.9 ns           setup repair with ideal
                                                          detailed placement (``flow/placed.tcl``)
 Clock tree       CTS_SETUP_MARGIN,      0.6 ns, 0.1 ns   setup and hold repair on the built tree
                  HOLD_SLACK_MARGIN                       (``flow/post_cts.tcl``)
+Clock tree       CTS_SLEW_MARGIN        60%              repair_design before the timing repair,
+                                                         with the SRAM pin diodes already placed
+Clock tree       CTS_SRAM_INPUT_MARGIN, 1.5 ns, 1.6 ns   a check after the repair: the stage stops
+classes          CTS_RESET_MARGIN                        if an SRAM input or a path from a reset
+                                                         pin keeps less
 Global route     HOLD_SLACK_MARGIN      0.1 ns hold      the flow's own repair after global route
 Route, ECO       ECO_SETUP_MARGIN,      0 ns, 0 ns,      repair on extraction (``tools/eco.tcl``)
                  ECO_HOLD_MARGIN,       15%
@@ -529,12 +534,19 @@ its margins again in the same way.
 5.1 Fit
 -------
 
-The flow reads ``flow/rc_table.tcl`` as its LAYER_PARASITICS_FILE at every
-stage that estimates parasitics, from placement to global route, and so do
-the stage figures and the own checks that time the clock-tree stage. The ECO
-and sign-off work on extraction instead. Note that the flow's detailed
-placement reads the platform's table again, so ``flow/placed.tcl`` sources
-the fitted table once more before its own estimates.
+The flow reads ``flow/rc_corners.tcl`` as its LAYER_PARASITICS_FILE at
+every stage that estimates parasitics, from placement to global route, and
+so do the own checks that time the clock-tree stage. It sources the fitted
+table ``flow/rc_table.tcl`` and gives each corner its C times the factor of
+sign-off's extraction, 1.12 at the slow corner and 0.88 at the fast one, so
+that repairs aim at the corners that sign-off judges (Margin loss after the
+clock tree). The table itself stays nominal, as the extraction that it is
+fitted to and judged against, and the stage figures and the ECO's working
+estimate take it unscaled. The ECO's repair and sign-off work on
+extraction. Note that the flow's detailed placement reads the platform's
+table again, so ``flow/placed.tcl`` sources the file in force once more
+before its own estimates, and takes the nominal table for its correlation
+record.
 
 ``make rc-fit`` writes the table (``scripts/rc_fit.py``). It extracts the
 routed block with OpenRCX and the kit's rules and estimates 3_place and
@@ -577,12 +589,13 @@ Each estimate takes the table or model listed below.
 ======================================  ==============================  ==========================================
 Estimate                                Table or model                  Note
 ======================================  ==============================  ==========================================
-The layout tool's placement and its     ``flow/rc_table.tcl``,          the flow's own; set_wire_rc prices the
-repairs                                 set_wire_rc values              Steiner length
-The layout tool's global route, tree,   ``flow/rc_table.tcl`` with the  the estimator prices lone and crowded
-repairs and the ECO's working           estimator's default crowding    wires apart (about 0.68 and 1.64 times
-parasitics                              factors                         the layer's C), so the table lies under
-                                                                        the routed C/um
+The layout tool's placement and its     ``flow/rc_corners.tcl``,        the flow's own; set_wire_rc prices the
+repairs                                 set_wire_rc values              Steiner length, C scaled by corner
+The layout tool's global route, tree    ``flow/rc_corners.tcl`` with    the estimator prices lone and crowded
+and repairs                             the estimator's default         wires apart (about 0.68 and 1.64 times
+                                        crowding factors                the layer's C), C scaled by corner
+The ECO's working parasitics and the    ``flow/rc_table.tcl``           nominal, as the correlation records
+correlation records                                                     judge it
 OpenROAD's placement estimate           ``flow/rc_table_plain.tcl``     fitted to OpenROAD's Steiner length
 OpenROAD's global-route estimate        ``flow/rc_table_plain.tcl``     fitted to OpenROAD's own global route,
                                                                         which prices gcell centre to centre

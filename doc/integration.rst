@@ -13,8 +13,9 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 27,813 placed standard cells, counting the antenna
-diodes and leaving out fill. Signals are routed on Metal2 to Metal5. The
+512 x 64 SRAMs and 30,000 placed standard cells, counting the antenna
+diodes and 988 spare and tie cells, 24 of which ECO 2 uses, and leaving
+out fill. Signals are routed on Metal2 to Metal5. The
 supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
 on TopMetal2.
 
@@ -26,32 +27,40 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-The chip takes the layout of functional ECO 1 (release 1.2, Functional ECO
-1), made by a script on the routed block of release 1.1 from the patched
-RTL. It differs from the release 1.1 layout in one register and two gates
-removed, one tie cell added and 10 nets routed again in the classifier, so
-that estimator results after a malformed condition are handled as the block
-specification says (section 2.3 there). Its ports, pins, outline, clock
-tree and the placement of every other cell are those of release 1.1, and
-its timing, power and IR drop equal those of release 1.1 to the figures
-given here. Figures are those of the release run of release 1.2, a whole
-sign-off of both layouts from a clean checkout in an empty build folder.
-The release 1.1 layout is the one that the release 1.1 flow builds from the
-released RTL. Each through-bus stage has a clock branch of its own, the
-bus's port buffers stand halfway between pin and flop, global routing uses
-new layer capacities, and both SRAM stacks stand 70 um from the die edge
-instead of 50 um. The constraints, pins and outline are those of release
-1.0. After the clock tree the layout clocks the SRAMs one tree buffer early
-(section 10). Sign-off passed every check that applied on each layout,
-among them DRC, LVS, timing, clocks, power, IR drop and the equivalence
-with the RTL (for the ECO layout, the patched RTL), and on the ECO layout
-also the check that the ECO moved nothing else. The project's own checks
-on both layouts passed too, the clock report and the scan simulation among
-them, apart from the one that correlates the layout flow's
-wire-capacitance estimates with extraction (Wiarton-LOGO implementation
-flow, section 5), which is run on the release layout. ``make handoff``
-built every view from the ECO layout, and every hand-off check passed
-(section 13).
+The chip takes the layout of metal-only ECO 2 (release 1.3, Metal-only
+ECO 2), drawn in metal alone on the routed block of functional ECO 1 from
+spare cells of the release layout. ID reads 0x574C4732 there, and STATUS
+bit 5 records ignored writes (Wiarton-LOGO interface specification,
+sections 2.4 and 3.1). It differs from the ECO 1 layout only in the wiring
+of 51 nets on Metal1 to Metal4 and Via1 to Via3: every cell, fill included,
+keeps its master and place, and Via4, Metal5, TopVia1 and TopMetal1 are
+drawn as before. The ECO 1 layout differs from the release layout in one
+register and two gates removed, one tie cell added and 10 nets routed
+again in the classifier, so that estimator results after a malformed
+condition are handled as the block specification says (section 2.3
+there). Ports, pins, outline and clock tree are those of the release
+layout, apart from the one new clk_cfg sink of ECO 2. Figures are those of
+the release run of release 1.3, a whole sign-off of the three layouts from
+a clean checkout in an empty build folder.
+
+The release layout is the one that the release 1.3 flow builds from the
+released RTL. From release 1.3 on it holds 52 groups of spare cells
+(section 14), and its clock-tree stage estimates wire capacitance at
+sign-off's corners and repairs the nets into the SRAMs with their diodes in
+place. Each through-bus stage has a clock branch of its own, the bus's port
+buffers stand halfway between pin and flop, and both SRAM stacks stand
+70 um from the die edge. The constraints, pins and outline are those of
+release 1.0. After the clock tree the layout clocks the SRAMs one tree
+buffer early (section 10). Sign-off passed every check that applied on
+each layout, among them DRC, LVS, timing, clocks, power, IR drop and the
+equivalence with the RTL (for an ECO layout, its patched RTL), and on the
+ECO layouts also the check that the ECO changed nothing else. The project's
+own checks on every layout passed too, the clock report and the scan
+simulation among them, apart from the one that correlates the layout
+flow's wire-capacitance estimates with extraction (Wiarton-LOGO
+implementation flow, section 5), which is run on the release layout.
+``make handoff`` built every view from the ECO 2 layout, and every hand-off
+check passed (section 13).
 
 2 Clocks
 ========
@@ -76,40 +85,35 @@ register host runs on clk_cfg. In test both clocks run at 20 MHz
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the chip balances its clock tree to that insertion delay.
-The arrivals and the port register gaps that sign-off timed with its own
-parasitics are listed below in ns.
+The arrivals on the ECO 2 layout, with sign-off's parasitics, are listed
+below in ns. The means are sign-off's and the gaps the project's clock
+report's, which times the slow and fast corners only.
 
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.748            1.121          0.762
-clk_cfg mean register arrival                0.781            0.485          0.316
-clk_core largest port register gap to mean   0.065            0.040          0.037
-clk_cfg largest port register gap to mean    0.021            0.011          0.007
+clk_core mean register arrival               1.656            1.062          0.724
+clk_cfg mean register arrival                0.902            0.561          0.367
+clk_core largest port register gap to mean   0.084            not timed      0.046
+clk_cfg largest port register gap to mean    0.444            not timed      0.182
 ===========================================  ===============  =============  ===============
 
-The project's clock report (Clock skew and insertion delay, section 1)
-gives the same means within 1 ps, and the same gaps at the slow and fast
-corners. It puts the clk_core register spread at 0.166 ns at the slow
-corner and at 0.093 ns at the fast corner, and sign-off's spread at the
-slow corner is 0.166 ns. The clock slew at the typical corner is at most
-62.9 ps.
-
-Each stage of the through bus has a clock branch of its own (section 6).
-At the slow corner the stage A flops are clocked 1.713 to 1.769 ns and the
-stage B flops 1.689 to 1.769 ns, within 59 ps of the mean. The largest
-clk_core port register gap lies on the early side, at u_pixel_in.px_row[7],
-which is clocked at 1.683 ns, 65 ps before the mean. Sign-off holds every
-port register within 0.5 ns of the mean for clk_core, the bound that the
-plan takes as well (physical plan, section 6), and passed. The port paths
-meet their budgets with the gaps included (section 4). The clock report
-counts 772 clk_core port registers, with a spread of 0.107 ns.
+The clock report puts the clk_core register spread at 0.209 ns at the slow
+corner and 0.111 ns at the fast corner. The clk_cfg spread is 0.490 ns at
+the slow corner, and its largest gap is write_ignored, the register of ECO
+2, which is clocked 0.444 ns before the mean. Every clk_cfg leaf of flops
+already drove 8 sinks, the fanout limit, so ECO 2 tapped the clk_cfg net
+one level up the tree (Metal-only ECO 2, section 3). The gap lies inside
+the bound of 1.1 ns (3% of the period) that the plan sets for clk_cfg, and
+the clk_core gaps inside its 0.5 ns (physical plan, section 6). Each stage
+of the through bus has a clock branch of its own (section 6). Sign-off
+holds every port register within its bound of the mean and passed, and the
+port paths meet their budgets with the gaps included (section 4). The
+clock slew at the typical corner is at most 77.7 ps.
 
 The Liberty views give a clock tree delay for each clock, but it is the
-model writer's figure and not the mean register arrival. On the views of
-the release layout it is 0.625 ns for clk_cfg at the slow corner, against
-a mean arrival of 0.781 ns. The chip balances to the arrivals of this
-section.
+model writer's figure and not the mean register arrival. The chip balances
+to the arrivals of this section.
 
 3 Resets
 ========
@@ -185,34 +189,34 @@ The pixel input and the mask have no back-pressure. Mask pair (p, y) leaves
 a fixed L clk_core clocks after input pair (p, y + 4), with L at most 12
 (block specification, section 3.7).
 
-The headroom that sign-off left at each interface is listed below, in ns,
+The headroom at each interface of the ECO 2 layout is listed below, in ns,
 with setup at the slow corner and hold at the fast corner. Each figure is
-the least slack in sign-off's table of endpoint slacks among the endpoints
-whose worst path starts at an input of the interface or ends at one of its
-outputs. The interfaces are timed in mode func and the test ports in mode
-shift.
+the least slack of the paths that start at an input of the interface or end
+at one of its outputs, timed on sign-off's extraction of the release run of
+release 1.3. The interfaces are timed in mode func and the test ports in
+mode shift.
 
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         0.987                   0.138                   pix_valid to
-                                                                    u_pixel_in.since[11]
-Mask                2.688                   0.211                   u_boundary_filter.mask_sof
-                                                                    to mask_sof
-Motion estimator    2.301 in, 3.265 out     0.090 in, 0.189 out     me_valid to the skid buffer's
+Pixel input         1.244                   0.112                   pix_valid to
+                                                                    u_pixel_in.since[9]
+Mask                2.849                   0.133                   u_boundary_filter.mask_valid
+                                                                    to mask_valid
+Motion estimator    2.318 in, 3.127 out     0.103 in, 0.117 out     me_valid to the skid buffer's
                                                                     clock gate
-Through bus         2.173 in, 2.238 out     0.126 in, 0.150 out     fmb_in[89] to stage A
-Register port       15.782 in, 20.574 out   0.094 in, 0.136 out     cfg_addr[4] to cfg_rdata[2]
-Test (shift)        33.154                  0.080                   scan_en to the scan enable of
-                                                                    stage_a[284]
+Through bus         2.188 in, 2.280 out     0.130 in, 0.093 out     fmb_in[198] to stage A
+Register port       13.752 in, 20.523 out   0.115 in, 0.129 out     cfg_addr[3] to cfg_rdata[5]
+Test (shift)        33.373                  0.085                   scan_en to the scan enable of
+                                                                    u_boundary_filter store_2[228]
 ==================  ======================  ======================  ==============================
 
-The block's worst setup path is internal, at 0.771 ns from
-u_line_buffer.pair_select[0] to u_window.row_4[0], and the worst SRAM read
-keeps 0.791 ns (section 10). Its worst hold path is internal too, at
-0.031 ns into A_DIN[37] of u_line_buffer.u_ram_2 in both modes. In mode
-shift the removal check of u_reset_cfg.stage1 from rst_cfg_n keeps
-0.068 ns at the fast corner.
+The block's worst setup path is internal, at 0.766 ns from A_DOUT[19] of
+u_line_buffer.u_ram_4 to its capture register (section 10). Its worst hold
+path is internal too, at 0.036 ns from write_ignored, the register of ECO
+2, to the scan input of cfg_rdata[18] after it in chain 14, because that
+register is clocked one level up the clk_cfg tree (section 2). The worst
+hold at the interfaces is 0.085 ns, from scan_in[14] in mode shift.
 
 5 Pins
 ======
@@ -419,17 +423,21 @@ delays, so glitch power is left out.
 9 Test
 ======
 
-Every flop of the block is a scan flop, 4,926 in all. The flops are
-stitched into 16 chains, each within one clock domain, with lengths balanced
-within a domain and none ending on a synchronizer's first stage. The chains
-of the routed block are listed below, with pin positions from the block's
-west edge.
+Every flop of the block is a scan flop, 4,926 on the chains of the ECO 2
+layout, and 51 unused spare flops stand off the chains with their clock
+tied low (section 14). The flops are stitched into 16 chains, each within
+one clock domain, with lengths balanced within a domain and none ending on
+a synchronizer's first stage. The chains of the ECO 2 layout are listed
+below, with pin positions from the block's west edge. ECO 1 took one flop
+out of chain 8, and ECO 2 put write_ignored into chain 14 after
+cfg_rdata[5].
 
 ==========  ========  =====  ==================  ===========================
 Chains      Clock     Pins   x (um)              Length (flops)
 ==========  ========  =====  ==================  ===========================
-0 to 13     clk_core  south  67.20 + 135.84 n    339 (chain 0), 338 (others)
-14          clk_cfg   south  888.96              97
+0 to 13     clk_core  south  67.20 + 135.84 n    339 (chain 0), 337 (chain 8),
+                                                 338 (others)
+14          clk_cfg   south  888.96              98
 15          clk_cfg   south  1,011.84            96
 ==========  ========  =====  ==================  ===========================
 
@@ -440,8 +448,8 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (339 flops) then takes 17 us. In
-mode shift sign-off left 5.775 ns of setup slack at the slow corner and
-0.031 ns of hold slack at the fast corner.
+mode shift sign-off left 3.558 ns of setup slack at the slow corner and
+0.036 ns of hold slack at the fast corner.
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
@@ -609,7 +617,7 @@ at -55 C (section 10).
 =================
 
 ``make handoff`` writes every view afresh in ``build/handoff/``, from the
-layout of functional ECO 1 as its sign-off run judged it. The views are listed below. None of them is
+layout of metal-only ECO 2 as its sign-off run judged it. The views are listed below. None of them is
 committed.
 
 ==================  ================================  ======================================================
@@ -624,6 +632,8 @@ LEF                 wiarton_logo.lef                  abstract of the judged DEF
 Logical netlist     wiarton_logo.v                    the judged DEF without fill and diodes, the SRAMs as
                                                       instances and the scan chains stitched
 Physical netlist    wiarton_logo_physical.v           every placed cell of the judged DEF
+Spare cells         wiarton_logo_spares.txt           every spare of the judged DEF with its cell, place,
+                                                      orientation and free pins (section 14)
 Liberty             wiarton_logo_MODE_CORNER.lib      section 12.2, six views
 SPEF                wiarton_logo_CORNER.spef          copy of sign-off's extraction at that corner
 SDC                 wiarton_logo_func.sdc,            the mode's constraints resolved on the routed block
@@ -715,3 +725,44 @@ SDC               port cfg_req misspelt in func
 The GDS copy is compared with the judged GDS by digest only. The LEF's
 obstructions, side areas, cut areas and maximum ratios are not checked.
 Neither netlist carries supply connections.
+
+14 Spare cells
+==============
+
+From release 1.3 on, the layout holds 52 groups of spare cells for fixes
+drawn in metal alone. Each group holds two sg13g2_inv_1, two sg13g2_nand2_1,
+two sg13g2_nor2_1, two sg13g2_and2_1, one sg13g2_or2_1, one sg13g2_a21oi_1,
+one sg13g2_o21ai_1, two sg13g2_mux2_1 and one sg13g2_sdfrbpq_1 (a scan flop
+with reset), with five sg13g2_tielo that tie every input low. Outputs are
+open. A spare flop has its clock tied low, so it is no clock sink, and it
+is on no scan chain until a fix joins it to one.
+
+The groups follow the register density of each region, one for every 100
+registers, and every register lies within 200 um of a group (189.2 um at
+most in release 1.3). The regions and their groups are listed below. A
+group's instances are named ``spare_REGION_N_KIND_K`` and its tie cells
+``spare_REGION_N_tie_K``.
+
+===========================  ======  ===================================================
+Region                       Groups  Where the groups stand
+===========================  ======  ===================================================
+configuration                9       middle column (4), channel W2 (2), channel E2 (2),
+                                     east margin (1)
+classifier                   4       channel E1 (2), channel E2 (1), east margin (1)
+filter                       17      channel W1 (3), channel E1 (4), channel W2 (1),
+                                     middle column (5), west margin (1), east margin (3)
+window                       12      channel W1 (3), channel W2 (5), channel E2 (1),
+                                     middle column (3)
+statistics                   4       channel W2 (1), channel E2 (2), middle column (1)
+stage_a                      3       corridor (2), west margin (1)
+stage_b                      3       corridor (1), east margin (2)
+===========================  ======  ===================================================
+
+``wiarton_logo_spares.txt`` of the hand-off views lists every spare of the
+judged layout with its cell, lower-left corner in um, orientation and free
+pins, those still tied or open. ECO 2 used 24 spares of the configuration
+region (Metal-only ECO 2), which the list shows with the pins that it left
+tied, so that the next fix starts from what is free. A fix that uses a
+spare flop connects its clock to a leaf of its clock tree with room under
+the fanout limit of 8 and its reset, and joins it to a scan chain of its
+clock.

@@ -713,8 +713,11 @@ rst_cfg_n.
 Each stage is closed to a setup margin that covers what the later stages
 were measured to lose. The specification requires the routed, extracted WNS
 to land within 0.3 ns of the post-CTS figure, and no endpoint that met its
-post-CTS margin may fail sign-off. The margins set in the flow are listed
-below.
+post-CTS margin may fail sign-off. From release 1.3 on, every estimate of
+the flow prices wire capacitance at sign-off's corners, 1.12 times the
+fitted table at the slow corner and 0.88 times at the fast one
+(``flow/rc_corners.tcl``), so that a margin covers the estimate's own error
+and not the corner. The margins set in the flow are listed below.
 
 ==============================  ==========  ============  =================================================
 Stage (after its repair)        Setup       Hold (fast)   Derivation
@@ -731,7 +734,17 @@ Global route                    0 ns        0.1 ns        the clock-tree margin 
 Clock tree                      0.6 ns      0.1 ns        the largest later loss measured near the
                                                           worst path, 0.476 ns from the tree to global
                                                           route in the release run, with 0.12 ns to
-                                                          spare (CTS_SETUP_MARGIN, HOLD_SLACK_MARGIN)
+                                                          spare (CTS_SETUP_MARGIN, HOLD_SLACK_MARGIN).
+                                                          Slews keep 60% of their limit in hand
+                                                          (CTS_SLEW_MARGIN)
+Clock tree, SRAM inputs         1.5 ns      0.1 ns        the largest loss of an SRAM data, address or
+                                                          control input from the tree to sign-off,
+                                                          1.400 ns in release 1.3 and 1.245 ns over five
+                                                          placements, with 0.1 ns to spare
+                                                          (CTS_SRAM_INPUT_MARGIN). Checked, not repaired
+Clock tree, reset paths         1.6 ns      none          the largest loss of a path from a reset pin,
+                                                          1.460 ns in release 1.2, with 0.14 ns to spare
+                                                          (CTS_RESET_MARGIN). Checked, not repaired
 Placement (ideal clocks)        0.9 ns      none          the clock-tree margin, the tree's spread of
                                                           0.164 ns and the hold repair's delay cells
                                                           (PLACE_SETUP_MARGIN)
@@ -860,6 +873,34 @@ margin covers them only because they started with slack in hand. The worst
 endpoint at sign-off, u_window.row_4[0], is one of them: it fell 1.12 ns,
 from +1.888 ns after the tree to +0.769 ns.
 
+Release 1.3 found three causes (Margin loss after the clock tree). The
+table is fitted to nominal extraction, while sign-off times the slow corner
+with 12% more wire capacitance, which cost u_window.row_4[0] 0.47 ns. The
+SRAM pin diodes were placed only before global route and counted against
+the fanout limit there, so global route rebuilt the nets into the SRAMs with
+small buffers that the tree had never timed, which cost
+u_state_store.u_ram_1 A_DIN[7] 1.86 ns. Paths with slack in hand kept small
+drivers on long nets, whose delay moves most with any error of the load.
+The flow now estimates at sign-off's corners, places the diodes before the
+tree's repair and keeps 60% of each slew limit in hand after the tree. On
+the release 1.2 placement that took the endpoints that lose more than
+0.6 ns from 267 to 11 and the worst loss from 1.813 to 0.875 ns. On the
+release 1.3 layout, whose spare cells moved the placement, 103 endpoints
+lose more than 0.6 ns, 68 of them SRAM inputs, and the worst loss is
+1.400 ns, an SRAM address input that kept +1.927 ns. Endpoints that kept
+under 1.5 ns after the tree lost at most 0.191 ns.
+
+The SRAM inputs still lose more than the general margin, because global
+route's hold repair pads them and sizes their drivers down, which the tree
+stage cannot see. The paths from the reset pins lose when global route
+buffers a reset net. Each of these classes therefore keeps a clock-tree
+margin of its own, which covers its largest measured loss (table above).
+The tree's repair takes one margin for every endpoint, so
+``flow/post_cts.tcl`` checks the two classes after its repair and stops the
+flow if either misses its margin. In release 1.3 the SRAM inputs kept at
+least 1.655 ns after the tree and the paths from the reset pins at least
+1.904 ns.
+
 9 Plan and measured figures
 ===========================
 
@@ -918,3 +959,103 @@ Clock skew and insertion delay           register spread, port register gaps and
                                          offsets of the run-4 layout at the tree and routed
 RC fit and wire-capacitance correlation  the RC table that every stage of the current flow reads
 =======================================  ==========================================================
+
+10 Spare cells
+==============
+
+From release 1.3 on, the layout carries spare cells, so that a fix after
+the masks are made can be drawn in metal alone. They are placed after
+global placement, when every register has its place, by
+``flow/spares.tcl`` (Wiarton-LOGO implementation flow, section 3.10).
+
+10.1 Cell mix
+-------------
+
+Each group holds the cells listed below. ECO 1 needed no cell kind in
+metal, since its change only ties one term of the classifier to a constant
+and leaves a register and two gates without loads. ECO 2 needs a register
+with a reset on clk_cfg, two-input gates of both polarities for address
+decodes, and-gates for the transfer terms, a mux for decodes that depend on
+one address bit, and a complex gate for the read-data terms. The kinds are
+also the design's own most used ones: sg13g2_inv_1 (2,013 cells in release
+1.2), sg13g2_nand2_1 (1,250), sg13g2_o21ai_1 (1,009), sg13g2_nor2_1 (853)
+and sg13g2_a21oi_1 (720), and the flop is the design's scan flop with a
+reset, sg13g2_sdfrbpq_1 (4,900 of its 4,926 flops).
+
+================  =====  ===========  ====================================
+Cell              Count  Area (um2)   Use
+================  =====  ===========  ====================================
+sg13g2_inv_1      2      10.9         either polarity of any signal
+sg13g2_nand2_1    2      14.5         decodes, and-or terms
+sg13g2_nor2_1     2      14.5         decodes
+sg13g2_and2_1     2      18.1         transfer terms
+sg13g2_or2_1      1      9.1          a set term into a register
+sg13g2_a21oi_1    1      9.1          and-or term
+sg13g2_o21ai_1    1      9.1          or-and term
+sg13g2_mux2_1     2      36.3         a decode split by one bit, a clear
+sg13g2_sdfrbpq_1  1      63.5         a register with reset, on scan
+sg13g2_tielo      5      36.3         one for each 8 tied inputs
+Group                    221.4
+================  =====  ===========  ====================================
+
+Every input is tied low and every output is open. A group has 33 inputs,
+so five tie cells keep each under the fanout limit of 8. The gates and tie
+cells are dont_touch, so that no repair removes or resizes them. The flop
+is left free, because the tree builder stops on a dont_touch flop, and its
+clock is tied low, so that it is no clock sink and holds its reset. Spare
+flops are not on the scan chains, so neither the scan shift check nor any
+other test reaches an unused spare. A spare flop that an ECO uses is joined
+to a chain of its clock by the same edit (ECO 2 puts it into chain 14), and
+the scan shift check covers it from then on.
+
+10.2 Groups and reach
+---------------------
+
+A region gets one group for every 100 registers (SPARE_REGISTERS_PER_GROUP),
+rounded up, and its groups stand at the centres of a k-means clustering of
+its registers, so that they follow its register density. Each group then
+moves onto the register nearest its centre, which is always a legal place.
+A fix must find every kind within 200 um (SPARE_REACH) of any register, so
+a group is added on any register further than that from all groups. The regions and their groups
+in release 1.3 are listed below.
+
+===============================  =========  ======  ==========
+Region (units)                   Registers  Groups  Area (um2)
+===============================  =========  ======  ==========
+Configuration (u_cfg_regs,       851        9       1,992
+u_cfg_cdc, u_reset_cfg)
+Classifier and state store       398        4       885
+Filter                           1,594      17      3,763
+Window and gradient (with        1,120      12      2,656
+u_pixel_in, u_line_buffer,
+u_reset_core)
+Statistics                       387        4       885
+Through-bus stage A              288        3       664
+Through-bus stage B              288        3       664
+All                              4,926      52      11,511
+===============================  =========  ======  ==========
+
+The filter got one group more than its count, on a register of
+u_boundary_filter.u_vertical 218.2 um from the others. After it, the
+register furthest from any group lies 189.2 um away. The spares take
+11,511 um2, 2.5% of the cell area at the floorplan. The share of each
+physical region's area that they take, and its utilization after routing
+(fill, taps and diodes aside), are listed below.
+
+===============  ======  ============  ====================  ====================
+Region           Groups  Spares        Utilization,          Utilization,
+                         (of area)     release 1.2           release 1.3
+===============  ======  ============  ====================  ====================
+Channel W1       6       1.33%         62.6%                 66.8%
+Channel E1       6       1.46%         63.5%                 67.6%
+Corridor         3       0.54%         29.0%                 30.0%
+Channel W2       9       2.11%         65.1%                 70.4%
+Channel E2       6       1.46%         68.1%                 70.7%
+Middle column    13      1.10%         61.9%                 63.5%
+West margin      2       1.17%         53.8%                 57.3%
+East margin      7       2.32%         54.5%                 60.0%
+===============  ======  ============  ====================  ====================
+
+The rest of the rise comes from the tree stage's larger repair (section 8).
+The cost of the spares alone is recorded in Spare cells in the release
+layout.

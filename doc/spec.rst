@@ -480,4 +480,11 @@ Release         Change
                 Section 2.3 did not say what sequencing does after the
                 condition, and now does. Section 3.5 and the reference model
                 are unchanged.
+1.3 (ECO 2)     ID (0x00) reads 0x574C4732, so that software can tell the
+                metal revision, and STATUS bit 5 (write_ignored) records an
+                acknowledged write to an address that holds no writable
+                register until a cfg reset or a read of STATUS (interface
+                specification, sections 2.4 and 3.1). The change is drawn in
+                metal alone, from spare cells of the release layout. The
+                function of the detector is unchanged.
 ==============  ===============================================================

@@ -111,36 +111,55 @@ set read_pins [dict create]
 foreach bit {0 1 5} { dict set read_pins $bit [read_data [dict get $rdata $bit]] }
 
 # The new register joins the chain after the STATUS bit's flop. It takes
-# that flop's clk_cfg leaf, or the nearest ungated clk_cfg leaf with room
-# for a sink.
-proc ungated_clock {net} {
+# that flop's clk_cfg leaf if it has room for a sink, else the ungated
+# clk_cfg net with room that lies deepest in the tree, a leaf of flops
+# first, the nearest among equals. A net one level up clocks the register
+# earlier than the flops of the leaves.
+proc ungated_depth {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $depth] }
         }
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer $driver]} { return "" }
+        if {$driver eq "NULL" || ![is_buffer $driver]} { return {"" 0} }
         set net [pin_net $driver A]
     }
-    return ""
+    return {"" 0}
+}
+
+proc flop_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] eq "NULL"} { return 0 }
+    }
+    return 1
+}
+
+proc leaf_room {net} {
+    expr {![llength [$net getBTerms]] && ![held $net] && [loads_of $net] + 1 <= $::fanout_limit}
 }
 
 set leaves {}
+set seen {}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$inst getMaster] isSequential]} continue
     set net [$iterm getNet]
-    if {$net in [lmap leaf $leaves { lindex $leaf 1 }]} continue
-    if {[ungated_clock $net] eq "clk_cfg"} { lappend leaves [list [distance $net] $net] }
-}
-proc leaf_room {net} {
-    expr {![llength [$net getBTerms]] && ![held $net] && [loads_of $net] + 1 <= $::fanout_limit}
+    if {$net in $seen} continue
+    lappend seen $net
+    lassign [ungated_depth $net] clock depth
+    if {$clock eq "clk_cfg" && [leaf_room $net]} {
+        lappend leaves [list [flop_leaf $net] $depth [distance $net] $net]
+    }
 }
 set clock_net [pin_net $status_flop CLK]
 if {![leaf_room $clock_net]} {
     set clock_net ""
-    foreach leaf [lsort -real -index 0 $leaves] {
-        if {[leaf_room [lindex $leaf 1]]} { set clock_net [lindex $leaf 1]; break }
+    set ranked [lsort -real -index 2 $leaves]
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    set ranked [lsort -integer -decreasing -index 0 $ranked]
+    if {[llength $ranked]} {
+        lassign [lindex $ranked 0] leaf_of_flops depth far clock_net
+        puts "eco2_edits: clock taken from [$clock_net getName], depth $depth, [expr {$leaf_of_flops ? "a leaf of flops" : "ahead of the leaves"}]"
     }
 }
 if {$clock_net eq ""} { error "eco2_edits: no ungated clk_cfg leaf has room for a sink" }

@@ -108,18 +108,33 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
 }
 
+# A spare flop has no clock until an ECO uses it: its clock pin is on a
+# spare group's tie net.
+proc tied_spare {pin} {
+    if {![string match spare_* [get_full_name $pin]]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+    return 0
+}
+
 set problems {}
 set clock_of {}
 set arrival {}
 set register_pin {}
 set registers {}
 set sram_pins {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst [get_full_name [$pin instance]]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
-        if {$inst ni $macros} {
+        if {[llength $clocks] == 0 && [tied_spare $pin]} {
+            incr spare_flops
+        } elseif {$inst ni $macros} {
             lappend problems "$name has [llength $clocks] clocks"
         }
         continue
@@ -313,7 +328,7 @@ if {[llength $problems]} {
     exit 1
 }
 if {$checked} {
-    puts "clock_report PASS: $stage, $checked bounds met"
+    puts "clock_report PASS: $stage, $checked bounds met, $spare_flops spare flops without a clock"
 } else {
     puts "clock_report PASS: $stage, figures only (no bounds set)"
 }
