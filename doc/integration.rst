@@ -652,48 +652,48 @@ prints a warning.
 13.1 Checks
 -----------
 
-The checks of ``make handoff`` on the ECO layout of the release run of
-release 1.2 (Functional ECO 1, section 5) are listed below.
+The checks of ``make handoff`` on the ECO 2 layout of the release run of
+release 1.3 (Metal-only ECO 2, section 5) are listed below.
 
 ================  ========================================  =============================================
-Check             Passes when                               Result on the ECO layout
+Check             Passes when                               Result on the ECO 2 layout
 ================  ========================================  =============================================
 Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,069 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,056 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       25,054 cells, the DEF's 56,747 less its
-                  SRAM, with every cell of the DEF but      31,693 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       27,240 cells, the DEF's 56,592 less its
+                  SRAM, with every cell of the DEF but      29,352 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        56,747 cells, equal for each of the 58 cell
+Physical netlist  linked, with every cell of the DEF        56,592 cells, equal for each of the 57 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
-                  the same direction, the voltage and       tree delay 0.625, 0.404 and 0.276 ns from
+                  the same direction, the voltage and       tree delay 0.807, 0.507 and 0.338 ns from
                   temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0046 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0056 ns at every port, medians within
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0059 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0065 ns at every port, medians within
                                                             0.0002 ns
-SPEF              each file read on the physical netlist    34 drivers without a load and without
+SPEF              each file read on the physical netlist    942 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.771 ns and hold 0.167 ns,
-                  the slow SPEF, with no warning            shift setup 5.775 ns and hold 0.167 ns
+SDC               each read on the physical netlist with    func setup 0.766 ns and hold 0.210 ns,
+                  the slow SPEF, with no warning            shift setup 3.558 ns and hold 0.210 ns
 ================  ========================================  =============================================
 
-The 34 drivers without a load are cfg_wdata[31:18], which are never stored,
-and A_DOUT[63:60] of the five line-buffer SRAMs. The pins cfg_wdata[31:18]
-join no gate and no diode, so they carry no antenna figure. The endpoint
-comparison on the layout of the release run also found 34 drivers without
-a load. The ECO layout's DEF holds 56,747 cells, 28,926 of them fill and
-2,767 diodes, so its physical netlist is to hold 56,747 cells and its
-logical netlist 25,054. The release 1.1 layout held 56,742, 28,919 and
-25,056.
+Among the drivers without a load are the open outputs of the unused spare
+cells, cfg_wdata[31:18], which are never stored, and A_DOUT[63:60] of the
+five line-buffer SRAMs; release 1.2, without spares, had 34. The drivers
+were counted, not listed one by one. The pins cfg_wdata[31:18] join no gate and no diode, so
+they carry no antenna figure. The ECO 2 layout's DEF holds 56,592 cells,
+26,584 of them fill and 2,768 diodes, so its physical netlist is to hold
+56,592 cells and its logical netlist 27,240, of which 988 are spare and tie
+cells. The spare-cell list holds the 728 spares, 704 of them unused.
 
 13.2 Faults
 -----------

@@ -10,8 +10,9 @@ Wiarton-LOGO physical plan
 ========
 
 Wiarton-LOGO is laid out flat as one level, ``wiarton_logo``, on IHP SG13G2.
-It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 26,000
-standard cells after routing (fill and diodes aside), and runs ``clk_core``
+It contains eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and about 27,000
+standard cells after routing (fill and diodes aside, spare cells counted),
+and runs ``clk_core``
 at 118.8 MHz. The floorplan follows the data flow. Pixels enter on the west
 edge and the mask leaves on the east edge. The 288-bit frame-memory read bus
 enters and leaves inside a corridor of its own between the SRAM stacks and
@@ -27,6 +28,17 @@ and fast_1p32V_m55C). *Spec* figures are the specification's, *plan*
 figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
+
+Release 1.3 places spare cells after global placement (section 10) and
+changes the clock-tree stage: every estimate prices wire capacitance at
+sign-off's corners, the SRAM pin diodes are placed before the tree's
+repair, slews keep 60% of their limit in hand, and SRAM inputs and paths
+from the reset pins keep margins of their own (section 8). Figures marked
+*release 1.3* come from its release run (Metal-only ECO 2, section 5) and
+from the spare-cell and margin records (Spare cells in the release layout,
+Margin loss after the clock tree). The spares raise the placed cell count
+to 30,002 and the cell area by 2.5%, and the other sections keep the
+figures of the releases that they name.
 
 Release 1.1 changed the layout flow again. Each through-bus stage has a
 clock branch of its own and its port buffers stand halfway between pin and
@@ -958,6 +970,10 @@ Release 1.0                              the release run, a whole sign-off of th
 Clock skew and insertion delay           register spread, port register gaps and SRAM clock
                                          offsets of the run-4 layout at the tree and routed
 RC fit and wire-capacitance correlation  the RC table that every stage of the current flow reads
+Margin loss after the clock tree         the causes of the loss from the tree to sign-off and the
+                                         fix of release 1.3
+Spare cells in the release layout        the spare-cell run and what the spares cost
+Metal-only ECO 2                         ECO 2 and the release run of release 1.3
 =======================================  ==========================================================
 
 10 Spare cells

@@ -298,3 +298,19 @@ known survivors 23 and 25. An earlier run of it, on a bench that differed
 only in a message, took mutant 25 as equivalent and drew another, so the
 message of commit 3647a90, which says that mutant 25 is now caught, is
 wrong.
+
+8 On the release 1.3 layout
+---------------------------
+
+Release 1.3 rebuilds ECO 1 on a release layout with spare cells and a
+changed clock-tree stage. The released RTL and the synthesis settings are
+unchanged, and the synthesized netlist of the release flow came out byte
+for byte as in release 1.2, so the names in the ``[frozen]`` exceptions
+(``_22146_``, an sg13g2_a21oi_1, ``_22147_``, an sg13g2_nor2_1, and the
+register ``u_classifier.aborted``) name the same cells as before. The ECO
+step carries the routed block's spares into its netlist, so that the
+layout tool keeps them. In the first clean run of release 1.3 (commit
+51519cc) it removed exactly those three cells, added one tie cell and
+rerouted 10 nets, within the budget of 4, 6, 0, 0 and 20, and the ECO 1
+configuration passed every check but record, whose rows were those of
+release 1.2 (Metal-only ECO 2, section 5).

@@ -185,8 +185,15 @@ out. No shape on Via4, Metal5, TopVia1 or TopMetal1 and no cell moved.
 5 Release run
 -------------
 
-RELEASE_RUN_LINE The sign-off command judged
-the three layouts. The lines of the ECO 2 configuration are below.
+The release run of release 1.3 was ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 7775c55 with an
+empty build folder, which took 67 minutes, followed by ``make handoff``.
+It gave SIGNOFF PASS for the release layout (28 checks passed), the ECO 1
+layout (29) and the ECO 2 layout (29), and wrote their record rows into
+``runs/signoff.csv``. The figures equal those of a first clean run of
+commit 51519cc, whose only sign-off failures were the record checks
+against the rows of release 1.2, and whose clock report failed on the
+spare flops (Spare cells in the release layout, section 2). The lines of the ECO 2 configuration are below.
 
 ::
 

@@ -35,3 +35,8 @@ flow-1.1-run-5,2a08810,routed (ECO variant; flow extraction),0.000,0.000,0.830,0
 release-1.1,66a1e06,sign-off (ECO variant; release run),0.000,0.000,0.771,0.031,0 (22 over adjusted),0,27815,514188,82.3,release-1.1.rst
 eco1-release-1.2,f87985e (release RTL and eco/eco1.patch),sign-off (functional ECO 1 on the release 1.1 block; release run),0.000,0.000,0.771,0.031,not rerun (10 nets routed incrementally),0,27813,514116,82.3,eco1.rst
 eco1-rerun-release-1.2,87745a8 (release RTL and eco/eco1.patch),sign-off (functional ECO 1 on the release 1.1 block; clean run on a new machine),0.000,0.000,0.771,0.031,not rerun (10 nets routed incrementally),0,27813,514116,82.3,eco1.rst
+spares-trial,b1b83bc,sign-off timing power and IR groups (release 1.2 flow with spare cells),0.000,0.000,0.734,0.049,0 (43 over adjusted),not run,28859,528003,82.9,spares.rst
+margin-fix-prototype,520a554 with the tree-stage fix (no spares),sign-off timing group (release flow with the fix),0.000,0.000,0.771,0.072,not kept,not run,not kept,not kept,not kept,margin-loss.rst
+eco2-trial,f02cb11 with an RTL-only copy of the change,sign-off groups on the ECO 2 trial layout (frozen equiv electrical slack drc lvs),0.000,0.000,0.734,0.049,not rerun (52 nets routed with the rest held),0,28857,not kept,not kept,eco2.rst
+release-1.3-first,51519cc (release RTL and both patches),sign-off of three layouts (first clean run; record rows of release 1.2; clock report failed on spare flops),0.000,0.000,0.766,0.036,0 (65 over adjusted),0,30000,540503,83.5,eco2.rst
+release-1.3,7775c55 (release RTL and both patches),sign-off of three layouts (release run with --record),0.000,0.000,0.766,0.036,0 (65 over adjusted),0,30000,540503,83.5,eco2.rst

@@ -1,29 +1,43 @@
 name,figure,value
 wiarton_logo,bench_pixels_per_clock,2
-wiarton_logo,cell_area_um2,514188
+wiarton_logo,cell_area_um2,540575
 wiarton_logo,core_area_um2,2.08448e+06
 wiarton_logo,die_area_um2,2.1474e+06
 wiarton_logo,excepted_endpoints,663
 wiarton_logo,exceptions,13
-wiarton_logo,hold_slack_ns,0.031132
+wiarton_logo,hold_slack_ns,0.074071
 wiarton_logo,max_delays_ns,8.4
 wiarton_logo,period_ns,8.4175
-wiarton_logo,power_mw,51.9259
-wiarton_logo,setup_slack_ns,0.770909
+wiarton_logo,power_mw,53.1489
+wiarton_logo,setup_slack_ns,0.765839
 wiarton_logo,synth_cells,16047
 wiarton_logo,timed_endpoints,28860
-wiarton_logo,wire_length_um,2.33901e+06
+wiarton_logo,wire_length_um,2.39828e+06
 wiarton_logo_eco1,bench_pixels_per_clock,2
-wiarton_logo_eco1,cell_area_um2,514116
+wiarton_logo_eco1,cell_area_um2,540503
 wiarton_logo_eco1,core_area_um2,2.08448e+06
 wiarton_logo_eco1,die_area_um2,2.1474e+06
 wiarton_logo_eco1,excepted_endpoints,663
 wiarton_logo_eco1,exceptions,13
-wiarton_logo_eco1,hold_slack_ns,0.031132
+wiarton_logo_eco1,hold_slack_ns,0.074064
 wiarton_logo_eco1,max_delays_ns,8.4
 wiarton_logo_eco1,period_ns,8.4175
-wiarton_logo_eco1,power_mw,51.9204
-wiarton_logo_eco1,setup_slack_ns,0.770908
+wiarton_logo_eco1,power_mw,53.1432
+wiarton_logo_eco1,setup_slack_ns,0.765839
 wiarton_logo_eco1,synth_cells,16072
 wiarton_logo_eco1,timed_endpoints,28853
-wiarton_logo_eco1,wire_length_um,2.33893e+06
+wiarton_logo_eco1,wire_length_um,2.39819e+06
+wiarton_logo_eco2,bench_pixels_per_clock,2
+wiarton_logo_eco2,cell_area_um2,540503
+wiarton_logo_eco2,core_area_um2,2.08448e+06
+wiarton_logo_eco2,die_area_um2,2.1474e+06
+wiarton_logo_eco2,excepted_endpoints,664
+wiarton_logo_eco2,exceptions,13
+wiarton_logo_eco2,hold_slack_ns,0.036296
+wiarton_logo_eco2,max_delays_ns,8.4
+wiarton_logo_eco2,period_ns,8.4175
+wiarton_logo_eco2,power_mw,53.1503
+wiarton_logo_eco2,setup_slack_ns,0.765809
+wiarton_logo_eco2,synth_cells,16033
+wiarton_logo_eco2,timed_endpoints,28860
+wiarton_logo_eco2,wire_length_um,2.40375e+06

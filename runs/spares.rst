@@ -102,6 +102,23 @@ IR drop, worst rail                         1.143 mV          1.395 mV
 clk_core skew at sign-off                   0.166 ns          0.221 ns
 ==========================================  ================  ================
 
+The utilization of each physical region after routing (fill, taps and
+diodes aside) is listed below, with the spares' share of the region's
+area.
+
+===============  ============  ============  ======================
+Region           Release 1.2   With spares   Spares (of the area)
+===============  ============  ============  ======================
+Channel W1       62.6%         64.2%         1.48%
+Channel E1       63.5%         64.8%         1.32%
+Corridor         29.0%         30.1%         0.57%
+Channel W2       65.1%         67.1%         1.67%
+Channel E2       68.1%         69.2%         1.29%
+Middle column    61.9%         63.4%         1.39%
+West margin      53.8%         55.6%         1.06%
+East margin      54.5%         57.1%         2.22%
+===============  ============  ============  ======================
+
 Every edge over the adjusted capacity still had free real tracks, and
 detailed routing ended clean. The spares took 1.3 points of utilization
 and moved the placement. Setup
