@@ -12,6 +12,11 @@ FLOW_DIR     ?= $(abspath $(BUILD_DIR))/orfs
 FLOW_VARIANT ?= base
 STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 
+# The product whose clk_core period the constraints take (empty: the
+# release); synthesis and the layout read it from the environment.
+GRADE        ?=
+export GRADE
+
 .PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture router-use FORCE
 .DELETE_ON_ERROR:
 
@@ -236,6 +241,24 @@ eco2-source:
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO1_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
 	python3 eco/design_paths.py --design $(ECO2_SRC)/design.json --prefix $(ECO2_SRC)
+
+# ==============================================================================
+# Speed grade: clk_core at 135 MHz
+# ==============================================================================
+
+# The chip's function (ECO 2's patched copy of the sources, NUM_OFFSETS = 5)
+# through the release flow, spare cells included, as a layout of its own in
+# the same outline: synthesis in a folder of its own, the flow as variant
+# grade135, and clk_core at the grade's period (GRADE picks it in
+# constraints/clock_period.tcl; flow/config.mk holds the grade's settings).
+GRADE135_VARIANT  = grade135
+GRADE135_SETTINGS = FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SYNTH_DIR=$(BUILD_DIR)/synth-grade135 \
+	RTL="$(ECO2_RTL)"
+GRADE135_STAGE   ?= final
+
+.PHONY: flow-grade135
+flow-grade135: eco2-source
+	$(MAKE) --no-print-directory flow-$(GRADE135_STAGE) $(GRADE135_SETTINGS)
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set

@@ -6,7 +6,8 @@
 # Clocks
 # ==============================================================================
 
-set core_period 8.4175
+# clk_core's period and the crossing bound of the product (GRADE)
+source constraints/clock_period.tcl
 set cfg_period  37.037
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -44,8 +45,8 @@ set_load 0.010 [all_outputs]
 
 # The clocks are asynchronous: every crossing ends in a synchronizer or a
 # held bundle, so its data path is bounded to one clk_core period.
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 
 # Hold between asynchronous clocks has no defined edge pair to check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
@@ -60,7 +61,7 @@ set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 # in the other one (u_cfg_cdc.u_cfg_reset_copy for rst_cfg_n), so it is bounded
 # like a crossing instead of taking a clocked input delay. Their release is
 # synchronized, so no hold check applies.
-set_max_delay 8.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # ==============================================================================

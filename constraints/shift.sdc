@@ -8,6 +8,9 @@
 
 set shift_period 50.0
 
+# The crossing bound of the product (GRADE), as in func
+source constraints/clock_period.tcl
+
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 create_clock -name clk_cfg  -period $shift_period [get_ports clk_cfg]
 
@@ -40,8 +43,8 @@ set_load 0.010 [all_outputs]
 # The bound starts at registers, because the ports' 10 ns tester budget
 # alone exceeds it; a port reaching the other clock's registers is timed
 # against that clock's edge, both clocks having the same 50 ns waveform.
-set_max_delay 8.4 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
-set_max_delay 8.4 -ignore_clock_latency -from [all_registers -clock clk_cfg]  -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_cfg]  -to [get_clocks clk_core]
 
 # Hold between asynchronous clocks has no defined edge pair to check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -2,7 +2,8 @@
 # wiarton_logo.toml : sign-off configuration of the block
 # ------------------------------------------------------------------------------
 
-include = "signoff/wiarton_logo.common.toml"
+include = ["signoff/wiarton_logo.limits.toml", "signoff/wiarton_logo.common.toml",
+           "signoff/wiarton_logo.modes.toml"]
 design  = "design.json"
 
 # The layout judged: the ECO's variant of the routed block; -D variant=base

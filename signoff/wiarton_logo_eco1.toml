@@ -2,7 +2,8 @@
 # wiarton_logo_eco1.toml : sign-off configuration of functional ECO 1
 # ------------------------------------------------------------------------------
 
-include = "signoff/wiarton_logo.common.toml"
+include = ["signoff/wiarton_logo.limits.toml", "signoff/wiarton_logo.common.toml",
+           "signoff/wiarton_logo.modes.toml"]
 design  = "build/eco1/src/design.json"
 
 [files]

@@ -2,7 +2,8 @@
 # wiarton_logo_eco2.toml : sign-off configuration of metal-only ECO 2
 # ------------------------------------------------------------------------------
 
-include = "signoff/wiarton_logo.common.toml"
+include = ["signoff/wiarton_logo.limits.toml", "signoff/wiarton_logo.common.toml",
+           "signoff/wiarton_logo.modes.toml"]
 design  = "build/eco2/src/design.json"
 
 [files]
