@@ -316,3 +316,16 @@ stage-figures:
 	    || { tail -20 $(REPORT_DIR)/stages/$$stage.log; exit 1; }; \
 	  grep "^stage_figures:" $(REPORT_DIR)/stages/$$stage.log; \
 	done
+
+# Setup endpoints below CLASS_BELOW ns of each saved stage, by path class
+CLASS_BELOW ?= 0.5
+
+class-report:
+	mkdir -p $(REPORT_DIR)/classes
+	for stage in $(STAGE_ODBS); do \
+	  env PLATFORM_DIR=$(PLATFORM) MACRO_NAME=$(MACRO) LAYER_PARASITICS_FILE=$(RC_IN_FORCE) RC_CORNER=slow \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb SDC_FILE=constraints/flow.sdc CLASS_FILE=$(REPORT_DIR)/classes/$(FLOW_VARIANT)_$$stage.txt \
+	  CLASS_BELOW=$(CLASS_BELOW) $(LAYPNR) -threads $(THREADS) -exit flow/class_report.tcl > $(REPORT_DIR)/classes/$(FLOW_VARIANT)_$$stage.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/classes/$(FLOW_VARIANT)_$$stage.log; exit 1; }; \
+	  echo "== $$stage"; cat $(REPORT_DIR)/classes/$(FLOW_VARIANT)_$$stage.txt; \
+	done
