@@ -178,8 +178,8 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Every layout, the release's and each ECO's, is judged by the sign-off
-# command and the own checks. Every check runs even if one fails, so that
+# Every layout, the release's, each ECO's and the speed grade's, is judged
+# by the sign-off command and the own checks. Every check runs even if one fails, so that
 # all figures are current; the target fails if any does. Sign-off checks an
 # ECO with its patched RTL and testbench, and the own checks on an ECO
 # layout are those that its change can move, with the proof of the ECO's
@@ -190,9 +190,10 @@ signoff:
 	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory flow-eco1
 	$(MAKE) --no-print-directory flow-eco2
+	$(MAKE) --no-print-directory flow-grade135
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).common.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
+	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_grade135; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
@@ -203,6 +204,8 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory equivalence-eco2 || status=1; \
+	$(MAKE) --no-print-directory own-signoff-grade135 || status=1; \
+	$(MAKE) --no-print-directory equivalence-grade135 || status=1; \
 	exit $$status
 
 # Targets of their own, so that the patched copy's file list is read after
@@ -256,9 +259,23 @@ GRADE135_SETTINGS = FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SYNTH_DIR=$(
 	RTL="$(ECO2_RTL)"
 GRADE135_STAGE   ?= final
 
-.PHONY: flow-grade135
+.PHONY: flow-grade135 own-signoff-grade135
 flow-grade135: eco2-source
 	$(MAKE) --no-print-directory flow-$(GRADE135_STAGE) $(GRADE135_SETTINGS)
+
+# Own checks of the grade's layout: scan shift, four-state simulation of its
+# RTL, slack comparison and clock reports against the grade's own plan
+# (doc/physical.rst, speed grade), and the floorplan check
+GRADE135_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report-cts clock-report
+GRADE135_REPORTS    = $(BUILD_DIR)/reports/$(GRADE135_VARIANT)
+
+own-signoff-grade135:
+	@status=0; \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(GRADE135_OWN_CHECKS)" OWN_DIR=build/own-grade135 \
+	  FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SIGNOFF_OUT=build/signoff/$(TOP)_grade135 \
+	  XPROP_RTL="$(ECO2_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.7 || status=1; \
+	$(MAKE) --no-print-directory floorplan check-floorplan $(GRADE135_SETTINGS) REPORT_DIR=$(GRADE135_REPORTS) || status=1; \
+	exit $$status
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set
@@ -286,7 +303,16 @@ layout-picture:
 
 # The views take the layout as sign-off judged it: the flow is not run
 # again, since its GDS merge would write a new file with a new digest.
-.PHONY: handoff
+.PHONY: handoff handoff-grade135
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-checks
+
+# The speed grade's views, from its layout as its sign-off run judged it
+GRADE135_HANDOFF = GRADE=grade135 HANDOFF_DIR=build/handoff-grade135 \
+	HANDOFF_LAYOUT=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(GRADE135_VARIANT)/6_final \
+	HANDOFF_SIGNOFF=build/signoff/$(TOP)_grade135
+
+handoff-grade135:
+	$(MAKE) --no-print-directory handoff-views $(GRADE135_HANDOFF)
+	$(MAKE) --no-print-directory handoff-checks $(GRADE135_HANDOFF)

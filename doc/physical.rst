@@ -1009,7 +1009,7 @@ sg13g2_or2_1      1      9.1          a set term into a register
 sg13g2_a21oi_1    1      9.1          and-or term
 sg13g2_o21ai_1    1      9.1          or-and term
 sg13g2_mux2_1     2      36.3         a decode split by one bit, a clear
-sg13g2_sdfrbpq_1  1      63.5         a register with reset, on scan
+sg13g2_sdfrbpq_1  1      63.5         a register with reset, off chain
 sg13g2_tielo      5      36.3         one for each 8 tied inputs
 Group                    221.4
 ================  =====  ===========  ====================================

@@ -212,3 +212,21 @@ export ECO_METAL_BOTTOM_LAYER        =  Metal2
 export ECO_METAL_TOP_LAYER           =  Metal3
 export ECO_HELD_LAYERS               =  Via4 Metal5 TopVia1 TopMetal1
 export ECO_METAL_ATTEMPTS            =  20
+
+# ==============================================================================
+# Speed grade 135 MHz
+# ==============================================================================
+
+# The grade's flow variant keeps every setting above but these, each derived
+# in the physical plan (doc/physical.rst, speed grade). Each SRAM is clocked
+# at least SRAM_CLOCK_LEAD_NS before the mean of its capture registers, by a
+# tap up its own tree branch, in place of the release's one tree level. The
+# SRAMs' read-data nets keep no repair buffer.
+# The class margins after the tree are the grade's own measured losses.
+ifeq ($(FLOW_VARIANT),grade135)
+export SRAM_CLOCK_LEAD_NS            =  0.40
+export SRAM_OUTPUTS_UNBUFFERED       =  1
+export CTS_SRAM_CAPTURE_MARGIN       =  0.15
+export CTS_SRAM_INPUT_MARGIN         =  0.5
+export CTS_RESET_MARGIN              =  0.5
+endif

@@ -23,6 +23,13 @@ proc add_diode {net iterm} {
 # The clock-tree stage places them first, so that its repairs count them,
 # and they are placed anew before global route on the nets that the repairs
 # left.
+# Nets kept from repair (SRAM outputs) are opened while their diodes change
+set kept_nets {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+}
 foreach inst [$block getInsts] {
     if {[string match macro_antenna_* [$inst getName]]} { odb::dbInst_destroy $inst }
 }
@@ -52,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 if {!$inputs} { error "macro_antennas: no macro input found" }
 
+foreach net $kept_nets { $net setDoNotTouch 1 }
 global_connect
 detailed_placement
 check_placement -verbose

@@ -115,12 +115,27 @@ foreach path [find_timing_paths -from [get_ports {rst_core_n rst_cfg_n}] -path_d
     lappend reset_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
 }
 
+set classes [list "SRAM inputs" $sram_paths $::env(CTS_SRAM_INPUT_MARGIN) "reset paths" $reset_paths $::env(CTS_RESET_MARGIN)]
+
+# The read paths can't reach the stage's margin once the period is short
+# (the speed grade): with CTS_SRAM_CAPTURE_MARGIN set they keep one of their
+# own.
+if {[info exists ::env(CTS_SRAM_CAPTURE_MARGIN)] && $::env(CTS_SRAM_CAPTURE_MARGIN) ne ""} {
+    set capture_paths {}
+    foreach inst [get_cells -hierarchical -filter "ref_name == $::env(MACRO_NAME)"] {
+        set outputs [get_pins [get_full_name $inst]/* -filter "direction == output"]
+        foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            lappend capture_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
+        }
+    }
+    lappend classes "SRAM capture" $capture_paths $::env(CTS_SRAM_CAPTURE_MARGIN)
+}
+
 set class_faults {}
-foreach {class paths margin} [list "SRAM inputs" $sram_paths $::env(CTS_SRAM_INPUT_MARGIN) \
-                                  "reset paths" $reset_paths $::env(CTS_RESET_MARGIN)] {
+foreach {class paths margin} $classes {
     if {![llength $paths]} { error "post_cts: no endpoint among the $class" }
     lassign [worst_of $paths] slack pin
-    puts [format "post_cts: %s, %d endpoints, worst %.3f ns at %s, margin %.1f ns" \
+    puts [format "post_cts: %s, %d endpoints, worst %.3f ns at %s, margin %.2f ns" \
         $class [expr {[llength $paths] / 2}] $slack $pin $margin]
     if {$slack < $margin} { lappend class_faults "$class: $pin keeps [format %.3f $slack] ns" }
 }

@@ -7,6 +7,11 @@
 # the read path gains and the plan allows (up to 0.5 ns before the capture
 # registers); global routing had made the macros' clock later than their
 # capture registers'. A buffer that also drives registers stays.
+#
+# With SRAM_CLOCK_LEAD_NS set (the speed grade), each SRAM is instead tapped
+# onto the latest net up its own branch that arrives at least that lead
+# before the mean of its capture registers (doc/physical.rst, macro clock
+# plan), among nets with room under the fanout limit.
 set block [ord::get_db_block]
 
 proc output_driver {net} {
@@ -24,33 +29,152 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
 }
 
-set removed 0
-foreach net $nets {
-    for {set level 0} {$level < $::env(SRAM_CLOCK_LEAD)} {incr level} {
-        set driver [output_driver $net]
-        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} break
-        set buffer [$driver getInst]
-        set parent [[$buffer findITerm A] getNet]
-        if {$parent eq "NULL"} break
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} { lappend loads $iterm }
-        }
-        set macros [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock]} }]
-        if {0 in $macros} break
+# ==============================================================================
+# Lead in tree levels
+# ==============================================================================
 
-        # The parent takes the loads in place of the buffer, within the
-        # tree's fanout limit.
-        set fanout [expr {[llength [$parent getITerms]] - 2 + [llength $loads]}]
-        if {$fanout > $::env(CTS_CLUSTER_SIZE)} break
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $parent
+proc lead_by_levels {nets} {
+    set removed 0
+    foreach net $nets {
+        for {set level 0} {$level < $::env(SRAM_CLOCK_LEAD)} {incr level} {
+            set driver [output_driver $net]
+            if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} break
+            set buffer [$driver getInst]
+            set parent [[$buffer findITerm A] getNet]
+            if {$parent eq "NULL"} break
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} { lappend loads $iterm }
+            }
+            set macros [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock]} }]
+            if {0 in $macros} break
+
+            # The parent takes the loads in place of the buffer, within the
+            # tree's fanout limit.
+            set fanout [expr {[llength [$parent getITerms]] - 2 + [llength $loads]}]
+            if {$fanout > $::env(CTS_CLUSTER_SIZE)} break
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $parent
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set net $parent
+            incr removed
         }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        set net $parent
-        incr removed
     }
+    puts "sram_clock: $removed tree buffers taken out ahead of [llength $nets] SRAM clock nets"
 }
-puts "sram_clock: $removed tree buffers taken out ahead of [llength $nets] SRAM clock nets"
+
+# ==============================================================================
+# Lead in ns
+# ==============================================================================
+
+# Arrival midway between early and late at the slow corner, as the port
+# budgets count it
+proc arrival {pin} {
+    set scene {}
+    if {"slow" in [lmap scene [sta::scenes] { $scene name }]} { set scene {-scene slow} }
+    with_output_to_variable text [list report_arrival {*}$scene -digits 4 $pin]
+    if {![regexp {\((\S+) \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> clock early late]} {
+        error "sram_clock: no rising arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc registers_on {pins} {
+    set found {}
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set clock_pins [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pins]} { lappend found [get_full_name [lindex $clock_pins 0]] }
+    }
+    return [lsort -unique $found]
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc lead_by_time {} {
+    set block [ord::get_db_block]
+    set lead $::env(SRAM_CLOCK_LEAD_NS)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    # Target of each SRAM first, then the taps, so that one tap does not
+    # move the reference of the next SRAM
+    set plan {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} continue
+        set name [$inst getName]
+        set outputs [get_pins $name/* -filter "direction == output"]
+        set captures [registers_on [get_fanout -from $outputs -endpoints_only -flat]]
+        if {![llength $captures]} { error "sram_clock: $name has no capture registers" }
+        set reference [mean [lmap pin $captures { arrival $pin }]]
+        set now [arrival $name/A_CLK]
+        set target [expr {$reference - $lead}]
+
+        # Nets up the SRAM's own branch, each with the arrival at its driver
+        set candidates {}
+        set net [[$inst findITerm A_CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [output_driver $net]
+            if {$driver eq ""} break
+            set buffer [$driver getInst]
+            if {![string match clkbuf* [$buffer getName]]} break
+            lappend candidates $net [arrival "[$buffer getName]/[[$driver getMTerm] getName]"]
+            set net [[$buffer findITerm A] getNet]
+        }
+        lappend plan $inst $reference $now $target $candidates
+    }
+
+    set moved 0
+    foreach {inst reference now target candidates} $plan {
+        set clock_pin [$inst findITerm A_CLK]
+        set current [$clock_pin getNet]
+        set best ""
+        foreach {net time} $candidates {
+            set room [expr {$::env(CTS_CLUSTER_SIZE) - ([llength [$net getITerms]] - 1)}]
+            if {$net ne $current && $room < 1} continue
+            if {$time > $target} continue
+            set best $net
+            set best_time $time
+            break
+        }
+        if {$best eq ""} { error "sram_clock: no net with room up the branch of [$inst getName]" }
+        if {$best ne $current} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            incr moved
+        }
+        puts [format "sram_clock: %s captures at %.3f ns, clock %.3f ns, target %.3f ns, tapped on %s at %.3f ns" \
+            [$inst getName] $reference $now $target [$best getName] $best_time]
+    }
+
+    # Tree buffers left without loads go, branch by branch upwards
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    puts "sram_clock: [expr {[llength $plan] / 5}] SRAMs, $moved tapped higher up, $removed tree buffers left without loads taken out"
+}
+
+if {[info exists ::env(SRAM_CLOCK_LEAD_NS)] && $::env(SRAM_CLOCK_LEAD_NS) ne ""} {
+    lead_by_time
+} else {
+    lead_by_levels $nets
+}

@@ -342,6 +342,9 @@ SLACK_DIR    = $(OWN_DIR)/slack
 # Cells that an ECO removed, whose endpoints are set aside; empty for a
 # layout of the flow itself
 REMOVED_CELLS ?=
+# Section of the physical plan whose stage margins apply; empty for the
+# release's
+PLAN_SECTION  ?=
 
 # $(1) name, $(2) libraries, $(3) database, $(4) max or min, $(5) SPEF or
 # empty, $(6) corner of the estimate
@@ -364,7 +367,7 @@ slack-compare:
 	@$(call own_endpoint_slack,cts_hold,$(FAST_LIBS),$(CTS_ODB),min,,fast)
 	@$(call own_endpoint_slack,routed_setup,$(SLOW_LIBS),$(ROUTED_ODB),max,$(SPEF_SLOW))
 	@$(call own_endpoint_slack,routed_hold,$(FAST_LIBS),$(ROUTED_ODB),min,$(SPEF_FAST))
-	@python3 scripts/slack_compare.py --plan doc/physical.rst \
+	@python3 scripts/slack_compare.py --plan doc/physical.rst $(if $(PLAN_SECTION),--plan-section $(PLAN_SECTION)) \
 	  --cts-setup $(SLACK_DIR)/cts_setup.csv --routed-setup $(SLACK_DIR)/routed_setup.csv \
 	  --cts-hold $(SLACK_DIR)/cts_hold.csv --routed-hold $(SLACK_DIR)/routed_hold.csv \
 	  --stage "$(notdir $(CTS_ODB)) against $(call stage_of,$(ROUTED_ODB)) with the sign-off's parasitics" --dir $(OWN_DIR) \

@@ -16,10 +16,15 @@ from own_verdict import result
 NAME = "slack-compare"
 
 
-def margins(plan):
+def margins(plan, section=None):
     """Clock-tree setup and hold margins and the allowed WNS shift, from the plan's stage margins."""
     with open(plan) as handle:
         text = handle.read()
+    if section:
+        heading = re.search(rf"^{re.escape(section)} .*$", text, re.M)
+        if not heading:
+            raise ValueError(f"{plan} has no section {section}")
+        text = text[heading.start():]
     tree = re.search(r"^Clock tree\s+([\d.]+) ns\s+([\d.]+) ns", text, re.M)
     shift = re.search(r"^Route, extracted\s+.*within ([\d.]+) ns of post-CTS", text, re.M)
     if not tree or not shift:
@@ -71,6 +76,7 @@ def compare(check, margin, before, after, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True, help="physical plan with the stage margins")
+    parser.add_argument("--plan-section", help="section of the plan whose stage margins apply (a product of its own)")
     parser.add_argument("--cts-setup", required=True)
     parser.add_argument("--routed-setup", required=True)
     parser.add_argument("--cts-hold", required=True)
@@ -81,7 +87,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        setup_margin, hold_margin, shift_limit = margins(args.plan)
+        setup_margin, hold_margin, shift_limit = margins(args.plan, args.plan_section)
         tables = {name: slacks(path) for name, path in (
             ("cts setup", args.cts_setup), ("routed setup", args.routed_setup),
             ("cts hold", args.cts_hold), ("routed hold", args.routed_hold))}

@@ -22,7 +22,7 @@ start  = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/eco1/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 except = ["spare_configuration_3_sdfrbpq_1_0"]
-reason = "the spare flop that becomes write_ignored is tapped into the clk_cfg leaf of the STATUS read flop, its one new sink"
+reason = "the spare flop that becomes write_ignored is the clock tree's one new sink, tapped into clknet_leaf_0_clk_cfg one level above the leaves, since every clk_cfg leaf of flops already drives 8 sinks"
 
 # ==============================================================================
 # ECO budget
