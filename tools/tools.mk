@@ -224,6 +224,12 @@ equivalence-eco2:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco2 EQ_ODB=$(ECO2_RESULTS)/6_final.odb \
 	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(ECO2_SYNTH)/stages
 
+# The speed grade's layout against its RTL (ECO 2's patched copy)
+equivalence-grade135:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-grade135 \
+	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/grade135/6_final.odb \
+	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
