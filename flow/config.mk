@@ -116,6 +116,10 @@ export SPARE_CELLS                   =  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_n
                                         sg13g2_sdfrbpq_1 1
 export SPARE_TIE_CELL                =  sg13g2_tielo
 export SPARE_TIE_FANOUT              =  8
+# A spare flop's clock is tied low with its other inputs (tied), or it hangs
+# on its region's clock net before the tree and its data hold it in reset
+# (sink).
+export SPARE_FLOP_CLOCK              =  tied
 export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
 
 # ==============================================================================
@@ -212,3 +216,14 @@ export ECO_METAL_BOTTOM_LAYER        =  Metal2
 export ECO_METAL_TOP_LAYER           =  Metal3
 export ECO_HELD_LAYERS               =  Via4 Metal5 TopVia1 TopMetal1
 export ECO_METAL_ATTEMPTS            =  20
+
+# ==============================================================================
+# Speed grade 135 MHz: spare flops
+# ==============================================================================
+
+# The grade is taped out with new masks, so its spare flops are clock sinks
+# from the start. A metal-only ECO then takes a leaf's clock for its
+# register, where the release's full leaves forced a tap one level up.
+ifeq ($(FLOW_VARIANT),grade135)
+export SPARE_FLOP_CLOCK              =  sink
+endif

@@ -128,6 +128,51 @@ while 1 {
 puts [format "spares: farthest register %s at %.1f um from a group" [lindex $point 2] [expr {$distance / $dbu}]]
 
 # ==============================================================================
+# Clock of each group's flop
+# ==============================================================================
+
+# With SPARE_FLOP_CLOCK tied the flop's clock is tied low with its other
+# inputs. With sink it takes the free-running clock of its region before the
+# tree is built, so that the tree makes it a sink of a nearby leaf, and only
+# its data stay tied low, which holds it in reset.
+set flop_clock $::env(SPARE_FLOP_CLOCK)
+if {$flop_clock ni {tied sink}} { error "spares: SPARE_FLOP_CLOCK is $flop_clock, not tied or sink" }
+set domains {configuration clk_cfg}
+
+# Clock gates are passed towards the port, so that a register behind one
+# still names its domain's free-running net.
+proc free_clock_net {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set gate ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "GCLK"} { set gate [$other getInst] }
+        }
+        if {$gate eq ""} break
+        set net [[$gate findITerm CLK] getNet]
+    }
+    return $net
+}
+
+proc region_clock_net {block points domain anchor} {
+    set best NULL
+    set best_distance Inf
+    foreach point $points {
+        lassign $point x y name
+        set distance [expr {hypot($x - [lindex $anchor 0], $y - [lindex $anchor 1])}]
+        if {$distance >= $best_distance} continue
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        if {[clock_source $clock_pin] ne $domain} continue
+        set net [free_clock_net $clock_pin]
+        if {$net eq "NULL"} continue
+        set best $net
+        set best_distance $distance
+    }
+    if {$best eq "NULL"} { error "spares: no register on $domain near [lmap value $anchor { expr {$value / [$block getDbUnitsPerMicron]} }]" }
+    return $best
+}
+
+# ==============================================================================
 # Cells of each group, inputs tied low
 # ==============================================================================
 
@@ -142,6 +187,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cells 0
 set ties 0
 set untouched {}
+set clocked {}
 
 foreach group $groups {
     lassign $group prefix anchor
@@ -159,7 +205,16 @@ foreach group $groups {
             if {$master_name ni $scan_masters} { lappend untouched $inst }
             set offset [expr {$offset + [$master getWidth]}]
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { lappend inputs $iterm }
+                if {![$iterm isInputSignal]} continue
+                if {$flop_clock eq "sink" && $master_name in $scan_masters && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set region [regsub {^spare_(.*)_\d+$} $prefix {\1}]
+                    set domain [expr {[dict exists $domains $region] ? [dict get $domains $region] : "clk_core"}]
+                    set clock_net [region_clock_net $block [dict get $registers $region] $domain $anchor]
+                    $iterm connect $clock_net
+                    dict incr clocked [$clock_net getName]
+                    continue
+                }
+                lappend inputs $iterm
             }
             incr cells
         }
@@ -183,4 +238,7 @@ foreach group $groups {
 global_connect
 foreach object $untouched { $object setDoNotTouch 1 }
 puts "spares: [llength $groups] groups, $cells cells and $ties ties"
+dict for {net count} $clocked {
+    puts "spares: $count spare flops on clock net $net"
+}
 
