@@ -125,10 +125,14 @@ floorplan: flow-floorplan $(FLOW_RESULTS)/2_floorplan.def
 
 place: flow-place flow-place-checks
 
+# The constraint checks read the variant's SPARE_FLOP_CLOCK from the
+# environment.
+flow-place-checks: export SPARE_FLOP_CLOCK = $(call flow_setting,SPARE_FLOP_CLOCK)
+
 check-floorplan:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOW_RESULTS)/3_place.def \
 	FLOORPLAN_UTILIZATION=$(REPORT_DIR)/utilization_floorplan.txt \
-	$(FLOW_SETTINGS) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	$(FLOW_SETTINGS) SPARE_FLOP_CLOCK="$(SPARE_FLOP_CLOCK)" openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(REPORT_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan|Error"
 	grep -q "check_floorplan: all checks passed" $(REPORT_DIR)/check_floorplan.log
 
@@ -256,9 +260,32 @@ GRADE135_SETTINGS = FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SYNTH_DIR=$(
 	RTL="$(ECO2_RTL)"
 GRADE135_STAGE   ?= final
 
-.PHONY: flow-grade135
+.PHONY: flow-grade135 spare-clocks
 flow-grade135: eco2-source
 	$(MAKE) --no-print-directory flow-$(GRADE135_STAGE) $(GRADE135_SETTINGS)
+
+# Spare flops on the tree (SPARE_FLOP_CLOCK sink): each one's leaf, clock
+# arrival and the free leaves near it, on the tree stage with the placement
+# estimate and on the final layout with the flow's own extraction, which
+# also gives the clock power. Leaves near a group lie within
+# SPARE_LEAF_RADIUS um of its flop.
+SPARE_CLOCK_ODBS  ?= 4_cts 6_final
+SPARE_LEAF_RADIUS ?= 100
+
+spare-clocks:
+	@mkdir -p $(REPORT_DIR)/spare_clocks
+	@status=0; for stage in $(SPARE_CLOCK_ODBS); do \
+	  spef=$(FLOW_RESULTS)/$$stage.spef; \
+	  if [ $$stage = 6_final ] && [ ! $$spef -nt $(FLOW_RESULTS)/$$stage.odb ]; then \
+	    echo "spare-clocks: no extraction $$spef newer than $$stage.odb"; status=1; continue; fi; \
+	  $(call own_layout,scripts/spare_clocks.tcl,LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(FLOW_RESULTS)/$$stage.odb \
+	    SDC_FILE=$(FUNC_SDC) $$([ $$stage = 6_final ] && echo SPEF_FILE=$$spef || echo RC_FILE=$(TIMING_RC_FILE) RC_CORNER=slow) \
+	    CLOCK_TREE_CELLS=setup/clock_tree_cells.txt LEAF_FANOUT_MAX=$(call config_value,CTS_CLUSTER_SIZE) \
+	    SPARE_LEAF_RADIUS=$(SPARE_LEAF_RADIUS),$(REPORT_DIR)/spare_clocks/$(FLOW_VARIANT)_$$stage.log) || status=1; \
+	  grep "^spare_clocks" $(REPORT_DIR)/spare_clocks/$(FLOW_VARIANT)_$$stage.log \
+	    || echo "spare-clocks: $$stage ended without a verdict"; \
+	  grep -q "^spare_clocks PASS" $(REPORT_DIR)/spare_clocks/$(FLOW_VARIANT)_$$stage.log || status=1; \
+	done; exit $$status
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # check_constraints.tcl : one mode's SDC on the placed block
 # ------------------------------------------------------------------------------
-# Environment: PLATFORM_DIR, MACRO_NAME, PLACED_ODB, SDC_FILE, REPORT_FILE.
+# Environment: PLATFORM_DIR, MACRO_NAME, PLACED_ODB, SDC_FILE, REPORT_FILE,
+# SPARE_FLOP_CLOCK.
 # Fails on a constraint that matches nothing and on any check_setup warning;
 # with REPORT_FILE it also reports placed timing at the slow corner.
 
@@ -32,6 +33,8 @@ set clean [check_setup -verbose -no_output_delay -multiple_clock -unconstrained_
 
 # Spare flops have their clock tied low until an ECO uses one, so they are
 # the only unclocked registers allowed.
+set spare_clock $::env(SPARE_FLOP_CLOCK)
+if {$spare_clock ni {tied sink}} { error "check_constraints: SPARE_FLOP_CLOCK is $spare_clock, not tied or sink" }
 with_output_to_variable unclocked { check_setup -verbose -no_clock }
 set spare_flops 0
 foreach line [lrange [split [string trim $unclocked] "\n"] 1 end] {
@@ -45,6 +48,37 @@ foreach line [lrange [split [string trim $unclocked] "\n"] 1 end] {
         set clean 0
     }
 }
+
+# A spare flop on the tree (SPARE_FLOP_CLOCK sink) must hold its data: D,
+# SCD, SCE and RESET_B on a spare group's tie-low net keep it in reset.
+proc held_spare {cell} {
+    foreach name {D SCD SCE RESET_B} {
+        set pin [get_pins -quiet [get_full_name $cell]/$name]
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq ""} { return 0 }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} { return 0 }
+        set tie [get_cells -of_objects $driver]
+        if {![string match spare_* [get_full_name $tie]] || ![string match *tielo* [get_property $tie ref_name]]} { return 0 }
+    }
+    return 1
+}
+
+set held_spares 0
+if {$spare_clock eq "sink"} {
+    foreach cell [all_registers -cells] {
+        if {![string match spare_* [get_full_name $cell]]} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq "" || ![llength [get_property $clock_pin clocks]]} continue
+        if {[held_spare $cell]} {
+            incr held_spares
+        } else {
+            puts "check_constraints: spare flop [get_full_name $cell] is clocked and its data are live"
+            set clean 0
+        }
+    }
+}
+
 with_output_to_variable missing { check_setup -verbose -no_input_delay }
 foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
     set port [get_ports [string trim $name]]
@@ -57,7 +91,11 @@ foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
     }
 }
 if {!$clean} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }
-puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean ($spare_flops spare flops with the clock tied low)"
+if {$spare_clock eq "sink"} {
+    puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean ($spare_flops spare flops with the clock tied low, $held_spares clocked with their data held)"
+} else {
+    puts "check_constraints: [file tail $::env(SDC_FILE)] matches the design and check_setup is clean ($spare_flops spare flops with the clock tied low)"
+}
 
 # ==============================================================================
 # Placed timing, slow corner

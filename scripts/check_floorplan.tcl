@@ -5,7 +5,8 @@
 # DEF_FILE (placed), FLOORPLAN_UTILIZATION (the figures of utilization.tcl
 # on the floorplan) and the flow settings MACRO_NAME,
 # STACK_EDGE_GAP, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y, CHANNEL_DENSITY_MAX,
-# SCAN_CHAINS, SCAN_CFG_CHAINS, MIN_ROUTING_LAYER and MAX_ROUTING_LAYER.
+# SCAN_CHAINS, SCAN_CFG_CHAINS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and
+# SPARE_FLOP_CLOCK.
 # Prints one line per check and fails if any check fails.
 #
 # Seen to fail on bad inputs (runs/flow-checks.rst): a macro turned from
@@ -431,10 +432,32 @@ proc tied_spare {block name} {
     return 0
 }
 
+# With SPARE_FLOP_CLOCK sink its clock is on the tree instead, and its data
+# pins must then all be on a spare group's tie-low net.
+proc held_spare {block name} {
+    if {![string match spare_* $name]} { return 0 }
+    set inst [$block findInst $name]
+    foreach pin {D SCD SCE RESET_B} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match spare_* [$driver getName]]
+                && [string match *tielo* [[$driver getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    return 1
+}
+
+set spare_clock [setting SPARE_FLOP_CLOCK]
+if {$spare_clock ni {tied sink}} { error "check_floorplan: SPARE_FLOP_CLOCK is $spare_clock, not tied or sink" }
 set spare_flops 0
 foreach name $scan_flops {
     if {[dict exists $seen $name]} continue
     if {[tied_spare $block $name]} { incr spare_flops; continue }
+    if {$spare_clock eq "sink" && [held_spare $block $name]} { incr spare_flops; continue }
     lappend chain_faults "$name is in no chain"
 }
 if {[llength $plain_flops]} { lappend chain_faults "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]" }

@@ -6,6 +6,7 @@
 # Bounds in ns, each empty for none: CLOCK_LATENCY_MAX, CLOCK_SPREAD_MAX,
 # CLOCK_PORT_SPREAD_MAX, CLOCK_PORT_GAP_MAX and CLOCK_SRAM_OFFSET_MAX, each
 # one value for every clock or a list of clock and value pairs.
+# SPARE_FLOP_CLOCK: tied or sink, as the layout's flow settings give it.
 
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 if {[info exists ::env(ODB_FILE)] && $::env(ODB_FILE) ne ""} {
@@ -120,6 +121,25 @@ proc tied_spare {pin} {
     return 0
 }
 
+# With SPARE_FLOP_CLOCK sink a spare flop is a sink of the tree and counts
+# with its clock's registers, but its D, SCD, SCE and RESET_B must all be on
+# a spare group's tie-low net, which holds it in reset.
+proc held_spare {cell} {
+    foreach name {D SCD SCE RESET_B} {
+        set pin [get_pins -quiet [get_full_name $cell]/$name]
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq "" || $net eq "NULL"} { return 0 }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} { return 0 }
+        set tie [get_cells -of_objects $driver]
+        if {![string match spare_* [get_full_name $tie]] || ![string match *tielo* [get_property $tie ref_name]]} { return 0 }
+    }
+    return 1
+}
+
+set spare_clock $::env(SPARE_FLOP_CLOCK)
+if {$spare_clock ni {tied sink}} { error "clock_report: SPARE_FLOP_CLOCK is $spare_clock, not tied or sink" }
+
 set problems {}
 set clock_of {}
 set arrival {}
@@ -127,6 +147,7 @@ set register_pin {}
 set registers {}
 set sram_pins {}
 set spare_flops 0
+set spare_pins {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst [get_full_name [$pin instance]]
@@ -138,6 +159,13 @@ foreach pin [all_registers -clock_pins] {
             lappend problems "$name has [llength $clocks] clocks"
         }
         continue
+    }
+    if {$spare_clock eq "sink" && [string match spare_* $inst]} {
+        if {![held_spare [$pin instance]]} {
+            lappend problems "spare flop $inst is clocked and its data are live"
+            continue
+        }
+        dict lappend spare_pins [get_name [lindex $clocks 0]] $name
     }
     set clock [lindex $clocks 0]
     set time [latency $pin $clock]
@@ -206,6 +234,11 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
     dict set figures $clock registers [report_group $clock registers [dict get $registers $clock]]
     set mean_arrival [lindex [dict get $figures $clock registers] 3]
+    if {[dict exists $spare_pins $clock]} {
+        lassign [report_group $clock spare_flops [dict get $spare_pins $clock]] low high
+        puts [format "clock_report: %s spare_flops to_mean_min %+.3f to_mean_max %+.3f" $clock \
+            [expr {$low - $mean_arrival}] [expr {$high - $mean_arrival}]]
+    }
 
     set ports [lsort -unique [concat [registers_of $data_pins $clock] [registers_of $output_starts $clock]]]
     if {![llength $ports]} {
@@ -328,7 +361,8 @@ if {[llength $problems]} {
     exit 1
 }
 if {$checked} {
-    puts "clock_report PASS: $stage, $checked bounds met, $spare_flops spare flops without a clock"
+    set held [llength [concat {*}[dict values $spare_pins]]]
+    puts "clock_report PASS: $stage, $checked bounds met, $spare_flops spare flops without a clock[expr {$spare_clock eq "sink" ? ", $held on the tree with their data held" : ""}]"
 } else {
     puts "clock_report PASS: $stage, figures only (no bounds set)"
 }

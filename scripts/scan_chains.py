@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pairs", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-flop-clock", required=True, choices=("tied", "sink"))
     args = parser.parse_args()
 
     # Chains as the flow reported them
@@ -79,10 +80,27 @@ def main():
     spares = 0
     with open(args.netlist) as handle:
         text = handle.read()
-    for found in instance.finditer(text):
+    instances = list(instance.finditer(text))
+
+    # With the spare flops on the tree (sink), a spare flop is one whose D,
+    # SCD, SCE and RESET_B are all on a tie-low net of a spare group.
+    connection = re.compile(r"\.(\w+)\(\s*(\S+?)\s*\)")
+    spare_low = set()
+    for found in instances:
+        if "tielo" in found.group(1) and found.group(2).lstrip("\\").startswith("spare_"):
+            spare_low.update(net for _, net in connection.findall(found.group(3)))
+
+    def held(pins):
+        nets = dict(connection.findall(pins))
+        return all(nets.get(pin) in spare_low for pin in ("D", "SCD", "SCE", "RESET_B"))
+
+    for found in instances:
         if found.group(1) not in masters:
             continue
-        if found.group(2).lstrip("\\").startswith("spare_") and tied_clock.search(found.group(3)):
+        spare = found.group(2).lstrip("\\").startswith("spare_")
+        if spare and tied_clock.search(found.group(3)):
+            spares += 1
+        elif spare and args.spare_flop_clock == "sink" and held(found.group(3)):
             spares += 1
         else:
             flops += 1

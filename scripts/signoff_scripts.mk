@@ -18,6 +18,13 @@ OWN_THREADS  ?= 4
 SIGNOFF_OUT  ?= build/signoff/$(TOP)
 
 FLOW_LOGS = $(subst /results/,/logs/,$(FLOW_RESULTS))
+
+# A setting of flow/config.mk as the flow reads it for FLOW_VARIANT, so that
+# a grade's own block counts
+flow_setting = $(shell $(MAKE) -s --no-print-directory -f flow/config.mk PROJECT_DIR=$(CURDIR) \
+	FLOW_VARIANT=$(FLOW_VARIANT) --eval 'flow-setting: ; @echo $$($(1))' flow-setting)
+SPARE_FLOP_CLOCK = $(call flow_setting,SPARE_FLOP_CLOCK)
+
 VERDICT   = python3 scripts/own_verdict.py --dir $(OWN_DIR)
 stage_of  = $(basename $(notdir $(1)))
 latest    = $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,$(1))))
@@ -68,7 +75,7 @@ scan-sim:
 	  write_verilog -noattr $(SCAN_DIR)/cells.v" > $(SCAN_DIR)/cells.log 2>&1 \
 	  || { $(VERDICT) scan-sim --fail "no cell models from the kit's Liberty (see $(SCAN_DIR)/cells.log)"; exit 1; }
 	@python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(SCAN_DIR)/netlist.v --config flow/config.mk \
-	  --pairs setup/scan_pairs.txt --out $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.log 2>&1 \
+	  --pairs setup/scan_pairs.txt --spare-flop-clock "$(SPARE_FLOP_CLOCK)" --out $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.log 2>&1 \
 	  || { $(VERDICT) scan-sim --fail "$$(tail -1 $(SCAN_DIR)/chains.log)"; exit 1; }
 	@$(call own_simulate,scan_shift_tb,+incdir+$(SCAN_DIR) $(SCAN_DIR)/cells.v scripts/scan_clock_gate.v \
 	  $(SRAM_MODELS) $(SCAN_DIR)/netlist.v scripts/scan_shift_tb.sv,$(SCAN_DIR)/sim.log)
@@ -398,7 +405,8 @@ CLOCK_BOUNDS = CLOCK_LATENCY_MAX="$(CLOCK_LATENCY_MAX)" CLOCK_SPREAD_MAX="$(CLOC
 # folder. A session that stops before its verdict line fails on its own.
 define own_clock_report
 { $(call own_layout,scripts/clock_report.tcl,LIB_FILES="$(2)" ODB_FILE=$(3) SDC_FILE=$(FUNC_SDC) \
-    $(if $(4),SPEF_FILE=$(4),RC_FILE=$(TIMING_RC_FILE) RC_CORNER=slow) $(CLOCK_BOUNDS),$(CLOCK_DIR)/$(1).log); \
+    $(if $(4),SPEF_FILE=$(4),RC_FILE=$(TIMING_RC_FILE) RC_CORNER=slow) $(CLOCK_BOUNDS) \
+    SPARE_FLOP_CLOCK="$(SPARE_FLOP_CLOCK)",$(CLOCK_DIR)/$(1).log); \
   echo $$? > $(CLOCK_DIR)/$(1).status; }; \
 if grep -q '^clock_report \(PASS\|FAIL\):' $(CLOCK_DIR)/$(1).log; then \
   $(VERDICT) $(1) --log $(CLOCK_DIR)/$(1).log --status $(CLOCK_DIR)/$(1).status --marker clock_report --dir $(5); \
