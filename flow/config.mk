@@ -116,6 +116,10 @@ export SPARE_CELLS                   =  sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_n
                                         sg13g2_sdfrbpq_1 1
 export SPARE_TIE_CELL                =  sg13g2_tielo
 export SPARE_TIE_FANOUT              =  8
+# A spare flop's clock is tied low with its other inputs (tied), or it hangs
+# on its region's clock net before the tree and its data hold it in reset
+# (sink).
+export SPARE_FLOP_CLOCK              =  tied
 export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
 
 # ==============================================================================
@@ -221,12 +225,16 @@ export ECO_METAL_ATTEMPTS            =  20
 # in the physical plan (doc/physical.rst, speed grade). Each SRAM is clocked
 # at least SRAM_CLOCK_LEAD_NS before the mean of its capture registers, by a
 # tap up its own tree branch, in place of the release's one tree level. The
-# SRAMs' read-data nets keep no repair buffer.
-# The class margins after the tree are the grade's own measured losses.
+# SRAMs' read-data nets keep no repair buffer. The class margins after the
+# tree are derived from the grade's own measured losses. The grade is taped
+# out with new masks, so its spare flops are clock sinks from the start, and
+# a metal-only ECO takes a leaf's clock for its register, where the
+# release's full leaves forced a tap one level up.
 ifeq ($(FLOW_VARIANT),grade135)
 export SRAM_CLOCK_LEAD_NS            =  0.40
 export SRAM_OUTPUTS_UNBUFFERED       =  1
 export CTS_SRAM_CAPTURE_MARGIN       =  0.15
 export CTS_SRAM_INPUT_MARGIN         =  0.5
 export CTS_RESET_MARGIN              =  0.5
+export SPARE_FLOP_CLOCK              =  sink
 endif
