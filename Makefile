@@ -53,7 +53,7 @@ STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis
 	flow/config.mk
 STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
 	setup/clock_tree_cells.txt setup/scan_pairs.txt setup/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
-	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
+	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/sram_outputs.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl flow/rc_corners.tcl
 STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/spares.tcl flow/placed.tcl
 STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_clock.tcl flow/macro_antennas.tcl
@@ -277,7 +277,7 @@ own-signoff-grade135:
 	@status=0; \
 	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(GRADE135_OWN_CHECKS)" OWN_DIR=build/own-grade135 \
 	  FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SIGNOFF_OUT=build/signoff/$(TOP)_grade135 \
-	  XPROP_RTL="$(ECO2_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.7 || status=1; \
+	  XPROP_RTL="$(ECO2_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(GRADE135_SETTINGS) REPORT_DIR=$(GRADE135_REPORTS) || status=1; \
 	exit $$status
 

@@ -232,9 +232,10 @@ export ECO_METAL_ATTEMPTS            =  20
 # release's full leaves forced a tap one level up.
 ifeq ($(FLOW_VARIANT),grade135)
 export SRAM_CLOCK_LEAD_NS            =  0.40
+export SRAM_CLOCK_CELL               =  sg13g2_buf_8
 export SRAM_OUTPUTS_UNBUFFERED       =  1
 export CTS_SRAM_CAPTURE_MARGIN       =  0.15
-export CTS_SRAM_INPUT_MARGIN         =  0.5
-export CTS_RESET_MARGIN              =  0.5
+export CTS_SRAM_INPUT_MARGIN         =  0.8
+export CTS_RESET_MARGIN              =  0.7
 export SPARE_FLOP_CLOCK              =  sink
 endif

@@ -51,23 +51,6 @@ detailed_placement
 # Timing repair to the placement margin
 # ==============================================================================
 
-# A repair buffer on an SRAM's read data costs its capture path more than
-# the load it takes off the macro (0.13 against 0.01 ns at the slow corner),
-# so with SRAM_OUTPUTS_UNBUFFERED each read-data net is kept as it stands
-# from here on.
-if {[info exists ::env(SRAM_OUTPUTS_UNBUFFERED)] && $::env(SRAM_OUTPUTS_UNBUFFERED)} {
-    set kept 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            [$iterm getNet] setDoNotTouch 1
-            incr kept
-        }
-    }
-    puts "placed: $kept SRAM output nets kept unbuffered"
-}
-
 # The flow's detailed placement reads the platform's table again, so the
 # fitted one is read back before any estimate.
 source $::env(LAYER_PARASITICS_FILE)

@@ -45,3 +45,5 @@ foreach inst [$block getInsts] {
 
 puts "scan_swap: $swapped flops swapped, $already were scan flops already"
 if {$swapped + $already == 0} { error "scan_swap: no flops found" }
+
+source [file join [file dirname [info script]] sram_outputs.tcl]

@@ -8,10 +8,11 @@
 # registers); global routing had made the macros' clock later than their
 # capture registers'. A buffer that also drives registers stays.
 #
-# With SRAM_CLOCK_LEAD_NS set (the speed grade), each SRAM is instead tapped
-# onto the latest net up its own branch that arrives at least that lead
-# before the mean of its capture registers (doc/physical.rst, macro clock
-# plan), among nets with room under the fanout limit.
+# With SRAM_CLOCK_LEAD_NS set (the speed grade), each SRAM instead gets a
+# buffer of its own (SRAM_CLOCK_CELL), driven from the latest net up its
+# branch with room under the fanout limit that brings the SRAM's clock at
+# least that lead before the mean of its capture registers (doc/physical.rst,
+# macro clock plan).
 set block [ord::get_db_block]
 
 proc output_driver {net} {
@@ -130,27 +131,73 @@ proc lead_by_time {} {
         lappend plan $inst $reference $now $target $candidates
     }
 
-    set moved 0
+    # Each SRAM gets a clock buffer of its own beside its clock pin, so that
+    # a long tap keeps a sharp edge at the macro (its read delay grows with
+    # the clock's slew). The buffer starts on the deepest net up the branch
+    # and moves up one net a round while its SRAM arrives later than the
+    # target.
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)]
+    if {$master eq "NULL"} { error "sram_clock: no cell $::env(SRAM_CLOCK_CELL)" }
+    set buffers {}
+    set index 0
     foreach {inst reference now target candidates} $plan {
         set clock_pin [$inst findITerm A_CLK]
-        set current [$clock_pin getNet]
-        set best ""
+        set old [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $master sram_clock_$index]
+        set net [odb::dbNet_create $block sram_clock_net_$index]
+        $net setSigType CLOCK
+        lassign [$clock_pin getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$buffer findITerm X] connect $net
+        lappend buffers $inst $buffer $target $candidates
+        incr index
+    }
+
+    proc has_room {net} {
+        expr {[llength [$net getITerms]] - 1 < $::env(CTS_CLUSTER_SIZE)}
+    }
+    set tapped {}
+    foreach {inst buffer target candidates} $buffers {
+        set input [$buffer findITerm A]
         foreach {net time} $candidates {
-            set room [expr {$::env(CTS_CLUSTER_SIZE) - ([llength [$net getITerms]] - 1)}]
-            if {$net ne $current && $room < 1} continue
-            if {$time > $target} continue
-            set best $net
-            set best_time $time
+            if {![has_room $net]} continue
+            $input connect $net
             break
         }
-        if {$best eq ""} { error "sram_clock: no net with room up the branch of [$inst getName]" }
-        if {$best ne $current} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-            incr moved
+        if {[$input getNet] eq "NULL"} { error "sram_clock: no net with room up the branch of [$inst getName]" }
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        estimate_parasitics -placement
+        set late 0
+        foreach {inst buffer target candidates} $buffers {
+            set time [arrival "[$inst getName]/A_CLK"]
+            if {$time <= $target} continue
+            set input [$buffer findITerm A]
+            set current [$input getNet]
+            set at [lsearch -exact $candidates $current]
+            foreach {net earlier} [lrange $candidates [expr {$at + 2}] end] {
+                if {![has_room $net]} continue
+                $input disconnect
+                $input connect $net
+                incr late
+                break
+            }
         }
-        puts [format "sram_clock: %s captures at %.3f ns, clock %.3f ns, target %.3f ns, tapped on %s at %.3f ns" \
-            [$inst getName] $reference $now $target [$best getName] $best_time]
+        if {!$late} break
+    }
+    if {$late} { error "sram_clock: $late SRAMs still later than their target" }
+
+    estimate_parasitics -placement
+    foreach {inst reference now target candidates} $plan {
+        set pin "[$inst getName]/A_CLK"
+        puts [format "sram_clock: %s captures at %.3f ns, clock %.3f ns before, target %.3f ns, now %.3f ns" \
+            [$inst getName] $reference $now $target [arrival $pin]]
+    }
+    foreach {inst buffer target candidates} $buffers {
+        puts "sram_clock: [$buffer getName] for [$inst getName] driven from [[[$buffer findITerm A] getNet] getName]"
     }
 
     # Tree buffers left without loads go, branch by branch upwards
@@ -170,7 +217,7 @@ proc lead_by_time {} {
             set again 1
         }
     }
-    puts "sram_clock: [expr {[llength $plan] / 5}] SRAMs, $moved tapped higher up, $removed tree buffers left without loads taken out"
+    puts "sram_clock: [expr {[llength $plan] / 5}] SRAMs on buffers of their own, $removed tree buffers left without loads taken out"
 }
 
 if {[info exists ::env(SRAM_CLOCK_LEAD_NS)] && $::env(SRAM_CLOCK_LEAD_NS) ne ""} {
