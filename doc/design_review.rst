@@ -41,6 +41,11 @@ the margin that endpoints lost after the clock tree, and metal-only ECO 2.
 Their covers pass in the release run of release 1.3 (Metal-only ECO 2,
 section 5).
 
+DR-19 to DR-22 come with release 1.4, the 135 MHz speed grade: its read
+paths, its stage margins, the clocking of spare flops and the clock period
+of each product. Their covers pass in the release run of release 1.4
+(Speed grade 135 MHz).
+
 2 Findings
 ==========
 
@@ -287,6 +292,43 @@ named.
      - Testbench runs registers, reset_core and reset_cfg, which fail on the
        ECO 1 RTL and pass on the patched RTL; equivalence of the ECO 2 layout
        with the patched RTL; the ``[frozen]`` check of the ECO's sign-off
+   * - DR-19
+     - At 7.4074 ns the release flow leaves 21 SRAM read paths failing at
+       sign-off (worst -0.020 ns): the macros' access takes 6.78 ns and
+       the SRAMs are clocked with their capture registers.
+     - high (speed grade)
+     - Each SRAM clocked at least 0.40 ns before its capture registers from
+       a buffer of its own, built in the tree by query; read-data nets kept
+       unbuffered (physical plan, section 11.4).
+     - Sign-off timing of the grade's layout; the tree stage's read-path
+       class check; the clock report's SRAM offsets
+   * - DR-20
+     - A stage margin derived at 8.4175 ns stops the grade's tree stage
+       (SRAM inputs 0.770 against 1.5 ns) or no longer covers what the grade
+       loses.
+     - medium (speed grade)
+     - The grade's class margins derived from its own losses from the tree
+       to sign-off (physical plan, section 11.3).
+     - ``make slack-compare`` on the grade's layout against section 11.3
+   * - DR-21
+     - Every clk_cfg leaf of flops drives 8 sinks, so a metal-only ECO that
+       needs a register must tap the tree above the leaves (ECO 2's register
+       is clocked 0.444 ns early).
+     - low
+     - In the grade's layout, spare flops are sinks of their region's leaves
+       with their data held in reset (physical plan, section 10.4). The
+       release and ECO layouts keep their masks.
+     - ``make spare-clocks`` on the grade's layout; the constraint,
+       floorplan, scan and clock checks, each seen to fail on a spare flop
+       with live data
+   * - DR-22
+     - A clock period written in each SDC lets a product's constraints drift
+       apart from another's.
+     - low
+     - One file holds each product's clk_core period and crossing bound
+       (``constraints/clock_period.tcl``), sourced by every SDC.
+     - Sign-off's sdc check on both products (period 8.4175 and 7.4074 ns,
+       bounds 8.4 and 7.4 ns)
 
 3 Checked without a finding
 ===========================

@@ -763,6 +763,34 @@ ECO                                  2 cells sized, 2 buffers added      long ne
 Static IR drop                       1.06 mV                             power density and the chip's strap pitch
 ===================================  ==================================  ============================================
 
+7.3 Period and macro clock plan
+-------------------------------
+
+A block sets its clock periods in ``constraints/clock_period.tcl``, one
+entry per product, and every mode's SDC and the flow's SDC source that file,
+so that a product can't take a period that its constraints don't. GRADE,
+from the environment or a sign-off mode's vars, picks the product, and the
+crossing bound follows the period. A product of its own is a flow variant
+(``make flow-grade135`` for Wiarton-LOGO's speed grade) with its settings in
+an ``ifeq ($(FLOW_VARIANT),...)`` block of ``flow/config.mk``, its own
+synthesis folder, and a sign-off configuration with a limits file of its
+own, since included files can't override each other.
+
+A block whose SRAM read paths bind takes up the macro clock plan with three
+settings. SRAM_CLOCK_LEAD_NS gives the least lead of each SRAM before the
+mean of its capture registers, which ``flow/sram_clock.tcl`` builds after
+the tree with a buffer of its own per SRAM (SRAM_CLOCK_CELL) on the deepest
+net of the SRAM's branch that meets it. The lead is derived from the
+macro's access time, the capture setup and the SRAM inputs' slack (Physical
+plan, section 11.4). SRAM_OUTPUTS_UNBUFFERED keeps the read-data nets from
+repair from the floorplan on, because timing-driven placement buffers them
+at a loss. CTS_SRAM_CAPTURE_MARGIN makes the tree stage stop if a read
+path keeps less than its class margin. Without SRAM_CLOCK_LEAD_NS the
+release's SRAM_CLOCK_LEAD takes the SRAM clock pins one tree level early.
+The clock report's SRAM offset bound (CLOCK_SRAM_OFFSET_MAX) and the stage
+margins that ``slack_compare.py`` reads (PLAN_SECTION) are set for each
+product.
+
 8 Running the flow
 ==================
 

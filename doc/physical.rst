@@ -1075,3 +1075,233 @@ East margin      7       2.32%         54.5%                 60.0%
 The rest of the rise comes from the tree stage's larger repair (section 8).
 The cost of the spares alone is recorded in Spare cells in the release
 layout.
+
+10.4 Spare flops in the speed grade
+-----------------------------------
+
+The release and ECO layouts keep their spare flops off the clock tree,
+because they are the masks that the chip takes. Every clk_cfg leaf of flops
+there already drives 8 sinks, so ECO 2's register had to tap the tree one
+level above the leaves and is clocked 0.444 ns early. The speed grade is
+drawn with new masks, so its spare flops are clock sinks from the start
+(SPARE_FLOP_CLOCK = sink in the grade's settings). Before the tree is built,
+``flow/spares.tcl`` joins each spare flop's CLK to the ungated clock of the
+nearest register of its region, clk_cfg for the configuration region and
+clk_core elsewhere. D, SCD, SCE and RESET_B stay on the group's tie-low net,
+so the flop is held in reset and its output stays 0. The tree builder then
+places each spare flop in a leaf like any other sink. An ECO that needs a
+register rewires D, RESET_B and the scan pins in metal and keeps the leaf's
+clock, which arrives with the register mean of its domain.
+
+The checks of constraints, floorplan, scan shift and clock tree accept a
+spare flop only by its name and either a tied clock or held data, and never
+on a chain. ``make spare-clocks`` shows on the grade's layout that every
+spare flop is a sink of a leaf net of the tree with its data held. The
+figures of the grade's layout are listed below, against the same flow with
+the spare clocks tied, from the stage figures, the clock report and the
+flow's power report at the slow corner.
+
+==========================================  ================  ================
+Figure                                      Clock tied        Spare sinks
+==========================================  ================  ================
+Spare flops on the tree                     0                 53 (44 clk_core,
+                                                              9 clk_cfg)
+clk_core register sinks                     4,732             4,776
+Clock-tree buffers (both clocks)            939               992
+clk_core register mean, spread (tree)       1.979, 0.221 ns   1.769, 0.207 ns
+clk_cfg register mean, spread (tree)        0.891, 0.018 ns   0.878, 0.042 ns
+Spare flop against its domain's mean        not clocked       -0.097 to +0.078
+                                                              ns (clk_core),
+                                                              within 0.009 ns
+                                                              (clk_cfg)
+Clock power, total power (report_power,     4.94, 37.6 mW     5.52, 38.2 mW
+default activity, slow)
+==========================================  ================  ================
+
+The spares add 53 clock pins, about 1% of the sinks, and free one tie cell
+in each group, since the clock no longer takes a tied input. That changes
+the placement, so the two trees differ by more than the spares: the figures
+above mix the spares' cost with that of a different tree, and the clock
+power rose by 0.58 mW at the default activity.
+
+11 Speed grade 135 MHz
+======================
+
+The speed grade runs clk_core at 135 MHz (7.4074 ns, 2,000 clocks per
+67.5 kHz line) at the slow corner. It has the function of the layout that
+the chip takes (ECO 2's patched RTL with NUM_OFFSETS = 5), the release's
+outline, pins and pin order, the same eight SRAMs in the same places and
+orientations, and the spare cells of the release flow. It is a layout of
+its own (flow variant grade135, ``make flow-grade135``), built by the
+release flow with the settings of this section, and judged by sign-off
+against its own limits, which repeat the specification's but for the
+clk_core period in mode func and the crossing bound. Its run record is
+Speed grade 135 MHz.
+
+11.1 Targets
+------------
+
+The grade's targets that differ from the release's are listed below. Every
+other target, the port budgets in nanoseconds among them, is the
+release's.
+
+==============================  ==============  ==============
+Target                          Release         Grade
+==============================  ==============  ==============
+clk_core in mode func (slow)    8.4175 ns       7.4074 ns
+Crossing and asynchronous       8.4 ns          7.4 ns
+input bound
+Function                        release RTL     ECO 2's RTL
+==============================  ==============  ==============
+
+Both products take their constraints from the same files. The clk_core
+period and the crossing bound of each product stand once, in
+``constraints/clock_period.tcl``, and GRADE picks the product: sign-off sets
+it in the grade's mode entries, and the flow and synthesis read it from the
+environment.
+
+11.2 Trial
+----------
+
+The release flow, unchanged but for the period, was run on the grade's RTL
+through the tree and global route and then routed for a sign-off timing
+run. Every endpoint that missed was an SRAM capture register. After the
+tree 135 of the 492 read paths missed, worst -0.103 ns, and at sign-off 21
+missed, worst -0.020 ns from u_line_buffer.u_ram_2's A_DOUT[31]. Logic kept
++1.034 ns, ports +0.801 ns, SRAM inputs +1.162 ns and reset paths +2.205 ns
+at sign-off. The release's SRAM input margin after the tree (1.5 ns) would
+have stopped the stage, since the worst SRAM input kept 0.770 ns there.
+
+11.3 Stage margins
+------------------
+
+The grade keeps the release's margins for synthesis, placement, the tree
+and route, and its own class margins after the tree, each from the grade's
+own losses between the tree and sign-off on the closure run (section 11.5,
+``make slack-compare`` on the grade's layout). The margins are listed
+below.
+
+==============================  ==========  ============  =================================================
+Stage (after its repair)        Setup       Hold (fast)   Derivation
+==============================  ==========  ============  =================================================
+Route, extracted                0 ns        0 ns          sign-off, and within 0.3 ns of post-CTS WNS
+Global route                    0 ns        0.1 ns        as in the release (section 8)
+Clock tree                      0.6 ns      0.1 ns        endpoints within 0.6 ns above this margin after
+                                                          the tree lost at most 0.066 ns; those between
+                                                          1.2 and 1.5 ns lost up to 0.309 ns, and the
+                                                          largest loss, 0.993 ns, came from +5.06 ns
+Clock tree, SRAM capture        0.15 ns     none          the largest loss of a read path, 0.025 ns (0.043
+                                                          ns in attempt 2), with 0.1 ns to spare
+                                                          (CTS_SRAM_CAPTURE_MARGIN). Checked, not
+                                                          repaired, since repair can't shorten a read
+Clock tree, SRAM inputs         0.8 ns      0.1 ns        the largest loss of an SRAM input that kept
+                                                          under 2 ns after the tree, 0.631 ns (A_REN of
+                                                          u_line_buffer.u_ram_4, +1.94 to +1.31 ns), with
+                                                          0.17 ns to spare (CTS_SRAM_INPUT_MARGIN)
+Clock tree, reset paths         0.7 ns      none          the largest loss at a reset pin, 0.614 ns (from
+                                                          +5.33 ns), with 0.09 ns to spare
+                                                          (CTS_RESET_MARGIN)
+Placement (ideal clocks)        0.9 ns      none          as in the release; the read paths can't reach it
+Synthesis (no wires)            1.2 ns      none          as in the release; the read paths can't reach it
+==============================  ==========  ============  =================================================
+
+A loss grows with the slack that an endpoint keeps after the tree, because
+repair leaves slack-rich paths on weak drivers. No endpoint that met its
+margin after the tree fails at sign-off, and the routed WNS lies within
+0.3 ns of the post-CTS WNS (section 11.5).
+
+11.4 Macro clock plan
+---------------------
+
+Read data enters a capture register with no logic in front of it, so the
+read path is set by the SRAM's access time, and the margin that the grade
+needs there comes from clocking each SRAM before its capture registers.
+The read path at the slow corner is derived below from the SRAM slow
+Liberty.
+
+=====================================================  ===========
+Step                                                   ns
+=====================================================  ===========
+Period less setup uncertainty                          7.157
+Clock to A_DOUT, 6.42 to 6.56 ns for a sharp clock     6.74 to 6.89
+and 1 to 64 fF, with the 5% late derate
+Capture register setup (sg13g2_sdfrbpq_1, D)           0.32
+Clock variation on the macro and register branches     0.10
+Left with the SRAM clocked with its registers          -0.15 to 0.00
+=====================================================  ===========
+
+A repair buffer on the read data (sg13g2_buf_1) costs another 0.13 ns, and
+a clock slew of 0.4 ns at the SRAM adds 0.07 ns to its access. The read
+path therefore closes only with the SRAM clocked early. Clocking it early
+costs each path into it as much: the inputs must meet the SRAM's setup of
+up to 0.85 ns (A_MEN, A_WEN), 0.46 ns (A_REN), and less than zero for A_ADDR,
+A_DIN and A_BM at the slow corner. In the trial the SRAM inputs kept at
+least +1.162 ns at sign-off and lost at most 0.631 ns after the tree among
+those near the margin, so a lead of 0.40 ns leaves them more than 0.5 ns.
+Hold at the SRAM inputs gains from the lead. Hold at the capture registers
+rests on the fast-corner clock to A_DOUT of 2.35 to 2.48 ns, against a
+lead of about 0.3 ns at that corner. The SRAM fast Liberty is characterised
+at -55 C, not the block's -40 C, so the fast-corner SRAM figures are
+estimates.
+
+The plan is therefore the same for every SRAM: each is clocked at least
+0.40 ns (SRAM_CLOCK_LEAD_NS) before the mean of its capture registers, by
+the tree itself. After the tree ``flow/sram_clock.tcl`` finds each SRAM's
+capture registers by query (the registers in the fan-out of its outputs),
+gives the SRAM a buffer of its own (sg13g2_buf_8, SRAM_CLOCK_CELL) beside
+its clock pin, so that a long tap keeps a sharp edge, and drives that
+buffer from the deepest net up the SRAM's own branch with room under the
+fanout limit. The buffer then climbs the branch one net at a time, timing
+the SRAM's arrival with propagated clocks, until the lead is met. The
+register tree is not touched, and sign-off times the result from
+propagated clocks. The read-data nets keep no repair buffer from the
+floorplan on (SRAM_OUTPUTS_UNBUFFERED, ``flow/sram_outputs.tcl``), since
+timing-driven global placement had buffered every one of them. The capture
+registers lie beside their SRAM's output pins, 14 um from them at the
+median and 30 um at most after placement.
+
+The clock of each SRAM against its capture and driving registers on the
+closure run is listed below, at the slow corner with sign-off's
+parasitics, with the worst setup slack of its read paths. A negative
+offset means that the SRAM is clocked earlier.
+
+==============================  =========  ==========  ==========  ===========
+SRAM                            Clock, ns  Captures    Drivers     Read setup
+==============================  =========  ==========  ==========  ===========
+SRAM_PLAN_ROWS
+==============================  =========  ==========  ==========  ===========
+
+The leads fall between 0.45 and 0.75 ns, because a branch's nets lie 0.12
+to 0.3 ns apart. The project's clock report bounds the offset of an SRAM to
+its capture and driving registers to 0.9 ns in the grade (0.5 ns in the
+release): a lead of 0.75 ns still leaves every SRAM input more than 1 ns
+after the tree, and the bound catches a buffer that climbed two nets too
+far.
+
+11.5 Closure
+------------
+
+Three changes closed the grade, each judged after the tree and global
+route, with a sign-off timing run of each routed layout (Speed grade 135
+MHz, sections 2 to 4). Their figures are listed below at the slow corner
+(hold at the fast corner).
+
+===================================  =========  =========  =========  =========  ==========
+Run                                  Tree       Global     Sign-off   Sign-off   Read paths
+                                     (setup)    route      setup      hold       missing
+===================================  =========  =========  =========  =========  ==========
+Trial, release flow                  -0.103     -0.251     -0.020     +0.032     21
+1, SRAMs tapped 0.45 ns early        +0.060     -0.617     +0.126     +0.028     0
+2, lead of at least 0.40 ns          +0.249     +0.209     +0.241     +0.080     0
+3, own SRAM clock buffers, read      +0.418     +0.471     +0.429     +0.073     0
+data unbuffered, spare sinks
+===================================  =========  =========  =========  =========  ==========
+
+On the closure run the routed WNS is 0.010 ns above the post-CTS WNS. The
+worst paths at sign-off are read paths (+0.429 ns), then the window's row
+registers behind the line buffer's pair select (+0.958 ns), the pixel
+input's ports (+0.986 ns) and the SRAM inputs (+1.075 ns). The window path
+loses up to 0.712 ns from the tree to sign-off, but it keeps more than
+1.5 ns after the tree, where repair does not strengthen its drivers, and
++0.958 ns at sign-off. The pixel input's counters (u_pixel_in.since) keep
++1.1 ns. No RTL change was needed.

@@ -414,6 +414,12 @@ both       shift   20 MHz      50 ns      as in func
 118.8 MHz gives 1,760 clocks per 67.5 kHz 1080p60 line, of which 960 carry
 pixels.
 
+The 135 MHz speed grade runs clk_core at 7.4074 ns in mode func, 2,000
+clocks per 67.5 kHz line, and bounds crossings and asynchronous inputs to
+7.4 ns. Its other clock targets, uncertainties and port budgets in
+nanoseconds are those above, since the chip's wiring does not get shorter
+with the clock. Its function is that of release 1.3 (section 6).
+
 5.2 Crossings
 -------------
 
@@ -487,4 +493,10 @@ Release         Change
                 specification, sections 2.4 and 3.1). The change is drawn in
                 metal alone, from spare cells of the release layout. The
                 function of the detector is unchanged.
+1.4 (speed      A second product of the block runs clk_core at 135 MHz
+grade)          (section 5.1), with the function of release 1.3, the same
+                pins, outline and SRAMs, and a layout of its own. The
+                release and its ECO layouts are unchanged. Throughput stays
+                2 pixels per clock, so the grade carries a 1080p line in
+                1,000 of its 2,000 clocks per line.
 ==============  ===============================================================

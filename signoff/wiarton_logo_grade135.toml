@@ -31,3 +31,11 @@ vars = { GRADE = "grade135" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { GRADE = "grade135" }
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+# The workload run, with clk_core at the grade's period
+[power]
+workload = "test=workload +period_ns=7.4074"
