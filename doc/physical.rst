@@ -1260,15 +1260,23 @@ timing-driven global placement had buffered every one of them. The capture
 registers lie beside their SRAM's output pins, 14 um from them at the
 median and 30 um at most after placement.
 
-The clock of each SRAM against its capture and driving registers on the
-closure run is listed below, at the slow corner with sign-off's
-parasitics, with the worst setup slack of its read paths. A negative
-offset means that the SRAM is clocked earlier.
+The clock of each SRAM on the closure run is listed below, at the slow
+corner with sign-off's parasitics, with its offset to the mean of its
+capture and of its driving registers, and the worst setup slack of its
+read paths, all in ns. A negative offset means that the SRAM is clocked
+earlier. The clk_core register mean is 1.717 ns there.
 
 ==============================  =========  ==========  ==========  ===========
 SRAM                            Clock, ns  Captures    Drivers     Read setup
 ==============================  =========  ==========  ==========  ===========
-SRAM_PLAN_ROWS
+u_block_stats.u_ram             1.151      -0.572      -0.562      +0.586
+u_line_buffer.u_ram_0           1.145      -0.576      -0.601      +0.531
+u_line_buffer.u_ram_1           1.316      -0.449      -0.430      +0.429
+u_line_buffer.u_ram_2           1.015      -0.698      -0.731      +0.693
+u_line_buffer.u_ram_3           1.190      -0.534      -0.556      +0.539
+u_line_buffer.u_ram_4           0.979      -0.753      -0.767      +0.743
+u_state_store.u_ram_0           1.185      -0.526      -0.524      +0.512
+u_state_store.u_ram_1           1.187      -0.521      -0.523      +0.538
 ==============================  =========  ==========  ==========  ===========
 
 The leads fall between 0.45 and 0.75 ns, because a branch's nets lie 0.12
