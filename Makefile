@@ -17,7 +17,7 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 GRADE        ?=
 export GRADE
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture router-use FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture layout-picture-grade135 router-use FORCE
 .DELETE_ON_ERROR:
 
 # The sign-off run of the layout that the chip takes, which the hand-off
@@ -317,12 +317,20 @@ router-use:
 # Picture of the layout that the chip takes
 # ==============================================================================
 
+PICTURE_DEF  ?= $(ECO2_RESULTS)/6_final.def
+PICTURE_NAME ?= layout
+
 layout-picture:
 	mkdir -p $(REPORT_DIR)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ECO2_RESULTS)/6_final.def \
-	IMAGE_FILE=$(REPORT_DIR)/layout.png openroad -exit -no_init flow/layout_picture.tcl \
-	  > $(REPORT_DIR)/layout_picture.log 2>&1 || { tail $(REPORT_DIR)/layout_picture.log; exit 1; }
-	convert $(REPORT_DIR)/layout.png -colors 64 PNG8:doc/layout.png
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PICTURE_DEF) \
+	IMAGE_FILE=$(REPORT_DIR)/$(PICTURE_NAME).png openroad -exit -no_init flow/layout_picture.tcl \
+	  > $(REPORT_DIR)/$(PICTURE_NAME)_picture.log 2>&1 || { tail $(REPORT_DIR)/$(PICTURE_NAME)_picture.log; exit 1; }
+	convert $(REPORT_DIR)/$(PICTURE_NAME).png -colors 64 PNG8:doc/$(PICTURE_NAME).png
+
+# The speed grade's layout, beside the chip's
+layout-picture-grade135:
+	$(MAKE) --no-print-directory layout-picture PICTURE_NAME=layout-grade135 \
+	  PICTURE_DEF=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(GRADE135_VARIANT)/6_final.def
 
 # ==============================================================================
 # Hand-off views of the routed block
