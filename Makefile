@@ -269,7 +269,8 @@ flow-grade135: eco2-source
 
 # Own checks of the grade's layout: scan shift, four-state simulation of its
 # RTL, slack comparison and clock reports against the grade's own plan
-# (doc/physical.rst, speed grade), and the floorplan check
+# (doc/physical.rst, speed grade), the floorplan check and the query of the
+# spare flops' leaves
 GRADE135_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report-cts clock-report
 GRADE135_REPORTS    = $(BUILD_DIR)/reports/$(GRADE135_VARIANT)
 
@@ -279,6 +280,10 @@ own-signoff-grade135:
 	  FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SIGNOFF_OUT=build/signoff/$(TOP)_grade135 \
 	  XPROP_RTL="$(ECO2_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(GRADE135_SETTINGS) REPORT_DIR=$(GRADE135_REPORTS) || status=1; \
+	mkdir -p $(GRADE135_REPORTS); \
+	$(MAKE) --no-print-directory spare-clocks FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 REPORT_DIR=$(GRADE135_REPORTS) \
+	  > $(GRADE135_REPORTS)/spare_clocks.txt 2>&1 || status=1; \
+	grep "^spare_clocks \(PASS\|FAIL\)\|^spare-clocks:" $(GRADE135_REPORTS)/spare_clocks.txt; \
 	exit $$status
 
 # Spare flops on the tree (SPARE_FLOP_CLOCK sink): each one's leaf, clock

@@ -40,3 +40,7 @@ margin-fix-prototype,520a554 with the tree-stage fix (no spares),sign-off timing
 eco2-trial,f02cb11 with an RTL-only copy of the change,sign-off groups on the ECO 2 trial layout (frozen equiv electrical slack drc lvs),0.000,0.000,0.734,0.049,not rerun (52 nets routed with the rest held),0,28857,not kept,not kept,eco2.rst
 release-1.3-first,51519cc (release RTL and both patches),sign-off of three layouts (first clean run; record rows of release 1.2; clock report failed on spare flops),0.000,0.000,0.766,0.036,0 (65 over adjusted),0,30000,540503,83.5,eco2.rst
 release-1.3,7775c55 (release RTL and both patches),sign-off of three layouts (release run with --record),0.000,0.000,0.766,0.036,0 (65 over adjusted),0,30000,540503,83.5,eco2.rst
+grade135-trial,8293b7b (ECO 2's RTL) at 7.4074 ns,sign-off timing group (release flow; tree stage's class stop off),-0.020,-0.122,-0.020,0.032,0 (186 over adjusted),not run,not kept,not kept,not kept,grade135.rst
+grade135-attempt1,8293b7b with SRAM_CLOCK_LEAD_NS=0.45 (nearest tap),sign-off timing group,0.000,0.000,0.126,0.028,not kept,not run,not kept,not kept,not kept,grade135.rst
+grade135-attempt2,abf86cd (lead of at least 0.40 ns),sign-off timing group,0.000,0.000,0.241,0.080,not kept,not run,not kept,not kept,not kept,grade135.rst
+grade135-attempt3,842eb04 (own SRAM clock buffers; read data unbuffered; spare sinks),sign-off timing group,0.000,0.000,0.429,0.073,0 (231 over adjusted),not run,not kept,not kept,not kept,grade135.rst
