@@ -491,26 +491,26 @@ are known to lose. The derivation of every value stands in the stage margins of
 the Wiarton-LOGO physical plan (section 8). The values are settings of
 ``flow/config.mk``, applied as listed below.
 
-===============  =====================  ===============  ==========================================
-Stage            Settings               Value            Applied by
-===============  =====================  ===============  ==========================================
-Synthesis        SYNTH_SETUP_MARGIN     1.2 ns           ``constraints/flow.sdc``, which adds it to
-                                                         the setup uncertainty of both clocks when
-                                                         synthesis passes it as SETUP_STAGE_MARGIN
-Placement        PLACE_SETUP_MARGIN     0.9 ns           setup repair with ideal clocks after
-                                                         detailed placement (``flow/placed.tcl``)
-Clock tree       CTS_SETUP_MARGIN,      0.6 ns, 0.1 ns   setup and hold repair on the built tree
-                 HOLD_SLACK_MARGIN                       (``flow/post_cts.tcl``)
-Clock tree       CTS_SLEW_MARGIN        60%              repair_design before the timing repair,
-                                                         with the SRAM pin diodes already placed
-Clock tree       CTS_SRAM_INPUT_MARGIN, 1.5 ns, 1.6 ns   a check after the repair: the stage stops
-classes          CTS_RESET_MARGIN                        if an SRAM input or a path from a reset
-                                                         pin keeps less
-Global route     HOLD_SLACK_MARGIN      0.1 ns hold      the flow's own repair after global route
-Route, ECO       ECO_SETUP_MARGIN,      0 ns, 0 ns,      repair on extraction (``tools/eco.tcl``)
-                 ECO_HOLD_MARGIN,       15%
+===============  =======================  ===============  ==========================================
+Stage            Settings                 Value            Applied by
+===============  =======================  ===============  ==========================================
+Synthesis        SYNTH_SETUP_MARGIN       1.2 ns           ``constraints/flow.sdc``, which adds it to
+                                                           the setup uncertainty of both clocks when
+                                                           synthesis passes it as SETUP_STAGE_MARGIN
+Placement        PLACE_SETUP_MARGIN       0.9 ns           setup repair with ideal clocks after
+                                                           detailed placement (``flow/placed.tcl``)
+Clock tree       CTS_SETUP_MARGIN,        0.6 ns, 0.1 ns   setup and hold repair on the built tree
+                 HOLD_SLACK_MARGIN                         (``flow/post_cts.tcl``)
+Clock tree       CTS_SLEW_MARGIN          60%              repair_design before the timing repair,
+                                                           with the SRAM pin diodes already placed
+Clock tree       CTS_SRAM_INPUT_MARGIN,   1.5 ns, 1.6 ns   a check after the repair: the stage stops
+classes          CTS_RESET_MARGIN                          if an SRAM input or a path from a reset
+                                                           pin keeps less
+Global route     HOLD_SLACK_MARGIN        0.1 ns hold      the flow's own repair after global route
+Route, ECO       ECO_SETUP_MARGIN,        0 ns, 0 ns,      repair on extraction (``tools/eco.tcl``)
+                 ECO_HOLD_MARGIN,         15%
                  ECO_LIMIT_MARGIN
-===============  =====================  ===============  ==========================================
+===============  =======================  ===============  ==========================================
 
 The layout stages read the SDC without the synthesis margin and repair to
 their own. The specification requires the routed, extracted WNS to land

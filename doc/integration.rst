@@ -27,9 +27,11 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-The chip takes the layout of metal-only ECO 2 (release 1.3, Metal-only
-ECO 2), drawn in metal alone on the routed block of functional ECO 1 from
-spare cells of the release layout. ID reads 0x574C4732 there, and STATUS
+The chip takes the layout of metal-only ECO 2 for its 118.8 MHz product,
+and the layout of the 135 MHz speed grade for its faster product (section
+15). The ECO 2 layout (release 1.3, Metal-only ECO 2) is drawn in metal
+alone on the routed block of functional ECO 1 from spare cells of the
+release layout. ID reads 0x574C4732 there, and STATUS
 bit 5 records ignored writes (Wiarton-LOGO interface specification,
 sections 2.4 and 3.1). It differs from the ECO 1 layout only in the wiring
 of 51 nets on Metal1 to Metal4 and Via1 to Via3: every cell, fill included,
@@ -766,3 +768,42 @@ tied, so that the next fix starts from what is free. A fix that uses a
 spare flop connects its clock to a leaf of its clock tree with room under
 the fanout limit of 8 and its reset, and joins it to a scan chain of its
 clock.
+
+15 Speed grade 135 MHz
+======================
+
+The block comes in two products, which the chip takes as listed below.
+Both have the pins, outline, pin order, SRAM places and supply straps of
+the release, so one footprint and one top-level floorplan serve both.
+
+==============================  ====================================  ====================================
+Item                            Release product (118.8 MHz)           Speed grade (135 MHz)
+==============================  ====================================  ====================================
+Layout                          metal-only ECO 2 on ECO 1             its own, from ECO 2's RTL
+                                (flow variant eco2)                   (flow variant grade135)
+Sign-off configuration          ``signoff/wiarton_logo_eco2.toml``    ``signoff/wiarton_logo_grade135.toml``
+clk_core in mode func           8.4175 ns                             7.4074 ns
+Crossing bound                  8.4 ns                                7.4 ns
+Function                        ID 0x574C4732, STATUS write_ignored   the same
+Hand-off views                  ``make handoff``,                     ``make handoff-grade135``,
+                                build/handoff/                        build/handoff-grade135/
+==============================  ====================================  ====================================
+
+The grade's views are built as those of section 13, from the grade's
+layout as its passing sign-off run judged it, and are checked the same
+way. Its Liberty views carry the grade's period in their constraints, so a
+chip that takes the grade must time it with its own views, never with the
+release's. Its clk_core tree is balanced to a register mean of 1.717 ns
+at the slow corner, against 1.749 ns in the release product. Each SRAM is
+clocked 0.45 to 0.75 ns before its capture registers by a buffer of its
+own (Wiarton-LOGO physical plan, section 11.4), which the chip sees only
+as the block's insertion delay.
+
+The grade's spare flops are clock sinks with their data held in reset
+(physical plan, section 10.4), so a metal-only fix on the grade's masks
+takes a register's clock from its leaf, as listed in
+``wiarton_logo_spares.txt`` of the grade's views.
+
+The grade draws more power at its higher clock. At the testbench's
+workload at 135 MHz sign-off measured 60.6 mW, against 53.2 mW for the
+release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the worse rail, against 1.06 mV.

@@ -144,7 +144,8 @@ spare_configuration_3 (other 11)     inv_1 x2, nor2_1  33.5 to
                                      o21ai_1, a21oi_1
 spare_configuration_4 (9)            inv_1 x2, nor2_1  82.9 to
                                      x2, nand2_1 x2,   121.9 um
-                                     and2_1 x2, mux2_1
+                                     and2_1 x2,
+                                     mux2_1
 spare_configuration_6 (2)            and2_1, nand2_1   179.4 and
                                                        182.1 um
 ===================================  ================  =========

@@ -41,3 +41,17 @@ wiarton_logo_eco2,setup_slack_ns,0.765809
 wiarton_logo_eco2,synth_cells,16033
 wiarton_logo_eco2,timed_endpoints,28860
 wiarton_logo_eco2,wire_length_um,2.40375e+06
+wiarton_logo_grade135,bench_pixels_per_clock,2
+wiarton_logo_grade135,cell_area_um2,534958
+wiarton_logo_grade135,core_area_um2,2.08448e+06
+wiarton_logo_grade135,die_area_um2,2.1474e+06
+wiarton_logo_grade135,excepted_endpoints,664
+wiarton_logo_grade135,exceptions,13
+wiarton_logo_grade135,hold_slack_ns,0.072674
+wiarton_logo_grade135,max_delays_ns,7.4
+wiarton_logo_grade135,period_ns,7.4074
+wiarton_logo_grade135,power_mw,60.6029
+wiarton_logo_grade135,setup_slack_ns,0.428677
+wiarton_logo_grade135,synth_cells,16024
+wiarton_logo_grade135,timed_endpoints,28860
+wiarton_logo_grade135,wire_length_um,2.43146e+06
