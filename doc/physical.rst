@@ -1201,8 +1201,14 @@ Clock tree, SRAM inputs         0.8 ns      0.1 ns        the largest loss of an
 Clock tree, reset paths         0.7 ns      none          the largest loss at a reset pin, 0.614 ns (from
                                                           +5.33 ns), with 0.09 ns to spare
                                                           (CTS_RESET_MARGIN)
-Placement (ideal clocks)        0.9 ns      none          as in the release; the read paths can't reach it
-Synthesis (no wires)            1.2 ns      none          as in the release; the read paths can't reach it
+Placement (ideal clocks)        0.9 ns      none          as in the release. On the grade's layout logic
+                                                          kept at least +0.524 ns after placement (scan_en
+                                                          into a scan enable) and +0.829 ns after the
+                                                          tree, and the read paths can't reach it before
+                                                          the SRAMs are clocked early (+0.061 ns)
+Synthesis (no wires)            1.2 ns      none          as in the release. The grade's synthesis keeps
+                                                          its 20 worst paths on the read paths, which
+                                                          miss it by 1.01 ns with ideal clocks
 ==============================  ==========  ============  =================================================
 
 A loss grows with the slack that an endpoint keeps after the tree, because
@@ -1312,4 +1318,6 @@ input's ports (+0.986 ns) and the SRAM inputs (+1.075 ns). The window path
 loses up to 0.712 ns from the tree to sign-off, but it keeps more than
 1.5 ns after the tree, where repair does not strengthen its drivers, and
 +0.958 ns at sign-off. The pixel input's counters (u_pixel_in.since) keep
-+1.1 ns. No RTL change was needed.
++1.1 ns. No RTL change was needed. The release run of release 1.4 judged
+the same layout, byte for byte, with the same figures (Speed grade 135 MHz,
+section 5).

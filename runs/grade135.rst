@@ -153,13 +153,42 @@ path loses most of the logic, but keeps more than 1.5 ns after the tree and
 +0.958 ns at sign-off, so it was left as it is. The pixel input's counters
 keep +1.1 ns. No RTL change was needed, so the grade's RTL is ECO 2's.
 
-5 Not run, and weaknesses
+5 Release run
+-------------
+
+The release run of release 1.4 was ``make signoff THREADS=8`` in a clean
+checkout of commit 824a6ac with an empty build folder (5,086 s), then
+``make handoff`` and ``make handoff-grade135``. The grade's layout was the
+same DEF, byte for byte, as attempt 3's, and the release, ECO 1 and ECO 2
+layouts the same as release 1.3's. Its verdicts and the grade's figures
+are listed below.
+
+==================================  ==========================================
+Item                                Result
+==================================  ==========================================
+Sign-off, four configurations       SIGNOFF PASS, 29, 30, 30 and 29 checks
+                                    passed (release, ECO 1, ECO 2, grade)
+Grade setup, slow corner            +0.429 ns at 7.4074 ns
+Grade hold, fast corner             +0.073 ns
+Grade mode shift                    +4.347 ns setup
+Grade placed cells                  29,092
+Grade power at the workload         60.6 mW at 135 MHz
+Grade IR drop                       1.45 mV (0.121%)
+Grade coverage, mutants             99.8%, 99.0%; 29 of 30, 20 of 20
+Grade own checks                    scan-sim, xprop-sim, slack-compare
+                                    (0.418 to 0.429 ns), clock reports at the
+                                    tree and both corners, floorplan check and
+                                    spare-clocks pass; equivalence EQUIVALENT
+Hand-off views of the grade         built and checked (``make handoff-grade135``)
+Own checks of the other layouts     all pass but rc-correlation (pending)
+==================================  ==========================================
+
+6 Not run, and weaknesses
 -------------------------
 
-- The runs of this record used six threads (THREADS=6); the grade's layout
-  that sign-off judged in the release run was built with eight, and its
-  figures are in the release run's record (Speed grade 135 MHz in the
-  README).
+- The closure runs used six threads (THREADS=6). The same flow with eight
+  gave the same DEF and netlist byte for byte, so the layout that the
+  release run judges is that of attempt 3.
 - The spare-clock cost was measured on two placements that differ by one
   tie cell per group, so it mixes the spares with a different tree.
 - Fast-corner SRAM figures rest on the SRAM's -55 C Liberty.

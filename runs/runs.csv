@@ -44,3 +44,4 @@ grade135-trial,8293b7b (ECO 2's RTL) at 7.4074 ns,sign-off timing group (release
 grade135-attempt1,8293b7b with SRAM_CLOCK_LEAD_NS=0.45 (nearest tap),sign-off timing group,0.000,0.000,0.126,0.028,not kept,not run,not kept,not kept,not kept,grade135.rst
 grade135-attempt2,abf86cd (lead of at least 0.40 ns),sign-off timing group,0.000,0.000,0.241,0.080,not kept,not run,not kept,not kept,not kept,grade135.rst
 grade135-attempt3,842eb04 (own SRAM clock buffers; read data unbuffered; spare sinks),sign-off timing group,0.000,0.000,0.429,0.073,0 (231 over adjusted),not run,not kept,not kept,not kept,grade135.rst
+release-1.4,824a6ac (release RTL; ECO 2's RTL for the grade),sign-off of four layouts (release run; grade at 7.4074 ns),0.000,0.000,0.429,0.073,0 (231 over adjusted),0,29092,534958,83.3,grade135.rst
