@@ -6,10 +6,10 @@
 # GRADE names the product, as a Tcl variable (sign-off's mode vars) or in
 # the environment (synthesis and layout); without it, the release.
 
-# clk_core in mode func, ns: the release at 118.8 MHz, 1,000 clocks of a
-# 2,000-pixel line at 2 pixels per clock (block specification, clocks); the
-# 135 MHz speed grade, 2,000 clocks per 67.5 kHz line (doc/spec.rst, speed
-# grade).
+# clk_core in mode func, ns: the release at 118.8 MHz, 1,760 clocks per
+# 67.5 kHz 1080p60 line, of which 960 carry its 1,920 pixels at 2 pixels per
+# clock (block specification, clocks); the 135 MHz speed grade, 2,000
+# clocks per 67.5 kHz line (doc/spec.rst, speed grade).
 set core_periods {release 8.4175 grade135 7.4074}
 
 set grade release

@@ -497,6 +497,6 @@ Release         Change
 grade)          (section 5.1), with the function of release 1.3, the same
                 pins, outline and SRAMs, and a layout of its own. The
                 release and its ECO layouts are unchanged. Throughput stays
-                2 pixels per clock, so the grade carries a 1080p line in
-                1,000 of its 2,000 clocks per line.
+                2 pixels per clock, so the grade carries the 1,920 pixels
+                of a 1080p line in 960 of its 2,000 clocks per line.
 ==============  ===============================================================
