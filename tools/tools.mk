@@ -230,6 +230,12 @@ equivalence-grade135:
 	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/grade135/6_final.odb \
 	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
 
+# The low-power layout against its RTL (ECO 2's copy with eco/lp.patch)
+equivalence-lp:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-lp \
+	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/lp_eco/6_final.odb \
+	  EQ_RTL="$(LP_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-lp/stages
+
 LEF_FILES = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MACRO).lef
 
 # Settings of flow/config.mk that the floorplan check holds the layout to
