@@ -17,7 +17,7 @@ STAMP_DIR     = $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
 GRADE        ?=
 export GRADE
 
-.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture layout-picture-grade135 router-use FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan ci-flow ci ci-function signoff layout-picture layout-picture-grade135 layout-picture-lp router-use power-breakdown FORCE
 .DELETE_ON_ERROR:
 
 # The sign-off run of the layout that the chip takes, which the hand-off
@@ -37,6 +37,8 @@ ECO2_PATCH = eco/eco2.patch
 include tools/tools.mk
 include scripts/signoff_scripts.mk
 include tools/handoff.mk
+include tools/power.mk
+include tools/lp_equivalence.mk
 
 # ==============================================================================
 # Content stamps
@@ -56,7 +58,7 @@ STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt 
 	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/sram_outputs.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl flow/rc_corners.tcl
 STAGE_INPUTS_place     = flow/scan_stitch.tcl flow/spares.tcl flow/placed.tcl
-STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_clock.tcl flow/macro_antennas.tcl
+STAGE_INPUTS_cts       = flow/post_cts.tcl flow/sram_clock.tcl flow/stage_lead.tcl flow/stage_clock.tcl flow/macro_antennas.tcl
 STAGE_INPUTS_grt       = flow/macro_antennas.tcl flow/grt_antennas.tcl
 STAGE_INPUTS_route     = flow/drt_antennas.tcl
 STAGE_INPUTS_final     =
@@ -163,14 +165,18 @@ ci-flow:
 # Continuous integration: testbench, coverage and mutants, then the flow
 # ==============================================================================
 
-# The released RTL and testbench, then the ECO's patched copies
-ci-function: eco1-source eco2-source
+# The released RTL and testbench, then the ECO's patched copies, then the
+# low-power copy, whose coverage and mutants make signoff judges
+ci-function: eco1-source eco2-source lp-source
 	mkdir -p build
 	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/ci-function-$$config \
 	    2>&1 | tee build/ci-function-$$config.log | tail -20; \
 	  grep -q "SIGNOFF PARTIAL" build/ci-function-$$config.log || exit 1; \
 	done
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/ci-function-$(TOP)_lp \
+	  2>&1 | tee build/ci-function-$(TOP)_lp.log | tail -20
+	grep -q "SIGNOFF PARTIAL" build/ci-function-$(TOP)_lp.log
 
 ci:
 	$(MAKE) --no-print-directory ci-function
@@ -182,12 +188,12 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Every layout, the release's, each ECO's and the speed grade's, is judged
-# by the sign-off command and the own checks. Every check runs even if one fails, so that
-# all figures are current; the target fails if any does. Sign-off checks an
-# ECO with its patched RTL and testbench, and the own checks on an ECO
-# layout are those that its change can move, with the proof of the ECO's
-# layout against its patched RTL.
+# Every layout, the release's, each ECO's, the speed grade's and the
+# low-power layout's, is judged by the sign-off command and the own checks.
+# Every check runs even if one fails, so that all figures are current; the
+# target fails if any does. Sign-off checks an ECO with its patched RTL and
+# testbench, and the own checks on an ECO layout are those that its change
+# can move, with the proof of the ECO's layout against its patched RTL.
 ECO_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
 
 signoff:
@@ -195,9 +201,10 @@ signoff:
 	$(MAKE) --no-print-directory flow-eco1
 	$(MAKE) --no-print-directory flow-eco2
 	$(MAKE) --no-print-directory flow-grade135
+	$(MAKE) --no-print-directory flow-lp
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).common.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_grade135; do \
+	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_grade135 $(TOP)_lp; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
@@ -210,6 +217,9 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-eco2 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-grade135 || status=1; \
 	$(MAKE) --no-print-directory equivalence-grade135 || status=1; \
+	$(MAKE) --no-print-directory own-signoff-lp || status=1; \
+	$(MAKE) --no-print-directory equivalence-lp || status=1; \
+	$(MAKE) --no-print-directory equivalence-lp-rtl || status=1; \
 	exit $$status
 
 # Targets of their own, so that the patched copy's file list is read after
@@ -286,6 +296,48 @@ own-signoff-grade135:
 	grep "^spare_clocks \(PASS\|FAIL\)\|^spare-clocks:" $(GRADE135_REPORTS)/spare_clocks.txt; \
 	exit $$status
 
+# ==============================================================================
+# Low-power layout: the chip's function at 118.8 MHz in new masks
+# ==============================================================================
+
+# ECO 2's patched copy with a further RTL patch of clock gates, through the
+# release flow with the power settings of flow/config.mk (variant lp), in
+# the release's outline, pins and SRAM places
+LP_DIR      = build/lp
+LP_SRC      = $(LP_DIR)/src
+LP_PATCH    = eco/lp.patch
+LP_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["files"]))')
+LP_VARIANT  = lp
+LP_RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(LP_VARIANT)_eco
+LP_SETTINGS = FLOW_VARIANT=$(LP_VARIANT) ECO_VARIANT=$(LP_VARIANT)_eco SYNTH_DIR=$(BUILD_DIR)/synth-lp RTL="$(LP_RTL)"
+LP_STAGE   ?= eco
+
+.PHONY: lp-source flow-lp own-signoff-lp
+lp-source:
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl tb model design.json $(LP_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO1_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO2_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
+	python3 eco/design_paths.py --design $(LP_SRC)/design.json --prefix $(LP_SRC)
+
+flow-lp: lp-source
+	$(MAKE) --no-print-directory flow-$(LP_STAGE) $(LP_SETTINGS)
+
+# Own checks of the low-power layout, on its routed and repaired database,
+# against its own stage margins (doc/physical.rst, low-power layout), with
+# the floorplan check
+LP_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report-cts clock-report
+LP_REPORTS    = $(BUILD_DIR)/reports/$(LP_VARIANT)
+
+own-signoff-lp:
+	@status=0; \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(LP_OWN_CHECKS)" OWN_DIR=build/own-lp \
+	  FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(TOP)_lp XPROP_RTL="$(LP_RTL)" \
+	  SCAN_ODB=$(LP_RESULTS)/6_final.odb ROUTED_ODB=$(LP_RESULTS)/6_final.odb PLAN_SECTION=12.4 || status=1; \
+	$(MAKE) --no-print-directory floorplan check-floorplan $(LP_SETTINGS) REPORT_DIR=$(LP_REPORTS) || status=1; \
+	exit $$status
+
 # Spare flops on the tree (SPARE_FLOP_CLOCK sink): each one's leaf, clock
 # arrival and the free leaves near it, on the tree stage with the placement
 # estimate and on the final layout with the flow's own extraction, which
@@ -308,6 +360,21 @@ spare-clocks:
 	    || echo "spare-clocks: $$stage ended without a verdict"; \
 	  grep -q "^spare_clocks PASS" $(REPORT_DIR)/spare_clocks/$(FLOW_VARIANT)_$$stage.log || status=1; \
 	done; exit $$status
+
+# ==============================================================================
+# Power by unit and class from a sign-off run
+# ==============================================================================
+
+# Reads the sign-off run's per-instance power, flat netlist and workload
+# activity (runs/power-recovery.rst)
+POWER_SIGNOFF ?= build/signoff/$(TOP)_lp
+
+power-breakdown:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv \
+	  --netlist $(POWER_SIGNOFF)/layout/final.v --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --csv $(REPORT_DIR)/power_$(notdir $(POWER_SIGNOFF)).csv > $(REPORT_DIR)/power_$(notdir $(POWER_SIGNOFF)).rst
+	sed -n '1,/^total/p' $(REPORT_DIR)/power_$(notdir $(POWER_SIGNOFF)).rst
 
 # ==============================================================================
 # Track fill of the routed block, from which the global route's capacity is set
@@ -337,13 +404,17 @@ layout-picture-grade135:
 	$(MAKE) --no-print-directory layout-picture PICTURE_NAME=layout-grade135 \
 	  PICTURE_DEF=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(GRADE135_VARIANT)/6_final.def
 
+# The low-power layout's
+layout-picture-lp:
+	$(MAKE) --no-print-directory layout-picture PICTURE_NAME=layout-lp PICTURE_DEF=$(LP_RESULTS)/6_final.def
+
 # ==============================================================================
 # Hand-off views of the routed block
 # ==============================================================================
 
 # The views take the layout as sign-off judged it: the flow is not run
 # again, since its GDS merge would write a new file with a new digest.
-.PHONY: handoff handoff-grade135
+.PHONY: handoff handoff-grade135 handoff-lp
 handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-checks
@@ -356,3 +427,11 @@ GRADE135_HANDOFF = GRADE=grade135 HANDOFF_DIR=build/handoff-grade135 \
 handoff-grade135:
 	$(MAKE) --no-print-directory handoff-views $(GRADE135_HANDOFF)
 	$(MAKE) --no-print-directory handoff-checks $(GRADE135_HANDOFF)
+
+# The low-power layout's views
+LP_HANDOFF = HANDOFF_DIR=build/handoff-lp HANDOFF_LAYOUT=$(LP_RESULTS)/6_final \
+	HANDOFF_SIGNOFF=build/signoff/$(TOP)_lp
+
+handoff-lp:
+	$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF)
+	$(MAKE) --no-print-directory handoff-checks $(LP_HANDOFF)

@@ -237,5 +237,31 @@ export SRAM_OUTPUTS_UNBUFFERED       =  1
 export CTS_SRAM_CAPTURE_MARGIN       =  0.15
 export CTS_SRAM_INPUT_MARGIN         =  0.8
 export CTS_RESET_MARGIN              =  0.7
+export CTS_RESET_MARGIN              =  0.7
 export SPARE_FLOP_CLOCK              =  sink
+endif
+
+# ==============================================================================
+# Low-power layout
+# ==============================================================================
+
+# The lp variant keeps every release setting but these, each derived in the
+# physical plan (doc/physical.rst, low-power layout). Leaves are driven by
+# sg13g2_buf_4, whose internal energy is a third of sg13g2_buf_8's, and the
+# tree is built without sg13g2_buf_16.
+ifeq ($(FLOW_VARIANT),lp)
+export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                        -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
+                                        -sink_clustering_buffer "sg13g2_buf_2 sg13g2_buf_4" -max_slew 0.25 \
+                                        -max_skew $(CTS_MAX_SKEW) -useful_skew 0
+export CTS_RECOVER_POWER             =  100
+export SCAN_DATA_GATE                =  sg13g2_and2_1
+export SCAN_DATA_UNGATED             =  u_through_bus.*
+export SRAM_CLOCK_LEAD_NS            =  0.20
+export SRAM_CLOCK_CELL               =  sg13g2_buf_8
+export STAGE_A_CLOCK_LEAD_NS         =  0.20
+export STAGE_A_CLOCK_LEAD_MAX_NS     =  0.40
+export STAGE_A_LEAD_CELL             =  sg13g2_buf_4
+export CTS_SRAM_INPUT_MARGIN         =  0.8
+export CTS_RESET_MARGIN              =  0.7
 endif

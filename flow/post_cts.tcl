@@ -59,6 +59,11 @@ foreach stage {stage_a stage_b} {
     }
     puts "post_cts: [llength $cells] tree cells behind [$net getName] joined bus_$stage"
 }
+
+# Stage A ahead of the block (flow/stage_lead.tcl)
+if {[info exists ::env(STAGE_A_CLOCK_LEAD_NS)] && $::env(STAGE_A_CLOCK_LEAD_NS) ne ""} {
+    source [file join [file dirname [info script]] stage_lead.tcl]
+}
 detailed_placement
 
 # SRAM pin diodes
@@ -80,6 +85,15 @@ repair_design -slew_margin $::env(CTS_SLEW_MARGIN)
 estimate_parasitics -placement
 
 repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Power recovery
+# Cells on paths with slack beyond the stage's margin are sized down or
+# lose their buffers (CTS_RECOVER_POWER percent of those paths).
+if {[info exists ::env(CTS_RECOVER_POWER)] && $::env(CTS_RECOVER_POWER) ne ""} {
+    repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_SETUP_MARGIN)
+    estimate_parasitics -placement
+    repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -186,11 +186,40 @@ proc drive_scan_out {name inst} {
     $bterm connect [output_net $inst]
 }
 
+# With SCAN_DATA_GATE set, each flop's scan data passes an AND with the
+# scan enable of the flop before it, placed beside that flop. In functional
+# mode the scan data pins and the wires between the flops then stand
+# still, where each would follow its neighbour's Q. A synchronizer's first
+# stage feeds its second stage directly, since it may feed nothing else,
+# and so do the flops that SCAN_DATA_UNGATED matches.
+proc gated_scan_data {source net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SCAN_DATA_GATE)]
+    if {$master eq "NULL"} { error "scan_stitch: no cell $::env(SCAN_DATA_GATE)" }
+    set index [incr ::scan_gate_count]
+    set gate [odb::dbInst_create $block $master "scan_gate_$index"]
+    set output [odb::dbNet_create $block "scan_data_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$source findITerm SCE] getNet]
+    [$gate findITerm X] connect $output
+    lassign [$source getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $output
+}
+
 proc stitch {chain flops} {
     set previous [port_net "scan_in\[$chain\]"]
+    set source {}
     foreach inst $flops {
+        if {[info exists ::env(SCAN_DATA_GATE)] && $::env(SCAN_DATA_GATE) ne "" && $source ne ""
+            && ![regexp {stage1[^.]*$} [$source getName]]
+            && ![string match $::env(SCAN_DATA_UNGATED) [$source getName]]} {
+            set previous [gated_scan_data $source $previous]
+        }
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
+        set source $inst
     }
     drive_scan_out "scan_out\[$chain\]" [lindex $flops end]
     puts [format "scan_stitch: chain %2d %-8s %5d flops, first %s, last %s" $chain \
@@ -208,4 +237,7 @@ foreach {clock chains} [list clk_core $core_chains clk_cfg $cfg_chains] {
         }
         stitch $chain $flops
     }
+}
+if {[info exists ::scan_gate_count]} {
+    puts "scan_stitch: $::scan_gate_count scan data gates ($::env(SCAN_DATA_GATE))"
 }

@@ -1,0 +1,129 @@
+# ------------------------------------------------------------------------------
+# stage_lead.tcl : stage A branch clocked ahead of the block
+# ------------------------------------------------------------------------------
+
+# The through-bus inputs arrive at the block's mean clock arrival, so every
+# bit of stage A that is clocked later than that mean needs hold delay, and
+# those delay cells switch with the bus. Stage A's branch buffer is moved up
+# its own branch until stage A is clocked STAGE_A_CLOCK_LEAD_NS to
+# STAGE_A_CLOCK_LEAD_MAX_NS before the mean arrival of the clk_core
+# registers. Stage B keeps its place in the tree, since an early stage B
+# would need hold delay at the bus outputs instead. Uses arrival and
+# output_driver of sram_clock.tcl.
+source [file join [file dirname [info script]] scan.tcl]
+set block [ord::get_db_block]
+set lead $::env(STAGE_A_CLOCK_LEAD_NS)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of the clk_core registers, from every tenth flop
+set sample {}
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
+    if {[incr index] % 10} continue
+    if {[clock_source $clock_pin] ne "clk_core"} continue
+    lappend sample [arrival [$inst getName]/CLK]
+}
+set block_mean [expr {[tcl::mathop::+ {*}$sample] / double([llength $sample])}]
+
+set buffer NULL
+foreach inst [$block getInsts] {
+    if {[string match stage_a_clock* [$inst getName]]} { set buffer $inst }
+}
+if {$buffer eq "NULL"} { error "stage_lead: no branch buffer stage_a_clock" }
+set flops {}
+foreach inst [[$block findGroup bus_stage_a] getInsts] {
+    if {[[$inst getMaster] isSequential]} { lappend flops [$inst getName]/CLK }
+}
+
+proc stage_mean {flops} {
+    set times [lmap pin $flops { arrival $pin }]
+    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+
+# Nets up the branch above the stage buffer
+set candidates {}
+set net [[$buffer findITerm A] getNet]
+while {$net ne "NULL"} {
+    set driver [output_driver $net]
+    if {$driver eq ""} break
+    set tree_buffer [$driver getInst]
+    if {![string match clkbuf* [$tree_buffer getName]]} break
+    lappend candidates $net
+    set net [[$tree_buffer findITerm A] getNet]
+}
+
+# The branch buffer is dont_touch from the stage before, so that the tree
+# builder keeps it. A buffer of STAGE_A_LEAD_CELL beside the tapped net's
+# driver feeds it, so that the trunk takes one small pin in place of the
+# branch buffer's pin and wire, which slowed its other branches. Each net up
+# the branch with room under the fanout limit is tried, and the one whose
+# lead lies nearest the middle of STAGE_A_CLOCK_LEAD_NS and
+# STAGE_A_CLOCK_LEAD_MAX_NS is kept. The upper bound keeps stage A within
+# the port skew limit of 0.5 ns.
+set before [stage_mean $flops]
+set lead_max $::env(STAGE_A_CLOCK_LEAD_MAX_NS)
+set master [[ord::get_db] findMaster $::env(STAGE_A_LEAD_CELL)]
+if {$master eq "NULL"} { error "stage_lead: no cell $::env(STAGE_A_LEAD_CELL)" }
+set lead_buffer [odb::dbInst_create $block $master stage_a_lead]
+set lead_net [odb::dbNet_create $block stage_a_lead_net]
+$lead_net setSigType CLOCK
+$buffer setDoNotTouch 0
+set input [$buffer findITerm A]
+$input disconnect
+$input connect $lead_net
+[$lead_buffer findITerm X] connect $lead_net
+set lead_input [$lead_buffer findITerm A]
+
+proc tap {lead_buffer lead_input net} {
+    if {[$lead_input getNet] ne "NULL"} { $lead_input disconnect }
+    $lead_input connect $net
+    lassign [[[output_driver $net] getInst] getLocation] x y
+    $lead_buffer setLocation $x $y
+    $lead_buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
+
+set middle [expr {($lead + $lead_max) / 2}]
+set best ""
+foreach net $candidates {
+    if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
+    tap $lead_buffer $lead_input $net
+    set gained [expr {$block_mean - [stage_mean $flops]}]
+    puts [format "stage_lead: from %s stage A leads by %.3f ns" [$net getName] $gained]
+    if {$gained < $lead || $gained > $lead_max} continue
+    if {$best eq "" || abs($gained - $middle) < abs([lindex $best 1] - $middle)} {
+        set best [list $net $gained]
+    }
+}
+if {$best eq ""} {
+    error [format "stage_lead: no net up the branch gives stage A a lead of %.2f to %.2f ns" $lead $lead_max]
+}
+tap $lead_buffer $lead_input [lindex $best 0]
+$buffer setDoNotTouch 1
+set_dont_touch [get_cells stage_a_lead]
+set after [stage_mean $flops]
+
+# Tree buffers left without loads go, branch by branch upwards
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set again 1
+    }
+}
+puts [format "stage_lead: block mean %.3f ns, stage A %.3f ns before, %.3f ns now from %s, %d tree buffers taken out" \
+    $block_mean $before $after [[$lead_input getNet] getName] $removed]
