@@ -264,4 +264,5 @@ export STAGE_A_CLOCK_LEAD_MAX_NS     =  0.40
 export STAGE_A_LEAD_CELL             =  sg13g2_buf_4
 export CTS_SRAM_INPUT_MARGIN         =  0.8
 export CTS_RESET_MARGIN              =  0.7
+export SPARE_GROUPS_LEAST            =  52
 endif

@@ -117,10 +117,15 @@ proc farthest_register {registers groups} {
     return $farthest
 }
 
+# A layout that must keep another layout's count of groups
+# (SPARE_GROUPS_LEAST) adds its further groups the same way, at the
+# farthest register, until it has that many.
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set least 0
+if {[info exists ::env(SPARE_GROUPS_LEAST)] && $::env(SPARE_GROUPS_LEAST) ne ""} { set least $::env(SPARE_GROUPS_LEAST) }
 while 1 {
     lassign [farthest_register $registers $groups] distance point region
-    if {$distance <= $reach} break
+    if {$distance <= $reach && [llength $groups] >= $least} break
     set index [llength [lsearch -all -glob [lmap group $groups { lindex $group 0 }] spare_${region}_*]]
     lappend groups [list spare_${region}_$index [lrange $point 0 1]]
     puts [format "spares: %-14s one more group at %s, %.1f um from the others" $region [lindex $point 2] [expr {$distance / $dbu}]]

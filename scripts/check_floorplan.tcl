@@ -298,11 +298,41 @@ result bus_stages [expr {![llength $stage_faults]}] [expr {[llength $stage_fault
 
 # Repair may put buffers and inverters into a scan link. Loads of a net are
 # followed through both: {{iterm inverted} ...} and {{port inverted} ...}.
-proc repeater_output {inst} {
+# A scan data gate of the low-power layout (scan_gate_*) passes its A input
+# when its B input, a scan enable, is high, as in shift.
+proc repeater_output {iterm} {
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} { return [list [$inst findITerm X] 0] }
     if {[string match sg13g2_inv_* $master]} { return [list [$inst findITerm Y] 1] }
+    if {[string match sg13g2_and2_* $master] && [string match scan_gate_* [$inst getName]]
+        && [[$iterm getMTerm] getName] eq "A" && [scan_enable_net [[$inst findITerm B] getNet]]} {
+        return [list [$inst findITerm X] 0]
+    }
     return {}
+}
+
+# True if the net is scan_en, through buffers and an even count of inverters
+proc scan_enable_net {net} {
+    set inverted 0
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} { return [expr {!$inverted}] }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+                set inverted [expr {!$inverted}]
+            }
+        }
+        set net $next
+    }
+    return 0
 }
 
 proc loads_through_repeaters {net} {
@@ -317,7 +347,7 @@ proc loads_through_repeaters {net} {
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set repeater [repeater_output [$iterm getInst]]
+            set repeater [repeater_output $iterm]
             if {[llength $repeater]} {
                 lassign $repeater out flips
                 if {[$out getNet] ne "NULL"} { lappend pending [list [$out getNet] [expr {$inverted ^ $flips}]] }
