@@ -9,6 +9,7 @@ HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift
 HANDOFF_LAYOUT  = $(ECO2_RESULTS)/6_final
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
+HANDOFF_VERDICTS ?= PASS
 
 # The name under which the sign-off report records the layout. Only a copy
 # of a judged layout, read from elsewhere, needs it set.
@@ -50,7 +51,8 @@ HANDOFF_SOURCES = $(HANDOFF_RECORDED_LAYOUT).def $(HANDOFF_LAYOUT).def \
 
 $(HANDOFF_WORK)/judged.txt: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds \
 	$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
-	env REPORT_FILE=$< SOURCE_FILES="$(HANDOFF_SOURCES)" OUTPUT_FILE=$@ tclsh flow/handoff_judged.tcl
+	env REPORT_FILE=$< SOURCE_FILES="$(HANDOFF_SOURCES)" OUTPUT_FILE=$@ HANDOFF_VERDICTS="$(HANDOFF_VERDICTS)" \
+	  tclsh flow/handoff_judged.tcl
 	cat $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds $(HANDOFF_WORK)/judged.txt
