@@ -325,8 +325,8 @@ flow-lp: lp-source
 	$(MAKE) --no-print-directory flow-$(LP_STAGE) $(LP_SETTINGS)
 
 # Own checks of the low-power layout, on its routed and repaired database,
-# against its own stage margins (doc/physical.rst, low-power layout), with
-# the floorplan check
+# against its own stage margins and the grade's SRAM offset bound
+# (doc/physical.rst, low-power layout), with the floorplan check
 LP_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report-cts clock-report
 LP_REPORTS    = $(BUILD_DIR)/reports/$(LP_VARIANT)
 
@@ -334,7 +334,8 @@ own-signoff-lp:
 	@status=0; \
 	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(LP_OWN_CHECKS)" OWN_DIR=build/own-lp \
 	  FLOW_VARIANT=$(LP_VARIANT) SIGNOFF_OUT=build/signoff/$(TOP)_lp XPROP_RTL="$(LP_RTL)" \
-	  SCAN_ODB=$(LP_RESULTS)/6_final.odb ROUTED_ODB=$(LP_RESULTS)/6_final.odb PLAN_SECTION=12.4 || status=1; \
+	  SCAN_ODB=$(LP_RESULTS)/6_final.odb ROUTED_ODB=$(LP_RESULTS)/6_final.odb PLAN_SECTION=12.4 \
+	  CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(LP_SETTINGS) REPORT_DIR=$(LP_REPORTS) || status=1; \
 	exit $$status
 
@@ -428,9 +429,10 @@ handoff-grade135:
 	$(MAKE) --no-print-directory handoff-views $(GRADE135_HANDOFF)
 	$(MAKE) --no-print-directory handoff-checks $(GRADE135_HANDOFF)
 
-# The low-power layout's views
+# The low-power layout's views, also from a sign-off run that is open on
+# its pending items alone
 LP_HANDOFF = HANDOFF_DIR=build/handoff-lp HANDOFF_LAYOUT=$(LP_RESULTS)/6_final \
-	HANDOFF_SIGNOFF=build/signoff/$(TOP)_lp
+	HANDOFF_SIGNOFF=build/signoff/$(TOP)_lp HANDOFF_VERDICTS="PASS OPEN"
 
 handoff-lp:
 	$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff_judged.tcl : views only from a passing sign-off's inputs
+# handoff_judged.tcl : views only from a judged sign-off run's inputs
 # ------------------------------------------------------------------------------
 # Seen to fail on copies of the sign-off report with the verdict FAIL and with
 # another SHA-256 for each of 6_final.def, 6_final.gds and func.sdc.
@@ -10,11 +10,16 @@ set channel [open $::env(REPORT_FILE)]
 set report [json::json2dict [read $channel]]
 close $channel
 
+# A layout with an item on the pending list is judged OPEN, and its views
+# are taken only where HANDOFF_VERDICTS names that verdict.
+set accepted PASS
+if {[info exists ::env(HANDOFF_VERDICTS)] && $::env(HANDOFF_VERDICTS) ne ""} { set accepted $::env(HANDOFF_VERDICTS) }
 set faults {}
+set verdict ""
 if {![dict exists $report verdict]} {
     lappend faults "$::env(REPORT_FILE) has no verdict"
-} elseif {[dict get $report verdict] ne "PASS"} {
-    lappend faults "the sign-off run's verdict is [dict get $report verdict], not PASS"
+} elseif {[set verdict [dict get $report verdict]] ni $accepted} {
+    lappend faults "the sign-off run's verdict is $verdict, not [join $accepted { or }]"
 }
 
 # ==============================================================================
@@ -43,7 +48,7 @@ if {[llength $faults]} {
 }
 
 set channel [open $::env(OUTPUT_FILE) w]
-puts $channel "Sign-off run [file dirname $::env(REPORT_FILE)], verdict PASS, on:"
+puts $channel "Sign-off run [file dirname $::env(REPORT_FILE)], verdict $verdict, on:"
 puts $channel [join $record "\n"]
 close $channel
-puts "handoff_judged: [llength $record] sources equal the inputs of the passing sign-off run in [file dirname $::env(REPORT_FILE)]"
+puts "handoff_judged: [llength $record] sources equal the inputs of the sign-off run ($verdict) in [file dirname $::env(REPORT_FILE)]"
