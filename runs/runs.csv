@@ -45,3 +45,14 @@ grade135-attempt1,8293b7b with SRAM_CLOCK_LEAD_NS=0.45 (nearest tap),sign-off ti
 grade135-attempt2,abf86cd (lead of at least 0.40 ns),sign-off timing group,0.000,0.000,0.241,0.080,not kept,not run,not kept,not kept,not kept,grade135.rst
 grade135-attempt3,842eb04 (own SRAM clock buffers; read data unbuffered; spare sinks),sign-off timing group,0.000,0.000,0.429,0.073,0 (231 over adjusted),not run,not kept,not kept,not kept,grade135.rst
 release-1.4,824a6ac (release RTL; ECO 2's RTL for the grade),sign-off of four layouts (release run; grade at 7.4074 ns),0.000,0.000,0.429,0.073,0 (231 over adjusted),0,29092,534958,83.3,grade135.rst
+lp-1-tree,ECO 2's RTL (working tree after 3c300f3),sign-off power and timing (lp tree settings; spare flops as sinks),0.000,0.000,0.958,0.033,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-2-rtl-gates,ECO 2's RTL with eco/lp.patch (18 gates),sign-off power and timing,0.000,0.000,1.015,0.089,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-3-scan-gates,as run 2,sign-off power and timing (4323 scan data gates; spares tied),0.000,0.000,0.989,0.082,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-4-stage-a-lead,as run 2,sign-off power and timing (stage A 0.49 ns early),0.000,0.000,0.973,0.051,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-5-held-data,cc48724 (eco/lp.patch with held data),sign-off power and timing (port skew broken),0.000,0.000,0.832,0.059,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-6-lead-window,cc48724,sign-off power timing clocks electrical (51 spare groups),0.000,0.000,1.018,0.089,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-7-52-spares,62fc76a,sign-off power timing clocks electrical,0.000,0.000,0.770,0.053,0 (over adjusted not kept),not run,not kept,not kept,not kept,power-recovery.rst
+lp-8-margins,62fc76a with placement and tree margins 0.5 and 0.4 ns and slew aim 0.30 ns,sign-off power timing clocks electrical,0.000,0.000,0.980,0.087,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-9-bus-repeaters,62fc76a with planned bus repeaters,sign-off power timing clocks electrical,0.000,0.000,0.967,0.090,not kept,not run,not kept,not kept,not kept,power-recovery.rst
+lp-bus-spacing,ECO 2's RTL with bus nets at double spacing,global route (stopped: rule dropped on 1158 nets),not run,not run,not run,not run,463 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
+lp-bus-scan-gates,as run 2 with scan data gates on the through bus,global route (stopped: 84 edges short of real tracks),not run,not run,not run,not run,1268 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
