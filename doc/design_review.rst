@@ -46,6 +46,11 @@ paths, its stage margins, the clocking of spare flops and the clock period
 of each product. Their covers pass in the release run of release 1.4
 (Speed grade 135 MHz).
 
+DR-23 to DR-27 come with release 1.5, the low-power layout: two faults in
+the records of release 1.4, and the clock gates, the early stage A and the
+scan data gates of the new layout. Their covers pass in the release run of
+release 1.5 (Power recovery).
+
 2 Findings
 ==========
 
@@ -329,6 +334,52 @@ named.
        (``constraints/clock_period.tcl``), sourced by every SDC.
      - Sign-off's sdc check on both products (period 8.4175 and 7.4074 ns,
        bounds 8.4 and 7.4 ns)
+   * - DR-23
+     - ``constraints/clock_period.tcl`` gave the release 1,000 clocks of a
+       2,000-pixel line, and the changes row 1.4 gave the grade a line in
+       1,000 of its 2,000 clocks, where section 5.1 gives 1,760 clocks per
+       1080p60 line of which 960 carry pixels.
+     - low
+     - Both corrected to section 5.1's figures; no other copy was found in
+       the repository.
+     - Reading of both files against section 5.1
+   * - DR-24
+     - The README gave the release run's checks passed as 29, 30, 30 and 29,
+       while a checkout beside the project's locked limits gives 30, 31, 31
+       and 30: the lock check is not applicable in a clone that has no
+       locked limits beside it, so the count depends on where the checkout
+       stands.
+     - low
+     - The release run is made in a checkout beside the locked limits, and
+       each count is given with its list of checks not applicable.
+     - The README's release 1.5 section against the release run's reports
+   * - DR-25
+     - A clock gate whose enable misses a case that changes its registers
+       silently changes the function of the low-power layout.
+     - high (low-power layout)
+     - Each new enable is the register's own update condition, with an
+       assertion that fails if a register would change while its gate is
+       shut; the patched RTL is proved equal to ECO 2's RTL with registers
+       paired and gates read as enables.
+     - Twelve bench runs on RTL and netlists; ``make equivalence-lp-rtl``;
+       two assertions seen to fail on copies with an enable term removed
+   * - DR-26
+     - Stage A clocked early for the bus inputs' hold moves its registers
+       away from the clock mean that the port budgets count from, and an
+       early stage B would need hold delay at the bus outputs.
+     - medium (low-power layout)
+     - The lead is held between 0.20 and 0.40 ns, under the port skew limit
+       of 0.5 ns, and stage B keeps its place (physical plan, section 12.3).
+     - Sign-off's clocks check (port skew) and hold at the fast corner
+   * - DR-27
+     - A gate in front of a flop's scan data makes a synchronizer's first
+       stage feed a second load, which the crossing rules forbid, and gates
+       beside the through-bus stages crowd their regions.
+     - medium (low-power layout)
+     - First stages and the through bus feed their chains directly
+       (physical plan, section 12.5).
+     - Sign-off's crossings check; global route of the low-power layout;
+       ``make scan-sim`` through every chain
 
 3 Checked without a finding
 ===========================

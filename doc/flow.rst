@@ -791,6 +791,45 @@ The clock report's SRAM offset bound (CLOCK_SRAM_OFFSET_MAX) and the stage
 margins that ``slack_compare.py`` reads (PLAN_SECTION) are set for each
 product.
 
+7.4 Power
+---------
+
+A block judges power ideas at the tree stage with the flow's own estimate,
+before routing. ``make activity`` runs the testbench's workload on the RTL
+of a copy of the sources (DESIGN_JSON) and writes the activity of every
+input port, register output, clock gate and SRAM pin as
+``set_power_activity`` commands for a named netlist; ``make power-estimate
+POWER_ODB=...`` reads a stage's database at the typical corner with the
+flow's RC table and that activity, lets the tool propagate the rest, and
+breaks the power down by class and unit with ``scripts/power_breakdown.py``.
+The estimate counts logic toggles about 2.7 times as often as the
+sign-off's simulation and puts the flops 3 mW low on Wiarton-LOGO (Power
+recovery, section 6), so it serves for differences between runs of one
+stage. ``make power-breakdown POWER_SIGNOFF=...`` gives the same tables
+from a sign-off run's own power.
+
+The low-power layout's settings (``make flow-lp``, Physical plan, section
+12) serve a block that takes them up:
+
+===========================  ============================================================
+Setting                      Use
+===========================  ============================================================
+CTS_ARGS                     leaf cells (``-sink_clustering_buffer``) and their slew aim
+                             (``-max_slew``); the leaves take most of the tree's power
+SRAM_CLOCK_LEAD_NS           each SRAM's lead by time (section 7.3), in place of a level
+STAGE_A_CLOCK_LEAD_NS        least lead of a register stage whose inputs arrive at the
+                             mean arrival, so that its inputs need no hold delay
+STAGE_A_CLOCK_LEAD_MAX_NS    greatest lead of that stage, within the port skew limit
+STAGE_A_LEAD_CELL            the buffer that feeds the stage's branch from the trunk
+SCAN_DATA_GATE               an AND with the scan enable in front of each scan data pin
+SCAN_DATA_UNGATED            registers, by name pattern, that feed their chain directly
+CTS_RECOVER_POWER            share of paths with slack that the tree stage sizes down
+===========================  ============================================================
+
+The low-power variant ends with the release's ECO stage on its routed
+database (ECO_VARIANT lp_eco), which repairs slew, capacitance and hold
+on the extracted layout.
+
 8 Running the flow
 ==================
 

@@ -29,7 +29,8 @@ in the Wiarton-LOGO block specification.
 
 The chip takes the layout of metal-only ECO 2 for its 118.8 MHz product,
 and the layout of the 135 MHz speed grade for its faster product (section
-15). The ECO 2 layout (release 1.3, Metal-only ECO 2) is drawn in metal
+15). Its next mask set takes the low-power layout of the 118.8 MHz product
+(section 16). The ECO 2 layout (release 1.3, Metal-only ECO 2) is drawn in metal
 alone on the routed block of functional ECO 1 from spare cells of the
 release layout. ID reads 0x574C4732 there, and STATUS
 bit 5 records ignored writes (Wiarton-LOGO interface specification,
@@ -807,3 +808,41 @@ takes a register's clock from its leaf, as listed in
 The grade draws more power at its higher clock. At the testbench's
 workload at 135 MHz sign-off measured 60.6 mW, against 53.2 mW for the
 release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the worse rail, against 1.06 mV.
+
+16 Low-power layout
+===================
+
+The chip's next mask set takes the low-power layout of the 118.8 MHz
+product in place of the ECO 2 layout. Its function, pins, outline, pin
+order, SRAM places and supply straps are those of the ECO 2 layout, so the
+footprint and the top-level floorplan stay as they are. What the chip sees
+differently is listed below.
+
+==============================  ====================================  ====================================
+Item                            ECO 2 layout                          Low-power layout
+==============================  ====================================  ====================================
+Layout                          metal-only ECO 2 on ECO 1             its own, from ECO 2's RTL with
+                                (flow variant eco2)                   ``eco/lp.patch`` (variant lp_eco)
+Sign-off configuration          ``signoff/wiarton_logo_eco2.toml``    ``signoff/wiarton_logo_lp.toml``
+Power on the workload           53.2 mW                               48.8 mW (budget 47.8 mW, missed)
+clk_core register mean, slow    1.749 ns                              2.036 ns
+Through-bus stage A, slow       with the register mean                up to 0.338 ns before it
+Static drop, worse rail         1.06 mV (0.088%)                      0.97 mV (0.081%)
+Hand-off views                  ``make handoff``, build/handoff/      ``make handoff-lp``, build/handoff-lp/
+==============================  ====================================  ====================================
+
+The clk_core tree is later, because its leaves are smaller cells (Wiarton-LOGO
+physical plan, section 12.3). The port budgets count from the register mean
+as before, so the chip sees the later tree only as the block's insertion
+delay in the Liberty views, which must come from this layout's views and
+not the ECO 2 layout's. Stage A of the through bus is clocked before the
+register mean, within the port skew limit of 0.5 ns, so the bus inputs'
+hold needs no delay in the block; the chip's driver of ``fmb_in`` still has
+to hold its data 0 ns after the register mean, as before.
+
+In functional mode each flop's scan data stands still behind an AND with
+``scan_en``, except on the through bus. The chains, their order, their
+lengths and the scan ports are as the flow stitched them, and a tester
+shifts them as before. The spare groups are those of the release layout,
+with their flops' clocks tied, so a metal-only fix on these masks taps a
+register's clock above the leaves, as ECO 2 did.

@@ -1321,3 +1321,195 @@ loses up to 0.712 ns from the tree to sign-off, but it keeps more than
 +1.1 ns. No RTL change was needed. The release run of release 1.4 judged
 the same layout, byte for byte, with the same figures (Speed grade 135 MHz,
 section 5).
+
+12 Low-power layout
+===================
+
+The low-power layout is the layout of the chip's next mask set. It has the
+function of the ECO 2 layout (ECO 2's patched RTL with NUM_OFFSETS = 5),
+with a further RTL patch of clock gates and data holds
+(``eco/lp.patch``), the release's outline, pins and pin order, the eight
+SRAMs in their places and orientations, and the 52 spare groups of the
+release flow. It is built by the release flow with the settings of this
+section (flow variant lp, ``make flow-lp``), repaired on its routed
+database by the release's ECO stage (variant lp_eco), and judged by
+sign-off against the specification's limits with a goal of 47.8 mW on the
+workload (Block specification, section 5.5). Its analysis and runs are in
+the run record Power recovery.
+
+12.1 Where the power goes
+-------------------------
+
+On the ECO 2 layout the SRAMs take 19.85 mW, the flops 16.95 mW, the clock
+tree 6.37 mW and the through bus 10.35 mW of the 53.15 mW. Each SRAM is
+selected only in the clocks whose access the function needs, so the macros'
+power is fixed by the function. Each bit of the through bus changes every
+other clock on the workload and crosses the block twice, as a register and
+as a wire of about 1.9 mm, so its power is fixed by the outline but for the
+bus's hold delay and repeaters. A flop costs about 43 fJ in every clock
+that reaches it, 40 fJ for each change of its D input and 20 fJ for each
+change of its scan data, whether it loads or not. The saving therefore
+lies in the clocks that reach registers that do not change, in the clock
+tree, and in inputs that move while their flop holds.
+
+12.2 RTL
+--------
+
+``eco/lp.patch`` adds 18 clock gates (the ``clock_gate`` wrapper, test
+enable on ``scan_en``) over 337 flops that were clocked every clock, and
+narrows two gates' enables (51 flops). Each gate's enable is the condition
+under which its registers' next value can differ from their value, and an
+assertion beside it fails if a register would change while its gate is
+shut. The patch also makes the D input of 230 gated flops stand still while
+their gate is shut, by an AND with the gate's enable, where the source moves
+in most clocks. The gates are listed below.
+
+==================================  ==========================================  =====
+Module                              Enable                                      Flops
+==================================  ==========================================  =====
+cfg_counters (six counters)         the counter's event                         192
+block_stats (three block counts)    frame start, a commit or a row expiring     40
+block_stats (count_sum, narrowed)   a pair that starts a column or has an edge  40
+classifier (block position)         a result that opens the frame, or an        27
+                                    advance
+pixel_in (row, blanking count)      frame start, a line's first pair, or        16
+                                    blanking not yet counted out
+state_store (sweep)                 a sweep step                                10
+boundary_filter (line roles)        a line start                                20
+boundary_filter_classes (fetch      a new fetch address, a fetch, a line start  32
+port, request, column)              or a segment advance
+window (win_row, narrowed)          a line's first valid pair or a new row      11
+==================================  ==========================================  =====
+
+The line memories' address counters were left ungated: their gates made
+the launch of the SRAM addresses 0.3 ns later at the tree stage, for
+0.05 mW. The boundary filter's stage timing (70 flops, 0.375 mW) stays
+ungated, because its fields that change rarely share one array with fields
+that change every few clocks, and splitting it would rename registers. The
+patched RTL passes the twelve bench runs, and equivalence with ECO 2's RTL
+is proved with registers paired and clock gates read as enables (``make
+equivalence-lp-rtl``).
+
+12.3 Clock tree
+---------------
+
+The tree of the low-power layout differs from the release's in three ways.
+
+* Leaves are driven by sg13g2_buf_2 or sg13g2_buf_4, at a slew aim of
+  0.25 ns at the registers, and the tree is built without sg13g2_buf_16. An
+  sg13g2_buf_8 leaf costs about three times the internal energy of an
+  sg13g2_buf_4 leaf for the same eight sinks, and the clock slew at the
+  registers stays under 0.125 ns at the typical corner, against the limit
+  of 0.15 ns. The clk_core register mean at the slow corner moves from
+  1.75 to 2.04 ns, which the port budgets, measured from the mean arrival,
+  do not see.
+* Each SRAM is clocked at least 0.20 ns before the mean of its capture
+  registers by a buffer of its own (``flow/sram_clock.tcl``, as in the
+  speed grade), in place of one tree level. At 118.8 MHz the read paths
+  need less lead than in the grade, and a smaller lead leaves the SRAM
+  inputs more margin. The leads land between 0.26 and 0.65 ns after the
+  tree, because a branch's nets lie up to 0.3 ns apart, so the clock
+  report bounds the SRAM offsets to 0.9 ns, as in the grade.
+* Stage A of the through bus is clocked 0.20 to 0.40 ns before the mean
+  arrival of clk_core (``flow/stage_lead.tcl``). The bus inputs arrive at
+  the mean arrival, so a stage A clocked with the block needed hold delay
+  on most of its 288 inputs, and those cells switch with the bus. The
+  branch buffer of stage A is fed through an sg13g2_buf_4 from a net up its
+  own branch, chosen among the nets with room under the fanout limit as the
+  one whose lead lies nearest the middle of that window (0.27 ns after the
+  tree). The upper bound keeps the stage's registers within the port skew
+  limit of 0.5 ns. Stage B keeps its place, since an early stage B would
+  need the hold delay at the bus outputs instead. The early stage A moves
+  part of that hold delay to the paths from stage A to stage B, which are
+  short at the fast corner.
+
+The spare flops keep their clocks tied, as in the release. As clock sinks
+they drew 0.23 mW on the workload in run 2 of the run record, so a
+metal-only ECO of this layout taps the tree above the leaves, as ECO 2 did
+(section 10.4). The placement of the low-power layout left 51 spare groups
+by the release's rules, so SPARE_GROUPS_LEAST adds groups at the farthest
+register, as the reach rule does, until the layout has the release's 52.
+
+12.4 Stage margins
+------------------
+
+The low-power layout keeps the release's margins but for the class margins
+after the tree, which are the speed grade's (section 11.3). Its tree is
+later and its SRAM leads smaller than the release's, and the release's
+SRAM input margin of 1.5 ns stopped the tree stage on endpoints that kept
+1.0 to 1.4 ns there. The grade's margins come from the losses measured
+with the same repairs and diodes at the tree stage. The margins are listed
+below, with the losses that ``make slack-compare`` measured between the
+tree and sign-off on the layout of the release run (post-CTS WNS 1.013 ns,
+routed 0.769 ns, no endpoint that met its margin after the tree failing).
+
+==============================  ==========  ============  =================================================
+Stage (after its repair)        Setup       Hold (fast)   Derivation
+==============================  ==========  ============  =================================================
+Route, extracted                0 ns        0 ns          sign-off, and within 0.3 ns of post-CTS WNS
+Global route                    0 ns        0.1 ns        as in the release (section 8)
+Clock tree                      0.6 ns      0.1 ns        as in the release (section 8)
+Clock tree, SRAM inputs         0.8 ns      0.1 ns        the grade's (section 11.3); on the low-power
+                                                          layout an SRAM input under 2 ns after the
+                                                          tree lost at most 0.675 ns (A_WEN of
+                                                          u_line_buffer.u_ram_4, +1.934 to +1.258 ns)
+Clock tree, reset paths         0.7 ns      none          the grade's (section 11.3); a reset pin lost
+                                                          at most 0.529 ns there (from +5.61 ns)
+Placement (ideal clocks)        0.9 ns      none          as in the release
+Synthesis (no wires)            1.2 ns      none          as in the release
+==============================  ==========  ============  =================================================
+
+12.5 Scan data gates
+--------------------
+
+Each flop's scan data (SCD) follows the Q of the flop before it on its
+chain, so in functional mode every change of a flop reached the next
+flop's scan mux and the wire between them, 1.5 mW on the ECO 2 layout. In
+the low-power layout the chains are stitched as in the release, and the
+scan data of each flop passes an sg13g2_and2_1 with the scan enable of the
+flop before it, placed beside that flop (SCAN_DATA_GATE in
+``flow/scan_stitch.tcl``). In functional mode ``scan_en`` is 0, so the AND
+holds the scan data low and the wire between the flops still. In shift the
+AND passes the chain. A synchronizer's first stage feeds its second stage
+directly, since it may feed nothing else. The through bus's 576 flops feed
+theirs directly too (SCAN_DATA_UNGATED): with their 576 gates beside the
+stages, global route left 1,268 gcell edges over their capacity at the
+stage regions. The layout carries 4,323 scan data gates, 39,200 um2 of
+cells.
+
+12.6 Closure
+------------
+
+Nine routed layouts judged the ideas, each with sign-off's power and timing
+checks (Power recovery, section 5). The layout of the release run has every
+setting of this section and keeps the release's 52 spare groups. Its ECO
+stage added one hold buffer on its routed database. It draws 48.78 mW on the
+workload, 0.98 mW over the budget of 47.8 mW, which stays open in
+``signoff/pending``. A layout of the same settings that kept 51 spare groups
+drew 47.78 mW. The placements of the two differ by one spare group, and
+their through-bus repeaters by 0.80 mW and their trees by 0.34 mW, so a
+layout of these settings lands within about 1 mW of either figure. Its
+figures are listed below.
+
+==============================  ==============  ==============
+Figure                          ECO 2 layout    Low-power
+==============================  ==============  ==============
+Power on the workload           53.15 mW        48.78 mW
+SRAMs                           19.85 mW        19.85 mW
+Flops                           16.95 mW        13.90 mW
+Clock tree                      6.37 mW         4.58 mW
+Through bus                     10.35 mW        10.53 mW
+Setup, slow corner              +0.766 ns       +0.770 ns
+Hold, fast corner               +0.036 ns       +0.053 ns
+Port skew, clk_core, slow       under 0.5 ns    0.338 ns
+Clock slew, typical             under 0.15 ns   0.123 ns
+==============================  ==============  ==============
+
+What limits the figure is listed below. The SRAMs draw 19.85 mW, fixed by
+the accesses that the function needs, and the through bus about 10.5 mW,
+fixed by 576 flops and 288 wires of about 1.9 mm that change every other
+clock. Of the 18.4 mW left, the flops take 8.3 mW outside the bus, most of
+them in the pixel pipeline, whose gates pass 0.86 to 0.91 of the clocks
+because the data changes with every pair. The bus's wires were given wider
+spacing, planned repeaters and scan data gates, and each was judged and
+rejected (Power recovery, section 4).

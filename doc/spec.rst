@@ -470,6 +470,15 @@ common enable is clocked through ``clock_gate``, whose test enable is
 ``scan_en``. Only the through bus, the port registers and the synchronizers
 are ungated.
 
+5.5 Power
+---------
+
+Power is measured on the testbench's workload run at 8.4175 ns, at the
+typical corner, from the final netlist with its extracted parasitics. The
+layout that the chip takes in its next mask set (release 1.5) has a budget
+of 47.8 mW, 10% below the 53.2 mW of the ECO 2 layout. The budget is a goal
+of that layout's sign-off configuration.
+
 6 Changes
 =========
 
@@ -499,4 +508,10 @@ grade)          (section 5.1), with the function of release 1.3, the same
                 release and its ECO layouts are unchanged. Throughput stays
                 2 pixels per clock, so the grade carries the 1,920 pixels
                 of a 1080p line in 960 of its 2,000 clocks per line.
+1.5 (low        A layout of the function of release 1.3 for the chip's next
+power)          mask set, with a power budget of 47.8 mW (section 5.5). Its
+                RTL gates the clocks of 337 more flops and holds the data
+                inputs of 230 gated flops while their clocks are stopped.
+                Every port and register reads and writes as before, in every
+                clock. The released layouts are unchanged.
 ==============  ===============================================================
