@@ -824,6 +824,7 @@ STAGE_A_LEAD_CELL            the buffer that feeds the stage's branch from the t
 SCAN_DATA_GATE               an AND with the scan enable in front of each scan data pin
 SCAN_DATA_UNGATED            registers, by name pattern, that feed their chain directly
 CTS_RECOVER_POWER            share of paths with slack that the tree stage sizes down
+SPARE_GROUPS_LEAST           least count of spare groups, added at the farthest register
 ===========================  ============================================================
 
 The low-power variant ends with the release's ECO stage on its routed

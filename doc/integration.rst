@@ -843,6 +843,8 @@ to hold its data 0 ns after the register mean, as before.
 In functional mode each flop's scan data stands still behind an AND with
 ``scan_en``, except on the through bus. The chains, their order, their
 lengths and the scan ports are as the flow stitched them, and a tester
-shifts them as before. The spare groups are those of the release layout,
-with their flops' clocks tied, so a metal-only fix on these masks taps a
-register's clock above the leaves, as ECO 2 did.
+shifts them as before. The layout has 52 spare groups of the release's
+kinds, placed by the release's rules on its own registers and listed in
+``wiarton_logo_spares.txt`` of its views, with their flops' clocks tied,
+so a metal-only fix on these masks taps a register's clock above the
+leaves, as ECO 2 did.

@@ -270,3 +270,17 @@ internal power is computed lower by the layout tool than by sign-off (7.2
 against 10.1 uW on one flop with the same activity). The estimate is
 therefore used for differences between runs of one stage, not for the
 budget. At placement it lacks the tree (47.55 mW on the release flow).
+
+7 Release run
+-------------
+
+``make signoff THREADS=8`` from a clean checkout of commit 81f8bfd with an
+empty build folder built the low-power layout equal byte for byte to run 7
+and judged it SIGNOFF OPEN, with 29 checks passed and the goals check open
+on the power goal alone (48.781 mW against 47.8 mW). Every other limit
+held: setup +0.770 ns, hold +0.053 ns, port skew 0.338 ns, clock slew
+0.123 ns, IR 0.97 mV (0.081%), DRC 0 and LVS clean. Its own checks, its
+equivalence with its RTL and the proof of its RTL against ECO 2's passed,
+and ``make handoff-lp`` built and checked its views. Not run: the kit's
+stricter antenna deck, metal fill, an RC refit on this layout (it uses the
+release's table), other mutant seeds, and a CI run alone.

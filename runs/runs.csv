@@ -56,3 +56,4 @@ lp-8-margins,62fc76a with placement and tree margins 0.5 and 0.4 ns and slew aim
 lp-9-bus-repeaters,62fc76a with planned bus repeaters,sign-off power timing clocks electrical,0.000,0.000,0.967,0.090,not kept,not run,not kept,not kept,not kept,power-recovery.rst
 lp-bus-spacing,ECO 2's RTL with bus nets at double spacing,global route (stopped: rule dropped on 1158 nets),not run,not run,not run,not run,463 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
 lp-bus-scan-gates,as run 2 with scan data gates on the through bus,global route (stopped: 84 edges short of real tracks),not run,not run,not run,not run,1268 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
+release-1.5,81f8bfd (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout),sign-off of five layouts (release run; low-power layout open on its power goal at 48.781 mW),0.000,0.000,0.770,0.053,0 (over adjusted not kept),0,34512,573367,not kept,power-recovery.rst
