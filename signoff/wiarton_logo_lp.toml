@@ -3,8 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # The chip's function (ECO 2's patched copy of the sources) with the clock
-# gates of eco/lp.patch, at the specification's limits and modes.
-include = ["signoff/wiarton_logo.limits.toml", "signoff/wiarton_logo.common.toml",
+# gates of eco/lp.patch, at the limits of the next mask set (the
+# specification's, with the outline's ceiling and the power budget as goals)
+# and the specification's modes.
+include = ["signoff/wiarton_logo_lp.limits.toml", "signoff/wiarton_logo.common.toml",
            "signoff/wiarton_logo.modes.toml"]
 design  = "build/lp/src/design.json"
 
@@ -15,13 +17,3 @@ variant = "lp_eco"
 synth = "build/flow/synth-lp/wiarton_logo.v"
 def   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/$variant/6_final.def"
 gds   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/$variant/6_final.gds"
-
-# ==============================================================================
-# Power budget
-# ==============================================================================
-
-# The block's power budget for the chip's next mask set, 10% below the
-# ECO 2 layout's 53.2 mW on the workload
-[[goal]]
-figure = "power_mw"
-max    = 47.8
