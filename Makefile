@@ -39,6 +39,7 @@ include scripts/signoff_scripts.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/lp_equivalence.mk
+include tools/area.mk
 
 # ==============================================================================
 # Content stamps
