@@ -54,7 +54,7 @@ FLOW_LOGS_DIR = $(subst /results/,/logs/,$(FLOW_RESULTS))
 
 STAGE_INPUTS_synth     = $(RTL) design.json constraints/flow.sdc setup/synthesis_dont_use.txt tools/synth.tcl \
 	flow/config.mk
-STAGE_INPUTS_floorplan = flow/config.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
+STAGE_INPUTS_floorplan = flow/config.mk flow/outline_slot.mk constraints/flow.sdc setup/dont_use.txt setup/fill_cells.txt \
 	setup/clock_tree_cells.txt setup/scan_pairs.txt setup/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
 	flow/geometry.tcl flow/scan.tcl flow/scan_swap.tcl flow/sram_outputs.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
 	flow/check_supplies.tcl flow/bus_stages.tcl flow/rc_table.tcl flow/rc_corners.tcl

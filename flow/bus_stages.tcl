@@ -9,13 +9,18 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Stage A fills the west end of the corridor and stage B the east end, each
-# over BUS_STAGE_LENGTH from the core edge. The regions only hold their own
-# stage's flops in; other cells may share them, so that the tree's and the
-# repairs' buffers can stand beside the flops.
-lassign [dict get $geometry corridor] corridor_lo corridor_hi
+# over BUS_STAGE_LENGTH from the core edge. With the bus in the pin channels
+# (BUS_PLAN channels) each stage takes the outer ends of both channels
+# instead. The regions only hold their own stage's flops in; other cells
+# may share them, so that the tree's and the repairs' buffers can stand
+# beside the flops.
+set plan $::env(BUS_PLAN)
 set length [expr {round($::env(BUS_STAGE_LENGTH) * $dbu)}]
-set y_lo [expr {round($corridor_lo * $dbu)}]
-set y_hi [expr {round($corridor_hi * $dbu)}]
+switch $plan {
+    corridor { set bands [list [dict get $geometry corridor]] }
+    channels { set bands [lmap {name band} [dict get $geometry channels] { set band }] }
+    default  { error "bus_stages: unknown BUS_PLAN $plan" }
+}
 
 set stages [list \
     stage_a [$core xMin] [expr {[$core xMin] + $length}] \
@@ -32,12 +37,17 @@ foreach {stage x_lo x_hi} $stages {
 
     set region [odb::dbRegion_create $block bus_$stage]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x_lo $y_lo $x_hi $y_hi
+    foreach band $bands {
+        lassign $band band_lo band_hi
+        odb::dbBox_create $region $x_lo [expr {round($band_lo * $dbu)}] $x_hi [expr {round($band_hi * $dbu)}]
+        puts [format "bus_stages: %s in x %.2f to %.2f, y %.2f to %.2f um" $stage \
+            [expr {$x_lo / double($dbu)}] [expr {$x_hi / double($dbu)}] $band_lo $band_hi]
+    }
     set group [odb::dbGroup_create $region bus_$stage]
     foreach inst $members { $group addInst $inst }
-    puts [format "bus_stages: %s, %d flops in x %.2f to %.2f, y %.2f to %.2f um" $stage [llength $members] \
-        [expr {$x_lo / double($dbu)}] [expr {$x_hi / double($dbu)}] $corridor_lo $corridor_hi]
+    puts "bus_stages: $stage holds [llength $members] flops"
 }
+if {$plan eq "channels"} return
 
 # ==============================================================================
 # Corridor between the stages and the middle column
@@ -51,6 +61,9 @@ foreach {stage x_lo x_hi} $stages {
 set west_inner [dict get $geometry west_x]
 set east_inner [dict get $geometry east_x]
 set width [dict get $geometry width]
+lassign [dict get $geometry corridor] corridor_lo corridor_hi
+set y_lo [expr {round($corridor_lo * $dbu)}]
+set y_hi [expr {round($corridor_hi * $dbu)}]
 set blocked [list \
     [expr {[$core xMin] + $length}] [expr {round(($west_inner + $width) * $dbu)}] \
     [expr {round($east_inner * $dbu)}] [expr {[$core xMax] - $length}]]

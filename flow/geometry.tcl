@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Returns a dict in microns: macro width and height, the stacks' x, the four
-# slots' y from north to south with their orientations, and the corridor.
+# slots' y from north to south with their orientations, the corridor and
+# the two pin channels.
 # R0 puts a macro's pins on its south edge and MX on its north edge, so each
 # pair of strips faces a shared pin channel and their backs face the corridor.
 proc stack_geometry {} {
@@ -37,9 +38,17 @@ proc stack_geometry {} {
     set lower [expr {$south + $height + $channel}]
     if {$upper < $lower + $height} { error "stack_geometry: the stacks do not fit the core height" }
 
+    # Inner strips back to back: the channels must leave exactly the gap
+    if {[info exists ::env(STACK_BACK_GAP)] && abs($upper - $lower - $height - $::env(STACK_BACK_GAP)) > 1e-6} {
+        error [format "stack_geometry: the inner strips stand %.3f um apart, not %s" \
+            [expr {$upper - $lower - $height}] $::env(STACK_BACK_GAP)]
+    }
+
     set round {{value} { expr {round($value * 1000) / 1000.0} }}
     dict create width $width height $height west_x [apply $round $west_x] east_x [apply $round $east_x] \
         slots [list north [apply $round $north] R0 upper [apply $round $upper] MX \
                     lower [apply $round $lower] R0 south [apply $round $south] MX] \
-        corridor [list [apply $round [expr {$lower + $height}]] [apply $round $upper]]
+        corridor [list [apply $round [expr {$lower + $height}]] [apply $round $upper]] \
+        channels [list north [list [apply $round [expr {$upper + $height}]] [apply $round $north]] \
+                       south [list [apply $round [expr {$south + $height}]] [apply $round $lower]]]
 }

@@ -77,7 +77,8 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 
 # The through-bus wires run straight along the corridor, one to a track, so
 # detailed routing needs no reserve for them there. The corridor outside
-# the middle column keeps the full Metal3 and Metal5 capacity.
+# the middle column keeps the full Metal3 and Metal5 capacity. In the pin
+# channels (BUS_PLAN channels) the bus shares its tracks and keeps none.
 source [file join [file dirname [info script]] geometry.tcl]
 set geometry [stack_geometry]
 lassign [dict get $geometry corridor] corridor_lo corridor_hi
@@ -85,7 +86,9 @@ set die [$block getDieArea]
 set die_w [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
 set west_inner [expr {[dict get $geometry west_x] + [dict get $geometry width]}]
 set east_inner [dict get $geometry east_x]
-foreach {x_lo x_hi} [list 0 $west_inner $east_inner $die_w] {
+set reserved [list 0 $west_inner $east_inner $die_w]
+if {$::env(BUS_PLAN) eq "channels"} { set reserved {} }
+foreach {x_lo x_hi} $reserved {
     foreach layer {Metal3 Metal5} {
         set_global_routing_region_adjustment [list $x_lo $corridor_lo $x_hi $corridor_hi] -layer $layer -adjustment 0
     }

@@ -66,10 +66,10 @@ proc place_edge {edge layer least_pitch targets} {
 # Bit n of fmb_in and fmb_out stands at the same height inside the corridor,
 # so that each wire runs straight along it. Even bits take two of every
 # three Metal3 tracks, and odd bits the Metal5 tracks clear of the grid's
-# straps that cross the corridor.
-lassign [dict get $geometry corridor] corridor_lo corridor_hi
-set band_lo [expr {$corridor_lo + $::env(BUS_PIN_CLEARANCE)}]
-set band_hi [expr {$corridor_hi - $::env(BUS_PIN_CLEARANCE)}]
+# straps that cross the corridor. With the bus in the pin channels
+# (BUS_PLAN channels), bits 0 to 143 take the south channels' band and the
+# rest the north channels', and the Metal3 bits keep clear of the pixel and
+# mask pins.
 set track 0.42
 
 proc strap_clear {y} {
@@ -82,28 +82,45 @@ proc strap_clear {y} {
     expr {$phase > $pair + 0.5 && $phase < $::env(STRAP_PITCH) - 0.5}
 }
 
-# Tracks of the band, from its lower edge
-proc bus_tracks {low high clear_straps skip_third} {
+# Tracks of a band, from its lower edge, outside the kept spans
+proc bus_tracks {low high clear_straps skip_third {kept {}}} {
     set tracks {}
     set index 0
     for {set y [expr {ceil($low / 0.42) * 0.42}]} {$y <= $high} {set y [expr {$y + 0.42}]} {
         set free [expr {!$clear_straps || [strap_clear $y]}]
+        foreach {kept_lo kept_hi} $kept {
+            if {$y >= $kept_lo && $y <= $kept_hi} { set free 0 }
+        }
         if {$free && !($skip_third && $index % 3 == 2)} { lappend tracks [expr {round($y * 1000) / 1000.0}] }
         incr index
     }
     return $tracks
 }
 
+# The pixel pins face the south pin channel of the west stack, the mask
+# pins the north channel of the east stack.
+set south_channel_mid [expr {([lindex $slots 10] + $height + [lindex $slots 7]) / 2}]
+set north_channel_mid [expr {([lindex $slots 4] + $height + [lindex $slots 1]) / 2}]
+set pixel_targets [spread [ports pix_valid pix_sof pix_eol {pix_cur[*]} {pix_prv[*]}] $south_channel_mid 1.68]
+set mask_targets [spread [ports mask_valid mask_sof mask_eol {mask_class[*]}] $north_channel_mid 1.68]
+proc span {targets} {
+    set positions [lmap {name position} $targets { set position }]
+    list [expr {[tcl::mathfunc::min {*}$positions] - 1.0}] [expr {[tcl::mathfunc::max {*}$positions] + 1.0}]
+}
+set kept [concat [span $pixel_targets] [span $mask_targets]]
+
 set bus_in  [ports {fmb_in[*]}]
 set bus_out [ports {fmb_out[*]}]
 set bits [llength $bus_in]
-set metal3_tracks [bus_tracks $band_lo $band_hi 0 1]
-set metal5_tracks [bus_tracks $band_lo $band_hi 1 0]
-set half [expr {$bits / 2}]
-foreach {layer tracks} [list Metal3 $metal3_tracks Metal5 $metal5_tracks] {
-    if {[llength $tracks] < $half} {
-        error "pins: the corridor band holds [llength $tracks] $layer tracks for $half bus bits"
+switch $::env(BUS_PLAN) {
+    corridor {
+        set bands [list [dict get $geometry corridor] 0 $bits]
     }
+    channels {
+        set bands [list [dict get [dict get $geometry channels] south] 0 [expr {$bits / 2}] \
+                        [dict get [dict get $geometry channels] north] [expr {$bits / 2}] $bits]
+    }
+    default { error "pins: unknown BUS_PLAN $::env(BUS_PLAN)" }
 }
 
 # Each layer's bits are spread evenly over its tracks
@@ -118,37 +135,49 @@ proc bus_targets {names tracks} {
     return $targets
 }
 
-set even_in {}; set odd_in {}; set even_out {}; set odd_out {}
-for {set bit 0} {$bit < $bits} {incr bit} {
-    if {$bit % 2} {
-        lappend odd_in [lindex $bus_in $bit]; lappend odd_out [lindex $bus_out $bit]
-    } else {
-        lappend even_in [lindex $bus_in $bit]; lappend even_out [lindex $bus_out $bit]
+set bus_targets [dict create west_Metal3 {} west_Metal5 {} east_Metal3 {} east_Metal5 {}]
+foreach {band first last} $bands {
+    lassign $band band_lo band_hi
+    set band_lo [expr {$band_lo + $::env(BUS_PIN_CLEARANCE)}]
+    set band_hi [expr {$band_hi - $::env(BUS_PIN_CLEARANCE)}]
+    set metal3_tracks [bus_tracks $band_lo $band_hi 0 1 $kept]
+    set metal5_tracks [bus_tracks $band_lo $band_hi 1 0]
+    set half [expr {($last - $first) / 2}]
+    foreach {layer tracks} [list Metal3 $metal3_tracks Metal5 $metal5_tracks] {
+        if {[llength $tracks] < $half} {
+            error [format "pins: the band %.2f to %.2f um holds %d %s tracks for %d bus bits" $band_lo $band_hi [llength $tracks] $layer $half]
+        }
     }
+    set even_in {}; set odd_in {}; set even_out {}; set odd_out {}
+    for {set bit $first} {$bit < $last} {incr bit} {
+        if {$bit % 2} {
+            lappend odd_in [lindex $bus_in $bit]; lappend odd_out [lindex $bus_out $bit]
+        } else {
+            lappend even_in [lindex $bus_in $bit]; lappend even_out [lindex $bus_out $bit]
+        }
+    }
+    dict lappend bus_targets west_Metal3 {*}[bus_targets $even_in $metal3_tracks]
+    dict lappend bus_targets west_Metal5 {*}[bus_targets $odd_in $metal5_tracks]
+    dict lappend bus_targets east_Metal3 {*}[bus_targets $even_out $metal3_tracks]
+    dict lappend bus_targets east_Metal5 {*}[bus_targets $odd_out $metal5_tracks]
 }
 
 # ==============================================================================
 # West: through bus in, pixel input, core clock and reset
 # ==============================================================================
 
-# The pixel pins face the south pin channel of the west stack.
-set south_channel_mid [expr {([lindex $slots 10] + $height + [lindex $slots 7]) / 2}]
-set north_channel_mid [expr {([lindex $slots 4] + $height + [lindex $slots 1]) / 2}]
-
-place_edge west Metal3 $track [bus_targets $even_in $metal3_tracks]
-place_edge west Metal5 $track [bus_targets $odd_in $metal5_tracks]
-place_edge west Metal3 0.84 [concat \
-    [spread [ports pix_valid pix_sof pix_eol {pix_cur[*]} {pix_prv[*]}] $south_channel_mid 1.68] \
-    [spread [ports clk_core rst_core_n] [expr {$corridor_hi + 100}] 4.2]]
+lassign [dict get $geometry corridor] corridor_lo corridor_hi
+place_edge west Metal3 $track [dict get $bus_targets west_Metal3]
+place_edge west Metal5 $track [dict get $bus_targets west_Metal5]
+place_edge west Metal3 0.84 [concat $pixel_targets [spread [ports clk_core rst_core_n] [expr {$corridor_hi + 100}] 4.2]]
 
 # ==============================================================================
 # East: through bus out and mask
 # ==============================================================================
 
-place_edge east Metal3 $track [bus_targets $even_out $metal3_tracks]
-place_edge east Metal5 $track [bus_targets $odd_out $metal5_tracks]
-place_edge east Metal3 0.84 \
-    [spread [ports mask_valid mask_sof mask_eol {mask_class[*]}] $north_channel_mid 1.68]
+place_edge east Metal3 $track [dict get $bus_targets east_Metal3]
+place_edge east Metal5 $track [dict get $bus_targets east_Metal5]
+place_edge east Metal3 0.84 $mask_targets
 
 # ==============================================================================
 # North: motion estimator link

@@ -20,6 +20,16 @@ set taps [list \
     stage_a [expr {[dict get $geometry west_x] + [dict get $geometry width] + $inset}] \
     stage_b [expr {[dict get $geometry east_x] - $inset}]]
 
+# With the stages at the outer ends of the pin channels, each buffer stands
+# in its margin between the two channel ends that it clocks.
+if {$::env(BUS_PLAN) eq "channels"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set taps [list \
+        stage_a [expr {[$core xMin] / double($dbu) + $inset}] \
+        stage_b [expr {[$core xMax] / double($dbu) - $inset}]]
+}
+
 foreach {stage x} $taps {
     set group [$block findGroup bus_$stage]
     if {$group eq "NULL"} { error "stage_clock: no group bus_$stage" }

@@ -30,13 +30,21 @@ proc setting {name} {
     return $::env($name)
 }
 
+# Settings of a layout whose outline departs from the released one
+proc optional {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set bus_plan [optional BUS_PLAN corridor]
+if {$bus_plan ni {corridor channels}} { error "check_floorplan: unknown BUS_PLAN $bus_plan" }
+
 # ==============================================================================
 # Utilization of the floorplan, before tree and repair buffers
 # ==============================================================================
 
-# The plan's starting utilization is 52%; the floorplan may exceed it by
-# three points before the outline has to be recomputed.
-set utilization_target 52.0
+# The plan's starting utilization is 52%, the next mask set's is its own
+# (FLOORPLAN_UTILIZATION_TARGET); the floorplan may exceed it by three
+# points before the outline has to be recomputed.
+set utilization_target [optional FLOORPLAN_UTILIZATION_TARGET 52.0]
 set utilization_margin 3.0
 
 set handle [open [setting FLOORPLAN_UTILIZATION]]
@@ -55,9 +63,20 @@ set core [$block getCoreArea]
 proc um {value} { expr {$value / double($::dbu)} }
 
 result utilization [expr {[dict get $start utilization_pct] <= $utilization_target + $utilization_margin}] \
-    [format "floorplan %.1f%% (target %.0f%%), placed %.1f%%, %d placed cells, %.0f um2" \
+    [format "floorplan %.1f%% (target %.1f%%), placed %.1f%%, %d placed cells, %.0f um2" \
         [dict get $start utilization_pct] $utilization_target [dict get $placed utilization_pct] \
         [dict get $placed cells] [dict get $placed cell_um2]]
+
+# Outline: aspect ratio within the plan's 1.6 to 1.9 : 1, and the die under
+# the slot where one is given (OUTLINE_AREA_MAX)
+set die_w [um [expr {[$die xMax] - [$die xMin]}]]
+set die_h [um [expr {[$die yMax] - [$die yMin]}]]
+set die_area [expr {$die_w * $die_h}]
+set aspect [expr {$die_w / $die_h}]
+set area_max [optional OUTLINE_AREA_MAX 0]
+result outline [expr {$aspect >= 1.6 && $aspect <= 1.9 && ($area_max == 0 || $die_area <= $area_max)}] \
+    [format "die %.2f x %.2f um, %.0f um2%s, aspect ratio %.3f : 1 (1.6 to 1.9)" $die_w $die_h $die_area \
+        [expr {$area_max ? [format " (at most %.0f)" $area_max] : ""}] $aspect]
 
 # ==============================================================================
 # Macros: slots, orientation, edges
@@ -137,7 +156,8 @@ foreach side {west east} {
     if {[llength $strips] != 4} continue
     set xlo [[[lindex $strips 0] getBBox] xMin]
     set xhi [[[lindex $strips 0] getBBox] xMax]
-    foreach {name lower upper} {channel 0 1 corridor 1 2 channel 2 3} {
+    set parts [expr {$bus_plan eq "corridor" ? {channel 0 1 corridor 1 2 channel 2 3} : {channel 0 1 channel 2 3}}]
+    foreach {name lower upper} $parts {
         lappend regions [list "$side $name" $xlo [[[lindex $strips $lower] getBBox] yMax] $xhi [[[lindex $strips $upper] getBBox] yMin] 0.0]
     }
 }
@@ -168,7 +188,7 @@ set west_strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] 
 set east_strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks east]]
 set stage_length [expr {round([setting BUS_STAGE_LENGTH] * $dbu)}]
 set expected_blockages {}
-if {[llength $west_strips] == 4 && [llength $east_strips] == 4} {
+if {$bus_plan eq "corridor" && [llength $west_strips] == 4 && [llength $east_strips] == 4} {
     set band_lo [[[lindex $west_strips 1] getBBox] yMax]
     set band_hi [[[lindex $west_strips 2] getBBox] yMin]
     lappend expected_blockages [list [expr {[$core xMin] + $stage_length}] $band_lo [[[lindex $west_strips 1] getBBox] xMax] $band_hi]
@@ -191,7 +211,8 @@ foreach expected $expected_blockages {
         lappend keep_out_faults [format "no corridor blockage from x %.2f to %.2f um" [um [lindex $expected 0]] [um [lindex $expected 2]]]
     }
 }
-if {[llength $regions] != 6} { lappend keep_out_faults "[llength $regions] of 6 channel and corridor regions found" }
+set region_count [expr {$bus_plan eq "corridor" ? 6 : 4}]
+if {[llength $regions] != $region_count} { lappend keep_out_faults "[llength $regions] of $region_count channel and corridor regions found" }
 set densities {}
 foreach region $regions {
     lassign $region name xlo ylo xhi yhi used
@@ -201,6 +222,68 @@ foreach region $regions {
 }
 result keep_outs [expr {![llength $keep_out_faults]}] \
     [expr {[llength $keep_out_faults] ? [join $keep_out_faults "; "] : "no cell in a halo; [join $densities ", "]"}]
+
+# Strips closer than a halo: the obstructions of facing macros keep each
+# layer's least spacing across the gap
+set gap_faults {}
+set gap_notes {}
+foreach side {west east} {
+    set strips [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [dict get $stacks $side]]
+    for {set index 1} {$index < [llength $strips]} {incr index} {
+        set below [lindex $strips [expr {$index - 1}]]
+        set above [lindex $strips $index]
+        set gap [expr {[[$above getBBox] yMin] - [[$below getBBox] yMax]}]
+        if {$gap >= $halo_y} continue
+        set least [dict create]
+        foreach inst [list $below $above] {
+            set origin [$inst getBBox]
+            set master_height [[$inst getMaster] getHeight]
+            set mirrored [expr {[$inst getOrient] eq "MX"}]
+            foreach obstruction [[$inst getMaster] getObstructions] {
+                set layer [$obstruction getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                # Strips stand in R0 or MX only
+                set x_lo [expr {[$origin xMin] + [$obstruction xMin]}]
+                set x_hi [expr {[$origin xMin] + [$obstruction xMax]}]
+                if {$mirrored} {
+                    set y_lo [expr {[$origin yMin] + $master_height - [$obstruction yMax]}]
+                    set y_hi [expr {[$origin yMin] + $master_height - [$obstruction yMin]}]
+                } else {
+                    set y_lo [expr {[$origin yMin] + [$obstruction yMin]}]
+                    set y_hi [expr {[$origin yMin] + [$obstruction yMax]}]
+                }
+                if {$inst eq $below && $y_hi < [[$below getBBox] yMax] - $halo_y} continue
+                if {$inst eq $above && $y_lo > [[$above getBBox] yMin] + $halo_y} continue
+                dict lappend least [$layer getName] [list $inst $x_lo $y_lo $x_hi $y_hi [$layer getSpacing]]
+            }
+        }
+        foreach layer [dict keys $least] {
+            set shapes [dict get $least $layer]
+            set closest 1e12
+            set rule 0
+            foreach low $shapes {
+                if {[lindex $low 0] ne $below} continue
+                foreach high $shapes {
+                    if {[lindex $high 0] ne $above} continue
+                    if {[lindex $low 3] <= [lindex $high 1] || [lindex $high 3] <= [lindex $low 1]} continue
+                    set closest [expr {min($closest, [lindex $high 2] - [lindex $low 4])}]
+                    set rule [lindex $low 5]
+                }
+            }
+            if {$closest == 1e12} continue
+            lappend gap_notes [format "%s %.3f um (rule %.3f)" $layer [um $closest] [um $rule]]
+            if {$closest < $rule} {
+                lappend gap_faults [format "%s and %s: %s obstructions %.3f um apart, rule %.3f um" \
+                    [$below getName] [$above getName] $layer [um $closest] [um $rule]]
+            }
+        }
+        lappend gap_notes [format "%s strips %.3f um apart" $side [um $gap]]
+    }
+}
+if {[llength $gap_notes] || [llength $gap_faults]} {
+    result strip_gaps [expr {![llength $gap_faults]}] \
+        [expr {[llength $gap_faults] ? [join [lrange $gap_faults 0 5] "; "] : [join [lsort -unique $gap_notes] ", "]}]
+}
 
 # ==============================================================================
 # Pins by edge
@@ -217,6 +300,7 @@ set pin_faults {}
 set bus_low 1e12
 set bus_high -1e12
 set bus_layers [dict create]
+set bus_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -240,6 +324,8 @@ foreach bterm [$block getBTerms] {
         set bus_low [expr {min($bus_low, [$box yMin])}]
         set bus_high [expr {max($bus_high, [$box yMax])}]
         dict incr bus_layers $layer
+        regexp {\[([0-9]+)\]} $name -> bit
+        lappend bus_pins [list $name $bit [$box yMin] [$box yMax]]
     }
 }
 
@@ -250,15 +336,34 @@ set west_stack [lsort -increasing -command {apply {{a b} { expr {[[$a getBBox] y
 set corridor_low [[[lindex $west_stack 1] getBBox] yMax]
 set corridor_high [[[lindex $west_stack 2] getBBox] yMin]
 set clearance [expr {round([setting BUS_PIN_CLEARANCE] * $dbu)}]
-if {$bus_low < $corridor_low + $clearance || $bus_high > $corridor_high - $clearance} {
-    lappend pin_faults [format "through bus from y %.2f to %.2f um leaves the band %.2f to %.2f um" \
-        [um $bus_low] [um $bus_high] [um [expr {$corridor_low + $clearance}]] [um [expr {$corridor_high - $clearance}]]]
+set bus_place "in the corridor"
+if {$bus_plan eq "corridor"} {
+    if {$bus_low < $corridor_low + $clearance || $bus_high > $corridor_high - $clearance} {
+        lappend pin_faults [format "through bus from y %.2f to %.2f um leaves the band %.2f to %.2f um" \
+            [um $bus_low] [um $bus_high] [um [expr {$corridor_low + $clearance}]] [um [expr {$corridor_high - $clearance}]]]
+    }
+} else {
+    # Bits 0 to 143 in the south channels' band, the rest in the north's
+    set channel_bands [list \
+        [expr {[[[lindex $west_stack 0] getBBox] yMax] + $clearance}] [expr {[[[lindex $west_stack 1] getBBox] yMin] - $clearance}] \
+        [expr {[[[lindex $west_stack 2] getBBox] yMax] + $clearance}] [expr {[[[lindex $west_stack 3] getBBox] yMin] - $clearance}]]
+    set half [expr {[llength $bus_pins] / 4}]
+    foreach pin $bus_pins {
+        lassign $pin name bit low high
+        set band [expr {$bit < $half ? 0 : 1}]
+        lassign [lrange $channel_bands [expr {2 * $band}] [expr {2 * $band + 1}]] band_lo band_hi
+        if {$low < $band_lo || $high > $band_hi} {
+            lappend pin_faults [format "%s at y %.2f um leaves the %s channels' band %.2f to %.2f um" \
+                $name [um $low] [expr {$band ? "north" : "south"}] [um $band_lo] [um $band_hi]]
+        }
+    }
+    set bus_place [format "in the south and north channels (bits 0 to %d and %d to %d)" [expr {$half - 1}] $half [expr {2 * $half - 1}]]
 }
 foreach layer [lsort [dict keys $bus_layers]] {
     if {$layer ni {Metal3 Metal5}} { lappend pin_faults "[dict get $bus_layers $layer] through-bus pins on $layer" }
 }
 result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 9] "; "] : \
-    [format "every port on its edge, through bus from y %.2f to %.2f um in the corridor on %s" [um $bus_low] [um $bus_high] [join [lsort [dict keys $bus_layers]] " and "]]}]
+    [format "every port on its edge, through bus from y %.2f to %.2f um %s on %s" [um $bus_low] [um $bus_high] $bus_place [join [lsort [dict keys $bus_layers]] " and "]]}]
 
 # ==============================================================================
 # Through-bus stages
@@ -266,7 +371,7 @@ result pin_edges [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? 
 
 # Every flop of stage A stands within BUS_STAGE_LENGTH of the west core edge
 # and every flop of stage B within it of the east core edge, both inside the
-# corridor.
+# corridor, or inside the pin channels when the bus runs there.
 set stage_faults {}
 set stage_counts [dict create stage_a 0 stage_b 0]
 set stage_reach [dict create stage_a 0 stage_b 0]
@@ -281,8 +386,15 @@ foreach inst [$block getInsts] {
     if {$reach > $stage_length} {
         lappend stage_faults [format "%s stands %.2f um from its core edge" $name [um $reach]]
     }
-    if {[$box yMin] < $corridor_low || [$box yMax] > $corridor_high} {
+    if {$bus_plan eq "corridor" && ([$box yMin] < $corridor_low || [$box yMax] > $corridor_high)} {
         lappend stage_faults [format "%s at y %.2f um is outside the corridor" $name [um [$box yMin]]]
+    }
+    if {$bus_plan eq "channels"} {
+        set inside 0
+        foreach {lower upper} {0 1 2 3} {
+            if {[$box yMin] >= [[[lindex $west_stack $lower] getBBox] yMax] && [$box yMax] <= [[[lindex $west_stack $upper] getBBox] yMin]} { set inside 1 }
+        }
+        if {!$inside} { lappend stage_faults [format "%s at y %.2f um is outside the pin channels" $name [um [$box yMin]]] }
     }
 }
 foreach stage {stage_a stage_b} {
