@@ -57,3 +57,4 @@ lp-9-bus-repeaters,62fc76a with planned bus repeaters,sign-off power timing cloc
 lp-bus-spacing,ECO 2's RTL with bus nets at double spacing,global route (stopped: rule dropped on 1158 nets),not run,not run,not run,not run,463 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
 lp-bus-scan-gates,as run 2 with scan data gates on the through bus,global route (stopped: 84 edges short of real tracks),not run,not run,not run,not run,1268 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
 release-1.5,81f8bfd (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout),sign-off of five layouts (release run; low-power layout open on its power goal at 48.781 mW),0.000,0.000,0.770,0.053,0 (over adjusted not kept),0,34512,573367,not kept,power-recovery.rst
+lp-slot-1,ECO 2's RTL with eco/lp.patch in the next mask set's outline (1902.24 x 1072.18 um),tree stage (stopped: SRAM input margin -3.683 ns),-4.464,-87.2,not run,not run,not run,not run,28388,525051,59.5 (floorplan),area-recovery.rst
