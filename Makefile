@@ -39,6 +39,7 @@ include scripts/signoff_scripts.mk
 include tools/handoff.mk
 include tools/power.mk
 include tools/lp_equivalence.mk
+include tools/faults.mk
 include tools/area.mk
 
 # ==============================================================================
@@ -339,6 +340,12 @@ own-signoff-lp:
 	  CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(LP_SETTINGS) REPORT_DIR=$(LP_REPORTS) || status=1; \
 	exit $$status
+
+# Each clock-gate assertion of eco/lp.patch on a copy of the low-power RTL
+# whose enable misses a term (tests/faults), with the clean copy's runs
+.PHONY: assertion-faults
+assertion-faults: lp-source
+	python3 tests/assertion_faults.py --out build/faults tests/faults/lp_gate_*.patch
 
 # Spare flops on the tree (SPARE_FLOP_CLOCK sink): each one's leaf, clock
 # arrival and the free leaves near it, on the tree stage with the placement
