@@ -17,3 +17,13 @@ variant = "lp_eco"
 synth = "build/flow/synth-lp/wiarton_logo.v"
 def   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/$variant/6_final.def"
 gds   = "build/flow/orfs/results/ihp-sg13g2/wiarton_logo/$variant/6_final.gds"
+
+# ==============================================================================
+# Further bench
+# ==============================================================================
+
+# A frame of 4,800 blocks, whose progress counts reach their upper half
+[[extra_bench]]
+top      = "lp_large_frame_tb"
+files    = ["build/lp/src/model/logo_model.sv", "tests/lp_large_frame_tb.sv"]
+plusargs = ["+test=large_frame"]
