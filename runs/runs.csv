@@ -58,3 +58,8 @@ lp-bus-spacing,ECO 2's RTL with bus nets at double spacing,global route (stopped
 lp-bus-scan-gates,as run 2 with scan data gates on the through bus,global route (stopped: 84 edges short of real tracks),not run,not run,not run,not run,1268 edges over adjusted,not run,not kept,not kept,not kept,power-recovery.rst
 release-1.5,81f8bfd (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout),sign-off of five layouts (release run; low-power layout open on its power goal at 48.781 mW),0.000,0.000,0.770,0.053,0 (over adjusted not kept),0,34512,573367,not kept,power-recovery.rst
 lp-slot-1,ECO 2's RTL with eco/lp.patch in the next mask set's outline (1902.24 x 1072.18 um),tree stage (stopped: SRAM input margin -3.683 ns),-4.464,-87.2,not run,not run,not run,not run,28388,525051,59.5 (floorplan),area-recovery.rst
+lp-cm-before,ddd4f2f (low-power RTL),sign-off coverage and mutants (branches 94.5%; control mutants 19 of 20),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
+assertion-faults,d03937e (low-power RTL with one enable term broken a run),RTL simulation of 19 broken enables (each failed on exactly its assertion; 111 s),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
+lp-cm-after,7b221bc (low-power RTL with the further bench),sign-off coverage and mutants (branches 94.5%; control mutants 20 of 20),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
+lp-large-frame-mutant,7b221bc (low-power RTL with bit 9 of sad_blocks_done's next value held at 1),RTL simulation of the further bench (480 late results; fails as it must),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
+lp-faults,cc3cc2e (low-power RTL),sign-off faults (19 of 19 in 36 s),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
