@@ -410,16 +410,18 @@ result bus_stages [expr {![llength $stage_faults]}] [expr {[llength $stage_fault
 
 # Repair may put buffers and inverters into a scan link. Loads of a net are
 # followed through both: {{iterm inverted} ...} and {{port inverted} ...}.
-# A scan data gate of the low-power layout (scan_gate_*) passes its A input
-# when its B input, a scan enable, is high, as in shift.
+# A scan data gate of the low-power layout (scan_gate_*) passes one input
+# when its other input, a scan enable, is high, as in shift. Timing repair
+# may swap the two inputs of the AND.
 proc repeater_output {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} { return [list [$inst findITerm X] 0] }
     if {[string match sg13g2_inv_* $master]} { return [list [$inst findITerm Y] 1] }
-    if {[string match sg13g2_and2_* $master] && [string match scan_gate_* [$inst getName]]
-        && [[$iterm getMTerm] getName] eq "A" && [scan_enable_net [[$inst findITerm B] getNet]]} {
-        return [list [$inst findITerm X] 0]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_and2_* $master] && [string match scan_gate_* [$inst getName]] && $pin in {A B}} {
+        set other [expr {$pin eq "A" ? "B" : "A"}]
+        if {[scan_enable_net [[$inst findITerm $other] getNet]]} { return [list [$inst findITerm X] 0] }
     }
     return {}
 }
