@@ -133,10 +133,14 @@ place: flow-place flow-place-checks
 # environment.
 flow-place-checks: export SPARE_FLOP_CLOCK = $(call flow_setting,SPARE_FLOP_CLOCK)
 
+# Settings that an outline of its own changes, as the variant reads them
+OUTLINE_SETTING_NAMES = BUS_PLAN OUTLINE_AREA_MAX FLOORPLAN_UTILIZATION_TARGET
+
 check-floorplan:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOW_RESULTS)/3_place.def \
 	FLOORPLAN_UTILIZATION=$(REPORT_DIR)/utilization_floorplan.txt \
-	$(FLOW_SETTINGS) SPARE_FLOP_CLOCK="$(SPARE_FLOP_CLOCK)" openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 \
+	$(FLOW_SETTINGS) SPARE_FLOP_CLOCK="$(SPARE_FLOP_CLOCK)" $(foreach name,$(OUTLINE_SETTING_NAMES),$(name)="$(call flow_setting,$(name))") \
+	  openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(REPORT_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan|Error"
 	grep -q "check_floorplan: all checks passed" $(REPORT_DIR)/check_floorplan.log
 

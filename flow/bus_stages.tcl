@@ -22,6 +22,20 @@ switch $plan {
     default  { error "bus_stages: unknown BUS_PLAN $plan" }
 }
 
+# Other cells never enter a region, so in the channels each stage takes
+# only BUS_STAGE_ROWS rows at the middle of the channel, on the row grid,
+# and the channels' rows along the SRAM pins stay open to the rest.
+if {$plan eq "channels" && [info exists ::env(BUS_STAGE_ROWS)]} {
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set core_lo [expr {[$core yMin] / double($dbu)}]
+    set bands [lmap band $bands {
+        lassign $band band_lo band_hi
+        set first [expr {round((($band_lo + $band_hi) / 2 - $::env(BUS_STAGE_ROWS) * $row_height / 2 - $core_lo) / $row_height)}]
+        set low [expr {$core_lo + $first * $row_height}]
+        list $low [expr {$low + $::env(BUS_STAGE_ROWS) * $row_height}]
+    }]
+}
+
 set stages [list \
     stage_a [$core xMin] [expr {[$core xMin] + $length}] \
     stage_b [expr {[$core xMax] - $length}] [$core xMax]]

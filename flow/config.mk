@@ -249,9 +249,8 @@ endif
 # The lp variant keeps every release setting but these, each derived in the
 # physical plan (doc/physical.rst, low-power layout). Leaves are driven by
 # sg13g2_buf_4, whose internal energy is a third of sg13g2_buf_8's, and the
-# tree is built without sg13g2_buf_16. The variant lp_slot takes the same
-# settings in the next mask set's outline.
-ifneq ($(filter lp lp_slot,$(FLOW_VARIANT)),)
+# tree is built without sg13g2_buf_16.
+ifeq ($(FLOW_VARIANT),lp)
 export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                         -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
                                         -sink_clustering_buffer "sg13g2_buf_2 sg13g2_buf_4" -max_slew 0.25 \
@@ -273,10 +272,9 @@ endif
 # Outline of the next mask set
 # ==============================================================================
 
-# The low-power layout in the next mask set's slot (variant lp_slot, built
-# with make flow-lp LP_VARIANT=lp_slot) takes this outline, its channels and
-# its bus plan in place of the released ones above. It does not yet pass
-# the tree stage (runs/area-recovery.rst), so lp keeps the released outline.
-ifeq ($(FLOW_VARIANT),lp_slot)
+# The low-power layout takes the next mask set's slot: its outline, its
+# channels and its bus plan replace the released ones above
+# (doc/physical.rst, next mask set's outline).
+ifeq ($(FLOW_VARIANT),lp)
 include $(PROJECT_DIR)/flow/outline_slot.mk
 endif

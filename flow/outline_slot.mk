@@ -1,8 +1,6 @@
 # ------------------------------------------------------------------------------
 # outline_slot.mk : next mask set's outline, low-power layout
 # ------------------------------------------------------------------------------
-# Included by flow/config.mk for the layouts that take the next mask set's
-# slot (doc/physical.rst, next mask set's outline).
 
 # Released width, 278 rows: 1,902.24 x 1,072.18 um, 2,039,544 um2 at 1.77 : 1
 export DIE_AREA                      =  0 0 1902.24 1072.18
@@ -14,5 +12,20 @@ export PIN_CHANNEL                   =  142.5
 export STACK_BACK_GAP                =  0.48
 
 # Bus in the pin channels: bits 0 to 143 in the south pair, 144 to 287 in
-# the north pair, each stage at the outer ends of its channels
+# the north pair, each stage at the outer ends of its channels, in 14 rows
+# at the middle of each channel (52.92 um, 56% full with the stage's own
+# flops, port buffers and tree)
 export BUS_PLAN                      =  channels
+export BUS_STAGE_ROWS                =  14
+
+# Floorplan check: the slot's ceiling and the starting utilization that it
+# gives over the core less the macros
+export OUTLINE_AREA_MAX              =  2040000
+export FLOORPLAN_UTILIZATION_TARGET  =  59.5
+
+# Stage A's flops stand in two bands 529 um apart, so its branch is deeper
+# than in the corridor, and the nets up it give leads of 0.168 ns and then
+# 1.219 ns. The lower bound of the lead drops to 0.15 ns so that the first
+# of those is taken, at the cost of hold delay on the bus inputs that the
+# 0.20 ns bound would have saved.
+export STAGE_A_CLOCK_LEAD_NS         =  0.15
