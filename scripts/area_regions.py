@@ -8,8 +8,11 @@ import sys
 
 import numpy
 
-REGIONS = ["west stack", "east stack", "keep-outs", "stage A", "stage B", "west stretch", "east stretch",
-           "channel W1", "channel W2", "channel E1", "channel E2", "middle column", "west margin", "east margin"]
+CORRIDOR_REGIONS = ["west stack", "east stack", "keep-outs", "stage A", "stage B", "west stretch", "east stretch",
+                    "channel W1", "channel W2", "channel E1", "channel E2", "middle column", "west margin",
+                    "east margin"]
+CHANNEL_REGIONS = ["west stack", "east stack", "keep-outs", "stage A", "stage B", "channel W1", "channel W2",
+                   "channel E1", "channel E2", "middle column", "west margin", "east margin"]
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 LOGIC = ["stage_flop", "bus_repeater", "other"]
 BIN = 20.0
@@ -48,19 +51,30 @@ def read_words(path):
 def region_boxes(raw):
     sources = read_words(f"{raw}/sources.tsv")
     named = {}
+    stage_boxes = {}
     macros = []
     keepout = None
+    plan = None
     for words in sources:
         kind, name = words[0], words[1]
         if kind == "macro":
             macros.append((name, tuple(float(v) for v in words[2:6]), words[6].split(",")))
         elif kind == "keepout":
             keepout = float(words[2])
+        elif kind == "plan":
+            plan = words[2]
         elif kind == "database":
             continue
         else:
             named[name] = tuple(float(v) for v in words[2:6])
-    for name in ["core", "bus_stage_a", "bus_stage_b", "west_stretch", "east_stretch"]:
+            if kind == "stage_region":
+                stage_boxes.setdefault(name, []).append(named[name])
+    if plan not in ("corridor", "channels"):
+        fail(f"{raw}: bus plan {plan}, expected corridor or channels")
+    needed = ["core", "bus_stage_a", "bus_stage_b"]
+    if plan == "corridor":
+        needed += ["west_stretch", "east_stretch"]
+    for name in needed:
         if name not in named:
             fail(f"{raw}: no {name} in the database")
     if len(macros) != 8 or keepout is None:
@@ -77,19 +91,10 @@ def region_boxes(raw):
         return min(m[1][0] for m in stack), max(m[1][2] for m in stack)
 
     west_x, east_x = span(west), span(east)
-    corridor = (west[1][1][3], west[2][1][1])
-    for name in ["bus_stage_a", "bus_stage_b", "west_stretch", "east_stretch"]:
-        if abs(named[name][1] - corridor[0]) > 0.01 or abs(named[name][3] - corridor[1]) > 0.01:
-            fail(f"{raw}: {name} spans y {named[name][1]} to {named[name][3]}, the corridor {corridor}")
-
-    boxes = {name: [] for name in REGIONS}
+    boxes = {name: [] for name in (CORRIDOR_REGIONS if plan == "corridor" else CHANNEL_REGIONS)}
     boxes["west stack"] = [m[1] for m in west]
     boxes["east stack"] = [m[1] for m in east]
     boxes["keep-outs"] = [(b[0] - keepout, b[1] - keepout, b[2] + keepout, b[3] + keepout) for _, b, _ in macros]
-    boxes["stage A"] = [named["bus_stage_a"]]
-    boxes["stage B"] = [named["bus_stage_b"]]
-    boxes["west stretch"] = [named["west_stretch"]]
-    boxes["east stretch"] = [named["east_stretch"]]
     boxes["channel W1"] = [(west_x[0], west[2][1][3], west_x[1], west[3][1][1])]
     boxes["channel W2"] = [(west_x[0], west[0][1][3], west_x[1], west[1][1][1])]
     boxes["channel E1"] = [(east_x[0], east[2][1][3], east_x[1], east[3][1][1])]
@@ -98,16 +103,54 @@ def region_boxes(raw):
     boxes["west margin"] = [(core[0], core[1], west_x[0], core[3])]
     boxes["east margin"] = [(east_x[1], core[1], core[2], core[3])]
     macro_layers = {layer for _, _, layers in macros for layer in layers}
-    geometry = {"core": core, "corridor": corridor, "middle": (west_x[1], east_x[0]), "keepout": keepout,
+    geometry = {"plan": plan, "core": core, "corridor": None, "middle": (west_x[1], east_x[0]), "keepout": keepout,
                 "macros": [b for _, b, _ in macros], "macro_layers": macro_layers}
+
+    # Corridor: one box a stage, each stretch between a stage and the middle column
+    if plan == "corridor":
+        corridor = (west[1][1][3], west[2][1][1])
+        for name in ["bus_stage_a", "bus_stage_b", "west_stretch", "east_stretch"]:
+            if abs(named[name][1] - corridor[0]) > 0.01 or abs(named[name][3] - corridor[1]) > 0.01:
+                fail(f"{raw}: {name} spans y {named[name][1]} to {named[name][3]}, the corridor {corridor}")
+        boxes["stage A"] = [named["bus_stage_a"]]
+        boxes["stage B"] = [named["bus_stage_b"]]
+        boxes["west stretch"] = [named["west_stretch"]]
+        boxes["east stretch"] = [named["east_stretch"]]
+        geometry["corridor"] = corridor
+        return boxes, geometry
+
+    # Pin channels: the inner strips back to back inside the keep-outs, and
+    # each stage a band in the south channels and one in the north channels
+    back_gap = max(west[2][1][1] - west[1][1][3], east[2][1][1] - east[1][1][3])
+    if back_gap > 2 * keepout:
+        fail(f"{raw}: the inner strips stand {back_gap:.2f} um apart, wider than two keep-outs of {keepout:.2f} um")
+    channels = {"south": (west[0][1][3], west[1][1][1]), "north": (west[2][1][3], west[3][1][1])}
+    for pair, low, high in (("south", east[0][1][3], east[1][1][1]), ("north", east[2][1][3], east[3][1][1])):
+        if abs(channels[pair][0] - low) > 0.01 or abs(channels[pair][1] - high) > 0.01:
+            fail(f"{raw}: the {pair} channels of the two stacks span y {channels[pair]} and {(low, high)}")
+    for name, side in (("bus_stage_a", west_x[0]), ("bus_stage_b", east_x[1])):
+        bands = stage_boxes[name]
+        if len(bands) != 2:
+            fail(f"{raw}: {name} has {len(bands)} boxes, expected one in each pair of channels")
+        for band, pair in zip(bands, ("south", "north")):
+            low, high = channels[pair]
+            if band[1] < low - 0.01 or band[3] > high + 0.01 or not (band[0] < side < band[2]):
+                fail(f"{raw}: {name} box {band} is not across the {pair} channel's outer end ({low} to {high})")
+    boxes["stage A"] = stage_boxes["bus_stage_a"]
+    boxes["stage B"] = stage_boxes["bus_stage_b"]
+    geometry["channels"] = channels
+    geometry["back_gap"] = back_gap
+    geometry["bands"] = {(stage, pair): band for name, stage in (("bus_stage_a", "A"), ("bus_stage_b", "B"))
+                         for band, pair in zip(stage_boxes[name], ("south", "north"))}
     return boxes, geometry
 
 
 class Partition:
     """Disjoint regions on a grid of the boxes' edges; the first region in
-    REGIONS that holds an elementary cell takes it."""
+    the boxes' order that holds an elementary cell takes it."""
 
     def __init__(self, boxes, core):
+        self.regions = list(boxes)
         clip = {name: [(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
                        for b in rects] for name, rects in boxes.items()}
         xs = {core[0], core[2]}
@@ -121,8 +164,8 @@ class Partition:
         centre_x = (self.xs[:-1] + self.xs[1:]) / 2
         centre_y = (self.ys[:-1] + self.ys[1:]) / 2
         self.label = numpy.full((len(centre_x), len(centre_y)), -1)
-        for index in reversed(range(len(REGIONS))):
-            for b in clip[REGIONS[index]]:
+        for index in reversed(range(len(self.regions))):
+            for b in clip[self.regions[index]]:
                 inside_x = (centre_x > b[0]) & (centre_x < b[2])
                 inside_y = (centre_y > b[1]) & (centre_y < b[3])
                 self.label[numpy.ix_(inside_x, inside_y)] = index
@@ -133,7 +176,7 @@ class Partition:
         self.cell_area = numpy.outer(widths, heights)
 
     def sum_by_region(self, grid):
-        return numpy.bincount(self.label.ravel(), weights=grid.ravel(), minlength=len(REGIONS))
+        return numpy.bincount(self.label.ravel(), weights=grid.ravel(), minlength=len(self.regions))
 
     def area(self):
         return self.sum_by_region(self.cell_area)
@@ -169,6 +212,16 @@ def read_cells(raw):
     return numpy.array(classes), numpy.array(placed), numpy.array(areas), numpy.array(rects).reshape(-1, 4)
 
 
+def read_port_buffers(raw):
+    return numpy.array([words[8] == "1" for words in read_words(f"{raw}/cells.tsv")], dtype=bool)
+
+
+def covered_area(rects, box):
+    over_x = numpy.clip(numpy.minimum(rects[:, 2], box[2]) - numpy.maximum(rects[:, 0], box[0]), 0, None)
+    over_y = numpy.clip(numpy.minimum(rects[:, 3], box[3]) - numpy.maximum(rects[:, 1], box[1]), 0, None)
+    return (over_x * over_y).sum()
+
+
 def read_rects(path, columns=4):
     words = read_words(path)
     return numpy.array([[float(v) for v in w[-columns:]] for w in words]).reshape(-1, columns), words
@@ -182,7 +235,7 @@ def cell_table(partition, cells, rows):
     table = {}
     for name in LOGIC + ["diode", "fill", "tap"]:
         chosen = placed & (classes == name)
-        table[name] = numpy.bincount(region[chosen], weights=areas[chosen], minlength=len(REGIONS))
+        table[name] = numpy.bincount(region[chosen], weights=areas[chosen], minlength=len(partition.regions))
     table["rows"] = partition.sum_by_region(partition.overlap(rows))
     table["area"] = partition.area()
     table["unplaced"] = areas[~placed & numpy.isin(classes, LOGIC)].sum()
@@ -218,7 +271,7 @@ def bin_density(partition, cells, rows, core):
     usable = row_grid >= 0.25 * BIN * BIN
     density = numpy.where(usable, cell_grid / numpy.maximum(row_grid, 1e-9), 0)
     figures = {}
-    for index, name in enumerate(REGIONS):
+    for index, name in enumerate(partition.regions):
         values = density[(region == index) & usable]
         if len(values):
             figures[name] = (values.max(), numpy.percentile(values, 95), int((values > 0.7).sum()), len(values))
@@ -261,7 +314,8 @@ def track_capacity(layers, edges, blockers, geometry, adjust):
     """Tracks of each layer in each gcell, less the length of them that
     supply wires or macro obstructions cover, times one less the flow's
     adjustment. The corridor outside the middle column keeps its full Metal3
-    and Metal5 capacity, as global routing was told."""
+    and Metal5 capacity, as global routing was told. The pin channels have
+    no such exception."""
     edges_x, edges_y = edges
     capacity = {}
     for name in LAYERS:
@@ -283,7 +337,7 @@ def track_capacity(layers, edges, blockers, geometry, adjust):
         if layer["axis"] == "y":
             per_gcell = per_gcell.T
         factor = numpy.full(per_gcell.shape, 1 - adjust.get(name, 0.0))
-        if name in ("Metal3", "Metal5"):
+        if name in ("Metal3", "Metal5") and geometry["corridor"]:
             centre_x = (edges_x[:-1] + edges_x[1:]) / 2
             centre_y = (edges_y[:-1] + edges_y[1:]) / 2
             low, high = geometry["corridor"]
@@ -344,7 +398,7 @@ def congestion_rows(partition, edges, usage, capacity):
     inside_core = ((centre_x > partition.xs[0]) & (centre_x < partition.xs[-1])
                    & (centre_y > partition.ys[0]) & (centre_y < partition.ys[-1]))
     figures = {}
-    for index, name in enumerate(REGIONS):
+    for index, name in enumerate(partition.regions):
         for layer in LAYERS:
             chosen = (region == index) & inside_core
             use = usage[layer][chosen]
@@ -395,6 +449,35 @@ def wire_lengths(partition, raw, layers):
 # Tables
 # ==============================================================================
 
+def bus_layer_table(number_of_table, stage, regions, lengths, geometry):
+    """Through-bus wire by layer and region, and over the strips against
+    the rest of the floorplan."""
+    by_region = numpy.array([[lengths[(layer, "bus")][index] for layer in LAYERS] for index in range(len(regions))])
+    total = by_region.sum()
+
+    def row(label, values):
+        return [label] + [number(v) for v in values] + [number(values.sum()), percent(values.sum(), total)]
+
+    parts = [("over the strips", ["west stack", "east stack"]),
+             ("channels and stage bands", ["stage A", "stage B", "channel W1", "channel W2", "channel E1",
+                                           "channel E2"]),
+             ("middle column", ["middle column"]),
+             ("keep-outs and margins", ["keep-outs", "west margin", "east margin"])]
+    body = [row(region, by_region[index]) for index, region in enumerate(regions)]
+    body.append(None)
+    body += [row(label, by_region[[regions.index(r) for r in members]].sum(axis=0)) for label, members in parts]
+    body += [None, row("through bus", by_region.sum(axis=0))]
+    blocked = [layer for layer in ["Metal1"] + LAYERS if layer in geometry["macro_layers"]]
+    free = [layer for layer in LAYERS if layer not in geometry["macro_layers"]]
+    return table(f"{number_of_table} Through-bus wire by layer, stage {stage}",
+                 "Routed wire of the through bus in um along each layer, each piece in the region that it "
+                 "crosses, and its share of all the bus's wire. The macros obstruct "
+                 f"{', '.join(blocked[:-1])} and {blocked[-1]}, so only {' and '.join(free)} can carry the "
+                 f"bus over the strips. The keep-outs include the {geometry['back_gap']:.2f} um gap between "
+                 "the back-to-back inner strips.",
+                 ["region"] + LAYERS + ["all", "share"], body)
+
+
 def table(title, note, header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *[r for r in rows if r])]
     rule = "  ".join("-" * w for w in widths)
@@ -434,6 +517,8 @@ def main():
         if region_boxes(raw)[0] != boxes:
             fail(f"the regions of stage {name} differ from those of stage {stages[0][0]}")
     partition = Partition(boxes, geometry["core"])
+    regions = partition.regions
+    corridor = geometry["plan"] == "corridor"
     core = geometry["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if abs(partition.area().sum() - core_area) > 0.01:
@@ -453,12 +538,16 @@ def main():
     area = partition.area()
     row_area = partition.sum_by_region(partition.overlap(rows[first]))
     body = [[name, len(boxes[name]), number(area[i]), number(row_area[i]), percent(row_area[i], area[i])]
-            for i, name in enumerate(REGIONS)]
+            for i, name in enumerate(regions)]
     body += [None, ["core", "", number(area.sum()), number(row_area.sum()), percent(row_area.sum(), area.sum())]]
+    if corridor:
+        cut = "the margins stop at the corridor"
+    else:
+        cut = "each stage's two bands come out of the margin and the channels at its core edge"
     lines += table("1 Regions",
                    f"Each point of the core belongs to the first region listed that holds it, so the "
                    f"keep-outs ({geometry['keepout']:.2f} um around each macro, measured to the rows) come "
-                   f"out of the regions beside them and the margins stop at the corridor. Stage {first}.",
+                   f"out of the regions beside them and {cut}. Stage {first}.",
                    ["region", "boxes", "area um2", "rows um2", "rows/area"], body)
 
     # Cells by region and stage
@@ -476,7 +565,7 @@ def main():
             continue
         body = []
         totals = numpy.zeros(7)
-        for index, region in enumerate(REGIONS):
+        for index, region in enumerate(regions):
             logic = sum(figures[c][index] for c in LOGIC)
             values = [figures["stage_flop"][index], figures["bus_repeater"][index], figures["other"][index], logic,
                       figures["diode"][index], figures["fill"][index], figures["rows"][index]]
@@ -495,7 +584,7 @@ def main():
 
     placed_stages = [name for name, _ in stages if tables[name]["placed"]]
     body = []
-    for index, region in enumerate(REGIONS):
+    for index, region in enumerate(regions):
         if row_area[index] <= 0:
             continue
         body.append([region] + [percent(sum(tables[s][c][index] for c in LOGIC), tables[s]["rows"][index])
@@ -503,6 +592,37 @@ def main():
     lines += table(f"{number_of_table} Utilization of the rows by region and stage",
                    "Logic area over row area, as in the tables above.", ["region"] + placed_stages, body)
     number_of_table += 1
+
+    # What the stage bands hold
+    stage_raw = dict(stages)
+    if not corridor and placed_stages:
+        body = []
+        for stage in placed_stages:
+            classes, placed, areas, rects = cells[stage]
+            port = read_port_buffers(stage_raw[stage])
+            region = partition.of_points((rects[:, 0] + rects[:, 2]) / 2, (rects[:, 1] + rects[:, 3]) / 2)
+            centre_y = (rects[:, 1] + rects[:, 3]) / 2
+            if body:
+                body.append(None)
+            for (letter, pair), band in geometry["bands"].items():
+                inside = placed & (region == regions.index(f"stage {letter}"))
+                inside &= (centre_y > band[1]) & (centre_y < band[3])
+                parts = [inside & (classes == "stage_flop"), inside & port,
+                         inside & (classes == "bus_repeater") & ~port, inside & (classes == "other")]
+                logic = sum(areas[part].sum() for part in parts)
+                band_rows = covered_area(rows[stage], band)
+                row = [f"{stage}, stage {letter} {pair}"]
+                for part in parts:
+                    row += [f"{int(part.sum()):,}", number(areas[part].sum())]
+                body.append(row + [number(band_rows), percent(logic, band_rows)])
+        lines += table(f"{number_of_table} Contents of the stage bands",
+                       "Cells (count and um2) of each stage band, each cell in the band of its centre. Port "
+                       "buffers are the repeaters on the fmb_in and fmb_out port nets. Bus repeaters are the "
+                       "other buffers, inverters and delay cells on the bus, and other cells include the stage "
+                       "clock tree. Utilization is all of these over the band's rows.",
+                       ["stage and band", "stage flops", "um2", "port buffers", "um2", "bus repeaters", "um2",
+                        "other cells", "um2", "rows", "util"], body)
+        number_of_table += 1
 
     # Whole-layout cell area
     body = []
@@ -527,7 +647,7 @@ def main():
     # Density
     density = {name: bin_density(partition, cells[name], rows[name], core) for name in placed_stages}
     body = []
-    for region in REGIONS:
+    for region in regions:
         if not any(region in density[s] for s in placed_stages):
             continue
         row = [region]
@@ -544,7 +664,6 @@ def main():
     number_of_table += 1
 
     # Global route
-    stage_raw = dict(stages)
     die = None
     if arguments.grt_stage in stage_raw:
         raw = stage_raw[arguments.grt_stage]
@@ -573,7 +692,7 @@ def main():
         router = congestion_rows(partition, edges, router_usage, router_capacity)
         for layer in LAYERS:
             body = []
-            for region in REGIONS:
+            for region in regions:
                 r = router[(region, layer)]
                 row = [region, r[3]]
                 if own:
@@ -587,15 +706,25 @@ def main():
             if own:
                 header += ["guides mean", "guides p99", "over"]
             header += ["router fill", "router p99", "over"]
-            lines += table(f"{number_of_table} Global route use of {layer} by region",
-                           f"Use over capacity per gcell of {grid['x'][1] - grid['x'][0]:.1f} um, each gcell in the "
-                           "region of its centre; over counts gcells whose use exceeds their capacity, those of "
-                           "no capacity included. Guides: nets whose route guides on the layer run through the "
-                           "gcell, over the tracks less those under supply wires and macro obstructions, "
-                           f"times {1 - adjust.get(layer, 0):.2f} (the corridor outside the middle column keeps "
-                           "all of Metal3 and Metal5). Router: the usage that global routing kept in the gcell grid, "
-                           "which counts the tracks that obstructions and the capacity adjustments take as used, "
-                           "over the gcell's full track count, in the gcell grid of stage {arguments.grt_stage}.", header, body)
+            if corridor:
+                note = (f"Use over capacity per gcell of {grid['x'][1] - grid['x'][0]:.1f} um, each gcell in the "
+                        "region of its centre; over counts gcells whose use exceeds their capacity, those of "
+                        "no capacity included. Guides: nets whose route guides on the layer run through the "
+                        "gcell, over the tracks less those under supply wires and macro obstructions, "
+                        f"times {1 - adjust.get(layer, 0):.2f} (the corridor outside the middle column keeps "
+                        "all of Metal3 and Metal5). Router: the usage that global routing kept in the gcell grid, "
+                        "which counts the tracks that obstructions and the capacity adjustments take as used, "
+                        "over the gcell's full track count, in the gcell grid of stage {arguments.grt_stage}.")
+            else:
+                note = (f"Use over capacity per gcell of {grid['x'][1] - grid['x'][0]:.1f} um, each gcell in the "
+                        "region of its centre. Over counts the gcells whose use exceeds their capacity, those of "
+                        "no capacity included. Guides: nets whose route guides on the layer run through the "
+                        "gcell, over the tracks less those under supply wires and macro obstructions, "
+                        f"times {1 - adjust.get(layer, 0):.2f} everywhere. Router: the usage that global routing "
+                        "kept in the gcell grid, which counts the tracks that obstructions and the capacity "
+                        "adjustments take as used, over the gcell's full track count, in the gcell grid of stage "
+                        f"{arguments.grt_stage}.")
+            lines += table(f"{number_of_table} Global route use of {layer} by region", note, header, body)
             number_of_table += 1
         if own:
             lines.append("")
@@ -625,7 +754,7 @@ def main():
         if lengths is None:
             continue
         body = []
-        for index, region in enumerate(REGIONS):
+        for index, region in enumerate(regions):
             row = [region]
             for layer in ("Metal3", "Metal5"):
                 capacity = lengths[(layer, "capacity")][index]
@@ -639,12 +768,17 @@ def main():
                        ["region", "Metal3 um", "use", "bus use", "Metal5 um", "use", "bus use"], body)
         number_of_table += 1
 
+        if not corridor:
+            lines += bus_layer_table(number_of_table, name, regions, lengths, geometry)
+            number_of_table += 1
+            continue
+
         # What the corridor's stretches hold
         classes, placed, areas, rects = cells[name]
         region = partition.of_points((rects[:, 0] + rects[:, 2]) / 2, (rects[:, 1] + rects[:, 3]) / 2)
         body = []
         for stretch in ("west stretch", "east stretch", "stage A", "stage B"):
-            index = REGIONS.index(stretch)
+            index = regions.index(stretch)
             inside = placed & (region == index)
             bus_cells = inside & numpy.isin(classes, ["stage_flop", "bus_repeater"])
             other_cells = inside & (classes == "other")

@@ -45,15 +45,19 @@ foreach inst $macros {
     puts $sources "macro [$inst getName] [box_um [$inst getBBox]] [join $blocked_layers ,]"
 }
 
+# Stage regions, each box south first
+set box_counts {}
 foreach name {bus_stage_a bus_stage_b} {
     set region [$block findRegion $name]
     if {$region eq "NULL"} { error "area_regions: no region $name in $::env(ODB_FILE)" }
-    set boxes [$region getBoundaries]
-    if {[llength $boxes] != 1} { error "area_regions: region $name has [llength $boxes] boxes, expected 1" }
-    puts $sources "stage_region $name [box_um [lindex $boxes 0]]"
+    set boxes [lmap box [$region getBoundaries] { list [$box yMin] [box_um $box] }]
+    lappend box_counts [llength $boxes]
+    foreach entry [lsort -integer -index 0 $boxes] {
+        puts $sources "stage_region $name [lindex $entry 1]"
+    }
 }
 
-# The corridor's two soft blockages, west first
+# Soft placement blockages, west first
 set soft {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
@@ -61,9 +65,22 @@ foreach blockage [$block getBlockages] {
         lappend soft [list [$box xMin] [box_um $box]]
     }
 }
-if {[llength $soft] != 2} { error "area_regions: [llength $soft] soft placement blockages, expected the corridor's 2" }
-foreach entry [lsort -integer -index 0 $soft] name {west_stretch east_stretch} {
-    puts $sources "blockage $name [lindex $entry 1]"
+
+# Bus plan: the corridor has one box a stage and two soft blockages, the
+# pin channels a box in each pair of channels and no blockage
+if {$box_counts eq {1 1} && [llength $soft] == 2} {
+    set plan corridor
+} elseif {$box_counts eq {2 2} && [llength $soft] == 0} {
+    set plan channels
+} else {
+    error "area_regions: stage regions of [join $box_counts { and }] boxes and [llength $soft] soft placement\
+        blockages fit neither the corridor (1 box a stage, 2 blockages) nor the pin channels (2 boxes, none)"
+}
+puts $sources "plan bus $plan"
+if {$plan eq "corridor"} {
+    foreach entry [lsort -integer -index 0 $soft] name {west_stretch east_stretch} {
+        puts $sources "blockage $name [lindex $entry 1]"
+    }
 }
 
 # Keep-out: the least gap between a macro's side and the end of a row beside it
@@ -112,6 +129,14 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^fmb_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
 }
 if {[llength $queue] != 576} { error "area_regions: [llength $queue] fmb_in and fmb_out ports, expected 576" }
+
+# Port buffers: the repeaters on the port nets themselves
+set port_buffers {}
+foreach net $queue {
+    foreach iterm [$net getITerms] {
+        if {[repeater [$iterm getInst]]} { dict set port_buffers [[$iterm getInst] getName] 1 }
+    }
+}
 foreach name [dict keys $stage_flops] {
     set inst [$block findInst $name]
     foreach pin {D Q} {
@@ -166,7 +191,8 @@ foreach inst [$block getInsts] {
         set class other
     }
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    puts $handle [format "%s %s %d %.4f %s" $class [$master getName] [$inst isPlaced] $area [box_um [$inst getBBox]]]
+    puts $handle [format "%s %s %d %.4f %s %d" $class [$master getName] [$inst isPlaced] $area [box_um [$inst getBBox]] \
+        [dict exists $port_buffers $name]]
 }
 close $handle
 
