@@ -208,7 +208,8 @@ signoff:
 	$(MAKE) --no-print-directory flow-eco2
 	$(MAKE) --no-print-directory flow-grade135
 	$(MAKE) --no-print-directory flow-lp
-	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).common.toml
+	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).power.toml
+	python3 flow/power_sources.py --def $(LP_RESULTS)/6_final.def --config signoff/$(TOP)_lp.power.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
 	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_grade135 $(TOP)_lp; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \

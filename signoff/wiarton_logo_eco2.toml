@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/wiarton_logo.limits.toml", "signoff/wiarton_logo.common.toml",
-           "signoff/wiarton_logo.modes.toml"]
+           "signoff/wiarton_logo.power.toml", "signoff/wiarton_logo.modes.toml"]
 design  = "build/eco2/src/design.json"
 
 [files]

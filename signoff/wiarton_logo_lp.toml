@@ -7,7 +7,7 @@
 # specification's, with the outline's ceiling and the power budget as goals)
 # and the specification's modes.
 include = ["signoff/wiarton_logo_lp.limits.toml", "signoff/wiarton_logo.common.toml",
-           "signoff/wiarton_logo.modes.toml"]
+           "signoff/wiarton_logo_lp.power.toml", "signoff/wiarton_logo.modes.toml"]
 design  = "build/lp/src/design.json"
 
 [vars]
