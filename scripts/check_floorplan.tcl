@@ -278,6 +278,15 @@ foreach side {west east} {
             }
         }
         lappend gap_notes [format "%s strips %.3f um apart" $side [um $gap]]
+
+        # The macro's NWell reaches its edge, which its LEF does not show, so
+        # facing strips keep the kit's PWell width between NWells of
+        # different nets (STRIP_WELL_GAP)
+        set well_gap [expr {round([optional STRIP_WELL_GAP 0] * $dbu)}]
+        if {$gap < $well_gap} {
+            lappend gap_faults [format "%s and %s: %.3f um apart, under the %.3f um of PWell between their NWells" \
+                [$below getName] [$above getName] [um $gap] [um $well_gap]]
+        }
     }
 }
 if {[llength $gap_notes] || [llength $gap_faults]} {
@@ -410,16 +419,17 @@ result bus_stages [expr {![llength $stage_faults]}] [expr {[llength $stage_fault
 
 # Repair may put buffers and inverters into a scan link. Loads of a net are
 # followed through both: {{iterm inverted} ...} and {{port inverted} ...}.
-# A scan data gate of the low-power layout (scan_gate_*) passes one input
-# when its other input, a scan enable, is high, as in shift. Timing repair
-# may swap the two inputs of the AND.
+# A scan data gate of the low-power layout passes one input when its other
+# input, a scan enable, is high, as in shift. Timing repair may swap the
+# two inputs of the AND and rename it (remap*), so a gate is known by its
+# function, not by its name.
 proc repeater_output {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} { return [list [$inst findITerm X] 0] }
     if {[string match sg13g2_inv_* $master]} { return [list [$inst findITerm Y] 1] }
     set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_and2_* $master] && [string match scan_gate_* [$inst getName]] && $pin in {A B}} {
+    if {[string match sg13g2_and2_* $master] && $pin in {A B}} {
         set other [expr {$pin eq "A" ? "B" : "A"}]
         if {[scan_enable_net [[$inst findITerm $other] getNet]]} { return [list [$inst findITerm X] 0] }
     }
