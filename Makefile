@@ -134,7 +134,7 @@ place: flow-place flow-place-checks
 flow-place-checks: export SPARE_FLOP_CLOCK = $(call flow_setting,SPARE_FLOP_CLOCK)
 
 # Settings that an outline of its own changes, as the variant reads them
-OUTLINE_SETTING_NAMES = BUS_PLAN OUTLINE_AREA_MAX FLOORPLAN_UTILIZATION_TARGET
+OUTLINE_SETTING_NAMES = BUS_PLAN OUTLINE_AREA_MAX FLOORPLAN_UTILIZATION_TARGET STRIP_WELL_GAP
 
 check-floorplan:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOW_RESULTS)/3_place.def \

@@ -136,6 +136,7 @@ export POST_DETAIL_PLACE_TCL         =  $(PROJECT_DIR)/flow/placed.tcl
 # 3.8 ns of latency at 200 um.
 # CTS_ARGS replaces the flow's own options, so they are repeated there.
 export CTS_CLUSTER_SIZE              =  8
+export CLOCK_FANOUT_CELL             =  sg13g2_buf_4
 export CTS_MAX_SKEW                  =  0.15
 export CTS_ARGS                      =  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                         -buf_list "$(CTS_BUF_LIST)" \

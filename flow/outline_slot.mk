@@ -6,10 +6,13 @@
 export DIE_AREA                      =  0 0 1902.24 1072.18
 export CORE_AREA                     =  10.08 11.34 1892.16 1062.18
 
-# Inner strips back to back 0.48 um apart, so the pin channels take the
-# corridor's height
-export PIN_CHANNEL                   =  142.5
-export STACK_BACK_GAP                =  0.48
+# Inner strips back to back 2.0 um apart, so the pin channels take the
+# corridor's height. The macro's NWell reaches its back edge, and the kit
+# asks for 1.8 um of PWell between NWells of different nets (NW.b1), which
+# the strips 0.48 um apart broke along their whole length.
+export PIN_CHANNEL                   =  141.74
+export STACK_BACK_GAP                =  2.0
+export STRIP_WELL_GAP                =  1.8
 
 # Bus in the pin channels: bits 0 to 143 in the south pair, 144 to 287 in
 # the north pair, each stage at the outer ends of its channels, in 14 rows
@@ -22,10 +25,3 @@ export BUS_STAGE_ROWS                =  14
 # gives over the core less the macros
 export OUTLINE_AREA_MAX              =  2040000
 export FLOORPLAN_UTILIZATION_TARGET  =  59.5
-
-# Stage A's flops stand in two bands 529 um apart, so its branch is deeper
-# than in the corridor, and the nets up it give leads of 0.168 ns and then
-# 1.219 ns. The lower bound of the lead drops to 0.15 ns so that the first
-# of those is taken, at the cost of hold delay on the bus inputs that the
-# 0.20 ns bound would have saved.
-export STAGE_A_CLOCK_LEAD_NS         =  0.15

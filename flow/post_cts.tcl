@@ -27,37 +27,99 @@ proc branch_cells {net} {
     return $cells
 }
 
+# A stage in two bands has a buffer for each, and a cell joins the band
+# that it drives into.
 foreach stage {stage_a stage_b} {
     set group [$block findGroup bus_$stage]
-    set net NULL
+    set nets {}
     foreach inst [$block getInsts] {
-        if {[string match ${stage}_clock* [$inst getName]]} { set net [[$inst findITerm X] getNet] }
+        if {[string match ${stage}_clock* [$inst getName]]} { lappend nets [[$inst findITerm X] getNet] }
     }
-    if {$net eq "NULL"} { error "post_cts: no branch buffer ${stage}_clock" }
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    set cells {}
+    if {![llength $nets]} { error "post_cts: no branch buffer ${stage}_clock" }
+    set boxes [[$group getRegion] getBoundaries]
     set margin [expr {50 * [$block getDbUnitsPerMicron]}]
-    foreach inst [branch_cells $net] {
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin} continue
+    foreach net $nets {
+        set cells {}
+        foreach inst [branch_cells $net] {
+            lassign [$inst getLocation] x y
+            set x 0
+            set y 0
+            set loads 0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                incr loads
+            }
+            set x [expr {$x / $loads}]
+            set y [expr {$y / $loads}]
+            lassign [$inst getLocation] place_x place_y
+            foreach box $boxes {
+                if {$place_x < [$box xMin] - $margin || $place_x > [$box xMax] + $margin} continue
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                $inst setLocation $x $y
+                $group addInst $inst
+                lappend cells $inst
+                break
+            }
+        }
+        puts "post_cts: [llength $cells] tree cells behind [$net getName] joined bus_$stage"
+    }
+}
+
+# Clock nets over the fanout limit
+# The tree builder clusters the sinks but may hang more than
+# CTS_CLUSTER_SIZE branches on a clock port (clk_cfg drove 11 on one
+# layout). Every load of such a net then moves behind one of a few new
+# buffers of CLOCK_FANOUT_CELL, split by height, so that each branch gains
+# the same delay and the skew stays as the tree built it.
+proc clock_port_nets {block} {
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] eq "CLOCK"} { lappend nets $net }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+foreach net [clock_port_nets $block] {
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set loads [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+    }}} $loads]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set master [[ord::get_db] findMaster $::env(CLOCK_FANOUT_CELL)]
+    if {$master eq "NULL"} { error "post_cts: no cell $::env(CLOCK_FANOUT_CELL)" }
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name [$net getName]
+        set buffer [odb::dbInst_create $block $master clkbuf_fanout_${group}_$name]
+        set branch [odb::dbNet_create $block clknet_fanout_${group}_$name]
+        $branch setSigType CLOCK
         set x 0
         set y 0
-        set loads 0
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
+        foreach iterm $members {
             lassign [[$iterm getInst] getLocation] load_x load_y
             set x [expr {$x + $load_x}]
             set y [expr {$y + $load_y}]
-            incr loads
+            $iterm disconnect
+            $iterm connect $branch
         }
-        set x [expr {$x / $loads}]
-        set y [expr {$y / $loads}]
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        $inst setLocation $x $y
-        $group addInst $inst
-        lappend cells $inst
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        set_dont_touch [get_cells [$buffer getName]]
     }
-    puts "post_cts: [llength $cells] tree cells behind [$net getName] joined bus_$stage"
+    puts "post_cts: [llength $loads] loads of [$net getName] moved behind $groups buffers of $::env(CLOCK_FANOUT_CELL)"
 }
 
 # Stage A ahead of the block (flow/stage_lead.tcl)

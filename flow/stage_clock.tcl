@@ -33,18 +33,42 @@ if {$::env(BUS_PLAN) eq "channels"} {
 foreach {stage x} $taps {
     set group [$block findGroup bus_$stage]
     if {$group eq "NULL"} { error "stage_clock: no group bus_$stage" }
-    set pins {}
+    set flops {}
     foreach inst [$group getInsts] {
-        if {[[$inst getMaster] isSequential]} { lappend pins [$inst getName]/CLK }
+        if {[[$inst getMaster] isSequential]} { lappend flops $inst }
     }
-    if {[llength $pins] != 288} { error "stage_clock: [llength $pins] flops in bus_$stage, expected 288" }
+    if {[llength $flops] != 288} { error "stage_clock: [llength $flops] flops in bus_$stage, expected 288" }
+
+    # In the channels a stage stands in two bands 530 um apart, and one
+    # buffer between them made the stage's branch deeper than the rest of
+    # the tree, so each band gets a buffer of its own at its middle.
+    set branches [list ${stage}_clock $y $flops]
+    if {$::env(BUS_PLAN) eq "channels"} {
+        set branches {}
+        set index 0
+        foreach box [[$group getRegion] getBoundaries] {
+            set members [lmap inst $flops {
+                lassign [$inst getLocation] flop_x flop_y
+                if {$flop_y < [$box yMin] || $flop_y >= [$box yMax]} continue
+                set inst
+            }]
+            lappend branches ${stage}_clock_$index [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $members
+            incr index
+        }
+    }
 
     # The tree builder keeps a buffer that is put in by hand only when it is
     # marked dont_touch.
-    set buffer [insert_buffer -buffer_cell $::env(STAGE_CLOCK_CELL) -load_pins [get_pins $pins] \
-        -location [list $x $y] -buffer_name ${stage}_clock -net_name ${stage}_clock]
-    set_dont_touch $buffer
-    puts [format "stage_clock: %s branch buffer %s at (%.1f, %.1f) um drives %d flops" \
-        $stage [get_full_name $buffer] $x $y [llength $pins]]
+    set driven 0
+    foreach {name branch_y members} $branches {
+        set pins [lmap inst $members { string cat [$inst getName] /CLK }]
+        set buffer [insert_buffer -buffer_cell $::env(STAGE_CLOCK_CELL) -load_pins [get_pins $pins] \
+            -location [list $x $branch_y] -buffer_name $name -net_name $name]
+        set_dont_touch $buffer
+        incr driven [llength $pins]
+        puts [format "stage_clock: %s branch buffer %s at (%.1f, %.1f) um drives %d flops" \
+            $stage [get_full_name $buffer] $x $branch_y [llength $pins]]
+    }
+    if {$driven != 288} { error "stage_clock: the branches of $stage drive $driven flops, expected 288" }
 }
 detailed_placement

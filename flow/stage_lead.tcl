@@ -32,11 +32,14 @@ foreach inst [$block getInsts] {
 }
 set block_mean [expr {[tcl::mathop::+ {*}$sample] / double([llength $sample])}]
 
-set buffer NULL
+# A stage in two bands has a branch buffer for each, and the lead buffer
+# feeds them all from the nets up the first one's branch.
+set buffers {}
 foreach inst [$block getInsts] {
-    if {[string match stage_a_clock* [$inst getName]]} { set buffer $inst }
+    if {[string match stage_a_clock* [$inst getName]]} { lappend buffers $inst }
 }
-if {$buffer eq "NULL"} { error "stage_lead: no branch buffer stage_a_clock" }
+if {![llength $buffers]} { error "stage_lead: no branch buffer stage_a_clock" }
+set buffer [lindex $buffers 0]
 set flops {}
 foreach inst [[$block findGroup bus_stage_a] getInsts] {
     if {[[$inst getMaster] isSequential]} { lappend flops [$inst getName]/CLK }
@@ -74,10 +77,12 @@ if {$master eq "NULL"} { error "stage_lead: no cell $::env(STAGE_A_LEAD_CELL)" }
 set lead_buffer [odb::dbInst_create $block $master stage_a_lead]
 set lead_net [odb::dbNet_create $block stage_a_lead_net]
 $lead_net setSigType CLOCK
-$buffer setDoNotTouch 0
-set input [$buffer findITerm A]
-$input disconnect
-$input connect $lead_net
+foreach branch $buffers {
+    $branch setDoNotTouch 0
+    set input [$branch findITerm A]
+    $input disconnect
+    $input connect $lead_net
+}
 [$lead_buffer findITerm X] connect $lead_net
 set lead_input [$lead_buffer findITerm A]
 
@@ -106,7 +111,7 @@ if {$best eq ""} {
     error [format "stage_lead: no net up the branch gives stage A a lead of %.2f to %.2f ns" $lead $lead_max]
 }
 tap $lead_buffer $lead_input [lindex $best 0]
-$buffer setDoNotTouch 1
+foreach branch $buffers { $branch setDoNotTouch 1 }
 set_dont_touch [get_cells stage_a_lead]
 set after [stage_mean $flops]
 
