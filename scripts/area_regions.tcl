@@ -166,6 +166,9 @@ foreach net [$block getNets] {
     if {[string match u_through_bus.* [$net getName]] && [$net getSigType] eq "SIGNAL"} { dict set bus_nets [$net getName] 1 }
 }
 puts [format "area_regions: %d through-bus nets, %d repeaters on them" [dict size $bus_nets] [dict size $bus_repeaters]]
+set handle [open $raw/bus_nets.txt w]
+foreach name [lsort [dict keys $bus_nets]] { puts $handle $name }
+close $handle
 
 # ==============================================================================
 # Cells
