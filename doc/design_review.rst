@@ -51,6 +51,14 @@ the records of release 1.4, and the clock gates, the early stage A and the
 scan data gates of the new layout. Their covers pass in the release run of
 release 1.5 (Power recovery).
 
+DR-28 to DR-38 come with release 1.6, the low-power layout in the next mask
+set's outline (physical plan, section 13). DR-28 to DR-32 are the five
+cases that the review of the plan raised before the plan section was
+written. DR-33 to DR-37 were found by a review of the plan section by a
+reviewer who had no part in it and had only the block specification and
+the plan, and DR-38 by sign-off on the second attempt. Their covers are
+the runs of Area recovery.
+
 2 Findings
 ==========
 
@@ -380,6 +388,102 @@ named.
        (physical plan, section 12.5).
      - Sign-off's crossings check; global route of the low-power layout;
        ``make scan-sim`` through every chain
+   * - DR-28
+     - Stage regions that overfill the edge margins: stage A's 288 flops and
+       port buffers (20,379 um2) in the west margin, which already held
+       34,044 um2 of its 55,653 um2 of rows, fill it past 90%. Placed in
+       the channels' outer 380 um instead, the regions kept other cells out
+       of 41% of each channel's length, placement filled the rest to 94%
+       and the tree stage stopped at -4.464 ns.
+     - high
+     - Each stage stands in two bands of 14 rows at the middle of its
+       channels (physical plan, section 13.4), 51% full with its own cells.
+     - ``make area-regions``: placement density and global-route overflow
+       by region and the bands' contents (runs/area-recovery-slot.txt)
+   * - DR-29
+     - A middle column that runs out of width at 1.7 : 1: 135 um wide
+       against 232.64 um, over 90% full.
+     - high
+     - The released width is kept and only the corridor's height is given
+       back, 1.774 : 1 (physical plan, section 13.2).
+     - The floorplan check's outline line; ``make area-regions`` (middle
+       column 80.4% routed)
+   * - DR-30
+     - Abutted strips that break the kit's spacing: with no gap, the
+       Metal2 obstructions of two back edges stand 0.05 um apart against
+       0.21 um. At 0.48 um the macro's NWell, which reaches its edge,
+       leaves 0.48 um of PWell against 1.8 um (NW.b1, 2,530 faults at
+       sign-off), and the LEF's wide Metal1 to Metal4 obstructions ask
+       0.60 um.
+     - high
+     - The inner strips stand 2.0 um apart, and the floorplan check holds
+       the gap to 1.8 um (STRIP_WELL_GAP).
+     - Sign-off's DRC with the kit's deck; the floorplan check's
+       strip_gaps line, seen to fail on the 0.48 um layout
+   * - DR-31
+     - An outline derived from 52% cannot give the slot: 52% of the
+       low-power layout's cell area needs 2,089,000 um2 of core alone.
+     - high
+     - The outline is the slot, and the starting utilization that it gives
+       on the layout's own floorplan cell area, 59.5%, is stated as this
+       layout's (block specification, section 5.6).
+     - The floorplan check's utilization and outline lines
+   * - DR-32
+     - Planned bus repeaters do not recover the 1 mW that the power budget
+       misses (48.64 against 48.78 mW in release 1.5's run 9).
+     - medium
+     - None: the bus keeps its repair, and the power budget stays open with
+       the new layout's 48.70 mW in ``signoff/pending``.
+     - Sign-off's power check on the workload; ``make power-breakdown``
+   * - DR-33
+     - The tree stage moved only the tree cells of a stage's first region
+       box into the region, so the cells of the other band stood outside
+       it, as in release 1.0, where that made the stage late.
+     - medium
+     - Every box of a region takes the tree cells behind its own branch
+       buffer (``flow/post_cts.tcl``).
+     - The tree stage's log (cells joined per band buffer);
+       ``make area-regions`` (tree cells in all four bands)
+   * - DR-34
+     - With one branch buffer for two bands 529 um apart, stage A's lead
+       window was lowered to 0.15 ns to take a lead of 0.168 ns, with
+       18 ps in hand and more hold delay on the bus inputs.
+     - medium
+     - Each band has a branch buffer of its own and stage A's lead buffer
+       feeds both, so the window is 0.20 to 0.40 ns again (0.256 ns).
+     - The tree stage's lead lines; sign-off's clocks check (port skew)
+       and hold at the fast corner
+   * - DR-35
+     - The plan counted 35 rows in each channel where the 5 um keep-outs
+       leave 34, so the channels' loads were given 3 points low.
+     - low
+     - The plan gives the measured rows (83,887 um2 a channel outside the
+       band) and the routed loads.
+     - ``make area-regions`` (runs/area-recovery-slot.txt)
+   * - DR-36
+     - The bus pins span the channel's height and the pixel and mask pins
+       its middle, so most bus wires turn vertically at the edge, beside
+       the margin's own traffic, with no track budget.
+     - low
+     - None: global route keeps every gcell edge within its free tracks and
+       detailed routing ends clean.
+     - Global route and ``make area-regions`` (west margin 316 gcells over
+       on Metal2, none short of free tracks); detailed route
+   * - DR-37
+     - The plan said that the shorter die can only lower the IR drop, but
+       the chip's TopMetal2 straps feed it at 310 VSS points against 341.
+     - low
+     - The plan gives the feed points and takes the drop from sign-off.
+     - Sign-off's ir check with the layout's own feed points
+   * - DR-38
+     - The tree builder hung 11 branches on the clk_cfg port against the
+       fanout limit of 8 (sign-off's electrical check on attempt 3's first
+       run).
+     - medium
+     - A clock net over the limit has its loads moved behind buffers split
+       by height, so each branch gains the same delay
+       (``flow/post_cts.tcl``).
+     - Sign-off's electrical check (fanout)
 
 3 Checked without a finding
 ===========================

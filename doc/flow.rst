@@ -334,6 +334,18 @@ Metal5 capacity of the corridor outside the middle column
 (``flow/macro_antennas.tcl``). Each of these steps stops unless it finds
 exactly 288 flops or port buffers for its stage.
 
+A block whose outline has no corridor runs the bus in its pin channels
+(BUS_PLAN channels, ``flow/outline_slot.mk``): the first half of the bits
+at the south channels' height and the rest at the north channels'. No
+other cell ever enters a placement region, so each stage then takes only
+BUS_STAGE_ROWS rows at the middle of its two channels, and a stage
+region spanning a channel's height leaves the rest of the channel's logic
+too little room. Each band gets a branch buffer of its own, and the tree
+stage moves the tree cells behind each buffer into its band. Where the
+inner strips stand back to back, STACK_BACK_GAP and STRIP_WELL_GAP hold
+them far enough apart for the kit's NWell rule, since the macro's NWell
+reaches its edge and its LEF does not show it.
+
 3.8 Global-route capacity
 -------------------------
 

@@ -813,10 +813,10 @@ release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the worse r
 ===================
 
 The chip's next mask set takes the low-power layout of the 118.8 MHz
-product in place of the ECO 2 layout. Its function, pins, outline, pin
-order, SRAM places and supply straps are those of the ECO 2 layout, so the
-footprint and the top-level floorplan stay as they are. What the chip sees
-differently is listed below.
+product in place of the ECO 2 layout. Its function, pins and pin order are
+those of the ECO 2 layout. Since release 1.6 it stands in the next mask
+set's smaller outline (section 16.1). What the chip sees differently is
+listed below.
 
 ==============================  ====================================  ====================================
 Item                            ECO 2 layout                          Low-power layout
@@ -824,10 +824,11 @@ Item                            ECO 2 layout                          Low-power 
 Layout                          metal-only ECO 2 on ECO 1             its own, from ECO 2's RTL with
                                 (flow variant eco2)                   ``eco/lp.patch`` (variant lp_eco)
 Sign-off configuration          ``signoff/wiarton_logo_eco2.toml``    ``signoff/wiarton_logo_lp.toml``
-Power on the workload           53.2 mW                               48.8 mW (budget 47.8 mW, missed)
-clk_core register mean, slow    1.749 ns                              2.036 ns
+Outline                         1,902.24 x 1,128.88 um                1,902.24 x 1,072.18 um
+Power on the workload           53.2 mW                               48.7 mW (budget 47.8 mW, missed)
+clk_core register mean, slow    1.749 ns                              2.524 ns
 Through-bus stage A, slow       with the register mean                up to 0.338 ns before it
-Static drop, worse rail         1.06 mV (0.088%)                      0.97 mV (0.081%)
+Static drop, worse rail         1.06 mV (0.088%)                      1.03 mV (0.086%)
 Hand-off views                  ``make handoff``, build/handoff/      ``make handoff-lp``, build/handoff-lp/
 ==============================  ====================================  ====================================
 
@@ -848,3 +849,41 @@ kinds, placed by the release's rules on its own registers and listed in
 ``wiarton_logo_spares.txt`` of its views, with their flops' clocks tied,
 so a metal-only fix on these masks taps a register's clock above the
 leaves, as ECO 2 did.
+
+16.1 Outline, pins and grid of the next mask set
+------------------------------------------------
+
+The low-power layout keeps the released width and is 56.7 um shorter, so
+the chip's floorplan gives it the slot below. The SRAM stacks keep their
+x places, and the inner strips of each stack stand back to back 2.0 um
+apart, so the through-bus corridor of the released outline is gone.
+
+==========================  ==========================================
+Item                        Next mask set
+==========================  ==========================================
+Die                         1,902.24 x 1,072.18 um (2,039,544 um2)
+Core                        (10.08, 11.34) to (1,892.16, 1,062.18) um
+Rows                        278 of 3.78 um
+SRAM strips, y (um)         11.34, 344.42, 537.76 and 870.84, both
+                            stacks, orientations as released
+Pins                        333 west, 295 east, 38 north, 111 south,
+                            each on its released edge and in its order
+fmb_in and fmb_out          bits 0 to 143 at y = 205.7 to 341.7 um,
+                            bits 144 to 287 at y = 732.8 to 867.9 um,
+                            bit n of both at the same height
+clk_core, rst_core_n        west edge, y = 635.4 and 639.6 um
+TopMetal1 straps            as released, x = 30.08 + 60 n um (VDD) and
+                            8 um east of the first 31 (VSS), from about
+                            y = 11 to 1,062 um
+==========================  ==========================================
+
+The north and south pins keep their x places. On the west and east edges
+only the heights change: the bus pins moved from the corridor into the
+heights of the two pin channels, and the pixel and mask pins keep the
+middle of their channels. The chip's TopMetal2 straps feed the TopMetal1
+straps every 100 um as before, which gives the shorter die 352 VDD and 310
+VSS feed points. The chip's driver of ``fmb_in`` and receiver of
+``fmb_out`` see the same budgets as before, and the block's insertion delay
+is this layout's (register mean 2.524 ns at the slow corner, from its own
+Liberty views). The hand-off LEF of ``make handoff-lp`` carries this
+outline and these pins.

@@ -1513,3 +1513,224 @@ them in the pixel pipeline, whose gates pass 0.86 to 0.91 of the clocks
 because the data changes with every pair. The bus's wires were given wider
 spacing, planned repeaters and scan data gates, and each was judged and
 rejected (Power recovery, section 4).
+
+13 Next mask set's outline
+==========================
+
+The chip's next mask set gives the block a slot of at most 2,040,000 um2
+with every pin on its present edge (Block specification, section 5.6). The
+low-power layout (section 12) takes it with the outline of this section,
+built by ``make flow-lp`` from ``flow/outline_slot.mk``, which replaces the
+released outline, channels and bus plan for the variant lp alone. The
+release, ECO 1, ECO 2 and speed-grade layouts keep the outline of section 2.
+The analysis and the runs are in the run record Area recovery.
+
+13.1 Where the released outline's area goes
+-------------------------------------------
+
+Release 1.5's low-power layout was measured by region. The loads at global
+route, as logic cell area over row area, are listed below.
+
+==================  ========  =========  ===========
+Region              Rows um2  Cells um2  Utilization
+==================  ========  =========  ===========
+Stage A             36,768    23,999     65.3%
+Stage B             36,776    23,281     63.3%
+West stretch        43,893    1,642      3.7%
+East stretch        43,924    797        1.8%
+Channels W1 to E2   320,256   268,028    81.2 to 87.6%
+Middle column       205,121   165,689    80.8%
+West margin         55,653    34,044     61.2%
+East margin         56,099    40,837     72.8%
+==================  ========  =========  ===========
+
+The corridor's two stretches hold 87,817 um2 of rows and 2,439 um2 of
+cells, the bus's repeaters and a few cells of other nets, so the corridor
+between the stages carries wires alone. The rest of the layout carries
+about 79% of its rows. The layout's own cell area is 461,897 um2 at the
+floorplan, 519,840 um2 after placement, 542,495 um2 after the tree and
+558,316 um2 at global route, with 15,050 um2 of antenna diodes on the routed
+block.
+
+13.2 Outline
+------------
+
+The outline keeps the released width, so the stacks, the middle column
+(192.80 um), the two margins (60 um) and every north and south pin keep
+their places. Only the corridor's height is given back. The plan's review
+of release 1.3 found that at 1.7 : 1 the middle column and the margins run
+out of width, and the middle column already carries 80.8%. The height is
+the most rows under the slot, 278, since 279 rows give 2,046,735 um2.
+
+=============================  ==========================  ========
+Quantity                       Value                       Basis
+=============================  ==========================  ========
+Die                            1,902.24 x 1,072.18 um      derived
+Die area                       2,039,544 um2               derived
+Aspect ratio, die              1.774 : 1                   derived
+Core                           (10.08, 11.34) to           derived
+                               (1,892.16, 1,062.18) um
+Standard-cell rows             278 of 3.78 um              derived
+Core area less macros          776,946 um2                 measured
+Cell area at the floorplan     461,897 um2                 measured
+Utilization                    59.5%                       measured
+=============================  ==========================  ========
+
+The core height splits as 1,050.84 = 4 x 191.34 + 2 x 141.74 + 2.0 um.
+The inner strips stand back to back 2.0 um apart (STACK_BACK_GAP), and each
+pin channel grows from 116 to 141.74 um (PIN_CHANNEL). The macro's NWell
+reaches its back edge, which its LEF does not show, and the kit asks for
+1.8 um of PWell between NWells of different nets (NW.b1). At 0.48 um the
+sign-off DRC found 2,530 such faults along the gap, so the gap is 2.0 um,
+0.2 um beyond the rule, and the floorplan check holds it to 1.8 um
+(STRIP_WELL_GAP). At 2.0 um the facing metal obstructions of Metal1 to
+Metal4 also keep the kit's spacing for wide shapes (0.60 um).
+
+13.3 Regions
+------------
+
+The regions of the new floorplan are listed below with their rows, the
+load that release 1.5's layout put on the same logic at global route and
+the load that the layout of this section carries after routing
+(``make area-regions``).
+
+==================  ==========================  ========  =============  ===========
+Region              Span (um)                   Rows um2  Release 1.5    This layout
+                                                          load, um2      routed
+==================  ==========================  ========  =============  ===========
+Channel W1, E1      y 729.10 to 870.84,         83,890    65,000 and     80.3% and
+                    outside the stage bands     each      66,300         80.9%
+Channel W2, E2      y 202.68 to 344.42,         83,890    66,600 and     84.2% and
+                    outside the stage bands     each      70,200         83.5%
+Stage bands A       x 10.08 to 390.08, two      40,220    24,000         58.8%
+                    bands of 14 rows
+Stage bands B       x 1,512.16 to 1,892.16      40,220    23,300         53.0%
+Middle column       x 854.56 to 1,047.36        194,350   165,700        80.4%
+West margin         x 10.08 to 70.08            52,510    34,000         75.9%
+East margin         x 1,831.84 to 1,892.16      52,940    40,800         74.1%
+==================  ==========================  ========  =============  ===========
+
+Each channel keeps 34 rows after the 5 um keep-outs at both strips. The
+channels take the corridor's rows and carry about what they carried
+before, the middle column loses 56.7 um of its height, and the margins
+gain the logic that the corridor's ends held. Global placement aims at 60%
+everywhere, so it spreads the load evenly.
+
+13.4 Stage bands
+----------------
+
+Each stage stands in two bands of 14 rows (52.92 um) at the middle of its
+channels, from its core edge to 380 um in (BUS_STAGE_ROWS, BUS_STAGE_LENGTH).
+A band holds its 144 flops (9,145 um2) and 144 port buffers (1,045 um2),
+51% of its 20,110 um2 of rows, with room for the stage's tree and hold
+cells. Other cells never enter a region, and the first attempt gave each
+stage the outer 380 um of both channels at full height. The channels then
+kept only 465 um of their length for the rest, which placement filled to
+94%, and the tree stage's legalizer threw cells up to 1,100 um away (Area
+recovery, section 2). The bands leave the rows along both strips' pin
+edges open to the SRAMs' capture logic.
+
+13.5 Through bus
+----------------
+
+Bits 0 to 143 enter and leave at the height of the south channels and bits
+144 to 287 at the north channels', spread over each channel's height less
+3 um at each strip (BUS_PIN_CLEARANCE), even bits on Metal3 and odd bits on
+Metal5, as in section 4. A wire runs from its pin to its stage A flop in
+the band, along its channel, through the middle column and along the east
+channel to stage B, 1,122 um between the bands' inner ends and up to about
+1,930 um between the farthest flops. Each channel carries 72 bus wires on
+each of Metal3 and Metal5 against 337 tracks of 0.42 um. The bus pins span
+the channel's height and the bands its middle, so most wires turn
+vertically within the first few microns of their pins. The strips obstruct
+Metal1 to Metal4, so a bus wire can cross over a strip only on Metal5. The
+bus's timing on the routed layout is given in section 13.10.
+
+13.6 Pins
+---------
+
+Every pin keeps its edge and its order. The edges carry 333 pins (west),
+295 (east), 38 (north) and 111 (south), as in section 4. Only the heights
+of the west and east pins change. The bus pins of the south channels span
+y = 205.68 to 341.42 um and those of the north channels y = 732.10 to
+867.84 um on both edges. The pixel pins stay at the middle of the south
+channel, the mask pins at the middle of the north channel. clk_core and
+rst_core_n stay 100 um above the lower edge of the upper inner strip, as in
+the released outline, now beside that strip. ``flow/pins.tcl`` places
+every pin from the outline.
+
+13.7 Power grid over the strips
+-------------------------------
+
+The grid keeps section 5.1's layers, widths and pitches. The Metal5 straps
+over each strip stand at a 20 um pitch from 4 um, a VDD and a VSS strap of
+2.0 um 4.0 um apart, so 12 um of every 20 um stay free, about 26 Metal5
+tracks in each pitch. The bus does not need them, because it has its
+tracks in the channels (section 13.5). The TopMetal1 straps cross the
+whole core at the 60 um pitch, 56.7 um shorter than before. The chip's
+TopMetal2 straps feed them every 100 um, so the shorter die has 310 VSS
+and 352 VDD feed points against 341 and 352, for about the same current.
+The IR drop is measured by sign-off (section 13.10).
+
+13.8 Clock tree and scan
+------------------------
+
+Each band of a stage gets a branch buffer of its own at its middle, at the
+core edge (``flow/stage_clock.tcl``). With one buffer for both bands of
+stage A, 529 um apart, the stage's branch ran deeper than the rest of the
+tree, and the nets up it gave leads of 0.168 ns and then 1.219 ns, none in
+section 12.3's window of 0.20 to 0.40 ns. Stage A's lead buffer feeds both
+of its band buffers from one net up the first one's branch
+(``flow/stage_lead.tcl``), and the tree stage moves the tree cells behind
+each band buffer into their own band (``flow/post_cts.tcl``). The scan
+chains are stitched by placement as in the release flow. Timing repair may
+swap the two inputs of a scan data gate, and the floorplan check follows a
+chain through a gate from either input.
+
+13.9 Floorplan check
+--------------------
+
+The floorplan check holds the layout to this section: a die of at most
+2,040,000 um2 at 1.6 : 1 to 1.9 : 1 (OUTLINE_AREA_MAX), a starting
+utilization of 59.5% (FLOORPLAN_UTILIZATION_TARGET), every pin on its edge
+with the bus pins in the channels' bands on Metal3 and Metal5, the stage
+flops within 380 um of their core edges inside the pin channels, facing
+strips at least 1.8 um apart and their obstructions at least each layer's
+spacing apart, the keep-outs and the scan chains (BUS_PLAN channels).
+
+13.10 Closure
+-------------
+
+The third attempt of the run record Area recovery is the layout of release
+1.6. Sign-off gave it SIGNOFF OPEN with the power goal as its only miss
+(48.697 mW against 47.8 mW), and the figures below. The through-bus
+figures are from the sign-off's extraction at the corner named.
+
+=====================================  ==================================
+Figure                                 Release 1.6 low-power layout
+=====================================  ==================================
+Die area                               2,039,544 um2 (slot 2,040,000 um2)
+Placed standard cells                  34,651
+Cell area with diodes                  571,316 um2
+Setup, slow corner                     +0.546 ns
+Hold, fast corner                      +0.075 ns
+Shift setup, slow corner               +6.178 ns
+clk_core register mean, slow           2.523 ns
+Port skew, clk_core                    0.228 ns
+Static IR drop, worse rail             1.03 mV (0.086%)
+Power on the workload                  48.697 mW
+Stage A to stage B, setup, slow        +5.57 ns, 1.16 ns slew at stage B
+Stage A to stage B, hold, fast         +0.28 ns
+fmb_in to stage A, setup and hold      +2.14 ns, +0.14 ns
+Stage B to fmb_out, setup and hold     +2.58 ns, +0.10 ns
+Global route, edges over the           527, none short of free tracks
+adjusted capacity
+=====================================  ==================================
+
+Two of the layout's own checks miss the bounds of this plan. Routed setup
+lies 0.565 ns below the tree stage's estimate, against 0.3 ns, because the
+placement estimate takes a straight line through the strips between a
+stack's two channels. The clk_core register latency is 2.623 ns routed and
+2.734 ns after the tree at the slow corner, against 2.5 ns, because
+clk_core enters beside the inner strips and the tree's first levels run
+round them. Both stand in ``signoff/pending``.

@@ -479,6 +479,34 @@ layout that the chip takes in its next mask set (release 1.5) has a budget
 of 47.8 mW, 10% below the 53.2 mW of the ECO 2 layout. The budget is a goal
 of that layout's sign-off configuration.
 
+5.6 Outline of the next mask set
+--------------------------------
+
+The chip's next mask set gives the block a slot of at most 2,040,000 um2,
+5% below the released outline of 1,902.24 x 1,128.88 um (2,147,401 um2).
+The low-power layout takes it. Every pin stays on the edge that it has in
+the released outline, and the through bus runs along the long axis from
+the west edge to the east edge. The aspect ratio of the die lies between
+1.6 : 1 and 1.9 : 1. The slot is a goal of the low-power layout's sign-off
+configuration.
+
+The released outline started from 52% utilization (standard-cell area at
+the floorplan over the core area less the SRAM footprints). That figure
+cannot give the slot, because the released outline's through-bus corridor
+holds only bus wires and a few repeaters. The slot is the corridor given
+back at the density of the layout's other regions. The low-power layout
+therefore starts from the utilization that the slot gives on its own
+floorplan cell area, 461,897 um2 with the scan data gates, listed below.
+The released layouts keep their outline and 52%.
+
+=============================  ========================  ===============
+Quantity                       Next mask set             Released
+=============================  ========================  ===============
+Die area                       at most 2,040,000 um2     2,147,401 um2
+Aspect ratio                   1.6 : 1 to 1.9 : 1        1.69 : 1
+Starting utilization           59.5%                     52.0%
+=============================  ========================  ===============
+
 6 Changes
 =========
 
@@ -514,4 +542,9 @@ power)          mask set, with a power budget of 47.8 mW (section 5.5). Its
                 inputs of 230 gated flops while their clocks are stopped.
                 Every port and register reads and writes as before, in every
                 clock. The released layouts are unchanged.
+1.6 (next       The low-power layout moves into the next mask set's slot of
+mask set)       at most 2,040,000 um2 (section 5.6), with every pin on its
+                edge and a starting utilization of 59.5% in place of 52%.
+                Its function and power budget are release 1.5's. The
+                released layouts are unchanged.
 ==============  ===============================================================

@@ -63,3 +63,6 @@ assertion-faults,d03937e (low-power RTL with one enable term broken a run),RTL s
 lp-cm-after,7b221bc (low-power RTL with the further bench),sign-off coverage and mutants (branches 94.5%; control mutants 20 of 20),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
 lp-large-frame-mutant,7b221bc (low-power RTL with bit 9 of sad_blocks_done's next value held at 1),RTL simulation of the further bench (480 late results; fails as it must),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
 lp-faults,cc3cc2e (low-power RTL),sign-off faults (19 of 19 in 36 s),not run,not run,not run,not run,not run,not run,not run,not run,not run,lp-assertions.rst
+lp-slot-2,ECO 2's RTL with eco/lp.patch; stage bands; inner strips 0.48 um apart,sign-off (DRC failed: 2530 NW.b1),0.760,0,0.760,0.096,398 edges over adjusted capacity (0 short of free tracks),2530,not recorded,2039544,59.5 (floorplan),area-recovery.rst
+lp-slot-3,ECO 2's RTL with eco/lp.patch; stage bands with own branch buffers; inner strips 2.0 um apart (release 1.6),sign-off OPEN (power goal only),0.546,0,0.546,0.075,527 edges over adjusted capacity (0 short of free tracks),0,34651,2039544,59.5 (floorplan),area-recovery.rst
+lp-slot-3-clock-pin,as lp-slot-3 with clk_core and rst_core_n at the north-west channel's middle,ECO stage (not judged by sign-off; not taken),0.160 (flow estimate),0,0.160,-0.027 (flow estimate),551 edges over adjusted capacity (0 short of free tracks),0 (detailed route),not recorded,2039544,59.5 (floorplan),area-recovery.rst

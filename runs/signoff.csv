@@ -56,16 +56,16 @@ wiarton_logo_grade135,synth_cells,16024
 wiarton_logo_grade135,timed_endpoints,28860
 wiarton_logo_grade135,wire_length_um,2.43146e+06
 wiarton_logo_lp,bench_pixels_per_clock,2
-wiarton_logo_lp,cell_area_um2,573367
-wiarton_logo_lp,core_area_um2,2.08448e+06
-wiarton_logo_lp,die_area_um2,2.1474e+06
+wiarton_logo_lp,cell_area_um2,571316
+wiarton_logo_lp,core_area_um2,1.97776e+06
+wiarton_logo_lp,die_area_um2,2.03954e+06
 wiarton_logo_lp,excepted_endpoints,851
 wiarton_logo_lp,exceptions,13
-wiarton_logo_lp,hold_slack_ns,0.052767
+wiarton_logo_lp,hold_slack_ns,0.074556
 wiarton_logo_lp,max_delays_ns,8.4
 wiarton_logo_lp,period_ns,8.4175
-wiarton_logo_lp,power_mw,48.781
-wiarton_logo_lp,setup_slack_ns,0.770201
+wiarton_logo_lp,power_mw,48.6965
+wiarton_logo_lp,setup_slack_ns,0.545949
 wiarton_logo_lp,synth_cells,16308
 wiarton_logo_lp,timed_endpoints,24591
-wiarton_logo_lp,wire_length_um,2.4721e+06
+wiarton_logo_lp,wire_length_um,2.50678e+06
