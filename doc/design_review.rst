@@ -495,3 +495,11 @@ memory data, the port budgets, the SRAM read path, SRAM input hold, memory
 access slots, state-word addressing (highest word 509), the 12-clock mask
 latency with 16-column segments (no spare stage), the crossing bound,
 clock-tree depth, IR drop on the planned grid and the rest of the limits.
+
+The review of the next mask set's outline recomputed the items below and
+found that they close: the die against the slot (2,039,544 of
+2,040,000 um2), the bus pins' tracks in each channel on Metal3 and Metal5,
+every pin on its released edge (777), the through bus's setup, slew and
+hold between the stages, the Metal5 straps over the strips clear of each
+other, the scan chains and the floorplan check's reading of the new
+floorplan.

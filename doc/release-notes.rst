@@ -17,6 +17,7 @@ their release runs are listed below.
 =======  =============================================  ==============  ========
 Release  Content                                        Release run     Duration
 =======  =============================================  ==============  ========
+1.6      Low-power layout in the next mask set's slot   commit 8b9d68a  83 min
 1.5      Low-power layout for the chip's next mask set  commit 81f8bfd  88 min
 1.4      135 MHz speed grade                            commit 824a6ac  85 min
 1.3      Spare cells, margin after the tree, ECO 2      commit 7775c55  67 min
@@ -140,8 +141,18 @@ The first two items below stand in ``signoff/pending`` at release 1.5.
   one stage but does not foretell sign-off's figure (4.7% above it on the
   ECO 2 layout).
 - The assertions of the new clock gates state that a register's update
-  conditions are off while its gate is shut, not its next value. Each was
-  seen to fail on a copy with an enable term removed only for two gates.
+  conditions are off while its gate is shut, not its next value. Since
+  release 1.6 each of the 19 is seen to fail on a copy with its enable
+  broken (Low-power clock-gate checks).
+- In the next mask set's outline the low-power layout's routed setup lies
+  0.565 ns below the tree stage's estimate (limit 0.3 ns), and its clk_core
+  register latency is 2.623 ns routed and 2.734 ns after the tree (plan
+  2.5 ns). Nets between a stack's two channels and the clock's first
+  levels go round the back-to-back strips, which the placement estimate
+  does not see. Its west margin holds the layout's only real congestion
+  (316 gcells over the router's Metal2 capacity, none short of free
+  tracks). The lead of each of stage A's bands was not measured on its
+  own, only the stage's mean (0.256 ns after the tree).
 - The scan data gates are exercised by the shift simulation of every chain
   and the floorplan check, and no test pattern beyond that was run. CI runs
   the low-power copy's testbench but not its coverage and mutants, which
@@ -188,14 +199,78 @@ The first two items below stand in ``signoff/pending`` at release 1.5.
   low-power copy's testbench to CI, and ``.ci/run`` with an empty HOME
   passed alone on commit d3f7b8d in 1,097 s (18.3 minutes).
 
-3 Release 1.5
+3 Release 1.6
+=============
+
+Release 1.6 moves the low-power layout into the next mask set's slot of at
+most 2,040,000 um2 (block specification, section 5.6). The other four
+layouts keep their masks.
+
+3.1 Changes
+-----------
+
+The low-power layout keeps the released width and gives back the
+through-bus corridor, whose stretches held only bus wires and a few
+repeaters. Its die is 1,902.24 x 1,072.18 um (2,039,544 um2, 1.77 : 1),
+with a starting utilization of 59.5% over the core less the SRAMs. The
+inner SRAM strips of each stack stand back to back 2.0 um apart, the
+kit's 1.8 um of PWell between the macros' NWells with 0.2 um in hand. The
+through bus enters and leaves in the pin channels, bits 0 to 143 in the
+south pair and the rest in the north pair, and each stage stands in two
+bands of 14 rows at the middle of its channels, each band with a branch
+buffer of its own. Every pin keeps its edge and order. The function and
+the power settings are release 1.5's. The physical plan's section 13 and
+the run record Area recovery give the analysis, the three attempts and
+the before-and-after figures.
+
+The flow gained the following for it, none of which changes the released
+layouts: the outline file ``flow/outline_slot.mk``, stage bands and band
+branch buffers, the split of a clock net over the fanout limit, IR-drop
+feed points per outline, the floorplan check's outline, utilization,
+well-gap and bus-plan settings, and ``make area-regions`` for a layout
+with the bus in its channels. The floorplan check now follows a scan chain
+through a scan data gate that repair renamed or whose inputs it swapped.
+
+3.2 Release run
+---------------
+
+Release 1.6 delivers what release 1.5 did, with the low-power layout in
+the new outline. To rebuild it, check out the release commit, link
+``build/`` to an empty folder and run ``make signoff THREADS=8``, then
+``make handoff``, ``make handoff-grade135`` and ``make handoff-lp``.
+
+The release run was ``make signoff THREADS=8`` in a clean checkout of
+commit 8b9d68a beside the project's locked limits with an empty build
+folder (83 min), followed by the three hand-off targets, which built and
+checked every view. The release, ECO 1, ECO 2 and grade layouts were
+equal byte for byte to those of release 1.5 (DEF and netlist, against
+release 1.5's commit rebuilt on the same machine) and gave SIGNOFF PASS
+with 30, 31, 31 and 30 checks passed (not applicable: frozen on the
+release and the grade, and rebuilt, levels and faults on all four), lock
+and record included. The low-power layout, equal byte for byte to the
+layout whose record rows were written by its sign-off run with
+``--record``, gave SIGNOFF OPEN with 30 checks passed, the goals check
+open on its power alone (not applicable: frozen, rebuilt and levels).
+
+The low-power layout's main figures in that run were 2,039,544 um2,
+48.697 mW, setup +0.546 ns, hold +0.075 ns, IR 1.03 mV, DRC 0 and LVS
+clean. Every own check passed on every layout but rc-correlation and, on
+the low-power layout, the slack comparison and the clock report's
+latency at the slow corner, all listed in ``signoff/pending``. The five
+proofs were EQUIVALENT. In this run the sign-off command caught 29 of 30
+mutants on the copies of the four released layouts and 28 of 30 on the
+low-power RTL, with 20 of 20 control mutants each. ``.ci/run`` with an
+empty HOME passed alone on the release commit in 1,059 s. The kit's
+stricter antenna deck and metal fill were not run.
+
+4 Release 1.5
 =============
 
 Release 1.5 adds the low-power layout of the 118.8 MHz product, a fifth
 layout for the chip's next mask set, and fixes two faults in the records of
 release 1.4. The other four layouts keep their masks.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes of release 1.5 are listed below.
@@ -236,7 +311,7 @@ The changes of release 1.5 are listed below.
 
 The DR numbers are rows of the Wiarton-LOGO design review.
 
-3.2 Power saving
+4.2 Power saving
 ----------------
 
 The saving of the low-power layout against the ECO 2 layout is listed
@@ -282,7 +357,7 @@ block_stats) and where scan data now stands still, and the tree saves 1.8
 mW in its leaves. The 4,323 scan data gates and the repairs of a later tree
 cost 0.6 mW in logic and repair buffers.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 Release 1.5 delivers what release 1.4 did, with the low-power layout's
@@ -315,13 +390,13 @@ layouts (20 of 20 control mutants each), and 28 of 30 and 19 of 20 on the
 low-power RTL. The kit's stricter antenna deck and metal fill were not
 run.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 adds the 135 MHz speed grade of the block, a fourth layout
 beside the release layout and the two ECO layouts, which keep their masks.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of release 1.4 are listed below.
@@ -359,7 +434,7 @@ The changes of release 1.4 are listed below.
   that the spare flop is off the chains, and the README gives each
   layout's mutant figure from the run it names.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Release 1.4 delivers what release 1.3 did, with the grade's flow settings,
@@ -393,14 +468,14 @@ release 1.3. ``.ci/run`` with an empty HOME passed alone on commit 124c446
 in 1,130 s and on commit 047d20b, the record of this run, in 761 s. The
 kit's stricter antenna deck and metal fill were not run.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 adds spare cells to the release flow, fixes the margin lost
 after the clock tree at its causes, and makes metal-only ECO 2 on the
 routed block of ECO 1. The released RTL and testbench are unchanged.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes of release 1.3 are listed below.
@@ -436,7 +511,7 @@ The changes of release 1.3 are listed below.
   around an ignored write, and the hand-off views come from the ECO 2
   layout, which the chip takes.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.3 delivers what release 1.2 did, with the spare flow, ECO 2's
@@ -456,14 +531,14 @@ report's fault on the spare flops, fixed in 7775c55. ``.ci/run`` with an
 empty HOME passed on commit 7775c55. The kit's stricter antenna deck and
 metal fill were not run.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is functional ECO 1 on the routed block of release 1.1
 (Functional ECO 1). The released RTL, testbench and layout flow are
 unchanged, and make rebuilds the release 1.1 layout from them.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -486,7 +561,7 @@ The changes of release 1.2 are listed below.
   specification (section 2.3) say what sequencing does after the condition
   and bound ``me_ready``.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Release 1.2 delivers what release 1.1 did, with the ECO's patch, scripts,
@@ -506,13 +581,13 @@ verdicts and figures, and its record check passed for both layouts
 (Functional ECO 1, section 5). Tag v1.2 marks the commit that records that
 run.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 changes the layout flow of release 1.0 and keeps its RTL,
 constraints and sign-off configuration.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -536,7 +611,7 @@ The changes of release 1.1 are listed below.
   sections 11 and 12, OpenROAD's own wire estimates).
 - The equivalence proof's make target no longer carries a tool's name.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Release 1.1 delivers what release 1.0 did: the RTL and its testbench and

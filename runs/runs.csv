@@ -66,3 +66,4 @@ lp-faults,cc3cc2e (low-power RTL),sign-off faults (19 of 19 in 36 s),not run,not
 lp-slot-2,ECO 2's RTL with eco/lp.patch; stage bands; inner strips 0.48 um apart,sign-off (DRC failed: 2530 NW.b1),0.760,0,0.760,0.096,398 edges over adjusted capacity (0 short of free tracks),2530,not recorded,2039544,59.5 (floorplan),area-recovery.rst
 lp-slot-3,ECO 2's RTL with eco/lp.patch; stage bands with own branch buffers; inner strips 2.0 um apart (release 1.6),sign-off OPEN (power goal only),0.546,0,0.546,0.075,527 edges over adjusted capacity (0 short of free tracks),0,34651,2039544,59.5 (floorplan),area-recovery.rst
 lp-slot-3-clock-pin,as lp-slot-3 with clk_core and rst_core_n at the north-west channel's middle,ECO stage (not judged by sign-off; not taken),0.160 (flow estimate),0,0.160,-0.027 (flow estimate),551 edges over adjusted capacity (0 short of free tracks),0 (detailed route),not recorded,2039544,59.5 (floorplan),area-recovery.rst
+release-1.6,8b9d68a (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout in the next mask set's outline),sign-off of five layouts (release run; low-power layout open on its power goal at 48.697 mW; 83 min),0.000,0.000,0.546,0.075,0 (527 over adjusted),0,34651,571316,59.5 (floorplan),area-recovery.rst
