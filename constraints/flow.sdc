@@ -48,7 +48,11 @@ set_load 0.010 [all_outputs]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 
-# Hold between asynchronous clocks has no defined edge pair to check.
+# Hold between asynchronous clocks has no defined edge pair to check. The
+# pair also drops the hold check of a port whose delay is given on the other
+# clock, so a port that reaches both clocks' registers (scan_en, test_mode
+# and the resets) has a delay on each clock below, and each register is held
+# against its own clock.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 
@@ -56,13 +60,11 @@ set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 # Asynchronous resets
 # ==============================================================================
 
-# rst_core_n and rst_cfg_n follow no clock. Each is asserted asynchronously
-# and released through a reset_sync in its own domain and through a reset copy
-# in the other one (u_cfg_cdc.u_cfg_reset_copy for rst_cfg_n), so it is bounded
-# like a crossing instead of taking a clocked input delay. Their release is
-# synchronized, so no hold check applies.
+# rst_core_n and rst_cfg_n follow no clock in func. Each is asserted
+# asynchronously and released through a reset_sync in its own domain and
+# through a reset copy in the other one (u_cfg_cdc.u_cfg_reset_copy for
+# rst_cfg_n), so it is bounded like a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # ==============================================================================
 # Port budgets
@@ -118,11 +120,28 @@ set_input_delay  {*}$cfg -min 0.0       $cfg_scan_in
 set_output_delay {*}$cfg -max $cfg_half $cfg_scan_out
 set_output_delay {*}$cfg -min 0.0       $cfg_scan_out
 
-# ----- clk_core: scan enable and test mode -----
+# ----- both clocks: scan enable and test mode -----
 # Both are held in func and change only between shifts at 20 MHz, where the
 # tester takes 10 ns of the 50 ns period. The flow therefore gives their
 # trees the whole clk_core period, which still covers shift several times
 # over; half of it made placement buffer scan_en for a setup check that no
 # mode has. They also reach clk_cfg registers, under the crossing bound.
-set_input_delay  {*}$core -max 0.0 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+# clk_cfg takes only a -min, for the hold of those registers: a -max there
+# would start the bound into clk_core at clk_cfg's tree arrival. The added
+# delay comes after both plain ones, because a plain delay set later makes
+# the timer drop it.
+set_input_delay  {*}$core -max 0.0            [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0            [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+
+# ----- both clocks: resets -----
+# test_mode is free here, and in test mode the raw pins reach the flops of
+# both domains, so the removal checks of shift are repaired with the rest.
+# Each reset therefore takes a -min on each clock and no hold exception.
+# Its -max names no clock, so that the bound above still starts at the pin,
+# since a clocked one would start at the reference register's tree arrival.
+# The plain delay comes first, so that a read after the tree replaces the
+# delays of the read before it.
+set_input_delay  {*}$core -min 0.0            [get_ports {rst_core_n rst_cfg_n}]
+set_input_delay  {*}$cfg  -min 0.0 -add_delay [get_ports {rst_core_n rst_cfg_n}]
+set_input_delay  -max 0.0          -add_delay [get_ports {rst_core_n rst_cfg_n}]

@@ -46,7 +46,11 @@ set_load 0.010 [all_outputs]
 set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_cfg]
 set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_cfg]  -to [get_clocks clk_core]
 
-# Hold between asynchronous clocks has no defined edge pair to check.
+# Hold between asynchronous clocks has no defined edge pair to check. The
+# pair also drops the hold check of a port whose delay is given on the other
+# clock, so a port that reaches both clocks' registers (scan_en, test_mode
+# and the resets) has a delay on each clock below, and each register is held
+# against its own clock.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 
@@ -90,6 +94,16 @@ set_input_delay  {*}$cfg -min 0.0     $cfg_scan_in
 set_output_delay {*}$cfg -max $tester $cfg_scan_out
 set_output_delay {*}$cfg -min 0.0     $cfg_scan_out
 
-# ----- clk_core: scan enable, timed at every scan, gate and macro enable -----
-set_input_delay  {*}$core -max $tester [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -min 0.0     [get_ports {scan_en test_mode}]
+# ----- both clocks: scan enable, timed at every scan, gate and macro enable -----
+# The added delays come after both plain ones, because a plain delay set
+# later makes the timer drop them.
+set_input_delay  {*}$core -max $tester            [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0.0                [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports {scan_en test_mode}]
+set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports {scan_en test_mode}]
+
+# ----- both clocks: resets, which reach the flops raw in test mode -----
+set_input_delay  {*}$cfg  -max $tester -add_delay [get_ports rst_core_n]
+set_input_delay  {*}$cfg  -min 0.0     -add_delay [get_ports rst_core_n]
+set_input_delay  {*}$core -max $tester -add_delay [get_ports rst_cfg_n]
+set_input_delay  {*}$core -min 0.0     -add_delay [get_ports rst_cfg_n]

@@ -87,7 +87,7 @@ foreach name [lrange [split [string trim $missing] "\n"] 1 end] {
         puts "check_constraints: input [get_full_name $port] has no input delay and no set_max_delay"
         set clean 0
     } else {
-        puts "check_constraints: input [get_full_name $port] is bounded by set_max_delay alone"
+        puts "check_constraints: input [get_full_name $port] has no clocked setup delay and is bounded by set_max_delay"
     }
 }
 if {!$clean} { error "check_setup: [file tail $::env(SDC_FILE)] leaves gaps on the placed block" }

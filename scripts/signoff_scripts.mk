@@ -439,6 +439,31 @@ clock-report:
 	cat $(CLOCK_DIR)/clock-report-slow.txt $(CLOCK_DIR)/clock-report-fast.txt > $(OWN_DIR)/clock-report.txt; \
 	exit $$failed
 
+# ==============================================================================
+# Shift-mode checks into the other clock's registers
+# ==============================================================================
+
+# A report, not a check: for each corner of a sign-off run (SIGNOFF_OUT),
+# the paths from scan_en to the scan enables of the clk_cfg registers and
+# clock gates, and from each reset to the reset pins of the other domain's
+# registers, timed with the layout and parasitics of that run and the
+# committed shift constraints; then sign-off's own rows for the same pins.
+SHIFT_HOLD_DIR     = $(OWN_DIR)/shift-hold
+SHIFT_HOLD_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: shift-hold-report
+shift-hold-report:
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@for corner in $(SHIFT_HOLD_CORNERS); do \
+	  env RUN_DIR=$(abspath $(SIGNOFF_OUT)) CORNER=$$corner MODE=shift SDC_FILES=constraints/shift.sdc \
+	    PROJECT_DIR=$(CURDIR) WORK_DIR=$(abspath $(SHIFT_HOLD_DIR)) REPORT_FILE=$(abspath $(SHIFT_HOLD_DIR))/$$corner.txt \
+	    PATHS_FILE=$(abspath $(SHIFT_HOLD_DIR))/$$corner.paths PINS_FILE=$(abspath $(SHIFT_HOLD_DIR))/$$corner.pins \
+	    openroad -no_splash -no_init -threads $(OWN_THREADS) -exit scripts/shift_hold_report.tcl \
+	    > $(SHIFT_HOLD_DIR)/$$corner.log 2>&1 || { tail -20 $(SHIFT_HOLD_DIR)/$$corner.log; exit 1; }; \
+	  echo "== $$corner"; cat $(SHIFT_HOLD_DIR)/$$corner.txt; \
+	done
+	python3 scripts/shift_hold_rows.py $(SIGNOFF_OUT) $(SHIFT_HOLD_DIR)/slow_1p08V_125C.pins | tee $(SHIFT_HOLD_DIR)/rows.txt
+
 # The including Makefile keeps its own default target.
 ifeq ($(firstword $(MAKEFILE_LIST)),$(OWN_MAKEFILE))
 .DEFAULT_GOAL := own-signoff
