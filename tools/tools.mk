@@ -224,13 +224,18 @@ equivalence-eco2:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco2 EQ_ODB=$(ECO2_RESULTS)/6_final.odb \
 	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(ECO2_SYNTH)/stages
 
-# The speed grade's layout against its RTL (ECO 2's patched copy)
+# ECO 3's layout, a new run of the release flow, against its patched RTL
+equivalence-eco3:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco3 EQ_ODB=$(ECO3_RESULTS)/6_final.odb \
+	  EQ_RTL="$(ECO3_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-eco3/stages
+
+# The speed grade's layout against its RTL (ECO 3's patched copy)
 equivalence-grade135:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-grade135 \
 	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/grade135/6_final.odb \
-	  EQ_RTL="$(ECO2_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
+	  EQ_RTL="$(ECO3_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
 
-# The low-power layout against its RTL (ECO 2's copy with eco/lp.patch)
+# The low-power layout against its RTL (ECO 3's copy with eco/lp.patch)
 equivalence-lp:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-lp \
 	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/lp_eco/6_final.odb \
