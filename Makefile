@@ -21,8 +21,8 @@ export GRADE
 .DELETE_ON_ERROR:
 
 # The sign-off run of the layout that the chip takes, which the hand-off
-# views are taken from: ECO 2's
-SIGNOFF_DIR   = build/signoff/$(TOP)_eco2
+# views are taken from: ECO 3's
+SIGNOFF_DIR   = build/signoff/$(TOP)_eco3
 
 # Functional ECO 1: a patch of the RTL and testbench, applied to a copy
 ECO1_DIR   = build/eco1
@@ -33,6 +33,13 @@ ECO1_PATCH = eco/eco1.patch
 ECO2_DIR   = build/eco2
 ECO2_SRC   = $(ECO2_DIR)/src
 ECO2_PATCH = eco/eco2.patch
+
+# Functional ECO 3: a further patch, applied after ECO 2's to a copy and
+# laid out by a new run of the release flow
+ECO3_DIR   = build/eco3
+ECO3_SRC   = $(ECO3_DIR)/src
+ECO3_PATCH = eco/eco3.patch
+ECO3_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))')
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
@@ -171,11 +178,12 @@ ci-flow:
 # Continuous integration: testbench, coverage and mutants, then the flow
 # ==============================================================================
 
-# The released RTL and testbench, then the ECO's patched copies, then the
-# low-power copy, whose coverage and mutants make signoff judges
-ci-function: eco1-source eco2-source lp-source
+# The released RTL and testbench, then ECO 3's patched copy, which the
+# chip's layout takes, then the low-power copy, whose coverage and mutants
+# make signoff judges
+ci-function: eco3-source lp-source
 	mkdir -p build
-	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2; do \
+	for config in $(TOP) $(TOP)_eco3; do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/ci-function-$$config \
 	    2>&1 | tee build/ci-function-$$config.log | tail -20; \
 	  grep -q "SIGNOFF PARTIAL" build/ci-function-$$config.log || exit 1; \
@@ -194,34 +202,29 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Every layout, the release's, each ECO's, the speed grade's and the
-# low-power layout's, is judged by the sign-off command and the own checks.
-# Every check runs even if one fails, so that all figures are current; the
-# target fails if any does. Sign-off checks an ECO with its patched RTL and
-# testbench, and the own checks on an ECO layout are those that its change
-# can move, with the proof of the ECO's layout against its patched RTL.
-ECO_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
-
+# Every layout that this commit builds, the release's, ECO 3's, the speed
+# grade's and the low-power layout's, is judged by the sign-off command and
+# the own checks. Every check runs even if one fails, so that all figures
+# are current; the target fails if any does. ECO 1 and ECO 2 were laid out
+# on the release's routed block, which the constraints of ECO 3 change, so
+# their layouts are built and judged at the commit that the README names.
 signoff:
 	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory flow-eco1
-	$(MAKE) --no-print-directory flow-eco2
+	$(MAKE) --no-print-directory flow-eco3
 	$(MAKE) --no-print-directory flow-grade135
 	$(MAKE) --no-print-directory flow-lp
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).power.toml
 	python3 flow/power_sources.py --def $(LP_RESULTS)/6_final.def --config signoff/$(TOP)_lp.power.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	for config in $(TOP) $(TOP)_eco1 $(TOP)_eco2 $(TOP)_grade135 $(TOP)_lp; do \
+	for config in $(TOP) $(TOP)_eco3 $(TOP)_grade135 $(TOP)_lp; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=build/signoff/$(TOP) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory own-signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
-	$(MAKE) --no-print-directory own-signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco2 || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco3 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-grade135 || status=1; \
 	$(MAKE) --no-print-directory equivalence-grade135 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-lp || status=1; \
@@ -229,8 +232,11 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-lp-rtl || status=1; \
 	exit $$status
 
-# Targets of their own, so that the patched copy's file list is read after
-# the ECO has made it
+# Own checks of the ECO layouts, which make signoff ran at the commit that
+# the README names. Targets of their own, so that the patched copy's file
+# list is read after the ECO has made it.
+ECO_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report
+
 own-signoff-eco1:
 	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_DIR=build/own-eco1 \
 	  SIGNOFF_OUT=build/signoff/$(TOP)_eco1 SCAN_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb \
@@ -267,21 +273,60 @@ eco2-source:
 	python3 eco/design_paths.py --design $(ECO2_SRC)/design.json --prefix $(ECO2_SRC)
 
 # ==============================================================================
+# Functional ECO 3: sources and layout
+# ==============================================================================
+
+# ECO 2's patched copy with a further patch of the RTL, testbench and
+# model, through the release flow and its settings as variant eco3 (spare
+# cells and the ECO stage included), in the release's outline and pins
+.PHONY: eco3-source flow-eco3 equivalence-eco3 own-signoff-eco3
+ECO3_VARIANT  = eco3
+ECO3_RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO3_VARIANT)_eco
+ECO3_SETTINGS = FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO3_VARIANT)_eco SYNTH_DIR=$(BUILD_DIR)/synth-eco3 \
+	RTL="$(ECO3_RTL)"
+ECO3_STAGE   ?= eco
+
+eco3-source:
+	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	cp -r rtl tb model design.json $(ECO3_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO1_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO2_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_PATCH)
+	python3 eco/design_paths.py --design $(ECO3_SRC)/design.json --prefix $(ECO3_SRC)
+
+flow-eco3: eco3-source
+	$(MAKE) --no-print-directory flow-$(ECO3_STAGE) $(ECO3_SETTINGS)
+
+# Own checks of ECO 3's layout, the release's set but the RC table's
+# settling and correlation, which the release layout alone carries, with
+# the floorplan check
+ECO3_OWN_CHECKS = scan-sim xprop-sim slack-compare clock-report-cts clock-report
+ECO3_REPORTS    = $(BUILD_DIR)/reports/$(ECO3_VARIANT)
+
+own-signoff-eco3:
+	@status=0; \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO3_OWN_CHECKS)" OWN_DIR=build/own-eco3 \
+	  FLOW_VARIANT=$(ECO3_VARIANT) SIGNOFF_OUT=build/signoff/$(TOP)_eco3 XPROP_RTL="$(ECO3_RTL)" \
+	  SCAN_ODB=$(ECO3_RESULTS)/6_final.odb ROUTED_ODB=$(ECO3_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan check-floorplan $(ECO3_SETTINGS) REPORT_DIR=$(ECO3_REPORTS) || status=1; \
+	exit $$status
+
+# ==============================================================================
 # Speed grade: clk_core at 135 MHz
 # ==============================================================================
 
-# The chip's function (ECO 2's patched copy of the sources, NUM_OFFSETS = 5)
+# The chip's function (ECO 3's patched copy of the sources, NUM_OFFSETS = 5)
 # through the release flow, spare cells included, as a layout of its own in
 # the same outline: synthesis in a folder of its own, the flow as variant
 # grade135, and clk_core at the grade's period (GRADE picks it in
 # constraints/clock_period.tcl; flow/config.mk holds the grade's settings).
 GRADE135_VARIANT  = grade135
 GRADE135_SETTINGS = FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SYNTH_DIR=$(BUILD_DIR)/synth-grade135 \
-	RTL="$(ECO2_RTL)"
+	RTL="$(ECO3_RTL)"
 GRADE135_STAGE   ?= final
 
 .PHONY: flow-grade135 own-signoff-grade135 spare-clocks
-flow-grade135: eco2-source
+flow-grade135: eco3-source
 	$(MAKE) --no-print-directory flow-$(GRADE135_STAGE) $(GRADE135_SETTINGS)
 
 # Own checks of the grade's layout: scan shift, four-state simulation of its
@@ -295,7 +340,7 @@ own-signoff-grade135:
 	@status=0; \
 	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(GRADE135_OWN_CHECKS)" OWN_DIR=build/own-grade135 \
 	  FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SIGNOFF_OUT=build/signoff/$(TOP)_grade135 \
-	  XPROP_RTL="$(ECO2_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
+	  XPROP_RTL="$(ECO3_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(GRADE135_SETTINGS) REPORT_DIR=$(GRADE135_REPORTS) || status=1; \
 	mkdir -p $(GRADE135_REPORTS); \
 	$(MAKE) --no-print-directory spare-clocks FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 REPORT_DIR=$(GRADE135_REPORTS) \
@@ -307,9 +352,9 @@ own-signoff-grade135:
 # Low-power layout: the chip's function at 118.8 MHz in new masks
 # ==============================================================================
 
-# ECO 2's patched copy with a further RTL patch of clock gates, through the
+# ECO 3's patched copy with a further RTL patch of clock gates, through the
 # release flow with the power settings of flow/config.mk (variant lp), in
-# the release's outline, pins and SRAM places
+# the next mask set's outline (flow/outline_slot.mk)
 LP_DIR      = build/lp
 LP_SRC      = $(LP_DIR)/src
 LP_PATCH    = eco/lp.patch
@@ -325,6 +370,7 @@ lp-source:
 	cp -r rtl tb model design.json $(LP_SRC)/
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO1_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO2_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO3_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
 	python3 eco/design_paths.py --design $(LP_SRC)/design.json --prefix $(LP_SRC)
 
@@ -403,7 +449,7 @@ router-use:
 # Picture of the layout that the chip takes
 # ==============================================================================
 
-PICTURE_DEF  ?= $(ECO2_RESULTS)/6_final.def
+PICTURE_DEF  ?= $(ECO3_RESULTS)/6_final.def
 PICTURE_NAME ?= layout
 
 layout-picture:

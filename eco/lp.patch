@@ -1,7 +1,7 @@
-diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
+diff -ruN a/rtl/block_stats.sv b/rtl/block_stats.sv
 --- a/rtl/block_stats.sv
 +++ b/rtl/block_stats.sv
-@@ -213,8 +213,10 @@
+@@ -212,8 +212,10 @@
      .gated_clk   (sad_partial_clk)
    );
  
@@ -13,7 +13,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
      sad_partial_column <= pair_column;
      sad_partial_parity <= pair_parity;
      sad_partial_init   <= pair_init;
-@@ -282,6 +284,7 @@
+@@ -281,6 +283,7 @@
    logic [4:0] count_total [8];
    logic       gradient_column_start;
    logic       gradient_column_end;
@@ -21,7 +21,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
    logic       count_sum_clk;
  
    assign gradient_column_start = gr_col[2:0] == 3'd0;
-@@ -296,9 +299,13 @@
+@@ -295,9 +298,13 @@
      assign count_total[bin] = (gradient_column_start ? 5'd0 : count_sum[bin]) + 5'(even_hit) + 5'(odd_hit);
    end
  
@@ -36,7 +36,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
      .test_enable (scan_en),
      .gated_clk   (count_sum_clk)
    );
-@@ -492,21 +499,36 @@
+@@ -491,21 +498,36 @@
  
    logic count_block_final;
    logic row_expires;
@@ -82,13 +82,13 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
      end else begin
        // A flush column closes every SAD, since rows are done in order
        if (sad_commit && sad_op_flush) begin
-@@ -514,7 +536,25 @@
+@@ -513,7 +535,25 @@
        end else if (sad_commit && sad_op_final) begin
          sad_blocks_done <= sad_blocks_done + 13'd1;
        end
 +    end
 +  end
- 
++
 +  // Count blocks done and the frame's end
 +  clock_gate u_gate_count_done (
 +    .clk         (clk),
@@ -96,7 +96,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
 +    .test_enable (scan_en),
 +    .gated_clk   (count_done_clk)
 +  );
-+
+ 
 +  always_ff @(posedge count_done_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      count_blocks_done <= '0;
@@ -108,7 +108,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
        if (count_commit && count_block_final) begin
          count_blocks_done <= count_blocks_done + 13'd1;
        end
-@@ -522,7 +562,23 @@
+@@ -521,7 +561,23 @@
        if (count_commit && count_op_last_row && count_op_last) begin
          stats_frame_done <= 1'b1;
        end
@@ -132,7 +132,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
        // Row 16k + 32 starts block row k + 2 in the words of block row k
        if (row_expires) begin
          blocks_expired <= blocks_expired + 13'(width_pairs[9:3]);
-@@ -557,4 +613,24 @@
+@@ -556,4 +612,24 @@
        else $error("block_stats: bin count of 256 before the last row of a block");
    end
  
@@ -157,7 +157,7 @@ diff --git a/rtl/block_stats.sv b/rtl/block_stats.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/boundary_filter.sv b/rtl/boundary_filter.sv
+diff -ruN a/rtl/boundary_filter.sv b/rtl/boundary_filter.sv
 --- a/rtl/boundary_filter.sv
 +++ b/rtl/boundary_filter.sv
 @@ -83,6 +83,28 @@
@@ -207,7 +207,7 @@ diff --git a/rtl/boundary_filter.sv b/rtl/boundary_filter.sv
    // verilator lint_on SYNCASYNCNET
  
  endmodule
-diff --git a/rtl/boundary_filter_classes.sv b/rtl/boundary_filter_classes.sv
+diff -ruN a/rtl/boundary_filter_classes.sv b/rtl/boundary_filter_classes.sv
 --- a/rtl/boundary_filter_classes.sv
 +++ b/rtl/boundary_filter_classes.sv
 @@ -47,19 +47,58 @@
@@ -258,14 +258,14 @@ diff --git a/rtl/boundary_filter_classes.sv b/rtl/boundary_filter_classes.sv
 +      fetch_address <= port_address;
 +    end
 +  end
-+
+ 
 +  clock_gate u_gate_request (
 +    .clk         (clk),
 +    .enable      (request_enable),
 +    .test_enable (scan_en),
 +    .gated_clk   (request_clk)
 +  );
- 
++
 +  always_ff @(posedge request_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      busy   <= 1'b0;
@@ -321,7 +321,7 @@ diff --git a/rtl/boundary_filter_classes.sv b/rtl/boundary_filter_classes.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/boundary_filter_horizontal.sv b/rtl/boundary_filter_horizontal.sv
+diff -ruN a/rtl/boundary_filter_horizontal.sv b/rtl/boundary_filter_horizontal.sv
 --- a/rtl/boundary_filter_horizontal.sv
 +++ b/rtl/boundary_filter_horizontal.sv
 @@ -107,6 +107,7 @@
@@ -406,7 +406,7 @@ diff --git a/rtl/boundary_filter_horizontal.sv b/rtl/boundary_filter_horizontal.
          end
        end
  
-diff --git a/rtl/boundary_filter_vertical.sv b/rtl/boundary_filter_vertical.sv
+diff -ruN a/rtl/boundary_filter_vertical.sv b/rtl/boundary_filter_vertical.sv
 --- a/rtl/boundary_filter_vertical.sv
 +++ b/rtl/boundary_filter_vertical.sv
 @@ -55,23 +55,27 @@
@@ -449,7 +449,7 @@ diff --git a/rtl/boundary_filter_vertical.sv b/rtl/boundary_filter_vertical.sv
      end
    end
  
-diff --git a/rtl/cfg_counters.sv b/rtl/cfg_counters.sv
+diff -ruN a/rtl/cfg_counters.sv b/rtl/cfg_counters.sv
 --- a/rtl/cfg_counters.sv
 +++ b/rtl/cfg_counters.sv
 @@ -40,6 +40,18 @@
@@ -632,10 +632,10 @@ diff --git a/rtl/cfg_counters.sv b/rtl/cfg_counters.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/classifier.sv b/rtl/classifier.sv
+diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
 --- a/rtl/classifier.sv
 +++ b/rtl/classifier.sv
-@@ -159,23 +159,46 @@
+@@ -163,23 +163,46 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -691,7 +691,7 @@ diff --git a/rtl/classifier.sv b/rtl/classifier.sv
        end
  
        if (advance) begin
-@@ -389,4 +412,9 @@
+@@ -428,4 +451,9 @@
    assert property (@(posedge clk) disable iff (!rst_n) !(judge_done && step != STEP_JUDGE))
      else $error("classifier: judge result without a block waiting for it");
  
@@ -701,10 +701,10 @@ diff --git a/rtl/classifier.sv b/rtl/classifier.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/classifier_skid.sv b/rtl/classifier_skid.sv
+diff -ruN a/rtl/classifier_skid.sv b/rtl/classifier_skid.sv
 --- a/rtl/classifier_skid.sv
 +++ b/rtl/classifier_skid.sv
-@@ -87,12 +87,19 @@
+@@ -88,12 +88,19 @@
    // Entries
    // ==========================================================================
  
@@ -727,7 +727,7 @@ diff --git a/rtl/classifier_skid.sv b/rtl/classifier_skid.sv
    clock_gate u_gate_head (
      .clk         (clk),
      .enable      (head_load),
-@@ -108,11 +115,11 @@
+@@ -109,11 +116,11 @@
    );
  
    always_ff @(posedge head_clk) begin
@@ -741,7 +741,7 @@ diff --git a/rtl/classifier_skid.sv b/rtl/classifier_skid.sv
    end
  
    // ==========================================================================
-diff --git a/rtl/line_buffer.sv b/rtl/line_buffer.sv
+diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
 --- a/rtl/line_buffer.sv
 +++ b/rtl/line_buffer.sv
 @@ -59,6 +59,8 @@
@@ -789,7 +789,7 @@ diff --git a/rtl/line_buffer.sv b/rtl/line_buffer.sv
    end
  
    // A word is written with its third pair, or with the last pair of the line
-diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
+diff -ruN a/rtl/pixel_in.sv b/rtl/pixel_in.sv
 --- a/rtl/pixel_in.sv
 +++ b/rtl/pixel_in.sv
 @@ -205,10 +205,8 @@
@@ -802,8 +802,8 @@ diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
 -      blank             <= '0;
        period            <= '0;
        flush_on          <= 1'b0;
-       frame_start       <= 1'b0;
-@@ -229,12 +227,6 @@
+       lone_abort        <= 1'b0;
+@@ -230,12 +228,6 @@
          px_col <= col_next;
        end
  
@@ -813,10 +813,10 @@ diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
 -        px_row <= px_row + 11'd1;
 -      end
 -
-       if (start_frame || take_first) begin
+       if ((start_frame && !lone_pair) || take_first) begin
          state <= LINE;
        end else if (take_pair && pix_eol) begin
-@@ -252,12 +244,6 @@
+@@ -253,12 +245,6 @@
        end
        period_end <= !since_reset && period_due;
  
@@ -829,7 +829,7 @@ diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
        if (end_frame) begin
          period <= 3'd1;
        end else if ((state == FLUSH) && period_end && (period < 3'd5)) begin
-@@ -279,6 +265,51 @@
+@@ -284,6 +270,51 @@
      end
    end
  
@@ -881,7 +881,7 @@ diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
    // --------------------------------------------------------------------------
    // Geometry
    // --------------------------------------------------------------------------
-@@ -337,4 +368,17 @@
+@@ -342,4 +373,17 @@
      end
    end
  
@@ -899,7 +899,7 @@ diff --git a/rtl/pixel_in.sv b/rtl/pixel_in.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/state_store.sv b/rtl/state_store.sv
+diff -ruN a/rtl/state_store.sv b/rtl/state_store.sv
 --- a/rtl/state_store.sv
 +++ b/rtl/state_store.sv
 @@ -38,7 +38,22 @@
@@ -940,7 +940,7 @@ diff --git a/rtl/state_store.sv b/rtl/state_store.sv
 +  // verilator lint_on SYNCASYNCNET
 +
  endmodule
-diff --git a/rtl/window.sv b/rtl/window.sv
+diff -ruN a/rtl/window.sv b/rtl/window.sv
 --- a/rtl/window.sv
 +++ b/rtl/window.sv
 @@ -63,6 +63,25 @@

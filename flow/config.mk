@@ -63,7 +63,7 @@ export TAPCELL_TCL                   =  $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL                       =  $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL                  =  $(PROJECT_DIR)/flow/check_supplies.tcl
 
-# Macro stacks: 50 um from the die edge, 116 um pin channels, which leave
+# Macro stacks: 70 um from the die edge, 116 um pin channels, which leave
 # the corridor 110.18 um
 export STACK_EDGE_GAP                =  70
 export PIN_CHANNEL                   =  116
