@@ -41,6 +41,11 @@ ECO3_SRC   = $(ECO3_DIR)/src
 ECO3_PATCH = eco/eco3.patch
 ECO3_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))')
 
+# Its layout, a variant of the release flow with the ECO stage after it;
+# set here, because the included hand-off rules name it as a prerequisite
+ECO3_VARIANT = eco3
+ECO3_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO3_VARIANT)_eco
+
 include tools/tools.mk
 include scripts/signoff_scripts.mk
 include tools/handoff.mk
@@ -280,8 +285,6 @@ eco2-source:
 # model, through the release flow and its settings as variant eco3 (spare
 # cells and the ECO stage included), in the release's outline and pins
 .PHONY: eco3-source flow-eco3 equivalence-eco3 own-signoff-eco3
-ECO3_VARIANT  = eco3
-ECO3_RESULTS  = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO3_VARIANT)_eco
 ECO3_SETTINGS = FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO3_VARIANT)_eco SYNTH_DIR=$(BUILD_DIR)/synth-eco3 \
 	RTL="$(ECO3_RTL)"
 ECO3_STAGE   ?= eco
