@@ -13,11 +13,10 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 30,000 placed standard cells, counting the antenna
-diodes and 988 spare and tie cells, 24 of which ECO 2 uses, and leaving
-out fill. Signals are routed on Metal2 to Metal5. The
-supply straps use Metal1, Metal5 and TopMetal1, and the block draws nothing
-on TopMetal2.
+512 x 64 SRAMs and 29,828 placed standard cells, counting the 2,767
+antenna diodes and the 1,007 spare and tie cells and leaving out fill.
+Signals are routed on Metal2 to Metal5. The supply straps use Metal1,
+Metal5 and TopMetal1, and the block draws nothing on TopMetal2.
 
 The pixel source drives the west edge and the interpolator takes the mask
 on the east edge. The motion estimator connects on the north edge and the
@@ -27,43 +26,40 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-The chip takes the layout of metal-only ECO 2 for its 118.8 MHz product,
-and the layout of the 135 MHz speed grade for its faster product (section
-15). Its next mask set takes the low-power layout of the 118.8 MHz product
-(section 16). The ECO 2 layout (release 1.3, Metal-only ECO 2) is drawn in metal
-alone on the routed block of functional ECO 1 from spare cells of the
-release layout. ID reads 0x574C4732 there, and STATUS
+The chip takes the ECO 3 layout for its 118.8 MHz product, and the layout
+of the 135 MHz speed grade for its faster product (section 15). Its next
+mask set takes the low-power layout of the 118.8 MHz product (section 16).
+The ECO 3 layout carries the function of functional ECO 3 (Wiarton-LOGO
+block specification, section 6, change 1.7). It is a new layout of that RTL,
+built by the release flow with the release's settings (flow variant eco3,
+then the release's ECO stage as variant eco3_eco), with the release's
+outline, pins, pin order and SRAM places. ID reads 0x574C4732, and STATUS
 bit 5 records ignored writes (Wiarton-LOGO interface specification,
-sections 2.4 and 3.1). It differs from the ECO 1 layout only in the wiring
-of 51 nets on Metal1 to Metal4 and Via1 to Via3: every cell, fill included,
-keeps its master and place, and Via4, Metal5, TopVia1 and TopMetal1 are
-drawn as before. The ECO 1 layout differs from the release layout in one
-register and two gates removed, one tie cell added and 10 nets routed
-again in the classifier, so that estimator results after a malformed
-condition are handled as the block specification says (section 2.3
-there). Ports, pins, outline and clock tree are those of the release
-layout, apart from the one new clk_cfg sink of ECO 2. Figures are those of
-the release run of release 1.3, a whole sign-off of the three layouts from
-a clean checkout in an empty build folder.
+sections 2.4 and 3.1). The ECO 1 and ECO 2 layouts, laid out on the
+release's routed block, were last built at release 1.6. The figures of
+these notes come from the sign-off run of commit 2f923c8
+(``signoff/wiarton_logo_eco3.toml``) and from the project's own checks and
+timing queries on the same layout with sign-off's extraction.
 
-The release layout is the one that the release 1.3 flow builds from the
-released RTL. From release 1.3 on it holds 52 groups of spare cells
-(section 14), and its clock-tree stage estimates wire capacitance at
-sign-off's corners and repairs the nets into the SRAMs with their diodes in
-place. Each through-bus stage has a clock branch of its own, the bus's port
-buffers stand halfway between pin and flop, and both SRAM stacks stand
-70 um from the die edge. The constraints, pins and outline are those of
-release 1.0. After the clock tree the layout clocks the SRAMs one tree
-buffer early (section 10). Sign-off passed every check that applied on
-each layout, among them DRC, LVS, timing, clocks, power, IR drop and the
-equivalence with the RTL (for an ECO layout, its patched RTL), and on the
-ECO layouts also the check that the ECO changed nothing else. The project's
-own checks on every layout passed too, the clock report and the scan
-simulation among them, apart from the one that correlates the layout
-flow's wire-capacitance estimates with extraction (Wiarton-LOGO
-implementation flow, section 5), which is run on the release layout.
-``make handoff`` built every view from the ECO 2 layout, and every hand-off
-check passed (section 13).
+The release flow places spare cells by register density (section 14), and
+its clock-tree stage estimates wire capacitance at sign-off's corners and
+repairs the nets into the SRAMs with their diodes in place. Each
+through-bus stage has a clock branch of its own, the bus's port buffers
+stand halfway between pin and flop, and both SRAM stacks stand 70 um from
+the die edge. The pins and outline are those of release 1.0. After the
+clock tree the layout clocks the SRAMs one tree buffer early (section 10).
+Sign-off passed all 30 checks that applied, among them DRC, LVS, timing,
+clocks, power, IR drop, the equivalence with ECO 3's patched RTL and the
+check that the ports, pins, pin order and outline are the release's. Its
+equivalence with the RTL left one of 17,547 compare points
+(u_classifier.u_judge.steady) to 20,000 random cycles, and the project's
+own equivalence check proved the layout equal to that RTL (Functional
+ECO 3, section 4). The project's own checks passed too, among them the
+floorplan check, the clock reports, the scan simulation of the routed
+netlist, the four-state simulation of the RTL and the endpoint comparison. The correlation of the layout flow's wire-capacitance
+estimates with extraction (Wiarton-LOGO implementation flow, section 5) is
+run on the release layout only. The hand-off views are built from the
+ECO 3 layout, and every hand-off check passed on them (section 13).
 
 2 Clocks
 ========
@@ -88,31 +84,29 @@ register host runs on clk_cfg. In test both clocks run at 20 MHz
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the chip balances its clock tree to that insertion delay.
-The arrivals on the ECO 2 layout, with sign-off's parasitics, are listed
+The arrivals on the ECO 3 layout, with sign-off's parasitics, are listed
 below in ns. The means are sign-off's and the gaps the project's clock
 report's, which times the slow and fast corners only.
 
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.656            1.062          0.724
-clk_cfg mean register arrival                0.902            0.561          0.367
-clk_core largest port register gap to mean   0.084            not timed      0.046
-clk_cfg largest port register gap to mean    0.444            not timed      0.182
+clk_core mean register arrival               1.657            1.069          0.736
+clk_cfg mean register arrival                0.984            0.615          0.405
+clk_core largest port register gap to mean   0.115            not timed      0.065
+clk_cfg largest port register gap to mean    0.015            not timed      0.006
 ===========================================  ===============  =============  ===============
 
-The clock report puts the clk_core register spread at 0.209 ns at the slow
-corner and 0.111 ns at the fast corner. The clk_cfg spread is 0.490 ns at
-the slow corner, and its largest gap is write_ignored, the register of ECO
-2, which is clocked 0.444 ns before the mean. Every clk_cfg leaf of flops
-already drove 8 sinks, the fanout limit, so ECO 2 tapped the clk_cfg net
-one level up the tree (Metal-only ECO 2, section 3). The gap lies inside
-the bound of 1.1 ns (3% of the period) that the plan sets for clk_cfg, and
-the clk_core gaps inside its 0.5 ns (physical plan, section 6). Each stage
-of the through bus has a clock branch of its own (section 6). Sign-off
-holds every port register within its bound of the mean and passed, and the
-port paths meet their budgets with the gaps included (section 4). The
-clock slew at the typical corner is at most 77.7 ps.
+The clock report puts the clk_core register spread at 0.204 ns at the slow
+corner and 0.132 ns at the fast corner, and the clk_cfg spread at 0.029 ns
+and 0.011 ns. The largest clk_core gap is that of a stage B flop of the
+through bus (u_through_bus.stage_b[281]). The gaps lie inside the bounds
+that the plan sets, 0.5 ns for clk_core and 1.1 ns (3% of the period) for
+clk_cfg (physical plan, section 6). Each stage of the through bus has a
+clock branch of its own (section 6). Sign-off holds every port register
+within its bound of the mean and passed, and the port paths meet their
+budgets with the gaps included (section 4). The clock slew at the typical
+corner is at most 58.9 ps.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. The chip balances
@@ -142,19 +136,22 @@ power-up both are held until both clocks run, because their release needs
 clock edges. The block bounds each reset pin's path to its flops to 8.4 ns
 and gives it no input delay, so the chip may drive either reset from any
 clock domain, or none. In test mode (test_mode at 1) the raw pins reach the
-flops and the tester controls them.
+flops and the tester controls them. Shift mode times each raw pin with the
+tester budget at the registers of both clocks (section 9).
 
-After rst_core_n is released the block clears its state memories in 510
-clk_core clocks (4.3 us). A frame whose pix_sof arrives before that is
-ignored and not counted. Estimator results are dropped and counted until one
-with first set arrives for a frame that the block takes from its start.
+After rst_core_n is released the block clears its state memories. A pix_sof
+is taken when it is sampled at least 512 clk_core clocks (4.3 us) after the
+first edge that samples rst_core_n high (two synchronizer clocks and the
+510-clock sweep), and an earlier one is ignored with its frame, which is not
+counted. Estimator results are dropped and counted until one with first set
+arrives for a frame that the block takes from its start.
 
 After rst_cfg_n alone the registers read their defaults while the core keeps
 the configuration it had. Software must write the configuration again, or
 reset the core as well, to bring the two back into agreement. Counter
-registers read 0 until the next snapshot. STATUS bit 4 (core_in_reset) shows
-when the core or its crossing is in reset or settling (interface
-specification, sections 3 and 4.2).
+registers read 0 until the next snapshot. STATUS bit 4 (core_in_reset) is set
+during either reset and while the crossing settles after it (interface
+specification, section 3.1).
 
 4 Ports and budgets
 ===================
@@ -192,34 +189,32 @@ The pixel input and the mask have no back-pressure. Mask pair (p, y) leaves
 a fixed L clk_core clocks after input pair (p, y + 4), with L at most 12
 (block specification, section 3.7).
 
-The headroom at each interface of the ECO 2 layout is listed below, in ns,
+The headroom at each interface of the ECO 3 layout is listed below, in ns,
 with setup at the slow corner and hold at the fast corner. Each figure is
 the least slack of the paths that start at an input of the interface or end
-at one of its outputs, timed on sign-off's extraction of the release run of
-release 1.3. The interfaces are timed in mode func and the test ports in
-mode shift.
+at one of its outputs, timed with sign-off's extraction and constraints.
+The interfaces are timed in mode func and the test ports in mode shift.
 
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.244                   0.112                   pix_valid to
-                                                                    u_pixel_in.since[9]
-Mask                2.849                   0.133                   u_boundary_filter.mask_valid
-                                                                    to mask_valid
-Motion estimator    2.318 in, 3.127 out     0.103 in, 0.117 out     me_valid to the skid buffer's
+Pixel input         1.551                   0.223                   pix_eol to the enable of
+                                                                    u_pixel_in's width clock gate
+Mask                3.154                   0.270                   u_boundary_filter.mask_sof
+                                                                    to mask_sof
+Motion estimator    2.176 in, 2.894 out     0.123 in, 0.287 out     me_valid to the skid buffer's
                                                                     clock gate
-Through bus         2.188 in, 2.280 out     0.130 in, 0.093 out     fmb_in[198] to stage A
-Register port       13.752 in, 20.523 out   0.115 in, 0.129 out     cfg_addr[3] to cfg_rdata[5]
-Test (shift)        33.373                  0.085                   scan_en to the scan enable of
-                                                                    u_boundary_filter store_2[228]
+Through bus         2.136 in, 2.717 out     0.126 in, 0.174 out     fmb_in[168] to stage A
+Register port       16.152 in, 20.502 out   0.119 in, 0.140 out     cfg_addr[6] to cfg_rdata[1]
+Test (shift)        34.163                  0.105                   scan_en to the scan enable of
+                                                                    u_through_bus.stage_a[37]
 ==================  ======================  ======================  ==============================
 
-The block's worst setup path is internal, at 0.766 ns from A_DOUT[19] of
-u_line_buffer.u_ram_4 to its capture register (section 10). Its worst hold
-path is internal too, at 0.036 ns from write_ignored, the register of ECO
-2, to the scan input of cfg_rdata[18] after it in chain 14, because that
-register is clocked one level up the clk_cfg tree (section 2). The worst
-hold at the interfaces is 0.085 ns, from scan_in[14] in mode shift.
+The block's worst setup path is internal, at 0.875 ns from A_DOUT[58] of
+u_state_store.u_ram_1 to its capture register (section 10). Its worst hold
+path is internal too, at 0.074 ns in both modes from
+u_block_stats.count_operand[6][4] to A_DIN[52] of u_block_stats.u_ram. The
+worst hold at the interfaces is 0.105 ns, from scan_in[12] in mode shift.
 
 5 Pins
 ======
@@ -290,40 +285,39 @@ Placement holds each stage, with the 288 port buffers on its side, in a
 region of the corridor's height that reaches 380 um from its core edge, x
 10.08 to 390.08 um for stage A and x 1,512.16 to 1,892.16 um for stage B
 (physical plan, section 3.3). Between the regions the bus runs along the
-corridor on Metal3 and Metal5. Seven stage A flops and eight stage B flops
+corridor on Metal3 and Metal5. Seven stage A flops and ten stage B flops
 stand in the west and east margins, beside the ends of the strips, so the
 flops reach 7.56 um below and above the corridor's own rows. The placed
-stages are listed below.
+stages of the ECO 3 layout are listed below, with the slacks of section 4.
 
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,887.36
+Flops, x (um)                      288, 10.56 to 389.76         288, 1,512.48 to 1,892.16
 Flops, y (um)                      510.30 to 619.92             510.30 to 619.92
 Farthest flop from the core edge   379.68 um                    379.68 um
-Port buffers, x (um)               288, 10.08 to 195.36         288, 1,704.96 to 1,889.28
-Cells between pin and flop         port buffer and 1 to 3       port buffer, and a hold
-                                   hold cells                   buffer on 6 bits
-Wire from pin to flop, median      270 um                       290 um
-Wire from pin to flop, longest     501 um (fmb_in[117])         1,503 um (fmb_out[235])
-Setup slack, slow                  2.173 ns                     2.238 ns
-Hold slack, fast                   0.126 ns                     0.150 ns
+Port buffers, x (um)               288, 10.08 to 197.28         288, 1,699.68 to 1,892.16
+Cells between pin and flop         port buffer and 1 to 3       port buffer
+                                   hold cells
+Wire from pin to flop, median      259 um                       273 um
+Wire from pin to flop, longest     543 um (fmb_in[161])         727 um (fmb_out[12])
+Setup slack, slow                  2.136 ns                     2.717 ns
+Hold slack, fast                   0.126 ns                     0.174 ns
 =================================  ===========================  ===========================
 
 Each stage is clocked from a branch of its own, which keeps its flops
-within 59 ps of the clk_core mean (section 2). Every fmb_in path still
-carries one to three hold cells, 365 in all, to meet the least outside
-delay of 0 ns, because the hold margin of 0.1 ns and the hold uncertainty
-of 50 ps apply to a port path that counts from the mean. No port buffer
-was made a delay cell. The port buffers stand about halfway between pin
-and flop, so the nets between a pin and its buffer have a median of
-136 um. The router took no bus net round by the middle column. The wire
-figures of a stage B bit include the scan wire that its flop's output net
-also carries to the next flop of its chain. On 16 bits that flop stands
-outside the stage's region, which gives the longest fmb_out figures. Of
-the 1,503 um of fmb_out[235], 1,361 um lie on the output net of its flop.
-The worst setup paths of the bus are fmb_in[89] into stage A and
-fmb_out[19] out of stage B.
+within 0.115 ns of the clk_core mean at the slow corner (section 2). Every
+fmb_in path still carries one to three hold cells, buffers or delay cells,
+377 in all, to meet the least outside delay of 0 ns, because the hold
+margin of 0.1 ns and the hold uncertainty of 50 ps apply to a port path
+that counts from the mean. No port buffer was made a delay cell. The port
+buffers stand about halfway between pin and flop, so the nets between a pin
+and its buffer have medians of 129 um (fmb_in) and 137 um (fmb_out). The
+wire figures of a stage B bit include the scan wire that its flop's output
+net also carries to the next flop of its chain. On 7 bits that flop stands
+outside the stage's region, which gives the longest fmb_out figures. Of the
+727 um of fmb_out[12], 591 um lie on the output net of its flop. The worst
+setup path of the bus is fmb_in[168] into stage A.
 
 7 Stream timing
 ===============
@@ -344,8 +338,8 @@ Later lines                      each starts no more than P clocks after      1,
                                  the line before it
 Next pix_sof                     5P clocks after the start of the frame's     46P (45 blank
                                  last line                                    lines)
-Estimator results                all of the frame's results delivered by      within 45 blank
-                                 the next pix_sof                             lines
+Estimator results                all of the frame's results taken up by the   within 45 blank
+                                 edge that samples the next pix_sof           lines
 ===============================  ===========================================  ===================
 
 The chip should keep the line period constant within a frame. For a block
@@ -389,12 +383,13 @@ height.
 Sign-off measured the block's static drop from those crossings as listed
 below, at the typical corner.
 
-=====  =======  =========  ============================================
+=====  =======  =========  ==================================================
 Rail   Drop     Of supply  Worst node
-=====  =======  =========  ============================================
-VDD    0.98 mV  0.082%     load_slew10504, at (362.95, 302.12) um
-VSS    1.14 mV  0.095%     rebuffer5566, at (352.78, 298.29) um
-=====  =======  =========  ============================================
+=====  =======  =========  ==================================================
+VDD    0.95 mV  0.079%     clkbuf_leaf_25_stage_a_clock10665, at
+                           (310.52, 559.89) um
+VSS    1.21 mV  0.101%     hold15412, at (320.61, 578.13) um
+=====  =======  =========  ==================================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
 1.20 V. In the chip the drop inside the block adds to the drop of the
@@ -408,40 +403,40 @@ to the chip. The block's figure holds only for the strap pattern above. A
 TopMetal2 pitch wider than 100 um, or a crossing without TopVia2, voids it.
 
 The power at the testbench's sustained workload, at the typical corner, is
-listed below.
+listed below. The total is sign-off's, and the parts are its per-instance
+power summed by class (``make power-breakdown``).
 
 ============================  ========
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    5.82 mW
-Registers                     17.34 mW
-Logic                         8.92 mW
-Total                         51.93 mW
+Clock tree                    6.81 mW
+Registers                     16.83 mW
+Logic                         10.32 mW
+Total                         53.81 mW
 ============================  ========
 
-Leakage is 0.01 mW of the total. The activity comes from a run without cell
-delays, so glitch power is left out.
+The clock tree counts the clock buffers, and the logic every other cell,
+clock gates, repair, hold and port buffers among them. Leakage is 0.01 mW
+of the total. The activity comes from a run without cell delays, so glitch
+power is left out.
 
 9 Test
 ======
 
-Every flop of the block is a scan flop, 4,926 on the chains of the ECO 2
-layout, and 51 unused spare flops stand off the chains with their clock
+Every flop of the block is a scan flop, 4,982 on the chains of the ECO 3
+layout, and 53 unused spare flops stand off the chains with their clock
 tied low (section 14). The flops are stitched into 16 chains, each within
 one clock domain, with lengths balanced within a domain and none ending on
-a synchronizer's first stage. The chains of the ECO 2 layout are listed
-below, with pin positions from the block's west edge. ECO 1 took one flop
-out of chain 8, and ECO 2 put write_ignored into chain 14 after
-cfg_rdata[5].
+a synchronizer's first stage. The chains are listed below, with pin
+positions from the block's west edge.
 
 ==========  ========  =====  ==================  ===========================
 Chains      Clock     Pins   x (um)              Length (flops)
 ==========  ========  =====  ==================  ===========================
-0 to 13     clk_core  south  67.20 + 135.84 n    339 (chain 0), 337 (chain 8),
-                                                 338 (others)
-14          clk_cfg   south  888.96              98
-15          clk_cfg   south  1,011.84            96
+0 to 13     clk_core  south  67.20 + 135.84 n    342
+14          clk_cfg   south  888.96              97
+15          clk_cfg   south  1,011.84            97
 ==========  ========  =====  ==================  ===========================
 
 The x given is that of the scan_in pin, and the scan_out pin of a chain
@@ -450,15 +445,30 @@ and 1 throughout test, when it passes the raw reset pins to the flops.
 scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
-rate too. One load of the longest chain (339 flops) then takes 17 us. In
-mode shift sign-off left 3.558 ns of setup slack at the slow corner and
-0.036 ns of hold slack at the fast corner.
+rate too. One load of the longest chain (342 flops) then takes 17 us. In
+mode shift sign-off left 6.363 ns of setup slack at the slow corner and
+0.074 ns of hold slack at the fast corner.
+
+Shift mode gives scan_en, test_mode and both reset pins the tester budget
+on both clocks, so the scan enables and clock-gate test enables of the
+clk_cfg registers and the removal of each raw reset at the other domain's
+registers are timed as well. The least slacks at these endpoints, from
+sign-off's timing of mode shift at the fast corner, are listed below.
+
+=======================================  ==========  ==========
+Endpoints (pins)                         Check       Slack (ns)
+=======================================  ==========  ==========
+Scan enables of chains 14 and 15 (194)   hold        0.137
+Test enables of clk_cfg clock gates (6)  hold        0.364
+rst_core_n at clk_cfg registers (7)      removal     0.471
+rst_cfg_n at clk_core registers (9)      removal     0.154
+=======================================  ==========  ==========
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
 Shifting was simulated through every chain of the routed netlist of the
-release run, each pattern returning after exactly its chain's length.
+ECO 3 layout, each pattern returning after exactly its chain's length.
 Capture, the switch of scan_en at speed and the SRAM enables during shift
 were not simulated. The switch of scan_en is timed by sign-off in mode
 shift, which passed.
@@ -471,45 +481,46 @@ pair of SRAM clock pins with buffers that drive nothing else, and after the
 tree the layout takes out the buffer ahead of each of the four SRAM clock
 nets, so that every SRAM is clocked one tree buffer early, which the read
 path gains. Their clock arrivals were measured by the project's own clock
-report on the routed block with sign-off's parasitics. The offsets are
-listed below, in ns. An offset is the SRAM's A_CLK arrival less the mean
-arrival of its capture registers, or less the mean, the latest and the
-earliest arrival of the registers that drive its inputs, so a negative
+report on the routed ECO 3 layout with sign-off's parasitics. The offsets
+are listed below, in ns. An offset is the SRAM's A_CLK arrival less
+the mean arrival of its capture registers, or less the mean, the latest and
+the earliest arrival of the registers that drive its inputs, so a negative
 offset means that the SRAM is clocked earlier.
 
 ===============================  ================  ================  ============================
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      1.583, 0.692      -0.199, -0.073    -0.200, -0.237, -0.116
-u_line_buffer.u_ram_0.u_macro    1.580, 0.688      -0.173, -0.070    -0.156, -0.202, -0.118
-u_line_buffer.u_ram_1.u_macro    1.580, 0.688      -0.153, -0.062    -0.155, -0.202, -0.118
-u_line_buffer.u_ram_2.u_macro    1.592, 0.678      -0.196, -0.078    -0.143, -0.190, -0.105
-u_line_buffer.u_ram_3.u_macro    1.592, 0.678      -0.139, -0.062    -0.143, -0.190, -0.105
-u_line_buffer.u_ram_4.u_macro    1.583, 0.692      -0.184, -0.070    -0.152, -0.199, -0.114
-u_state_store.u_ram_0.u_macro    1.510, 0.655      -0.242, -0.106    -0.208, -0.262, -0.188
-u_state_store.u_ram_1.u_macro    1.510, 0.655      -0.251, -0.109    -0.208, -0.262, -0.188
+u_block_stats.u_ram.u_macro      1.475, 0.645      -0.154, -0.086    -0.182, -0.258, -0.118
+u_line_buffer.u_ram_0.u_macro    1.486, 0.678      -0.227, -0.093    -0.212, -0.282, -0.137
+u_line_buffer.u_ram_1.u_macro    1.432, 0.657      -0.278, -0.110    -0.266, -0.335, -0.191
+u_line_buffer.u_ram_2.u_macro    1.396, 0.630      -0.251, -0.099    -0.301, -0.371, -0.226
+u_line_buffer.u_ram_3.u_macro    1.517, 0.687      -0.149, -0.048    -0.180, -0.250, -0.105
+u_line_buffer.u_ram_4.u_macro    1.475, 0.645      -0.128, -0.059    -0.223, -0.292, -0.148
+u_state_store.u_ram_0.u_macro    1.483, 0.656      -0.175, -0.067    -0.182, -0.222, -0.107
+u_state_store.u_ram_1.u_macro    1.483, 0.656      -0.192, -0.071    -0.182, -0.222, -0.108
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.510 to 1.592 ns at the slow corner and from
-0.655 to 0.692 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.396 to 1.517 ns at the slow corner and from
+0.630 to 0.687 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). Every SRAM is clocked 139 to 251 ps
-before that mean at the slow corner and 62 to 109 ps before it at the fast
-corner. The SRAMs are clocked up to 262 ps before the latest register that
+after it (physical plan, section 6). Every SRAM is clocked 128 to 278 ps
+before that mean at the slow corner and 48 to 110 ps before it at the fast
+corner. The SRAMs are clocked up to 371 ps before the latest register that
 drives them, which is taken off the setup margin at their inputs. Every
 SRAM is clocked before its earliest driving register as well, by at least
-105 ps at the slow corner and 34 ps at the fast corner.
+105 ps at the slow corner and 40 ps at the fast corner.
 
-The slacks of the SRAM paths at sign-off are listed below.
+The slacks of the SRAM paths of the ECO 3 layout are listed below, timed
+with sign-off's extraction and constraints in mode func.
 
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.791        u_line_buffer.capture_4[4], from u_ram_4's A_DOUT[4]
-SRAM inputs, setup, slow         1.591        A_MEN of u_block_stats.u_ram
-SRAM inputs, hold, fast          0.031        A_DIN[37] of u_line_buffer.u_ram_2
-Read, hold, fast                 2.161        u_state_store.capture_1[32]
+Read, setup, slow                0.875        u_state_store.capture_1[58], from u_ram_1's A_DOUT[58]
+SRAM inputs, setup, slow         1.221        A_ADDR[6] of u_line_buffer.u_ram_4
+SRAM inputs, hold, fast          0.074        A_DIN[52] of u_block_stats.u_ram
+Read, hold, fast                 2.140        u_line_buffer.capture_1[3]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -525,8 +536,8 @@ the die edge, on Metal3 on the west and east edges, on Metal5 for the odd
 through-bus bits, and on Metal4 on the north and south edges.
 
 TopMetal2 is free for the chip. The block draws no signal or supply wire
-above TopMetal1, which sign-off's routing check confirmed on the release
-run. Over the block TopMetal2 carries the chip's VDD and VSS straps of
+above TopMetal1, which sign-off's routing check confirmed on the ECO 3
+layout. Over the block TopMetal2 carries the chip's VDD and VSS straps of
 section 8, and no chip signal may cross the block on it, because the
 block's parasitics and its timing at sign-off hold no wire above TopMetal1.
 
@@ -620,8 +631,8 @@ at -55 C (section 10).
 =================
 
 ``make handoff`` writes every view afresh in ``build/handoff/``, from the
-layout of metal-only ECO 2 as its sign-off run judged it. The views are listed below. None of them is
-committed.
+ECO 3 layout as its sign-off run judged it. The views are listed below.
+None of them is committed.
 
 ==================  ================================  ======================================================
 View                File in build/handoff/            Made from
@@ -655,48 +666,48 @@ prints a warning.
 13.1 Checks
 -----------
 
-The checks of ``make handoff`` on the ECO 2 layout of the release run of
-release 1.3 (Metal-only ECO 2, section 5) are listed below.
+The checks of the hand-off views on the ECO 3 layout of the sign-off run
+of commit 2f923c8 are listed below.
 
 ================  ========================================  =============================================
-Check             Passes when                               Result on the ECO 2 layout
+Check             Passes when                               Result on the ECO 3 layout
 ================  ========================================  =============================================
 Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,056 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,093 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       27,240 cells, the DEF's 56,592 less its
-                  SRAM, with every cell of the DEF but      29,352 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       27,069 cells, the DEF's 55,930 less its
+                  SRAM, with every cell of the DEF but      28,861 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        56,592 cells, equal for each of the 57 cell
+Physical netlist  linked, with every cell of the DEF        55,930 cells, equal for each of the 59 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
-                  the same direction, the voltage and       tree delay 0.807, 0.507 and 0.338 ns from
+                  the same direction, the voltage and       tree delay 0.843, 0.535 and 0.363 ns from
                   temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0059 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0065 ns at every port, medians within
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0039 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0080 ns at every port, medians within
                                                             0.0002 ns
-SPEF              each file read on the physical netlist    942 drivers without a load and without
+SPEF              each file read on the physical netlist    974 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.766 ns and hold 0.210 ns,
-                  the slow SPEF, with no warning            shift setup 3.558 ns and hold 0.210 ns
+SDC               each read on the physical netlist with    func setup 0.875 ns and hold 0.260 ns,
+                  the slow SPEF, with no warning            shift setup 6.363 ns and hold 0.260 ns
 ================  ========================================  =============================================
 
 Among the drivers without a load are the open outputs of the unused spare
 cells, cfg_wdata[31:18], which are never stored, and A_DOUT[63:60] of the
-five line-buffer SRAMs; release 1.2, without spares, had 34. The drivers
-were counted, not listed one by one. The pins cfg_wdata[31:18] join no gate and no diode, so
-they carry no antenna figure. The ECO 2 layout's DEF holds 56,592 cells,
-26,584 of them fill and 2,768 diodes, so its physical netlist is to hold
-56,592 cells and its logical netlist 27,240, of which 988 are spare and tie
-cells. The spare-cell list holds the 728 spares, 704 of them unused.
+five line-buffer SRAMs. The drivers were counted, not listed one by one.
+The pins cfg_wdata[31:18] join no gate and no diode, so they carry no
+antenna figure. The ECO 3 layout's DEF holds 55,930 cells, 26,094 of them
+fill and 2,767 diodes, so its physical netlist is to hold 55,930 cells and
+its logical netlist 27,069, of which 1,007 are spare and tie cells. The
+spare-cell list holds the 742 spares, all of them unused.
 
 13.2 Faults
 -----------
@@ -732,8 +743,8 @@ Neither netlist carries supply connections.
 14 Spare cells
 ==============
 
-From release 1.3 on, the layout holds 52 groups of spare cells for fixes
-drawn in metal alone. Each group holds two sg13g2_inv_1, two sg13g2_nand2_1,
+The ECO 3 layout holds 53 groups of spare cells for fixes drawn in metal
+alone. Each group holds two sg13g2_inv_1, two sg13g2_nand2_1,
 two sg13g2_nor2_1, two sg13g2_and2_1, one sg13g2_or2_1, one sg13g2_a21oi_1,
 one sg13g2_o21ai_1, two sg13g2_mux2_1 and one sg13g2_sdfrbpq_1 (a scan flop
 with reset), with five sg13g2_tielo that tie every input low. Outputs are
@@ -741,34 +752,34 @@ open. A spare flop has its clock tied low, so it is no clock sink, and it
 is on no scan chain until a fix joins it to one.
 
 The groups follow the register density of each region, one for every 100
-registers, and every register lies within 200 um of a group (189.2 um at
-most in release 1.3). The regions and their groups are listed below. A
+registers, and every register lies within 200 um of a group (178.1 um at
+most at placement). The window region has one group more than its count,
+on a register 213.9 um from its other groups. The regions and their groups
+are listed below, each group counted where the mean of its cells stands. A
 group's instances are named ``spare_REGION_N_KIND_K`` and its tie cells
 ``spare_REGION_N_tie_K``.
 
 ===========================  ======  ===================================================
 Region                       Groups  Where the groups stand
 ===========================  ======  ===================================================
-configuration                9       middle column (4), channel W2 (2), channel E2 (2),
+configuration                9       middle column (5), channel E2 (3), east margin (1)
+classifier                   5       channel E1 (2), channel E2 (1), middle column (1),
                                      east margin (1)
-classifier                   4       channel E1 (2), channel E2 (1), east margin (1)
-filter                       17      channel W1 (3), channel E1 (4), channel W2 (1),
+filter                       16      channel W1 (2), channel E1 (4), channel W2 (1),
                                      middle column (5), west margin (1), east margin (3)
-window                       12      channel W1 (3), channel W2 (5), channel E2 (1),
-                                     middle column (3)
-statistics                   4       channel W2 (1), channel E2 (2), middle column (1)
+window                       13      channel W1 (4), channel W2 (3), channel E2 (1),
+                                     middle column (2), corridor (1), west margin (2)
+statistics                   4       channel E2 (2), middle column (1), west margin (1)
 stage_a                      3       corridor (2), west margin (1)
 stage_b                      3       corridor (1), east margin (2)
 ===========================  ======  ===================================================
 
 ``wiarton_logo_spares.txt`` of the hand-off views lists every spare of the
 judged layout with its cell, lower-left corner in um, orientation and free
-pins, those still tied or open. ECO 2 used 24 spares of the configuration
-region (Metal-only ECO 2), which the list shows with the pins that it left
-tied, so that the next fix starts from what is free. A fix that uses a
-spare flop connects its clock to a leaf of its clock tree with room under
-the fanout limit of 8 and its reset, and joins it to a scan chain of its
-clock.
+pins, those still tied or open. No spare of the ECO 3 layout is used, so
+every pin of the list is free. A fix that uses a spare flop connects its
+clock to a leaf of its clock tree with room under the fanout limit of 8 and
+its reset, and joins it to a scan chain of its clock.
 
 15 Speed grade 135 MHz
 ======================
@@ -780,9 +791,9 @@ the release, so one footprint and one top-level floorplan serve both.
 ==============================  ====================================  ====================================
 Item                            Release product (118.8 MHz)           Speed grade (135 MHz)
 ==============================  ====================================  ====================================
-Layout                          metal-only ECO 2 on ECO 1             its own, from ECO 2's RTL
-                                (flow variant eco2)                   (flow variant grade135)
-Sign-off configuration          ``signoff/wiarton_logo_eco2.toml``    ``signoff/wiarton_logo_grade135.toml``
+Layout                          ECO 3, by the release flow            its own, from ECO 3's RTL
+                                (flow variant eco3)                   (flow variant grade135)
+Sign-off configuration          ``signoff/wiarton_logo_eco3.toml``    ``signoff/wiarton_logo_grade135.toml``
 clk_core in mode func           8.4175 ns                             7.4074 ns
 Crossing bound                  8.4 ns                                7.4 ns
 Function                        ID 0x574C4732, STATUS write_ignored   the same
@@ -790,15 +801,16 @@ Hand-off views                  ``make handoff``,                     ``make han
                                 build/handoff/                        build/handoff-grade135/
 ==============================  ====================================  ====================================
 
-The grade's views are built as those of section 13, from the grade's
-layout as its passing sign-off run judged it, and are checked the same
-way. Its Liberty views carry the grade's period in their constraints, so a
-chip that takes the grade must time it with its own views, never with the
-release's. Its clk_core tree is balanced to a register mean of 1.717 ns
-at the slow corner, against 1.749 ns in the release product. Each SRAM is
-clocked 0.45 to 0.75 ns before its capture registers by a buffer of its
-own (Wiarton-LOGO physical plan, section 11.4), which the chip sees only
-as the block's insertion delay.
+The grade's views are built as those of section 13, from the grade's layout
+as its passing sign-off run judged it, and are checked the same way. Its
+Liberty views carry the grade's period in their constraints, so a chip that
+takes the grade must time it with its own views, never with the release's.
+The grade's figures below are those of its layout of ECO 2's RTL, signed off
+at release 1.6. Its clk_core tree is balanced to a register mean of 1.717 ns
+at the slow corner, against 1.657 ns in the release product (section 2).
+Each SRAM is clocked 0.45 to 0.75 ns before its capture registers by a
+buffer of its own (Wiarton-LOGO physical plan, section 11.4), which the chip
+sees only as the block's insertion delay.
 
 The grade's spare flops are clock sinks with their data held in reset
 (physical plan, section 10.4), so a metal-only fix on the grade's masks
@@ -806,29 +818,32 @@ takes a register's clock from its leaf, as listed in
 ``wiarton_logo_spares.txt`` of the grade's views.
 
 The grade draws more power at its higher clock. At the testbench's
-workload at 135 MHz sign-off measured 60.6 mW, against 53.2 mW for the
-release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the worse rail, against 1.06 mV.
+workload at 135 MHz sign-off measured 60.6 mW, against 53.8 mW for the
+release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the
+worse rail, against 1.21 mV.
 
 16 Low-power layout
 ===================
 
 The chip's next mask set takes the low-power layout of the 118.8 MHz
-product in place of the ECO 2 layout. Its function, pins and pin order are
-those of the ECO 2 layout. Since release 1.6 it stands in the next mask
+product in place of the ECO 3 layout. Its function, pins and pin order are
+those of the ECO 3 layout. Since release 1.6 it stands in the next mask
 set's smaller outline (section 16.1). What the chip sees differently is
-listed below.
+listed below. The low-power figures are those of its layout of ECO 2's RTL,
+judged by sign-off at release 1.6.
 
 ==============================  ====================================  ====================================
-Item                            ECO 2 layout                          Low-power layout
+Item                            ECO 3 layout                          Low-power layout
 ==============================  ====================================  ====================================
-Layout                          metal-only ECO 2 on ECO 1             its own, from ECO 2's RTL with
-                                (flow variant eco2)                   ``eco/lp.patch`` (variant lp_eco)
-Sign-off configuration          ``signoff/wiarton_logo_eco2.toml``    ``signoff/wiarton_logo_lp.toml``
+Layout                          ECO 3, by the release flow            its own, from ECO 3's RTL with
+                                (flow variant eco3)                   ``eco/lp.patch`` (variant lp_eco)
+Sign-off configuration          ``signoff/wiarton_logo_eco3.toml``    ``signoff/wiarton_logo_lp.toml``
 Outline                         1,902.24 x 1,128.88 um                1,902.24 x 1,072.18 um
-Power on the workload           53.2 mW                               48.7 mW (budget 47.8 mW, missed)
-clk_core register mean, slow    1.749 ns                              2.524 ns
-Through-bus stage A, slow       with the register mean                up to 0.338 ns before it
-Static drop, worse rail         1.06 mV (0.088%)                      1.03 mV (0.086%)
+Power on the workload           53.8 mW                               48.7 mW (budget 47.8 mW, missed)
+clk_core register mean, slow    1.657 ns                              2.524 ns
+Through-bus stage A, slow       0.064 ns before to 0.090 ns after     up to 0.338 ns before it
+                                the register mean
+Static drop, worse rail         1.21 mV (0.101%)                      1.03 mV (0.086%)
 Hand-off views                  ``make handoff``, build/handoff/      ``make handoff-lp``, build/handoff-lp/
 ==============================  ====================================  ====================================
 
@@ -836,7 +851,7 @@ The clk_core tree is later, because its leaves are smaller cells (Wiarton-LOGO
 physical plan, section 12.3). The port budgets count from the register mean
 as before, so the chip sees the later tree only as the block's insertion
 delay in the Liberty views, which must come from this layout's views and
-not the ECO 2 layout's. Stage A of the through bus is clocked before the
+not the ECO 3 layout's. Stage A of the through bus is clocked before the
 register mean, within the port skew limit of 0.5 ns, so the bus inputs'
 hold needs no delay in the block; the chip's driver of ``fmb_in`` still has
 to hold its data 0 ns after the register mean, as before.

@@ -56,7 +56,10 @@ The pixel input has no back-pressure. A pair is taken on every rising edge of
 ``pix_sof``, ``pix_eol``, line period and blanking) is defined in the
 Wiarton-LOGO block specification, section 2. Pairs are ignored while the core
 is in reset, during the clearing sweep that follows it, and from a malformed
-line up to the next ``pix_sof``.
+condition up to the next ``pix_sof``. A ``pix_sof`` is taken when it is
+sampled at least 512 ``clk_core`` clocks after the first edge that samples
+``rst_core_n`` high (two synchronizer clocks and the 510-clock sweep), and an
+earlier one is ignored with its frame.
 
 2.2 Mask output
 ---------------
@@ -85,22 +88,19 @@ Bits       Field       Meaning
 
 For a block cut by the bottom edge of the frame, ``sad`` must cover only the
 rows that lie inside the frame, the same rows as the block's zero-vector SAD.
-``me_ready`` is low during a core reset. Whether a result is used or dropped is
-defined in the block specification, section 3.5. A dropped result is still
-transferred, so a surplus, stale or late result never stalls the link.
+``me_ready`` is low during a core reset. Whether a result is used or dropped,
+and when it leaves, is defined in the block specification, section 3.5. A
+dropped result is still transferred, so a surplus, stale or late result never
+stalls the link.
 
-The block holds two results. A result is taken up one clock after its
-transfer, and a result that is dropped leaves at that edge. ``me_ready``
-falls only when both places are taken, that is while the first result
-waits for its block or while its block is classified. A result offered
-while the block holds no result therefore sees ``me_ready`` low for at
-most two clocks. Result sequencing goes on in a frame stopped by a
-malformed condition (block specification, section 2.3). A result of that
-frame whose block can no longer complete is held until the next
-``pix_sof``, and one more result then holds ``me_ready`` low until that
-edge. Up to release 1.1 the block stopped sequencing at the condition, so
-that the first two results after it held ``me_ready`` low until the next
-``pix_sof`` whatever their kind (block specification, section 6).
+The block holds two results, and ``me_ready`` falls only when both places are
+held. At a frame close, a result whose block is in flight keeps its place
+until the state write of its block, at most 13 clocks after the closing edge,
+and while it waits a second result held with it keeps ``me_ready`` low (block
+specification, section 3.5). In a frame stopped by a malformed condition, a
+result whose block can no longer complete keeps its place until the next
+``pix_sof``, so a second result then holds ``me_ready`` low until that edge
+(block specification, section 2.3).
 
 2.4 Register port
 -----------------
@@ -109,16 +109,17 @@ The register port runs on ``clk_cfg``. The host raises ``cfg_req`` with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until it samples
 ``cfg_ack`` high. ``cfg_ack`` is high for exactly one clock per transfer, and a
 read returns ``cfg_rdata`` in that clock. ``cfg_rdata`` is zero in every other
-clock. The block acknowledges a transfer no earlier than the clock after it
-first samples ``cfg_req`` high. A request sampled high in the clock of an
-acknowledge belongs to the transfer just acknowledged, so a request that
-stays high starts the next transfer one clock after the acknowledge. ``cfg_ack`` is low during a cfg reset,
-and a transfer open at the reset is lost and must be repeated.
+clock. A transfer other than a counter read stalled by an open snapshot is
+acknowledged in the clock after the block first samples ``cfg_req`` high. A
+read returns the values held at the edge that raises ``cfg_ack``. A request
+sampled high in the clock of an acknowledge belongs to the transfer just
+acknowledged, so a request that stays high starts the next transfer one clock
+after the acknowledge. ``cfg_ack`` is low during a cfg reset, and a transfer
+open at the reset is lost and must be repeated.
 
 Addresses are word addresses. A read of an unlisted address returns zero. A
 write to it, or to a read-only register, is acknowledged, changes no register
-and sets write_ignored in STATUS (section 3.1). Up to ECO 1 such a write had no
-effect at all.
+and sets write_ignored in STATUS (section 3.1).
 
 3 Registers
 ===========
@@ -126,8 +127,9 @@ effect at all.
 3.1 Register map
 ----------------
 
-The registers are listed below. Configuration registers (R/W) return the value
-last written, or the default after a cfg reset.
+The registers are listed below. Configuration registers (RW) return their
+fields as last written, or their defaults after a cfg reset, with every other
+bit zero.
 
 =======  ==================  ====  ==========  ========================================
 Address  Name                Type  Reset       Fields
@@ -140,7 +142,7 @@ Address  Name                Type  Reset       Fields
 0x06     CONFIDENCE_STEP     RW    0x0204      [5:0] CONF_INC, [13:8] CONF_DEC
 0x07     CLASS_LEVELS        RW    0x2810      [5:0] CAND_LEVEL, [13:8] OVERLAY_LEVEL
 0x08     STATUS              RO    none        See below
-0x09     SNAPSHOT            WO    none        Any write requests a counter snapshot
+0x09     SNAPSHOT            WO    none        Any write requests a snapshot, reads 0
 0x10     FRAMES              RO    none        Frames completed
 0x11     GEOMETRY            RO    none        [10:0] width, [26:16] height
 0x12     LINE_PERIOD         RO    none        [15:0] clocks
@@ -159,13 +161,23 @@ Bit    Name                  Meaning
 0      config_pending        A written configuration has not yet been taken by
                              the core
 1      snapshot_busy         A snapshot is open
-2      snapshot_error        The last snapshot was closed by a core reset, or
-                             requested while the core was in reset
+2      snapshot_error        The last snapshot was requested while
+                             core_in_reset was set, or was open when a core
+                             reset arrived
 3      snapshot_valid        Counter registers hold a completed snapshot
-4      core_in_reset         The core, or its crossing, is in reset or settling
+4      core_in_reset         A reset is asserted, or the crossing is settling
+                             after the later release (see below)
 5      write_ignored         A write was acknowledged to an address that holds
                              no writable register (from ECO 2 on)
 =====  ====================  ====================================================
+
+core_in_reset is set while either reset, as the cfg side sees it, is asserted,
+and until one ``clk_cfg`` clock after the cfg side's start delay that follows
+the later release has ended (section 4.2). A read of STATUS acknowledged 11 or
+more ``clk_cfg`` clocks after the first edge that samples the later reset pin
+high returns it clear (two synchronizer clocks, the 8-clock start delay and
+one clock), and an earlier read returns it set. A cfg reset alone therefore
+sets it.
 
 write_ignored is set by an acknowledged write to any address other than
 0x02 to 0x07 and SNAPSHOT (0x09), that is to ID, STATUS, a counter register
@@ -183,14 +195,41 @@ cleared by a core reset only. GEOMETRY and LINE_PERIOD give the last frame
 that ended without a malformed condition. FRAMES counts such frames. CLASSIFIED
 counts every block that was classified.
 
+The edge at which the block decides the event of each counter is given below.
+Every counter takes its event at the second ``clk_core`` edge after that
+edge, so a snapshot that the core copies at the third edge or later holds it.
+
+================  ==========================================================
+Counter           Deciding edge
+================  ==========================================================
+FRAMES            ``5P`` clocks after the edge that samples the first pair
+                  of the frame's last line
+MALFORMED         the edge that detects the condition (block specification,
+                  section 2.3)
+SHORT_BLANKING    the edge that samples the early ``pix_sof``
+LATE_RESULTS      the edge that drops the result
+DROPPED_RESULTS   the edge that drops the result
+CLASSIFIED        the state write of the block
+================  ==========================================================
+
 A write to SNAPSHOT copies every counter, in one ``clk_core`` clock, into a
-held register that the counter registers (0x10 to 0x17) read. A counter read
-while a snapshot is open is stalled (``cfg_ack`` stays low) until the snapshot
-completes, and then returns the new value. A snapshot requested while the core
-is in reset, or open when a core reset arrives, completes at once with
-snapshot_error set. Counter registers read 0 whenever snapshot_valid is clear,
-which is the case after either reset and after an error. A write to SNAPSHOT
-while one is open is acknowledged and has no further effect.
+held register that the counter registers (0x10 to 0x17) read. The snapshot is
+open (snapshot_busy set) from the edge that raises ``cfg_ack`` for the write
+and completes at the third ``clk_cfg`` edge after it, or the fourth where a
+synchronizer resolves late. A counter read while a snapshot is open is stalled
+(``cfg_ack`` stays low) until the snapshot completes, and is acknowledged at
+the next edge with the new value. A snapshot requested while core_in_reset is
+set, or open when a core reset arrives, completes at once with snapshot_error
+set. Counter registers read 0 whenever snapshot_valid is clear, which is the
+case after either reset and after an error. A write to SNAPSHOT while one is
+open is acknowledged and has no further effect.
+
+Once the core has copied the counters, its acknowledge and a core reset reach
+``clk_cfg`` through synchronizers of their own, and either can arrive first,
+so the snapshot then ends normally or with snapshot_error set. A core reset
+asserted before the third ``clk_cfg`` edge after the one that raises
+``cfg_ack`` for the SNAPSHOT write always sets snapshot_error, and one
+asserted after snapshot_busy has cleared never does.
 
 3.3 Configuration transfer
 --------------------------

@@ -29,6 +29,13 @@ figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
 
+The chip takes the ECO 3 layout, a run of the release flow and its settings
+on ECO 3's RTL with the release's outline, pins, pin order and SRAM places
+(Functional ECO 3, section 4). Figures marked *ECO 3* come from the
+sign-off run of commit 2f923c8 of that layout and from the project's checks
+on it, the clock reports, the endpoint comparison and the floorplan check
+among them. Sections 5.2 (measured figures), 6 and 9 give the ECO 3 layout.
+
 Release 1.3 places spare cells after global placement (section 10) and
 changes the clock-tree stage: every estimate prices wire capacitance at
 sign-off's corners, the SRAM pin diodes are placed before the tree's
@@ -42,15 +49,15 @@ figures of the releases that they name.
 
 Release 1.1 changed the layout flow again. Each through-bus stage has a
 clock branch of its own and its port buffers stand halfway between pin and
-flop (sections 3.3 and 7.4), global routing takes the capacity that
-detailed routing was seen to fill, and the stacks stand 70 um from the die
-edge instead of 50 um (section 3.1). Figures marked *release 1.1* come from
-its release run (Release 1.1) and the stage figures, clock reports and
-endpoint comparison of its layout. Sections 3.1, 3.2 (spans), 3.3 (stage
-regions), 6 and 7.4 and the last column of the tables of section 8 give
-release 1.1. Other figures marked *release* still describe the layout of
-release 1.0, which the changes did not touch or whose mechanism they
-explain.
+flop (sections 3.3 and 7.4), global routing takes the capacity that detailed
+routing was seen to fill, and the stacks stand 70 um from the die edge
+instead of 50 um (section 3.1). Figures marked *release 1.1* come from its
+release run (Release 1.1) and the stage figures, clock reports and endpoint
+comparison of its layout. Sections 3.1, 3.2 (spans), 3.3 (stage regions) and
+7.4, the global-route rows of section 6 and the last column of the tables of
+section 8 give release 1.1. Other figures marked *release* still describe
+the layout of release 1.0, which the changes did not touch or whose
+mechanism they explain.
 
 The layout flow had changed since sign-off run 4. The through bus now
 enters inside the corridor with its stages held at the corridor's ends
@@ -424,8 +431,8 @@ The static IR-drop limit is 2.5% of the supply per rail (spec), which is
 grid is fed at sources where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The sign-off check assumes a horizontal TopMetal2 strap
 every 100 um for each net, VDD at y = 50 + 100 n um and VSS at
-y = 100 + 100 n um, which gives 352 VDD and 341 VSS sources on the layout
-of release 1.1 (349 VSS in release 1.0). The integration notes state this
+y = 100 + 100 n um, which gives 352 VDD and 341 VSS sources on the ECO 3
+layout (349 VSS in release 1.0). The integration notes state this
 pitch for the chip.
 
 The power at the workload's activity was estimated as listed below. The
@@ -443,10 +450,10 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 51.93 mW at the workload on the layout of release 1.1
-(typical corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock
-tree 5.82 mW, the registers 17.34 mW and the logic 8.92 mW (53.92 mW in
-release 1.0). The block has 4,926 registers against the 5,500 estimated.
+Sign-off measured 53.81 mW at the workload on the ECO 3 layout (typical
+corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock buffers
+6.81 mW, the registers 16.83 mW and the logic 10.32 mW (53.92 mW in
+release 1.0). The block has 4,982 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
 density (72 mW/mm2) a Metal1 rail carries about 0.45 uA/um between TopMetal1
@@ -454,9 +461,9 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.98 mV on VDD and 1.14 mV on VSS on
-the layout of release 1.1 (SRAM typ), at most 0.095% of the supply (1.003
-and 1.062 mV in release 1.0).
+1 mV per rail. Sign-off measured 0.95 mV on VDD and 1.21 mV on VSS on
+the ECO 3 layout (SRAM typ), at most 0.101% of the supply (1.003 and
+1.062 mV in release 1.0).
 The grid is sized for routing and for the strips' pins rather than for
 drop, so most of the 2.5% is left to the chip's own network.
 
@@ -465,8 +472,8 @@ drop, so most of the 2.5% is left to the chip's own network.
 
 The block has two clock trees, one for each clock. Their figures are listed
 below at the slow corner, from the project's clock report after the tree
-and at sign-off, and from the stage figures of the global-route stage, for
-the release run of release 1.1.
+and at sign-off on the ECO 3 layout, and from the stage figures of the
+global-route stage of release 1.1.
 
 ==========================  ==============================  ====================  ============
 Quantity                    clk_core                        clk_cfg               Basis
@@ -474,23 +481,23 @@ Quantity                    clk_core                        clk_cfg             
 Root pin                    west edge, y 718.20 um          south edge,           flow
                                                             x 957.12 um
 Frequency                   118.8 MHz                       27 MHz                spec
-Sinks                       4,733 registers and 8 SRAM      193 registers         measured
+Sinks                       4,788 registers and 8 SRAM      194 registers         ECO 3
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Register latency after the  1.664 to 1.802 ns               0.756 to 0.780 ns     release 1.1
+Register latency after the  1.576 to 1.756 ns               0.999 to 1.024 ns     ECO 3
 tree
-Mean, spread                1.739, 0.138 ns                 0.765, 0.024 ns       release 1.1
-SRAM clock pins after the   1.526 to 1.594 ns                                     release 1.1
+Mean, spread                1.661, 0.180 ns                 1.008, 0.025 ns       ECO 3
+SRAM clock pins after the   1.382 to 1.514 ns                                     ECO 3
 tree
 Spread at global route      0.325 ns, mean 1.913 ns                               release 1.1
 (stage figures)
 Stage flops at global       1.893 to 1.956 ns (A),                                release 1.1
 route                       1.878 to 1.958 ns (B)
-Largest port register gap   65 ps                           15 ps                 release 1.1
+Largest port register gap   94 ps                           16 ps                 ECO 3
 to the mean after the tree
-Latency at sign-off         1.749 ns (mean)                 0.781 ns (mean)       release 1.1
-Spread at sign-off          166 ps, port registers 107 ps   39 ps                 release 1.1
+Latency at sign-off         1.657 ns (mean)                 0.984 ns (mean)       ECO 3
+Spread at sign-off          204 ps, port registers 182 ps   29 ps                 ECO 3
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
@@ -513,20 +520,20 @@ registers and the synchronizers are ungated.
 ``make clock-report`` measures the register spread, the port registers' gap
 to the mean and the SRAMs' clock offsets on the tree and on the routed
 block (Clock skew and insertion delay, section 1). The bounds that the plan
-allows for clk_core are listed below, against the routed block of the
-release run of release 1.1 at the slow corner with sign-off's parasitics.
+allows for clk_core are listed below, against the routed ECO 3 layout at
+the slow corner with sign-off's parasitics.
 The report met every bound after the tree and on the routed block at both
 corners.
 
 ======================================  ===========  ======================  ==========================
-Figure                                  After tree   At sign-off             Release 1.1, routed
+Figure                                  After tree   At sign-off             ECO 3, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.749 ns (mean 1.749 ns)
-Register spread                         0.75 ns      0.75 ns                 166 ps
-Port register gap to the register mean  0.5 ns       0.5 ns                  65 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  139 to 251 ps early
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.656 ns (mean 1.657 ns)
+Register spread                         0.75 ns      0.75 ns                 204 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  115 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  128 to 278 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  262 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  371 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -543,13 +550,13 @@ the tree's own skew bound of 150 ps, that allows 0.75 ns.
 Port paths are timed from the mean clock arrival at the registers, and the
 chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
-0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the
-plan takes the same bound, because every port budget keeps more than that
-in hand (section 7.2). After the tree of release 1.1 they lay within 65 ps
-of the mean, inside the tree's skew bound of 150 ps, and on the routed
-block within 65 ps at the slow corner. In release 1.0, before the stages
-had their own branches, u_through_bus.stage_a[33] lay 318 ps after the
-mean (section 7.4).
+0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the plan
+takes the same bound, because every port budget keeps more than that in hand
+(section 7.2). After the tree of the ECO 3 layout they lie within 94 ps of
+the mean, inside the tree's skew bound of 150 ps, and on the routed block
+within 115 ps at the slow corner. In release 1.0, before the stages had
+their own branches, u_through_bus.stage_a[33] lay 318 ps after the mean
+(section 7.4).
 
 The SRAMs share the registers' tree. The plan allows an SRAM to be clocked
 up to 0.5 ns before the mean of its capture registers, which the read path
@@ -564,10 +571,10 @@ their capture registers', and the worst read path lost 0.458 ns from the
 tree to global route (section 8). After the tree the flow therefore takes
 out the buffer ahead of each SRAM clock net where it drives macros alone
 and its parent stays within the fanout limit (``flow/sram_clock.tcl``), so
-that every SRAM is clocked one tree buffer early. On the routed block of
-release 1.1 the SRAMs lie 139 to 251 ps before their capture registers'
-mean at the slow corner, and up to 262 ps before the latest register that
-drives them, all inside these bounds. Hold at the capture registers stays
+that every SRAM is clocked one tree buffer early. On the routed ECO 3
+layout the SRAMs lie 128 to 278 ps before their capture registers' mean at
+the slow corner, and up to 371 ps before the latest register that drives
+them, all inside these bounds. Hold at the capture registers stays
 safe, because the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast).
 ``make clock-report`` judges every figure of the table above against
 these bounds.
@@ -701,10 +708,10 @@ made the stage flops later.
 Every path between clk_core and clk_cfg is bounded by 8.4 ns with
 set_max_delay -ignore_clock_latency (spec). The synchronizers and held
 bundles of the register port sit in the middle column, so these paths stay
-short. rst_core_n and rst_cfg_n follow no clock, so each has no input delay
-and is bounded in the same way from its pin, with no hold check. At
-sign-off of the release run rst_cfg_n reaches its copy on clk_core with
-7.82 ns of the bound to spare.
+short. rst_core_n and rst_cfg_n follow no clock in mode func, so each has
+no input delay there and is bounded in the same way from its pin, with no
+hold check. At sign-off of the release run rst_cfg_n reaches its copy on
+clk_core with 7.82 ns of the bound to spare.
 
 In mode shift both clocks run at 50 ns and every port has the 10 ns tester
 budget (spec). scan_en reaches every scan-enable pin, clock-gate test enable
@@ -718,6 +725,18 @@ Sign-off timing in mode shift passed at all three corners on the layout of
 the release run, with +5.786 ns of setup at the slow corner and +0.068 ns
 of hold at the fast corner, the removal check of u_reset_cfg.stage1 from
 rst_cfg_n.
+
+scan_en, test_mode and the raw resets reach the registers of both clocks.
+In mode shift each of them therefore takes the tester budget on both
+clocks, and the flow's constraints give each a least delay of 0 ns on both
+clocks, so that the hold of the clk_cfg registers' scan enables and clock
+gates and the removal of each raw reset at the other domain's registers are
+timed and repaired. The clock-pair hold exceptions would otherwise drop
+these checks. On the ECO 3 layout sign-off's shift timing left +6.363 ns
+of setup at the slow corner and +0.074 ns of hold at the fast corner, and
+the least of these checks kept +0.137 ns (hold at the scan enables of
+chains 14 and 15) and +0.154 ns (removal of rst_cfg_n at clk_core
+registers), both at the fast corner (Functional ECO 3, section 3).
 
 8 Stage margins
 ===============
@@ -916,35 +935,36 @@ least 1.655 ns after the tree and the paths from the reset pins at least
 9 Plan and measured figures
 ===========================
 
-The main figures are listed below against their measured values, which
-come from the release run (Release 1.0) and from the project's checks on
-its layout unless another record is named. The last column names the SRAM
-Liberty that a figure rests on.
+The main figures are listed below against their measured values on the
+ECO 3 layout, which come from the sign-off run of commit 2f923c8 and from
+the project's checks on that layout (Functional ECO 3) unless another
+record is named. The last column names the SRAM Liberty that a figure rests
+on.
 
 ==============================  ====================  ================================  ===============================  ====
 Figure                          Plan                  Measured                          Record                           SRAM
 ==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
-Utilization (own definition)    52%                   52.0%                             release
-Placed standard cells           31,000                21,790                            release
-Routed standard cells                                 25,988, or 28,787 with diodes     release
-Through-bus stage reach         380 um                379.68 um                         release
-clk_core insertion delay        1.5 ns (slow)         1.688 to 1.852 ns after the       release
-                                                      tree, 1.910 ns (mean) at
+Utilization (own definition)    52%                   52.4%                             Functional ECO 3
+Placed standard cells           31,000                22,849 with the spares            Functional ECO 3
+Routed standard cells                                 27,061, or 29,828 with diodes     Functional ECO 3
+Through-bus stage reach         380 um                379.68 um                         Functional ECO 3
+clk_core insertion delay        1.5 ns (slow)         1.576 to 1.756 ns after the       Functional ECO 3
+                                                      tree, 1.657 ns (mean) at
                                                       sign-off
-clk_core skew at port regs      150 ps after the      89 ps from the mean after the     release
-                                tree, 0.5 ns at       tree, 318 ps routed
+clk_core skew at port regs      150 ps after the      94 ps from the mean after the     Functional ECO 3
+                                tree, 0.5 ns at       tree, 115 ps routed
                                 sign-off
-SRAM clock against capture      0.5 ns either way     219 to 147 ps early, routed       release                          slow
+SRAM clock against capture      0.5 ns either way     128 to 278 ps early, routed       Functional ECO 3                 slow
 registers
-Post-CTS worst setup            0.6 ns or better      +0.720 ns                         release                          slow
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.749 ns, 0.029 ns above CTS     release, slack-compare passes    slow
-Worst hold at sign-off          0 ns                  +0.068 ns (fast, mode shift)      release                          fast
-Power at the workload           60 mW                 53.92 mW                          release                          typ
-IR drop per rail                about 1 mV            1.003 mV (VDD), 1.062 mV (VSS)    release                          typ
+Post-CTS worst setup            0.6 ns or better      +0.811 ns                         Functional ECO 3                 slow
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.875 ns, 0.064 ns above CTS     slack-compare passes             slow
+Worst hold at sign-off          0 ns                  +0.074 ns (fast, both modes)      Functional ECO 3                 fast
+Power at the workload           60 mW                 53.81 mW                          Functional ECO 3                 typ
+IR drop per rail                about 1 mV            0.95 mV (VDD), 1.21 mV (VSS)      Functional ECO 3                 typ
 ==============================  ====================  ================================  ===============================  ====
 
-Every figure above meets the plan. The latest port register lies 318 ps
+Every figure above meets the plan. The latest port register lies 115 ps
 after the mean, inside the 0.5 ns that the plan and sign-off allow
 (section 6).
 
@@ -974,6 +994,8 @@ Margin loss after the clock tree         the causes of the loss from the tree to
                                          fix of release 1.3
 Spare cells in the release layout        the spare-cell run and what the spares cost
 Metal-only ECO 2                         ECO 2 and the release run of release 1.3
+Functional ECO 3                         the faults and mends of ECO 3, its layout by the release
+                                         flow and the sign-off run and own checks of that layout
 =======================================  ==========================================================
 
 10 Spare cells
@@ -989,7 +1011,7 @@ global placement, when every register has its place, by
 
 Each group holds the cells listed below. ECO 1 needed no cell kind in
 metal, since its change only ties one term of the classifier to a constant
-and leaves a register and two gates without loads. ECO 2 needs a register
+and leaves a register and two gates without loads. ECO 2 needed a register
 with a reset on clk_cfg, two-input gates of both polarities for address
 decodes, and-gates for the transfer terms, a mux for decodes that depend on
 one address bit, and a complex gate for the read-data terms. The kinds are
@@ -1021,7 +1043,7 @@ is left free, because the tree builder stops on a dont_touch flop, and its
 clock is tied low, so that it is no clock sink and holds its reset. Spare
 flops are not on the scan chains, so neither the scan shift check nor any
 other test reaches an unused spare. A spare flop that an ECO uses is joined
-to a chain of its clock by the same edit (ECO 2 puts it into chain 14), and
+to a chain of its clock by the same edit (ECO 2 put it into chain 14), and
 the scan shift check covers it from then on.
 
 10.2 Groups and reach
@@ -1079,19 +1101,21 @@ layout.
 10.4 Spare flops in the speed grade
 -----------------------------------
 
-The release and ECO layouts keep their spare flops off the clock tree,
-because they are the masks that the chip takes. Every clk_cfg leaf of flops
-there already drives 8 sinks, so ECO 2's register had to tap the tree one
-level above the leaves and is clocked 0.444 ns early. The speed grade is
-drawn with new masks, so its spare flops are clock sinks from the start
-(SPARE_FLOP_CLOCK = sink in the grade's settings). Before the tree is built,
-``flow/spares.tcl`` joins each spare flop's CLK to the ungated clock of the
-nearest register of its region, clk_cfg for the configuration region and
-clk_core elsewhere. D, SCD, SCE and RESET_B stay on the group's tie-low net,
-so the flop is held in reset and its output stays 0. The tree builder then
-places each spare flop in a leaf like any other sink. An ECO that needs a
-register rewires D, RESET_B and the scan pins in metal and keeps the leaf's
-clock, which arrives with the register mean of its domain.
+The release and ECO 3 layouts keep their spare flops off the clock tree,
+because the chip takes their masks. On the release layout every clk_cfg leaf
+of flops drove 8 sinks, so ECO 2's register had to tap the tree one level
+above the leaves and was clocked 0.444 ns early. On the ECO 3 layout each of
+the 13 ungated clk_cfg leaves drives at most 7 loads, so a spare flop of
+clk_cfg can join a leaf. The speed grade is drawn with new masks, so its
+spare flops are clock sinks from the start (SPARE_FLOP_CLOCK = sink in the
+grade's settings). Before the tree is built, ``flow/spares.tcl`` joins each
+spare flop's CLK to the ungated clock of the nearest register of its region,
+clk_cfg for the configuration region and clk_core elsewhere. D, SCD, SCE and
+RESET_B stay on the group's tie-low net, so the flop is held in reset and
+its output stays 0. The tree builder then places each spare flop in a leaf
+like any other sink. An ECO that needs a register rewires D, RESET_B and the
+scan pins in metal and keeps the leaf's clock, which arrives with the
+register mean of its domain.
 
 The checks of constraints, floorplan, scan shift and clock tree accept a
 spare flop only by its name and either a tied clock or held data, and never
@@ -1129,14 +1153,15 @@ power rose by 0.58 mW at the default activity.
 
 The speed grade runs clk_core at 135 MHz (7.4074 ns, 2,000 clocks per
 67.5 kHz line) at the slow corner. It has the function of the layout that
-the chip takes (ECO 2's patched RTL with NUM_OFFSETS = 5), the release's
+the chip takes (ECO 3's patched RTL with NUM_OFFSETS = 5), the release's
 outline, pins and pin order, the same eight SRAMs in the same places and
 orientations, and the spare cells of the release flow. It is a layout of
 its own (flow variant grade135, ``make flow-grade135``), built by the
 release flow with the settings of this section, and judged by sign-off
 against its own limits, which repeat the specification's but for the
 clk_core period in mode func and the crossing bound. Its run record is
-Speed grade 135 MHz.
+Speed grade 135 MHz. The figures of this section are those of its layout
+of ECO 2's RTL, as built up to release 1.6.
 
 11.1 Targets
 ------------
@@ -1151,7 +1176,7 @@ Target                          Release         Grade
 clk_core in mode func (slow)    8.4175 ns       7.4074 ns
 Crossing and asynchronous       8.4 ns          7.4 ns
 input bound
-Function                        release RTL     ECO 2's RTL
+Function                        release RTL     ECO 3's RTL
 ==============================  ==============  ==============
 
 Both products take their constraints from the same files. The clk_core
@@ -1326,7 +1351,7 @@ section 5).
 ===================
 
 The low-power layout is the layout of the chip's next mask set. It has the
-function of the ECO 2 layout (ECO 2's patched RTL with NUM_OFFSETS = 5),
+function of the ECO 3 layout (ECO 3's patched RTL with NUM_OFFSETS = 5),
 with a further RTL patch of clock gates and data holds
 (``eco/lp.patch``), the release's outline, pins and pin order, the eight
 SRAMs in their places and orientations, and the 52 spare groups of the
@@ -1335,7 +1360,9 @@ section (flow variant lp, ``make flow-lp``), repaired on its routed
 database by the release's ECO stage (variant lp_eco), and judged by
 sign-off against the specification's limits with a goal of 47.8 mW on the
 workload (Block specification, section 5.5). Its analysis and runs are in
-the run record Power recovery.
+the run record Power recovery. The figures of this section are those of
+its layouts of ECO 2's RTL, as built up to release 1.6, and the ECO 2
+layout was the chip's layout when they were taken.
 
 12.1 Where the power goes
 -------------------------
@@ -1522,7 +1549,8 @@ with every pin on its present edge (Block specification, section 5.6). The
 low-power layout (section 12) takes it with the outline of this section,
 built by ``make flow-lp`` from ``flow/outline_slot.mk``, which replaces the
 released outline, channels and bus plan for the variant lp alone. The
-release, ECO 1, ECO 2 and speed-grade layouts keep the outline of section 2.
+release, ECO 3 and speed-grade layouts keep the outline of section 2, as
+did the ECO 1 and ECO 2 layouts, last built at release 1.6.
 The analysis and the runs are in the run record Area recovery.
 
 13.1 Where the released outline's area goes

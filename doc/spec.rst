@@ -83,40 +83,54 @@ SAD.
 
 The next ``pix_sof`` must come at least ``5P`` clocks after the start of the
 frame's last line. The motion estimator must also have delivered every result
-of the frame by then. A 1080p60 stream has 45 lines of vertical blanking,
-which meets both.
+of the frame by then, each early enough to be taken up by the edge that
+samples that ``pix_sof`` (section 3.5). A 1080p60 stream has 45 lines of
+vertical blanking, which meets both.
 
 2.3 Malformed frames
 --------------------
 
-The conditions below make a frame malformed. Each malformed frame increments
-the malformed-frame counter once.
+The conditions below make a frame malformed. A frame is counted once, under
+its first condition, in MALFORMED or, for short blanking, in SHORT_BLANKING
+(interface specification, section 3.2).
 
 - The first line is not a multiple of 16 pixels, is shorter than 64 or
-  longer than 1,920 pixels.
+  longer than 1,920 pixels. A ``pix_sof`` on a pair that also carries
+  ``pix_eol`` starts a frame whose first line is shorter than 64 pixels.
 - A later line is shorter or longer than the first, or ``pix_valid`` falls
   inside a line.
 - A line follows fewer than 16 idle clocks, that is its first pair comes
   less than 17 clocks after the last pair of the line before it.
 - No second line starts within 65,535 clocks of the first, so no line
-  period can be measured.
+  period can be measured. This is detected at the edge 65,535 clocks after
+  the one that samples the first pair of line 0, where that edge samples no
+  first pair of line 1.
 - A 1,081st line starts.
-- A line starts after the flush lines have begun, without ``pix_sof``.
+- A line without ``pix_sof`` starts after the flush lines have begun, at
+  most ``5P`` clocks after the start of the last line.
 - The frame ends (blanking detected) with fewer than 32 lines.
 - The next ``pix_sof`` comes less than ``5P`` clocks after the start of the
-  last line (short blanking). This case increments the short-blanking counter
-  instead.
+  last line (short blanking).
 
-From the clock at which the condition is detected, the block sends no further
-mask pair of the frame, accumulates no further statistics for it, and ignores
-input until the next ``pix_sof``. Mask pairs sent before that point are those
-of a normal frame. A frame whose ``pix_sof`` arrives before the clearing sweep
-after a core reset has finished is ignored entirely and is not counted.
+An early ``pix_sof`` after a frame already stopped by a condition is not
+short blanking. A line without ``pix_sof`` that starts more than ``5P``
+clocks after the start of the last line leaves the frame counted in FRAMES,
+and it is counted once as malformed.
+
+Mask pairs launched up to and including the edge that detects the condition
+(the edge that samples its pair, or at which the period runs out) are those
+of a normal frame, and none is launched after it. Statistics of pixels
+received before the condition finish, so every block complete before it
+stays complete (section 3.3), and nothing received after it is accumulated.
+Input is ignored until the next ``pix_sof``. A ``pix_sof`` sampled before
+the clearing sweep after a core reset has finished is ignored, and so is the
+frame that it starts, which is not counted (interface specification,
+section 2.1).
 
 Result sequencing (section 3.5) goes on unchanged after the condition. A
 result that it drops is dropped at once, a result whose block completed
 before the condition is classified, and a result whose block can no longer
-complete waits under back-pressure until the next ``pix_sof``, where it is
+complete keeps its place until the next ``pix_sof``, where it is dropped as
 late.
 
 3 Function
@@ -184,10 +198,11 @@ quantities. The motion estimator must send, for such a block, a SAD taken over
 the same real rows (Wiarton-LOGO interface specification, motion-estimator
 link). Padding rows would otherwise enter one SAD and not the other.
 
-The SAD of block row ``k`` is complete at the end of input row
-``min(16k + 15, H - 1)``. Its counts are complete at the end of input row
-``16k + 16``, or at the end of flush line 1 for the last block row. A block is
-complete only when both are.
+Block ``(c, k)`` is complete once pair ``8c + 8`` of input row ``16k + 16``
+has been sampled (the row's last pair for the last block column, and flush
+line 1 for the last block row). A waiting result is taken up at most 18
+clocks later, and a malformed condition after that pair leaves the block
+complete.
 
 The statistics of block row ``k`` are kept until the SAD accumulation of block
 row ``k + 2`` begins, at the first pair of input row ``16k + 32``. The block
@@ -238,36 +253,45 @@ Waiting        A result with ``first`` clear is dropped and counted as
                and the classifier becomes active with ``i = 0``.
 Active         A result with ``first`` set is dropped and counted as dropped.
                A result with ``i >= BC x BR`` is dropped and counted as
-               dropped. Otherwise the result waits under back-pressure until
-               block ``i`` is complete. If block ``i`` has expired, the result
-               is dropped and counted as late. Else block ``i`` is
-               classified. In every case but the first, ``i`` advances by one.
+               dropped once the frame's last block row is complete. Until
+               then, and in a frame stopped before its width or height is
+               known, it waits like any other result. Otherwise the result
+               waits until block ``i`` is complete. If block ``i`` has
+               expired, the result is dropped and counted as late. Else
+               block ``i`` is classified. In every case but the first, ``i``
+               advances by one.
 =============  ==============================================================
 
-A result is taken up, and judged by the rules above, at the clock edge after
-its transfer. While an earlier result is held, it is taken up instead at the
-edge after that one is dropped or classified. A result that makes the
-classifier active is judged against block 0 one edge after its take-up. A
-result dropped at take-up, as late or otherwise, is gone at that edge. A
-result that is classified stays held until the state of its block is
-written, several clocks later.
+The block holds two results, in the order of their transfer. The older one is
+judged by the rules above from the clock edge after its transfer, or after the
+result before it left, and it is taken up at the edge at which they drop it or
+start the classification of its block. A result that makes the classifier
+active is judged against block 0 from the next edge. A result dropped at
+take-up, as late or otherwise, leaves at that edge. A classified result keeps
+its place until the state write of its block, and the next one is judged from
+the edge after that write. The filter's fetch can delay the write by at most
+15 clocks (section 4).
 
 Each ``pix_sof`` of a frame that the block takes closes classification of the
 previous frame at the edge that samples it, and the classifier enters the
-waiting state. A result transferred at that edge, and every result still held
-after it, is dropped and counted as late. A result taken up at that edge is
-judged in the state of the previous frame. A result transferred at a later
-edge belongs to the new frame. A block whose result did not arrive keeps its
-confidence and class. Configuration written to the registers reaches
-the classifier only at a frame close, so one frame is judged with one set of
-thresholds.
+waiting state. A result whose block is in flight at the close is finished
+with the previous frame's thresholds and counted as classified. The latest
+such result is taken up at the closing edge itself, after a transfer one clock
+earlier to an empty link. Its state is written at most 13 clocks after the
+closing edge, and the classifier takes no result of the new frame before that
+write. Every result not yet taken up at the close, and one transferred at the
+closing edge, is dropped and counted as late. A result transferred at a later edge belongs to the new
+frame. A block whose result did not arrive keeps its confidence and class.
+Configuration written to the registers reaches the classifier only at a frame
+close, so one frame is judged with one set of thresholds.
 
 3.6 Boundary filter and mask
 ----------------------------
 
 The mask of frame ``N`` is drawn from ``C``, the classes of every block as
-they stood when classification of frame ``N - 1`` closed (all zero for the
-first frame after a core reset). The filter moves each block boundary of
+they stood when classification of frame ``N - 1`` closed, with the blocks in
+flight at the close (section 3.5) included (all zero for the first frame after
+a core reset). The filter moves each block boundary of
 ``C`` onto the strongest luma edge among the candidate offsets ``D``, which
 the top-level parameter ``NUM_OFFSETS`` sets.
 
@@ -384,10 +408,12 @@ to ``16k + 17``, because a boundary offset of -2 makes output row
 ``16k + 14`` use block row ``k + 1``. The slot it overwrites holds block row
 ``k - 2``, which no output row after ``16k - 15`` uses. The classifier cannot
 update block row ``k + 1`` of the current frame before input row
-``16k + 33``, so the filter always reads the previous frame's classes. Block rows 0 and 1 are fetched after ``pix_sof``, once the
-previous frame's classification is closed. When the classifier and the filter
+``16k + 33``, so the filter always reads the previous frame's classes. Block
+rows 0 and 1 are fetched no earlier than 52 clocks after the edge that samples
+``pix_sof``, once the previous frame's classification is closed and the state
+of a block in flight at the close is written. When the classifier and the filter
 want the same macro in one clock, the filter is served and the classifier
-waits, holding ``me_ready`` low.
+waits (section 3.5).
 
 A core reset clears both state macros with a sweep of 1,020 words (510 clocks,
 both macros at once) before the first frame is taken.
@@ -418,7 +444,7 @@ The 135 MHz speed grade runs clk_core at 7.4074 ns in mode func, 2,000
 clocks per 67.5 kHz line, and bounds crossings and asynchronous inputs to
 7.4 ns. Its other clock targets, uncertainties and port budgets in
 nanoseconds are those above, since the chip's wiring does not get shorter
-with the clock. Its function is that of release 1.3 (section 6).
+with the clock. Its function is that of release 1.7 (section 6).
 
 5.2 Crossings
 -------------
@@ -547,4 +573,13 @@ mask set)       at most 2,040,000 um2 (section 5.6), with every pin on its
                 edge and a starting utilization of 59.5% in place of 52%.
                 Its function and power budget are release 1.5's. The
                 released layouts are unchanged.
+1.7 (ECO 3)     A block in flight at a frame close is finished with the
+                thresholds of its own frame and counted as classified
+                (section 3.5). A ``pix_sof`` on a pair with ``pix_eol``
+                starts a malformed frame, a second line 65,536 clocks after
+                the first makes the frame malformed, and the statistics of
+                pairs received before a malformed condition are completed
+                (section 2.3). The 118.8 MHz product takes this function in
+                a new layout with the same pins and outline, and the speed
+                grade and the low-power layout take it too.
 ==============  ===============================================================
