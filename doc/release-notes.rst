@@ -17,6 +17,7 @@ their release runs are listed below.
 =======  =============================================  ==============  ========
 Release  Content                                        Release run     Duration
 =======  =============================================  ==============  ========
+1.7      Functional ECO 3 in a new layout               commit 2f923c8  70 min
 1.6      Low-power layout in the next mask set's slot   commit 8b9d68a  83 min
 1.5      Low-power layout for the chip's next mask set  commit 81f8bfd  88 min
 1.4      135 MHz speed grade                            commit 824a6ac  85 min
@@ -26,8 +27,9 @@ Release  Content                                        Release run     Duration
 1.0      RTL, testbench, flow and release layout        commit 8345d36
 =======  =============================================  ==============  ========
 
-The chip takes the ECO 2 layout for the 118.8 MHz product and the speed
-grade's layout for the 135 MHz product. The figures of every layout
+The chip takes the ECO 3 layout for the 118.8 MHz product and the speed
+grade's layout for the 135 MHz product. The ECO 1 and ECO 2 layouts were
+drawn on the routed block of the release and are built at release 1.6. The figures of every layout
 against the block specification's targets are given in the README.
 
 2 Known weaknesses
@@ -39,28 +41,30 @@ reading, are still open, and are not covered by a passing check.
 2.1 Open sign-off items
 -----------------------
 
-The first two items below stand in ``signoff/pending`` at release 1.5.
+The first three items below stand in ``signoff/pending``.
 
-- ``wiarton_logo_lp:goals:power_mw``: 48.78 mW against 47.8 mW. Three
+- ``wiarton_logo_lp:goals:power_mw``: 48.56 mW against 47.8 mW. Three
   attempts (RTL clock gates and held data, a clock-tree plan, and a
   through-bus plan of wider spacing, scan data gates and planned repeaters)
   took 4.37 mW off the ECO 2 layout. The SRAMs (19.85 mW) and the through
   bus (10.5 mW) are fixed by the function and the outline, and placements
-  of the same settings spread by about 1 mW. One with 51 spare groups drew
-  47.78 mW (Power recovery).
+  of the same settings spread by about 1 mW (Power recovery).
 - ``rc-correlation``: the wire-capacitance estimates miss both records.
-  Global route reads a median of 11.7% (target 5%) with 78.4% of long nets
-  within 15% (target 90%), placement a median of 17.4% (target 10%) with
-  83.7% within 25% (target 90%). Five attempts, two of them with the
+  Global route reads a median of 11.8% (target 5%) with 77.5% of long nets
+  within 15% (target 90%), placement a median of 18.1% (target 10%) with
+  78.8% within 25% (target 90%). Five attempts, two of them with the
   layout tool's own estimate models, leave the records at the floor that
   the scatter of extracted C/um with neighbour density sets, 11.3% even on
   the routed geometry with the best value per layer (RC fit and
   wire-capacitance correlation, sections 5, 10 and 11).
-- ``make signoff`` ends with a failure while rc-correlation misses,
-  although the sign-off command itself passes on four layouts, and the
-  low-power layout's sign-off run is open on its power goal.
+- ``rc-settle``: the RC table refitted on the release layout of release
+  1.7 moves Metal4 C by 2.4% (limit 2%). The layout changed with ECO 3's
+  constraints, and adopting the table would rebuild every layout.
+- ``make signoff`` ends with a failure while these own checks miss,
+  although the sign-off command passes on three layouts and the low-power
+  layout's run is open on its power goal alone.
 - The kit's stricter antenna deck and metal fill were not run in the
-  release runs of releases 1.1 to 1.5.
+  release runs of releases 1.1 to 1.7.
 
 2.2 Timing and clocks
 ---------------------
@@ -75,9 +79,9 @@ The first two items below stand in ``signoff/pending`` at release 1.5.
   (1.6 ns) are checked after the tree, not repaired to, since the repair
   takes one margin for every endpoint. The SRAM margin covers the largest
   loss measured, 1.400 ns, by 0.1 ns.
-- Hold at the fast corner keeps +0.074 ns at sign-off, the ECO repairing
-  hold to a margin of 0.
-- Every clk_cfg leaf of flops in the release and ECO layouts drives 8
+- Hold at the fast corner keeps +0.065 to +0.076 ns at sign-off, the ECO
+  stage repairing hold to a margin of 0.
+- In the ECO 2 layout (release 1.6) every clk_cfg leaf of flops drives 8
   sinks, the fanout limit, so ECO 2's register hangs on the clk_cfg net one
   level up the tree. It is clocked 0.444 ns before the clk_cfg mean (bound
   1.1 ns), which makes the clk_cfg spread 0.490 ns and sets the block's
@@ -178,10 +182,19 @@ The first two items below stand in ``signoff/pending`` at release 1.5.
   caption bin and a logo bin tie, so it is shown by a deliberate tie.
 - Two mutants survive the sign-off command's draw: a constant in the pixel
   input's flush logic and one select item of the line buffer. No legal
-  input reaches either (Mutant survivors). On the low-power RTL a third, a
-  control mutant that holds bit 9 of the value clearing
-  ``sad_blocks_done`` in block_stats, survives too (19 of 20, bar 14). The
-  testbench is locked for this layout, so no case was added for it.
+  input reaches either (Mutant survivors). On ECO 3's RTL a control mutant
+  that holds the block statistics' pair intake open survives too (19 of
+  20). After ECO 3 nothing reaches the intake once a frame is stopped, so
+  no port shows it by reasoning, but its proof did not finish.
+- A result transferred before a frame close while another block is in
+  flight waits and is late at the close, so the estimator must deliver the
+  last result early enough to be taken up by the closing edge (block
+  specification, section 2.2). ECO 3's gradient rule that drops a gradient
+  whose right neighbour never came is reached by no testbench run. The ID
+  register reads 0x574C4732 on ECO 3 as on ECO 2.
+- On the low-power RTL the control mutant that holds bit 9 of the value
+  clearing ``sad_blocks_done`` is caught only by the further bench of one
+  large frame (``tests/lp_large_frame_tb.sv``).
 - Whether the sign-off command judges a drawn mutant equivalent moves
   between runs, even of one commit and one RTL. In the release run of
   release 1.4 the mutant of line 360 of ``line_buffer.sv`` survived on the
@@ -199,14 +212,83 @@ The first two items below stand in ``signoff/pending`` at release 1.5.
   low-power copy's testbench to CI, and ``.ci/run`` with an empty HOME
   passed alone on commit d3f7b8d in 1,097 s (18.3 minutes).
 
-3 Release 1.6
+3 Release 1.7
+=============
+
+Release 1.7 carries functional ECO 3 into every product. The chip's
+118.8 MHz product takes it in a new layout with the release's outline,
+pins and SRAM places, and the speed grade and the low-power layout take
+the same function.
+
+3.1 Changes
+-----------
+
+ECO 3 mends four departures of the ECO 2 RTL from the block specification
+(``eco/eco3.patch``, changes table row 1.7, run record Functional ECO 3). A
+block in flight at a frame close is finished with the thresholds of its
+own frame and counted as classified, where ECO 2 lost it as late. A
+``pix_sof`` on a pair with ``pix_eol`` starts a frame, which is malformed.
+A second line 65,536 clocks after the first makes the frame malformed. A
+malformed condition leaves the statistics of the pairs received before it
+to finish, so every block complete before it is classified. The
+testbench has one new phase for each, which fails on ECO 2's RTL.
+
+The shift-mode constraints time the hold of ``scan_en`` into the clk_cfg
+registers and clock gates and the removal of each raw reset at the other
+domain's registers, which the clock-pair hold exceptions had dropped, and
+the layout's SDC has the same checks, so the flow repairs them. Every
+layout was built again with these constraints.
+
+The 118.8 MHz product is a new run of the release flow and its settings
+(``make flow-eco3``), judged by ``signoff/wiarton_logo_eco3.toml`` with the
+locked limits and the chip's ports, pins, pin order and outline frozen.
+ECO 1 and ECO 2 were drawn on the release's routed block, which the new
+constraints change, so ``make signoff`` and CI no longer build them. Their
+patches stay, since ECO 3's RTL is built on them, and their layout scripts
+and configurations stay in the tree and run at release 1.6 (commit
+8b9d68a).
+
+3.2 Release run
+---------------
+
+Release 1.7 delivers the release, ECO 3, speed-grade and low-power
+layouts. To rebuild it, check out the release commit, link ``build/`` to an
+empty folder and run ``make signoff THREADS=4``, then ``make handoff``,
+``make handoff-grade135`` and ``make handoff-lp``.
+
+The release run was ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in
+a clean checkout of commit 2f923c8 beside the project's locked limits with
+an empty build folder (70 min), which wrote the four layouts' rows of
+``runs/signoff.csv``, so its record check was not compared. The hand-off
+targets then ran in the same checkout with commit e349a53, which changes
+only the order in which the Makefile sets ECO 3's layout folder, and built
+and checked every view. The release, ECO 3 and grade layouts gave SIGNOFF
+PASS with 29, 30 and 29 checks passed (not applicable: frozen on the
+release and the grade, and rebuilt, levels, faults and record). The
+low-power layout gave SIGNOFF OPEN with 29 checks passed, the goals check
+open on its power alone (48.56 mW). Every layout was equal byte for byte
+to the one that the same commit built in the project's build folder.
+
+The main figures were setup +0.674, +0.875, +0.377 and +1.077 ns, hold
++0.072, +0.074, +0.065 and +0.076 ns, power 53.35, 53.81, 61.45 and
+48.56 mW, and IR 1.12, 1.21, 2.40 and 1.51 mV, for the release, ECO 3,
+grade and low-power layouts. Every own check passed but rc-correlation,
+rc-settle (2.4% on Metal4 C, limit 2%) and the low-power layout's clock
+report (clk_core latency 2.792 ns routed, 2.699 ns after the tree), all
+listed in ``signoff/pending``. The five proofs were EQUIVALENT. The
+sign-off command caught 29 of 30 mutants on the release, ECO 3 and grade
+copies and 28 of 30 on the low-power RTL, with 20, 19, 19 and 20 of 20
+control mutants. The kit's stricter antenna deck and metal fill were not
+run.
+
+4 Release 1.6
 =============
 
 Release 1.6 moves the low-power layout into the next mask set's slot of at
 most 2,040,000 um2 (block specification, section 5.6). The other four
 layouts keep their masks.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The low-power layout keeps the released width and gives back the
@@ -231,7 +313,7 @@ well-gap and bus-plan settings, and ``make area-regions`` for a layout
 with the bus in its channels. The floorplan check now follows a scan chain
 through a scan data gate that repair renamed or whose inputs it swapped.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 Release 1.6 delivers what release 1.5 did, with the low-power layout in
@@ -263,14 +345,14 @@ low-power RTL, with 20 of 20 control mutants each. ``.ci/run`` with an
 empty HOME passed alone on the release commit in 1,059 s. The kit's
 stricter antenna deck and metal fill were not run.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 adds the low-power layout of the 118.8 MHz product, a fifth
 layout for the chip's next mask set, and fixes two faults in the records of
 release 1.4. The other four layouts keep their masks.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes of release 1.5 are listed below.
@@ -311,7 +393,7 @@ The changes of release 1.5 are listed below.
 
 The DR numbers are rows of the Wiarton-LOGO design review.
 
-4.2 Power saving
+5.2 Power saving
 ----------------
 
 The saving of the low-power layout against the ECO 2 layout is listed
@@ -357,7 +439,7 @@ block_stats) and where scan data now stands still, and the tree saves 1.8
 mW in its leaves. The 4,323 scan data gates and the repairs of a later tree
 cost 0.6 mW in logic and repair buffers.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 Release 1.5 delivers what release 1.4 did, with the low-power layout's
@@ -390,13 +472,13 @@ layouts (20 of 20 control mutants each), and 28 of 30 and 19 of 20 on the
 low-power RTL. The kit's stricter antenna deck and metal fill were not
 run.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 adds the 135 MHz speed grade of the block, a fourth layout
 beside the release layout and the two ECO layouts, which keep their masks.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes of release 1.4 are listed below.
@@ -434,7 +516,7 @@ The changes of release 1.4 are listed below.
   that the spare flop is off the chains, and the README gives each
   layout's mutant figure from the run it names.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.4 delivers what release 1.3 did, with the grade's flow settings,
@@ -468,14 +550,14 @@ release 1.3. ``.ci/run`` with an empty HOME passed alone on commit 124c446
 in 1,130 s and on commit 047d20b, the record of this run, in 761 s. The
 kit's stricter antenna deck and metal fill were not run.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 adds spare cells to the release flow, fixes the margin lost
 after the clock tree at its causes, and makes metal-only ECO 2 on the
 routed block of ECO 1. The released RTL and testbench are unchanged.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes of release 1.3 are listed below.
@@ -511,7 +593,7 @@ The changes of release 1.3 are listed below.
   around an ignored write, and the hand-off views come from the ECO 2
   layout, which the chip takes.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Release 1.3 delivers what release 1.2 did, with the spare flow, ECO 2's
@@ -531,14 +613,14 @@ report's fault on the spare flops, fixed in 7775c55. ``.ci/run`` with an
 empty HOME passed on commit 7775c55. The kit's stricter antenna deck and
 metal fill were not run.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is functional ECO 1 on the routed block of release 1.1
 (Functional ECO 1). The released RTL, testbench and layout flow are
 unchanged, and make rebuilds the release 1.1 layout from them.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -561,7 +643,7 @@ The changes of release 1.2 are listed below.
   specification (section 2.3) say what sequencing does after the condition
   and bound ``me_ready``.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Release 1.2 delivers what release 1.1 did, with the ECO's patch, scripts,
@@ -581,13 +663,13 @@ verdicts and figures, and its record check passed for both layouts
 (Functional ECO 1, section 5). Tag v1.2 marks the commit that records that
 run.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 changes the layout flow of release 1.0 and keeps its RTL,
 constraints and sign-off configuration.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -611,7 +693,7 @@ The changes of release 1.1 are listed below.
   sections 11 and 12, OpenROAD's own wire estimates).
 - The equivalence proof's make target no longer carries a tool's name.
 
-8.2 Release run
+9.2 Release run
 ---------------
 
 Release 1.1 delivers what release 1.0 did: the RTL and its testbench and

@@ -67,3 +67,5 @@ lp-slot-2,ECO 2's RTL with eco/lp.patch; stage bands; inner strips 0.48 um apart
 lp-slot-3,ECO 2's RTL with eco/lp.patch; stage bands with own branch buffers; inner strips 2.0 um apart (release 1.6),sign-off OPEN (power goal only),0.546,0,0.546,0.075,527 edges over adjusted capacity (0 short of free tracks),0,34651,2039544,59.5 (floorplan),area-recovery.rst
 lp-slot-3-clock-pin,as lp-slot-3 with clk_core and rst_core_n at the north-west channel's middle,ECO stage (not judged by sign-off; not taken),0.160 (flow estimate),0,0.160,-0.027 (flow estimate),551 edges over adjusted capacity (0 short of free tracks),0 (detailed route),not recorded,2039544,59.5 (floorplan),area-recovery.rst
 release-1.6,8b9d68a (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout in the next mask set's outline),sign-off of five layouts (release run; low-power layout open on its power goal at 48.697 mW; 83 min),0.000,0.000,0.546,0.075,0 (527 over adjusted),0,34651,571316,59.5 (floorplan),area-recovery.rst
+eco3,2f923c8 (ECO 3's RTL: ECO 2's with eco/eco3.patch; release flow and settings as variant eco3),sign-off PASS (30 checks; build folder run with --record),0.875,0,0.875,0.074,not recorded,0,29828,542887,52.4 (floorplan),eco3.rst
+release-1.7,2f923c8 (release RTL; ECO 3's RTL for ECO 3 and the grade; eco/lp.patch on it for the low-power layout),sign-off of four layouts (release run; low-power layout open on its power goal at 48.56 mW; 70 min),0.000,0.000,0.377,0.065,not recorded,0,34363,572465,60.0 (floorplan),eco3.rst
