@@ -278,8 +278,9 @@ report (clk_core latency 2.792 ns routed, 2.699 ns after the tree), all
 listed in ``signoff/pending``. The five proofs were EQUIVALENT. The
 sign-off command caught 29 of 30 mutants on the release, ECO 3 and grade
 copies and 28 of 30 on the low-power RTL, with 20, 19, 19 and 20 of 20
-control mutants. The kit's stricter antenna deck and metal fill were not
-run.
+control mutants. ``.ci/run`` with an empty HOME passed alone on commit
+a162e44 in 1,192 s (19.9 minutes). The kit's stricter antenna deck and
+metal fill were not run.
 
 4 Release 1.6
 =============
