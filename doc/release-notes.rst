@@ -174,10 +174,11 @@ The first three items below stand in ``signoff/pending``.
 - The malformed run sends no estimator result after a condition in the
   first line or a missing second line, where no block can have completed,
   and none after short blanking, which is itself a frame close.
-- The testbench's bound of two clocks on ``me_ready`` for a result offered
-  to an empty block is now stated in the interface specification, but was
-  chosen from the RTL's registered ready, not from a requirement of the
-  estimator.
+- The testbench allows ``me_ready`` to stay low for at most two clocks on a
+  result offered while no result is held. The interface specification
+  states only that ``me_ready`` falls when both places are held, so the
+  bound is the testbench's own, chosen from the RTL's registered ready and
+  not from a requirement of the estimator.
 - A fault that mirrors the orientation bins changes the class only where a
   caption bin and a logo bin tie, so it is shown by a deliberate tie.
 - Two mutants survive the sign-off command's draw: a constant in the pixel

@@ -264,8 +264,9 @@ Active         A result with ``first`` set is dropped and counted as dropped.
 
 The block holds two results, in the order of their transfer. The older one is
 judged by the rules above from the clock edge after its transfer, or after the
-result before it left, and it is taken up at the edge at which they drop it or
-start the classification of its block. A result that makes the classifier
+result before it left. No result is judged at the edge after a closing edge.
+The older result is taken up at the edge at which the rules drop it or start
+the classification of its block. A result that makes the classifier
 active is judged against block 0 from the next edge. A result dropped at
 take-up, as late or otherwise, leaves at that edge. A classified result keeps
 its place until the state write of its block, and the next one is judged from
