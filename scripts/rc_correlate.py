@@ -9,7 +9,7 @@ import statistics
 import sys
 
 from own_verdict import result
-from rc_data import InputError, routed_nets, spef_nets, tie_cells, wire_caps, write_rows
+from rc_data import InputError, routed_nets, same_pins, spef_nets, tie_cells, wire_caps, write_rows
 
 NAME = "rc-correlation"
 LONG_UM = 100.0
@@ -27,7 +27,8 @@ def judged(estimates, extracted, wires, ties):
     """Nets that a record judges, and the counts left out.
 
     A net counts when it is a routed signal net with a driver and a load and
-    the estimate gives it the same pins. Placement estimates leave nets
+    the estimate gives it the same pins, by name where the estimate names
+    them. Placement estimates leave nets
     driven by a tie cell at zero, so such a net is left out where its
     estimate is zero, and counted apart.
     """
@@ -37,7 +38,7 @@ def judged(estimates, extracted, wires, ties):
     for name, (pins, estimate) in estimates.items():
         net = wires.get(name)
         parasitics = extracted.get(name)
-        if net is None or net["clock"] or parasitics is None or net["pins"] != pins:
+        if net is None or net["clock"] or parasitics is None or not same_pins(net, pins):
             skipped += 1
             continue
         if not parasitics["drivers"] or not parasitics["loads"] or parasitics["cap_ff"] <= 0:
@@ -90,13 +91,27 @@ def correlate(record, stage, estimates, extracted, wires, ties, folder):
     return figures
 
 
+def names_of(estimates, record, source):
+    """The flow's own placement record counts pins without naming them, so
+    it takes the names that the estimate of the same placement gives."""
+    if record not in estimates or source not in estimates:
+        return
+    named = estimates[source]
+    for net, (pins, estimate) in estimates[record].items():
+        if (not isinstance(pins, frozenset) and net in named and isinstance(named[net][0], frozenset)
+                and len(named[net][0]) == pins):
+            estimates[record][net] = (named[net][0], estimate)
+
+
 def judge(name, inputs, args):
     """Judges each record of INPUTS (record, stage, estimate, description) against the extraction."""
     try:
         _, _, wires = routed_nets(args.def_file, args.lef)
         extracted = spef_nets(args.spef)
         ties = tie_cells(args.liberty)
-        records = {record: correlate(record, stage, wire_caps(path, what), extracted, wires, ties, args.dir)
+        estimates = {record: wire_caps(path, what) for record, stage, path, what in inputs}
+        names_of(estimates, "placement, flow", "placement, table")
+        records = {record: correlate(record, stage, estimates[record], extracted, wires, ties, args.dir)
                    for record, stage, path, what in inputs}
     except (InputError, OSError) as error:
         return result(name, False, str(error), args.dir)

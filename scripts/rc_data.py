@@ -192,9 +192,12 @@ def routed_nets(def_path, lef_path):
                         continue
                     name = statement[1]
                     pins = 0
+                    names = set()
                     index = 2
                     while index < len(statement) and statement[index] == "(":
                         pins += 1
+                        owner, pin = statement[index + 1], statement[index + 2]
+                        names.add(net_key(pin if owner == "PIN" else f"{owner}/{pin}"))
                         index = statement.index(")", index) + 1
                     use = "SIGNAL"
                     if "USE" in statement:
@@ -202,7 +205,8 @@ def routed_nets(def_path, lef_path):
                     if use not in ("SIGNAL", "CLOCK"):
                         continue
                     lengths, vias = _route_lengths(statement[index:], routing, cuts, via_cut, dbu, name)
-                    nets[net_key(name)] = {"pins": pins, "clock": use == "CLOCK", "lengths": lengths, "vias": vias}
+                    nets[net_key(name)] = {"pins": pins, "pin_names": frozenset(names), "clock": use == "CLOCK",
+                                           "lengths": lengths, "vias": vias}
     if not nets:
         raise InputError(f"no signal nets in {def_path}")
     if not any(net["lengths"] for net in nets.values()):
@@ -357,8 +361,20 @@ def def_digest(path):
 # ==============================================================================
 
 def wire_caps(path, what):
-    """net -> (pins, wire capacitance in fF) from a table with net, pins and wire_cap_ff."""
-    return {name: (row["pins"], row["wire_cap_ff"]) for name, row in estimate_table(path, what).items()}
+    """net -> (pins, wire capacitance in fF) from a table with net, pins and wire_cap_ff.
+
+    pins is the set of pin names where the table has them, else their count.
+    """
+    return {name: (row.get("pin_names", row["pins"]), row["wire_cap_ff"])
+            for name, row in estimate_table(path, what).items()}
+
+
+def same_pins(net, pins):
+    """Whether a routed net has the pins of an estimate: their names where
+    the estimate gives them, else their count."""
+    if isinstance(pins, frozenset):
+        return net["pin_names"] == pins
+    return net["pins"] == pins
 
 
 def estimate_table(path, what, columns=()):
@@ -369,12 +385,18 @@ def estimate_table(path, what, columns=()):
         for column in ("net", "pins", "wire_cap_ff", *columns):
             if column not in (reader.fieldnames or []):
                 raise InputError(f"{path} has no column {column}")
+        named = "pin_names" in reader.fieldnames
         for row in reader:
             try:
                 entry = {"pins": int(row["pins"]), "wire_cap_ff": float(row["wire_cap_ff"])}
                 entry.update((column, float(row[column])) for column in columns)
             except (TypeError, ValueError):
                 raise InputError(f"{path}: cannot read the row of {row['net']}") from None
+            if named:
+                names = frozenset(net_key(pin) for pin in (row["pin_names"] or "").split())
+                if len(names) != entry["pins"]:
+                    raise InputError(f"{path}: {row['net']} lists {len(names)} pin names for {entry['pins']} pins")
+                entry["pin_names"] = names
             table[net_key(row["net"])] = entry
     if not table:
         raise InputError(f"{path} is empty")

@@ -12,7 +12,7 @@ import sys
 import numpy
 
 from own_verdict import result
-from rc_data import InputError, def_digest, estimate_table, rc_table, routed_nets, spef_nets, write_rows
+from rc_data import InputError, def_digest, estimate_table, rc_table, routed_nets, same_pins, spef_nets, write_rows
 
 NAME = "rc-fit"
 SETTLE = "rc-settle"
@@ -112,7 +112,7 @@ def matched(wires, extracted, estimate):
     return [name for name, net in wires.items()
             if not net["clock"] and name in extracted and name in estimate
             and extracted[name]["drivers"] and extracted[name]["loads"]
-            and estimate[name]["pins"] == net["pins"]]
+            and same_pins(net, estimate[name].get("pin_names", estimate[name]["pins"]))]
 
 
 def relative_error(estimate, reference):

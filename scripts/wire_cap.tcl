@@ -23,6 +23,17 @@ foreach candidate [sta::scenes] {
 # Signal nets
 # ==============================================================================
 
+# A repair can give a new net the name of one that it removed, so a net is
+# matched across stages by its pins, not by its name alone.
+proc pin_names {net} {
+    set names {}
+    foreach term [$net getITerms] {
+        lappend names [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+    foreach term [$net getBTerms] { lappend names [string map {\\ {}} [$term getName]] }
+    return [join [lsort $names] " "]
+}
+
 set block [ord::get_db_block]
 set nets {}
 foreach net [$block getNets] {
@@ -31,7 +42,7 @@ foreach net [$block getNets] {
     if {$pins < 2} continue
     set sta_net [sta::find_net [$net getName]]
     if {$sta_net eq "NULL"} { error "wire_cap: the timer has no net [$net getName]" }
-    lappend nets [list [$net getName] $pins $sta_net]
+    lappend nets [list [$net getName] $pins $sta_net [pin_names $net]]
 }
 
 # Summed resistance in ohm of every net in a SPEF, by name
@@ -152,11 +163,13 @@ if {$::env(ESTIMATE) eq "global_routing"} {
 # ==============================================================================
 
 set csv [open $::env(CSV_FILE) w]
-puts $csv [join [concat net pins $columns] ,]
+puts $csv [join [concat net pins $columns pin_names] ,]
 for {set index 0} {$index < [llength $nets]} {incr index} {
-    lassign [lindex $nets $index] name pins
+    lassign [lindex $nets $index] name pins sta_net names
+    if {[string first , $names] >= 0} { error "wire_cap: a pin name of $name holds a comma" }
     set row [list $name $pins]
     foreach column $columns { lappend row [format %.3f [lindex $values($column) $index]] }
+    lappend row $names
     puts $csv [join $row ,]
 }
 close $csv
