@@ -168,7 +168,7 @@ estimate_parasitics -placement
 # than CTS_SETUP_MARGIN covers, in repairs that this stage can't see
 # (doc/physical.rst, stage margins). The repair takes one margin for every
 # endpoint, so each class is held to its own margin here, and the stage
-# stops if one misses it.
+# stops if one still misses it after the class repair below.
 proc worst_of {paths} {
     set worst {Inf ""}
     foreach {slack pin} $paths {
@@ -177,42 +177,96 @@ proc worst_of {paths} {
     return $worst
 }
 
-set sram_paths {}
-foreach pin [sta::endpoints] {
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MACRO_NAME)} {
-        lappend sram_paths $slack [get_full_name $pin]
-    }
-}
-set reset_paths {}
-foreach path [find_timing_paths -from [get_ports {rst_core_n rst_cfg_n}] -path_delay max \
-                  -group_path_count 100 -endpoint_path_count 1] {
-    lappend reset_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
-}
-
-set classes [list "SRAM inputs" $sram_paths $::env(CTS_SRAM_INPUT_MARGIN) "reset paths" $reset_paths $::env(CTS_RESET_MARGIN)]
-
-# The read paths can't reach the stage's margin once the period is short
-# (the speed grade): with CTS_SRAM_CAPTURE_MARGIN set they keep one of their
-# own.
-if {[info exists ::env(CTS_SRAM_CAPTURE_MARGIN)] && $::env(CTS_SRAM_CAPTURE_MARGIN) ne ""} {
-    set capture_paths {}
-    foreach inst [get_cells -hierarchical -filter "ref_name == $::env(MACRO_NAME)"] {
-        set outputs [get_pins [get_full_name $inst]/* -filter "direction == output"]
-        foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-            lappend capture_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
+# Each class as its name, its paths as slack and endpoint, and its margin
+proc class_list {} {
+    set sram_paths {}
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MACRO_NAME)} {
+            lappend sram_paths $slack [get_full_name $pin]
         }
     }
-    lappend classes "SRAM capture" $capture_paths $::env(CTS_SRAM_CAPTURE_MARGIN)
+    set reset_paths {}
+    foreach path [find_timing_paths -from [get_ports {rst_core_n rst_cfg_n}] -path_delay max \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        lappend reset_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
+    }
+    set classes [list "SRAM inputs" $sram_paths $::env(CTS_SRAM_INPUT_MARGIN) "reset paths" $reset_paths $::env(CTS_RESET_MARGIN)]
+
+    # The read paths can't reach the stage's margin once the period is short
+    # (the speed grade): with CTS_SRAM_CAPTURE_MARGIN set they keep one of
+    # their own.
+    if {[info exists ::env(CTS_SRAM_CAPTURE_MARGIN)] && $::env(CTS_SRAM_CAPTURE_MARGIN) ne ""} {
+        set capture_paths {}
+        foreach inst [get_cells -hierarchical -filter "ref_name == $::env(MACRO_NAME)"] {
+            set outputs [get_pins [get_full_name $inst]/* -filter "direction == output"]
+            foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1] {
+                lappend capture_paths [get_property $path slack] [get_full_name [get_property $path endpoint]]
+            }
+        }
+        lappend classes "SRAM capture" $capture_paths $::env(CTS_SRAM_CAPTURE_MARGIN)
+    }
+    return $classes
 }
 
-set class_faults {}
-foreach {class paths margin} $classes {
-    if {![llength $paths]} { error "post_cts: no endpoint among the $class" }
-    lassign [worst_of $paths] slack pin
-    puts [format "post_cts: %s, %d endpoints, worst %.3f ns at %s, margin %.2f ns" \
-        $class [expr {[llength $paths] / 2}] $slack $pin $margin]
-    if {$slack < $margin} { lappend class_faults "$class: $pin keeps [format %.3f $slack] ns" }
+# Classes that miss their margin, each as its name and failing endpoints
+proc class_faults {classes} {
+    set faults {}
+    foreach {class paths margin} $classes {
+        if {![llength $paths]} { error "post_cts: no endpoint among the $class" }
+        lassign [worst_of $paths] slack pin
+        puts [format "post_cts: %s, %d endpoints, worst %.3f ns at %s, margin %.2f ns" \
+            $class [expr {[llength $paths] / 2}] $slack $pin $margin]
+        set failing {}
+        foreach {slack pin} $paths {
+            if {$slack < $margin} { lappend failing $pin }
+        }
+        if {[llength $failing]} { lappend faults $class $failing }
+    }
+    return $faults
 }
-if {[llength $class_faults]} { error "post_cts: class margins missed: [join $class_faults {; }]" }
+
+# Class repair
+# The placement's timing repair can leave a net of high fanout as a chain of
+# small buffers, one behind the other, which hold repair then slows past a
+# class margin (a reset path of 17 such buffers kept 1.138 ns against
+# 1.6). Only where a class misses, the repair's buffers on its failing
+# paths are taken out and those nets repaired again, so that a layout that
+# meets its margins is built as before.
+set faults [class_faults [class_list]]
+if {[llength $faults]} {
+    set names {}
+    foreach {class pins} $faults {
+        foreach pin $pins {
+            foreach path [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1] {
+                foreach point [get_property $path points] {
+                    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                    if {$cell eq ""} continue
+                    set name [get_full_name $cell]
+                    if {![regexp {^(rebuffer|load_slew|fanout)[0-9]+$} $name]} continue
+                    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+                    if {[lsearch -exact $names $name] < 0} { lappend names $name }
+                }
+            }
+        }
+    }
+    puts "post_cts: [join [dict keys $faults] {, }] missed, [llength $names] repair buffers on their paths taken out"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        estimate_parasitics -placement
+        repair_design -slew_margin $::env(CTS_SLEW_MARGIN)
+        estimate_parasitics -placement
+        repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+        detailed_placement
+        check_placement -verbose
+        estimate_parasitics -placement
+    }
+    set faults [class_faults [class_list]]
+}
+if {[llength $faults]} {
+    set text {}
+    foreach {class pins} $faults { lappend text "$class at [llength $pins] endpoints" }
+    error "post_cts: class margins missed: [join $text {; }]"
+}
