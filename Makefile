@@ -21,8 +21,8 @@ export GRADE
 .DELETE_ON_ERROR:
 
 # The sign-off run of the layout that the chip takes, which the hand-off
-# views are taken from: ECO 3's
-SIGNOFF_DIR   = build/signoff/$(TOP)_eco3
+# views are taken from: ECO 4's
+SIGNOFF_DIR   = build/signoff/$(TOP)_eco4
 
 # Functional ECO 1: a patch of the RTL and testbench, applied to a copy
 ECO1_DIR   = build/eco1
@@ -41,10 +41,20 @@ ECO3_SRC   = $(ECO3_DIR)/src
 ECO3_PATCH = eco/eco3.patch
 ECO3_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO3_SRC)/design.json"))["files"]))')
 
-# Its layout, a variant of the release flow with the ECO stage after it;
-# set here, because the included hand-off rules name it as a prerequisite
 ECO3_VARIANT = eco3
 ECO3_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO3_VARIANT)_eco
+
+# Functional ECO 4: a further patch, applied after ECO 3's to a copy and
+# laid out by a new run of the release flow
+ECO4_DIR   = build/eco4
+ECO4_SRC   = $(ECO4_DIR)/src
+ECO4_PATCH = eco/eco4.patch
+ECO4_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SRC)/design.json"))["files"]))')
+
+# Its layout, a variant of the release flow with the ECO stage after it;
+# set here, because the included hand-off rules name it as a prerequisite
+ECO4_VARIANT = eco4
+ECO4_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/$(ECO4_VARIANT)_eco
 
 include tools/tools.mk
 include scripts/signoff_scripts.mk
@@ -183,12 +193,12 @@ ci-flow:
 # Continuous integration: testbench, coverage and mutants, then the flow
 # ==============================================================================
 
-# The released RTL and testbench, then ECO 3's patched copy, which the
+# The released RTL and testbench, then ECO 4's patched copy, which the
 # chip's layout takes, then the low-power copy, whose coverage and mutants
 # make signoff judges
-ci-function: eco3-source lp-source
+ci-function: eco4-source lp-source
 	mkdir -p build
-	for config in $(TOP) $(TOP)_eco3; do \
+	for config in $(TOP) $(TOP)_eco4; do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/ci-function-$$config \
 	    2>&1 | tee build/ci-function-$$config.log | tail -20; \
 	  grep -q "SIGNOFF PARTIAL" build/ci-function-$$config.log || exit 1; \
@@ -207,29 +217,28 @@ ci:
 
 SIGNOFF_FLAGS ?=
 
-# Every layout that this commit builds, the release's, ECO 3's, the speed
+# Every layout that this commit builds, the release's, ECO 4's, the speed
 # grade's and the low-power layout's, is judged by the sign-off command and
 # the own checks. Every check runs even if one fails, so that all figures
-# are current; the target fails if any does. ECO 1 and ECO 2 were laid out
-# on the release's routed block, which the constraints of ECO 3 change, so
-# their layouts are built and judged at the commit that the README names.
+# are current; the target fails if any does. The layouts of ECO 1, ECO 2
+# and ECO 3 are built and judged at the commits that the README names.
 signoff:
 	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory flow-eco3
+	$(MAKE) --no-print-directory flow-eco4
 	$(MAKE) --no-print-directory flow-grade135
 	$(MAKE) --no-print-directory flow-lp
 	python3 flow/power_sources.py --def $(ECO_RESULTS)/6_final.def --config signoff/$(TOP).power.toml
 	python3 flow/power_sources.py --def $(LP_RESULTS)/6_final.def --config signoff/$(TOP)_lp.power.toml
 	@mkdir -p $(REPORT_DIR); status=0; \
-	for config in $(TOP) $(TOP)_eco3 $(TOP)_grade135 $(TOP)_lp; do \
+	for config in $(TOP) $(TOP)_eco4 $(TOP)_grade135 $(TOP)_lp; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > $(REPORT_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|N/A|OPEN)|SIGNOFF" $(REPORT_DIR)/signoff_$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory own-signoff SIGNOFF_OUT=build/signoff/$(TOP) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory own-signoff-eco3 || status=1; \
-	$(MAKE) --no-print-directory equivalence-eco3 || status=1; \
+	$(MAKE) --no-print-directory own-signoff-eco4 || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco4 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-grade135 || status=1; \
 	$(MAKE) --no-print-directory equivalence-grade135 || status=1; \
 	$(MAKE) --no-print-directory own-signoff-lp || status=1; \
@@ -283,7 +292,8 @@ eco2-source:
 
 # ECO 2's patched copy with a further patch of the RTL, testbench and
 # model, through the release flow and its settings as variant eco3 (spare
-# cells and the ECO stage included), in the release's outline and pins
+# cells and the ECO stage included), in the release's outline and pins.
+# ECO 4 replaces its layout, which make signoff no longer builds.
 .PHONY: eco3-source flow-eco3 equivalence-eco3 own-signoff-eco3
 ECO3_SETTINGS = FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO3_VARIANT)_eco SYNTH_DIR=$(BUILD_DIR)/synth-eco3 \
 	RTL="$(ECO3_RTL)"
@@ -315,21 +325,55 @@ own-signoff-eco3:
 	exit $$status
 
 # ==============================================================================
+# Functional ECO 4: sources and layout
+# ==============================================================================
+
+# ECO 3's patched copy with a further patch of the RTL, testbench and
+# model, laid out as ECO 3's was (variant eco4)
+.PHONY: eco4-source flow-eco4 equivalence-eco4 own-signoff-eco4
+ECO4_SETTINGS = FLOW_VARIANT=$(ECO4_VARIANT) ECO_VARIANT=$(ECO4_VARIANT)_eco SYNTH_DIR=$(BUILD_DIR)/synth-eco4 \
+	RTL="$(ECO4_RTL)"
+ECO4_STAGE   ?= eco
+
+eco4-source:
+	rm -rf $(ECO4_SRC) && mkdir -p $(ECO4_SRC)
+	cp -r rtl tb model design.json $(ECO4_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO1_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO2_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO3_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO4_SRC) < $(ECO4_PATCH)
+	python3 eco/design_paths.py --design $(ECO4_SRC)/design.json --prefix $(ECO4_SRC)
+
+flow-eco4: eco4-source
+	$(MAKE) --no-print-directory flow-$(ECO4_STAGE) $(ECO4_SETTINGS)
+
+# Own checks of ECO 4's layout, as of ECO 3's
+ECO4_REPORTS = $(BUILD_DIR)/reports/$(ECO4_VARIANT)
+
+own-signoff-eco4:
+	@status=0; \
+	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(ECO3_OWN_CHECKS)" OWN_DIR=build/own-eco4 \
+	  FLOW_VARIANT=$(ECO4_VARIANT) SIGNOFF_OUT=build/signoff/$(TOP)_eco4 XPROP_RTL="$(ECO4_RTL)" \
+	  SCAN_ODB=$(ECO4_RESULTS)/6_final.odb ROUTED_ODB=$(ECO4_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan check-floorplan $(ECO4_SETTINGS) REPORT_DIR=$(ECO4_REPORTS) || status=1; \
+	exit $$status
+
+# ==============================================================================
 # Speed grade: clk_core at 135 MHz
 # ==============================================================================
 
-# The chip's function (ECO 3's patched copy of the sources, NUM_OFFSETS = 5)
+# The chip's function (ECO 4's patched copy of the sources, NUM_OFFSETS = 5)
 # through the release flow, spare cells included, as a layout of its own in
 # the same outline: synthesis in a folder of its own, the flow as variant
 # grade135, and clk_core at the grade's period (GRADE picks it in
 # constraints/clock_period.tcl; flow/config.mk holds the grade's settings).
 GRADE135_VARIANT  = grade135
 GRADE135_SETTINGS = FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SYNTH_DIR=$(BUILD_DIR)/synth-grade135 \
-	RTL="$(ECO3_RTL)"
+	RTL="$(ECO4_RTL)"
 GRADE135_STAGE   ?= final
 
 .PHONY: flow-grade135 own-signoff-grade135 spare-clocks
-flow-grade135: eco3-source
+flow-grade135: eco4-source
 	$(MAKE) --no-print-directory flow-$(GRADE135_STAGE) $(GRADE135_SETTINGS)
 
 # Own checks of the grade's layout: scan shift, four-state simulation of its
@@ -343,7 +387,7 @@ own-signoff-grade135:
 	@status=0; \
 	$(MAKE) --no-print-directory own-signoff OWN_CHECKS="$(GRADE135_OWN_CHECKS)" OWN_DIR=build/own-grade135 \
 	  FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 SIGNOFF_OUT=build/signoff/$(TOP)_grade135 \
-	  XPROP_RTL="$(ECO3_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
+	  XPROP_RTL="$(ECO4_RTL)" PLAN_SECTION=11.3 CLOCK_SRAM_OFFSET_MAX=0.9 || status=1; \
 	$(MAKE) --no-print-directory floorplan check-floorplan $(GRADE135_SETTINGS) REPORT_DIR=$(GRADE135_REPORTS) || status=1; \
 	mkdir -p $(GRADE135_REPORTS); \
 	$(MAKE) --no-print-directory spare-clocks FLOW_VARIANT=$(GRADE135_VARIANT) GRADE=grade135 REPORT_DIR=$(GRADE135_REPORTS) \
@@ -355,7 +399,7 @@ own-signoff-grade135:
 # Low-power layout: the chip's function at 118.8 MHz in new masks
 # ==============================================================================
 
-# ECO 3's patched copy with a further RTL patch of clock gates, through the
+# ECO 4's patched copy with a further RTL patch of clock gates, through the
 # release flow with the power settings of flow/config.mk (variant lp), in
 # the next mask set's outline (flow/outline_slot.mk)
 LP_DIR      = build/lp
@@ -374,6 +418,7 @@ lp-source:
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO1_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO2_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO3_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(ECO4_PATCH)
 	patch -p1 -s --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
 	python3 eco/design_paths.py --design $(LP_SRC)/design.json --prefix $(LP_SRC)
 
@@ -452,7 +497,7 @@ router-use:
 # Picture of the layout that the chip takes
 # ==============================================================================
 
-PICTURE_DEF  ?= $(ECO3_RESULTS)/6_final.def
+PICTURE_DEF  ?= $(ECO4_RESULTS)/6_final.def
 PICTURE_NAME ?= layout
 
 layout-picture:

@@ -199,8 +199,8 @@ the same real rows (Wiarton-LOGO interface specification, motion-estimator
 link). Padding rows would otherwise enter one SAD and not the other.
 
 Block ``(c, k)`` is complete once pair ``8c + 8`` of input row ``16k + 16``
-has been sampled (the row's last pair for the last block column, and flush
-line 1 for the last block row). A waiting result is taken up at most 18
+has been sampled (pair ``W/2 - 1``, the row's last within the width, for the
+last block column, and flush line 1 for the last block row). A waiting result is taken up at most 18
 clocks later, and a malformed condition after that pair leaves the block
 complete.
 
@@ -445,7 +445,7 @@ The 135 MHz speed grade runs clk_core at 7.4074 ns in mode func, 2,000
 clocks per 67.5 kHz line, and bounds crossings and asynchronous inputs to
 7.4 ns. Its other clock targets, uncertainties and port budgets in
 nanoseconds are those above, since the chip's wiring does not get shorter
-with the clock. Its function is that of release 1.7 (section 6).
+with the clock. Its function is that of release 1.8 (section 6).
 
 5.2 Crossings
 -------------
@@ -583,4 +583,9 @@ mask set)       at most 2,040,000 um2 (section 5.6), with every pin on its
                 (section 2.3). The 118.8 MHz product takes this function in
                 a new layout with the same pins and outline, and the speed
                 grade and the low-power layout take it too.
+1.8 (ECO 4)     A line after the first ends at the width, so a line longer
+                than the first leaves the block of its last pair within the
+                width complete before its malformed condition (sections 2.3
+                and 3.3). Every product takes this function in a new layout
+                with the same pins and outlines as before.
 ==============  ===============================================================

@@ -3,11 +3,11 @@
 # ------------------------------------------------------------------------------
 
 # The grade's limits repeat the specification's but for the clk_core period
-# in mode func and the crossing bound. The function is the chip's: ECO 3's
+# in mode func and the crossing bound. The function is the chip's: ECO 4's
 # patched copy of the sources, with its testbench and model.
 include = ["signoff/wiarton_logo_grade135.limits.toml", "signoff/wiarton_logo.common.toml",
            "signoff/wiarton_logo.power.toml"]
-design  = "build/eco3/src/design.json"
+design  = "build/eco4/src/design.json"
 
 [vars]
 variant = "grade135"

@@ -2,7 +2,7 @@
 # wiarton_logo_lp.toml : sign-off configuration of the low-power layout
 # ------------------------------------------------------------------------------
 
-# The chip's function (ECO 3's patched copy of the sources) with the clock
+# The chip's function (ECO 4's patched copy of the sources) with the clock
 # gates of eco/lp.patch, at the limits of the next mask set (the
 # specification's, with the outline's ceiling and the power budget as goals)
 # and the specification's modes.
