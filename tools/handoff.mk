@@ -7,7 +7,7 @@ HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift
-HANDOFF_LAYOUT  = $(ECO3_RESULTS)/6_final
+HANDOFF_LAYOUT  = $(ECO4_RESULTS)/6_final
 HANDOFF_SIGNOFF = $(SIGNOFF_DIR)
 HANDOFF_VERDICTS ?= PASS
 
@@ -37,7 +37,7 @@ handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)
 # Views
 # ==============================================================================
 
-# Every view is written afresh from the layout of functional ECO 3.
+# Every view is written afresh from the layout of functional ECO 4.
 handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# lp_equivalence.mk : clock-gated RTL proved against ECO 3's RTL
+# lp_equivalence.mk : clock-gated RTL proved against ECO 4's RTL
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
@@ -11,7 +11,7 @@
 # enables, which is what they stand for; with scan_en held at 0 their test
 # pins never open them. With two clocks the glitch and crossing rule is off.
 LP_EQ_DIR        = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/eqcheck-lp-rtl
-GOLDEN_RTL      ?= $(ECO3_RTL)
+GOLDEN_RTL      ?= $(ECO4_RTL)
 CANDIDATE_RTL   ?= $(LP_RTL)
 LP_EQ_GOLDEN     = $(BUILD_DIR)/synth-lp-golden
 LP_EQ_CANDIDATE  = $(BUILD_DIR)/synth-lp-candidate

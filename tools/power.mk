@@ -6,10 +6,10 @@ POPPY ?= poppy
 LAYPNR ?= $(shell command -v laypnr)
 
 POWER_DIR        ?= build/power
-DESIGN_JSON      ?= build/eco3/src/design.json
-ACTIVITY_NETLIST ?= $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco3_eco/6_final.v
+DESIGN_JSON      ?= build/eco4/src/design.json
+ACTIVITY_NETLIST ?= $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco4_eco/6_final.v
 ACTIVITY_FILE    ?= $(POWER_DIR)/activity.tcl
-POWER_ODB        ?= $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco3_eco/6_final.odb
+POWER_ODB        ?= $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco4_eco/6_final.odb
 POWER_NAME        = $(notdir $(patsubst %/,%,$(dir $(POWER_ODB))))_$(basename $(notdir $(POWER_ODB)))
 POWER_OUT        ?= $(POWER_DIR)/$(POWER_NAME)
 

@@ -229,13 +229,18 @@ equivalence-eco3:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco3 EQ_ODB=$(ECO3_RESULTS)/6_final.odb \
 	  EQ_RTL="$(ECO3_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-eco3/stages
 
-# The speed grade's layout against its RTL (ECO 3's patched copy)
+# ECO 4's layout, laid out as ECO 3's, against its patched RTL
+equivalence-eco4:
+	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-eco4 EQ_ODB=$(ECO4_RESULTS)/6_final.odb \
+	  EQ_RTL="$(ECO4_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-eco4/stages
+
+# The speed grade's layout against its RTL (ECO 4's patched copy)
 equivalence-grade135:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-grade135 \
 	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/grade135/6_final.odb \
-	  EQ_RTL="$(ECO3_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
+	  EQ_RTL="$(ECO4_RTL)" EQ_STAGES=$(BUILD_DIR)/synth-grade135/stages
 
-# The low-power layout against its RTL (ECO 3's copy with eco/lp.patch)
+# The low-power layout against its RTL (ECO 4's copy with eco/lp.patch)
 equivalence-lp:
 	$(MAKE) --no-print-directory equivalence-proof EQ_SUFFIX=-lp \
 	  EQ_ODB=$(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/lp_eco/6_final.odb \
