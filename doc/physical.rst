@@ -1437,15 +1437,21 @@ The tree of the low-power layout differs from the release's in three ways.
   inputs more margin. The leads land between 0.26 and 0.65 ns after the
   tree, because a branch's nets lie up to 0.3 ns apart, so the clock
   report bounds the SRAM offsets to 0.9 ns, as in the grade.
-* Stage A of the through bus is clocked 0.20 to 0.40 ns before the mean
-  arrival of clk_core (``flow/stage_lead.tcl``). The bus inputs arrive at
-  the mean arrival, so a stage A clocked with the block needed hold delay
-  on most of its 288 inputs, and those cells switch with the bus. The
-  branch buffer of stage A is fed through an sg13g2_buf_4 from a net up its
-  own branch, chosen among the nets with room under the fanout limit as the
-  one whose lead lies nearest the middle of that window (0.27 ns after the
-  tree). The upper bound keeps the stage's registers within the port skew
-  limit of 0.5 ns. Stage B keeps its place, since an early stage B would
+* Stage A of the through bus is clocked 0.10 to 0.30 ns before the mean
+  arrival of clk_core at the tree stage (``flow/stage_lead.tcl``). The bus
+  inputs arrive at the mean arrival, so a stage A clocked with the block
+  needed hold delay on most of its 288 inputs, and those cells switch with
+  the bus. The branch buffer of stage A is fed through an sg13g2_buf_8
+  from a net up its own branch. Each net with room under the fanout limit
+  is tapped beside either cell at the ends of its run towards the stage,
+  and the tap whose lead lies nearest the middle of the window is kept
+  (0.14 ns after the tree). An sg13g2_buf_4 gave no tap in the window on
+  ECO 4's placement. Routing moves the lead, and most where the tap stands
+  high in the tree and the lead buffer drives a long wire to both bands: a
+  tap 0.27 ns ahead at the tree stage put stage A 0.50 ns before the mean
+  once routed, over the port skew limit of 0.5 ns, where the window of
+  0.20 to 0.40 ns had allowed it. The window therefore ends at 0.30 ns, and
+  the tap taken leaves the routed port gap at 0.16 ns. Stage B keeps its place, since an early stage B would
   need the hold delay at the bus outputs instead. The early stage A moves
   part of that hold delay to the paths from stage A to stage B, which are
   short at the fast corner.
@@ -1709,11 +1715,17 @@ stage A, 529 um apart, the stage's branch ran deeper than the rest of the
 tree, and the nets up it gave leads of 0.168 ns and then 1.219 ns, none in
 section 12.3's window of 0.20 to 0.40 ns. Stage A's lead buffer feeds both
 of its band buffers from one net up the first one's branch
-(``flow/stage_lead.tcl``), and the tree stage moves the tree cells behind
-each band buffer into their own band (``flow/post_cts.tcl``). The scan
-chains are stitched by placement as in the release flow. Timing repair may
-swap the two inputs of a scan data gate, and the floorplan check follows a
-chain through a gate from either input.
+(``flow/stage_lead.tcl``). With the refitted RC table the tree's root
+stands in the middle column, and stage A's branch runs back west from it
+through three levels. Beside the nets' drivers the taps then gave stage A
+no more than 0.09 ns of lead, because the lead buffer drove the whole run
+back from each. Beside the cell that carries the branch on, it drives the
+same wire as that cell and gains its delay, so both ends of every net are
+tried. The tree stage moves the tree cells behind each band buffer into
+their own band (``flow/post_cts.tcl``). The scan chains are stitched by
+placement as in the release flow. Timing repair may swap the two inputs of
+a scan data gate, and the floorplan check follows a chain through a gate
+from either input.
 
 13.9 Floorplan check
 --------------------
@@ -1755,10 +1767,14 @@ Global route, edges over the           527, none short of free tracks
 adjusted capacity
 =====================================  ==================================
 
-Two of the layout's own checks miss the bounds of this plan. Routed setup
-lies 0.565 ns below the tree stage's estimate, against 0.3 ns, because the
-placement estimate takes a straight line through the strips between a
-stack's two channels. The clk_core register latency is 2.623 ns routed and
-2.734 ns after the tree at the slow corner, against 2.5 ns, because
-clk_core enters beside the inner strips and the tree's first levels run
-round them. Both stand in ``signoff/pending``.
+With the refitted RC table the tree builder puts the tree's root
+(sg13g2_buf_8) in the middle column at the height of the inner strips,
+driven by the clock port directly. The placements of releases 1.6 and 1.7
+had a repair buffer (sg13g2_buf_4) at the port, which drove about
+1,500 um to the tree's top buffer, and their latest register arrived at
+2.734 and 2.699 ns after the tree and 2.623 and 2.792 ns routed. On ECO 4's
+placement the latest register arrives at 2.453 ns after the tree and
+2.441 ns routed at the slow corner, within the plan's 2.5 ns. The clock
+report judges the latest register, not the median. Which buffer the tree
+builder puts at the port follows the placement, and no flow setting fixes
+it.

@@ -50,26 +50,34 @@ proc stage_mean {flops} {
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
-# Nets up the branch above the stage buffer
+# Nets up the branch above the stage buffer, each with the cells at both
+# ends of its run towards the stage
 set candidates {}
 set net [[$buffer findITerm A] getNet]
+set below $buffer
 while {$net ne "NULL"} {
     set driver [output_driver $net]
     if {$driver eq ""} break
     set tree_buffer [$driver getInst]
     if {![string match clkbuf* [$tree_buffer getName]]} break
-    lappend candidates $net
+    lappend candidates $net $below $net $tree_buffer
+    set below $tree_buffer
     set net [[$tree_buffer findITerm A] getNet]
 }
 
 # The branch buffer is dont_touch from the stage before, so that the tree
-# builder keeps it. A buffer of STAGE_A_LEAD_CELL beside the tapped net's
-# driver feeds it, so that the trunk takes one small pin in place of the
+# builder keeps it. A buffer of STAGE_A_LEAD_CELL beside one end of the
+# tapped net feeds it, so that the trunk takes one small pin in place of the
 # branch buffer's pin and wire, which slowed its other branches. Each net up
-# the branch with room under the fanout limit is tried, and the one whose
-# lead lies nearest the middle of STAGE_A_CLOCK_LEAD_NS and
+# the branch with room under the fanout limit is tried at both ends, and the
+# tap whose lead lies nearest the middle of STAGE_A_CLOCK_LEAD_NS and
 # STAGE_A_CLOCK_LEAD_MAX_NS is kept. The upper bound keeps stage A within
 # the port skew limit of 0.5 ns.
+#
+# A trunk that leaves the middle of the block and runs back to stage A gave
+# no lead in the window from the drivers' ends, where the lead buffer drives
+# the whole run back. Beside the cell that carries the branch on, it drives
+# the same wire as from that cell's output and gains that cell's delay.
 set before [stage_mean $flops]
 set lead_max $::env(STAGE_A_CLOCK_LEAD_MAX_NS)
 set master [[ord::get_db] findMaster $::env(STAGE_A_LEAD_CELL)]
@@ -86,10 +94,10 @@ foreach branch $buffers {
 [$lead_buffer findITerm X] connect $lead_net
 set lead_input [$lead_buffer findITerm A]
 
-proc tap {lead_buffer lead_input net} {
+proc tap {lead_buffer lead_input net beside} {
     if {[$lead_input getNet] ne "NULL"} { $lead_input disconnect }
     $lead_input connect $net
-    lassign [[[output_driver $net] getInst] getLocation] x y
+    lassign [$beside getLocation] x y
     $lead_buffer setLocation $x $y
     $lead_buffer setPlacementStatus PLACED
     estimate_parasitics -placement
@@ -97,20 +105,21 @@ proc tap {lead_buffer lead_input net} {
 
 set middle [expr {($lead + $lead_max) / 2}]
 set best ""
-foreach net $candidates {
+foreach {net beside} $candidates {
     if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
-    tap $lead_buffer $lead_input $net
+    tap $lead_buffer $lead_input $net $beside
     set gained [expr {$block_mean - [stage_mean $flops]}]
-    puts [format "stage_lead: from %s stage A leads by %.3f ns" [$net getName] $gained]
+    puts [format "stage_lead: from %s beside %s stage A leads by %.3f ns" [$net getName] [$beside getName] $gained]
     if {$gained < $lead || $gained > $lead_max} continue
-    if {$best eq "" || abs($gained - $middle) < abs([lindex $best 1] - $middle)} {
-        set best [list $net $gained]
+    if {$best eq "" || abs($gained - $middle) < abs([lindex $best 2] - $middle)} {
+        set best [list $net $beside $gained]
     }
 }
 if {$best eq ""} {
     error [format "stage_lead: no net up the branch gives stage A a lead of %.2f to %.2f ns" $lead $lead_max]
 }
-tap $lead_buffer $lead_input [lindex $best 0]
+tap $lead_buffer $lead_input {*}[lrange $best 0 1]
+set tapped "[[lindex $best 0] getName] beside [[lindex $best 1] getName]"
 foreach branch $buffers { $branch setDoNotTouch 1 }
 set_dont_touch [get_cells stage_a_lead]
 set after [stage_mean $flops]
@@ -131,4 +140,4 @@ while {$again} {
     }
 }
 puts [format "stage_lead: block mean %.3f ns, stage A %.3f ns before, %.3f ns now from %s, %d tree buffers taken out" \
-    $block_mean $before $after [[$lead_input getNet] getName] $removed]
+    $block_mean $before $after $tapped $removed]

@@ -27,8 +27,9 @@ does. No supply net is written. Coupling is 63% of all extracted
 capacitance.
 
 A net is judged when it is a routed signal net, not a clock, has a driver
-and a load in the SPEF's connections and has the same pin count in the
-estimate. Two faults of the scripts were found and fixed:
+and a load in the SPEF's connections and has the same pins, by instance and
+pin name, in the estimate (a pin count until release 1.8, which let a net
+that repair had renamed or rewired stand for another wire, runs/eco4.rst). Two faults of the scripts were found and fixed:
 
 * The placement estimate leaves every net driven by a tie cell at 0 fF.
   These 2,129 nets (a tie output with its diode, reset or SRAM pins, 50 of
