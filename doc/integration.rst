@@ -26,20 +26,21 @@ east, inside a corridor between the SRAM stacks. Protocols and registers
 are defined in the Wiarton-LOGO interface specification, and the function
 in the Wiarton-LOGO block specification.
 
-The chip takes the ECO 3 layout for its 118.8 MHz product, and the layout
+The chip takes the ECO 4 layout for its 118.8 MHz product, and the layout
 of the 135 MHz speed grade for its faster product (section 15). Its next
 mask set takes the low-power layout of the 118.8 MHz product (section 16).
-The ECO 3 layout carries the function of functional ECO 3 (Wiarton-LOGO
-block specification, section 6, change 1.7). It is a new layout of that RTL,
-built by the release flow with the release's settings (flow variant eco3,
-then the release's ECO stage as variant eco3_eco), with the release's
-outline, pins, pin order and SRAM places. ID reads 0x574C4732, and STATUS
-bit 5 records ignored writes (Wiarton-LOGO interface specification,
-sections 2.4 and 3.1). The ECO 1 and ECO 2 layouts, laid out on the
-release's routed block, were last built at release 1.6. The figures of
-these notes come from the sign-off run of commit 2f923c8
-(``signoff/wiarton_logo_eco3.toml``) and from the project's own checks and
-timing queries on the same layout with sign-off's extraction.
+The ECO 4 layout carries the function of functional ECO 4 (Wiarton-LOGO
+block specification, section 6, change 1.8), which includes that of
+functional ECO 3. It is a new layout of that RTL, built by the release flow
+with the release's settings (flow variant eco4, then the release's ECO
+stage as variant eco4_eco), with the release's outline, pins, pin order and
+SRAM places. ID reads 0x574C4732, and STATUS bit 5 records ignored writes
+(Wiarton-LOGO interface specification, sections 2.4 and 3.1). The ECO 1 and
+ECO 2 layouts, laid out on the release's routed block, were last built at
+release 1.6. The figures of these notes come from the release run of
+commit af82278 (``signoff/wiarton_logo_eco4.toml``) and from the project's
+own checks and timing reports on the same layout with sign-off's
+extraction.
 
 The release flow places spare cells by register density (section 14), and
 its clock-tree stage estimates wire capacitance at sign-off's corners and
@@ -48,18 +49,20 @@ through-bus stage has a clock branch of its own, the bus's port buffers
 stand halfway between pin and flop, and both SRAM stacks stand 70 um from
 the die edge. The pins and outline are those of release 1.0. After the
 clock tree the layout clocks the SRAMs one tree buffer early (section 10).
+
 Sign-off passed all 30 checks that applied, among them DRC, LVS, timing,
-clocks, power, IR drop, the equivalence with ECO 3's patched RTL and the
+clocks, power, IR drop, the equivalence with ECO 4's patched RTL and the
 check that the ports, pins, pin order and outline are the release's. Its
 equivalence with the RTL left one of 17,547 compare points
 (u_classifier.u_judge.steady) to 20,000 random cycles, and the project's
-own equivalence check proved the layout equal to that RTL (Functional
-ECO 3, section 4). The project's own checks passed too, among them the
-floorplan check, the clock reports, the scan simulation of the routed
-netlist, the four-state simulation of the RTL and the endpoint comparison. The correlation of the layout flow's wire-capacitance
-estimates with extraction (Wiarton-LOGO implementation flow, section 5) is
-run on the release layout only. The hand-off views are built from the
-ECO 3 layout, and every hand-off check passed on them (section 13).
+own equivalence check proved the layout equal to that RTL. The project's
+own checks passed too, among them the floorplan check, the clock reports,
+the scan simulation of the routed netlist, the four-state simulation of the
+RTL and the endpoint comparison. The correlation of the layout flow's
+wire-capacitance estimates with extraction (Wiarton-LOGO implementation
+flow, section 5) is run on the release layout only. The hand-off views are
+built from the ECO 4 layout, and every hand-off check passed on them
+(section 13).
 
 2 Clocks
 ========
@@ -84,29 +87,29 @@ register host runs on clk_cfg. In test both clocks run at 20 MHz
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the chip balances its clock tree to that insertion delay.
-The arrivals on the ECO 3 layout, with sign-off's parasitics, are listed
+The arrivals on the ECO 4 layout, with sign-off's parasitics, are listed
 below in ns. The means are sign-off's and the gaps the project's clock
 report's, which times the slow and fast corners only.
 
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.657            1.069          0.736
-clk_cfg mean register arrival                0.984            0.615          0.405
-clk_core largest port register gap to mean   0.115            not timed      0.065
-clk_cfg largest port register gap to mean    0.015            not timed      0.006
+clk_core mean register arrival               1.789            1.151          0.782
+clk_cfg mean register arrival                0.846            0.527          0.347
+clk_core largest port register gap to mean   0.107            not timed      0.071
+clk_cfg largest port register gap to mean    0.025            not timed      0.011
 ===========================================  ===============  =============  ===============
 
-The clock report puts the clk_core register spread at 0.204 ns at the slow
-corner and 0.132 ns at the fast corner, and the clk_cfg spread at 0.029 ns
-and 0.011 ns. The largest clk_core gap is that of a stage B flop of the
-through bus (u_through_bus.stage_b[281]). The gaps lie inside the bounds
-that the plan sets, 0.5 ns for clk_core and 1.1 ns (3% of the period) for
-clk_cfg (physical plan, section 6). Each stage of the through bus has a
+The clock report puts the clk_core register spread at 0.214 ns at the slow
+corner and 0.142 ns at the fast corner, and the clk_cfg spread at 0.037 ns
+and 0.022 ns. The largest clk_core gap is that of a pixel input register
+(u_pixel_in.px_prv[2]). The gaps lie inside the bounds that the plan sets,
+0.5 ns for clk_core and 1.1 ns (3% of the period) for clk_cfg (physical
+plan, section 6). Each stage of the through bus has a
 clock branch of its own (section 6). Sign-off holds every port register
 within its bound of the mean and passed, and the port paths meet their
 budgets with the gaps included (section 4). The clock slew at the typical
-corner is at most 58.9 ps.
+corner is at most 56.9 ps.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. The chip balances
@@ -189,7 +192,7 @@ The pixel input and the mask have no back-pressure. Mask pair (p, y) leaves
 a fixed L clk_core clocks after input pair (p, y + 4), with L at most 12
 (block specification, section 3.7).
 
-The headroom at each interface of the ECO 3 layout is listed below, in ns,
+The headroom at each interface of the ECO 4 layout is listed below, in ns,
 with setup at the slow corner and hold at the fast corner. Each figure is
 the least slack of the paths that start at an input of the interface or end
 at one of its outputs, timed with sign-off's extraction and constraints.
@@ -198,23 +201,23 @@ The interfaces are timed in mode func and the test ports in mode shift.
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.551                   0.223                   pix_eol to the enable of
-                                                                    u_pixel_in's width clock gate
-Mask                3.154                   0.270                   u_boundary_filter.mask_sof
-                                                                    to mask_sof
-Motion estimator    2.176 in, 2.894 out     0.123 in, 0.287 out     me_valid to the skid buffer's
-                                                                    clock gate
-Through bus         2.136 in, 2.717 out     0.126 in, 0.174 out     fmb_in[168] to stage A
-Register port       16.152 in, 20.502 out   0.119 in, 0.140 out     cfg_addr[6] to cfg_rdata[1]
-Test (shift)        34.163                  0.105                   scan_en to the scan enable of
-                                                                    u_through_bus.stage_a[37]
+Pixel input         1.051                   0.196                   pix_valid to
+                                                                    u_pixel_in.since[2]
+Mask                3.280                   0.170                   u_boundary_filter.mask_class[2]
+                                                                    to mask_class[2]
+Motion estimator    2.225 in, 3.235 out     0.144 in, 0.190 out     me_valid to the skid buffer's
+                                                                    tail_stale
+Through bus         2.210 in, 2.701 out     0.116 in, 0.135 out     fmb_in[171] to stage A
+Register port       15.399 in, 20.548 out   0.120 in, 0.129 out     cfg_addr[1] to cfg_rdata[1]
+Test (shift)        34.134                  0.089                   scan_en to the scan enable of
+                                                                    u_through_bus.stage_a[185]
 ==================  ======================  ======================  ==============================
 
-The block's worst setup path is internal, at 0.875 ns from A_DOUT[58] of
-u_state_store.u_ram_1 to its capture register (section 10). Its worst hold
-path is internal too, at 0.074 ns in both modes from
-u_block_stats.count_operand[6][4] to A_DIN[52] of u_block_stats.u_ram. The
-worst hold at the interfaces is 0.105 ns, from scan_in[12] in mode shift.
+The block's worst setup path is internal, at 0.779 ns from A_DOUT[22] of
+u_state_store.u_ram_0 to its capture register (section 10). Its worst hold
+path is internal too, at 0.070 ns in both modes from
+u_classifier.state_byte[6] to A_DIN[62] of u_state_store.u_ram_0. The
+worst hold at the interfaces is 0.089 ns, from scan_in[15] in mode shift.
 
 5 Pins
 ======
@@ -285,39 +288,41 @@ Placement holds each stage, with the 288 port buffers on its side, in a
 region of the corridor's height that reaches 380 um from its core edge, x
 10.08 to 390.08 um for stage A and x 1,512.16 to 1,892.16 um for stage B
 (physical plan, section 3.3). Between the regions the bus runs along the
-corridor on Metal3 and Metal5. Seven stage A flops and ten stage B flops
-stand in the west and east margins, beside the ends of the strips, so the
-flops reach 7.56 um below and above the corridor's own rows. The placed
-stages of the ECO 3 layout are listed below, with the slacks of section 4.
+corridor on Metal3 and Metal5. Seven flops of each stage stand in the west
+and east margins, beside the ends of the strips, so the flops reach 7.56 um
+below and above the corridor's own rows. The placed
+stages of the ECO 4 layout are listed below, with the slacks of section 4.
 
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 10.56 to 389.76         288, 1,512.48 to 1,892.16
+Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,890.24
 Flops, y (um)                      510.30 to 619.92             510.30 to 619.92
 Farthest flop from the core edge   379.68 um                    379.68 um
-Port buffers, x (um)               288, 10.08 to 197.28         288, 1,699.68 to 1,892.16
-Cells between pin and flop         port buffer and 1 to 3       port buffer
-                                   hold cells
-Wire from pin to flop, median      259 um                       273 um
-Wire from pin to flop, longest     543 um (fmb_in[161])         727 um (fmb_out[12])
-Setup slack, slow                  2.136 ns                     2.717 ns
-Hold slack, fast                   0.126 ns                     0.174 ns
+Port buffers, x (um)               288, 10.08 to 191.52         288, 1,705.44 to 1,890.72
+Cells between pin and flop         port buffer and 1 or 2       port buffer, and one hold
+                                   hold cells                   buffer on fmb_out[265]
+Wire from pin to flop, median      228 um                       272 um
+Wire from pin to flop, longest     509 um (fmb_in[88])          1,067 um (fmb_out[0])
+Setup slack, slow                  2.210 ns                     2.701 ns
+Hold slack, fast                   0.116 ns                     0.135 ns
 =================================  ===========================  ===========================
 
 Each stage is clocked from a branch of its own, which keeps its flops
-within 0.115 ns of the clk_core mean at the slow corner (section 2). Every
-fmb_in path still carries one to three hold cells, buffers or delay cells,
-377 in all, to meet the least outside delay of 0 ns, because the hold
+within 0.076 ns of the clk_core mean at the slow corner (section 2). Every
+fmb_in path still carries one or two hold cells, buffers or delay cells,
+329 in all, to meet the least outside delay of 0 ns, because the hold
 margin of 0.1 ns and the hold uncertainty of 50 ps apply to a port path
-that counts from the mean. No port buffer was made a delay cell. The port
-buffers stand about halfway between pin and flop, so the nets between a pin
-and its buffer have medians of 129 um (fmb_in) and 137 um (fmb_out). The
+that counts from the mean. On 7 bits a delay cell stands between the pin
+and the port buffer, and no port buffer was made a delay cell. The port
+buffers stand about halfway between pin and flop, so the pin-side wires up
+to the buffers have medians of 113 um (fmb_in) and 133 um (fmb_out). The
 wire figures of a stage B bit include the scan wire that its flop's output
-net also carries to the next flop of its chain. On 7 bits that flop stands
-outside the stage's region, which gives the longest fmb_out figures. Of the
-727 um of fmb_out[12], 591 um lie on the output net of its flop. The worst
-setup path of the bus is fmb_in[168] into stage A.
+net also carries to the next flop of its chain. Where that flop stands
+outside the stage's region, the fmb_out figures are the longest. Of the
+1,067 um of fmb_out[0], 876 um lie on the output net of its flop, which
+also reaches u_block_stats.read_data[32] in channel E2. The worst setup
+path of the bus is fmb_in[171] into stage A.
 
 7 Stream timing
 ===============
@@ -386,9 +391,9 @@ below, at the typical corner.
 =====  =======  =========  ==================================================
 Rail   Drop     Of supply  Worst node
 =====  =======  =========  ==================================================
-VDD    0.95 mV  0.079%     clkbuf_leaf_25_stage_a_clock10665, at
-                           (310.52, 559.89) um
-VSS    1.21 mV  0.101%     hold15412, at (320.61, 578.13) um
+VDD    0.97 mV  0.081%     hold13896, at (321.68, 596.90) um
+VSS    1.02 mV  0.085%     clkbuf_3_4__f_stage_a_clock11157, at
+                           (305.72, 570.48) um
 =====  =======  =========  ==================================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
@@ -410,10 +415,10 @@ power summed by class (``make power-breakdown``).
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    6.81 mW
-Registers                     16.83 mW
-Logic                         10.32 mW
-Total                         53.81 mW
+Clock tree                    6.35 mW
+Registers                     16.89 mW
+Logic                         10.14 mW
+Total                         53.23 mW
 ============================  ========
 
 The clock tree counts the clock buffers, and the logic every other cell,
@@ -424,7 +429,7 @@ power is left out.
 9 Test
 ======
 
-Every flop of the block is a scan flop, 4,982 on the chains of the ECO 3
+Every flop of the block is a scan flop, 4,982 on the chains of the ECO 4
 layout, and 53 unused spare flops stand off the chains with their clock
 tied low (section 14). The flops are stitched into 16 chains, each within
 one clock domain, with lengths balanced within a domain and none ending on
@@ -446,8 +451,8 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (342 flops) then takes 17 us. In
-mode shift sign-off left 6.363 ns of setup slack at the slow corner and
-0.074 ns of hold slack at the fast corner.
+mode shift sign-off left 6.113 ns of setup slack at the slow corner and
+0.070 ns of hold slack at the fast corner.
 
 Shift mode gives scan_en, test_mode and both reset pins the tester budget
 on both clocks, so the scan enables and clock-gate test enables of the
@@ -458,17 +463,17 @@ sign-off's timing of mode shift at the fast corner, are listed below.
 =======================================  ==========  ==========
 Endpoints (pins)                         Check       Slack (ns)
 =======================================  ==========  ==========
-Scan enables of chains 14 and 15 (194)   hold        0.137
-Test enables of clk_cfg clock gates (6)  hold        0.364
-rst_core_n at clk_cfg registers (7)      removal     0.471
-rst_cfg_n at clk_core registers (9)      removal     0.154
+Scan enables of chains 14 and 15 (194)   hold        0.259
+Test enables of clk_cfg clock gates (6)  hold        0.439
+rst_core_n at clk_cfg registers (7)      removal     0.482
+rst_cfg_n at clk_core registers (9)      removal     0.190
 =======================================  ==========  ==========
 
 The SRAM enables are forced off while scan_en is high, so shifting never
 writes the memories, although capture cycles can. The macros' BIST ports
 are tied inactive inside the block, so the chip has no BIST access to them.
 Shifting was simulated through every chain of the routed netlist of the
-ECO 3 layout, each pattern returning after exactly its chain's length.
+ECO 4 layout, each pattern returning after exactly its chain's length.
 Capture, the switch of scan_en at speed and the SRAM enables during shift
 were not simulated. The switch of scan_en is timed by sign-off in mode
 shift, which passed.
@@ -481,7 +486,7 @@ pair of SRAM clock pins with buffers that drive nothing else, and after the
 tree the layout takes out the buffer ahead of each of the four SRAM clock
 nets, so that every SRAM is clocked one tree buffer early, which the read
 path gains. Their clock arrivals were measured by the project's own clock
-report on the routed ECO 3 layout with sign-off's parasitics. The offsets
+report on the routed ECO 4 layout with sign-off's parasitics. The offsets
 are listed below, in ns. An offset is the SRAM's A_CLK arrival less
 the mean arrival of its capture registers, or less the mean, the latest and
 the earliest arrival of the registers that drive its inputs, so a negative
@@ -491,36 +496,38 @@ offset means that the SRAM is clocked earlier.
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      1.475, 0.645      -0.154, -0.086    -0.182, -0.258, -0.118
-u_line_buffer.u_ram_0.u_macro    1.486, 0.678      -0.227, -0.093    -0.212, -0.282, -0.137
-u_line_buffer.u_ram_1.u_macro    1.432, 0.657      -0.278, -0.110    -0.266, -0.335, -0.191
-u_line_buffer.u_ram_2.u_macro    1.396, 0.630      -0.251, -0.099    -0.301, -0.371, -0.226
-u_line_buffer.u_ram_3.u_macro    1.517, 0.687      -0.149, -0.048    -0.180, -0.250, -0.105
-u_line_buffer.u_ram_4.u_macro    1.475, 0.645      -0.128, -0.059    -0.223, -0.292, -0.148
-u_state_store.u_ram_0.u_macro    1.483, 0.656      -0.175, -0.067    -0.182, -0.222, -0.107
-u_state_store.u_ram_1.u_macro    1.483, 0.656      -0.192, -0.071    -0.182, -0.222, -0.108
+u_block_stats.u_ram.u_macro      1.584, 0.671      -0.207, -0.126    -0.208, -0.316, -0.124
+u_line_buffer.u_ram_0.u_macro    1.500, 0.672      -0.246, -0.103    -0.330, -0.397, -0.251
+u_line_buffer.u_ram_1.u_macro    1.559, 0.699      -0.201, -0.082    -0.270, -0.337, -0.191
+u_line_buffer.u_ram_2.u_macro    1.712, 0.780      -0.174, -0.063    -0.118, -0.185, -0.039
+u_line_buffer.u_ram_3.u_macro    1.712, 0.781      -0.150, -0.058    -0.118, -0.185, -0.039
+u_line_buffer.u_ram_4.u_macro    1.585, 0.672      -0.218, -0.130    -0.245, -0.311, -0.166
+u_state_store.u_ram_0.u_macro    1.647, 0.721      -0.117, -0.061    -0.106, -0.155, -0.049
+u_state_store.u_ram_1.u_macro    1.647, 0.721      -0.145, -0.054    -0.106, -0.155, -0.049
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.396 to 1.517 ns at the slow corner and from
-0.630 to 0.687 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.500 to 1.712 ns at the slow corner and from
+0.671 to 0.781 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). Every SRAM is clocked 128 to 278 ps
-before that mean at the slow corner and 48 to 110 ps before it at the fast
-corner. The SRAMs are clocked up to 371 ps before the latest register that
-drives them, which is taken off the setup margin at their inputs. Every
-SRAM is clocked before its earliest driving register as well, by at least
-105 ps at the slow corner and 40 ps at the fast corner.
+after it (physical plan, section 6). Every SRAM is clocked 117 to 246 ps
+before that mean at the slow corner and 54 to 130 ps before it at the fast
+corner. The SRAMs are clocked up to 397 ps before the latest register that
+drives them, which is taken off the setup margin at their inputs. At the
+slow corner every SRAM is clocked before its earliest driving register as
+well, by at least 39 ps. At the fast corner u_line_buffer.u_ram_2 and
+u_ram_3 are clocked 46 ps after their earliest driving register, and the
+other SRAMs at least 25 ps before it.
 
-The slacks of the SRAM paths of the ECO 3 layout are listed below, timed
+The slacks of the SRAM paths of the ECO 4 layout are listed below, timed
 with sign-off's extraction and constraints in mode func.
 
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.875        u_state_store.capture_1[58], from u_ram_1's A_DOUT[58]
-SRAM inputs, setup, slow         1.221        A_ADDR[6] of u_line_buffer.u_ram_4
-SRAM inputs, hold, fast          0.074        A_DIN[52] of u_block_stats.u_ram
-Read, hold, fast                 2.140        u_line_buffer.capture_1[3]
+Read, setup, slow                0.779        u_state_store.capture_0[22], from u_ram_0's A_DOUT[22]
+SRAM inputs, setup, slow         1.934        A_DIN[61] of u_block_stats.u_ram
+SRAM inputs, hold, fast          0.070        A_DIN[62] of u_state_store.u_ram_0
+Read, hold, fast                 2.104        u_line_buffer.capture_4[18]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -536,13 +543,13 @@ the die edge, on Metal3 on the west and east edges, on Metal5 for the odd
 through-bus bits, and on Metal4 on the north and south edges.
 
 TopMetal2 is free for the chip. The block draws no signal or supply wire
-above TopMetal1, which sign-off's routing check confirmed on the ECO 3
+above TopMetal1, which sign-off's routing check confirmed on the ECO 4
 layout. Over the block TopMetal2 carries the chip's VDD and VSS straps of
 section 8, and no chip signal may cross the block on it, because the
 block's parasitics and its timing at sign-off hold no wire above TopMetal1.
 
 The signal pins of the LEF carry the antenna figures of the block's own
-wiring, gates and diodes, for the chip's router. The block holds 2,767
+wiring, gates and diodes, for the chip's router. The block holds 2,769
 antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
 outputs). The seal ring, the pad ring and metal fill are the chip's. The
 block carries no metal fill, and its density was not checked at sign-off.
@@ -631,7 +638,7 @@ at -55 C (section 10).
 =================
 
 ``make handoff`` writes every view afresh in ``build/handoff/``, from the
-ECO 3 layout as its sign-off run judged it. The views are listed below.
+ECO 4 layout as its sign-off run judged it. The views are listed below.
 None of them is committed.
 
 ==================  ================================  ======================================================
@@ -666,48 +673,48 @@ prints a warning.
 13.1 Checks
 -----------
 
-The checks of the hand-off views on the ECO 3 layout of the sign-off run
-of commit 2f923c8 are listed below.
+The checks of the hand-off views on the ECO 4 layout of the release run of
+commit af82278 are listed below.
 
 ================  ========================================  =============================================
-Check             Passes when                               Result on the ECO 3 layout
+Check             Passes when                               Result on the ECO 4 layout
 ================  ========================================  =============================================
 Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,093 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,102 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       27,069 cells, the DEF's 55,930 less its
-                  SRAM, with every cell of the DEF but      28,861 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       27,382 cells, the DEF's 56,450 less its
+                  SRAM, with every cell of the DEF but      29,068 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        55,930 cells, equal for each of the 59 cell
+Physical netlist  linked, with every cell of the DEF        56,450 cells, equal for each of the 60 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
-                  the same direction, the voltage and       tree delay 0.843, 0.535 and 0.363 ns from
+                  the same direction, the voltage and       tree delay 0.730, 0.464 and 0.315 ns from
                   temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0039 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0080 ns at every port, medians within
-                                                            0.0002 ns
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0044 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0062 ns at every port, medians within
+                                                            0.0004 ns
 SPEF              each file read on the physical netlist    974 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.875 ns and hold 0.260 ns,
-                  the slow SPEF, with no warning            shift setup 6.363 ns and hold 0.260 ns
+SDC               each read on the physical netlist with    func setup 0.779 ns and hold 0.231 ns,
+                  the slow SPEF, with no warning            shift setup 6.113 ns and hold 0.231 ns
 ================  ========================================  =============================================
 
 Among the drivers without a load are the open outputs of the unused spare
 cells, cfg_wdata[31:18], which are never stored, and A_DOUT[63:60] of the
 five line-buffer SRAMs. The drivers were counted, not listed one by one.
 The pins cfg_wdata[31:18] join no gate and no diode, so they carry no
-antenna figure. The ECO 3 layout's DEF holds 55,930 cells, 26,094 of them
-fill and 2,767 diodes, so its physical netlist is to hold 55,930 cells and
-its logical netlist 27,069, of which 1,007 are spare and tie cells. The
-spare-cell list holds the 742 spares, all of them unused.
+antenna figure. The ECO 4 layout's DEF holds 56,450 cells of 60 types,
+26,299 of them fill and 2,769 diodes, so its physical netlist is to hold
+56,450 cells and its logical netlist 27,382, of which 1,007 are spare and
+tie cells. The spare-cell list holds the 742 spares, all of them unused.
 
 13.2 Faults
 -----------
@@ -743,7 +750,7 @@ Neither netlist carries supply connections.
 14 Spare cells
 ==============
 
-The ECO 3 layout holds 53 groups of spare cells for fixes drawn in metal
+The ECO 4 layout holds 53 groups of spare cells for fixes drawn in metal
 alone. Each group holds two sg13g2_inv_1, two sg13g2_nand2_1,
 two sg13g2_nor2_1, two sg13g2_and2_1, one sg13g2_or2_1, one sg13g2_a21oi_1,
 one sg13g2_o21ai_1, two sg13g2_mux2_1 and one sg13g2_sdfrbpq_1 (a scan flop
@@ -752,31 +759,32 @@ open. A spare flop has its clock tied low, so it is no clock sink, and it
 is on no scan chain until a fix joins it to one.
 
 The groups follow the register density of each region, one for every 100
-registers, and every register lies within 200 um of a group (178.1 um at
-most at placement). The window region has one group more than its count,
-on a register 213.9 um from its other groups. The regions and their groups
-are listed below, each group counted where the mean of its cells stands. A
-group's instances are named ``spare_REGION_N_KIND_K`` and its tie cells
-``spare_REGION_N_tie_K``.
+registers, and every register lies within 200 um of a group (185.8 um at
+most at placement). The statistics region has one group more than its
+count, on a register 206.2 um from its other groups. The regions and their
+groups are listed below, each group counted where the mean of its cells
+stands. A group's instances are named ``spare_REGION_N_KIND_K`` and its
+tie cells ``spare_REGION_N_tie_K``.
 
 ===========================  ======  ===================================================
 Region                       Groups  Where the groups stand
 ===========================  ======  ===================================================
-configuration                9       middle column (5), channel E2 (3), east margin (1)
-classifier                   5       channel E1 (2), channel E2 (1), middle column (1),
+configuration                9       channel W2 (3), channel E2 (3), middle column (3)
+classifier                   5       channel E1 (1), channel E2 (1), middle column (2),
                                      east margin (1)
-filter                       16      channel W1 (2), channel E1 (4), channel W2 (1),
-                                     middle column (5), west margin (1), east margin (3)
-window                       13      channel W1 (4), channel W2 (3), channel E2 (1),
-                                     middle column (2), corridor (1), west margin (2)
-statistics                   4       channel E2 (2), middle column (1), west margin (1)
+filter                       16      channel W1 (2), channel E1 (5), channel W2 (1),
+                                     middle column (4), west margin (1), east margin (3)
+window                       12      channel W1 (4), channel W2 (3), channel E2 (1),
+                                     middle column (3), west margin (1)
+statistics                   5       channel W2 (1), channel E2 (2), middle column (1),
+                                     west margin (1)
 stage_a                      3       corridor (2), west margin (1)
 stage_b                      3       corridor (1), east margin (2)
 ===========================  ======  ===================================================
 
 ``wiarton_logo_spares.txt`` of the hand-off views lists every spare of the
 judged layout with its cell, lower-left corner in um, orientation and free
-pins, those still tied or open. No spare of the ECO 3 layout is used, so
+pins, those still tied or open. No spare of the ECO 4 layout is used, so
 every pin of the list is free. A fix that uses a spare flop connects its
 clock to a leaf of its clock tree with room under the fanout limit of 8 and
 its reset, and joins it to a scan chain of its clock.
@@ -791,9 +799,9 @@ the release, so one footprint and one top-level floorplan serve both.
 ==============================  ====================================  ====================================
 Item                            Release product (118.8 MHz)           Speed grade (135 MHz)
 ==============================  ====================================  ====================================
-Layout                          ECO 3, by the release flow            its own, from ECO 3's RTL
-                                (flow variant eco3)                   (flow variant grade135)
-Sign-off configuration          ``signoff/wiarton_logo_eco3.toml``    ``signoff/wiarton_logo_grade135.toml``
+Layout                          ECO 4, by the release flow            its own, from ECO 4's RTL
+                                (flow variant eco4)                   (flow variant grade135)
+Sign-off configuration          ``signoff/wiarton_logo_eco4.toml``    ``signoff/wiarton_logo_grade135.toml``
 clk_core in mode func           8.4175 ns                             7.4074 ns
 Crossing bound                  8.4 ns                                7.4 ns
 Function                        ID 0x574C4732, STATUS write_ignored   the same
@@ -805,12 +813,13 @@ The grade's views are built as those of section 13, from the grade's layout
 as its passing sign-off run judged it, and are checked the same way. Its
 Liberty views carry the grade's period in their constraints, so a chip that
 takes the grade must time it with its own views, never with the release's.
-The grade's figures below are those of its layout of ECO 2's RTL, signed off
-at release 1.6. Its clk_core tree is balanced to a register mean of 1.717 ns
-at the slow corner, against 1.657 ns in the release product (section 2).
-Each SRAM is clocked 0.45 to 0.75 ns before its capture registers by a
-buffer of its own (Wiarton-LOGO physical plan, section 11.4), which the chip
-sees only as the block's insertion delay.
+The grade's figures below are those of its layout of ECO 4's RTL in the
+release run of commit af82278 (``signoff/wiarton_logo_grade135.toml``). Its
+clk_core tree is balanced to a register mean of 1.750 ns at the slow
+corner, against 1.789 ns in the release product (section 2). Each SRAM is
+clocked before its capture registers by a buffer of its own (Wiarton-LOGO
+physical plan, section 11.4), which the chip sees only as the block's
+insertion delay.
 
 The grade's spare flops are clock sinks with their data held in reset
 (physical plan, section 10.4), so a metal-only fix on the grade's masks
@@ -818,32 +827,32 @@ takes a register's clock from its leaf, as listed in
 ``wiarton_logo_spares.txt`` of the grade's views.
 
 The grade draws more power at its higher clock. At the testbench's
-workload at 135 MHz sign-off measured 60.6 mW, against 53.8 mW for the
-release product at 118.8 MHz, and 1.45 mV (0.121%) of static drop on the
-worse rail, against 1.21 mV.
+workload at 135 MHz sign-off measured 60.8 mW, against 53.2 mW for the
+release product at 118.8 MHz, and 1.28 mV (0.107%) of static drop on the
+worse rail, against 1.02 mV.
 
 16 Low-power layout
 ===================
 
 The chip's next mask set takes the low-power layout of the 118.8 MHz
-product in place of the ECO 3 layout. Its function, pins and pin order are
-those of the ECO 3 layout. Since release 1.6 it stands in the next mask
-set's smaller outline (section 16.1). What the chip sees differently is
-listed below. The low-power figures are those of its layout of ECO 2's RTL,
-judged by sign-off at release 1.6.
+product in place of the ECO 4 layout. Its function, pins and pin order are
+those of the ECO 4 layout, and it stands in the next mask set's smaller
+outline (section 16.1). What the chip sees differently is listed below. The
+low-power figures are those of its layout of ECO 4's RTL in the release run
+of commit af82278 (``signoff/wiarton_logo_lp.toml``).
 
 ==============================  ====================================  ====================================
-Item                            ECO 3 layout                          Low-power layout
+Item                            ECO 4 layout                          Low-power layout
 ==============================  ====================================  ====================================
-Layout                          ECO 3, by the release flow            its own, from ECO 3's RTL with
-                                (flow variant eco3)                   ``eco/lp.patch`` (variant lp_eco)
-Sign-off configuration          ``signoff/wiarton_logo_eco3.toml``    ``signoff/wiarton_logo_lp.toml``
+Layout                          ECO 4, by the release flow            its own, from ECO 4's RTL with
+                                (flow variant eco4)                   ``eco/lp.patch`` (variant lp_eco)
+Sign-off configuration          ``signoff/wiarton_logo_eco4.toml``    ``signoff/wiarton_logo_lp.toml``
 Outline                         1,902.24 x 1,128.88 um                1,902.24 x 1,072.18 um
-Power on the workload           53.8 mW                               48.7 mW (budget 47.8 mW, missed)
-clk_core register mean, slow    1.657 ns                              2.524 ns
-Through-bus stage A, slow       0.064 ns before to 0.090 ns after     up to 0.338 ns before it
+Power on the workload           53.2 mW                               48.8 mW (budget 47.8 mW, missed)
+clk_core register mean, slow    1.789 ns                              2.300 ns
+Through-bus stage A, slow       0.053 ns before to 0.022 ns after     0.044 to 0.097 ns before it
                                 the register mean
-Static drop, worse rail         1.21 mV (0.101%)                      1.03 mV (0.086%)
+Static drop, worse rail         1.02 mV (0.085%)                      1.10 mV (0.092%)
 Hand-off views                  ``make handoff``, build/handoff/      ``make handoff-lp``, build/handoff-lp/
 ==============================  ====================================  ====================================
 
@@ -851,15 +860,17 @@ The clk_core tree is later, because its leaves are smaller cells (Wiarton-LOGO
 physical plan, section 12.3). The port budgets count from the register mean
 as before, so the chip sees the later tree only as the block's insertion
 delay in the Liberty views, which must come from this layout's views and
-not the ECO 3 layout's. Stage A of the through bus is clocked before the
-register mean, within the port skew limit of 0.5 ns, so the bus inputs'
-hold needs no delay in the block; the chip's driver of ``fmb_in`` still has
-to hold its data 0 ns after the register mean, as before.
+not the ECO 4 layout's. Stage A of the through bus is clocked before the
+register mean at the slow corner, within the port skew limit of 0.5 ns, and
+with the mean at the fast corner, so the bus inputs still carry hold delay
+in the block (343 hold cells, and 24 port buffers made delay cells). The
+chip's driver of ``fmb_in`` has to hold its data 0 ns after the register
+mean, as before.
 
 In functional mode each flop's scan data stands still behind an AND with
 ``scan_en``, except on the through bus. The chains, their order, their
 lengths and the scan ports are as the flow stitched them, and a tester
-shifts them as before. The layout has 52 spare groups of the release's
+shifts them as before. The layout has 53 spare groups of the release's
 kinds, placed by the release's rules on its own registers and listed in
 ``wiarton_logo_spares.txt`` of its views, with their flops' clocks tied,
 so a metal-only fix on these masks taps a register's clock above the
@@ -899,6 +910,6 @@ middle of their channels. The chip's TopMetal2 straps feed the TopMetal1
 straps every 100 um as before, which gives the shorter die 352 VDD and 310
 VSS feed points. The chip's driver of ``fmb_in`` and receiver of
 ``fmb_out`` see the same budgets as before, and the block's insertion delay
-is this layout's (register mean 2.524 ns at the slow corner, from its own
+is this layout's (register mean 2.300 ns at the slow corner, from its own
 Liberty views). The hand-off LEF of ``make handoff-lp`` carries this
 outline and these pins.

@@ -29,12 +29,13 @@ figures are chosen or estimated here, *flow* figures are settings of the
 layout flow, and *measured* figures name the run record they come from.
 The records are cited by title (section 9).
 
-The chip takes the ECO 3 layout, a run of the release flow and its settings
-on ECO 3's RTL with the release's outline, pins, pin order and SRAM places
-(Functional ECO 3, section 4). Figures marked *ECO 3* come from the
-sign-off run of commit 2f923c8 of that layout and from the project's checks
-on it, the clock reports, the endpoint comparison and the floorplan check
-among them. Sections 5.2 (measured figures), 6 and 9 give the ECO 3 layout.
+The chip takes the ECO 4 layout, a run of the release flow and its settings
+on ECO 4's RTL with the release's outline, pins, pin order and SRAM places.
+ECO 4's RTL includes the function of ECO 3 (Functional ECO 4 and the layout
+pass of release 1.8). Figures marked *ECO 4* come from the release run of
+commit af82278 of that layout and from the project's checks on it, the clock
+reports, the endpoint comparison and the floorplan check among them.
+Sections 5.2 (measured figures), 6 and 9 give the ECO 4 layout.
 
 Release 1.3 places spare cells after global placement (section 10) and
 changes the clock-tree stage: every estimate prices wire capacitance at
@@ -431,7 +432,7 @@ The static IR-drop limit is 2.5% of the supply per rail (spec), which is
 grid is fed at sources where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The sign-off check assumes a horizontal TopMetal2 strap
 every 100 um for each net, VDD at y = 50 + 100 n um and VSS at
-y = 100 + 100 n um, which gives 352 VDD and 341 VSS sources on the ECO 3
+y = 100 + 100 n um, which gives 352 VDD and 341 VSS sources on the ECO 4
 layout (349 VSS in release 1.0). The integration notes state this
 pitch for the chip.
 
@@ -450,9 +451,9 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 53.81 mW at the workload on the ECO 3 layout (typical
+Sign-off measured 53.23 mW at the workload on the ECO 4 layout (typical
 corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock buffers
-6.81 mW, the registers 16.83 mW and the logic 10.32 mW (53.92 mW in
+6.35 mW, the registers 16.89 mW and the logic 10.14 mW (53.92 mW in
 release 1.0). The block has 4,982 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
@@ -461,8 +462,8 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.95 mV on VDD and 1.21 mV on VSS on
-the ECO 3 layout (SRAM typ), at most 0.101% of the supply (1.003 and
+1 mV per rail. Sign-off measured 0.97 mV on VDD and 1.02 mV on VSS on
+the ECO 4 layout (SRAM typ), at most 0.085% of the supply (1.003 and
 1.062 mV in release 1.0).
 The grid is sized for routing and for the strips' pins rather than for
 drop, so most of the 2.5% is left to the chip's own network.
@@ -472,7 +473,7 @@ drop, so most of the 2.5% is left to the chip's own network.
 
 The block has two clock trees, one for each clock. Their figures are listed
 below at the slow corner, from the project's clock report after the tree
-and at sign-off on the ECO 3 layout, and from the stage figures of the
+and at sign-off on the ECO 4 layout, and from the stage figures of the
 global-route stage of release 1.1.
 
 ==========================  ==============================  ====================  ============
@@ -481,23 +482,23 @@ Quantity                    clk_core                        clk_cfg             
 Root pin                    west edge, y 718.20 um          south edge,           flow
                                                             x 957.12 um
 Frequency                   118.8 MHz                       27 MHz                spec
-Sinks                       4,788 registers and 8 SRAM      194 registers         ECO 3
+Sinks                       4,788 registers and 8 SRAM      194 registers         ECO 4
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Register latency after the  1.576 to 1.756 ns               0.999 to 1.024 ns     ECO 3
+Register latency after the  1.791 to 1.929 ns               0.859 to 0.883 ns     ECO 4
 tree
-Mean, spread                1.661, 0.180 ns                 1.008, 0.025 ns       ECO 3
-SRAM clock pins after the   1.382 to 1.514 ns                                     ECO 3
+Mean, spread                1.856, 0.137 ns                 0.870, 0.024 ns       ECO 4
+SRAM clock pins after the   1.602 to 1.720 ns                                     ECO 4
 tree
 Spread at global route      0.325 ns, mean 1.913 ns                               release 1.1
 (stage figures)
 Stage flops at global       1.893 to 1.956 ns (A),                                release 1.1
 route                       1.878 to 1.958 ns (B)
-Largest port register gap   94 ps                           16 ps                 ECO 3
+Largest port register gap   73 ps                           13 ps                 ECO 4
 to the mean after the tree
-Latency at sign-off         1.657 ns (mean)                 0.984 ns (mean)       ECO 3
-Spread at sign-off          204 ps, port registers 182 ps   29 ps                 ECO 3
+Latency at sign-off         1.789 ns (mean)                 0.846 ns (mean)       ECO 4
+Spread at sign-off          214 ps, port registers 201 ps   37 ps                 ECO 4
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
@@ -520,20 +521,20 @@ registers and the synchronizers are ungated.
 ``make clock-report`` measures the register spread, the port registers' gap
 to the mean and the SRAMs' clock offsets on the tree and on the routed
 block (Clock skew and insertion delay, section 1). The bounds that the plan
-allows for clk_core are listed below, against the routed ECO 3 layout at
+allows for clk_core are listed below, against the routed ECO 4 layout at
 the slow corner with sign-off's parasitics.
 The report met every bound after the tree and on the routed block at both
 corners.
 
 ======================================  ===========  ======================  ==========================
-Figure                                  After tree   At sign-off             ECO 3, routed
+Figure                                  After tree   At sign-off             ECO 4, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.656 ns (mean 1.657 ns)
-Register spread                         0.75 ns      0.75 ns                 204 ps
-Port register gap to the register mean  0.5 ns       0.5 ns                  115 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  128 to 278 ps early
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.783 ns (mean 1.789 ns)
+Register spread                         0.75 ns      0.75 ns                 214 ps
+Port register gap to the register mean  0.5 ns       0.5 ns                  107 ps
+SRAM against its capture registers'     0.5 ns       0.5 ns                  117 to 246 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  371 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  397 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -552,9 +553,9 @@ chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
 0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the plan
 takes the same bound, because every port budget keeps more than that in hand
-(section 7.2). After the tree of the ECO 3 layout they lie within 94 ps of
+(section 7.2). After the tree of the ECO 4 layout they lie within 73 ps of
 the mean, inside the tree's skew bound of 150 ps, and on the routed block
-within 115 ps at the slow corner. In release 1.0, before the stages had
+within 107 ps at the slow corner. In release 1.0, before the stages had
 their own branches, u_through_bus.stage_a[33] lay 318 ps after the mean
 (section 7.4).
 
@@ -571,9 +572,9 @@ their capture registers', and the worst read path lost 0.458 ns from the
 tree to global route (section 8). After the tree the flow therefore takes
 out the buffer ahead of each SRAM clock net where it drives macros alone
 and its parent stays within the fanout limit (``flow/sram_clock.tcl``), so
-that every SRAM is clocked one tree buffer early. On the routed ECO 3
-layout the SRAMs lie 128 to 278 ps before their capture registers' mean at
-the slow corner, and up to 371 ps before the latest register that drives
+that every SRAM is clocked one tree buffer early. On the routed ECO 4
+layout the SRAMs lie 117 to 246 ps before their capture registers' mean at
+the slow corner, and up to 397 ps before the latest register that drives
 them, all inside these bounds. Hold at the capture registers stays
 safe, because the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast).
 ``make clock-report`` judges every figure of the table above against
@@ -726,17 +727,17 @@ the release run, with +5.786 ns of setup at the slow corner and +0.068 ns
 of hold at the fast corner, the removal check of u_reset_cfg.stage1 from
 rst_cfg_n.
 
-scan_en, test_mode and the raw resets reach the registers of both clocks.
-In mode shift each of them therefore takes the tester budget on both
-clocks, and the flow's constraints give each a least delay of 0 ns on both
-clocks, so that the hold of the clk_cfg registers' scan enables and clock
-gates and the removal of each raw reset at the other domain's registers are
-timed and repaired. The clock-pair hold exceptions would otherwise drop
-these checks. On the ECO 3 layout sign-off's shift timing left +6.363 ns
-of setup at the slow corner and +0.074 ns of hold at the fast corner, and
-the least of these checks kept +0.137 ns (hold at the scan enables of
-chains 14 and 15) and +0.154 ns (removal of rst_cfg_n at clk_core
-registers), both at the fast corner (Functional ECO 3, section 3).
+scan_en, test_mode and the raw resets reach the registers of both clocks. In
+mode shift each of them therefore takes the tester budget on both clocks,
+and the flow's constraints give each a least delay of 0 ns on both clocks,
+so that the hold of the clk_cfg registers' scan enables and clock gates and
+the removal of each raw reset at the other domain's registers are timed and
+repaired. The clock-pair hold exceptions would otherwise drop these checks
+(Functional ECO 3, section 3). On the ECO 4 layout sign-off's shift timing
+left +6.113 ns of setup at the slow corner and +0.070 ns of hold at the fast
+corner, and the least of these checks kept +0.190 ns (removal of rst_cfg_n
+at clk_core registers) and +0.259 ns (hold at the scan enables of chains 14
+and 15), both at the fast corner.
 
 8 Stage margins
 ===============
@@ -935,36 +936,35 @@ least 1.655 ns after the tree and the paths from the reset pins at least
 9 Plan and measured figures
 ===========================
 
-The main figures are listed below against their measured values on the
-ECO 3 layout, which come from the sign-off run of commit 2f923c8 and from
-the project's checks on that layout (Functional ECO 3) unless another
-record is named. The last column names the SRAM Liberty that a figure rests
-on.
+The main figures are listed below against their measured values on the ECO 4
+layout, which come from the release run of commit af82278 and from the
+project's checks on that layout unless another record is named. The last
+column names the SRAM Liberty that a figure rests on.
 
 ==============================  ====================  ================================  ===============================  ====
 Figure                          Plan                  Measured                          Record                           SRAM
 ==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
-Utilization (own definition)    52%                   52.4%                             Functional ECO 3
-Placed standard cells           31,000                22,849 with the spares            Functional ECO 3
-Routed standard cells                                 27,061, or 29,828 with diodes     Functional ECO 3
-Through-bus stage reach         380 um                379.68 um                         Functional ECO 3
-clk_core insertion delay        1.5 ns (slow)         1.576 to 1.756 ns after the       Functional ECO 3
-                                                      tree, 1.657 ns (mean) at
+Utilization (own definition)    52%                   52.4%                             floorplan check
+Placed standard cells           31,000                22,956 with the spares            floorplan check
+Routed standard cells                                 27,374, or 30,143 with diodes     release run of af82278
+Through-bus stage reach         380 um                379.68 um                         floorplan check
+clk_core insertion delay        1.5 ns (slow)         1.791 to 1.929 ns after the       clock reports
+                                                      tree, 1.789 ns (mean) at
                                                       sign-off
-clk_core skew at port regs      150 ps after the      94 ps from the mean after the     Functional ECO 3
-                                tree, 0.5 ns at       tree, 115 ps routed
+clk_core skew at port regs      150 ps after the      73 ps from the mean after the     clock reports
+                                tree, 0.5 ns at       tree, 107 ps routed
                                 sign-off
-SRAM clock against capture      0.5 ns either way     128 to 278 ps early, routed       Functional ECO 3                 slow
+SRAM clock against capture      0.5 ns either way     117 to 246 ps early, routed       clock reports                    slow
 registers
-Post-CTS worst setup            0.6 ns or better      +0.811 ns                         Functional ECO 3                 slow
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.875 ns, 0.064 ns above CTS     slack-compare passes             slow
-Worst hold at sign-off          0 ns                  +0.074 ns (fast, both modes)      Functional ECO 3                 fast
-Power at the workload           60 mW                 53.81 mW                          Functional ECO 3                 typ
-IR drop per rail                about 1 mV            0.95 mV (VDD), 1.21 mV (VSS)      Functional ECO 3                 typ
+Post-CTS worst setup            0.6 ns or better      +0.786 ns                         slack-compare                    slow
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.779 ns, 0.008 ns below CTS     slack-compare passes             slow
+Worst hold at sign-off          0 ns                  +0.070 ns (fast, both modes)      release run of af82278           fast
+Power at the workload           60 mW                 53.23 mW                          release run of af82278           typ
+IR drop per rail                about 1 mV            0.97 mV (VDD), 1.02 mV (VSS)      release run of af82278           typ
 ==============================  ====================  ================================  ===============================  ====
 
-Every figure above meets the plan. The latest port register lies 115 ps
+Every figure above meets the plan. The latest port register lies 107 ps
 after the mean, inside the 0.5 ns that the plan and sign-off allow
 (section 6).
 
@@ -996,6 +996,9 @@ Spare cells in the release layout        the spare-cell run and what the spares 
 Metal-only ECO 2                         ECO 2 and the release run of release 1.3
 Functional ECO 3                         the faults and mends of ECO 3, its layout by the release
                                          flow and the sign-off run and own checks of that layout
+Functional ECO 4 and the layout pass of  the fault and mend of ECO 4, the tree stage's class repair,
+release 1.8                              the RC table and the wire-capacitance records of release
+                                         1.8
 =======================================  ==========================================================
 
 10 Spare cells
@@ -1101,21 +1104,22 @@ layout.
 10.4 Spare flops in the speed grade
 -----------------------------------
 
-The release and ECO 3 layouts keep their spare flops off the clock tree,
+The release and ECO 4 layouts keep their spare flops off the clock tree,
 because the chip takes their masks. On the release layout every clk_cfg leaf
 of flops drove 8 sinks, so ECO 2's register had to tap the tree one level
-above the leaves and was clocked 0.444 ns early. On the ECO 3 layout each of
-the 13 ungated clk_cfg leaves drives at most 7 loads, so a spare flop of
-clk_cfg can join a leaf. The speed grade is drawn with new masks, so its
-spare flops are clock sinks from the start (SPARE_FLOP_CLOCK = sink in the
-grade's settings). Before the tree is built, ``flow/spares.tcl`` joins each
-spare flop's CLK to the ungated clock of the nearest register of its region,
-clk_cfg for the configuration region and clk_core elsewhere. D, SCD, SCE and
-RESET_B stay on the group's tie-low net, so the flop is held in reset and
-its output stays 0. The tree builder then places each spare flop in a leaf
-like any other sink. An ECO that needs a register rewires D, RESET_B and the
-scan pins in metal and keeps the leaf's clock, which arrives with the
-register mean of its domain.
+above the leaves and was clocked 0.444 ns early. On the ECO 4 layout seven
+of the 8 ungated clk_cfg leaves drive 8 loads, and only
+clkbuf_leaf_5_clk_cfg in the middle column drives 6, so a spare flop of
+clk_cfg joins that leaf or taps the tree above the leaves. The speed grade
+is drawn with new masks, so its spare flops are clock sinks from the start
+(SPARE_FLOP_CLOCK = sink in the grade's settings). Before the tree is built,
+``flow/spares.tcl`` joins each spare flop's CLK to the ungated clock of the
+nearest register of its region, clk_cfg for the configuration region and
+clk_core elsewhere. D, SCD, SCE and RESET_B stay on the group's tie-low net,
+so the flop is held in reset and its output stays 0. The tree builder then
+places each spare flop in a leaf like any other sink. An ECO that needs a
+register rewires D, RESET_B and the scan pins in metal and keeps the leaf's
+clock, which arrives with the register mean of its domain.
 
 The checks of constraints, floorplan, scan shift and clock tree accept a
 spare flop only by its name and either a tied clock or held data, and never
@@ -1153,7 +1157,7 @@ power rose by 0.58 mW at the default activity.
 
 The speed grade runs clk_core at 135 MHz (7.4074 ns, 2,000 clocks per
 67.5 kHz line) at the slow corner. It has the function of the layout that
-the chip takes (ECO 3's patched RTL with NUM_OFFSETS = 5), the release's
+the chip takes (ECO 4's patched RTL with NUM_OFFSETS = 5), the release's
 outline, pins and pin order, the same eight SRAMs in the same places and
 orientations, and the spare cells of the release flow. It is a layout of
 its own (flow variant grade135, ``make flow-grade135``), built by the
@@ -1176,7 +1180,7 @@ Target                          Release         Grade
 clk_core in mode func (slow)    8.4175 ns       7.4074 ns
 Crossing and asynchronous       8.4 ns          7.4 ns
 input bound
-Function                        release RTL     ECO 3's RTL
+Function                        release RTL     ECO 4's RTL
 ==============================  ==============  ==============
 
 Both products take their constraints from the same files. The clk_core
@@ -1351,7 +1355,7 @@ section 5).
 ===================
 
 The low-power layout is the layout of the chip's next mask set. It has the
-function of the ECO 3 layout (ECO 3's patched RTL with NUM_OFFSETS = 5),
+function of the ECO 4 layout (ECO 4's patched RTL with NUM_OFFSETS = 5),
 with a further RTL patch of clock gates and data holds
 (``eco/lp.patch``), the release's outline, pins and pin order, the eight
 SRAMs in their places and orientations, and the 52 spare groups of the
@@ -1555,8 +1559,9 @@ with every pin on its present edge (Block specification, section 5.6). The
 low-power layout (section 12) takes it with the outline of this section,
 built by ``make flow-lp`` from ``flow/outline_slot.mk``, which replaces the
 released outline, channels and bus plan for the variant lp alone. The
-release, ECO 3 and speed-grade layouts keep the outline of section 2, as
-did the ECO 1 and ECO 2 layouts, last built at release 1.6.
+release, ECO 4 and speed-grade layouts keep the outline of section 2, as
+did the ECO 1 and ECO 2 layouts, last built at release 1.6, and the ECO 3
+layout, last built at release 1.7.
 The analysis and the runs are in the run record Area recovery.
 
 13.1 Where the released outline's area goes
@@ -1741,29 +1746,31 @@ spacing apart, the keep-outs and the scan chains (BUS_PLAN channels).
 13.10 Closure
 -------------
 
-The third attempt of the run record Area recovery is the layout of release
-1.6. Sign-off gave it SIGNOFF OPEN with the power goal as its only miss
-(48.697 mW against 47.8 mW), and the figures below. The through-bus
-figures are from the sign-off's extraction at the corner named.
+The low-power layout of release 1.8 is built from ECO 4's RTL with
+``eco/lp.patch`` in this outline. Its figures below come from the release
+run of commit af82278, the counts from its routed DEF and the global route
+from the flow's log. The power of 48.775 mW misses the goal of 47.8 mW by
+0.98 mW. The through-bus figures are from the sign-off's extraction at the
+corner named.
 
 =====================================  ==================================
-Figure                                 Release 1.6 low-power layout
+Figure                                 Release 1.8 low-power layout
 =====================================  ==================================
 Die area                               2,039,544 um2 (slot 2,040,000 um2)
-Placed standard cells                  34,651
-Cell area with diodes                  571,316 um2
-Setup, slow corner                     +0.546 ns
-Hold, fast corner                      +0.075 ns
-Shift setup, slow corner               +6.178 ns
-clk_core register mean, slow           2.523 ns
-Port skew, clk_core                    0.228 ns
-Static IR drop, worse rail             1.03 mV (0.086%)
-Power on the workload                  48.697 mW
-Stage A to stage B, setup, slow        +5.57 ns, 1.16 ns slew at stage B
-Stage A to stage B, hold, fast         +0.28 ns
-fmb_in to stage A, setup and hold      +2.14 ns, +0.14 ns
-Stage B to fmb_out, setup and hold     +2.58 ns, +0.10 ns
-Global route, edges over the           527, none short of free tracks
+Placed standard cells                  34,893
+Cell area with diodes                  579,030 um2
+Setup, slow corner                     +0.927 ns
+Hold, fast corner                      +0.078 ns
+Shift setup, slow corner               +5.862 ns
+clk_core register mean, slow           2.300 ns
+Port skew, clk_core                    0.164 ns
+Static IR drop, worse rail             1.10 mV (0.092%)
+Power on the workload                  48.775 mW
+Stage A to stage B, setup, slow        +5.29 ns
+Stage A to stage B, hold, fast         +0.34 ns
+fmb_in to stage A, setup and hold      +1.76 ns, +0.22 ns
+Stage B to fmb_out, setup and hold     +2.69 ns, +0.20 ns
+Global route, edges over the           280, none short of free tracks
 adjusted capacity
 =====================================  ==================================
 

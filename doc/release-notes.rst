@@ -17,6 +17,7 @@ their release runs are listed below.
 =======  =============================================  ==============  ========
 Release  Content                                        Release run     Duration
 =======  =============================================  ==============  ========
+1.8      Functional ECO 4, RC table, low-power tree     commit af82278  89 min
 1.7      Functional ECO 3 in a new layout               commit 2f923c8  70 min
 1.6      Low-power layout in the next mask set's slot   commit 8b9d68a  83 min
 1.5      Low-power layout for the chip's next mask set  commit 81f8bfd  88 min
@@ -27,9 +28,10 @@ Release  Content                                        Release run     Duration
 1.0      RTL, testbench, flow and release layout        commit 8345d36
 =======  =============================================  ==============  ========
 
-The chip takes the ECO 3 layout for the 118.8 MHz product and the speed
+The chip takes the ECO 4 layout for the 118.8 MHz product and the speed
 grade's layout for the 135 MHz product. The ECO 1 and ECO 2 layouts were
-drawn on the routed block of the release and are built at release 1.6. The figures of every layout
+drawn on the routed block of the release and are built at release 1.6,
+and the ECO 3 layout at release 1.7. The figures of every layout
 against the block specification's targets are given in the README.
 
 2 Known weaknesses
@@ -41,7 +43,7 @@ reading, are still open, and are not covered by a passing check.
 2.1 Open sign-off items
 -----------------------
 
-The first three items below stand in ``signoff/pending``.
+The first two items below stand in ``signoff/pending``.
 
 - ``wiarton_logo_lp:goals:power_mw``: 48.56 mW against 47.8 mW. Three
   attempts (RTL clock gates and held data, a clock-tree plan, and a
@@ -50,21 +52,21 @@ The first three items below stand in ``signoff/pending``.
   bus (10.5 mW) are fixed by the function and the outline, and placements
   of the same settings spread by about 1 mW (Power recovery).
 - ``rc-correlation``: the wire-capacitance estimates miss both records.
-  Global route reads a median of 11.8% (target 5%) with 77.5% of long nets
-  within 15% (target 90%), placement a median of 18.1% (target 10%) with
-  78.8% within 25% (target 90%). Five attempts, two of them with the
+  Global route reads a median of 11.7% (target 5%) with 77.8% of long nets
+  within 15% (target 90%), placement a median of 17.9% (target 10%) with
+  83.7% within 25% (target 90%). The placement median and the global-route
+  share stay worse than the 17.4% and 78.4% of the release 1.6 layout,
+  which gives 17.2% and 85.2%, 11.7% and 78.4% by the same rule of
+  matching nets by pin names (Functional ECO 4, section 5). Five attempts, two of them with the
   layout tool's own estimate models, leave the records at the floor that
   the scatter of extracted C/um with neighbour density sets, 11.3% even on
   the routed geometry with the best value per layer (RC fit and
   wire-capacitance correlation, sections 5, 10 and 11).
-- ``rc-settle``: the RC table refitted on the release layout of release
-  1.7 moves Metal4 C by 2.4% (limit 2%). The layout changed with ECO 3's
-  constraints, and adopting the table would rebuild every layout.
-- ``make signoff`` ends with a failure while these own checks miss,
+- ``make signoff`` ends with a failure while rc-correlation misses,
   although the sign-off command passes on three layouts and the low-power
   layout's run is open on its power goal alone.
 - The kit's stricter antenna deck and metal fill were not run in the
-  release runs of releases 1.1 to 1.7.
+  release runs of releases 1.1 to 1.8.
 
 2.2 Timing and clocks
 ---------------------
@@ -77,7 +79,10 @@ The first three items below stand in ``signoff/pending``.
   most 0.191 ns (Margin loss after the clock tree, section 6).
 - The class margins of SRAM inputs (1.5 ns) and paths from the reset pins
   (1.6 ns) are checked after the tree, not repaired to, since the repair
-  takes one margin for every endpoint. The SRAM margin covers the largest
+  takes one margin for every endpoint. Where a class misses, the tree stage
+  takes the repair's buffer chains off its failing paths and repairs them
+  once more, which closed ECO 4's layout, but it does not aim at the
+  class margin itself. The SRAM margin covers the largest
   loss measured, 1.400 ns, by 0.1 ns.
 - Hold at the fast corner keeps +0.065 to +0.076 ns at sign-off, the ECO
   stage repairing hold to a margin of 0.
@@ -193,6 +198,17 @@ The first three items below stand in ``signoff/pending``.
   specification, section 2.2). ECO 3's gradient rule that drops a gradient
   whose right neighbour never came is reached by no testbench run. The ID
   register reads 0x574C4732 on ECO 3 as on ECO 2.
+- ECO 4's mend also covers a line after the first that ends before the
+  width, a ``pix_valid`` that falls right after pair ``W/2 - 1`` and a
+  ``pix_sof`` there without ``pix_eol``, but no testbench run sends them.
+  For a shorter line the model tracks completion by block row, not by
+  block, and calls the case ambiguous.
+- The low-power layout meets its clk_core latency because the tree builder
+  drives the tree's root from the clock port directly on this placement.
+  On the placements of releases 1.6 and 1.7 it put a buffer at the port
+  and the latest register came 0.2 to 0.35 ns later. No flow setting fixes
+  the choice, so a new placement can miss the 2.5 ns again, which the
+  clock report would show.
 - On the low-power RTL the control mutant that holds bit 9 of the value
   clearing ``sad_blocks_done`` is caught only by the further bench of one
   large frame (``tests/lp_large_frame_tb.sv``).
@@ -213,7 +229,66 @@ The first three items below stand in ``signoff/pending``.
   low-power copy's testbench to CI, and ``.ci/run`` with an empty HOME
   passed alone on commit d3f7b8d in 1,097 s (18.3 minutes).
 
-3 Release 1.7
+3 Release 1.8
+=============
+
+Release 1.8 carries functional ECO 4 into every product, adopts an RC
+table that settles on the release layout, and brings the low-power
+layout's clk_core latency under the plan's 2.5 ns.
+
+3.1 Changes
+-----------
+
+ECO 4 ends every line after the first at the width, so a line longer than
+the first leaves the block of its last pair within the width complete
+before its malformed condition (``eco/eco4.patch``, changes table row 1.8,
+run record Functional ECO 4). ECO 3's RTL counted that block's result as
+late. The testbench's malformed run has 40 new cases, which fail on ECO 3's
+RTL and pass on ECO 4's. The 118.8 MHz product takes ECO 4 in a new run of
+the release flow (``make flow-eco4``), judged by
+``signoff/wiarton_logo_eco4.toml``, and the speed grade and the low-power
+layout take the same function. ECO 3's layout scripts and configuration
+stay in the tree and run at release 1.7 (commit 2f923c8).
+
+The RC table refitted on release 1.7's release layout is adopted, and its
+refit on the layout that it builds moves no value by more than 1.5%. The
+RC fit and the wire-capacitance records match a net across stages by its
+pin names. Where a class misses its margin at the tree stage, the stage
+takes the repair's buffer chains off the failing paths and repairs them
+again. In the low-power tree, stage A's lead buffer is an sg13g2_buf_8 that
+taps either end of a net up its branch, with a lead of 0.10 to 0.30 ns at
+the tree stage.
+
+3.2 Release run
+---------------
+
+Release 1.8 delivers the release, ECO 4, speed-grade and low-power
+layouts. To rebuild it, check out the release commit, link ``build/`` to an
+empty folder and run ``make signoff THREADS=4``, then ``make handoff``,
+``make handoff-grade135`` and ``make handoff-lp``.
+
+The release run was ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in
+a clean checkout of commit af82278 with an empty build folder (89 min),
+which wrote the four layouts' rows of ``runs/signoff.csv``, so its record
+check was not compared. The hand-off targets then ran in the same checkout
+and built and checked every view. The release, ECO 4 and grade layouts
+gave SIGNOFF PASS with 29, 30 and 29 checks passed, and the low-power
+layout SIGNOFF OPEN with 29, the goals check open on its power alone
+(48.78 mW). Every layout's DEF was equal byte for byte to the one that the
+same commit built in the project's build folder.
+
+The main figures were setup +0.931, +0.779, +0.428 and +0.927 ns, hold
++0.085, +0.070, +0.070 and +0.078 ns, power 53.09, 53.23, 60.78 and
+48.78 mW, and IR 1.11, 1.02, 1.28 and 1.10 mV, for the release, ECO 4,
+grade and low-power layouts. Every own check passed but rc-correlation,
+which is listed in ``signoff/pending``. The four proofs were EQUIVALENT.
+The sign-off command caught 29 of 30 mutants on the release copy and 28 of
+30 on the ECO 4, grade and low-power copies, with 20 of 20 control mutants
+on each. ``.ci/run`` with an empty HOME passed alone on commit af82278 in
+1,089 s (18.2 minutes). The kit's stricter antenna deck and metal fill were
+not run.
+
+4 Release 1.7
 =============
 
 Release 1.7 carries functional ECO 3 into every product. The chip's
@@ -221,7 +296,7 @@ Release 1.7 carries functional ECO 3 into every product. The chip's
 pins and SRAM places, and the speed grade and the low-power layout take
 the same function.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 ECO 3 mends four departures of the ECO 2 RTL from the block specification
@@ -249,7 +324,7 @@ patches stay, since ECO 3's RTL is built on them, and their layout scripts
 and configurations stay in the tree and run at release 1.6 (commit
 8b9d68a).
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 Release 1.7 delivers the release, ECO 3, speed-grade and low-power
@@ -283,14 +358,14 @@ control mutants. ``.ci/run`` with an empty HOME passed alone on commit
 a162e44 in 1,192 s (19.9 minutes). The kit's stricter antenna deck and
 metal fill were not run.
 
-4 Release 1.6
+5 Release 1.6
 =============
 
 Release 1.6 moves the low-power layout into the next mask set's slot of at
 most 2,040,000 um2 (block specification, section 5.6). The other four
 layouts keep their masks.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The low-power layout keeps the released width and gives back the
@@ -315,7 +390,7 @@ well-gap and bus-plan settings, and ``make area-regions`` for a layout
 with the bus in its channels. The floorplan check now follows a scan chain
 through a scan data gate that repair renamed or whose inputs it swapped.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Release 1.6 delivers what release 1.5 did, with the low-power layout in
@@ -347,14 +422,14 @@ low-power RTL, with 20 of 20 control mutants each. ``.ci/run`` with an
 empty HOME passed alone on the release commit in 1,059 s. The kit's
 stricter antenna deck and metal fill were not run.
 
-5 Release 1.5
+6 Release 1.5
 =============
 
 Release 1.5 adds the low-power layout of the 118.8 MHz product, a fifth
 layout for the chip's next mask set, and fixes two faults in the records of
 release 1.4. The other four layouts keep their masks.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes of release 1.5 are listed below.
@@ -395,7 +470,7 @@ The changes of release 1.5 are listed below.
 
 The DR numbers are rows of the Wiarton-LOGO design review.
 
-5.2 Power saving
+6.2 Power saving
 ----------------
 
 The saving of the low-power layout against the ECO 2 layout is listed
@@ -441,7 +516,7 @@ block_stats) and where scan data now stands still, and the tree saves 1.8
 mW in its leaves. The 4,323 scan data gates and the repairs of a later tree
 cost 0.6 mW in logic and repair buffers.
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 Release 1.5 delivers what release 1.4 did, with the low-power layout's
@@ -474,13 +549,13 @@ layouts (20 of 20 control mutants each), and 28 of 30 and 19 of 20 on the
 low-power RTL. The kit's stricter antenna deck and metal fill were not
 run.
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Release 1.4 adds the 135 MHz speed grade of the block, a fourth layout
 beside the release layout and the two ECO layouts, which keep their masks.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes of release 1.4 are listed below.
@@ -518,7 +593,7 @@ The changes of release 1.4 are listed below.
   that the spare flop is off the chains, and the README gives each
   layout's mutant figure from the run it names.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 Release 1.4 delivers what release 1.3 did, with the grade's flow settings,
@@ -552,14 +627,14 @@ release 1.3. ``.ci/run`` with an empty HOME passed alone on commit 124c446
 in 1,130 s and on commit 047d20b, the record of this run, in 761 s. The
 kit's stricter antenna deck and metal fill were not run.
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Release 1.3 adds spare cells to the release flow, fixes the margin lost
 after the clock tree at its causes, and makes metal-only ECO 2 on the
 routed block of ECO 1. The released RTL and testbench are unchanged.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes of release 1.3 are listed below.
@@ -595,7 +670,7 @@ The changes of release 1.3 are listed below.
   around an ignored write, and the hand-off views come from the ECO 2
   layout, which the chip takes.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Release 1.3 delivers what release 1.2 did, with the spare flow, ECO 2's
@@ -615,14 +690,14 @@ report's fault on the spare flops, fixed in 7775c55. ``.ci/run`` with an
 empty HOME passed on commit 7775c55. The kit's stricter antenna deck and
 metal fill were not run.
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Release 1.2 is functional ECO 1 on the routed block of release 1.1
 (Functional ECO 1). The released RTL, testbench and layout flow are
 unchanged, and make rebuilds the release 1.1 layout from them.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -645,7 +720,7 @@ The changes of release 1.2 are listed below.
   specification (section 2.3) say what sequencing does after the condition
   and bound ``me_ready``.
 
-8.2 Release run
+9.2 Release run
 ---------------
 
 Release 1.2 delivers what release 1.1 did, with the ECO's patch, scripts,
@@ -665,14 +740,14 @@ verdicts and figures, and its record check passed for both layouts
 (Functional ECO 1, section 5). Tag v1.2 marks the commit that records that
 run.
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 changes the layout flow of release 1.0 and keeps its RTL,
 constraints and sign-off configuration.
 
-9.1 Changes
------------
+10.1 Changes
+------------
 
 The changes of release 1.1 are listed below.
 
@@ -695,8 +770,8 @@ The changes of release 1.1 are listed below.
   sections 11 and 12, OpenROAD's own wire estimates).
 - The equivalence proof's make target no longer carries a tool's name.
 
-9.2 Release run
----------------
+10.2 Release run
+----------------
 
 Release 1.1 delivers what release 1.0 did: the RTL and its testbench and
 model, the specification, interface, physical plan, integration notes and

@@ -69,3 +69,7 @@ lp-slot-3-clock-pin,as lp-slot-3 with clk_core and rst_core_n at the north-west 
 release-1.6,8b9d68a (release RTL; ECO 2's RTL for the grade; eco/lp.patch for the low-power layout in the next mask set's outline),sign-off of five layouts (release run; low-power layout open on its power goal at 48.697 mW; 83 min),0.000,0.000,0.546,0.075,0 (527 over adjusted),0,34651,571316,59.5 (floorplan),area-recovery.rst
 eco3,2f923c8 (ECO 3's RTL: ECO 2's with eco/eco3.patch; release flow and settings as variant eco3),sign-off PASS (30 checks; build folder run with --record),0.875,0,0.875,0.074,not recorded,0,29828,542887,52.4 (floorplan),eco3.rst
 release-1.7,2f923c8 (release RTL; ECO 3's RTL for ECO 3 and the grade; eco/lp.patch on it for the low-power layout),sign-off of four layouts (release run; low-power layout open on its power goal at 48.56 mW; 70 min),0.000,0.000,0.377,0.065,not recorded,0,34363,572465,60.0 (floorplan),eco3.rst
+eco4-tree-stop,b3c1793 working tree (ECO 4's RTL through the release flow with the refitted RC table; variant eco4),tree stage (stopped: reset paths 1.138 ns against the class margin of 1.6; SRAM inputs 1.490 against 1.5),0.786 (flow estimate),0,0.786,not run,not run,not run,not recorded,not recorded,52.4 (floorplan),eco4.rst
+eco4,af82278 (ECO 4's RTL: ECO 3's with eco/eco4.patch; release flow and settings as variant eco4; class repair at the tree stage),sign-off PASS (30 checks; build folder run),0.779,0,0.779,0.070,not recorded,0,30143,545000,52.4 (floorplan),eco4.rst
+lp-eco4-window,af82278 working tree (ECO 4's low-power RTL; stage A lead buffer sg13g2_buf_8 with the window of 0.20 to 0.40 ns),sign-off timing (clocks failed: clk_core port skew 0.50146 ns against 0.5),0.760,0,0.760,0.084,not recorded,not run,not recorded,not recorded,60.0 (floorplan),eco4.rst
+release-1.8,af82278 (release RTL; ECO 4's RTL for ECO 4 and the grade; eco/lp.patch on it for the low-power layout),sign-off of four layouts (release run; low-power layout open on its power goal at 48.78 mW; 89 min),0.779,0,0.428,0.070,not recorded,0,34893,579029,60.0 (floorplan),eco4.rst
