@@ -15,8 +15,15 @@ set corner_scale {slow 1.12 fast 0.88}
 proc corner_rc {table scale args} {
     set file [open $table]
     foreach line [split [read $file] "\n"] {
-        if {![regexp {^(set_(layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head - capacitance tail]} continue
-        eval $head[expr {$capacitance * $scale}]$tail $args
+        if {![regexp {^set_(layer|wire)_rc .*capacitance } $line]} continue
+        set words {}
+        set scaled 0
+        foreach word $line {
+            if {$scaled} { set word [expr {$word * $scale}] }
+            set scaled [string match -*capacitance $word]
+            lappend words $word
+        }
+        {*}$words {*}$args
     }
     close $file
 }

@@ -318,7 +318,8 @@ def rc_table(path):
     """(name, R or C) -> value of an RC table, in ohm and fF per um (per via for R).
 
     Names are the layers and vias of set_layer_rc, and "signal wire" and
-    "clock wire" for set_wire_rc. OpenROAD's units are kohm and pF.
+    "clock wire" for set_wire_rc, whose C may be given by direction ("C
+    horizontal", "C vertical"). OpenROAD's units are kohm and pF.
     """
     values = {}
     with open(need(path, "RC table")) as handle:
@@ -335,7 +336,8 @@ def rc_table(path):
                 name = f"{kind[0][1:]} wire" if kind else "signal wire"
             if not name:
                 raise InputError(f"{path}:{number}: no layer or via in '{raw.strip()}'")
-            for option, quantity in (("-resistance", "R"), ("-capacitance", "C")):
+            for option, quantity in (("-resistance", "R"), ("-capacitance", "C"),
+                                     ("-h_capacitance", "C horizontal"), ("-v_capacitance", "C vertical")):
                 if option in options:
                     try:
                         values[(name, quantity)] = float(options[option]) * 1e3

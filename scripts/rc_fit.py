@@ -22,6 +22,9 @@ DIGEST = "# Routed DEF sha256 "
 # cannot be fitted, and keeps the value of the previous table.
 FIT_SHARE = 0.01
 
+# Least Steiner length of a net that the placement values are fitted to
+PLACEMENT_FIT_LEAST_UM = 10.0
+
 
 def nonnegative_fit(matrix, target):
     """Least squares with every coefficient >= 0, by trying each active set."""
@@ -180,11 +183,18 @@ def main():
     cap_per_um = log_fit(estimated[:, columns], capacitance, start)
     error_grt = relative_error(estimated[:, columns] @ cap_per_um, capacitance)
 
-    # One C/um for placement estimates, against the Steiner length
-    steiner = numpy.array([placement[name]["horizontal_um"] + placement[name]["vertical_um"] for name in placed])
+    # One C/um for each direction of the Steiner tree at placement. Nets
+    # shorter than PLACEMENT_FIT_LEAST_UM are left out of the fit, because
+    # their capacitance is mostly pin access and vias, which no value per
+    # length follows; with them in, the fit trades long nets for short ones.
+    directions = numpy.array([[placement[name]["horizontal_um"], placement[name]["vertical_um"]] for name in placed])
+    steiner = directions.sum(axis=1)
     placed_cap = numpy.array([extracted[name]["cap_ff"] for name in placed])
-    signal_cap = log_fit(steiner[:, None], placed_cap, [0.16])[0]
-    error_place = relative_error(steiner * signal_cap, placed_cap)[steiner > 0]
+    start = [float(before["values"].get(("signal wire", quantity), before["values"].get(("signal wire", "C"), 0.16)))
+             for quantity in ("C horizontal", "C vertical")]
+    long_enough = steiner >= PLACEMENT_FIT_LEAST_UM
+    signal_cap = log_fit(directions[long_enough], placed_cap[long_enough], start)
+    error_place = relative_error(directions @ signal_cap, placed_cap)[steiner > 0]
 
     # ==========================================================================
     # Resistance by layer and via, against the routed geometry
@@ -204,8 +214,9 @@ def main():
 
     faults = [f"{layer} fitted to zero {what}" for layer, c, r in zip(fitted, cap_per_um, res_per_um)
               for what, value in (("capacitance", c), ("resistance", r)) if value <= 0]
-    if signal_cap <= 0:
-        faults.append("placement wire fitted to zero capacitance")
+    for direction, value in zip(("horizontal", "vertical"), signal_cap):
+        if value <= 0:
+            faults.append(f"{direction} placement wire fitted to zero capacitance")
 
     # Per-layer record
     rows = []
@@ -218,7 +229,8 @@ def main():
             rows.append([layer, f"{total[index]:.0f}", r or "", c or "", "previous table" if r else "none"])
     for slot, index in enumerate(used_vias):
         rows.append([vias[index], f"{counts[:, index].sum():.0f} vias", f"{res_per_via[slot]:.3f}", "", "fitted"])
-    rows.append(["placement", f"{steiner.sum():.0f}", "", f"{signal_cap:.5f}", "fitted"])
+    for direction, length, value in zip(("horizontal", "vertical"), directions.sum(axis=0), signal_cap):
+        rows.append([f"placement {direction}", f"{length:.0f}", "", f"{value:.5f}", "fitted"])
     write_rows(fit_csv, ["layer", "estimated_um", "ohm_per_um", "ff_per_um", "source"], rows)
 
     if faults:
@@ -257,10 +269,11 @@ def main():
     for slot, index in enumerate(used_vias):
         lines.append(f"set_layer_rc -via {vias[index]:<11} -resistance {res_per_via[slot] / 1e3:.5E}")
     lines.append("")
-    lines.append("# Placement: fitted to the Steiner length; clock wires weigh the layers")
-    lines.append("# by routed use.")
+    lines.append("# Placement: C fitted to the Steiner length in each direction; clock")
+    lines.append("# wires weigh the layers by routed use.")
     signal_r = float(usage / usage.sum() @ res_per_um)
-    lines.append(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -capacitance {signal_cap / 1e3:.5E}")
+    lines.append(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -h_capacitance {signal_cap[0] / 1e3:.5E} "
+                 f"-v_capacitance {signal_cap[1] / 1e3:.5E}")
     if clock.sum() > 0:
         share = clock / clock.sum()
         lines.append(f"set_wire_rc -clock  -resistance {float(share @ res_per_um) / 1e3:.5E} "
