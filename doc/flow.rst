@@ -832,7 +832,7 @@ SRAM_CLOCK_LEAD_NS           each SRAM's lead by time (section 7.3), in place of
 STAGE_A_CLOCK_LEAD_NS        least lead of a register stage whose inputs arrive at the
                              mean arrival, so that its inputs need no hold delay
 STAGE_A_CLOCK_LEAD_MAX_NS    greatest lead of that stage, within the port skew limit
-STAGE_A_LEAD_CELL            the buffer that feeds the stage's branch from the trunk
+STAGE_A_LEAD_CELLS           the buffers tried as the feed of the stage's branch
 SCAN_DATA_GATE               an AND with the scan enable in front of each scan data pin
 SCAN_DATA_UNGATED            registers, by name pattern, that feed their chain directly
 CTS_RECOVER_POWER            share of paths with slack that the tree stage sizes down

@@ -66,13 +66,15 @@ while {$net ne "NULL"} {
 }
 
 # The branch buffer is dont_touch from the stage before, so that the tree
-# builder keeps it. A buffer of STAGE_A_LEAD_CELL beside one end of the
-# tapped net feeds it, so that the trunk takes one small pin in place of the
-# branch buffer's pin and wire, which slowed its other branches. Each net up
-# the branch with room under the fanout limit is tried at both ends, and the
-# tap whose lead lies nearest the middle of STAGE_A_CLOCK_LEAD_NS and
-# STAGE_A_CLOCK_LEAD_MAX_NS is kept. The upper bound keeps stage A within
-# the port skew limit of 0.5 ns.
+# builder keeps it. A lead buffer beside one end of the tapped net feeds it,
+# so that the trunk takes one small pin in place of the branch buffer's pin
+# and wire, which slowed its other branches. Each net up the branch with
+# room under the fanout limit is tried at both ends with each cell of
+# STAGE_A_LEAD_CELLS, and the tap whose lead lies nearest the middle of
+# STAGE_A_CLOCK_LEAD_NS and STAGE_A_CLOCK_LEAD_MAX_NS is kept. The upper
+# bound keeps stage A within the port skew limit of 0.5 ns. The leads of
+# neighbouring nets lie up to 0.4 ns apart, and a smaller cell on the same
+# net gives a smaller lead, so the cells fill the gaps between the nets.
 #
 # A trunk that leaves the middle of the block and runs back to stage A gave
 # no lead in the window from the drivers' ends, where the lead buffer drives
@@ -80,9 +82,13 @@ while {$net ne "NULL"} {
 # the same wire as from that cell's output and gains that cell's delay.
 set before [stage_mean $flops]
 set lead_max $::env(STAGE_A_CLOCK_LEAD_MAX_NS)
-set master [[ord::get_db] findMaster $::env(STAGE_A_LEAD_CELL)]
-if {$master eq "NULL"} { error "stage_lead: no cell $::env(STAGE_A_LEAD_CELL)" }
-set lead_buffer [odb::dbInst_create $block $master stage_a_lead]
+set masters {}
+foreach cell $::env(STAGE_A_LEAD_CELLS) {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "stage_lead: no cell $cell" }
+    lappend masters $master
+}
+set lead_buffer [odb::dbInst_create $block [lindex $masters 0] stage_a_lead]
 set lead_net [odb::dbNet_create $block stage_a_lead_net]
 $lead_net setSigType CLOCK
 foreach branch $buffers {
@@ -105,21 +111,27 @@ proc tap {lead_buffer lead_input net beside} {
 
 set middle [expr {($lead + $lead_max) / 2}]
 set best ""
-foreach {net beside} $candidates {
-    if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
-    tap $lead_buffer $lead_input $net $beside
-    set gained [expr {$block_mean - [stage_mean $flops]}]
-    puts [format "stage_lead: from %s beside %s stage A leads by %.3f ns" [$net getName] [$beside getName] $gained]
-    if {$gained < $lead || $gained > $lead_max} continue
-    if {$best eq "" || abs($gained - $middle) < abs([lindex $best 2] - $middle)} {
-        set best [list $net $beside $gained]
+foreach master $masters {
+    $lead_buffer swapMaster $master
+    foreach {net beside} $candidates {
+        if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
+        tap $lead_buffer $lead_input $net $beside
+        set gained [expr {$block_mean - [stage_mean $flops]}]
+        puts [format "stage_lead: %s from %s beside %s stage A leads by %.3f ns" \
+            [$master getName] [$net getName] [$beside getName] $gained]
+        if {$gained < $lead || $gained > $lead_max} continue
+        if {$best eq "" || abs($gained - $middle) < abs([lindex $best 3] - $middle)} {
+            set best [list $master $net $beside $gained]
+        }
     }
 }
 if {$best eq ""} {
     error [format "stage_lead: no net up the branch gives stage A a lead of %.2f to %.2f ns" $lead $lead_max]
 }
-tap $lead_buffer $lead_input {*}[lrange $best 0 1]
-set tapped "[[lindex $best 0] getName] beside [[lindex $best 1] getName]"
+lassign $best master net beside
+$lead_buffer swapMaster $master
+tap $lead_buffer $lead_input $net $beside
+set tapped "[$net getName] beside [$beside getName] by [$master getName]"
 foreach branch $buffers { $branch setDoNotTouch 1 }
 set_dont_touch [get_cells stage_a_lead]
 set after [stage_mean $flops]
