@@ -50,8 +50,8 @@ proc stage_mean {flops} {
     expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
-# Nets up the branch above the stage buffer, each with the cells at both
-# ends of its run towards the stage
+# Nets up the branch above the stage buffer, each with points along its run
+# towards the stage, from the cell at its stage end to its driver
 set candidates {}
 set net [[$buffer findITerm A] getNet]
 set below $buffer
@@ -60,21 +60,28 @@ while {$net ne "NULL"} {
     if {$driver eq ""} break
     set tree_buffer [$driver getInst]
     if {![string match clkbuf* [$tree_buffer getName]]} break
-    lappend candidates $net $below $net $tree_buffer
+    lassign [$below getLocation] x0 y0
+    lassign [$tree_buffer getLocation] x1 y1
+    foreach share {0 0.25 0.5 0.75 1} {
+        set x [expr {round($x0 + $share * ($x1 - $x0))}]
+        set y [expr {round($y0 + $share * ($y1 - $y0))}]
+        lappend candidates $net $x $y [format "%s, %g of the way to %s" [$below getName] $share [$tree_buffer getName]]
+    }
     set below $tree_buffer
     set net [[$tree_buffer findITerm A] getNet]
 }
 
 # The branch buffer is dont_touch from the stage before, so that the tree
-# builder keeps it. A lead buffer beside one end of the tapped net feeds it,
-# so that the trunk takes one small pin in place of the branch buffer's pin
-# and wire, which slowed its other branches. Each net up the branch with
-# room under the fanout limit is tried at both ends with each cell of
-# STAGE_A_LEAD_CELLS, and the tap whose lead lies nearest the middle of
-# STAGE_A_CLOCK_LEAD_NS and STAGE_A_CLOCK_LEAD_MAX_NS is kept. The upper
-# bound keeps stage A within the port skew limit of 0.5 ns. The leads of
-# neighbouring nets lie up to 0.4 ns apart, and a smaller cell on the same
-# net gives a smaller lead, so the cells fill the gaps between the nets.
+# builder keeps it. A lead buffer on the tapped net feeds it, so that the
+# trunk takes one small pin in place of the branch buffer's pin and wire,
+# which slowed its other branches. Each net up the branch with room under
+# the fanout limit is tried at five points from its stage end to its driver
+# with each cell of STAGE_A_LEAD_CELLS, and the tap whose lead lies nearest
+# the middle of STAGE_A_CLOCK_LEAD_NS and STAGE_A_CLOCK_LEAD_MAX_NS is kept.
+# The lower bound keeps the bus inputs free of hold delay, and the upper one
+# keeps stage A within the port skew limit of 0.5 ns. The leads of
+# neighbouring nets lie up to 0.4 ns apart, and the points along a net and
+# the smaller cell fill the gaps between them.
 #
 # A trunk that leaves the middle of the block and runs back to stage A gave
 # no lead in the window from the drivers' ends, where the lead buffer drives
@@ -100,10 +107,9 @@ foreach branch $buffers {
 [$lead_buffer findITerm X] connect $lead_net
 set lead_input [$lead_buffer findITerm A]
 
-proc tap {lead_buffer lead_input net beside} {
+proc tap {lead_buffer lead_input net x y} {
     if {[$lead_input getNet] ne "NULL"} { $lead_input disconnect }
     $lead_input connect $net
-    lassign [$beside getLocation] x y
     $lead_buffer setLocation $x $y
     $lead_buffer setPlacementStatus PLACED
     estimate_parasitics -placement
@@ -113,25 +119,26 @@ set middle [expr {($lead + $lead_max) / 2}]
 set best ""
 foreach master $masters {
     $lead_buffer swapMaster $master
-    foreach {net beside} $candidates {
+    foreach {net x y place} $candidates {
+        if {[$lead_input getNet] ne "NULL"} { $lead_input disconnect }
         if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
-        tap $lead_buffer $lead_input $net $beside
+        tap $lead_buffer $lead_input $net $x $y
         set gained [expr {$block_mean - [stage_mean $flops]}]
-        puts [format "stage_lead: %s from %s beside %s stage A leads by %.3f ns" \
-            [$master getName] [$net getName] [$beside getName] $gained]
+        puts [format "stage_lead: %s from %s at %s: stage A leads by %.3f ns" \
+            [$master getName] [$net getName] $place $gained]
         if {$gained < $lead || $gained > $lead_max} continue
-        if {$best eq "" || abs($gained - $middle) < abs([lindex $best 3] - $middle)} {
-            set best [list $master $net $beside $gained]
+        if {$best eq "" || abs($gained - $middle) < abs([lindex $best 5] - $middle)} {
+            set best [list $master $net $x $y $place $gained]
         }
     }
 }
 if {$best eq ""} {
     error [format "stage_lead: no net up the branch gives stage A a lead of %.2f to %.2f ns" $lead $lead_max]
 }
-lassign $best master net beside
+lassign $best master net x y place
 $lead_buffer swapMaster $master
-tap $lead_buffer $lead_input $net $beside
-set tapped "[$net getName] beside [$beside getName] by [$master getName]"
+tap $lead_buffer $lead_input $net $x $y
+set tapped "[$net getName] at $place by [$master getName]"
 foreach branch $buffers { $branch setDoNotTouch 1 }
 set_dont_touch [get_cells stage_a_lead]
 set after [stage_mean $flops]
