@@ -73,3 +73,10 @@ eco4-tree-stop,b3c1793 working tree (ECO 4's RTL through the release flow with t
 eco4,af82278 (ECO 4's RTL: ECO 3's with eco/eco4.patch; release flow and settings as variant eco4; class repair at the tree stage),sign-off PASS (30 checks; build folder run),0.779,0,0.779,0.070,not recorded,0,30143,545000,52.4 (floorplan),eco4.rst
 lp-eco4-window,af82278 working tree (ECO 4's low-power RTL; stage A lead buffer sg13g2_buf_8 with the window of 0.20 to 0.40 ns),sign-off timing (clocks failed: clk_core port skew 0.50146 ns against 0.5),0.760,0,0.760,0.084,not recorded,not run,not recorded,not recorded,60.0 (floorplan),eco4.rst
 release-1.8,af82278 (release RTL; ECO 4's RTL for ECO 4 and the grade; eco/lp.patch on it for the low-power layout),sign-off of four layouts (release run; low-power layout open on its power goal at 48.78 mW; 89 min),0.779,0,0.428,0.070,not recorded,0,34893,579029,60.0 (floorplan),eco4.rst
+lp-table-stop,5810fa2 (ECO 4's low-power RTL; RC table with placement C by direction; stage A lead buffer sg13g2_buf_8 alone),tree stage (stopped: no tap up stage A's branch led by 0.10 to 0.30 ns),not recorded,0,not recorded,not run,not run,not run,not recorded,not recorded,60.0 (floorplan),release-1.9.rst
+lp-lead-0175,2c7d912 (as lp-table-stop; lead buffer sg13g2_buf_8 or _4; tap at 0.175 ns),sign-off power and timing (48.607 mW; 378 hold cells on fmb_in),1.088,0,1.088,0.072,not recorded,not run,not recorded,not recorded,60.0 (floorplan),release-1.9.rst
+grt-capacity-trial,2c7d912 working tree (release layout; global-route reductions 0.40 0.20 0.10 0 derived again from router fill),routed (records 15.3% 86.7% and 11.6% 77.7%; not adopted),not recorded,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,52.0 (floorplan),release-1.9.rst
+lp-bus-spacing,2c7d912 working tree (low-power layout; bus nets at twice and three times the least spacing),global route (stopped: rule dropped on every bus net; 2 gcell edges short of tracks),not recorded,not recorded,not recorded,not recorded,226 tracks on 154 edges,not run,not recorded,not recorded,60.0 (floorplan),release-1.9.rst
+lp-slew-40,853215b working tree (low-power layout; tree slew margin 40%),sign-off power and timing (48.018 mW; slack comparison -0.426 against 0.3),0.543,0,0.543,0.063,not recorded,not run,not recorded,not recorded,60.0 (floorplan),release-1.9.rst
+lp-bus-scan-gates,853215b working tree (low-power layout; scan data gates on the bus flops as well; 4955 gates),sign-off power and timing (48.250 mW; clock report: state store SRAM offsets 1.04 against 0.9 ns),0.938,0,0.938,0.094,293 edges over the adjusted capacity (none short of tracks),not run,not recorded,not recorded,60.0 (floorplan),release-1.9.rst
+release-1.9,853215b (release RTL; ECO 4's RTL for ECO 4 and the grade; eco/lp.patch on it for the low-power layout),sign-off of four layouts (release run; low-power layout open on its power goal at 48.15 mW; 81 min),0.817,0,0.416,0.065,not recorded,0,34652,573341,60.0 (floorplan),release-1.9.rst
