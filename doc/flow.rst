@@ -564,8 +564,11 @@ record.
 routed block with OpenRCX and the kit's rules and estimates 3_place and
 5_1_grt. Each layer's C is fitted to the length that the global-route
 estimate puts on that layer, by the least mean absolute log ratio over every
-matched signal net. The placement wire is fitted to the Steiner length in
-the same way, and R to the routed geometry with its vias. A layer that
+matched signal net. The placement wire gets one C for each direction of the
+Steiner tree, fitted in the same way to the nets of 10 um or more, since
+horizontal wire costs more per micron on this block and the capacitance of
+shorter nets is mostly pin access and vias. R is fitted to the routed
+geometry with its vias. A layer that
 carries less than 1% of the estimated signal wire keeps the previous table's
 value, which holds for Metal1 and TopMetal1 on Wiarton-LOGO. The table's
 header records the digest of the routed DEF that it was fitted to. The
@@ -574,12 +577,13 @@ values in force are listed below.
 =========================  ===========  ===========
 Layer or wire              C (fF/um)    R (ohm/um)
 =========================  ===========  ===========
-Metal2                     0.155        0.431
-Metal3                     0.164        0.440
-Metal4                     0.148        0.439
-Metal5                     0.157        0.440
-Placement, signal wire     0.190        0.439
-Placement, clock wire      0.158        0.438
+Metal2                     0.155        0.432
+Metal3                     0.166        0.440
+Metal4                     0.149        0.439
+Metal5                     0.159        0.440
+Placement signal, x        0.206        0.439
+Placement signal, y        0.159        0.439
+Placement, clock wire      0.159        0.438
 Via1 to Via4               none         20 ohm a via
 =========================  ===========  ===========
 
@@ -587,11 +591,12 @@ The table is an input of the floorplan stage, so a new table rebuilds every
 layout stage. ``make signoff`` refits it as one of the own checks. The table has
 settled when ``make rc-settle`` passes, that is when a fit from a block made
 with the table in force moves no value by more than RC_TOLERANCE (2%). Until
-then the flow is run again with the new table. The table in force is the
-sixth fit. On the layout of release 1.1 the refit moves no value by more
-than 0.8% (Metal3 C), so rc-settle passes. Each change to the flow of
-release 1.1 moved the layers' share of wire and took one or two refits
-(RC fit and wire-capacitance correlation, section 12).
+then the flow is run again with the new table. The table in force was
+fitted on the release layout of release 1.8, and on the release layout
+that it builds the refit moves no value by more than 1.4% (Metal4 C), so
+rc-settle passes. Each change to the flow moved the layers' share of wire
+and took one or two refits (RC fit and wire-capacitance correlation,
+section 12).
 
 5.2 Estimators and their tables
 -------------------------------
@@ -602,7 +607,7 @@ Each estimate takes the table or model listed below.
 Estimate                                Table or model                  Note
 ======================================  ==============================  ==========================================
 The layout tool's placement and its     ``flow/rc_corners.tcl``,        the flow's own; set_wire_rc prices the
-repairs                                 set_wire_rc values              Steiner length, C scaled by corner
+repairs                                 set_wire_rc values              Steiner length by direction, C scaled
 The layout tool's global route, tree    ``flow/rc_corners.tcl`` with    the estimator prices lone and crowded
 and repairs                             the estimator's default         wires apart (about 0.68 and 1.64 times
                                         crowding factors                the layer's C), C scaled by corner
@@ -631,8 +636,8 @@ A share counts the nets over 100 um.
 ===============================  ==========================  =======================  ======================================
 Record                           Target                      Measured                 Run
 ===============================  ==========================  =======================  ======================================
-Placement, flow                  median 10%, 90% within 25%  16.9%, 85.5% of 4,093    release 1.1
-Global route, table              median 5%, 90% within 15%   11.7%, 78.4% of 4,557    release 1.1
+Placement, flow                  median 10%, 90% within 25%  15.4%, 87.3% of 3,459    release layout, release 1.9
+Global route, table              median 5%, 90% within 15%   11.8%, 77.8% of 4,802    release layout, release 1.9
 Placement, extraction rules      median 10%, 90% within 25%  14.4%, 81.0%             attempt D on the release 1.1 block
 Global route, crowding fitted    median 5%, 90% within 15%   11.7%, 78.5%             attempt E on the release 1.1 block
 OpenROAD placement, plain table  median 10%, 90% within 25%  18.1%, 81.5% of 4,209    OpenROAD on the release 1.1 block

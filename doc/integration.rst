@@ -13,7 +13,7 @@ Wiarton-LOGO is the logo and caption detector of the frame-rate converter.
 It is delivered as a hard block, one flat level named ``wiarton_logo``, on
 IHP SG13G2. The outline was frozen at RTL freeze at 1,902.24 x 1,128.88 um
 (Wiarton-LOGO physical plan, section 2). The block contains eight
-512 x 64 SRAMs and 29,828 placed standard cells, counting the 2,767
+512 x 64 SRAMs and 30,185 placed standard cells, counting the 2,765
 antenna diodes and the 1,007 spare and tie cells and leaving out fill.
 Signals are routed on Metal2 to Metal5. The supply straps use Metal1,
 Metal5 and TopMetal1, and the block draws nothing on TopMetal2.
@@ -38,7 +38,7 @@ SRAM places. ID reads 0x574C4732, and STATUS bit 5 records ignored writes
 (Wiarton-LOGO interface specification, sections 2.4 and 3.1). The ECO 1 and
 ECO 2 layouts, laid out on the release's routed block, were last built at
 release 1.6. The figures of these notes come from the release run of
-commit af82278 (``signoff/wiarton_logo_eco4.toml``) and from the project's
+commit 853215b (``signoff/wiarton_logo_eco4.toml``) and from the project's
 own checks and timing reports on the same layout with sign-off's
 extraction.
 
@@ -94,22 +94,22 @@ report's, which times the slow and fast corners only.
 ===========================================  ===============  =============  ===============
 Figure                                       slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ===========================================  ===============  =============  ===============
-clk_core mean register arrival               1.789            1.151          0.782
-clk_cfg mean register arrival                0.846            0.527          0.347
-clk_core largest port register gap to mean   0.107            not timed      0.071
-clk_cfg largest port register gap to mean    0.025            not timed      0.011
+clk_core mean register arrival               1.834            1.165          0.787
+clk_cfg mean register arrival                0.835            0.521          0.344
+clk_core largest port register gap to mean   0.107            not timed      0.103
+clk_cfg largest port register gap to mean    0.031            not timed      0.019
 ===========================================  ===============  =============  ===============
 
-The clock report puts the clk_core register spread at 0.214 ns at the slow
-corner and 0.142 ns at the fast corner, and the clk_cfg spread at 0.037 ns
-and 0.022 ns. The largest clk_core gap is that of a pixel input register
-(u_pixel_in.px_prv[2]). The gaps lie inside the bounds that the plan sets,
+The clock report puts the clk_core register spread at 0.234 ns at the slow
+corner and 0.170 ns at the fast corner, and the clk_cfg spread at 0.060 ns
+and 0.030 ns. The largest clk_core gap is that of a register of the motion
+estimator's skid buffer (u_classifier.u_skid.tail_data[2]). The gaps lie inside the bounds that the plan sets,
 0.5 ns for clk_core and 1.1 ns (3% of the period) for clk_cfg (physical
 plan, section 6). Each stage of the through bus has a
 clock branch of its own (section 6). Sign-off holds every port register
 within its bound of the mean and passed, and the port paths meet their
 budgets with the gaps included (section 4). The clock slew at the typical
-corner is at most 56.9 ps.
+corner is at most 61.7 ps.
 
 The Liberty views give a clock tree delay for each clock, but it is the
 model writer's figure and not the mean register arrival. The chip balances
@@ -201,23 +201,23 @@ The interfaces are timed in mode func and the test ports in mode shift.
 ==================  ======================  ======================  ==============================
 Interface           Setup slack, slow       Hold slack, fast        Worst setup path
 ==================  ======================  ======================  ==============================
-Pixel input         1.051                   0.196                   pix_valid to
-                                                                    u_pixel_in.since[2]
-Mask                3.280                   0.170                   u_boundary_filter.mask_class[2]
-                                                                    to mask_class[2]
-Motion estimator    2.225 in, 3.235 out     0.144 in, 0.190 out     me_valid to the skid buffer's
-                                                                    tail_stale
-Through bus         2.210 in, 2.701 out     0.116 in, 0.135 out     fmb_in[171] to stage A
-Register port       15.399 in, 20.548 out   0.120 in, 0.129 out     cfg_addr[1] to cfg_rdata[1]
-Test (shift)        34.134                  0.089                   scan_en to the scan enable of
-                                                                    u_through_bus.stage_a[185]
+Pixel input         1.387                   0.123                   pix_valid to
+                                                                    u_pixel_in.px_col[5]
+Mask                3.121                   0.253                   u_boundary_filter.mask_eol to
+                                                                    mask_eol
+Motion estimator    2.031 in, 3.117 out     0.132 in, 0.207 out     me_result[2] to the skid
+                                                                    buffer's tail_data[2]
+Through bus         2.192 in, 2.720 out     0.112 in, 0.115 out     fmb_in[132] to stage A
+Register port       15.687 in, 20.538 out   0.081 in, 0.134 out     cfg_addr[3] to cfg_rdata[4]
+Test (shift)        33.173                  0.105                   scan_en to the scan enable of
+                                                                    u_through_bus.stage_a[141]
 ==================  ======================  ======================  ==============================
 
-The block's worst setup path is internal, at 0.779 ns from A_DOUT[22] of
-u_state_store.u_ram_0 to its capture register (section 10). Its worst hold
-path is internal too, at 0.070 ns in both modes from
-u_classifier.state_byte[6] to A_DIN[62] of u_state_store.u_ram_0. The
-worst hold at the interfaces is 0.089 ns, from scan_in[15] in mode shift.
+The block's worst setup path is internal, at 0.817 ns from A_DOUT[51] of
+u_line_buffer.u_ram_2 to its capture register (section 10). Its worst hold
+path is internal too, at 0.075 ns in both modes from
+u_block_stats.read_data[55] to A_DIN[57] of u_block_stats.u_ram. The
+worst hold at the interfaces is 0.081 ns, from cfg_wdata[17] in mode func.
 
 5 Pins
 ======
@@ -296,33 +296,33 @@ stages of the ECO 4 layout are listed below, with the slacks of section 4.
 =================================  ===========================  ===========================
 Figure                             Stage A, fmb_in              Stage B, fmb_out
 =================================  ===========================  ===========================
-Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,890.24
+Flops, x (um)                      288, 10.08 to 389.76         288, 1,512.48 to 1,892.16
 Flops, y (um)                      510.30 to 619.92             510.30 to 619.92
 Farthest flop from the core edge   379.68 um                    379.68 um
-Port buffers, x (um)               288, 10.08 to 191.52         288, 1,705.44 to 1,890.72
-Cells between pin and flop         port buffer and 1 or 2       port buffer, and one hold
-                                   hold cells                   buffer on fmb_out[265]
-Wire from pin to flop, median      228 um                       272 um
-Wire from pin to flop, longest     509 um (fmb_in[88])          1,067 um (fmb_out[0])
-Setup slack, slow                  2.210 ns                     2.701 ns
-Hold slack, fast                   0.116 ns                     0.135 ns
+Port buffers, x (um)               288, 10.08 to 194.40         288, 1,700.16 to 1,892.16
+Cells between pin and flop         port buffer and 1 or 2       port buffer, and 1 or 2
+                                   hold cells                   hold buffers on 60 bits
+Wire from pin to flop, median      232 um                       270 um
+Wire from pin to flop, longest     500 um (fmb_in[89])          1,104 um (fmb_out[0])
+Setup slack, slow                  2.192 ns                     2.720 ns
+Hold slack, fast                   0.112 ns                     0.115 ns
 =================================  ===========================  ===========================
 
 Each stage is clocked from a branch of its own, which keeps its flops
-within 0.076 ns of the clk_core mean at the slow corner (section 2). Every
+within 0.102 ns of the clk_core mean at the slow corner (section 2). Every
 fmb_in path still carries one or two hold cells, buffers or delay cells,
-329 in all, to meet the least outside delay of 0 ns, because the hold
+295 in all, to meet the least outside delay of 0 ns, because the hold
 margin of 0.1 ns and the hold uncertainty of 50 ps apply to a port path
-that counts from the mean. On 7 bits a delay cell stands between the pin
-and the port buffer, and no port buffer was made a delay cell. The port
+that counts from the mean. No cell stands between an fmb_in pin and its
+port buffer, and no fmb_in port buffer was made a delay cell. The port
 buffers stand about halfway between pin and flop, so the pin-side wires up
-to the buffers have medians of 113 um (fmb_in) and 133 um (fmb_out). The
+to the buffers have medians of 112 um (fmb_in) and 130 um (fmb_out). The
 wire figures of a stage B bit include the scan wire that its flop's output
 net also carries to the next flop of its chain. Where that flop stands
 outside the stage's region, the fmb_out figures are the longest. Of the
-1,067 um of fmb_out[0], 876 um lie on the output net of its flop, which
+1,104 um of fmb_out[0], 913 um lie on the output net of its flop, which
 also reaches u_block_stats.read_data[32] in channel E2. The worst setup
-path of the bus is fmb_in[171] into stage A.
+path of the bus is fmb_in[132] into stage A.
 
 7 Stream timing
 ===============
@@ -391,9 +391,8 @@ below, at the typical corner.
 =====  =======  =========  ==================================================
 Rail   Drop     Of supply  Worst node
 =====  =======  =========  ==================================================
-VDD    0.97 mV  0.081%     hold13896, at (321.68, 596.90) um
-VSS    1.02 mV  0.085%     clkbuf_3_4__f_stage_a_clock11157, at
-                           (305.72, 570.48) um
+VDD    1.00 mV  0.083%     rebuffer8538, at (317.35, 302.68) um
+VSS    1.41 mV  0.118%     rebuffer8575, at (324.30, 298.93) um
 =====  =======  =========  ==================================================
 
 The specification limits the static drop to 2.5% per rail, 30 mV at
@@ -415,10 +414,10 @@ power summed by class (``make power-breakdown``).
 Part                          Power
 ============================  ========
 SRAMs                         19.85 mW
-Clock tree                    6.35 mW
-Registers                     16.89 mW
-Logic                         10.14 mW
-Total                         53.23 mW
+Clock tree                    6.06 mW
+Registers                     17.00 mW
+Logic                         9.90 mW
+Total                         52.80 mW
 ============================  ========
 
 The clock tree counts the clock buffers, and the logic every other cell,
@@ -451,8 +450,8 @@ scan_en is 1 while shifting and 0 in capture, and is timed in shift mode
 with the 10 ns tester budget, like scan_in and scan_out. Both clocks shift
 at 20 MHz (50 ns), so the chip must deliver clk_cfg from the tester at that
 rate too. One load of the longest chain (342 flops) then takes 17 us. In
-mode shift sign-off left 6.113 ns of setup slack at the slow corner and
-0.070 ns of hold slack at the fast corner.
+mode shift sign-off left 5.972 ns of setup slack at the slow corner and
+0.075 ns of hold slack at the fast corner.
 
 Shift mode gives scan_en, test_mode and both reset pins the tester budget
 on both clocks, so the scan enables and clock-gate test enables of the
@@ -463,10 +462,10 @@ sign-off's timing of mode shift at the fast corner, are listed below.
 =======================================  ==========  ==========
 Endpoints (pins)                         Check       Slack (ns)
 =======================================  ==========  ==========
-Scan enables of chains 14 and 15 (194)   hold        0.259
-Test enables of clk_cfg clock gates (6)  hold        0.439
-rst_core_n at clk_cfg registers (7)      removal     0.482
-rst_cfg_n at clk_core registers (9)      removal     0.190
+Scan enables of chains 14 and 15 (194)   hold        0.455
+Test enables of clk_cfg clock gates (6)  hold        0.594
+rst_core_n at clk_cfg registers (7)      removal     0.559
+rst_cfg_n at clk_core registers (9)      removal     0.249
 =======================================  ==========  ==========
 
 The SRAM enables are forced off while scan_en is high, so shifting never
@@ -496,27 +495,27 @@ offset means that the SRAM is clocked earlier.
 SRAM                             A_CLK arrival,    To capture mean,  To drivers: mean, latest,
                                  slow and fast     slow and fast     earliest (slow)
 ===============================  ================  ================  ============================
-u_block_stats.u_ram.u_macro      1.584, 0.671      -0.207, -0.126    -0.208, -0.316, -0.124
-u_line_buffer.u_ram_0.u_macro    1.500, 0.672      -0.246, -0.103    -0.330, -0.397, -0.251
-u_line_buffer.u_ram_1.u_macro    1.559, 0.699      -0.201, -0.082    -0.270, -0.337, -0.191
-u_line_buffer.u_ram_2.u_macro    1.712, 0.780      -0.174, -0.063    -0.118, -0.185, -0.039
-u_line_buffer.u_ram_3.u_macro    1.712, 0.781      -0.150, -0.058    -0.118, -0.185, -0.039
-u_line_buffer.u_ram_4.u_macro    1.585, 0.672      -0.218, -0.130    -0.245, -0.311, -0.166
-u_state_store.u_ram_0.u_macro    1.647, 0.721      -0.117, -0.061    -0.106, -0.155, -0.049
-u_state_store.u_ram_1.u_macro    1.647, 0.721      -0.145, -0.054    -0.106, -0.155, -0.049
+u_block_stats.u_ram.u_macro      1.618, 0.697      -0.251, -0.104    -0.251, -0.322, -0.160
+u_line_buffer.u_ram_0.u_macro    1.716, 0.787      -0.234, -0.103    -0.147, -0.188, -0.086
+u_line_buffer.u_ram_1.u_macro    1.716, 0.787      -0.164, -0.037    -0.147, -0.188, -0.086
+u_line_buffer.u_ram_2.u_macro    1.705, 0.775      -0.178, -0.051    -0.158, -0.199, -0.097
+u_line_buffer.u_ram_3.u_macro    1.705, 0.775      -0.183, -0.052    -0.158, -0.199, -0.097
+u_line_buffer.u_ram_4.u_macro    1.618, 0.697      -0.276, -0.115    -0.245, -0.286, -0.184
+u_state_store.u_ram_0.u_macro    1.618, 0.684      -0.213, -0.091    -0.255, -0.302, -0.160
+u_state_store.u_ram_1.u_macro    1.618, 0.684      -0.202, -0.086    -0.255, -0.302, -0.160
 ===============================  ================  ================  ============================
 
-The A_CLK arrivals range from 1.500 to 1.712 ns at the slow corner and from
-0.671 to 0.781 ns at the fast corner. The physical plan allows an SRAM up
+The A_CLK arrivals range from 1.618 to 1.716 ns at the slow corner and from
+0.684 to 0.787 ns at the fast corner. The physical plan allows an SRAM up
 to 0.5 ns before the mean of its capture registers and at most 0.10 ns
-after it (physical plan, section 6). Every SRAM is clocked 117 to 246 ps
-before that mean at the slow corner and 54 to 130 ps before it at the fast
-corner. The SRAMs are clocked up to 397 ps before the latest register that
+after it (physical plan, section 6). Every SRAM is clocked 164 to 276 ps
+before that mean at the slow corner and 37 to 115 ps before it at the fast
+corner. The SRAMs are clocked up to 322 ps before the latest register that
 drives them, which is taken off the setup margin at their inputs. At the
 slow corner every SRAM is clocked before its earliest driving register as
-well, by at least 39 ps. At the fast corner u_line_buffer.u_ram_2 and
-u_ram_3 are clocked 46 ps after their earliest driving register, and the
-other SRAMs at least 25 ps before it.
+well, by at least 86 ps. At the fast corner u_line_buffer.u_ram_0 to
+u_ram_3 are clocked 13 to 25 ps after their earliest driving register, and
+the other SRAMs at least 55 ps before it.
 
 The slacks of the SRAM paths of the ECO 4 layout are listed below, timed
 with sign-off's extraction and constraints in mode func.
@@ -524,10 +523,10 @@ with sign-off's extraction and constraints in mode func.
 ===============================  ===========  ===================================================
 Path                             Slack (ns)   Worst endpoint
 ===============================  ===========  ===================================================
-Read, setup, slow                0.779        u_state_store.capture_0[22], from u_ram_0's A_DOUT[22]
-SRAM inputs, setup, slow         1.934        A_DIN[61] of u_block_stats.u_ram
-SRAM inputs, hold, fast          0.070        A_DIN[62] of u_state_store.u_ram_0
-Read, hold, fast                 2.104        u_line_buffer.capture_4[18]
+Read, setup, slow                0.817        u_line_buffer.capture_2[51], from u_ram_2's A_DOUT[51]
+SRAM inputs, setup, slow         2.024        A_WEN of u_line_buffer.u_ram_4
+SRAM inputs, hold, fast          0.075        A_DIN[57] of u_block_stats.u_ram
+Read, hold, fast                 2.153        u_line_buffer.capture_4[7]
 ===============================  ===========  ===================================================
 
 The SRAM's fast Liberty is characterized at -55 C while the standard cells'
@@ -549,7 +548,7 @@ section 8, and no chip signal may cross the block on it, because the
 block's parasitics and its timing at sign-off hold no wire above TopMetal1.
 
 The signal pins of the LEF carry the antenna figures of the block's own
-wiring, gates and diodes, for the chip's router. The block holds 2,769
+wiring, gates and diodes, for the chip's router. The block holds 2,765
 antenna diodes, 2,756 of them at SRAM pins (2,264 at inputs and 492 at
 outputs). The seal ring, the pad ring and metal fill are the chip's. The
 block carries no metal fill, and its density was not checked at sign-off.
@@ -674,7 +673,7 @@ prints a warning.
 -----------
 
 The checks of the hand-off views on the ECO 4 layout of the release run of
-commit af82278 are listed below.
+commit 853215b are listed below.
 
 ================  ========================================  =============================================
 Check             Passes when                               Result on the ECO 4 layout
@@ -683,37 +682,37 @@ Sources           DEF, GDS, func.sdc and shift.sdc equal    equal, verdict PASS
                   the inputs of a passing sign-off run
 LEF               read by OpenROAD, size equal to the       1,902.24 x 1,128.88 um, 779 pins on their
                   DEF's die, every pin of the DEF with the  edges, antenna figures of 763 signal pins
-                  same direction, each signal pin on the    equal to the DEF's (1,102 partial metal
+                  same direction, each signal pin on the    equal to the DEF's (1,101 partial metal
                   edge of its interface on Metal3, Metal4   areas)
                   or Metal5, VDD and VSS on TopMetal1
                   only, antenna figures equal to the
                   routed DEF's
-Logical netlist   linked with the kit's cells and the       27,382 cells, the DEF's 56,450 less its
-                  SRAM, with every cell of the DEF but      29,068 fill cells and diodes
+Logical netlist   linked with the kit's cells and the       27,428 cells, the DEF's 56,606 less its
+                  SRAM, with every cell of the DEF but      29,178 fill cells and diodes
                   fill and diodes
-Physical netlist  linked, with every cell of the DEF        56,450 cells, equal for each of the 60 cell
+Physical netlist  linked, with every cell of the DEF        56,606 cells, equal for each of the 60 cell
                                                             types
 Liberty           every port of the netlist as a pin of     777 pins in each of the six views, clock
-                  the same direction, the voltage and       tree delay 0.730, 0.464 and 0.315 ns from
+                  the same direction, the voltage and       tree delay 0.721, 0.456 and 0.311 ns from
                   temperature of its corner, a clock tree   slow to fast in both modes
                   delay that falls from slow to fast
-Liberty against   every data port within 0.05 ns of flat    setup within 0.0044 ns and hold within
-flat timing       timing, median within 0.01 ns             0.0062 ns at every port, medians within
+Liberty against   every data port within 0.05 ns of flat    setup within 0.0036 ns and hold within
+flat timing       timing, median within 0.01 ns             0.0087 ns at every port, medians within
                                                             0.0004 ns
 SPEF              each file read on the physical netlist    974 drivers without a load and without
                   under its own name, every driver with a   parasitics in each file
                   load annotated
-SDC               each read on the physical netlist with    func setup 0.779 ns and hold 0.231 ns,
-                  the slow SPEF, with no warning            shift setup 6.113 ns and hold 0.231 ns
+SDC               each read on the physical netlist with    func setup 0.817 ns and hold 0.205 ns,
+                  the slow SPEF, with no warning            shift setup 5.972 ns and hold 0.205 ns
 ================  ========================================  =============================================
 
 Among the drivers without a load are the open outputs of the unused spare
 cells, cfg_wdata[31:18], which are never stored, and A_DOUT[63:60] of the
 five line-buffer SRAMs. The drivers were counted, not listed one by one.
 The pins cfg_wdata[31:18] join no gate and no diode, so they carry no
-antenna figure. The ECO 4 layout's DEF holds 56,450 cells of 60 types,
-26,299 of them fill and 2,769 diodes, so its physical netlist is to hold
-56,450 cells and its logical netlist 27,382, of which 1,007 are spare and
+antenna figure. The ECO 4 layout's DEF holds 56,606 cells of 60 types,
+26,413 of them fill and 2,765 diodes, so its physical netlist is to hold
+56,606 cells and its logical netlist 27,428, of which 1,007 are spare and
 tie cells. The spare-cell list holds the 742 spares, all of them unused.
 
 13.2 Faults
@@ -814,9 +813,9 @@ as its passing sign-off run judged it, and are checked the same way. Its
 Liberty views carry the grade's period in their constraints, so a chip that
 takes the grade must time it with its own views, never with the release's.
 The grade's figures below are those of its layout of ECO 4's RTL in the
-release run of commit af82278 (``signoff/wiarton_logo_grade135.toml``). Its
-clk_core tree is balanced to a register mean of 1.750 ns at the slow
-corner, against 1.789 ns in the release product (section 2). Each SRAM is
+release run of commit 853215b (``signoff/wiarton_logo_grade135.toml``). Its
+clk_core tree is balanced to a register mean of 1.769 ns at the slow
+corner, against 1.834 ns in the release product (section 2). Each SRAM is
 clocked before its capture registers by a buffer of its own (Wiarton-LOGO
 physical plan, section 11.4), which the chip sees only as the block's
 insertion delay.
@@ -827,9 +826,9 @@ takes a register's clock from its leaf, as listed in
 ``wiarton_logo_spares.txt`` of the grade's views.
 
 The grade draws more power at its higher clock. At the testbench's
-workload at 135 MHz sign-off measured 60.8 mW, against 53.2 mW for the
-release product at 118.8 MHz, and 1.28 mV (0.107%) of static drop on the
-worse rail, against 1.02 mV.
+workload at 135 MHz sign-off measured 61.3 mW, against 52.8 mW for the
+release product at 118.8 MHz, and 1.65 mV (0.138%) of static drop on the
+worse rail, against 1.41 mV.
 
 16 Low-power layout
 ===================
@@ -839,7 +838,7 @@ product in place of the ECO 4 layout. Its function, pins and pin order are
 those of the ECO 4 layout, and it stands in the next mask set's smaller
 outline (section 16.1). What the chip sees differently is listed below. The
 low-power figures are those of its layout of ECO 4's RTL in the release run
-of commit af82278 (``signoff/wiarton_logo_lp.toml``).
+of commit 853215b (``signoff/wiarton_logo_lp.toml``).
 
 ==============================  ====================================  ====================================
 Item                            ECO 4 layout                          Low-power layout
@@ -848,11 +847,11 @@ Layout                          ECO 4, by the release flow            its own, f
                                 (flow variant eco4)                   ``eco/lp.patch`` (variant lp_eco)
 Sign-off configuration          ``signoff/wiarton_logo_eco4.toml``    ``signoff/wiarton_logo_lp.toml``
 Outline                         1,902.24 x 1,128.88 um                1,902.24 x 1,072.18 um
-Power on the workload           53.2 mW                               48.8 mW (budget 47.8 mW, missed)
-clk_core register mean, slow    1.789 ns                              2.300 ns
-Through-bus stage A, slow       0.053 ns before to 0.022 ns after     0.044 to 0.097 ns before it
-                                the register mean
-Static drop, worse rail         1.02 mV (0.085%)                      1.10 mV (0.092%)
+Power on the workload           52.8 mW                               48.1 mW (budget 47.8 mW, missed)
+clk_core register mean, slow    1.834 ns                              2.211 ns
+Widest clk_core port register   0.108 ns (after the mean, a skid      0.309 ns (before the mean, through-
+gap to the mean, slow           buffer register)                      bus stage A)
+Static drop, worse rail         1.41 mV (0.118%)                      1.07 mV (0.089%)
 Hand-off views                  ``make handoff``, build/handoff/      ``make handoff-lp``, build/handoff-lp/
 ==============================  ====================================  ====================================
 
@@ -861,9 +860,9 @@ physical plan, section 12.3). The port budgets count from the register mean
 as before, so the chip sees the later tree only as the block's insertion
 delay in the Liberty views, which must come from this layout's views and
 not the ECO 4 layout's. Stage A of the through bus is clocked before the
-register mean at the slow corner, within the port skew limit of 0.5 ns, and
-with the mean at the fast corner, so the bus inputs still carry hold delay
-in the block (343 hold cells, and 24 port buffers made delay cells). The
+register mean at the slow corner, within the port skew limit of 0.5 ns,
+so that most bus inputs need no hold delay in the block (72 of the 288
+still carry a hold cell). The
 chip's driver of ``fmb_in`` has to hold its data 0 ns after the register
 mean, as before.
 
@@ -910,6 +909,6 @@ middle of their channels. The chip's TopMetal2 straps feed the TopMetal1
 straps every 100 um as before, which gives the shorter die 352 VDD and 310
 VSS feed points. The chip's driver of ``fmb_in`` and receiver of
 ``fmb_out`` see the same budgets as before, and the block's insertion delay
-is this layout's (register mean 2.300 ns at the slow corner, from its own
+is this layout's (register mean 2.211 ns at the slow corner, from its own
 Liberty views). The hand-off LEF of ``make handoff-lp`` carries this
 outline and these pins.

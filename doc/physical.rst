@@ -33,7 +33,7 @@ The chip takes the ECO 4 layout, a run of the release flow and its settings
 on ECO 4's RTL with the release's outline, pins, pin order and SRAM places.
 ECO 4's RTL includes the function of ECO 3 (Functional ECO 4 and the layout
 pass of release 1.8). Figures marked *ECO 4* come from the release run of
-commit af82278 of that layout and from the project's checks on it, the clock
+commit 853215b of that layout and from the project's checks on it, the clock
 reports, the endpoint comparison and the floorplan check among them.
 Sections 5.2 (measured figures), 6 and 9 give the ECO 4 layout.
 
@@ -451,9 +451,9 @@ Logic and leakage          13 mW    plan
 Total                      60 mW    plan
 =========================  =======  ========  ================================================
 
-Sign-off measured 53.23 mW at the workload on the ECO 4 layout (typical
+Sign-off measured 52.80 mW at the workload on the ECO 4 layout (typical
 corner, SRAM typ), of which the SRAMs take 19.85 mW, the clock buffers
-6.35 mW, the registers 16.89 mW and the logic 10.14 mW (53.92 mW in
+6.24 mW, the registers 16.99 mW and the logic 9.72 mW (53.92 mW in
 release 1.0). The block has 4,982 registers against the 5,500 estimated.
 
 The drop was estimated from the plan's power. At three times the average
@@ -462,8 +462,8 @@ straps 60 um apart, and its own drop is below 0.1 mV. The via stack at each
 strap, about 18 ohm with several cuts on each of Via1 to Via4 (20 ohm a
 cut), carries 27 uA and drops about 0.5 mV. A TopMetal1 strap fed every
 100 um adds less than 0.1 mV, so the block's own drop was estimated at about
-1 mV per rail. Sign-off measured 0.97 mV on VDD and 1.02 mV on VSS on
-the ECO 4 layout (SRAM typ), at most 0.085% of the supply (1.003 and
+1 mV per rail. Sign-off measured 1.00 mV on VDD and 1.41 mV on VSS on
+the ECO 4 layout (SRAM typ), at most 0.118% of the supply (1.003 and
 1.062 mV in release 1.0).
 The grid is sized for routing and for the strips' pins rather than for
 drop, so most of the 2.5% is left to the chip's own network.
@@ -486,19 +486,19 @@ Sinks                       4,788 registers and 8 SRAM      194 registers       
                             clock pins
 Fanout                      at most 8                       at most 8             Liberty
 Skew bound                  150 ps                          150 ps                flow
-Register latency after the  1.791 to 1.929 ns               0.859 to 0.883 ns     ECO 4
+Register latency after the  1.810 to 1.981 ns               0.847 to 0.867 ns     ECO 4
 tree
-Mean, spread                1.856, 0.137 ns                 0.870, 0.024 ns       ECO 4
-SRAM clock pins after the   1.602 to 1.720 ns                                     ECO 4
+Mean, spread                1.924, 0.171 ns                 0.857, 0.020 ns       ECO 4
+SRAM clock pins after the   1.683 to 1.740 ns                                     ECO 4
 tree
 Spread at global route      0.325 ns, mean 1.913 ns                               release 1.1
 (stage figures)
 Stage flops at global       1.893 to 1.956 ns (A),                                release 1.1
 route                       1.878 to 1.958 ns (B)
-Largest port register gap   73 ps                           13 ps                 ECO 4
+Largest port register gap   82 ps                           9 ps                  ECO 4
 to the mean after the tree
-Latency at sign-off         1.789 ns (mean)                 0.846 ns (mean)       ECO 4
-Spread at sign-off          214 ps, port registers 201 ps   37 ps                 ECO 4
+Latency at sign-off         1.834 ns (mean)                 0.835 ns (mean)       ECO 4
+Spread at sign-off          234 ps, port registers 209 ps   60 ps                 ECO 4
 ==========================  ==============================  ====================  ============
 
 The tree uses sg13g2_buf_2 to sg13g2_buf_16 from the kit's clock-tree list.
@@ -529,12 +529,12 @@ corners.
 ======================================  ===========  ======================  ==========================
 Figure                                  After tree   At sign-off             ECO 4, routed
 ======================================  ===========  ======================  ==========================
-Median register latency, clk_core       2.5 ns       2.5 ns                  1.783 ns (mean 1.789 ns)
-Register spread                         0.75 ns      0.75 ns                 214 ps
+Median register latency, clk_core       2.5 ns       2.5 ns                  1.828 ns (mean 1.834 ns)
+Register spread                         0.75 ns      0.75 ns                 234 ps
 Port register gap to the register mean  0.5 ns       0.5 ns                  107 ps
-SRAM against its capture registers'     0.5 ns       0.5 ns                  117 to 246 ps early
+SRAM against its capture registers'     0.5 ns       0.5 ns                  164 to 276 ps early
 mean
-SRAM against its latest driving         0.5 ns       0.5 ns                  397 ps early
+SRAM against its latest driving         0.5 ns       0.5 ns                  322 ps early
 register
 ======================================  ===========  ======================  ==========================
 
@@ -553,7 +553,7 @@ chip balances its tree to that mean, so the gap of a port register to the
 mean comes off its port path. Sign-off holds clk_core port registers to
 0.5 ns of the mean (3% of the clk_cfg period, 1.1 ns, for clk_cfg), and the plan
 takes the same bound, because every port budget keeps more than that in hand
-(section 7.2). After the tree of the ECO 4 layout they lie within 73 ps of
+(section 7.2). After the tree of the ECO 4 layout they lie within 82 ps of
 the mean, inside the tree's skew bound of 150 ps, and on the routed block
 within 107 ps at the slow corner. In release 1.0, before the stages had
 their own branches, u_through_bus.stage_a[33] lay 318 ps after the mean
@@ -573,8 +573,8 @@ tree to global route (section 8). After the tree the flow therefore takes
 out the buffer ahead of each SRAM clock net where it drives macros alone
 and its parent stays within the fanout limit (``flow/sram_clock.tcl``), so
 that every SRAM is clocked one tree buffer early. On the routed ECO 4
-layout the SRAMs lie 117 to 246 ps before their capture registers' mean at
-the slow corner, and up to 397 ps before the latest register that drives
+layout the SRAMs lie 164 to 276 ps before their capture registers' mean at
+the slow corner, and up to 322 ps before the latest register that drives
 them, all inside these bounds. Hold at the capture registers stays
 safe, because the fast-corner clock to A_DOUT is 2.32 ns (SRAM fast).
 ``make clock-report`` judges every figure of the table above against
@@ -734,9 +734,9 @@ so that the hold of the clk_cfg registers' scan enables and clock gates and
 the removal of each raw reset at the other domain's registers are timed and
 repaired. The clock-pair hold exceptions would otherwise drop these checks
 (Functional ECO 3, section 3). On the ECO 4 layout sign-off's shift timing
-left +6.113 ns of setup at the slow corner and +0.070 ns of hold at the fast
-corner, and the least of these checks kept +0.190 ns (removal of rst_cfg_n
-at clk_core registers) and +0.259 ns (hold at the scan enables of chains 14
+left +5.972 ns of setup at the slow corner and +0.075 ns of hold at the fast
+corner, and the least of these checks kept +0.249 ns (removal of rst_cfg_n
+at clk_core registers) and +0.455 ns (hold at the scan enables of chains 14
 and 15), both at the fast corner.
 
 8 Stage margins
@@ -937,7 +937,7 @@ least 1.655 ns after the tree and the paths from the reset pins at least
 ===========================
 
 The main figures are listed below against their measured values on the ECO 4
-layout, which come from the release run of commit af82278 and from the
+layout, which come from the release run of commit 853215b and from the
 project's checks on that layout unless another record is named. The last
 column names the SRAM Liberty that a figure rests on.
 
@@ -946,27 +946,28 @@ Figure                          Plan                  Measured                  
 ==============================  ====================  ================================  ===============================  ====
 Die                             2,060 x 1,210 um      1,902.24 x 1,128.88 um            Outline at RTL freeze
 Utilization (own definition)    52%                   52.4%                             floorplan check
-Placed standard cells           31,000                22,956 with the spares            floorplan check
-Routed standard cells                                 27,374, or 30,143 with diodes     release run of af82278
+Placed standard cells           31,000                22,938 with the spares            floorplan check
+Routed standard cells                                 27,420, or 30,185 with diodes     release run of 853215b
 Through-bus stage reach         380 um                379.68 um                         floorplan check
-clk_core insertion delay        1.5 ns (slow)         1.791 to 1.929 ns after the       clock reports
-                                                      tree, 1.789 ns (mean) at
+clk_core insertion delay        1.5 ns (slow)         1.810 to 1.981 ns after the       clock reports
+                                                      tree, 1.834 ns (mean) at
                                                       sign-off
-clk_core skew at port regs      150 ps after the      73 ps from the mean after the     clock reports
+clk_core skew at port regs      150 ps after the      82 ps from the mean after the     clock reports
                                 tree, 0.5 ns at       tree, 107 ps routed
                                 sign-off
-SRAM clock against capture      0.5 ns either way     117 to 246 ps early, routed       clock reports                    slow
+SRAM clock against capture      0.5 ns either way     164 to 276 ps early, routed       clock reports                    slow
 registers
-Post-CTS worst setup            0.6 ns or better      +0.786 ns                         slack-compare                    slow
-Routed, extracted worst setup   within 0.3 ns of CTS  +0.779 ns, 0.008 ns below CTS     slack-compare passes             slow
-Worst hold at sign-off          0 ns                  +0.070 ns (fast, both modes)      release run of af82278           fast
-Power at the workload           60 mW                 53.23 mW                          release run of af82278           typ
-IR drop per rail                about 1 mV            0.97 mV (VDD), 1.02 mV (VSS)      release run of af82278           typ
+Post-CTS worst setup            0.6 ns or better      +0.827 ns                         slack-compare                    slow
+Routed, extracted worst setup   within 0.3 ns of CTS  +0.817 ns, 0.010 ns below CTS     slack-compare passes             slow
+Worst hold at sign-off          0 ns                  +0.075 ns (fast, both modes)      release run of 853215b           fast
+Power at the workload           60 mW                 52.80 mW                          release run of 853215b           typ
+IR drop per rail                about 1 mV            1.00 mV (VDD), 1.41 mV (VSS)      release run of 853215b           typ
 ==============================  ====================  ================================  ===============================  ====
 
-Every figure above meets the plan. The latest port register lies 107 ps
-after the mean, inside the 0.5 ns that the plan and sign-off allow
-(section 6).
+Every figure above meets the plan but the drop of VSS, 1.41 mV against
+about 1 mV, which stays far inside the specification's 2.5% (30 mV). The
+latest port register lies 107 ps after the mean, inside the 0.5 ns that
+the plan and sign-off allow (section 6).
 
 The run records cited in this plan are listed below.
 
@@ -999,6 +1000,9 @@ Functional ECO 3                         the faults and mends of ECO 3, its layo
 Functional ECO 4 and the layout pass of  the fault and mend of ECO 4, the tree stage's class repair,
 release 1.8                              the RC table and the wire-capacitance records of release
                                          1.8
+Release 1.9 layout pass                  the placement estimate by direction, the global-route
+                                         record, the low-power stage A lead and power, and the
+                                         release run of release 1.9
 =======================================  ==========================================================
 
 10 Spare cells
@@ -1109,7 +1113,7 @@ because the chip takes their masks. On the release layout every clk_cfg leaf
 of flops drove 8 sinks, so ECO 2's register had to tap the tree one level
 above the leaves and was clocked 0.444 ns early. On the ECO 4 layout seven
 of the 8 ungated clk_cfg leaves drive 8 loads, and only
-clkbuf_leaf_5_clk_cfg in the middle column drives 6, so a spare flop of
+clkbuf_leaf_11_clk_cfg in channel E2 drives 6, so a spare flop of
 clk_cfg joins that leaf or taps the tree above the leaves. The speed grade
 is drawn with new masks, so its spare flops are clock sinks from the start
 (SPARE_FLOP_CLOCK = sink in the grade's settings). Before the tree is built,
@@ -1125,9 +1129,9 @@ The checks of constraints, floorplan, scan shift and clock tree accept a
 spare flop only by its name and either a tied clock or held data, and never
 on a chain. ``make spare-clocks`` shows on the grade's layout that every
 spare flop is a sink of a leaf net of the tree with its data held. The
-figures of the grade's layout are listed below, against the same flow with
-the spare clocks tied, from the stage figures, the clock report and the
-flow's power report at the slow corner.
+figures of the grade's layout of ECO 2's RTL are listed below, against the
+same flow with the spare clocks tied, from the stage figures, the clock
+report and the flow's power report at the slow corner.
 
 ==========================================  ================  ================
 Figure                                      Clock tied        Spare sinks
@@ -1441,24 +1445,26 @@ The tree of the low-power layout differs from the release's in three ways.
   inputs more margin. The leads land between 0.26 and 0.65 ns after the
   tree, because a branch's nets lie up to 0.3 ns apart, so the clock
   report bounds the SRAM offsets to 0.9 ns, as in the grade.
-* Stage A of the through bus is clocked 0.10 to 0.30 ns before the mean
+* Stage A of the through bus is clocked 0.20 to 0.30 ns before the mean
   arrival of clk_core at the tree stage (``flow/stage_lead.tcl``). The bus
   inputs arrive at the mean arrival, so a stage A clocked with the block
-  needed hold delay on most of its 288 inputs, and those cells switch with
-  the bus. The branch buffer of stage A is fed through an sg13g2_buf_8
-  from a net up its own branch. Each net with room under the fanout limit
-  is tapped beside either cell at the ends of its run towards the stage,
-  and the tap whose lead lies nearest the middle of the window is kept
-  (0.14 ns after the tree). An sg13g2_buf_4 gave no tap in the window on
-  ECO 4's placement. Routing moves the lead, and most where the tap stands
-  high in the tree and the lead buffer drives a long wire to both bands: a
-  tap 0.27 ns ahead at the tree stage put stage A 0.50 ns before the mean
-  once routed, over the port skew limit of 0.5 ns, where the window of
-  0.20 to 0.40 ns had allowed it. The window therefore ends at 0.30 ns, and
-  the tap taken leaves the routed port gap at 0.16 ns. Stage B keeps its place, since an early stage B would
-  need the hold delay at the bus outputs instead. The early stage A moves
-  part of that hold delay to the paths from stage A to stage B, which are
-  short at the fast corner.
+  needs hold delay on most of its 288 inputs, and those cells switch with
+  the bus. A lead of 0.137 ns left 288 such cells (0.43 mW) and one of
+  0.175 ns 378, while 0.238 ns left none. The branch buffer of stage A is
+  fed by a lead buffer from a net up its own branch. Each net with room
+  under the fanout limit is tried at five points from the cell at its stage
+  end to its driver, with an sg13g2_buf_8 and an sg13g2_buf_4, and the tap
+  whose lead lies nearest the middle of the window is kept. The leads of
+  neighbouring nets lie up to 0.4 ns apart, and the points and the smaller
+  cell fill the gaps. The tap taken is an sg13g2_buf_8 at 0.75 of the way
+  along clknet_1_0__f_clk_core, 0.272 ns ahead after the tree, and the
+  routed port gap of clk_core is 0.309 ns. Routing moves the lead, and
+  most where the lead buffer drives a long wire to both bands: a tap
+  0.27 ns ahead at the tree stage once put stage A 0.50 ns before the mean,
+  over the port skew limit of 0.5 ns, so the window ends at 0.30 ns. Stage
+  B keeps its place, since an early stage B would need the hold delay at
+  the bus outputs instead. The early stage A moves part of that hold delay
+  to the paths from stage A to stage B, which are short at the fast corner.
 
 The spare flops keep their clocks tied, as in the release. As clock sinks
 they drew 0.23 mW on the workload in run 2 of the run record, so a
@@ -1518,8 +1524,9 @@ cells.
 ------------
 
 Nine routed layouts judged the ideas, each with sign-off's power and timing
-checks (Power recovery, section 5). The layout of the release run has every
-setting of this section and keeps the release's 52 spare groups. Its ECO
+checks (Power recovery, section 5). The layout of release 1.5's release
+run, in the released outline, has every setting of this section then and
+keeps the release's 52 spare groups. Its ECO
 stage added one hold buffer on its routed database. It draws 48.78 mW on the
 workload, 0.98 mW over the budget of 47.8 mW, which stays open in
 ``signoff/pending``. A layout of the same settings that kept 51 spare groups
@@ -1637,16 +1644,16 @@ the load that the layout of this section carries after routing
 Region              Span (um)                   Rows um2  Release 1.5    This layout
                                                           load, um2      routed
 ==================  ==========================  ========  =============  ===========
-Channel W1, E1      y 729.10 to 870.84,         83,890    65,000 and     80.3% and
-                    outside the stage bands     each      66,300         80.9%
-Channel W2, E2      y 202.68 to 344.42,         83,890    66,600 and     84.2% and
-                    outside the stage bands     each      70,200         83.5%
-Stage bands A       x 10.08 to 390.08, two      40,220    24,000         58.8%
+Channel W1, E1      y 729.10 to 870.84,         83,890    65,000 and     81.5% and
+                    outside the stage bands     each      66,300         82.2%
+Channel W2, E2      y 202.68 to 344.42,         83,890    66,600 and     83.6% and
+                    outside the stage bands     each      70,200         84.2%
+Stage bands A       x 10.08 to 390.08, two      40,220    24,000         56.6%
                     bands of 14 rows
-Stage bands B       x 1,512.16 to 1,892.16      40,220    23,300         53.0%
-Middle column       x 854.56 to 1,047.36        194,350   165,700        80.4%
-West margin         x 10.08 to 70.08            52,510    34,000         75.9%
-East margin         x 1,831.84 to 1,892.16      52,940    40,800         74.1%
+Stage bands B       x 1,512.16 to 1,892.16      40,220    23,300         52.0%
+Middle column       x 854.56 to 1,047.36        194,350   165,700        80.5%
+West margin         x 10.08 to 70.08            52,510    34,000         76.6%
+East margin         x 1,831.84 to 1,892.16      52,940    40,800         75.1%
 ==================  ==========================  ========  =============  ===========
 
 Each channel keeps 34 rows after the 5 um keep-outs at both strips. The
@@ -1718,15 +1725,15 @@ Each band of a stage gets a branch buffer of its own at its middle, at the
 core edge (``flow/stage_clock.tcl``). With one buffer for both bands of
 stage A, 529 um apart, the stage's branch ran deeper than the rest of the
 tree, and the nets up it gave leads of 0.168 ns and then 1.219 ns, none in
-section 12.3's window of 0.20 to 0.40 ns. Stage A's lead buffer feeds both
+section 12.3's window. Stage A's lead buffer feeds both
 of its band buffers from one net up the first one's branch
-(``flow/stage_lead.tcl``). With the refitted RC table the tree's root
-stands in the middle column, and stage A's branch runs back west from it
-through three levels. Beside the nets' drivers the taps then gave stage A
-no more than 0.09 ns of lead, because the lead buffer drove the whole run
-back from each. Beside the cell that carries the branch on, it drives the
-same wire as that cell and gains its delay, so both ends of every net are
-tried. The tree stage moves the tree cells behind each band buffer into
+(``flow/stage_lead.tcl``). The tree's root stands in the middle column,
+and stage A's branch runs back west from it through three levels. Beside
+the nets' drivers the taps gave stage A little lead, because the lead
+buffer drove the whole run back from each. Nearer the cell that carries
+the branch on, it drives the same wire as that cell and gains its delay,
+so every net is tried at five points from that cell to its driver. The
+tree stage moves the tree cells behind each band buffer into
 their own band (``flow/post_cts.tcl``). The scan chains are stitched by
 placement as in the release flow. Timing repair may swap the two inputs of
 a scan data gate, and the floorplan check follows a chain through a gate
@@ -1746,42 +1753,39 @@ spacing apart, the keep-outs and the scan chains (BUS_PLAN channels).
 13.10 Closure
 -------------
 
-The low-power layout of release 1.8 is built from ECO 4's RTL with
+The low-power layout of release 1.9 is built from ECO 4's RTL with
 ``eco/lp.patch`` in this outline. Its figures below come from the release
-run of commit af82278, the counts from its routed DEF and the global route
-from the flow's log. The power of 48.775 mW misses the goal of 47.8 mW by
-0.98 mW. The through-bus figures are from the sign-off's extraction at the
-corner named.
+run of commit 853215b, the counts from its routed DEF and the global route
+from the flow's log. The power of 48.145 mW misses the goal of 47.8 mW by
+0.35 mW. The through-bus figures are from sign-off's extraction and
+constraints at the corner named.
 
 =====================================  ==================================
-Figure                                 Release 1.8 low-power layout
+Figure                                 Release 1.9 low-power layout
 =====================================  ==================================
 Die area                               2,039,544 um2 (slot 2,040,000 um2)
-Placed standard cells                  34,893
-Cell area with diodes                  579,030 um2
-Setup, slow corner                     +0.927 ns
-Hold, fast corner                      +0.078 ns
-Shift setup, slow corner               +5.862 ns
-clk_core register mean, slow           2.300 ns
-Port skew, clk_core                    0.164 ns
-Static IR drop, worse rail             1.10 mV (0.092%)
-Power on the workload                  48.775 mW
-Stage A to stage B, setup, slow        +5.29 ns
-Stage A to stage B, hold, fast         +0.34 ns
-fmb_in to stage A, setup and hold      +1.76 ns, +0.22 ns
-Stage B to fmb_out, setup and hold     +2.69 ns, +0.20 ns
-Global route, edges over the           280, none short of free tracks
+Placed standard cells                  34,652
+Cell area with diodes                  573,341 um2
+Setup, slow corner                     +1.077 ns
+Hold, fast corner                      +0.065 ns
+Shift setup, slow corner               +5.984 ns
+clk_core register mean, slow           2.211 ns
+Port skew, clk_core                    0.309 ns
+Static IR drop, worse rail             1.07 mV (0.089%)
+Power on the workload                  48.145 mW
+Stage A to stage B, setup, slow        +4.80 ns
+Stage A to stage B, hold, fast         +0.29 ns
+fmb_in to stage A, setup and hold      +2.17 ns, +0.12 ns
+Global route, edges over the           273, none short of free tracks
 adjusted capacity
 =====================================  ==================================
 
-With the refitted RC table the tree builder puts the tree's root
-(sg13g2_buf_8) in the middle column at the height of the inner strips,
-driven by the clock port directly. The placements of releases 1.6 and 1.7
-had a repair buffer (sg13g2_buf_4) at the port, which drove about
-1,500 um to the tree's top buffer, and their latest register arrived at
-2.734 and 2.699 ns after the tree and 2.623 and 2.792 ns routed. On ECO 4's
-placement the latest register arrives at 2.453 ns after the tree and
-2.441 ns routed at the slow corner, within the plan's 2.5 ns. The clock
-report judges the latest register, not the median. Which buffer the tree
-builder puts at the port follows the placement, and no flow setting fixes
-it.
+The tree builder puts the tree's root (sg13g2_buf_8) in the middle column
+at the height of the inner strips, driven by the clock port directly. The
+placements of releases 1.6 and 1.7 had a repair buffer (sg13g2_buf_4) at
+the port, which drove about 1,500 um to the tree's top buffer, and their
+latest register arrived at 2.623 and 2.792 ns routed. On this placement the
+latest register arrives at 2.463 ns after the tree and 2.442 ns routed at
+the slow corner, within the plan's 2.5 ns. The clock report judges the
+latest register, not the median. Which buffer the tree builder puts at the
+port follows the placement, and no flow setting fixes it.

@@ -17,6 +17,7 @@ their release runs are listed below.
 =======  =============================================  ==============  ========
 Release  Content                                        Release run     Duration
 =======  =============================================  ==============  ========
+1.9      Placement estimate, low-power stage A lead     commit 853215b  81 min
 1.8      Functional ECO 4, RC table, low-power tree     commit af82278  89 min
 1.7      Functional ECO 3 in a new layout               commit 2f923c8  70 min
 1.6      Low-power layout in the next mask set's slot   commit 8b9d68a  83 min
@@ -45,28 +46,29 @@ reading, are still open, and are not covered by a passing check.
 
 The first two items below stand in ``signoff/pending``.
 
-- ``wiarton_logo_lp:goals:power_mw``: 48.56 mW against 47.8 mW. Three
-  attempts (RTL clock gates and held data, a clock-tree plan, and a
-  through-bus plan of wider spacing, scan data gates and planned repeaters)
-  took 4.37 mW off the ECO 2 layout. The SRAMs (19.85 mW) and the through
-  bus (10.5 mW) are fixed by the function and the outline, and placements
-  of the same settings spread by about 1 mW (Power recovery).
+- ``wiarton_logo_lp:goals:power_mw``: 48.15 mW against 47.8 mW. RTL clock
+  gates and held data, a clock-tree plan with an early stage A, scan data
+  gates and the slot's outline took 5.0 mW off the ECO 2 layout. The SRAMs
+  (19.85 mW) and the through bus (about 10.5 mW) are fixed by the function
+  and the outline. Wider bus spacing, a smaller tree slew margin and scan
+  data gates on the bus flops were tried in release 1.9 and not taken
+  (Power recovery, Release 1.9 layout pass).
 - ``rc-correlation``: the wire-capacitance estimates miss both records.
-  Global route reads a median of 11.7% (target 5%) with 77.8% of long nets
-  within 15% (target 90%), placement a median of 17.9% (target 10%) with
-  83.7% within 25% (target 90%). The placement median and the global-route
-  share stay worse than the 17.4% and 78.4% of the release 1.6 layout,
-  which gives 17.2% and 85.2%, 11.7% and 78.4% by the same rule of
-  matching nets by pin names (Functional ECO 4, section 5). Five attempts, two of them with the
-  layout tool's own estimate models, leave the records at the floor that
-  the scatter of extracted C/um with neighbour density sets, 11.3% even on
-  the routed geometry with the best value per layer (RC fit and
-  wire-capacitance correlation, sections 5, 10 and 11).
+  Placement reads a median of 15.4% (target 10%) with 87.3% of long nets
+  within 25% (target 90%), better than the 17.4% and 83.7% given for the
+  release 1.6 layout. Global route reads a median of 11.8% (target 5%) with
+  77.8% within 15% (target 90%), worse than the 11.7% and 78.4% given. No
+  set of per-layer values reaches 78.4% on the release layout, and the
+  same flow and table give 77.6% on the ECO 4 layout and 78.8% on the
+  grade's. The records stand at the floor that the scatter of extracted
+  C/um with neighbour density sets, 11.3% even on the routed geometry with
+  the best value per layer (RC fit and wire-capacitance correlation,
+  sections 5, 10 and 11, Release 1.9 layout pass).
 - ``make signoff`` ends with a failure while rc-correlation misses,
   although the sign-off command passes on three layouts and the low-power
   layout's run is open on its power goal alone.
 - The kit's stricter antenna deck and metal fill were not run in the
-  release runs of releases 1.1 to 1.8.
+  release runs of releases 1.1 to 1.9.
 
 2.2 Timing and clocks
 ---------------------
@@ -134,17 +136,24 @@ The first two items below stand in ``signoff/pending``.
   -through (the bounds between clk_core and clk_cfg), the GDS view is
   checked by its digest only, and neither netlist carries supply
   connections (integration notes, section 13).
+- Of the 2,264 diodes that the flow places at SRAM inputs of the ECO 4
+  layout, 1,548 stand on tie-cell nets that drive only the diode, because
+  the tied SRAM pins are fed by other tie cells, and 17 stand behind a
+  repair buffer or inverter. They cost area and no function, and were
+  found by reading the release 1.9 layout.
 
 2.4 Low-power layout
 --------------------
 
-- The low-power layout's power spreads by about 1 mW between placements of
-  the same settings, mostly in the through bus's repeaters and the clock
-  tree. One spare group more took it from 47.78 to 48.78 mW (Power
-  recovery, section 5). Its SRAM leads land between 0.26 and 0.65 ns after
-  the tree, against a clock report bound of 0.9 ns, and its stage A lies
-  0.338 ns before the clk_core mean, against the port skew limit of
-  0.5 ns.
+- The low-power layout's power spreads by a few tenths of a mW between
+  placements of the same settings, mostly in the through bus's repeaters
+  and the clock tree, and the bus's share rose by 0.19 mW against release
+  1.7 for no traced cause. Its stage A lead rests on a tap up the tree that
+  the placement decides: the window of 0.20 to 0.30 ns at the tree stage
+  keeps the bus inputs free of hold delay and stage A within the port skew
+  limit, and a placement with no tap in it stops the tree stage. Stage A
+  lies 0.309 ns before the clk_core mean once routed, against the limit of
+  0.5 ns, and 72 of its inputs still take a hold cell.
 - The flow's power estimate propagates logic toggles at about 2.7 times
   the simulated rate and puts the flops about 30% low, so it ranks runs of
   one stage but does not foretell sign-off's figure (4.7% above it on the
@@ -153,15 +162,12 @@ The first two items below stand in ``signoff/pending``.
   conditions are off while its gate is shut, not its next value. Since
   release 1.6 each of the 19 is seen to fail on a copy with its enable
   broken (Low-power clock-gate checks).
-- In the next mask set's outline the low-power layout's routed setup lies
-  0.565 ns below the tree stage's estimate (limit 0.3 ns), and its clk_core
-  register latency is 2.623 ns routed and 2.734 ns after the tree (plan
-  2.5 ns). Nets between a stack's two channels and the clock's first
-  levels go round the back-to-back strips, which the placement estimate
-  does not see. Its west margin holds the layout's only real congestion
-  (316 gcells over the router's Metal2 capacity, none short of free
-  tracks). The lead of each of stage A's bands was not measured on its
-  own, only the stage's mean (0.256 ns after the tree).
+- In the next mask set's outline the low-power layout's clk_core latency
+  rests on the tree builder driving its root from the clock port directly
+  on this placement (latest register 2.442 ns routed, plan 2.5 ns), which
+  no flow setting fixes. Its west margin holds the layout's densest
+  routing. The lead of each of stage A's bands was not measured on its
+  own, only the stage's mean.
 - The scan data gates are exercised by the shift simulation of every chain
   and the floorplan check, and no test pattern beyond that was run. CI runs
   the low-power copy's testbench but not its coverage and mutants, which
@@ -229,14 +235,70 @@ The first two items below stand in ``signoff/pending``.
   low-power copy's testbench to CI, and ``.ci/run`` with an empty HOME
   passed alone on commit d3f7b8d in 1,097 s (18.3 minutes).
 
-3 Release 1.8
+3 Release 1.9
+=============
+
+Release 1.9 is a layout pass. The placement estimate prices each direction
+of wire on its own, and the low-power tree's stage A lead is held again to
+a window that keeps the bus inputs free of hold delay. Every layout is
+built again, and the RTL, the testbench and the model are unchanged.
+
+3.1 Changes
+-----------
+
+The RC table's placement wire has one C for horizontal and one for
+vertical wire, fitted to the nets of 10 um or more, and the table was
+refitted on the release layout of release 1.8. On the release layout that
+it builds the placement record reads 15.4% and 87.3%, against 17.9% and
+83.7% at release 1.8, and the refit moves no value by more than 1.4%. The
+global-route record reads 11.8% and 77.8%, against 11.7% and 78.4% given
+before, and is not restored (Release 1.9 layout pass, sections 1 and 2).
+
+In the low-power tree, stage A's lead buffer is tried as an sg13g2_buf_8
+and an sg13g2_buf_4 at five points along each net up its branch, and the
+window of its lead is 0.20 to 0.30 ns at the tree stage. At release 1.8 a
+lead of 0.137 ns had left 288 hold cells on the bus inputs. The low-power
+layout draws 48.15 mW, against 48.78 mW at release 1.8 and 48.56 mW at
+release 1.7, and the budget of 47.8 mW stays open (section 3 of the same
+record).
+
+3.2 Release run
+---------------
+
+Release 1.9 delivers the release, ECO 4, speed-grade and low-power
+layouts. To rebuild it, check out the release commit, link ``build/`` to an
+empty folder and run ``make signoff THREADS=4``, then ``make handoff``,
+``make handoff-grade135`` and ``make handoff-lp``.
+
+The release run was ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in
+a clean checkout of commit 853215b with an empty build folder (81 min),
+which wrote the four layouts' rows of ``runs/signoff.csv``, so its record
+check was not compared. The hand-off targets then ran in the same checkout
+and built and checked every view. The release, ECO 4 and grade layouts
+gave SIGNOFF PASS with 29, 30 and 29 checks passed, and the low-power
+layout SIGNOFF OPEN with 29, the goals check open on its power alone
+(48.15 mW). Every layout's DEF was equal byte for byte to the one that the
+same commit built in the project's build folder.
+
+The main figures were setup +0.895, +0.817, +0.416 and +1.077 ns, hold
++0.077, +0.075, +0.077 and +0.065 ns, power 53.10, 52.80, 61.25 and
+48.15 mW, and IR 0.95, 1.41, 1.65 and 1.07 mV, for the release, ECO 4,
+grade and low-power layouts. Every own check passed but rc-correlation,
+which is listed in ``signoff/pending``. The four proofs were EQUIVALENT.
+The sign-off command caught 28 of 30 mutants on the release, ECO 4 and
+grade copies and 29 of 30 on the low-power copy, with 20 of 20 control
+mutants on each. ``.ci/run`` with an empty HOME passed alone on commit
+853215b in 1,017 s (17.0 minutes). The kit's stricter antenna deck and
+metal fill were not run.
+
+4 Release 1.8
 =============
 
 Release 1.8 carries functional ECO 4 into every product, adopts an RC
 table that settles on the release layout, and brings the low-power
 layout's clk_core latency under the plan's 2.5 ns.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 ECO 4 ends every line after the first at the width, so a line longer than
@@ -259,7 +321,7 @@ again. In the low-power tree, stage A's lead buffer is an sg13g2_buf_8 that
 taps either end of a net up its branch, with a lead of 0.10 to 0.30 ns at
 the tree stage.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 Release 1.8 delivers the release, ECO 4, speed-grade and low-power
@@ -288,7 +350,7 @@ on each. ``.ci/run`` with an empty HOME passed alone on commit af82278 in
 1,089 s (18.2 minutes). The kit's stricter antenna deck and metal fill were
 not run.
 
-4 Release 1.7
+5 Release 1.7
 =============
 
 Release 1.7 carries functional ECO 3 into every product. The chip's
@@ -296,7 +358,7 @@ Release 1.7 carries functional ECO 3 into every product. The chip's
 pins and SRAM places, and the speed grade and the low-power layout take
 the same function.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 ECO 3 mends four departures of the ECO 2 RTL from the block specification
@@ -324,7 +386,7 @@ patches stay, since ECO 3's RTL is built on them, and their layout scripts
 and configurations stay in the tree and run at release 1.6 (commit
 8b9d68a).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Release 1.7 delivers the release, ECO 3, speed-grade and low-power
@@ -358,14 +420,14 @@ control mutants. ``.ci/run`` with an empty HOME passed alone on commit
 a162e44 in 1,192 s (19.9 minutes). The kit's stricter antenna deck and
 metal fill were not run.
 
-5 Release 1.6
+6 Release 1.6
 =============
 
 Release 1.6 moves the low-power layout into the next mask set's slot of at
 most 2,040,000 um2 (block specification, section 5.6). The other four
 layouts keep their masks.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The low-power layout keeps the released width and gives back the
@@ -390,7 +452,7 @@ well-gap and bus-plan settings, and ``make area-regions`` for a layout
 with the bus in its channels. The floorplan check now follows a scan chain
 through a scan data gate that repair renamed or whose inputs it swapped.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.6 delivers what release 1.5 did, with the low-power layout in
@@ -422,14 +484,14 @@ low-power RTL, with 20 of 20 control mutants each. ``.ci/run`` with an
 empty HOME passed alone on the release commit in 1,059 s. The kit's
 stricter antenna deck and metal fill were not run.
 
-6 Release 1.5
+7 Release 1.5
 =============
 
 Release 1.5 adds the low-power layout of the 118.8 MHz product, a fifth
 layout for the chip's next mask set, and fixes two faults in the records of
 release 1.4. The other four layouts keep their masks.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes of release 1.5 are listed below.
@@ -470,7 +532,7 @@ The changes of release 1.5 are listed below.
 
 The DR numbers are rows of the Wiarton-LOGO design review.
 
-6.2 Power saving
+7.2 Power saving
 ----------------
 
 The saving of the low-power layout against the ECO 2 layout is listed
@@ -516,7 +578,7 @@ block_stats) and where scan data now stands still, and the tree saves 1.8
 mW in its leaves. The 4,323 scan data gates and the repairs of a later tree
 cost 0.6 mW in logic and repair buffers.
 
-6.3 Release run
+7.3 Release run
 ---------------
 
 Release 1.5 delivers what release 1.4 did, with the low-power layout's
@@ -549,13 +611,13 @@ layouts (20 of 20 control mutants each), and 28 of 30 and 19 of 20 on the
 low-power RTL. The kit's stricter antenna deck and metal fill were not
 run.
 
-7 Release 1.4
+8 Release 1.4
 =============
 
 Release 1.4 adds the 135 MHz speed grade of the block, a fourth layout
 beside the release layout and the two ECO layouts, which keep their masks.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes of release 1.4 are listed below.
@@ -593,7 +655,7 @@ The changes of release 1.4 are listed below.
   that the spare flop is off the chains, and the README gives each
   layout's mutant figure from the run it names.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 Release 1.4 delivers what release 1.3 did, with the grade's flow settings,
@@ -627,14 +689,14 @@ release 1.3. ``.ci/run`` with an empty HOME passed alone on commit 124c446
 in 1,130 s and on commit 047d20b, the record of this run, in 761 s. The
 kit's stricter antenna deck and metal fill were not run.
 
-8 Release 1.3
+9 Release 1.3
 =============
 
 Release 1.3 adds spare cells to the release flow, fixes the margin lost
 after the clock tree at its causes, and makes metal-only ECO 2 on the
 routed block of ECO 1. The released RTL and testbench are unchanged.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes of release 1.3 are listed below.
@@ -670,7 +732,7 @@ The changes of release 1.3 are listed below.
   around an ignored write, and the hand-off views come from the ECO 2
   layout, which the chip takes.
 
-8.2 Release run
+9.2 Release run
 ---------------
 
 Release 1.3 delivers what release 1.2 did, with the spare flow, ECO 2's
@@ -690,15 +752,15 @@ report's fault on the spare flops, fixed in 7775c55. ``.ci/run`` with an
 empty HOME passed on commit 7775c55. The kit's stricter antenna deck and
 metal fill were not run.
 
-9 Release 1.2
-=============
+10 Release 1.2
+==============
 
 Release 1.2 is functional ECO 1 on the routed block of release 1.1
 (Functional ECO 1). The released RTL, testbench and layout flow are
 unchanged, and make rebuilds the release 1.1 layout from them.
 
-9.1 Changes
------------
+10.1 Changes
+------------
 
 The changes of release 1.2 are listed below.
 
@@ -720,8 +782,8 @@ The changes of release 1.2 are listed below.
   specification (section 2.3) say what sequencing does after the condition
   and bound ``me_ready``.
 
-9.2 Release run
----------------
+10.2 Release run
+----------------
 
 Release 1.2 delivers what release 1.1 did, with the ECO's patch, scripts,
 sign-off configuration and record. To rebuild it, check out the release
@@ -740,13 +802,13 @@ verdicts and figures, and its record check passed for both layouts
 (Functional ECO 1, section 5). Tag v1.2 marks the commit that records that
 run.
 
-10 Release 1.1
+11 Release 1.1
 ==============
 
 Release 1.1 changes the layout flow of release 1.0 and keeps its RTL,
 constraints and sign-off configuration.
 
-10.1 Changes
+11.1 Changes
 ------------
 
 The changes of release 1.1 are listed below.
@@ -770,7 +832,7 @@ The changes of release 1.1 are listed below.
   sections 11 and 12, OpenROAD's own wire estimates).
 - The equivalence proof's make target no longer carries a tool's name.
 
-10.2 Release run
+11.2 Release run
 ----------------
 
 Release 1.1 delivers what release 1.0 did: the RTL and its testbench and

@@ -123,7 +123,7 @@ timing and clock checks and the slack comparison.
 
 ==========================================  ========  =======  =======  ==========  ========  ======================
 Low-power layout                            Power     Setup    Hold     Bus hold    Bus       Slack comparison
-                                            (mW)      (ns)     (ns)     cells       wire (pF)
+                                            (mW)      (ns)     (ns)     cells       wire pF
 ==========================================  ========  =======  =======  ==========  ========  ======================
 Release 1.7 (2f923c8), lead 0.238 ns        48.555    +1.077   +0.076   0           100.1     +0.078 (given)
 Release 1.8 (af82278), lead 0.137 ns        48.775    +0.927   +0.078   288         not read  -0.095 (given)
@@ -189,7 +189,8 @@ refit moved no value by more than 1.4% (rc-settle), the floorplan checks
 of the ECO 4, grade and low-power layouts passed, and the grade's spare
 flops are each a sink of a leaf with their data held. The four
 equivalence proofs were EQUIVALENT. The low-power layout is open on its
-power goal alone.
+power goal alone. ``.ci/run`` with an empty HOME passed alone on commit 853215b in
+1,017 s.
 
 5 Not done and weaknesses
 -------------------------
